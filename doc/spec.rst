@@ -1,0 +1,326 @@
+================================
+Jewelweed-LSF specification
+================================
+
+Jewelweed-LSF is the low-signal projection filter of one detector sector of a
+multislice CT data-acquisition concentrator. It takes 256 channels by 64 rows
+per view as four 20-bit counts per beat, filters every sample over a
+neighborhood chosen from its estimated noise, converts the result to -ln(I/I0)
+and sends four 16-bit values per beat. It is built in IHP SG13G2 for 128 MHz as
+a top level (``lsf_top``) with four identical hardened partitions (``lsf_part``,
+instances ``u_part0`` to ``u_part3``). Partition q filters rows 16q to 16q+15.
+The ports, word formats and registers are given in the interface document.
+
+1 Structure
+===========
+
+The top receives the input stream, decodes control words, counts beats and
+hands each partition its lane and the two bordering rows over the spine. Each
+partition chooses a neighborhood for every sample on arrival, gathers it when
+the sample's 3x3 window is complete, sorts it, takes a trimmed mean and blends
+the mean with the original. The top converts the four filtered values of each
+cycle to attenuation values in four log lanes and packs them into output beats.
+
+The units of a partition are listed below in data-flow order.
+
+===================  ===========================================================
+Unit                 Function
+===================  ===========================================================
+lsf_column           Current-view store (ring of four channels), window closing
+                     and issue scheduler
+lsf_variance         Variance, neighborhood class and blend weight at arrival
+lsf_view_buffer      Three 512x64 banks with the previous view of 18 rows, and a
+                     ring of four previous-view channels
+lsf_window           Neighborhood gather and sorter padding
+lsf_sorter           Pipelined sorting network of WIDE_SAMPLES inputs
+lsf_trim_mean        Sum of the kept ranks and reciprocal scaling
+lsf_blend            Original plus weight times (mean minus original)
+lsf_part_config      Row constants, thresholds and weights on the ``cfg_`` bus
+lsf_mbist_engine     March C- engine for the three banks
+===================  ===========================================================
+
+The top holds lsf_link_rx (input skid buffer, decoding, beat counting, drain
+control), lsf_distribute (lane and border routing along the spine), lsf_config
+(top registers and configuration bus), four lsf_log lanes with one 256x32 table
+each, lsf_link_tx (output queue, headers and read responses), lsf_tap,
+lsf_mbist_ctrl and a lsf_mbist_engine for the four tables. SRAMs, clock gates,
+synchronizers and reset synchronizers sit behind the wrappers lsf_sram_512x64,
+lsf_sram_256x32, lsf_clock_gate, lsf_sync and lsf_reset_sync.
+
+2 Data order and windows
+========================
+
+A view is one VIEW word followed by 4096 data beats. Beat b = 16c + j carries
+channel c and, in lane q, global row 16q + j. Partition q works in local rows
+k = 0 to 15 and keeps two border rows: local row -1 (global 16q-1, from lane q-1
+at j = 15) and local row 16 (global 16q+16, from lane q+1 at j = 0). Partition 0
+uses its row 0 in place of row -1, and partition 3 its row 15 in place of row
+16. The top delivers both border samples on ``smp_border``, at j = 0 from lane
+q+1 and at j = 15 from lane q-1.
+
+Channels 0 and 255 are overlap channels and give no output. Channels 1 to 254
+give one value for every row, so a view gives 254 x 64 values. A sample's window
+is its 3x3 footprint (rows k-1 to k+1, channels c-1 to c+1) in the current view.
+The window of row k of channel c closes when its last sample arrives, as given
+in the table below.
+
+==========================  ===================  ==============================
+Rows                        Closing beat         Last sample
+==========================  ===================  ==============================
+k = 1 to 13                 16(c+1) + k + 1      row k+1 of channel c+1
+k = 14, 15 and 0            16(c+1) + 15         row 15 of channel c+1, or row
+                                                 -1 at j = 15
+k = 0 in partition 0        16(c+1) + 1          row 1 of channel c+1
+==========================  ===================  ==============================
+
+A closing window enters the closing queue in the cycle after its closing beat is
+accepted. The queue issues one window per cycle, whether or not more beats
+arrive. Windows that close in one beat enter in the order 14, 15, 0, so the
+queue never holds more than three windows and no window waits more than two
+cycles.
+
+The current-view store is a ring of four channel slots of 18 samples (rows -1
+to 16). Channel c uses slot c mod 4. A slot is refilled only after the last
+window that reads it has issued. The last windows of channel c issue two
+cycles into channel c+2, while channel c-1's slot is being refilled, so three
+slots would not do.
+
+3 Neighborhood choice
+=====================
+
+Every sample is classified on arrival, from its count N (20 bits) and the
+constants of its row as they stand in the cycle in which the sample is accepted.
+
+* var = ((GAIN x N) >> 8) + NOISE, 25 bits.
+* If FORCE is 1, 2 or 3, the class is single, 3x3 or wide.
+* Otherwise a count of 4096 or more is single. Below that, with sq = N x N
+  (24 bits), the class is wide if (var << 12) >= T_WIDE x sq, else 3x3 if
+  (var << 12) >= T_MID x sq, else single. A count of 0 is therefore wide.
+* The weight is W_WIDE for wide, W_MID for 3x3 and 0 for single.
+
+The class and weight are stored with the sample and used when its window
+issues.
+
+The neighborhoods are listed below. Rows and channels are those of the sample's
+window. The previous-view samples of a wide neighborhood are taken in the order
+center, row above, row below, channel before, channel after, and then the four
+corners (above-before, above-after, below-before, below-after), as many as
+WIDE_SAMPLES - 9 needs.
+
+=========  =============  ==================================================
+Class      Samples (N)    Contents
+=========  =============  ==================================================
+single     1              The sample
+3x3        9              The 3x3 window of the current view
+wide       WIDE_SAMPLES   The 3x3 window and WIDE_SAMPLES - 9 previous-view
+                          samples from the 3x3 footprint
+=========  =============  ==================================================
+
+A wide neighborhood takes its previous-view samples from the current view, at
+the same rows and channels, when the view has no valid previous view. This is
+decided for each view at its VIEW word (``smp_use_prev``, section 6).
+
+4 Sorting, trimmed mean and blend
+=================================
+
+The sorter has W = WIDE_SAMPLES inputs. A neighborhood of N samples is padded
+with lowpad = (W - N) / 2 (rounded down) inputs of 0 and W - N - lowpad inputs
+of 0xFFFFF, so that after sorting its samples hold ranks lowpad to
+lowpad + N - 1. The trimmed mean drops trim = N >> 2 samples at each end and
+keeps keep = N - 2 x trim samples, ranks lowpad + trim to lowpad + N - 1 - trim.
+
+* sum = the sum of the kept ranks.
+* mean = (sum x RECIP + 2^15) >> 16, RECIP = round(65536 / keep), clamped to
+  0xFFFFF.
+* out = orig + ((w x (mean - orig) + 128) >>> 8), where orig is the sample
+  itself, w its weight and >>> an arithmetic shift.
+
+The table below gives the constants at the planned width of 18.
+
+=========  ===  ========  =====  ====  ======
+Class      N    lowpad    trim   keep  RECIP
+=========  ===  ========  =====  ====  ======
+single     1    8         0      1     65536
+3x3        9    4         2      5     13107
+wide       18   0         4      10    6554
+=========  ===  ========  =====  ====  ======
+
+5 Log conversion
+================
+
+Each value leaving a partition is converted by the log lane of its partition.
+Lane q's table holds 256 words of a 20-bit segment value (bits [19:0]) and a
+12-bit slope (bits [31:20]). LN2 is 726817.
+
+* A value I of 0 gives 0xFFFF.
+* Otherwise p is the position of the leading one, n = I << (19 - p), the
+  index is n[18:11] and rest = n[10:0].
+* lnI = p x LN2 + value[index] + ((slope[index] x rest) >> 11).
+* d = REF - lnI. The output is 0 for d <= 0 and otherwise
+  (d + 128) >> 8, saturated at 0xFFFF.
+
+REF is computed at each VIEW word from I0 in the same way with lane 0's table,
+and is 0 when I0 is 0.
+
+6 View buffer
+=============
+
+Each partition keeps the previous view of its 18 rows (-1 to 16) in three
+RM_IHPSG13_1P_512x64_c2_bm_bist banks. Three 20-bit samples share a word: word
+w (0 to 5) of channel c holds rows 3w - 1 to 3w + 1 in bits [19:0], [39:20] and
+[59:40], and lies in bank w mod 3 at address 2c + w / 3. During channel c the
+buffer reads the previous view's channel c + 1 (channels 0 and 1 during channel
+0) into a ring of four previous-view channels, and writes the current view's
+channel c - 1 from the current-view store. Channel 255 is written in the cycles
+after the view's last beat. A word is therefore read at least 16 beats before
+it is overwritten. Every bank access completes before the partition reports
+``flt_idle``, and the banks are never accessed while ``bist_mode`` is high.
+
+The top keeps the buffer's state in STATUS.buffer_valid and a view_clean flag.
+
+* Reset, an abort and a BIST start clear buffer_valid.
+* A VIEW word sets view_clean, and a BIST start clears it.
+* When a view completes its 4096th beat, buffer_valid takes view_clean.
+* ``smp_use_prev`` is buffer_valid as it stands when the VIEW word is accepted,
+  and falls for the rest of the view when BIST starts.
+
+A view that was running when BIST started therefore fills the buffer without
+making it valid, and the first view begun after BIST ends uses current-view
+samples throughout.
+
+7 Flow control and control words
+================================
+
+The pipeline never stalls. lsf_link_tx holds an output queue large enough for
+every value that can be in flight, and ``in_ready`` falls while its free space
+is below that figure.
+
+VIEW, WRITE and READ wait, with ``in_ready`` low, until every window that has
+closed has left at ``out_*`` (the drain). A VIEW then queues its view header,
+computes REF through lane 0, counts itself in VIEW_COUNT, aborts a view with 1
+to 4095 beats (ABORT_COUNT) and starts the new view. A WRITE then writes its
+register and a READ queues its response. Control words with an unknown opcode
+and data words outside a view are dropped and counted in DROP_COUNT without a
+drain. Row constants, thresholds and weights apply to samples accepted after
+the WRITE. Log tables and REF apply to values whose windows close after the
+control word.
+
+The drain is complete when lsf_link_rx has seen, after a settling time of the
+spine's depth, that every partition reports ``flt_idle``, the log lanes are
+empty and the output queue has sent its last word.
+
+8 Pipeline and latency
+======================
+
+Latency counts from the cycle in which a window's closing beat is accepted at
+``in_*`` to the cycle in which its value is accepted at ``out_*`` with
+``out_ready`` high. The budget below holds 25 of the 28 cycles allowed at
+WIDE_SAMPLES = 18.
+
+=============================================  ======
+Step                                           Cycles
+=============================================  ======
+Input skid register and decode                 1
+Spine distribution and partition input         2
+Column write and window issue (closing queue)  3
+Neighborhood gather                            1
+Sorter, two compare-exchange layers a stage    6
+Trimmed sum and reciprocal scaling             3
+Blend                                          2
+Partition output register and spine            2
+Log conversion                                 4
+Output register                                1
+Total                                          25
+=============================================  ======
+
+A throughput of four samples per cycle gives a view in 4096 beats. One VIEW word
+and its drain add about 40 cycles, within the 4200 allowed.
+
+9 Clocks and resets
+===================
+
+``clk`` clocks every data-path register and the 16 SRAMs. ``tck`` clocks only the
+test access port. Every signal between the domains passes through lsf_sync. The
+BIST request crosses as a toggle. The BIST results are held stable behind the
+done flag, which crosses through lsf_sync, so the test access port reads them as
+qualified data.
+
+Each reset is asserted asynchronously and released through lsf_reset_sync in its
+own domain. Each partition synchronizes its own copy of ``rst_n``. In scan test
+(``test_mode`` high) the synchronizers are bypassed. The BIST request toggle
+and its synchronized copies in ``clk`` are reset by ``rst_n`` only, released
+in each domain through its own synchronizer, so that neither reset alone can
+make an edge that starts BIST. Minimum reset lengths and the effect of one
+domain's reset alone are given in the interface document, section 7.
+
+10 Memory BIST
+==============
+
+An MBIST_START update flips the request toggle. lsf_mbist_ctrl sees the edge in
+``clk`` and runs the sequence below.
+
+1. Request a drain from lsf_link_rx, which holds ``in_ready`` low from the next
+   word boundary, and wait until the drain is complete.
+2. Raise ``bist_mode``. Clear buffer_valid and view_clean, drop
+   ``smp_use_prev`` and set STATUS.bist_running.
+3. For bank b = 0, 1, 2, pulse ``bist_start`` with ``bist_bank`` = b in every
+   partition and, with bank 0, start the table engine. Wait for every
+   ``bist_done``. At most eight macros are under test at any time.
+4. Drop ``bist_mode``, set tables_stale, bist_done and bist_fail, and release
+   ``in_ready``.
+
+Each engine runs March C- (up w0, up r0w1, up r1w0, down r0w1, down r1w0,
+down r0) with the data background all zeros and all ones, and feeds every word
+read into a 32-bit signature register (polynomial 0x04C11DB7, seed all ones).
+A memory's fail flag is set on the first mismatch. The engine raises a macro's
+A_BIST_EN two idle cycles before its first access and drops it two idle cycles
+after its last, so no macro is accessed in the cycle before or after
+A_BIST_EN changes.
+
+11 Partition interface
+======================
+
+The table below lists the ports of ``lsf_part``. Every input is registered
+inside the partition and every output comes from a register.
+
+==================  ====  =====  =====================================================
+Port                Dir   Width  Description
+==================  ====  =====  =====================================================
+clk                 in    1      Core clock
+rst_n               in    1      Core reset, synchronized inside
+scan_en             in    1      Scan shift enable
+test_mode           in    1      Scan test mode
+scan_in             in    3      Scan chain inputs
+scan_out            out   3      Scan chain outputs
+smp_valid           in    1      A beat of the current view
+smp_beat            in    12     Beat number b within the view
+smp_data            in    20     Own lane's sample, local row j
+smp_border          in    20     Border row: lane q+1 at j = 0, lane q-1 at j = 15
+smp_view_start      in    1      Pulse at a VIEW word, restarts the beat schedule
+smp_use_prev        in    1      The previous view in the buffer is valid
+cfg_part_id         in    2      Partition number q, tied at the top
+cfg_valid           in    1      Configuration access
+cfg_write           in    1      Write when high, read when low
+cfg_addr            in    16     Register address
+cfg_wdata           in    32     Write data
+cfg_rvalid          out   1      Read data valid, 3 cycles after a read it answers
+cfg_rdata           out   32     Read data, zero when cfg_rvalid is low
+flt_valid           out   1      Filtered value valid
+flt_data            out   20     Filtered value
+flt_idle            out   1      No closed window and no bank access outstanding
+bist_mode           in    1      Memory BIST in progress, functional access stops
+bist_start          in    1      Pulse, test bank bist_bank
+bist_bank           in    2      Bank under test
+bist_done           out   1      Bank test finished, cleared by bist_start
+bist_fail           out   3      Fail flag of each bank, cleared by bist_start of bank 0
+bist_signature      out   32     Signature over banks 0 to 2, cleared with bist_fail
+==================  ====  =====  =====================================================
+
+A partition answers a read of GAIN and NOISE for its own rows and, in
+partition 0, of FORCE, the thresholds and the weights. Every partition takes
+writes to FORCE, the thresholds and the weights, and writes to GAIN and NOISE
+for its own rows.
+
+``smp_view_start`` arrives at least three cycles before the first beat of the
+view. ``flt_valid`` pulses for every window in issue order. Values of the four
+partitions for one issue cycle arrive at the top in the same cycle.
