@@ -1,0 +1,89 @@
+=============================
+Jewelweed-LSF design review
+=============================
+
+The architecture plan was reviewed against the requirements before design work
+started, and the specification work and a second reading of the plan added
+further cases. Each row gives the failing case, its severity, the fix in the
+specification and the test or run that covers it. The runs named are those of
+the top-level testbench (verification plan, section 2) unless a flow run is
+named.
+
+1 Findings on the plan
+======================
+
+The table below holds the findings on the architecture plan.
+
+=====  ========  ================================================  ==============================================  ================================
+Id     Severity  Failing case                                      Fix                                             Covered by
+=====  ========  ================================================  ==============================================  ================================
+DR-1   serious   A current-view store of three channels is         Rings of four channels for the current and      Run ramp_forced (ramp count
+                 overwritten while queued windows still read it,   previous view, a slot refilled only after its   2000 + 64c + row, 3x3 and wide
+                 so rows 15, 16, 31, 32, 47 and 48 come out        last window has issued (specification,          forced) and the slot assertion
+                 wrong.                                            section 2).                                     in the column store
+DR-2   moderate  Reading column c+1 during channel c never reads   Columns 0 and 1 are read during channel 0       Run ramp_forced, second view
+                 previous-view column 0, so channel 1's wide       (specification, section 6).                     with the wide class forced
+                 neighborhoods take stale samples.
+DR-3   moderate  One reciprocal for three neighborhood sizes       Rank range, kept count and reciprocal chosen    Run ramp_forced, flat-field
+                 scales a 3x3 mean wrongly (flat field of 1000     per class, pads centre the samples              views (count 1000, I0 4000),
+                 read as 500).                                     (specification, section 4).                     each class forced
+DR-4   serious   Output beats packed in closing order leave a      Lane-aligned beats with ``out_keep``, one       Run control (READ after beat
+                 beat short, and a mid-view READ then deadlocks.   beat per issue cycle, never held back.          165, VIEW after 1000 beats)
+                                                                                                                   under the watchdog
+DR-5   moderate  Row constants used at arrival but promised at     Row constants apply to samples accepted after   Run row_constants (GAIN write
+                 window close.                                     the WRITE, tables and REF to windows closing    after beat 163)
+                                                                   after it (interface, section 5).
+DR-6   serious   BIST crossing from ``tck`` starts over live       Drain first, ``in_ready`` low during BIST, two  Run bist_midview, and the
+                 traffic, breaks the macro's A_BIST_EN rule and    idle cycles around each A_BIST_EN edge, buffer  engine's unit test of the idle
+                 leaves zeros as the previous view.                invalid and tables_stale afterwards.            cycles
+DR-7   moderate  A level start request lets ``rst_n`` alone        Toggle request, reset by ``rst_n`` only         Runs reset_core, reset_test and
+                 restart BIST, and ``trst_n`` alone cuts           (row R2-1).                                     reset_min
+                 A_BIST_EN mid-access.
+DR-8   serious   The bank stack does not fit the partition with    Upper banks face each other across a 120 um     Partition floorplan and
+                 routable channels.                                channel, 40 um halos counted against the row    placement run, floorplan check
+                                                                   budget, outline from the synthesized area.      in CI
+DR-9   moderate  Three compare-exchange layers a stage leave no    Two layers a stage.                             Placed slow-corner timing of the
+                 margin at the slow corner.                                                                        partition, latency figure of the
+                                                                                                                   workload run
+DR-10  moderate  BIST on all 16 macros at once draws about three   One bank a partition at a time with the four    Assertion in lsf_mbist_ctrl (at
+                 times their functional current.                   tables, eight macros at most.                   most one bank a partition), run
+                                                                                                                   mbist
+=====  ========  ================================================  ==============================================  ================================
+
+2 Second reading of the plan
+============================
+
+The table below holds the cases of a second reading of the plan. Both held for
+the plan as written and are fixed in the specification.
+
+=====  ========  ================================================  ==============================================  ================================
+Id     Severity  Failing case                                      Fix                                             Covered by
+=====  ========  ================================================  ==============================================  ================================
+R2-1   serious   After one BIST run the toggle and its ``clk``     The toggle and its ``clk`` copies are reset by  Runs reset_core and reset_test
+                 copies are 1. ``trst_n`` alone clears the toggle  ``rst_n`` only, released through a             (each reset alone after one BIST
+                 and ``rst_n`` alone clears the copies, and        synchronizer in each domain, and ``trst_n``     run), and the control unit test
+                 either makes an edge that starts BIST.            never touches them (specification, section 9).  that fails with the toggle on
+                                                                                                                   ``trst_n``
+R2-2   serious   BIST in mid-view leaves the columns already       buffer_valid comes back only when a view        Run bist_midview (BIST after 2000
+                 passed holding BIST patterns, but the view        whose VIEW word was accepted after BIST         beats, then two more views)
+                 completes and would mark the buffer valid.        completes (specification, section 6).
+=====  ========  ================================================  ==============================================  ================================
+
+3 Cases added by the specification
+==================================
+
+The table below holds cases found while writing the specification.
+
+=====  ========  ================================================  ==============================================  ================================
+Id     Severity  Failing case                                      Fix                                             Covered by
+=====  ========  ================================================  ==============================================  ================================
+S-1    moderate  Channel 255 completes with the view's last beat,  The view buffer writes channel 255 in the       Run ramp_forced, second view
+                 so a write schedule driven by later beats never   cycles after the last beat, and ``flt_idle``    with the wide class forced
+                 stores it.                                        waits for that write.                           (channel 254's neighbors)
+S-2    minor     A VIEW with no data beats would discard a valid   A VIEW after 0 beats is no abort and keeps      Run control (VIEW after VIEW)
+                 previous view.                                    the buffer's state.
+S-3    minor     A blend weight above 256 would push the output    Weights above 256 are stored as 256.            Run random (weight writes)
+                 beyond the mean.
+S-4    moderate  A WRITE offered while BIST is requested could be  Control words are taken either before the      Run bist_midview (GAIN write
+                 lost or half applied.                             BIST drain or after BIST ends.                  pending at the request)
+=====  ========  ================================================  ==============================================  ================================
