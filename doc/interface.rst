@@ -112,8 +112,8 @@ Address           Name         Width  Reset       Description
 0x0010            FORCE        2      0           0 choose by variance, 1 single, 2 3x3, 3 wide
 0x0011            T_WIDE       16     0x0100      Wide threshold, unsigned 4.12
 0x0012            T_MID        16     0x0029      3x3 threshold, unsigned 4.12
-0x0013            W_WIDE       9      0x100       Wide blend weight, 0 to 256 (a larger value
-                                                  is stored as 256)
+0x0013            W_WIDE       9      0x100       Wide blend weight, 0 to 256 (bits [8:0] are
+                                                  taken and a value above 256 is stored as 256)
 0x0014            W_MID        9      0x080       3x3 blend weight, as W_WIDE
 0x0100 + r        GAIN[r]      12     0x100       Gain of row r (0 to 63), unsigned 4.8
 0x0200 + r        NOISE[r]     20     0           Noise variance of row r (0 to 63), counts
@@ -179,9 +179,9 @@ BIST against a pending WRITE        A control word is either taken before the BI
 BIST and the view buffer            BIST start marks the buffer invalid. It becomes valid again
                                     when a view whose VIEW word was accepted after BIST ended
                                     completes with 4096 data words.
-BIST and the log tables             BIST leaves the tables overwritten and sets tables_stale.
-                                    Values computed before the tables are written again are
-                                    undefined.
+BIST and the log tables             BIST leaves every table entry at 0 (March C- ends with a
+                                    read of zeros) and sets tables_stale. Values computed
+                                    before the tables are written again are undefined.
 ==================================  ===========================================================
 
 6 Test access port
