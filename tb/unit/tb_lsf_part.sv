@@ -1,0 +1,683 @@
+// ----------------------------------------------------------------------------
+// tb_lsf_part.sv : partition testbench against a reference model
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module tb_lsf_part;
+  import lsf_pkg::*;
+
+  localparam int     COUNT         = WIDE_SAMPLES;
+  localparam int     LATENCY_LIMIT = 17;
+  localparam longint WATCHDOG      = 200000;
+
+  // ==========================================================================
+  // Clock, reset and ports
+  // ==========================================================================
+
+  real period_ns = 7.8125;
+
+  logic   clk   = 1'b0;
+  logic   rst_n = 1'b0;
+  longint cycle = 0;
+
+  always #(period_ns / 2.0) clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  logic        smp_valid;
+  logic [11:0] smp_beat;
+  logic [19:0] smp_data;
+  logic [19:0] smp_border;
+  logic        smp_view_start;
+  logic        smp_use_prev;
+  logic [1:0]  cfg_part_id;
+  logic        cfg_valid;
+  logic        cfg_write;
+  logic [15:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic        cfg_rvalid;
+  logic [31:0] cfg_rdata;
+  logic        flt_valid;
+  logic [19:0] flt_data;
+  logic        flt_idle;
+  logic        bist_mode;
+  logic        bist_start;
+  logic [1:0]  bist_bank;
+  logic        bist_done;
+  logic [2:0]  bist_fail;
+  logic [31:0] bist_signature;
+  logic [2:0]  scan_out;
+
+  lsf_part dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (3'd0),
+    .scan_out       (scan_out),
+    .smp_valid      (smp_valid),
+    .smp_beat       (smp_beat),
+    .smp_data       (smp_data),
+    .smp_border     (smp_border),
+    .smp_view_start (smp_view_start),
+    .smp_use_prev   (smp_use_prev),
+    .cfg_part_id    (cfg_part_id),
+    .cfg_valid      (cfg_valid),
+    .cfg_write      (cfg_write),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_rvalid     (cfg_rvalid),
+    .cfg_rdata      (cfg_rdata),
+    .flt_valid      (flt_valid),
+    .flt_data       (flt_data),
+    .flt_idle       (flt_idle),
+    .bist_mode      (bist_mode),
+    .bist_start     (bist_start),
+    .bist_bank      (bist_bank),
+    .bist_done      (bist_done),
+    .bist_fail      (bist_fail),
+    .bist_signature (bist_signature)
+  );
+
+  // ==========================================================================
+  // Reference state
+  // ==========================================================================
+
+  int part;
+  int broken;
+  int errors;
+  int checked;
+  int worst_latency;
+  int class_seen [3];
+  int pushed;
+  int discarded;
+
+  int current_view  [256][64];
+  int previous_view [256][64];
+  int sample_class  [256][16];
+  int sample_weight [256][16];
+  bit use_previous;
+
+  int force_code;
+  int t_wide;
+  int t_mid;
+  int w_wide;
+  int w_mid;
+  int gain  [64];
+  int noise [64];
+
+  typedef struct {
+    int     value;
+    longint closed;
+    int     channel;
+    int     row;
+  } expect_t;
+
+  expect_t expected [$];
+
+  // ==========================================================================
+  // Reference model
+  // ==========================================================================
+
+  function automatic int clamp_row(int row);
+    if (row < 0) begin
+      return 0;
+    end
+    if (row > 63) begin
+      return 63;
+    end
+    return row;
+  endfunction
+
+  // Class codes: 0 single, 1 3x3, 2 wide.
+  function automatic void classify(int channel, int local_row);
+    longint count;
+    longint variance;
+    longint square;
+    int     row;
+    int     code;
+
+    row      = 16 * part + local_row;
+    count    = current_view[channel][row];
+    variance = ((longint'(gain[row]) * count) >> 8) + noise[row];
+    square   = count * count;
+    if (force_code != 0) begin
+      code = force_code - 1;
+    end else if (count >= 4096) begin
+      code = 0;
+    end else if ((variance << 12) >= longint'(t_wide) * square) begin
+      code = 2;
+    end else if ((variance << 12) >= longint'(t_mid) * square) begin
+      code = 1;
+    end else begin
+      code = 0;
+    end
+    sample_class[channel][local_row]  = code;
+    sample_weight[channel][local_row] = (code == 2) ? w_wide : (code == 1) ? w_mid : 0;
+  endfunction
+
+  function automatic int filtered(int channel, int local_row);
+    int     row;
+    int     code;
+    int     samples;
+    int     values [18];
+    int     trim;
+    int     keep;
+    longint sum;
+    longint recip;
+    longint mean;
+    longint orig;
+    longint blended;
+    int     order_row [9];
+    int     order_channel [9];
+    int     swap;
+
+    order_row     = '{0, -1, 1, 0, 0, -1, -1, 1, 1};
+    order_channel = '{0, 0, 0, -1, 1, -1, 1, -1, 1};
+    row  = 16 * part + local_row;
+    code = sample_class[channel][local_row];
+    orig = current_view[channel][row];
+
+    // Neighborhood
+    if (code == 0) begin
+      samples   = 1;
+      values[0] = current_view[channel][row];
+    end else begin
+      samples = 0;
+      for (int dr = -1; dr <= 1; dr++) begin
+        for (int dc = -1; dc <= 1; dc++) begin
+          values[samples] = current_view[channel + dc][clamp_row(row + dr)];
+          samples++;
+        end
+      end
+      if (code == 2) begin
+        for (int extra = 0; extra < COUNT - 9; extra++) begin
+          if (use_previous) begin
+            values[samples] = previous_view[channel + order_channel[extra]][clamp_row(row + order_row[extra])];
+          end else begin
+            values[samples] = current_view[channel + order_channel[extra]][clamp_row(row + order_row[extra])];
+          end
+          samples++;
+        end
+      end
+    end
+
+    // Sort
+    for (int outer = 0; outer < samples; outer++) begin
+      for (int inner = 0; inner + 1 < samples - outer; inner++) begin
+        if (values[inner] > values[inner + 1]) begin
+          swap              = values[inner];
+          values[inner]     = values[inner + 1];
+          values[inner + 1] = swap;
+        end
+      end
+    end
+
+    // Trimmed mean and blend
+    trim = samples >> 2;
+    keep = samples - 2 * trim;
+    sum  = 0;
+    for (int rank = trim; rank < samples - trim; rank++) begin
+      sum += values[rank];
+    end
+    recip = (65536 + keep / 2) / keep;
+    mean  = (sum * recip + 32768) >> 16;
+    if (mean > 20'hFFFFF) begin
+      mean = 20'hFFFFF;
+    end
+    blended = orig + ((longint'(sample_weight[channel][local_row]) * (mean - orig) + 128) >>> 8);
+    return int'(blended);
+  endfunction
+
+  function automatic void expect_window(int channel, int local_row);
+    expect_t entry;
+
+    class_seen[sample_class[channel][local_row]]++;
+    entry.value   = filtered(channel, local_row);
+    entry.closed  = cycle;
+    entry.channel = channel;
+    entry.row     = local_row;
+    if ((broken != 0) && (channel == 100) && (local_row == 5)) begin
+      entry.value = entry.value ^ 1;
+    end
+    expected.push_back(entry);
+    pushed++;
+  endfunction
+
+  // ==========================================================================
+  // Output checks
+  // ==========================================================================
+
+  always @(negedge clk) begin
+    if (rst_n && flt_valid) begin
+      if (expected.size() == 0) begin
+        errors++;
+        $display("ERROR cycle %0d: unexpected value %0d", cycle, flt_data);
+      end else begin
+        if ((flt_data !== 20'(expected[0].value)) || ((cycle - expected[0].closed) > LATENCY_LIMIT)) begin
+          errors++;
+          if (errors <= 10) begin
+            $display("ERROR cycle %0d: channel %0d row %0d gave %0d, expected %0d, latency %0d",
+                     cycle, expected[0].channel, expected[0].row, flt_data, expected[0].value,
+                     cycle - expected[0].closed);
+          end
+        end
+        if (int'(cycle - expected[0].closed) > worst_latency) begin
+          worst_latency = int'(cycle - expected[0].closed);
+        end
+        checked++;
+        void'(expected.pop_front());
+      end
+    end
+  end
+
+  // Idle may lag a beat at the ports by one cycle, never more.
+  always @(negedge clk) begin
+    if (rst_n && flt_idle && (expected.size() != 0) && (expected[0].closed < cycle - 1)) begin
+      errors++;
+      $display("ERROR cycle %0d: idle with channel %0d row %0d outstanding", cycle,
+               expected[0].channel, expected[0].row);
+    end
+  end
+
+  initial begin
+    wait (cycle == WATCHDOG);
+    $display("ERROR watchdog at cycle %0d, %0d values outstanding", cycle, expected.size());
+    $display("UNIT FAIL");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Stimulus tasks
+  // ==========================================================================
+
+  function automatic logic [19:0] noise_word();
+    return 20'($urandom);
+  endfunction
+
+  task automatic idle_cycle();
+    @(negedge clk);
+    smp_valid      <= 1'b0;
+    smp_beat       <= 12'($urandom);
+    smp_data       <= noise_word();
+    smp_border     <= noise_word();
+    smp_view_start <= 1'b0;
+    cfg_valid      <= 1'b0;
+    bist_start     <= 1'b0;
+  endtask
+
+  task automatic config_write(int addr, int data);
+    @(negedge clk);
+    cfg_valid <= 1'b1;
+    cfg_write <= 1'b1;
+    cfg_addr  <= 16'(addr);
+    cfg_wdata <= 32'(data);
+    if (addr == ADDR_FORCE) begin
+      force_code = data & 3;
+    end
+    if (addr == ADDR_T_WIDE) begin
+      t_wide = data & 16'hFFFF;
+    end
+    if (addr == ADDR_T_MID) begin
+      t_mid = data & 16'hFFFF;
+    end
+    if (addr == ADDR_W_WIDE) begin
+      w_wide = (data > 256) ? 256 : data;
+    end
+    if (addr == ADDR_W_MID) begin
+      w_mid = (data > 256) ? 256 : data;
+    end
+    if ((addr >= ADDR_GAIN_BASE) && (addr < ADDR_GAIN_BASE + 64)) begin
+      gain[addr - ADDR_GAIN_BASE] = data & 12'hFFF;
+    end
+    if ((addr >= ADDR_NOISE_BASE) && (addr < ADDR_NOISE_BASE + 64)) begin
+      noise[addr - ADDR_NOISE_BASE] = data & 20'hFFFFF;
+    end
+    idle_cycle();
+  endtask
+
+  // A read answers exactly three cycles after it is presented.
+  task automatic config_read(int addr, int data);
+    @(negedge clk);
+    cfg_valid <= 1'b1;
+    cfg_write <= 1'b0;
+    cfg_addr  <= 16'(addr);
+    cfg_wdata <= 32'($urandom);
+    for (int wait_cycle = 1; wait_cycle <= 3; wait_cycle++) begin
+      idle_cycle();
+      if (cfg_rvalid !== (wait_cycle == 3)) begin
+        errors++;
+        $display("ERROR read of 0x%04x: cfg_rvalid %b %0d cycles after", addr, cfg_rvalid, wait_cycle);
+      end
+    end
+    if (cfg_rdata !== 32'(data)) begin
+      errors++;
+      $display("ERROR read of 0x%04x gave 0x%08x, expected 0x%08x", addr, cfg_rdata, data);
+    end
+    idle_cycle();
+    if (cfg_rdata !== 32'd0) begin
+      errors++;
+      $display("ERROR cfg_rdata 0x%08x while cfg_rvalid is low", cfg_rdata);
+    end
+  endtask
+
+  task automatic drain();
+    repeat (4) begin
+      idle_cycle();
+    end
+    while ((expected.size() != 0) || !flt_idle) begin
+      idle_cycle();
+    end
+  endtask
+
+  task automatic start_view(bit use_prev);
+    idle_cycle();
+    smp_view_start <= 1'b1;
+    smp_use_prev   <= use_prev;
+    use_previous    = use_prev;
+    repeat (3) begin
+      idle_cycle();
+    end
+  endtask
+
+  task automatic send_beat(int beat);
+    int channel;
+    int lane_row;
+    int row;
+
+    channel  = beat / 16;
+    lane_row = beat % 16;
+    row      = 16 * part + lane_row;
+
+    @(negedge clk);
+    smp_valid      <= 1'b1;
+    smp_beat       <= 12'(beat);
+    smp_data       <= 20'(current_view[channel][row]);
+    smp_border     <= noise_word();
+    smp_view_start <= 1'b0;
+    cfg_valid      <= 1'b0;
+    if ((lane_row == 0) && (part != 3)) begin
+      smp_border <= 20'(current_view[channel][row + 16]);
+    end
+    if ((lane_row == 15) && (part != 0)) begin
+      smp_border <= 20'(current_view[channel][row - 16]);
+    end
+
+    classify(channel, lane_row);
+
+    // Windows of the channel before close in this beat
+    if (channel >= 2) begin
+      if ((lane_row >= 2) && (lane_row <= 14)) begin
+        expect_window(channel - 1, lane_row - 1);
+      end
+      if (lane_row == 15) begin
+        expect_window(channel - 1, 14);
+        expect_window(channel - 1, 15);
+        if (part != 0) begin
+          expect_window(channel - 1, 0);
+        end
+      end
+      if ((lane_row == 1) && (part == 0)) begin
+        expect_window(channel - 1, 0);
+      end
+    end
+  endtask
+
+  function automatic void register_defaults();
+    force_code = 0;
+    t_wide     = T_WIDE_RESET;
+    t_mid      = T_MID_RESET;
+    w_wide     = W_WIDE_RESET;
+    w_mid      = W_MID_RESET;
+    for (int row = 0; row < 64; row++) begin
+      gain[row]  = GAIN_RESET;
+      noise[row] = 0;
+    end
+  endfunction
+
+  // A reset of the specification's minimum length in mid-traffic loses every
+  // value in flight and returns the registers to their reset values.
+  task automatic reset_pulse();
+    @(negedge clk);
+    rst_n <= 1'b0;
+    repeat (4) begin
+      idle_cycle();
+    end
+    discarded += expected.size();
+    expected.delete();
+    register_defaults();
+    rst_n <= 1'b1;
+    repeat (8) begin
+      idle_cycle();
+    end
+  endtask
+
+  task automatic next_view();
+    previous_view = current_view;
+  endtask
+
+  function automatic void fill_ramp(int base);
+    for (int channel = 0; channel < 256; channel++) begin
+      for (int row = 0; row < 64; row++) begin
+        current_view[channel][row] = base + 64 * channel + row;
+      end
+    end
+  endfunction
+
+  // A mix of counts that reaches every class under the row constants used.
+  function automatic void fill_random();
+    int pick;
+
+    for (int channel = 0; channel < 256; channel++) begin
+      for (int row = 0; row < 64; row++) begin
+        pick = $urandom_range(0, 9);
+        if (pick < 4) begin
+          current_view[channel][row] = $urandom_range(0, 300);
+        end else if (pick < 7) begin
+          current_view[channel][row] = $urandom_range(301, 4095);
+        end else begin
+          current_view[channel][row] = $urandom_range(4096, 20'hFFFFF);
+        end
+      end
+    end
+  endfunction
+
+  task automatic send_view(int first, int last, int gap_percent);
+    for (int beat = first; beat <= last; beat++) begin
+      while ($urandom_range(0, 99) < gap_percent) begin
+        idle_cycle();
+      end
+      send_beat(beat);
+    end
+    idle_cycle();
+  endtask
+
+  // As at a BIST start: drain, raise bist_mode, drop smp_use_prev and test
+  // the three banks in turn.
+  task automatic test_pause();
+    drain();
+    @(negedge clk);
+    bist_mode    <= 1'b1;
+    smp_use_prev <= 1'b0;
+    use_previous  = 1'b0;
+    repeat (4) begin
+      idle_cycle();
+    end
+    for (int bank = 0; bank < 3; bank++) begin
+      @(negedge clk);
+      bist_start <= 1'b1;
+      bist_bank  <= 2'(bank);
+      idle_cycle();
+      repeat (4) begin
+        idle_cycle();
+      end
+      if (bist_done !== 1'b0) begin
+        errors++;
+        $display("ERROR bist_done not cleared by the start of bank %0d", bank);
+      end
+      while (bist_done !== 1'b1) begin
+        idle_cycle();
+      end
+    end
+    if ((bist_fail !== 3'd0) || ($countones(bist_signature) == 0) || $isunknown(bist_signature)) begin
+      errors++;
+      $display("ERROR BIST result fail %b signature %08x", bist_fail, bist_signature);
+    end
+    $display("BIST done at cycle %0d, signature %08x", cycle, bist_signature);
+    repeat (4) begin
+      idle_cycle();
+    end
+    @(negedge clk);
+    bist_mode <= 1'b0;
+    repeat (4) begin
+      idle_cycle();
+    end
+  endtask
+
+  // ==========================================================================
+  // Test sequence
+  // ==========================================================================
+
+  initial begin
+    part   = 1;
+    broken = 0;
+    void'($value$plusargs("part=%d", part));
+    void'($value$plusargs("break=%d", broken));
+    void'($value$plusargs("period_ns=%f", period_ns));
+
+    errors        = 0;
+    checked       = 0;
+    worst_latency = 0;
+    class_seen    = '{0, 0, 0};
+    pushed        = 0;
+    discarded     = 0;
+    register_defaults();
+
+    cfg_part_id    = 2'(part);
+    smp_valid      = 1'b0;
+    smp_beat       = 12'd0;
+    smp_data       = 20'd0;
+    smp_border     = 20'd0;
+    smp_view_start = 1'b0;
+    smp_use_prev   = 1'b0;
+    cfg_valid      = 1'b0;
+    cfg_write      = 1'b0;
+    cfg_addr       = 16'd0;
+    cfg_wdata      = 32'd0;
+    bist_mode      = 1'b0;
+    bist_start     = 1'b0;
+    bist_bank      = 2'd0;
+
+    repeat (6) begin
+      idle_cycle();
+    end
+    rst_n <= 1'b1;
+    repeat (10) begin
+      idle_cycle();
+    end
+
+    // Register path
+    config_read(ADDR_GAIN_BASE + 16 * part + 3, GAIN_RESET);
+    config_write(ADDR_NOISE_BASE + 16 * part + 5, 1234);
+    config_read(ADDR_NOISE_BASE + 16 * part + 5, 1234);
+
+    // View 1: ramp, 3x3 forced, no previous view
+    fill_ramp(2000);
+    config_write(ADDR_FORCE, 2);
+    start_view(1'b0);
+    send_view(0, 4095, 0);
+    drain();
+    $display("view 1 done at cycle %0d, %0d values", cycle, checked);
+
+    // View 2: ramp, wide forced, previous view from the banks
+    next_view();
+    fill_ramp(5000);
+    config_write(ADDR_FORCE, 3);
+    start_view(1'b1);
+    send_view(0, 4095, 0);
+    drain();
+    $display("view 2 done at cycle %0d, %0d values", cycle, checked);
+
+    // View 3: random counts by variance, gaps, mid-view writes and a BIST
+    // pause. Channel 9 row 5 (a count of 100 at beat 149) is wide under its
+    // gain at arrival and must stay so after the gain drops at beat 164.
+    next_view();
+    fill_random();
+    current_view[9][16 * part + 5] = 100;
+    config_write(ADDR_FORCE, 0);
+    config_write(ADDR_W_WIDE, 200);
+    config_write(ADDR_W_MID, 77);
+    for (int row = 0; row < 64; row++) begin
+      config_write(ADDR_NOISE_BASE + row, $urandom_range(0, 5000));
+      config_write(ADDR_GAIN_BASE + row, $urandom_range(64, 1024));
+    end
+    config_write(ADDR_NOISE_BASE + 16 * part + 5, 0);
+    config_write(ADDR_GAIN_BASE + 16 * part + 5, 12'h800);
+    start_view(1'b1);
+    send_view(0, 163, 20);
+    drain();
+    config_write(ADDR_GAIN_BASE + 16 * part + 5, 12'h100);
+    send_view(164, 1499, 20);
+    if (sample_class[9][5] != 2) begin
+      errors++;
+      $display("ERROR channel 9 row 5 has class %0d in the model", sample_class[9][5]);
+    end
+    drain();
+    config_write(ADDR_T_MID, 16'h0100);
+    config_write(ADDR_NOISE_BASE + 16 * part + 4, 50000);
+    send_view(1500, 2999, 20);
+    test_pause();
+    send_view(3000, 4095, 20);
+    drain();
+    $display("view 3 done at cycle %0d, %0d values", cycle, checked);
+
+    // View 4 aborted after 1000 beats, then view 5 without a previous view
+    next_view();
+    fill_random();
+    config_write(ADDR_FORCE, 3);
+    start_view(1'b0);
+    send_view(0, 999, 0);
+    drain();
+    fill_random();
+    start_view(1'b0);
+    send_view(0, 4095, 5);
+    drain();
+    $display("view 5 done at cycle %0d, %0d values", cycle, checked);
+
+    if (checked != 254 * 16 * 4 + 60 * 16 + (part == 0 ? 7 : 6)) begin
+      errors++;
+      $display("ERROR %0d values after view 5", checked);
+    end
+
+    // View 6 cut by a reset, then view 7 from the reset values
+    next_view();
+    fill_random();
+    start_view(1'b0);
+    send_view(0, 1000 + $urandom_range(0, 1000), 0);
+    reset_pulse();
+    config_read(ADDR_GAIN_BASE + 16 * part + 3, GAIN_RESET);
+    fill_random();
+    start_view(1'b0);
+    send_view(0, 4095, 0);
+    drain();
+    $display("view 7 done at cycle %0d, %0d values, %0d lost to the reset", cycle, checked, discarded);
+
+    repeat (10) begin
+      idle_cycle();
+    end
+
+    $display("partition %0d: %0d values checked, worst latency %0d cycles, %0d errors",
+             part, checked, worst_latency, errors);
+    $display("windows by class: %0d single, %0d 3x3, %0d wide", class_seen[0], class_seen[1], class_seen[2]);
+    if ((errors == 0) && (checked + discarded == pushed) && (expected.size() == 0)) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("UNIT FAIL");
+    end
+    $finish;
+  end
+
+endmodule
