@@ -1,0 +1,295 @@
+// ----------------------------------------------------------------------------
+// lsf_config.sv : top registers and configuration bus
+// ----------------------------------------------------------------------------
+
+module lsf_config
+  import lsf_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Control words after the drain
+  input  logic         command_valid,
+  input  logic [79:0]  command_word,
+  output logic         command_done,
+
+  // Status sources
+  input  logic         in_view,
+  input  logic         buffer_valid,
+  input  logic         abort_pulse,
+  input  logic         drop_pulse,
+  input  logic         bist_running,
+  input  logic         bist_done,
+  input  logic         bist_fail,
+  input  logic         bist_end,
+
+  // Configuration bus to the partitions
+  output logic         cfg_valid,
+  output logic         cfg_write,
+  output logic [15:0]  cfg_addr,
+  output logic [31:0]  cfg_wdata,
+  input  logic [3:0]   cfg_rvalid,
+  input  logic [127:0] cfg_rdata,
+
+  // Log table port, lane q in bit q
+  output logic [3:0]   table_valid,
+  output logic         table_write,
+  output logic [7:0]   table_addr,
+  output logic [31:0]  table_wdata,
+  input  logic [127:0] table_rdata,
+
+  // Reference through lane 0
+  output logic         ref_start,
+  output logic [19:0]  ref_count,
+  output logic [23:0]  ref_value,
+  input  logic         ref_valid,
+  input  logic [23:0]  ref_result,
+
+  // Control words to the output queue
+  output logic         ctrl_valid,
+  output logic [63:0]  ctrl_word
+);
+
+  // Cycles from the read at the partition port or the lane's table port to
+  // its data, which is taken when the count has run down to zero.
+  localparam logic [1:0] PART_READ_WAIT  = 2'd3;
+  localparam logic [1:0] TABLE_READ_WAIT = 2'd2;
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_REF,
+    STATE_READ
+  } state_t;
+
+  state_t state;
+
+  // ==========================================================================
+  // Control word fields
+  // ==========================================================================
+
+  logic [3:0]  opcode;
+  logic [15:0] address;
+  logic [15:0] tag;
+  logic [31:0] data;
+  logic        table_hit;
+  logic        top_hit;
+  logic [1:0]  lane;
+
+  assign opcode    = command_word[79:76];
+  assign address   = command_word[63:48];
+  assign tag       = command_word[47:32];
+  assign data      = command_word[31:0];
+  assign table_hit = address[15:10] == ADDR_LOG_BASE[15:10];
+  assign top_hit   = address <= ADDR_REF;
+  assign lane      = address[9:8];
+
+  // ==========================================================================
+  // Top registers
+  // ==========================================================================
+
+  logic [15:0] view_count;
+  logic [15:0] abort_count;
+  logic [15:0] drop_count;
+  logic [23:0] reference;
+  logic        tables_stale;
+  logic [5:0]  status;
+  logic [31:0] top_rdata;
+
+  assign status    = {bist_fail, bist_done, bist_running, tables_stale, buffer_valid, in_view};
+  assign ref_value = reference;
+  assign ref_count = command_word[19:0];
+
+  always_comb begin
+    case (address[2:0])
+      3'd0:    top_rdata = ID_VALUE;
+      3'd1:    top_rdata = 32'(status);
+      3'd2:    top_rdata = 32'(view_count);
+      3'd3:    top_rdata = 32'(abort_count);
+      3'd4:    top_rdata = 32'(drop_count);
+      3'd5:    top_rdata = 32'(reference);
+      default: top_rdata = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      view_count  <= 16'd0;
+      abort_count <= 16'd0;
+      drop_count  <= 16'd0;
+    end else begin
+      if (command_valid & (opcode == OP_VIEW)) begin
+        view_count <= view_count + 16'd1;
+      end
+      if (abort_pulse) begin
+        abort_count <= abort_count + 16'd1;
+      end
+      if (drop_pulse) begin
+        drop_count <= drop_count + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference <= 24'd0;
+    end else if ((state == STATE_REF) & ref_valid) begin
+      reference <= ref_result;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tables_stale <= 1'b1;
+    end else if (bist_end) begin
+      tables_stale <= 1'b1;
+    end else if (command_valid & (opcode == OP_WRITE) & table_hit) begin
+      tables_stale <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+
+  logic [31:0] part_rdata;
+  logic [31:0] lane_rdata;
+  logic [31:0] read_data;
+  logic        read_table;
+  logic [1:0]  read_wait;
+
+  always_comb begin
+    part_rdata = 32'd0;
+    for (int part = 0; part < 4; part++) begin
+      if (cfg_rvalid[part]) begin
+        part_rdata = part_rdata | cfg_rdata[32*part +: 32];
+      end
+    end
+  end
+
+  assign lane_rdata = table_rdata[32*lane +: 32];
+  assign read_data  = read_table ? lane_rdata : part_rdata;
+
+  // ==========================================================================
+  // Control word actions
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state        <= STATE_IDLE;
+      command_done <= 1'b0;
+      cfg_valid    <= 1'b0;
+      cfg_write    <= 1'b0;
+      table_valid  <= 4'd0;
+      table_write  <= 1'b0;
+      ref_start    <= 1'b0;
+      ctrl_valid   <= 1'b0;
+      read_table   <= 1'b0;
+      read_wait    <= 2'd0;
+    end else begin
+      command_done <= 1'b0;
+      cfg_valid    <= 1'b0;
+      table_valid  <= 4'd0;
+      ref_start    <= 1'b0;
+      ctrl_valid   <= 1'b0;
+
+      case (state)
+        STATE_IDLE: begin
+          if (command_valid) begin
+            case (opcode)
+              OP_VIEW: begin
+                ctrl_valid <= 1'b1;
+                ref_start  <= 1'b1;
+                state      <= STATE_REF;
+              end
+              OP_WRITE: begin
+                command_done <= 1'b1;
+                if (table_hit) begin
+                  table_valid[lane] <= 1'b1;
+                  table_write       <= 1'b1;
+                end else if (!top_hit) begin
+                  cfg_valid <= 1'b1;
+                  cfg_write <= 1'b1;
+                end
+              end
+              default: begin
+                if (top_hit) begin
+                  ctrl_valid   <= 1'b1;
+                  command_done <= 1'b1;
+                end else if (table_hit) begin
+                  table_valid[lane] <= 1'b1;
+                  table_write       <= 1'b0;
+                  read_table        <= 1'b1;
+                  read_wait         <= TABLE_READ_WAIT;
+                  state             <= STATE_READ;
+                end else begin
+                  cfg_valid  <= 1'b1;
+                  cfg_write  <= 1'b0;
+                  read_table <= 1'b0;
+                  read_wait  <= PART_READ_WAIT;
+                  state      <= STATE_READ;
+                end
+              end
+            endcase
+          end
+        end
+        STATE_REF: begin
+          if (ref_valid) begin
+            command_done <= 1'b1;
+            state        <= STATE_IDLE;
+          end
+        end
+        STATE_READ: begin
+          read_wait <= read_wait - 2'd1;
+          if (read_wait == 2'd0) begin
+            ctrl_valid   <= 1'b1;
+            command_done <= 1'b1;
+            state        <= STATE_IDLE;
+          end
+        end
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Bus and word fields
+  // ==========================================================================
+
+  // Fields are loaded with each control word and held, so the spine's bus
+  // toggles only once a control word.
+  always_ff @(posedge clk) begin
+    if (command_valid) begin
+      cfg_addr    <= address;
+      cfg_wdata   <= data;
+      table_addr  <= address[7:0];
+      table_wdata <= data;
+    end
+  end
+
+  // View header (opcode 1) or read response (opcode 3)
+  logic        ctrl_response;
+  logic [15:0] ctrl_tag;
+  logic [31:0] ctrl_data;
+
+  always_ff @(posedge clk) begin
+    if (command_valid) begin
+      ctrl_response <= opcode != OP_VIEW;
+      ctrl_tag      <= tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_valid & (opcode == OP_VIEW)) begin
+      ctrl_data <= {12'd0, command_word[19:0]};
+    end else if (command_valid) begin
+      ctrl_data <= top_rdata;
+    end else if (state == STATE_READ) begin
+      ctrl_data <= read_data;
+    end
+  end
+
+  assign ctrl_word = {2'b00, ctrl_response, 1'b1, 12'd0, ctrl_tag, ctrl_data};
+
+endmodule

@@ -1,0 +1,289 @@
+// ----------------------------------------------------------------------------
+// tb_lsf_top_smoke.sv : first smoke run of the whole top
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module tb_lsf_top_smoke;
+
+  localparam int LN2 = 726817;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        in_valid = 1'b0;
+  logic        in_ready;
+  logic        in_ctrl = 1'b0;
+  logic [79:0] in_data = '0;
+  logic        out_valid;
+  logic        out_ready = 1'b1;
+  logic        out_ctrl;
+  logic [3:0]  out_keep;
+  logic [63:0] out_data;
+  logic        tck = 1'b0;
+  logic        tdo;
+  logic        trst_n = 1'b1;
+  logic [15:0] scan_out;
+
+  always #3.90625 clk = !clk;
+  always #25 tck = !tck;
+
+  lsf_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_ctrl   (in_ctrl),
+    .in_data   (in_data),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_ctrl  (out_ctrl),
+    .out_keep  (out_keep),
+    .out_data  (out_data),
+    .tck       (tck),
+    .tms       (1'b1),
+    .tdi       (1'b0),
+    .tdo       (tdo),
+    .trst_n    (trst_n),
+    .scan_en   (1'b0),
+    .test_mode (1'b0),
+    .scan_in   (16'd0),
+    .scan_out  (scan_out)
+  );
+
+  // ==========================================================================
+  // Expected arithmetic
+  // ==========================================================================
+
+  logic [31:0] table_model [256];
+  int          errors = 0;
+  int          values_per_lane = 254 * 16;
+
+  function automatic longint ln_model(input int unsigned count);
+    int     position;
+    int     normalized;
+    longint word;
+    position = 0;
+    for (int bit_index = 0; bit_index < 20; bit_index++) begin
+      if (count[bit_index]) position = bit_index;
+    end
+    normalized = (count << (19 - position)) & 32'hFFFFF;
+    word       = table_model[(normalized >> 11) & 8'hFF];
+    return longint'(position) * LN2 + (word & 32'hFFFFF) + (((word >> 20) * (normalized & 11'h7FF)) >> 11);
+  endfunction
+
+  function automatic int unsigned value_model(input int unsigned count, input longint reference);
+    longint difference;
+    if (count == 0) return 16'hFFFF;
+    difference = reference - ln_model(count);
+    if (difference <= 0) return 0;
+    difference = (difference + 128) >> 8;
+    return (difference > 16'hFFFF) ? 16'hFFFF : int'(difference);
+  endfunction
+
+  // ==========================================================================
+  // Input side
+  // ==========================================================================
+
+  task automatic send_word(input bit control, input logic [79:0] word);
+    @(negedge clk);
+    in_valid = 1'b1;
+    in_ctrl  = control;
+    in_data  = word;
+    @(posedge clk);
+    while (!in_ready) @(posedge clk);
+    @(negedge clk);
+    in_valid = 1'b0;
+    in_ctrl  = 1'b0;
+  endtask
+
+  task automatic send_write(input logic [15:0] address, input logic [31:0] data);
+    send_word(1'b1, {4'd2, 12'd0, address, 16'd0, data});
+  endtask
+
+  task automatic send_read(input logic [15:0] address, input logic [15:0] tag);
+    send_word(1'b1, {4'd3, 12'd0, address, tag, 32'd0});
+  endtask
+
+  task automatic send_view(input logic [15:0] number, input logic [19:0] reference_count);
+    send_word(1'b1, {4'd1, 28'd0, number, 12'd0, reference_count});
+  endtask
+
+  // ==========================================================================
+  // Output side
+  // ==========================================================================
+
+  logic [63:0] control_words [$];
+  int          lane_count [4];
+  int unsigned expected_flat;
+  bit          view_open = 1'b0;
+
+  always @(posedge clk) begin
+    if (out_valid && out_ready) begin
+      if (out_ctrl) begin
+        if (out_keep !== 4'hF) begin
+          $error("control word with keep %b", out_keep);
+          errors++;
+        end
+        control_words.push_back(out_data);
+      end else begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (out_keep[lane]) begin
+            lane_count[lane]++;
+            if (view_open && out_data[16*lane +: 16] !== 16'(expected_flat)) begin
+              $error("lane %0d value %h, expected %h", lane, out_data[16*lane +: 16], 16'(expected_flat));
+              errors++;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  task automatic expect_control(input logic [63:0] word, input string what);
+    int waited = 0;
+    while (control_words.size() == 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (control_words.size() == 0) begin
+      $error("%s never came", what);
+      errors++;
+    end else begin
+      automatic logic [63:0] seen = control_words.pop_front();
+      if (seen !== word) begin
+        $error("%s: %h, expected %h", what, seen, word);
+        errors++;
+      end
+    end
+  endtask
+
+  function automatic logic [63:0] response(input logic [15:0] tag, input logic [31:0] data);
+    return {4'd3, 12'd0, tag, data};
+  endfunction
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  int   low_cycles;
+  real  segment [257];
+
+  initial begin
+    // Assert the reset with an edge, so that every flop sees it
+    #1 rst_n = 1'b0;
+    trst_n = 1'b0;
+    if (!$value$plusargs("values_per_lane=%d", values_per_lane)) values_per_lane = 254 * 16;
+
+    // Reset, then in_ready must stay low for at least 8 cycles
+    repeat (6) @(posedge clk);
+    rst_n  = 1'b1;
+    trst_n = 1'b1;
+    low_cycles = 0;
+    while (!in_ready && low_cycles < 100) begin
+      @(posedge clk);
+      low_cycles++;
+    end
+    if (low_cycles < 8 || out_valid) begin
+      $error("in_ready rose %0d cycles after reset", low_cycles);
+      errors++;
+    end
+
+    // Identity and default status
+    send_read(16'h0000, 16'h0A01);
+    expect_control(response(16'h0A01, 32'h4C534601), "ID");
+    send_read(16'h0001, 16'h0A02);
+    expect_control(response(16'h0A02, 32'h04), "STATUS after reset");
+
+    // Log tables as the interface document gives them, lane q offset by q
+    for (int i = 0; i <= 256; i++) begin
+      segment[i] = $floor($ln(1.0 + real'(i) / 256.0) * 1048576.0 + 0.5);
+    end
+    for (int i = 0; i < 256; i++) begin
+      table_model[i][19:0]  = 20'(longint'(segment[i]));
+      table_model[i][31:20] = (i == 255) ? 12'(LN2 - longint'(segment[255])) : 12'(longint'(segment[i + 1] - segment[i]));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int i = 0; i < 256; i++) begin
+        send_write(16'h1000 + 16'(256 * lane + i), table_model[i]);
+      end
+    end
+    send_read(16'h1000 + 16'(256 * 2 + 77), 16'h0B01);
+    expect_control(response(16'h0B01, table_model[77]), "table read");
+    send_read(16'h0001, 16'h0B02);
+    expect_control(response(16'h0B02, 32'h00), "STATUS after table load");
+
+    // Partition registers
+    send_read(16'h0011, 16'h0C01);
+    expect_control(response(16'h0C01, 32'h0100), "T_WIDE");
+    send_write(16'h0010, 32'd0);
+    send_read(16'h0105, 16'h0C02);
+    expect_control(response(16'h0C02, 32'h0100), "GAIN[5]");
+    send_read(16'h0150, 16'h0C03);
+    expect_control(response(16'h0C03, 32'h0), "unmapped address");
+
+    // One view of a flat field, count 1000 under I0 4000
+    expected_flat = value_model(1000, ln_model(4000));
+    $display("flat field value %0d, REF %0d", expected_flat, ln_model(4000));
+    send_view(16'd7, 20'd4000);
+    expect_control({4'd1, 12'd0, 16'd7, 12'd0, 20'd4000}, "view header");
+    send_read(16'h0005, 16'h0D01);
+    expect_control(response(16'h0D01, 32'(ln_model(4000))), "REF");
+    view_open = 1'b1;
+    for (int beat = 0; beat < 4096; beat++) begin
+      send_word(1'b0, {4{20'd1000}});
+      if (beat == 165) begin
+        // READ mid-view: the drain must complete with open windows left
+        send_read(16'h0001, 16'h0E01);
+        expect_control(response(16'h0E01, 32'h01), "STATUS mid-view");
+      end
+      if (beat == 2000) begin
+        fork
+          begin
+            for (int n = 0; n < 600; n++) begin
+              @(negedge clk);
+              out_ready = ($urandom_range(0, 3) != 0) && (n < 100 || n > 300);
+            end
+            out_ready = 1'b1;
+          end
+        join_none
+      end
+    end
+    send_read(16'h0002, 16'h0E02);
+    expect_control(response(16'h0E02, 32'd1), "VIEW_COUNT");
+    send_read(16'h0001, 16'h0E03);
+    expect_control(response(16'h0E03, 32'h02), "STATUS after the view");
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_count[lane] != values_per_lane) begin
+        $error("lane %0d gave %0d values, expected %0d", lane, lane_count[lane], values_per_lane);
+        errors++;
+      end
+    end
+    view_open = 1'b0;
+
+    // Data outside a view and an unknown opcode
+    send_word(1'b0, 80'd5);
+    send_word(1'b1, {4'd9, 76'd0});
+    send_read(16'h0004, 16'h0F01);
+    expect_control(response(16'h0F01, 32'd2), "DROP_COUNT");
+
+    if (control_words.size() != 0) begin
+      $error("%0d unexpected control words", control_words.size());
+      errors++;
+    end
+    $display("lane values %0d %0d %0d %0d", lane_count[0], lane_count[1], lane_count[2], lane_count[3]);
+    if (errors == 0) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("UNIT FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #1ms;
+    $error("watchdog");
+    $display("UNIT FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
