@@ -103,9 +103,9 @@ issues.
 
 The neighborhoods are listed below. Rows and channels are those of the sample's
 window. The previous-view samples of a wide neighborhood are taken in the order
-center, row above, row below, channel before, channel after, and then the four
-corners (above-before, above-after, below-before, below-after), as many as
-WIDE_SAMPLES - 9 needs.
+center, row above (k-1), row below (k+1), channel before (c-1), channel after
+(c+1), and then the four corners (k-1 and c-1, k-1 and c+1, k+1 and c-1, k+1
+and c+1), as many as WIDE_SAMPLES - 9 needs.
 
 =========  =============  ==================================================
 Class      Samples (N)    Contents
@@ -135,14 +135,14 @@ keeps keep = N - 2 x trim samples, ranks lowpad + trim to lowpad + N - 1 - trim.
 * out = orig + ((w x (mean - orig) + 128) >>> 8), where orig is the sample
   itself, w its weight and >>> an arithmetic shift.
 
-The table below gives the constants at the planned width of 18.
+The table below gives the constants at the chosen width of 10 (section 12).
 
 =========  ===  ========  =====  ====  ======
 Class      N    lowpad    trim   keep  RECIP
 =========  ===  ========  =====  ====  ======
-single     1    8         0      1     65536
-3x3        9    4         2      5     13107
-wide       18   0         4      10    6554
+single     1    4         0      1     65536
+3x3        9    0         2      5     13107
+wide       10   0         2      6     10923
 =========  ===  ========  =====  ====  ======
 
 5 Log conversion
@@ -171,8 +171,11 @@ w (0 to 5) of channel c holds rows 3w - 1 to 3w + 1 in bits [19:0], [39:20] and
 [59:40], and lies in bank w mod 3 at address 2c + w / 3. During channel c the
 buffer reads the previous view's channel c + 1 (channels 0 and 1 during channel
 0) into a ring of four previous-view channels, and writes the current view's
-channel c - 1 from the current-view store. Channel 255 is written in the cycles
-after the view's last beat. A word is therefore read at least 16 beats before
+channel c - 1 from the current-view store. The reads of channel c + 1 are made
+at beats j = 1 and 2 of channel c (j = 1 to 4 for channels 0 and 1 during
+channel 0), and the writes of channel c - 1 at beats j = 5 and 6, two words a
+bank each. Channel 255 is written in the two cycles after the view's last
+beat. A word is therefore read at least 16 beats before
 it is overwritten. Every bank access completes before the partition reports
 ``flt_idle``, and the banks are never accessed while ``bist_mode`` is high.
 
@@ -233,7 +236,8 @@ Output register                                1
 Total                                          25
 =============================================  ======
 
-A throughput of four samples per cycle gives a view in 4096 beats. One VIEW word
+At the chosen width of 10 the sorter has seven layers in four stages, so the
+total is 23 cycles. A throughput of four samples per cycle gives a view in 4096 beats. One VIEW word
 and its drain add about 40 cycles, within the 4200 allowed.
 
 9 Clocks and resets
@@ -269,10 +273,18 @@ An MBIST_START update flips the request toggle. lsf_mbist_ctrl sees the edge in
 4. Drop ``bist_mode``, set tables_stale, bist_done and bist_fail, and release
    ``in_ready``.
 
-Each engine runs March C- (up w0, up r0w1, up r1w0, down r0w1, down r1w0,
-down r0) with the data background all zeros and all ones, and feeds every word
-read into a 32-bit signature register (polynomial 0x04C11DB7, seed all ones).
-A memory's fail flag is set on the first mismatch. The engine raises a macro's
+Each engine runs one pass of March C- (up w0, up r0w1, up r1w0, down r0w1,
+down r1w0, down r0), in which 0 and 1 stand for the all-zero and all-one
+word, so a run takes 10N + 4 cycles for N words. A memory's fail flag is set
+on the first mismatch. The 32-bit signature register is set to all ones by
+reset and by clear. In every cycle in which read data is checked it takes one
+step for each 32-bit slice of the read data, memory 0 first and bits [31:0]
+of a word before bits [63:32]. A step is s = (s << 1) XOR (0x04C11DB7 if
+s[31] was set) XOR slice. A memory not under test gives zero slices, so a
+partition engine takes six steps a read and the table engine four. A
+partition's signature covers banks 0, 1 and 2 and is cleared with bank 0. A
+run without faults gives 0x3F6FF118 in each partition and 0x91DE3D48 for the
+tables. The engine raises a macro's
 A_BIST_EN two idle cycles before its first access and drops it two idle cycles
 after its last, so no macro is accessed in the cycle before or after
 A_BIST_EN changes.
@@ -324,3 +336,26 @@ for its own rows.
 ``smp_view_start`` arrives at least three cycles before the first beat of the
 view. ``flt_valid`` pulses for every window in issue order. Values of the four
 partitions for one issue cycle arrive at the top in the same cycle.
+
+12 Sizing
+=========
+
+The width of the wide neighborhood (WIDE_SAMPLES in ``lsf_pkg``) may lie
+between 10 and 18 and is set so that a partition comes nearest 27,000 cells.
+The partition was synthesized at the slow corner for 7.8125 ns at several
+widths, with the results below.
+
+=============  ======  =========  ===================================
+WIDE_SAMPLES   Cells   Registers  Note
+=============  ======  =========  ===================================
+10             27,420  6,142      chosen
+12             29,972  6,402
+14             32,228  6,874
+18             36,863  7,613      planned width
+=============  ======  =========  ===================================
+
+The sorter (about 11,000 cells at 18 and 4,300 at 10) and the gather move
+the size most. A width of 10 comes nearest the estimate, so the wide
+neighborhood holds the 3x3 window of the current view and the center sample
+of the previous view. The remaining logic is not padded and no function is
+cut to reach the figure.

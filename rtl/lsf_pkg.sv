@@ -5,7 +5,7 @@
 package lsf_pkg;
 
   // Sizing
-  parameter int WIDE_SAMPLES = 18;
+  parameter int WIDE_SAMPLES = 10;
   parameter int SAMPLE_BITS  = 20;
   parameter int VALUE_BITS   = 16;
   parameter int WEIGHT_BITS  = 9;
