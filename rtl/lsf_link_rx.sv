@@ -48,7 +48,9 @@ module lsf_link_rx
 
   // A beat shows in flt_idle four cycles after it is accepted (input register,
   // spine register, partition input register, idle flop). The drain waits
-  // twice that long after the last acceptance before it trusts flt_idle.
+  // twice that long after the last data beat before it trusts flt_idle. A
+  // control word puts nothing into the partitions, so back-to-back control
+  // words do not wait again.
   localparam int SETTLE_CYCLES  = 8;
   localparam int STARTUP_CYCLES = 8;
 
@@ -128,7 +130,7 @@ module lsf_link_rx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= 4'd0;
-    end else if (accept) begin
+    end else if (accept_beat) begin
       settle_count <= 4'd0;
     end else if (!settle_done) begin
       settle_count <= settle_count + 4'd1;
