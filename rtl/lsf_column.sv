@@ -232,8 +232,8 @@ module lsf_column (
     end
   end
 
-  store_hazard : assert property (@(posedge clk) disable iff (!rst_n) (write_enable & window_need) == '0);
+  store_hazard : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write_enable & window_need) == '0);
 
-  queue_overflow : assert property (@(posedge clk) disable iff (!rst_n) view_start || (total <= 3'd3));
+  queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) view_start || (total <= 3'd3));
 
 endmodule

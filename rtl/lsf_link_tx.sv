@@ -166,7 +166,7 @@ module lsf_link_tx
   // ==========================================================================
 
   // Control words are only made after a drain, so they never meet a value.
-  assert property (@(posedge clk) disable iff (!rst_n) !(ctrl_valid && (|value_valid)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && !queue_pop && fill == 6'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ctrl_valid && (|value_valid)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push && !queue_pop && fill == 6'(DEPTH)));
 
 endmodule

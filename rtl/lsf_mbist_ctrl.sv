@@ -188,32 +188,32 @@ module lsf_mbist_ctrl (
   // ==========================================================================
 
   // Starts only in BIST mode, after at least two idle cycles
-  start_after_idle : assert property (@(posedge clk) disable iff (!rst_n)
+  start_after_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bist_start |-> bist_mode && $past(bist_mode) && $past(bist_mode, 2));
 
-  start_bank_range : assert property (@(posedge clk) disable iff (!rst_n)
+  start_bank_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bist_start |-> bist_bank <= LAST_BANK);
 
-  tables_with_bank_zero : assert property (@(posedge clk) disable iff (!rst_n)
+  tables_with_bank_zero : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     table_start |-> bist_start && bist_bank == 2'd0);
 
   // A new phase starts only from entry or after the previous phase has ended
   // in every partition and the table engine. One bank a partition and the
   // four tables are therefore the most that run at once, eight macros.
-  start_after_phase : assert property (@(posedge clk) disable iff (!rst_n)
+  start_after_phase : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bist_start |-> $past(state == ENTER) || $past(state == BANK_WAIT && all_done));
 
-  no_start_while_running : assert property (@(posedge clk) disable iff (!rst_n)
+  no_start_while_running : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bist_start && bist_bank != 2'd0 |-> all_done);
 
   // BIST mode ends at least two idle cycles after the last done
-  leave_after_idle : assert property (@(posedge clk) disable iff (!rst_n)
+  leave_after_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $fell(bist_mode) |-> $past(all_done) && $past(all_done, 2) && $past(all_done, 3));
 
-  mode_after_drain : assert property (@(posedge clk) disable iff (!rst_n)
+  mode_after_drain : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $rose(bist_mode) |-> $past(drained) && $past(drain_request));
 
-  results_held : assert property (@(posedge clk) disable iff (!rst_n)
+  results_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     done && $past(done) |-> $stable(fail) && $stable(signature));
 
 endmodule

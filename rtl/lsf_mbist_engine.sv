@@ -220,10 +220,10 @@ module lsf_mbist_engine #(
   // Assertions
   // ==========================================================================
 
-  start_when_idle : assert property (@(posedge clk) disable iff (!rst_n)
+  start_when_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start |-> state == IDLE);
 
-  access_only_enabled : assert property (@(posedge clk) disable iff (!rst_n)
+  access_only_enabled : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     mem_men |-> (mem_bist_en != '0) && $past(mem_bist_en != '0, 2));
 
 endmodule

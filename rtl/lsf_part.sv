@@ -432,6 +432,6 @@ module lsf_part
     end
   end
 
-  pipe_overflow : assert property (@(posedge clk) disable iff (!reset_n) !((pipe_pending == 4'd15) && gather_valid));
+  pipe_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !((pipe_pending == 4'd15) && gather_valid));
 
 endmodule

@@ -205,10 +205,10 @@ module lsf_view_buffer (
   // Checks
   // ==========================================================================
 
-  ring_hazard : assert property (@(posedge clk) disable iff (!rst_n) (capture_mask & window_need) == '0);
+  ring_hazard : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (capture_mask & window_need) == '0);
 
-  bist_overlap : assert property (@(posedge clk) disable iff (!rst_n) !(access_men && (bist_enable != 3'd0)));
+  bist_overlap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(access_men && (bist_enable != 3'd0)));
 
-  access_overlap : assert property (@(posedge clk) disable iff (!rst_n) !(read_now && write_now));
+  access_overlap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_now && write_now));
 
 endmodule
