@@ -103,24 +103,28 @@ module lsf_tap
   // Instruction register
   // ==========================================================================
 
-  // Updates take effect on the rising edge that leaves Update-IR or Update-DR,
-  // half a cycle after the standard's falling edge, so that only TDO uses
-  // the falling edge.
   logic [3:0] instruction_shift;
   logic [3:0] instruction;
 
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       instruction_shift <= 4'b0001;
-      instruction       <= IR_IDCODE;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-        CAPTURE_IR:       instruction_shift <= 4'b0001;
-        SHIFT_IR:         instruction_shift <= {tdi, instruction_shift[3:1]};
-        UPDATE_IR:        instruction <= instruction_shift;
-        default:          ;
-      endcase
+    end else if (state == CAPTURE_IR) begin
+      instruction_shift <= 4'b0001;
+    end else if (state == SHIFT_IR) begin
+      instruction_shift <= {tdi, instruction_shift[3:1]};
+    end
+  end
+
+  // The update stages load on the falling edge in Update-IR and Update-DR,
+  // as IEEE 1149.1 requires.
+  always_ff @(negedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      instruction <= IR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
     end
   end
 
@@ -185,8 +189,9 @@ module lsf_tap
     end
   end
 
-  // BIST request toggle
-  always_ff @(posedge tck or negedge core_rst_n) begin
+  // The request flips on the falling edge in Update-DR, so that a trst_n
+  // arriving later in that state cannot cancel a request already made.
+  always_ff @(negedge tck or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bist_toggle <= 1'b0;
     end else if (state == UPDATE_DR && instruction == IR_MBIST_START && data_shift[0]) begin
