@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# tools.mk : command lines of synthesis, layout, simulation and equivalence
+# ----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------- synthesis
+# One run a level. The script takes its inputs from the environment.
+SYNTH_RUN  = gatesyn tools/synth.tcl
+
+# ---------------------------------------------------------------- layout
+# Each stage is one session of the router in OpenROAD's Tcl.
+LAYOUT_RUN = laypnr -exit
+
+# Pictures come from OpenROAD itself, which draws what the router can't.
+IMAGE_RUN  = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+
+# ---------------------------------------------------------------- simulation
+# $(SIM_RUN) FILELIST TOP [+PLUSARG ...], also from scripts through the
+# exported variable SIM_RUN.
+SIM_RUN    = $(CURDIR)/tools/hooks/sim.sh
+export SIM_RUN
+
+UNIT_BENCHES = $(wildcard tb/unit/tb_*.sv)
+
+$(BUILD)/unit/%.log: tb/unit/%.sv $(TOP_FILES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TOP_FILES) $< > $(@D)/$*.f
+	@$(SIM_RUN) $(@D)/$*.f $* > $@ 2>&1 || true
+	@tail -n 1 $@
+
+unit: $(UNIT_BENCHES:tb/unit/%.sv=$(BUILD)/unit/%.log)
+	@tools/hooks/unit_summary.sh $^
+
+# ---------------------------------------------------------------- planted memory fault
+planted-fault:
+	THREADS=$(THREADS) scripts/planted_fault.sh
+
+# ---------------------------------------------------------------- equivalence
+# The last netlist of the flow against the RTL.
+EQUIV_RUN  = tools/hooks/equiv.sh
+
+.PHONY: unit planted-fault
