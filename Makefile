@@ -1,0 +1,188 @@
+# ----------------------------------------------------------------------------
+# Makefile : synthesis, layout and checks of the partition and the top
+# ----------------------------------------------------------------------------
+
+BUILD     := build
+THREADS   ?= 4
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export PDK_ROOT FLOW_HOME THREADS
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all lsf_part lsf_top ci lock check-floorplan FORCE
+
+all: lsf_part lsf_top
+
+# ---------------------------------------------------------------- sources
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+TOP_FILES  := $(call json_files,design.json)
+PART_FILES := $(call json_files,designs/lsf_part.json)
+PART_ONLY  := $(filter-out rtl/lsf_pkg.sv rtl/lsf_clock_gate.sv rtl/lsf_reset_sync.sv rtl/lsf_mbist_engine.sv,$(PART_FILES))
+HEADERS    := $(wildcard rtl/*.svh)
+
+# ---------------------------------------------------------------- views
+SRAM_WIDE   := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_TABLE  := RM_IHPSG13_1P_256x32_c2_bm_bist
+STD_LEFS    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SLOW_LIB    := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+PART_VIEWS  := $(BUILD)/lsf_part/views
+PART_LEF    := $(PART_VIEWS)/lsf_part.lef
+PART_LIBS   := $(PART_VIEWS)/lsf_part_slow.lib $(PART_VIEWS)/lsf_part_typ.lib $(PART_VIEWS)/lsf_part_fast.lib
+
+# Per level: synthesis sources, macro views and the picture's LEFs
+lsf_part_SYNTH_FILES := $(PART_FILES)
+lsf_part_MACRO_LEFS  := $(KIT)/sg13g2_sram/lef/$(SRAM_WIDE).lef
+lsf_part_MACRO_LIBS  := $(KIT)/sg13g2_sram/lib/$(SRAM_WIDE)_slow_1p08V_125C.lib
+
+lsf_top_SYNTH_FILES  := $(filter-out $(PART_ONLY),$(TOP_FILES))
+lsf_top_MACRO_LEFS   := $(KIT)/sg13g2_sram/lef/$(SRAM_TABLE).lef $(CURDIR)/$(PART_LEF)
+lsf_top_MACRO_LIBS   := $(KIT)/sg13g2_sram/lib/$(SRAM_TABLE)_slow_1p08V_125C.lib $(CURDIR)/$(PART_VIEWS)/lsf_part_slow.lib
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------- synthesis
+# Synthesis reruns only when the content of its inputs changes. The key holds
+# a hash of them and is rewritten only when that hash moves.
+synth_inputs = $($(1)_SYNTH_FILES) $(HEADERS) tools/synth.tcl constraints/$(1).func.sdc $($(1)_MACRO_LIBS)
+
+$(BUILD)/%/synth.key: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(call synth_inputs,$*) | sed 's|$(CURDIR)/||' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/lsf_top/synth.key: $(PART_VIEWS)/lsf_part_slow.lib
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.key
+	DESIGN=$* OUT_DIR=$(CURDIR)/$(@D) \
+	TECH_LEF=$(word 1,$(STD_LEFS)) SC_LEF=$(word 2,$(STD_LEFS)) SLOW_LIB=$(SLOW_LIB) \
+	MACRO_LEFS="$($*_MACRO_LEFS)" MACRO_SLOW_LIBS="$($*_MACRO_LIBS)" \
+	RTL_FILES="$(addprefix $(CURDIR)/,$($*_SYNTH_FILES))" INCLUDE_DIR=$(CURDIR)/rtl \
+	SDC=$(CURDIR)/constraints/$*.func.sdc SDC_SOURCE_DIR=/opt/signoff \
+	$(call timed,$(@D)/synth) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || (tail -n 20 $(@D)/synth.log; exit 1)
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/synth.log
+
+# ---------------------------------------------------------------- layout stages
+# Each stage reads the database of the one before and writes its own, so a
+# run restarts from the first stage whose inputs changed.
+timed = /usr/bin/time -f '%e' -o $(1).seconds
+
+layout = DESIGN=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) SDC=$(CURDIR)/constraints/$(1).func.sdc FLOW_DIR=$(CURDIR)/flow \
+	$(call timed,$(BUILD)/$(1)/$(3)) $(LAYOUT_RUN) $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
+	|| (tail -n 20 $(BUILD)/$(1)/$(3).log; exit 1)
+
+FLOW_COMMON := flow/common/setup.tcl flow/common/report.tcl flow/common/scan.tcl
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/synth.v constraints/%.func.sdc $(FLOW_COMMON) flow/%/setup.tcl flow/%/floorplan.tcl flow/%/pdn.tcl
+	$(call layout,$*,flow/$*/floorplan.tcl,2_floorplan)
+
+$(BUILD)/%/3_scan.odb: $(BUILD)/%/2_floorplan.odb flow/common/swap.tcl
+	$(call layout,$*,flow/common/swap.tcl,3_scan)
+
+$(BUILD)/%/4_place.odb: $(BUILD)/%/3_scan.odb flow/%/place.tcl
+	$(call layout,$*,flow/$*/place.tcl,4_place)
+	@cat $(BUILD)/$*/reports/4_place.rpt
+
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb flow/%/clock.tcl
+	CORNERS="slow fast" $(call layout,$*,flow/$*/clock.tcl,5_cts)
+	@cat $(BUILD)/$*/reports/5_cts.rpt
+
+$(BUILD)/lsf_top/2_floorplan.odb: $(PART_LEF) $(PART_VIEWS)/lsf_part_slow.lib
+
+# ---------------------------------------------------------------- partition views
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock-to-output.
+$(PART_VIEWS)/lsf_part_%.lib: $(BUILD)/lsf_part/5_cts.odb flow/common/views.tcl
+	@mkdir -p $(@D)
+	CORNER=$* $(call layout,lsf_part,flow/common/views.tcl,views_$*)
+
+$(PART_LEF): $(PART_VIEWS)/lsf_part_slow.lib
+
+# ---------------------------------------------------------------- pictures
+lsf_part_IMAGE_LEFS := $(lsf_part_MACRO_LEFS)
+lsf_top_IMAGE_LEFS  := $(lsf_top_MACRO_LEFS)
+
+$(BUILD)/%/placed.png: $(BUILD)/%/4_place.odb flow/common/image.tcl
+	IMAGE_LEFS="$($*_IMAGE_LEFS)" IMAGE_DEF=$(BUILD)/$*/4_place.def IMAGE_PNG=$@ \
+	$(IMAGE_RUN) flow/common/image.tcl > $(BUILD)/$*/image.log 2>&1 || (tail -n 20 $(BUILD)/$*/image.log; exit 1)
+
+# ---------------------------------------------------------------- early sign-off
+$(BUILD)/%/early.verdict: $(BUILD)/%/4_place.odb signoff/%.toml $(wildcard signoff/*.limits.toml) constraints/%.func.sdc constraints/%.shift.sdc constraints/%.mbist.sdc
+	rm -rf $(BUILD)/signoff-early/$*
+	signoff run signoff/$*.toml --early $(BUILD)/$*/4_place.def --out $(BUILD)/signoff-early/$* > $(BUILD)/$*/early.log 2>&1; \
+	status=$$?; tail -n 1 $(BUILD)/$*/early.log; tail -n 1 $(BUILD)/$*/early.log > $@; exit $$status
+
+# ---------------------------------------------------------------- levels
+define level_targets
+$(1)-synth:     $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-scan:      $(BUILD)/$(1)/3_scan.odb
+$(1)-place:     $(BUILD)/$(1)/4_place.odb
+$(1)-clock:     $(BUILD)/$(1)/5_cts.odb
+$(1)-image:     $(BUILD)/$(1)/placed.png
+$(1)-early:     $(BUILD)/$(1)/early.verdict
+$(1)-equiv:     $(BUILD)/$(1)/5_cts.odb
+	DESIGN=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
+	RTL_FILES="$$(addprefix $(CURDIR)/,$$($(1)_SYNTH_FILES))" INCLUDE_DIR=$(CURDIR)/rtl \
+	$(EQUIV_RUN) 5_cts
+$(1): $(1)-place $(1)-image $(1)-early
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-place $(1)-clock $(1)-image $(1)-early $(1)-equiv
+endef
+$(eval $(call level_targets,lsf_part))
+$(eval $(call level_targets,lsf_top))
+
+lsf_part-views: $(PART_LEF) $(PART_LIBS)
+.PHONY: lsf_part-views
+
+# ---------------------------------------------------------------- checks
+lock:
+	signoff lock
+
+check-floorplan: $(BUILD)/lsf_part/4_place.odb $(BUILD)/lsf_top/4_place.odb
+	python3 scripts/check_floorplan.py lsf_part
+	python3 scripts/check_floorplan.py lsf_top
+
+# ---------------------------------------------------------------- continuous integration
+# Every step runs, so that one failure does not hide the others.
+CI_STEPS := ci-lock ci-function ci-lsf_part ci-lsf_top ci-equiv ci-floorplan ci-slack
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-lock:
+	signoff lock
+
+ci-function:
+	signoff run signoff/lsf_part.toml --only design --out $(BUILD)/signoff-ci/lsf_part
+	signoff run signoff/lsf_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci/lsf_top
+
+ci-lsf_part: lsf_part lsf_part-views lsf_part-clock
+ci-lsf_top: ci-lsf_part lsf_top lsf_top-clock
+ci-equiv: ci-lsf_top lsf_part-equiv lsf_top-equiv
+ci-floorplan: ci-lsf_top check-floorplan
+
+# Negative setup or hold slack after the clock tree fails unless
+# signoff/pending lists LEVEL_clock_slack.
+ci-slack: ci-lsf_top
+	@for level in lsf_part lsf_top; do \
+	    report=$(BUILD)/$$level/reports/5_cts.rpt; \
+	    setup=$$(awk '$$1 == "wns_ns" { print $$2 }' $$report); \
+	    hold=$$(awk '$$1 == "hold_wns_ns" { print $$2 }' $$report); \
+	    echo "$$level: setup $$setup ns, hold $$hold ns after the clock tree"; \
+	    if awk -v s="$$setup" -v h="$$hold" 'BEGIN { exit !(s == "" || h == "" || s < 0 || h < 0) }' \
+	        && ! grep -qs "^$${level}_clock_slack " signoff/pending; then \
+	        echo "$$level: negative or missing slack is not in signoff/pending"; exit 1; \
+	    fi; \
+	done
+
+.PHONY: ci-lock ci-function ci-lsf_part ci-lsf_top ci-equiv ci-floorplan ci-slack
+
+FORCE:

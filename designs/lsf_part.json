@@ -1,0 +1,79 @@
+{
+  "top": "lsf_part",
+  "files": [
+    "rtl/lsf_pkg.sv",
+    "rtl/lsf_clock_gate.sv",
+    "rtl/lsf_reset_sync.sv",
+    "rtl/lsf_sram_512x64.sv",
+    "rtl/lsf_mbist_engine.sv",
+    "rtl/lsf_column.sv",
+    "rtl/lsf_variance.sv",
+    "rtl/lsf_view_buffer.sv",
+    "rtl/lsf_window.sv",
+    "rtl/lsf_sorter.sv",
+    "rtl/lsf_trim_mean.sv",
+    "rtl/lsf_blend.sv",
+    "rtl/lsf_part_config.sv",
+    "rtl/lsf_part.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "tb_lsf_top",
+    "files": [
+      "rtl/lsf_sync.sv",
+      "rtl/lsf_sram_256x32.sv",
+      "rtl/lsf_link_rx.sv",
+      "rtl/lsf_distribute.sv",
+      "rtl/lsf_config.sv",
+      "rtl/lsf_log.sv",
+      "rtl/lsf_link_tx.sv",
+      "rtl/lsf_tap.sv",
+      "rtl/lsf_mbist_ctrl.sv",
+      "rtl/lsf_top.sv",
+      "tb/tb_lsf_top.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/lsf_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lsf_part.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,281 @@
+=================================
+Jewelweed-LSF implementation
+=================================
+
+Jewelweed-LSF is laid out in IHP SG13G2 as a top level with four copies of
+one hardened partition. Each level is synthesized, floorplanned, given its
+power grid, scan-inserted and placed by its own scripts under ``flow/``,
+driven by the Makefile. The sizes below are derived from the synthesized
+netlists of the current RTL (``WIDE_SAMPLES`` = 10) and are recomputed by the
+floorplan scripts at every run, so a change of the RTL moves the outlines.
+All timing figures are at the slow corner (1.08 V, 125 C).
+
+1 Partition outline
+===================
+
+The partition holds its standard cells in rows beside a stack of three
+512x64 banks. Utilization counts the cell area over the core area less the
+banks, their halos and the channel, and is set to 58%, the high end for
+wire-bound logic. Every flop is replaced by its scan twin after the
+floorplan, so the outline is sized for the scan flops. The table below
+gives the derivation.
+
+=====================================  ==================  ==================
+Quantity                               Value               Source
+=====================================  ==================  ==================
+Synthesized cells, registers           27,481, 6,142       synthesis
+Standard-cell area as synthesized      505,002 um2         synthesis
+Area with scan flops                   594,376 um2         +14.6 um2 a flop
+Rows at 58% utilization                1,024,786 um2       area / 0.58
+Bank (RM_IHPSG13_1P_512x64)            784.48 x 191.34 um  kit LEF
+Stack with halos and channel           824.48 x 774.02 um  section 2
+Stack area, unavailable                638,164 um2
+Core                                   1629.60 x 1020.60   rows + stack
+Die (core + 7.68 and 7.56 um margins)  1644.96 x 1035.72
+Utilization of the free rows           58.0%               check at placement
+=====================================  ==================  ==================
+
+The core height is not free. It is chosen so that the die of section 3,
+built from two partitions side by side and two above each other around a
+spine of 400 um, comes out at the 4:3 aspect ratio. The floorplan script
+finds that height by bisection, rounds it up to whole rows (3.78 um) and
+then sets the width from the row area.
+
+2 Bank stack and pins
+=====================
+
+The three banks are stacked at the west edge of the partition. From the
+north edge (away from the spine) the first bank faces south and the second
+faces north across one shared channel of 120 um, and the third faces the
+spine. The read data of the first two banks leaves through that channel to
+the logic east of the stack, and the third bank's pins face the band of rows
+below it. The table below gives the stack's dimensions.
+
+=========================  ========  ======================================
+Item                       Value     Reason
+=========================  ========  ======================================
+Halo around each bank      40 um     a 40 um channel at a 20 um halo failed
+                                     global routing in the kit's notes
+Shared channel             120 um    two banks' 150 pins each, with
+                                     about 128 usable tracks a side
+Gap, lower two banks       40 um     backs facing, straps only
+Stack width                824.48    bank plus one east halo
+Stack height               774.02    40 + 3 x 191.34 + 40 + 120
+=========================  ========  ======================================
+
+Rows are removed under the halos. The stack, channel included, carries a
+soft placement blockage, so that global placement leaves the channel to the
+banks' wires while repair can still place the buffers that the long read
+nets need there. The floorplan check allows cells on at most 25% of the
+channel's rows.
+
+Every pin of the partition lies on its spine edge (south in orientation N),
+on Metal4. The ``smp_`` pins lie in the west 400 um and the ``flt_`` pins in
+the east 400 um, so that data flows west to east as on the spine. The other
+pins are placed freely along the same edge.
+
+3 Die and spine
+===============
+
+The die is built from the partitions' abstract. Two partitions side by side
+across a channel of 40 um set the core width, the 4:3 aspect ratio sets the
+height, and what the partitions leave between the north and south rows is
+the spine. The table below gives the figures.
+
+===================================  ==========================
+Item                                 Value
+===================================  ==========================
+Margin for ring and pins, each side  60.48 um
+Core                                 3330.24 x 2468.34 um
+Die                                  3451.20 x 2589.30 um (1.333)
+Channel between west and east        40 um
+Spine height                         396.90 um
+Spine utilization as placed          38%
+===================================  ==========================
+
+``u_part0`` and ``u_part1`` lie north of the spine in orientation N,
+``u_part2`` and ``u_part3`` south of it in FS, so that every partition's pin
+edge faces the spine. Rows exist only in the spine, and the channel between
+the partitions carries wires and straps. The four log tables form a block of
+two by two at the spine's east end. The north pair faces south and the south
+pair north, across a lane of about 119 um that holds the log logic, with 20 um
+to the partitions' edges for their ``flt_`` wires. Input pins, ``clk`` and
+``rst_n`` lie on the west edge within the spine, output pins on the east edge
+within the spine, and the test pins on the south edge within 80 um of the
+channel's mouth.
+
+4 Port budgets
+==============
+
+A partition port is registered inside the partition, so its path in the
+partition is a buffer and a short wire. The spine's path to or from it
+crosses up to about 1.7 mm of the top level. The period is therefore split
+so that the top keeps 4.70 ns and the partition 3.11 ns, measured from the
+mean clock arrival at each level's registers. The table below gives every
+budget. The partition's budgets are its own limits and stand in its
+sign-off configuration.
+
+============================  ======  ============  ============  ===========
+Ports                         Level   Mode          Input, max    Output, max
+============================  ======  ============  ============  ===========
+``in_*``                      top     func, mbist   3.10 ns       3.10 ns
+``out_*``                     top     func, mbist   3.90 ns       3.90 ns
+test pins, ``scan_*``         top     all           45% of clock  45% of clock
+data ports                    top     shift         22.5 ns       22.5 ns
+spine ports                   part    all           4.70 ns       4.70 ns
+``scan_*``                    part    func, mbist   3.52 ns       3.52 ns
+``scan_*``                    part    shift         25.0 ns       25.0 ns
+============================  ======  ============  ============  ===========
+
+The partition's scan ports get half the shift period, which is the top's
+45% plus 2.5 ns for the wire from the south pins up the channel. Every
+minimum delay is 0. ``rst_n`` and ``trst_n`` are asynchronous and bounded by
+one period of their own clock, and each direction between ``clk`` and
+``tck`` is bounded by one core period, since every such signal passes a
+synchronizer or is held behind a synchronized flag. Inputs are driven by
+``sg13g2_buf_4`` and outputs load 20 fF.
+
+5 Clocking
+==========
+
+``clk`` enters at the west pin and is distributed along the spine, where it
+feeds the top's registers, the log tables and the four partition clock pins.
+The partitions' pins are driven early by the partitions' insertion delay,
+which their timing models carry, since they are written after the
+partition's own clock tree.
+``tck`` has its own small tree at the top. Skew within a level is held under
+150 ps. The clock tree may have no cluster of more than 8 sinks, since the
+kit's Liberty limits every driver to a fanout of 8.
+
+A bank's read takes up to 6.9 ns of the 7.81 ns period at the slow corner
+with the load of its capture flop, while its address and data inputs have
+1 ns and more to spare. The banks are therefore clocked 1.3 ns before the
+partition's registers. Placement is timed with that advance. The clock tree
+stage builds it by taking the bank clock pins off the tree and giving each
+bank a buffer of its own, fed from the clock port ahead of the tree.
+The scan shift runs ``clk`` at 50 ns.
+
+6 Power grid
+============
+
+The partition has Metal1 rails, TopMetal1 straps that run the full height
+and are its supply pins, and Metal5 straps over the banks that cross the
+banks' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). Metal5 runs
+parallel to the rails, so the rails join the TopMetal1 straps by via
+stacks. The top has a core ring on TopMetal1 and TopMetal2, TopMetal2 straps
+over the whole die that join the partitions' TopMetal1 pins by vias alone,
+TopMetal1 straps in the spine and channel, Metal5 straps over the log tables
+and Metal1 rails. The table below gives the widths and pitches, the pitch
+being that of one VDD and VSS pair.
+
+=====================  ======  ============  ======  =========
+Layer                  Level   Use           Width   Pitch
+=====================  ======  ============  ======  =========
+Metal1                 both    rails         0.44    3.78
+Metal5                 part    over banks    2.0     30.24
+TopMetal1              part    straps, pins  6.0     40.0
+Metal5                 top     over tables   2.0     30.24
+TopMetal1              top     spine         4.0     65.6
+TopMetal2              top     whole die     10.0    30.0
+TopMetal1, TopMetal2   top     core ring     20.0    spacing 5
+=====================  ======  ============  ======  =========
+
+Current enters only at the ten taps on the north and south edges and flows
+north to south, so the drop is set by the TopMetal1 share in that direction.
+For a level fed from both edges with a uniform load, the drop at the middle
+is I x R x H / 8, with I the current per um of width, R the sheet resistance
+of TopMetal1 (0.021 ohm) divided by its share of the width, and H the core
+height. At an estimated 0.6 W for the die (0.5 A at 1.2 V, 150 uA per um),
+a share of 15% in the partitions gives about 6.5 mV, or 0.54% of the supply,
+inside the top's share of 1.0%. The TopMetal2 straps (a share of 33%) spread
+each tap's current along the edge. The power estimate assumes an activity
+of 0.2 without a workload and must be replaced by the workload's power.
+
+The table below gives the supply taps, each a 20 um pin on the ring's
+TopMetal2 side, VDD to the west of VSS.
+
+=======  ============================  =========================
+Edge     Place along the edge          x of VDD and VSS (um)
+=======  ============================  =========================
+North    1/6, 1/2, 5/6                 555, 1706, 2856 (VDD)
+South    1/4, 3/4                      843, 2568 (VDD)
+=======  ============================  =========================
+
+7 Scan
+======
+
+Synthesis maps every register to a plain flop, and the flow swaps each for
+its scan twin after the floorplan. The kit has no plain flop with a set, so
+synthesis keeps the complement in a cleared flop. After global placement
+the flops of each clock are cut into chains along a serpentine through
+bands of 60.48 um, and each chain runs from ``scan_in[i]`` to
+``scan_out[i]``. No chain ends on a synchronizer stage. The table below
+gives the chains as placed.
+
+=========  ==========  ======  =====================
+Level      Chains      Clock   Flops a chain
+=========  ==========  ======  =====================
+lsf_part   0 to 2      clk     2,047 to 2,048
+lsf_top    12 to 14    clk     1,341 to 1,342
+lsf_top    15          tck     182
+=========  ==========  ======  =====================
+
+8 Flow
+======
+
+Each stage is one session that reads the database of the stage before and
+writes its own database, DEF and netlist, so make restarts from the first
+stage whose inputs changed. Synthesis reruns only when a hash of its sources,
+script and constraints changes. The partition's abstract and its timing
+models (one corner a session, from constraints without input drivers) are
+written from its clock tree's database, and the top is built on them. The table below
+gives the targets.
+
+===========================  ==============================================
+Target                       Result
+===========================  ==============================================
+``LEVEL-synth``              ``build/LEVEL/synth.v``
+``LEVEL-floorplan``          outline, macros, pins, rows and grid
+``LEVEL-scan``               scan flops in place of plain flops
+``LEVEL-place``              global placement, chains, repair, timing report
+``LEVEL-clock``              clock tree, hold and setup repair at two corners
+``lsf_part-views``           abstract and slow, typical and fast models
+``LEVEL-image``              ``build/LEVEL/placed.png``
+``LEVEL-early``              early sign-off on the placed DEF
+``LEVEL-equiv``              placed netlist proved equal to the RTL
+``check-floorplan``          placed levels against sections 1 to 7
+``ci``                       every check above, with a verdict line
+===========================  ==============================================
+
+9 Results
+=========
+
+The results below come from placement and from the clock tree stage, with
+wires estimated from the placement. Placement is timed at the slow corner
+with ideal clocks, the banks taken as clocked 1.3 ns early (section 5). The
+clock tree stage is timed at the slow and fast corners with propagated
+clocks, after setup repair and hold repair to a margin of 0.1 ns. No
+routing or extraction has been run, so the figures are estimates.
+
+==============================  ============  ============
+Figure                          lsf_part      lsf_top
+==============================  ============  ============
+Cells as placed                 31,654        17,574
+Cell area as placed             627,675 um2   390,640 um2
+Utilization of the free rows    61.2%         38.3%
+Setup slack, placed             +0.559 ns     +0.473 ns
+Cells after the clock tree      34,463        19,509
+Setup slack, clock tree         +0.234 ns     +0.104 ns
+Hold slack, clock tree          +0.100 ns     +0.100 ns
+Total negative slack            0             0
+Slew, load and fanout misses    0             0
+Equivalence with the RTL        proved        proved
+==============================  ============  ============
+
+The bank buffers of the clock tree stage clock the banks 0.8 to 1.1 ns ahead
+of the partition's registers, against the 1.3 ns that placement assumed,
+and timing repair made up the difference. A trial global route of the
+partition after the clock tree, with the layer adjustments of 0.65 on
+Metal2, 0.5 on Metal3 and 0.15 above, finished with 1,682 gcell edges over
+their adjusted capacity and none over the full one, at estimated slacks of
++0.04 ns (setup) and -0.02 ns (hold).

@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# clock.tcl : partition clock tree, bank advance and timing repair
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+load_stage 4_place
+set_routing_layers -signal $min_layer-$max_layer
+
+# ---------------------------------------------------------------- banks off the tree
+# The banks are hung on the clock port, ahead of the tree, so that they are
+# clocked early by the registers' insertion delay. Their read data has no
+# time to spare and their inputs have.
+set bank_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_master} continue
+    foreach pin {A_CLK A_BIST_CLK} {
+        set iterm [$inst findITerm $pin]
+        lappend bank_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+
+# ---------------------------------------------------------------- tree
+# The kit limits every driver to a fanout of 8, the tree's leaves too.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
+
+# Each bank gets one buffer of its own at its clock pins, fed from the port.
+set block [ord::get_db_block]
+set clock_port_net [[$block findBTerm clk] getNet]
+foreach {clock bist_clock} $bank_clock_pins {
+    set bank [$clock getInst]
+    set name [string map {. _ [ _ ] _} [$bank getName]]_clock
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_port_net
+    [$buffer findITerm X] connect $net
+    $clock connect $net
+    $bist_clock connect $net
+    set pin [$clock getBBox]
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
+# ---------------------------------------------------------------- propagated timing
+# Port budgets follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- repair
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- results
+estimate_parasitics -placement
+save_stage 5_cts
+report_stage 5_cts
+tee -quiet -file $reports/5_cts.skew {report_clock_skew}

@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : partition settings by stage
+# ----------------------------------------------------------------------------
+
+set design       lsf_part
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist}
+set block_views  {}
+
+source $env(FLOW_DIR)/common/setup.tcl
+source $env(FLOW_DIR)/common/report.tcl
+source $env(FLOW_DIR)/common/scan.tcl
+
+# ---------------------------------------------------------------- floorplan
+set utilization     0.58
+set die_aspect      [expr {4.0 / 3.0}]
+set spine_height    400.0
+set die_margin      60.48
+set part_channel    40.0
+set margin_x        7.68
+set margin_y        7.56
+set bank_master     RM_IHPSG13_1P_512x64_c2_bm_bist
+set bank_halo       40.0
+set bank_channel    120.0
+set pin_layer_h     Metal3
+set pin_layer_v     Metal4
+set sample_pins     {smp_*}
+set filtered_pins   {flt_*}
+set pin_end_length  400.0
+
+# ---------------------------------------------------------------- power grid
+set rail_width      0.44
+set m5_width        2.0
+set m5_pitch        30.24
+set tm1_width       6.0
+set tm1_pitch       40.0
+
+# ---------------------------------------------------------------- scan
+set scan_chains     {0 1 2}
+set scan_band       60.48
+
+# ---------------------------------------------------------------- placement
+set min_layer       Metal2
+set max_layer       Metal5
+set place_density   0.66
+set bank_clock_advance 1.3
+
+# ---------------------------------------------------------------- clock tree
+set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer      sg13g2_buf_16
+set clock_cluster_size     8
+set clock_cluster_diameter 60
+set hold_margin            0.1

@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# place.tcl : top placement, scan stitch and repair
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+load_stage 3_scan
+set_routing_layers -signal $min_layer-$max_layer
+
+# ---------------------------------------------------------------- global placement
+global_placement -density $place_density -skip_io -timing_driven -routability_driven
+
+# ---------------------------------------------------------------- scan chains
+# The top's own flops form chains by clock, three on clk and one on tck.
+stitch_scan_chains clk $scan_chains $scan_band
+stitch_scan_chains tck $test_chains $scan_band
+global_placement -density $place_density -skip_io -incremental
+
+# ---------------------------------------------------------------- repair
+repair_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------- supplies
+# Every cell must sit on a grid that is joined to the level's supply pins.
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $reports/4_place.$net.grid
+}
+
+# ---------------------------------------------------------------- results
+estimate_parasitics -placement
+save_stage 4_place
+report_stage 4_place

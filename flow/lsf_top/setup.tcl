@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : top-level settings by stage
+# ----------------------------------------------------------------------------
+
+set design       lsf_top
+set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist}
+set block_views  [list [list $env(BUILD_DIR)/../lsf_part/views/lsf_part.lef $env(BUILD_DIR)/../lsf_part/views/lsf_part_@.lib]]
+
+source $env(FLOW_DIR)/common/setup.tcl
+source $env(FLOW_DIR)/common/report.tcl
+source $env(FLOW_DIR)/common/scan.tcl
+
+# ---------------------------------------------------------------- floorplan
+set die_aspect      [expr {4.0 / 3.0}]
+set die_margin      60.48
+set part_master     lsf_part
+set part_channel    40.0
+set macro_halo      10.0
+set table_master    RM_IHPSG13_1P_256x32_c2_bm_bist
+set table_halo      20.0
+set table_gap       40.0
+set pin_layer_h     Metal3
+set pin_layer_v     Metal4
+set west_pins       {in_* clk rst_n}
+set east_pins       {out_*}
+set south_pins      {tck tms tdi tdo trst_n scan_en test_mode scan_in* scan_out*}
+set test_pin_span   160.0
+
+# ---------------------------------------------------------------- power grid
+set ring_width      20.0
+set ring_spacing    5.0
+set ring_offset     8.0
+set rail_width      0.44
+set m5_width        2.0
+set m5_pitch        30.24
+set tm1_width       4.0
+set tm1_pitch       65.6
+set tm2_width       10.0
+set tm2_pitch       30.0
+set tap_width       20.0
+set north_taps      {0.1667 0.5 0.8333}
+set south_taps      {0.25 0.75}
+
+# ---------------------------------------------------------------- scan
+set scan_chains     {12 13 14}
+set test_chains     {15}
+set scan_band       60.48
+
+# ---------------------------------------------------------------- placement
+set min_layer       Metal2
+set max_layer       TopMetal1
+set place_density   0.55
+
+# ---------------------------------------------------------------- clock tree
+set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer      sg13g2_buf_16
+set clock_cluster_size     8
+set clock_cluster_diameter 60
+set hold_margin            0.1

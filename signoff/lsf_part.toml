@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# lsf_part.toml : sign-off configuration of the partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/lsf_part.limits.toml"
+design = "designs/lsf_part.json"
+
+[files]
+synth = "build/lsf_part/synth.v"
+def   = "build/lsf_part/6_final.def"
+gds   = "build/lsf_part/6_final.gds"
+
+[timing]
+max_delay_ns = 50.0                 # reset bound in scan shift, one shift period
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/lsf_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lsf_part.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/lsf_part.mbist.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# The spine's registers at the top take 4.70 ns of each period and the
+# partition's port registers the rest. Scan pins get half the shift period.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+input_ns  = [0.0, 4.70]
+output_ns = [0.0, 4.70]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and are stitched by location after global placement"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "asynchronous assertion, release through the partition's own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n released while the chains shift"
