@@ -1,0 +1,27 @@
+========================
+Jewelweed-LSF run table
+========================
+
+Every run that decided something is listed below, newest last, with the
+commit whose files it used. Timing is at the slow corner (1.08 V, 125 C) with
+7.8125 ns, 250 ps setup uncertainty and 5% OCV. Placement figures use ideal
+clocks and estimated wires. Overflow and DRC stay empty until a level is
+routed. The records named in the last column give the paths and the
+decisions.
+
+===========  ========  ========  ===========  ========  =======  =======  ========  =====  ==========  =====================
+Run          Commit    Level     Stage        WNS (ns)  TNS      Hold     Overflow  DRC    Cell area   Record
+                                                                 (ns)                      (um2)
+===========  ========  ========  ===========  ========  =======  =======  ========  =====  ==========  =====================
+sizing       6a6abe6   lsf_part  synthesis    +0.17     0        none     none      none   955,309     sizing.rst
+                                 (estimate)
+place-1      e3e5a11   lsf_part  placement    +0.559    0        +0.196   none      none   627,675     placement.rst
+place-1      e3e5a11   lsf_part  clock tree   +0.234    0        +0.100   none      none   673,090     placement.rst
+place-1      e3e5a11   lsf_top   placement    +0.473    0        -0.398   none      none   390,640     placement.rst
+place-1      e3e5a11   lsf_top   clock tree   +0.104    0        +0.100   none      none   418,063     placement.rst
+===========  ========  ========  ===========  ========  =======  =======  ========  =====  ==========  =====================
+
+The synthesis area of the sizing run includes the three banks. Placement and
+clock-tree areas are standard cells only. The top's placed hold figure has
+ideal clocks against a partition timing model written after the
+partition's clock tree, so it only counts after the top's own clock tree.
