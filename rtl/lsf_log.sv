@@ -319,4 +319,15 @@ module lsf_log
 
   assign busy = flt_valid | count_valid | norm_valid | segment_valid | ln_valid | value_valid | ref_valid;
 
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The macro allows no access in the cycle before and the cycle after
+  // A_BIST_EN changes. The engine keeps its own side idle, so only the
+  // functional side is checked here.
+  bist_edge_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bist_en != $past(bist_en)) |-> !(lookup | table_valid) && !$past(lookup | table_valid));
+
+  bist_edge_idle_after : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bist_en != $past(bist_en)) |=> !(lookup | table_valid));
+
 endmodule

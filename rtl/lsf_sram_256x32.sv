@@ -38,17 +38,4 @@ module lsf_sram_256x32 (
     .A_BIST_BM   ({32{1'b1}})
   );
 
-  // Idle around A_BIST_EN changes
-  // The macro allows no access in the cycle before and the cycle after
-  // A_BIST_EN changes. The cycle before a fall is left to the BIST engine's
-  // own checks, because a core reset ends a run in mid-access by design.
-  bist_enter_idle : assert property (@(posedge clk)
-    $rose(bist_en) |-> !(men || bist_men) && !$past(men || bist_men));
-
-  bist_leave_idle : assert property (@(posedge clk)
-    $fell(bist_en) |-> !(men || bist_men));
-
-  bist_switch_idle_after : assert property (@(posedge clk)
-    (bist_en != $past(bist_en)) |=> !(men || bist_men));
-
 endmodule

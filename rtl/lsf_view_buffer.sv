@@ -211,4 +211,11 @@ module lsf_view_buffer (
 
   access_overlap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_now && write_now));
 
+  // The macro allows no access in the cycle before and the cycle after
+  // A_BIST_EN changes. The engine keeps its own side idle, so only the
+  // functional side is checked here.
+  bist_edge_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bist_enable != $past(bist_enable)) |-> !access_men && !$past(access_men));
+
+  bist_edge_idle_after : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bist_enable != $past(bist_enable)) |=> !access_men);
+
 endmodule
