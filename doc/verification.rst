@@ -1,0 +1,254 @@
+==================================
+Jewelweed-LSF verification plan
+==================================
+
+The top-level testbench ``tb_lsf_top`` drives one instance of ``lsf_top``
+(``dut``) at its ports only and checks every output word against the expected
+output of the reference model. It is written from the specification and the
+interface document, not from the RTL. One run simulates one case of
+``tests/cases`` (a ``NAME.stim`` stimulus and a ``NAME.exp`` expected list,
+whose format is given in the README of that folder). A run passes when its last
+line is ``BENCH PASS``. Any failed check prints an ``ERROR`` line with the case,
+the clk cycle and the lane, stimulus line, expected and received value where
+they apply, and the run then ends with ``BENCH FAIL``.
+
+1 Testbench
+===========
+
+1.1 Run settings
+----------------
+
+A run is selected by plusargs. The table below lists them.
+
+==================  ==========================================================
+Plusarg             Meaning
+==================  ==========================================================
+``+test=NAME``      Case to run, read from ``tests/cases/NAME.stim`` and ``.exp``
+``+seed=N``         Seed of every random choice of the run
+``+period_ns=P``    Period of ``clk``, 7.8125 ns when absent
+``+cases=DIR``      Other folder for the case files
+``+gaps=N``         Input gap rate in percent, in place of the case's own
+``+ready_high``     Holds ``out_ready`` high in any case
+``+ready_random``   Drives ``out_ready`` at random in any case
+``+trace``          Prints every accepted input and output word
+==================  ==========================================================
+
+The last five are for debugging a failing case and are not used in the runs of
+section 2. Every random choice comes from the testbench's own generators seeded
+by ``+seed``, so a run repeats exactly in either simulator.
+
+1.2 Clocks and resets
+---------------------
+
+``clk`` runs at ``+period_ns``. ``tck`` runs at 50 ns and starts at a seeded odd
+offset in picoseconds, so its edges drift against ``clk``. Every run starts
+with both resets asserted together at a random point of a ``clk`` cycle. The
+reset cases use the minimum lengths of the interface document, section 7 (4
+``clk`` and 2 ``tck`` cycles), and the other cases twice those. A reset line of
+the stimulus is placed at a random phase one to four cycles after the last word
+before it was accepted, so that values are still in flight.
+
+1.3 Input and output
+--------------------
+
+Data and control words are offered in stimulus order, and ``in_valid`` stays
+high until each word is taken. Between words the testbench inserts gaps at the
+run's gap rate, of 1 to 6 cycles and one in 25 of 20 to 79 cycles.
+``out_ready`` is either held high or driven in random bursts, high for 1 to 48
+cycles and low for 1 to 16, with one low stretch in 40 lasting 100 to 399
+cycles so that the output queue fills and ``in_ready`` must fall.
+
+1.4 Comparison
+--------------
+
+Each lane's values and the control words form separate queues, compared in the
+order of the expected list. A control word is a barrier: a value listed after a
+control word must not leave before it, and a value listed before it must not
+leave after it. At each ``rst_n`` assertion that stands for a reset barrier, the
+expected entries ahead of the barrier that have not left are counted as lost and
+skipped. Any word after its queue is exhausted is an error, and every entry
+still expected at the end of the run is reported as missing.
+
+A watchdog ends the run with an error when no word moves and no scan runs for
+30000 cycles outside a BIST run, or when the run passes 20000 cycles plus 8 for
+each stimulus line, 40000 for each BIST line and 5000 for each reset line. A run
+also stops after 1000 errors.
+
+The latency of a value is counted from the ``clk`` cycle in which its closing
+data word (the stimulus line named in the expected list) was accepted to the
+cycle in which the value is accepted at ``out_*``. The view time is counted
+from one accepted ``VIEW`` word to the next.
+
+2 Runs
+======
+
+The table below lists the runs, one for each case. The plusargs are those given
+to the testbench, with ``+period_ns`` added last. The run ``reset_min`` also
+asks the simulator for a random start state of every register and memory
+(``+verilator+rand+reset+2``).
+
+====================================  ======  =========  ==========================================  ======================
+Plusargs                              Gaps    out_ready  Content                                     Covers
+====================================  ======  =========  ==========================================  ======================
+``+test=workload +seed=1``            none    high       Four views at full rate, every sample       Throughput, latency,
+                                                         taking the wide neighborhood                DR-9, activity for
+                                                                                                     power
+``+test=random +seed=2``              20%     random     Three views of mixed counts, WRITE and      S-3, output hold and
+                                                         READ in mid-view, single and back to back   queue full
+``+test=ramp_forced +seed=3``         10%     high       Ramp views with FORCE 2 and 3, flat views   DR-1, DR-2, DR-3, S-1
+                                                         with each class forced
+``+test=control +seed=4``             20%     random     Data outside a view, unknown opcodes, VIEW  DR-4, S-2
+                                                         after 1000 beats, READ after beat 165,
+                                                         VIEW after VIEW, counter reads
+``+test=row_constants +seed=5``       10%     high       Row gain and noise writes after beat 163    DR-5
+``+test=bist_midview +seed=6``        10%     high       BIST after 2000 beats with a WRITE          DR-6, R2-2, S-4
+                                                         pending, table reload, two more views
+``+test=reset_core +seed=7``          20%     random     ``rst_n`` alone in mid-view after a BIST    DR-7, R2-1
+                                                         run, data offered through the reset
+``+test=reset_test +seed=8``          20%     random     ``trst_n`` alone in mid-view after a BIST   DR-7, R2-1
+                                                         run, TAP access right after
+``+test=reset_min +seed=9``           20%     random     Both resets at minimum length, alone and    DR-7, minimum reset
+                                                         together, in each cycle of a BIST request   lengths
+                                                         transfer
+``+test=mbist +seed=10``              none    high       One BIST run between table loads, then a    DR-6 (in_ready), DR-10
+                                                         short view                                  (run only)
+====================================  ======  =========  ==========================================  ======================
+
+The limits on latency (28 cycles) and view time (4200 cycles) are errors in
+the workload run. The latency limit is also an error in every run with
+``out_ready`` held high, input gaps included. The workload run prints the
+figures below.
+
+=========================  ==================================================
+Figure                     Meaning
+=========================  ==================================================
+``view_cycles``            Longest time between two accepted VIEW words
+``latency_cycles``         Worst latency of any value
+``workload_start_ns``      Time of the first accepted VIEW word
+``workload_end_ns``        Time of the last value, the end of the power window
+``cycles``                 Length of the run in ``clk`` cycles (every run)
+=========================  ==================================================
+
+3 Checks
+========
+
+3.1 Port rules
+--------------
+
+Every run checks the rules of the interface document in the table below, in
+every cycle from the second ``clk`` edge of the first reset on. The first edge
+is left out because, from a random start, a reset synchronizer that already
+holds 0 clears its flops only at that edge in an RTL simulation.
+
+=================================================  ===========================================
+Rule                                               Check
+=================================================  ===========================================
+No transfer while ``rst_n`` is asserted            ``in_ready`` low at every edge during
+                                                   ``rst_n`` and 0.2 ns after its assertion
+``in_ready`` low 8 cycles after ``rst_n`` release  ``in_ready`` low at the first 8 edges
+``out_valid`` low from reset to after release      ``out_valid`` low during ``rst_n`` and at
+                                                   the first edge after release
+Output held while ``out_ready`` is low             ``out_valid``, ``out_ctrl``, ``out_keep``
+                                                   and ``out_data`` unchanged
+``out_keep`` on control words                      All ones
+No unknown control outputs                         ``in_ready``, ``out_valid``, ``out_ctrl`` and
+                                                   the used bits of ``out_keep`` known
+No BIST without a request                          ``in_ready`` never low for 2000 cycles
+                                                   outside a requested run
+=================================================  ===========================================
+
+3.2 Test access port
+--------------------
+
+After the first reset each run moves the controller to Test-Logic-Reset by TMS
+and reads IDCODE (0x14C53001) without an instruction scan and again after
+loading IDCODE. It checks BYPASS and an unlisted code (0x5) as a one-bit delay,
+checks that every instruction capture ends in 01, updates MBIST_START with 0 and
+then reads MBIST_STATUS with done and running at 0. After every ``trst_n`` the
+controller is given the two ``tck`` cycles of its release synchronizer, and the
+first scan after them reads IDCODE.
+
+3.3 Memory BIST
+---------------
+
+A BIST line of the stimulus is run as follows. The testbench stops offering
+data words and requests the run by an Update-DR of MBIST_START with a 1. A
+control word on the next line is offered either at once or up to 16 cycles after
+the request, so that across seeds it is taken both before the drain and after
+the run. From 2000 cycles after the request MBIST_STATUS is polled until done is
+1 and running is 0, within 40000 cycles. The run then checks the items below.
+
+* The fail flags are 0, or not 0 where the line expects a fail.
+* ``in_ready`` was low for at least 10000 cycles in a row during the run.
+* The four partitions' signatures in MBIST_SIG are equal and known, and every
+  passing run of a case gives the same five signatures.
+
+After ``rst_n`` the status must read done 0 and running 0 once 100 cycles have
+passed. After ``trst_n`` alone the status and signatures must read as they did
+before it.
+
+3.4 Resets within a transfer
+----------------------------
+
+In the reset cases a reset line directly after a BIST line is asserted in cycle
+k of the request's transfer to ``clk``, counted in ``clk`` edges from the
+falling ``tck`` edge in Update-DR, with k stepping from 0 to 7 over the case.
+With ``rst_n`` in it no run may follow, and with ``trst_n`` alone the run must
+complete and pass. In ``reset_min`` every other reset line with ``rst_n`` is
+repeated eight times, once in each of cycles 0 to 7 of a fresh MBIST_START
+request. The request for the first of them is scanned beforehand and parked in
+Pause-DR, so that this reset meets traffic in flight, and the next word is
+offered through the last of them. No run may follow any of these requests.
+
+4 Review findings
+=================
+
+The table below shows how each finding of the design review is covered at the
+top level. Findings that the testbench cannot observe at the ports are named
+with the test that must cover them instead.
+
+======  ===================================================================
+Id      Coverage
+======  ===================================================================
+DR-1    ramp_forced, every value compared on ramps unique to each row and
+        channel with the 3x3 and wide classes forced. The slot assertion lies
+        in the column store, not in this testbench.
+DR-2    ramp_forced, second view of each ramp with the wide class forced
+DR-3    ramp_forced, flat views with each class forced
+DR-4    control, READ after beat 165 and VIEW after 1000 beats under the
+        watchdog, with output order checked against the model
+DR-5    row_constants, compared value by value
+DR-6    bist_midview (drain, ``in_ready`` low, pending WRITE, buffer and table
+        state afterwards). The macro's rule on access around A_BIST_EN is
+        inside the design and is left to the memory BIST unit tests.
+DR-7    reset_core, reset_test and reset_min, observed through MBIST_STATUS
+        and ``in_ready``. A_BIST_EN itself is not visible at the ports.
+DR-8    Not a function, covered by the partition floorplan runs
+DR-9    Latency figure of the workload run, together with slow-corner timing
+DR-10   mbist runs the BIST. The limit of eight macros at a time is an
+        assertion inside the BIST control and is not visible here.
+R2-1    reset_core and reset_test, each reset alone after one BIST run
+R2-2    bist_midview, the two views after the interrupted one
+S-1     ramp_forced, channel 254 of the second views
+S-2     control, VIEW after VIEW
+S-3     random, weight writes above 256
+S-4     bist_midview, GAIN write offered at the request
+======  ===================================================================
+
+5 Not covered
+=============
+
+The testbench does not check the following.
+
+* Any internal signal, including the macros' A_BIST_EN and the number of macros
+  under test at a time.
+* The signature values themselves, which would need a model of the March
+  sequence and signature register beyond the specification's text. Only their
+  equality across partitions and across runs is checked.
+* A BIST run that finds a fault. No case injects one.
+* The two ``tck`` cycles after ``rst_n`` release in which an MBIST_START update
+  is ignored.
+* The scan chains and ``test_mode``, which are held at 0. They are covered by
+  the scan shift simulation.
+* Throughput and latency with ``out_ready`` driven at random, where neither has
+  a limit.
