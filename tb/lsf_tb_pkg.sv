@@ -61,11 +61,17 @@ package lsf_tb_pkg;
   localparam int VIEW_DEPTH    = 1024;
 
   // Random streams
-  function automatic int unsigned next_random(inout int unsigned state);
-    state = state ^ (state << 13);
-    state = state ^ (state >> 17);
-    state = state ^ (state << 5);
-    return state;
+  localparam int STREAM_GAP    = 0;
+  localparam int STREAM_READY  = 1;
+  localparam int STREAM_PHASE  = 2;
+  localparam int STREAM_CHOICE = 3;
+
+  function automatic int unsigned next_state(input int unsigned state);
+    int unsigned value;
+    value = state ^ (state << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
   endfunction
 
   function automatic int unsigned stream_seed(input int seed, input int stream);
@@ -74,7 +80,7 @@ package lsf_tb_pkg;
     if (state == 0)
       state = 32'h1;
     for (int i = 0; i < 8; i++)
-      void'(next_random(state));
+      state = next_state(state);
     return state;
   endfunction
 

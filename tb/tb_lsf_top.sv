@@ -77,10 +77,7 @@ module tb_lsf_top;
   bit          trace;
   longint      cycle_limit;
 
-  int unsigned gap_rng;
-  int unsigned ready_rng;
-  int unsigned phase_rng;
-  int unsigned choice_rng;
+  int unsigned rng_state [4];
 
   // Vectors
   logic [87:0] stim_mem [STIM_DEPTH];
@@ -180,6 +177,11 @@ module tb_lsf_top;
     $finish;
   endtask
 
+  function automatic int unsigned next_random(input int stream);
+    rng_state[stream] = next_state(rng_state[stream]);
+    return rng_state[stream];
+  endfunction
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -212,7 +214,7 @@ module tb_lsf_top;
     end else begin
       if (ready_left == 0) begin
         int unsigned draw;
-        draw = next_random(ready_rng);
+        draw = next_random(STREAM_READY);
         if (ready_state) begin
           ready_state = 1'b0;
           if (draw % 40 == 0)
@@ -639,10 +641,10 @@ module tb_lsf_top;
   endtask
 
   task automatic send_word(input int line, input bit allow_gap);
-    if (allow_gap && gap_percent > 0 && next_random(gap_rng) % 100 < gap_percent) begin
+    if (allow_gap && gap_percent > 0 && next_random(STREAM_GAP) % 100 < gap_percent) begin
       int unsigned draw;
       int          gap;
-      draw = next_random(gap_rng);
+      draw = next_random(STREAM_GAP);
       if (draw % 25 == 0)
         gap = 20 + (draw >> 8) % 60;
       else
@@ -665,7 +667,7 @@ module tb_lsf_top;
 
   function automatic real phase_delay(input real span);
     int unsigned draw;
-    draw = next_random(phase_rng);
+    draw = next_random(STREAM_PHASE);
     return span * (0.15 + 0.7 * real'(draw % 1000) / 1000.0);
   endfunction
 
@@ -690,7 +692,7 @@ module tb_lsf_top;
   endtask
 
   task automatic place_at_random();
-    repeat (next_random(phase_rng) % 4) @(posedge clk);
+    repeat (next_random(STREAM_PHASE) % 4) @(posedge clk);
     @(posedge clk);
     #(phase_delay(period_ns));
   endtask
@@ -995,7 +997,7 @@ module tb_lsf_top;
       end
       if (control_next) begin
         int unsigned draw;
-        draw = next_random(choice_rng);
+        draw = next_random(STREAM_CHOICE);
         if (draw % 3 != 0) begin
           wait (update_count >= target);
           repeat ((draw >> 4) % 16) @(posedge clk);
@@ -1074,12 +1076,10 @@ module tb_lsf_top;
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
 
-    gap_rng = stream_seed(seed, 1);
-    ready_rng = stream_seed(seed, 2);
-    phase_rng = stream_seed(seed, 3);
-    choice_rng = stream_seed(seed, 4);
-    tck_offset_ns = real'(2 * (next_random(phase_rng) % 25000) + 1) / 1000.0;
-    transfer_slot = next_random(choice_rng) % TRANSFER_CYCLES;
+    for (int stream = 0; stream < 4; stream++)
+      rng_state[stream] = stream_seed(seed, stream + 1);
+    tck_offset_ns = real'(2 * (next_random(STREAM_PHASE) % 25000) + 1) / 1000.0;
+    transfer_slot = next_random(STREAM_CHOICE) % TRANSFER_CYCLES;
 
     workload_run = (test_name == "workload");
     reset_case = (test_name.len() >= 6 && test_name.substr(0, 5) == "reset_");
