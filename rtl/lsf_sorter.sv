@@ -36,7 +36,7 @@ module lsf_sorter #(
   logic [KEY_BITS-1:0]  layer_in   [2*STAGES][COUNT];
   logic [KEY_BITS-1:0]  layer_out  [2*STAGES][COUNT];
   logic [KEY_BITS-1:0]  stage_key  [STAGES][COUNT];
-  logic [SIDE_BITS-1:0] stage_side [STAGES];
+  logic [STAGES-1:0][SIDE_BITS-1:0] stage_side;
   logic [STAGES-1:0]    stage_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
