@@ -476,6 +476,10 @@ def case_mbist():
     case.bist(pending=(model.ADDR_NOISE_BASE, 0))
     case.read(model.ADDR_STATUS)
     case.read(model.ADDR_LOG_BASE + 3)
+
+    # A second request without a reset between must start a second run
+    case.bist(pending=(model.ADDR_NOISE_BASE + 1, 0))
+    case.read(model.ADDR_STATUS)
     case.load_tables()
     case.read(model.ADDR_STATUS)
     case.view(0xFFFFF)
