@@ -82,7 +82,8 @@ from one accepted ``VIEW`` word to the next.
 2 Runs
 ======
 
-The table below lists the runs, one for each case. The plusargs are those given
+The table below lists the runs, one for each case and a second one of the
+random case. The plusargs are those given
 to the testbench, with ``+period_ns`` added last. The run ``reset_min`` also
 asks the simulator for a random start state of every register and memory
 (``+verilator+rand+reset+2``).
@@ -110,8 +111,10 @@ Plusargs                              Gaps    out_ready  Content                
 ``+test=reset_min +seed=9``           20%     random     Both resets at minimum length, alone and    DR-7, minimum reset
                                                          together, in each cycle of a BIST request   lengths
                                                          transfer
-``+test=mbist +seed=10``              none    high       One BIST run between table loads, then a    DR-6 (in_ready), DR-10
-                                                         short view                                  (run only)
+``+test=mbist +seed=10``              none    high       Two BIST runs without a reset between,      DR-6 (in_ready), DR-10
+                                                         table loads, then a short view              (run only)
+``+test=random +seed=11``             20%     random     The random case again with other gaps and   As the first random
+                                                         ``out_ready`` bursts                        run
 ====================================  ======  =========  ==========================================  ======================
 
 The limits on latency (28 cycles) and view time (4200 cycles) are errors in
@@ -252,3 +255,30 @@ The testbench does not check the following.
   the scan shift simulation.
 * Throughput and latency with ``out_ready`` driven at random, where neither has
   a limit.
+
+6 Mutants
+=========
+
+The sign-off mutant check was run on the eleven runs at the commit that
+added the second BIST run to the mbist case. It passed both bars, and the
+survivors below are kept as known weaknesses of the tests.
+
+======  =====================================================  ==========================================
+Draw    Mutant                                                 Why no run fails
+======  =====================================================  ==========================================
+all     REF register loaded in every cycle                     The lane's result only moves when REF is
+                                                               computed, so the mutant looks equivalent
+all     BIST request toggle held at its first value            Two runs without a reset in the mbist
+                                                               case catch it in the simulator, but not
+                                                               in the check's own build (not understood)
+all     Drain settling count starting full after a beat        Needs a control word in the cycle after a
+                                                               closing data word, which gaps rarely give
+all     Toggle synchronizer without reset                      Needs a random start with the copy at 1
+control GAIN write of one row blocked or always on             No case reads back or depends on that row
+control Channel 0 write of the view buffer let through         Channel 0's write lands on unused words
+control cfg_valid asserted with every control word             A spurious access with the previous
+                                                               address has no visible effect
+control A table engine memory not enabled at start             Bit 3 of the table enables, only visible
+                                                               through the signature
+======  =====================================================  ==========================================
+
