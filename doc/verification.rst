@@ -278,7 +278,9 @@ control GAIN write of one row blocked or always on             No case reads bac
 control Channel 0 write of the view buffer let through         Channel 0's write lands on unused words
 control cfg_valid asserted with every control word             A spurious access with the previous
                                                                address has no visible effect
-control A table engine memory not enabled at start             Bit 3 of the table enables, only visible
-                                                               through the signature
+control A table engine memory not enabled at start             Caught since by the check of the
+                                                               signatures against the specification's
+                                                               values (a copy with lane 3's table left
+                                                               out fails it)
 ======  =====================================================  ==========================================
 

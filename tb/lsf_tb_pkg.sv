@@ -33,6 +33,8 @@ package lsf_tb_pkg;
   localparam logic [3:0]  IR_MBIST_START    = 4'h8;
   localparam logic [3:0]  IR_MBIST_STATUS   = 4'h9;
   localparam logic [3:0]  IR_MBIST_SIG      = 4'hA;
+  localparam logic [31:0] PART_SIGNATURE    = 32'h3F6F_F118;
+  localparam logic [31:0] TABLE_SIGNATURE   = 32'h91DE_3D48;
   localparam logic [3:0]  IR_BYPASS         = 4'hF;
   localparam logic [3:0]  IR_UNLISTED       = 4'h5;
   localparam logic [31:0] IDCODE_VALUE      = 32'h14C5_3001;

@@ -960,6 +960,9 @@ module tb_lsf_top;
     if (!expect_fail) begin
       if (sig[63:32] !== sig[31:0] || sig[95:64] !== sig[31:0] || sig[127:96] !== sig[31:0])
         fail("partition signatures differ");
+      if (sig[31:0] !== PART_SIGNATURE || sig[159:128] !== TABLE_SIGNATURE)
+        fail($sformatf("signatures 0x%08h and 0x%08h, expected 0x%08h and 0x%08h for memories without faults",
+                       sig[31:0], sig[159:128], PART_SIGNATURE, TABLE_SIGNATURE));
       if (sig_valid && bist_fail_known == 16'h0 && sig !== sig_known)
         fail($sformatf("signatures differ from the previous run: 0x%040h, was 0x%040h", sig, sig_known));
     end
