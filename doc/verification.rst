@@ -183,8 +183,9 @@ the run. From 2000 cycles after the request MBIST_STATUS is polled until done is
 
 * The fail flags are 0, or not 0 where the line expects a fail.
 * ``in_ready`` was low for at least 10000 cycles in a row during the run.
-* The four partitions' signatures in MBIST_SIG are equal and known, and every
-  passing run of a case gives the same five signatures.
+* The four partitions' signatures in MBIST_SIG equal 0x3F6FF118 and the
+  tables' 0x91DE3D48 (specification, section 10), and every passing run of a
+  case gives the same five signatures.
 
 After ``rst_n`` the status must read done 0 and running 0 once 100 cycles have
 passed. After ``trst_n`` alone the status and signatures must read as they did
@@ -245,10 +246,8 @@ The testbench does not check the following.
 
 * Any internal signal, including the macros' A_BIST_EN and the number of macros
   under test at a time.
-* The signature values themselves, which would need a model of the March
-  sequence and signature register beyond the specification's text. Only their
-  equality across partitions and across runs is checked.
-* A BIST run that finds a fault. No case injects one.
+* A BIST run that finds a fault. No case injects one; the planted-fault
+  script covers it with a faulty bank model.
 * The two ``tck`` cycles after ``rst_n`` release in which an MBIST_START update
   is ignored.
 * The scan chains and ``test_mode``, which are held at 0. They are covered by
