@@ -1250,14 +1250,18 @@ module tb_lsf_top;
     int trst_cycles;
     rst_cycles = reset_case ? RST_MIN_CYCLES : 2 * RST_MIN_CYCLES;
     trst_cycles = reset_case ? TRST_MIN_CYCLES : 2 * TRST_MIN_CYCLES;
+    // Both resets are asserted before the first clk edge, so that no flop or
+    // assertion sees a clock edge on the start state. The release phase is
+    // random.
     rst_n = 1'b1;
     trst_n = 1'b1;
-    #(phase_delay(period_ns));
+    #0.1;
     rst_n = 1'b0;
     trst_n = 1'b0;
     core_resets++;
 
     arm_after_edge();
+    #(phase_delay(period_ns));
     fork
       begin
         #(period_ns * real'(rst_cycles));
