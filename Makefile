@@ -91,6 +91,51 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb flow/%/clock.tcl
 
 $(BUILD)/lsf_top/2_floorplan.odb: $(PART_LEF) $(PART_VIEWS)/lsf_part_slow.lib
 
+# ---------------------------------------------------------------- routing
+# Global route with repair and fill, detailed route, repair on the extracted
+# wires with a route of the changed nets, and the final database.
+ROUTE_COMMON := flow/common/route.tcl
+
+$(BUILD)/%/6_1_global.odb: $(BUILD)/%/5_cts.odb flow/%/global.tcl $(ROUTE_COMMON)
+	CORNERS="slow fast" $(call layout,$*,flow/$*/global.tcl,6_1_global)
+	@cat $(BUILD)/$*/reports/6_1_global.corners
+
+$(BUILD)/%/6_2_route.odb: $(BUILD)/%/6_1_global.odb flow/%/route.tcl $(ROUTE_COMMON)
+	CORNERS="slow fast" $(call layout,$*,flow/$*/route.tcl,6_2_route)
+	@grep violations $(BUILD)/$*/reports/6_2_route.rpt
+	@cat $(BUILD)/$*/reports/6_2_route.corners
+
+$(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_2_route.odb flow/%/eco.tcl $(ROUTE_COMMON)
+	CORNERS="slow fast" $(call layout,$*,flow/$*/eco.tcl,6_3_eco)
+	@grep violations $(BUILD)/$*/reports/6_3_eco.rpt
+	@cat $(BUILD)/$*/reports/6_3_eco.corners
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_3_eco.odb flow/%/finish.tcl $(ROUTE_COMMON)
+	CORNERS="slow fast" $(call layout,$*,flow/$*/finish.tcl,6_final)
+	@cat $(BUILD)/$*/reports/6_final.corners
+
+$(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb ;
+
+# ---------------------------------------------------------------- layout stream
+# The routed DEF is merged with the kit's cell and memory layouts, and the top
+# with the partition's own stream.
+STREAM_RUN := klayout -zz -r flow/common/stream.py
+SRAM_GDS    = $(KIT)/sg13g2_sram/gds/$(1).gds
+
+lsf_part_STREAM_LEFS := $(STD_LEFS) $(lsf_part_MACRO_LEFS)
+lsf_part_STREAM_GDS  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(call SRAM_GDS,$(SRAM_WIDE))
+lsf_top_STREAM_LEFS  := $(STD_LEFS) $(lsf_top_MACRO_LEFS)
+lsf_top_STREAM_GDS   := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(call SRAM_GDS,$(SRAM_TABLE)) \
+                        $(call SRAM_GDS,$(SRAM_WIDE)) $(BUILD)/lsf_part/6_final.gds
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/common/stream.py
+	$(call timed,$(BUILD)/$*/6_stream) $(STREAM_RUN) -rd DEF_FILE=$< -rd GDS_FILE=$@ \
+	    -rd "LEF_FILES=$($*_STREAM_LEFS)" -rd "GDS_FILES=$($*_STREAM_GDS)" > $(BUILD)/$*/6_stream.log 2>&1 \
+	    || (grep -v 'No mapping for purpose' $(BUILD)/$*/6_stream.log | tail -n 20; exit 1)
+	@tail -n 1 $(BUILD)/$*/6_stream.log
+
+$(BUILD)/lsf_top/6_final.gds: $(BUILD)/lsf_part/6_final.gds
+
 # ---------------------------------------------------------------- partition views
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock-to-output.
@@ -123,12 +168,18 @@ $(1)-place:     $(BUILD)/$(1)/4_place.odb
 $(1)-clock:     $(BUILD)/$(1)/5_cts.odb
 $(1)-image:     $(BUILD)/$(1)/placed.png
 $(1)-early:     $(BUILD)/$(1)/early.verdict
-$(1)-equiv:     $(BUILD)/$(1)/5_cts.odb
+$(1)-global:    $(BUILD)/$(1)/6_1_global.odb
+$(1)-route:     $(BUILD)/$(1)/6_2_route.odb
+$(1)-eco:       $(BUILD)/$(1)/6_3_eco.odb
+$(1)-final:     $(BUILD)/$(1)/6_final.odb
+$(1)-gds:       $(BUILD)/$(1)/6_final.gds
+$(1)-equiv:     $(BUILD)/$(1)/6_final.odb
 	DESIGN=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
 	RTL_FILES="$$(addprefix $(CURDIR)/,$$($(1)_SYNTH_FILES))" INCLUDE_DIR=$(CURDIR)/rtl \
-	$(EQUIV_RUN) 5_cts
+	$(EQUIV_RUN) 6_final
 $(1): $(1)-place $(1)-image $(1)-early
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-place $(1)-clock $(1)-image $(1)-early $(1)-equiv
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-place $(1)-clock $(1)-global $(1)-route $(1)-eco $(1)-final $(1)-gds
+.PHONY: $(1)-image $(1)-early $(1)-equiv
 endef
 $(eval $(call level_targets,lsf_part))
 $(eval $(call level_targets,lsf_top))
@@ -146,7 +197,7 @@ check-floorplan: $(BUILD)/lsf_part/4_place.odb $(BUILD)/lsf_top/4_place.odb
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, so that one failure does not hide the others.
-CI_STEPS := ci-lock ci-function ci-lsf_part ci-lsf_top ci-equiv ci-floorplan ci-slack
+CI_STEPS := ci-lock ci-function ci-lsf_part ci-lsf_top ci-equiv ci-floorplan ci-slack ci-route
 
 ci:
 	@passed=0; failed=0; \
@@ -164,8 +215,8 @@ ci-function:
 	signoff run signoff/lsf_part.toml --only design --out $(BUILD)/signoff-ci/lsf_part
 	signoff run signoff/lsf_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci/lsf_top
 
-ci-lsf_part: lsf_part lsf_part-views lsf_part-clock
-ci-lsf_top: ci-lsf_part lsf_top lsf_top-clock
+ci-lsf_part: lsf_part lsf_part-views lsf_part-gds
+ci-lsf_top: ci-lsf_part lsf_top lsf_top-gds
 ci-equiv: ci-lsf_top lsf_part-equiv lsf_top-equiv
 ci-floorplan: ci-lsf_top check-floorplan
 
@@ -183,6 +234,26 @@ ci-slack: ci-lsf_top
 	    fi; \
 	done
 
-.PHONY: ci-lock ci-function ci-lsf_part ci-lsf_top ci-equiv ci-floorplan ci-slack
+# Router or antenna markers, or negative slack on the extracted wires, fail
+# unless signoff/pending lists LEVEL_route_drc or LEVEL_route_slack.
+ci-route: ci-lsf_top
+	@for level in lsf_part lsf_top; do \
+	    report=$(BUILD)/$$level/reports/6_3_eco.rpt; \
+	    setup=$$(awk '$$1 == "wns_ns" { print $$2 }' $$report); \
+	    hold=$$(awk '$$1 == "hold_wns_ns" { print $$2 }' $$report); \
+	    router=$$(awk '$$1 == "router_violations" { print $$2 }' $$report); \
+	    antenna=$$(awk '$$1 == "antenna_violations" { print $$2 }' $$report); \
+	    echo "$$level: setup $$setup ns, hold $$hold ns, $$router router and $$antenna antenna markers after routing"; \
+	    if awk -v r="$$router" -v a="$$antenna" 'BEGIN { exit !(r == "" || a == "" || r > 0 || a > 0) }' \
+	        && ! grep -qs "^$${level}_route_drc " signoff/pending; then \
+	        echo "$$level: router or antenna markers are not in signoff/pending"; exit 1; \
+	    fi; \
+	    if awk -v s="$$setup" -v h="$$hold" 'BEGIN { exit !(s == "" || h == "" || s < 0 || h < 0) }' \
+	        && ! grep -qs "^$${level}_route_slack " signoff/pending; then \
+	        echo "$$level: negative or missing slack is not in signoff/pending"; exit 1; \
+	    fi; \
+	done
+
+.PHONY: ci-lock ci-function ci-lsf_part ci-lsf_top ci-equiv ci-floorplan ci-slack ci-route
 
 FORCE:

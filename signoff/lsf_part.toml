@@ -55,6 +55,22 @@ load_ff = 20
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The partition is tested where it stands, in the top's testbench, which
+# also builds the top's log tables.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ---------------------------------------------------------------- structure
+# Configuration words cross the spine at 32 bits. The widest field that the
+# partition keeps is a row's 20-bit noise constant, so bits 20 to 31 of the
+# write data are never read.
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+          "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+          "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the partition's configuration fields are at most 20 bits wide"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }

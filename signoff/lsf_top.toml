@@ -5,6 +5,10 @@
 include = "signoff/lsf_top.limits.toml"
 design = "design.json"
 
+# The die is 8.9 mm2, mostly macros and partitions, so every tool gets twice
+# its time, and the deck runs the main rules as at a release.
+patience = 2
+
 [files]
 synth = "build/lsf_top/synth.v"
 def   = "build/lsf_top/6_final.def"
@@ -12,6 +16,9 @@ gds   = "build/lsf_top/6_final.gds"
 
 [timing]
 max_delay_ns = 50.0                 # resets and clock crossings in scan shift
+
+[decks]
+extra_rules = false
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -47,6 +54,14 @@ stage  = "layout"
 reason = "the top's flops become scan flops after the floorplan and are stitched by location after global placement"
 
 # ---------------------------------------------------------------- crossings
+# The partitions take the raw reset and release it through their own
+# synchronizer, which the partition's sign-off checks.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_part0.rst_n", "u_part1.rst_n", "u_part2.rst_n", "u_part3.rst_n"]
+reason = "each partition releases rst_n through its own two-stage synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "trst_n"]
@@ -58,3 +73,15 @@ scheme = "other"
 from   = ["rst_n", "trst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets released while the chains shift"
+
+# Memory BIST status between clk and tck
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist_ctrl.done", "u_mbist_ctrl.running", "u_tap.bist_toggle"]
+reason = "BIST status into tck and the start toggle into clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist_ctrl.fail", "u_mbist_ctrl.signature"]
+to     = ["u_tap.data_shift"]
+reason = "fail flags and signatures are held while done is set and captured only behind the synchronized done"

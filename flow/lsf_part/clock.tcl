@@ -32,9 +32,9 @@ set block [ord::get_db_block]
 set clock_port_net [[$block findBTerm clk] getNet]
 foreach {clock bist_clock} $bank_clock_pins {
     set bank [$clock getInst]
-    set name [string map {. _ [ _ ] _} [$bank getName]]_clock
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
-    set net [odb::dbNet_create $block $name]
+    set name [string map {. _ [ _ ] _ \\ {}} [$bank getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $clock_port_net
     [$buffer findITerm X] connect $net

@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# route.tcl : top detailed route and timing on extracted wires
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+source $env(FLOW_DIR)/common/route.tcl
+
+load_stage 6_1_global
+use_kit_vias
+set_routing_layers -signal $min_layer-$max_layer
+
+# ---------------------------------------------------------------- detailed route
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_layer \
+    -output_drc $reports/6_2_route.drc -verbose 1
+
+# The database is written ahead of extraction, which drops the router's patches.
+save_stage 6_2_route
+
+# ---------------------------------------------------------------- extracted timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_2_route.spef
+read_spef $build/6_2_route.spef
+report_stage 6_2_route
+report_route 6_2_route
+report_corners 6_2_route
