@@ -44,6 +44,7 @@
       "rtl/lsf_tap.sv",
       "rtl/lsf_mbist_ctrl.sv",
       "rtl/lsf_top.sv",
+      "tb/lsf_tb_pkg.sv",
       "tb/tb_lsf_top.sv"
     ],
     "inc": [],
@@ -53,8 +54,19 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload +seed=1"
-    ]
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=ramp_forced +seed=3",
+      "+test=control +seed=4",
+      "+test=row_constants +seed=5",
+      "+test=bist_midview +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_test +seed=8",
+      "+test=reset_min +seed=9 +verilator+rand+reset+2",
+      "+test=mbist +seed=10",
+      "+test=random +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/lsf_model.py",

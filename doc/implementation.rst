@@ -239,10 +239,15 @@ Target                       Result
 ``LEVEL-scan``               scan flops in place of plain flops
 ``LEVEL-place``              global placement, chains, repair, timing report
 ``LEVEL-clock``              clock tree, hold and setup repair at two corners
+``LEVEL-global``             global route, repair on its parasitics
+``LEVEL-route``              detailed route and antenna repair
+``LEVEL-eco``                repair on extracted wires, changed nets routed
+``LEVEL-final``              fill cells, final database, DEF and parasitics
+``LEVEL-gds``                GDS merged with the kit's cells and macros
 ``lsf_part-views``           abstract and slow, typical and fast models
 ``LEVEL-image``              ``build/LEVEL/placed.png``
 ``LEVEL-early``              early sign-off on the placed DEF
-``LEVEL-equiv``              placed netlist proved equal to the RTL
+``LEVEL-equiv``              final netlist proved equal to the RTL
 ``check-floorplan``          placed levels against sections 1 to 7
 ``ci``                       every check above, with a verdict line
 ===========================  ==============================================
@@ -279,3 +284,38 @@ partition after the clock tree, with the layer adjustments of 0.65 on
 Metal2, 0.5 on Metal3 and 0.15 above, finished with 1,682 gcell edges over
 their adjusted capacity and none over the full one, at estimated slacks of
 +0.04 ns (setup) and -0.02 ns (hold).
+
+10 Routing
+==========
+
+Both levels are routed by the stages of section 8. Global routing keeps 65%
+of Metal2's tracks, 50% of Metal3's and 15% of the layers above for pin
+access. Routing uses the technology LEF's via resistances (20 ohm a cut, 4
+ohm for TopVia1 and 2.2 ohm for TopVia2) in place of the 2 ohm that the
+platform's RC script sets. Every port has a buffer of its own, and antenna
+diodes sit at the partition's inputs and beside every top-level gate that a
+partition output drives. Extraction read about 0.33 ns more on long nets
+driven by small gates between the column store and the window than global
+routing had, so a repair on the extracted wires follows detailed routing
+with a setup margin of 0.5 ns. The table below gives the results of run
+route-1 (the run table gives the commit).
+
+==============================  ============  ============
+Figure                          lsf_part      lsf_top
+==============================  ============  ============
+Edges over reserved capacity    1,334         85
+Edges over full capacity        0             0
+Router markers, final           0             0
+Antenna violations              0             0
+Setup slack, extracted, repair  +0.508 ns     +0.502 ns
+Hold slack, extracted, repair   +0.097 ns     +0.100 ns
+Setup and hold, sign-off        +0.192 ns,    not run
+                                +0.108 ns
+Cells, cell area                35,149,       20,691,
+                                677,691 um2   427,239 um2
+==============================  ============  ============
+
+The partition's timing views are still written from its clock-tree database,
+not the routed one, so the top is timed against estimated partition
+timing.
+

@@ -9,19 +9,26 @@ clocks and estimated wires. Overflow and DRC stay empty until a level is
 routed. The records named in the last column give the paths and the
 decisions.
 
-===========  ========  ========  ===========  ========  =======  =======  ========  =====  ==========  =====================
-Run          Commit    Level     Stage        WNS (ns)  TNS      Hold     Overflow  DRC    Cell area   Record
-                                                                 (ns)                      (um2)
-===========  ========  ========  ===========  ========  =======  =======  ========  =====  ==========  =====================
-sizing       6a6abe6   lsf_part  synthesis    +0.17     0        none     none      none   955,309     sizing.rst
-                                 (estimate)
-place-1      e3e5a11   lsf_part  placement    +0.559    0        +0.196   none      none   627,675     placement.rst
-place-1      e3e5a11   lsf_part  clock tree   +0.234    0        +0.100   none      none   673,090     placement.rst
-place-1      e3e5a11   lsf_top   placement    +0.473    0        -0.398   none      none   390,640     placement.rst
-place-1      e3e5a11   lsf_top   clock tree   +0.104    0        +0.100   none      none   418,063     placement.rst
-===========  ========  ========  ===========  ========  =======  =======  ========  =====  ==========  =====================
+=========  =======  ========  ==============  ========  ===  =========  ========  ====  ==========  ====================
+Run        Commit   Level     Stage           WNS (ns)  TNS  Hold (ns)  Overflow  DRC   Area (um2)  Record
+=========  =======  ========  ==============  ========  ===  =========  ========  ====  ==========  ====================
+sizing     6a6abe6  lsf_part  synthesis       +0.17     0    none       none      none  955,309     sizing.rst
+place-1    e3e5a11  lsf_part  placement       +0.559    0    +0.196     none      none  627,675     placement.rst
+place-1    e3e5a11  lsf_part  clock tree      +0.234    0    +0.100     none      none  673,090     placement.rst
+place-1    e3e5a11  lsf_top   placement       +0.473    0    -0.398     none      none  390,640     placement.rst
+place-1    e3e5a11  lsf_top   clock tree      +0.104    0    +0.100     none      none  418,063     placement.rst
+route-1    b60f153  lsf_part  global route    +0.559    0    +0.089     1,334 *   none  677,691     route_1.rst
+route-1    b60f153  lsf_part  ECO, extracted  +0.508    0    +0.097     none      0     677,691     route_1.rst
+signoff-1  b60f153  lsf_part  sign-off        +0.192    0    +0.108     none      0     677,691     signoff_lsf_part.txt
+route-1    b60f153  lsf_top   global route    +0.480    0    +0.100     85 *      none  427,239     route_1.rst
+route-1    b60f153  lsf_top   ECO, extracted  +0.502    0    +0.100     none      0     427,239     route_1.rst
+=========  =======  ========  ==============  ========  ===  =========  ========  ====  ==========  ====================
 
-The synthesis area of the sizing run includes the three banks. Placement and
+Overflow marked * counts gcell edges over the capacity left after the
+tracks reserved per layer; no edge is over its full capacity. Routed
+figures are at the slow corner for setup and the fast corner for hold, on
+extracted wires. The synthesis area of the sizing run (an estimate of synthesis) includes
+the three banks. Placement and
 clock-tree areas are standard cells only. The top's placed hold figure has
 ideal clocks against a partition timing model written after the
 partition's clock tree, so it only counts after the top's own clock tree.
