@@ -19,6 +19,10 @@ IMAGE_RUN  = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 SIM_RUN    = $(CURDIR)/tools/hooks/sim.sh
 export SIM_RUN
 
+# Netlists run in four states without the cells' timing checks.
+NETLIST_SIM_RUN = $(CURDIR)/tools/hooks/netlist_sim.sh
+export NETLIST_SIM_RUN
+
 UNIT_BENCHES = $(wildcard tb/unit/tb_*.sv)
 
 $(BUILD)/unit/%.log: tb/unit/%.sv $(TOP_FILES)
