@@ -14,11 +14,18 @@ global_placement -density $place_density -skip_io -timing_driven -routability_dr
 # The top's own flops form chains by clock, three on clk and one on tck.
 stitch_scan_chains clk $scan_chains $scan_band
 stitch_scan_chains tck $test_chains $scan_band
+check_scan_chains
 global_placement -density $place_density -skip_io -incremental
 
 # ---------------------------------------------------------------- repair
 repair_placement
 check_placement -verbose
+
+# ---------------------------------------------------------------- scan enable tree
+# Design repair has already buffered scan_en to the library's fanout limit
+# of 8, so its tree is only reported here.
+report_port_tree scan_en
+report_port_tree test_mode
 
 # ---------------------------------------------------------------- supplies
 # Every cell must sit on a grid that is joined to the level's supply pins.

@@ -1,0 +1,558 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# scan_shift.py : scan shift simulation through every chain
+# ----------------------------------------------------------------------------
+
+import argparse
+import math
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+KIT = os.path.join(PDK_ROOT, "ihp-sg13g2", "libs.ref")
+BENCH = "tb/scan/tb_scan_shift.sv"
+
+LEVELS = {
+    "lsf_part": {"netlists": ["lsf_part"], "chains": 3, "defines": []},
+    "lsf_top":  {"netlists": ["lsf_top", "lsf_part"], "chains": 16, "defines": ["+define+SCAN_TOP"]},
+}
+
+FLOP = re.compile(r"sg13g2_s?df")
+SCAN_FLOP = re.compile(r"sg13g2_sdf")
+LOCKUP = re.compile(r"sg13g2_dllrq")
+BUFFER = re.compile(r"sg13g2_(buf|dlygate|dlyb)")
+INVERTER = re.compile(r"sg13g2_inv")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
+
+
+# ---------------------------------------------------------------- netlist reading
+TOKEN = re.compile(r"\\\S+|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|[A-Za-z_][\w$]*|\d+|[()\[\]{}.,;:=#]")
+
+
+def constant_bits(text):
+    width, value = text.split("'")
+    base = {"b": 2, "h": 16, "d": 10}[value[0].lower()]
+    number = int(value[1:].replace("_", ""), base)
+    return [f"1'b{(number >> bit) & 1}" for bit in reversed(range(int(width)))]
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = {}
+        self.ranges = {}
+        self.instances = []
+        self.assigns = {}
+
+
+class Instance:
+    def __init__(self, cell, name):
+        self.cell = cell
+        self.name = name
+        self.pins = {}
+
+
+class Parser:
+    def __init__(self, text):
+        self.tokens = TOKEN.findall(re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S))
+        self.position = 0
+
+    def peek(self):
+        return self.tokens[self.position] if self.position < len(self.tokens) else None
+
+    def take(self, expected=None):
+        token = self.tokens[self.position]
+        if expected is not None and token != expected:
+            raise SystemExit(f"netlist: expected {expected} and found {token}")
+        self.position += 1
+        return token
+
+    def modules(self):
+        found = {}
+        while self.peek() is not None:
+            if self.take() == "module":
+                module = self.module()
+                found[module.name] = module
+        return found
+
+    def module(self):
+        module = Module(self.take())
+        while self.take() != ";":
+            pass
+        while True:
+            token = self.take()
+            if token == "endmodule":
+                return module
+            if token in ("input", "output", "inout", "wire"):
+                self.declaration(module, token)
+            elif token == "assign":
+                left = self.expression(module)
+                self.take("=")
+                right = self.expression(module)
+                self.take(";")
+                for target, source in zip(left, right):
+                    module.assigns[target] = source
+            else:
+                self.instance(module, token)
+
+    def declaration(self, module, kind):
+        bounds = None
+        if self.peek() == "[":
+            self.take()
+            high = int(self.take())
+            self.take(":")
+            low = int(self.take())
+            self.take("]")
+            bounds = (high, low)
+        while True:
+            name = self.take().lstrip("\\")
+            if bounds:
+                module.ranges[name] = bounds
+            if kind != "wire":
+                module.ports[name] = kind
+            if self.take() == ";":
+                return
+
+    def reference(self, module):
+        token = self.take()
+        if "'" in token:
+            return constant_bits(token)
+        name = token.lstrip("\\")
+        if token.startswith("\\") or self.peek() != "[":
+            if name in module.ranges:
+                high, low = module.ranges[name]
+                step = -1 if high >= low else 1
+                return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+            return [name]
+        self.take("[")
+        high = int(self.take())
+        low = high
+        if self.peek() == ":":
+            self.take()
+            low = int(self.take())
+        self.take("]")
+        step = -1 if high >= low else 1
+        return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+
+    def expression(self, module):
+        if self.peek() != "{":
+            return self.reference(module)
+        self.take("{")
+        bits = []
+        while True:
+            bits += self.expression(module)
+            if self.take() == "}":
+                return bits
+
+    def instance(self, module, cell):
+        if self.peek() == "#":
+            depth = 0
+            while True:
+                token = self.take()
+                depth += token == "("
+                depth -= token == ")"
+                if token == ")" and depth == 0:
+                    break
+        instance = Instance(cell, self.take().lstrip("\\"))
+        self.take("(")
+        while self.peek() == ".":
+            self.take(".")
+            pin = self.take()
+            self.take("(")
+            instance.pins[pin] = self.expression(module) if self.peek() != ")" else []
+            self.take(")")
+            if self.peek() == ",":
+                self.take()
+        self.take(")")
+        self.take(";")
+        module.instances.append(instance)
+
+
+def read_netlists(paths):
+    modules = {}
+    for path in paths:
+        with open(path) as handle:
+            modules.update(Parser(handle.read()).modules())
+    return modules
+
+
+# Output pins of the kit's cells and macros, read from their models.
+def kit_outputs():
+    outputs = {}
+    models = [os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")]
+    sram = os.path.join(KIT, "sg13g2_sram", "verilog")
+    models += [os.path.join(sram, name) for name in sorted(os.listdir(sram)) if name.startswith("RM_IHPSG13_1P_")]
+    for path in models:
+        name = None
+        for line in open(path, errors="replace"):
+            match = re.match(r"\s*module\s+(\w+)", line)
+            if match:
+                name = match.group(1)
+                outputs.setdefault(name, set())
+            match = re.match(r"\s*output\s+(?:reg\s+|wire\s+)?(?:\[[^\]]*\]\s*)?([\w\s,]+);", line)
+            if match and name:
+                outputs[name] |= {pin.strip() for pin in match.group(1).split(",")}
+    return outputs
+
+
+# ---------------------------------------------------------------- design graph
+class Design:
+    def __init__(self, modules, top):
+        self.modules = modules
+        self.top = top
+        self.cell_outputs = kit_outputs()
+        self.drivers = {name: self.module_drivers(module) for name, module in modules.items()}
+        self.clock_cache = {}
+
+    def pin_bits(self, instance, pin):
+        bits = instance.pins.get(pin, [])
+        if instance.cell in self.modules:
+            ranges = self.modules[instance.cell].ranges
+            if pin in ranges:
+                high, low = ranges[pin]
+                step = -1 if high >= low else 1
+                return list(zip([f"{pin}[{bit}]" for bit in range(high, low + step, step)], bits))
+        return [(pin, bits[0])] if bits else []
+
+    def is_output(self, instance, pin):
+        if instance.cell in self.modules:
+            return self.modules[instance.cell].ports.get(pin) == "output"
+        if instance.cell not in self.cell_outputs:
+            raise SystemExit(f"netlist: no model of cell {instance.cell}")
+        return pin in self.cell_outputs[instance.cell]
+
+    def module_drivers(self, module):
+        drivers = {}
+        for instance in module.instances:
+            for pin in instance.pins:
+                if self.is_output(instance, pin):
+                    for pin_bit, net in self.pin_bits(instance, pin):
+                        drivers[net] = (instance, pin_bit)
+        return drivers
+
+    def port_bit_net(self, context, pin_bit):
+        instance = context[-1][1]
+        pin = pin_bit.split("[")[0]
+        for name, net in self.pin_bits(instance, pin):
+            if name == pin_bit:
+                return net
+        raise SystemExit(f"netlist: {instance.name} has no pin {pin_bit}")
+
+    # Follows a net back through assigns and hierarchy to the cell or port
+    # that drives it. A context is a tuple of (module, instance) frames.
+    def driver(self, context, net):
+        while True:
+            module = self.modules[context[-1][0]]
+            if net.startswith("1'b"):
+                return ("constant", context, net)
+            if net in module.assigns:
+                net = module.assigns[net]
+                continue
+            port = net.split("[")[0] if net not in module.ports else net
+            if module.ports.get(port) == "input":
+                if len(context) == 1:
+                    return ("port", context, net)
+                net = self.port_bit_net(context, net)
+                context = context[:-1]
+                continue
+            found = self.drivers[module.name].get(net)
+            if found is None:
+                return ("undriven", context, net)
+            instance, pin_bit = found
+            if instance.cell in self.modules:
+                context = context + ((instance.cell, instance),)
+                net = pin_bit
+                continue
+            return ("cell", context, (instance, pin_bit))
+
+    @staticmethod
+    def path(context, instance):
+        return "/".join([frame[1].name for frame in context[1:]] + [instance.name])
+
+    # Clock port and polarity that reach a pin, through buffers,
+    # inverters and clock gates.
+    def clock_of(self, context, net):
+        key = (tuple(id(frame[1]) for frame in context), net)
+        if key in self.clock_cache:
+            return self.clock_cache[key]
+        kind, where, found = self.driver(context, net)
+        if kind == "port":
+            result = (found, 0)
+        elif kind != "cell":
+            result = (None, 0)
+        else:
+            instance, pin = found
+            if BUFFER.match(instance.cell):
+                result = self.clock_of(where, instance.pins["A"][0])
+            elif INVERTER.match(instance.cell):
+                port, inverted = self.clock_of(where, instance.pins["A"][0])
+                result = (port, inverted ^ 1)
+            elif CLOCK_GATE.match(instance.cell):
+                result = self.clock_of(where, instance.pins["CLK"][0])
+            else:
+                result = (None, 0)
+        self.clock_cache[key] = result
+        return result
+
+    def all_flops(self, context=None):
+        context = context or ((self.top, None),)
+        for instance in self.modules[context[-1][0]].instances:
+            if instance.cell in self.modules:
+                yield from self.all_flops(context + ((instance.cell, instance),))
+            elif FLOP.match(instance.cell) or LOCKUP.match(instance.cell):
+                yield self.path(context, instance)
+
+
+# ---------------------------------------------------------------- chains
+class Chain:
+    def __init__(self, index):
+        self.index = index
+        self.elements = []
+        self.problems = []
+
+    def clocks(self):
+        return sorted({element[2] or "none" for element in self.elements})
+
+    def falling(self):
+        return sum(element[3] for element in self.elements)
+
+    # Cycles from the marker's entry to its sight at scan_out, counted in
+    # half periods: rising edges fall on even times and falling edges on odd
+    # ones. Inputs change at a quarter period and outputs are sampled at seven
+    # eighths, as the bench does. A lockup latch passes data while its gate
+    # is open, a flop only at its next edge.
+    def shift_cycles(self):
+        time = 0.5
+        for name, cell, clock, inverted in self.elements:
+            if LOCKUP.match(cell):
+                if math.floor(time) % 2 != (0 if inverted else 1):
+                    time = math.floor(time) + 1
+                continue
+            edge = math.floor(time) + 1
+            if edge % 2 != (1 if inverted else 0):
+                edge += 1
+            time = edge
+        return max(0, math.ceil((time - 1.75) / 2))
+
+
+def trace_chain(design, index):
+    chain = Chain(index)
+    context = ((design.top, None),)
+    net = f"scan_out[{index}]"
+    inverted = 0
+    seen = set()
+    while True:
+        kind, context, found = design.driver(context, net)
+        if kind == "port":
+            if found != f"scan_in[{index}]":
+                chain.problems.append(f"starts at {found}")
+            break
+        if kind != "cell":
+            chain.problems.append(f"cut, {kind} net {found}")
+            break
+        instance, pin = found
+        if BUFFER.match(instance.cell):
+            net = instance.pins["A"][0]
+            continue
+        if INVERTER.match(instance.cell):
+            inverted ^= 1
+            net = instance.pins["A"][0]
+            continue
+        name = design.path(context, instance)
+        if name in seen:
+            chain.problems.append(f"loops at {name}")
+            break
+        seen.add(name)
+        if SCAN_FLOP.match(instance.cell) and pin == "Q":
+            clock, clock_inverted = design.clock_of(context, instance.pins["CLK"][0])
+            chain.elements.append((name, instance.cell, clock, clock_inverted))
+            net = instance.pins["SCD"][0]
+        elif LOCKUP.match(instance.cell) and pin == "Q":
+            clock, clock_inverted = design.clock_of(context, instance.pins["GATE_N"][0])
+            chain.elements.append((name, instance.cell, clock, clock_inverted))
+            net = instance.pins["D"][0]
+        else:
+            chain.problems.append(f"passes {instance.cell} {name}/{pin}")
+            break
+    chain.elements.reverse()
+    if inverted:
+        chain.problems.append("inverts")
+    if len(chain.clocks()) > 1:
+        chain.problems.append("mixes clocks " + " ".join(chain.clocks()))
+    return chain
+
+
+# ---------------------------------------------------------------- broken copy
+# Joins one flop's scan input to its predecessor's, so that the chain skips
+# the predecessor and is one flop short of its count.
+def break_chain(source, target, chain):
+    position = len(chain.elements) // 2
+    skipped = chain.elements[position - 1][0]
+    victim = chain.elements[position][0]
+    if "/" in victim or "/" in skipped:
+        raise SystemExit("scan_shift: the broken chain must lie in one module")
+    text = open(source).read()
+    spans = {}
+    for name in (skipped, victim):
+        match = re.search(r"\n\s*\w+\s+" + re.escape("\\" + name if not re.fullmatch(r"[A-Za-z_]\w*", name) else name)
+                          + r"\s*\(.*?\);", text, flags=re.S)
+        if not match:
+            raise SystemExit(f"scan_shift: {name} not found in {source}")
+        spans[name] = match
+    scd = re.search(r"\.SCD\((.*?)\)\s*[,)]", spans[skipped].group(0), flags=re.S).group(1)
+    statement = spans[victim].group(0)
+    changed = re.sub(r"\.SCD\((.*?)\)(\s*[,)])", lambda m: f".SCD({scd}){m.group(2)}", statement, count=1, flags=re.S)
+    text = text[:spans[victim].start()] + changed + text[spans[victim].end():]
+    open(target, "w").write(text)
+    return skipped, victim
+
+
+# ---------------------------------------------------------------- enable trees
+# Sinks, buffers, depth and largest fanout of the tree that a port drives in
+# the level's own module.
+def port_tree(design, port):
+    module = design.modules[design.top]
+    loads = {}
+    for instance in module.instances:
+        for pin, bits in instance.pins.items():
+            if not design.is_output(instance, pin):
+                for bit in bits:
+                    loads.setdefault(bit, []).append(instance)
+    sinks = buffers = depth = largest = 0
+    queue = [(port, 0)]
+    while queue:
+        net, level = queue.pop()
+        depth = max(depth, level)
+        largest = max(largest, len(loads.get(net, [])))
+        for instance in loads.get(net, []):
+            if BUFFER.match(instance.cell) or INVERTER.match(instance.cell):
+                buffers += 1
+                output = "X" if "X" in instance.pins else "Y"
+                queue.append((instance.pins[output][0], level + 1))
+            else:
+                sinks += 1
+    return sinks, buffers, depth, largest
+
+
+def fanout_limit():
+    library = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
+    match = re.search(r"default_max_fanout\s*:\s*([\d.]+)", open(library).read())
+    return float(match.group(1))
+
+
+# ---------------------------------------------------------------- run
+# Returns whether the level passed and, for a broken copy, whether exactly
+# the broken chain failed, one cycle short.
+def run_level(level, build, work, broken, simulator):
+    setting = LEVELS[level]
+    paths = [os.path.join(build, name, "6_final.v") for name in setting["netlists"]]
+    for path in paths:
+        if not os.path.exists(path):
+            print(f"{level}: missing netlist {path}")
+            return False, False
+    design = Design(read_netlists(paths), level)
+    chains = [trace_chain(design, index) for index in range(setting["chains"])]
+
+    # Netlist checks
+    good = True
+    flops = set(design.all_flops())
+    chained = {element[0] for chain in chains for element in chain.elements}
+    print(f"{level}: {len(chained)} of {len(flops)} flops on {len(chains)} chains")
+    if flops - chained:
+        good = False
+        print(f"{level}: {len(flops - chained)} flops on no chain, first {sorted(flops - chained)[:5]}")
+    limit = fanout_limit()
+    for port in ("scan_en", "test_mode"):
+        sinks, buffers, depth, largest = port_tree(design, port)
+        within = largest <= limit
+        good &= within
+        print(f"{level}: {port} drives {sinks} sinks through {buffers} buffers, depth {depth}, "
+              f"largest fanout {largest} (limit {limit:g}) {'pass' if within else 'FAIL'}")
+
+    # Broken copy
+    os.makedirs(work, exist_ok=True)
+    sources = list(paths)
+    victim_chain = chains[1]
+    if broken:
+        target = os.path.join(work, f"broken_{setting['netlists'][-1]}.v")
+        skipped, victim = break_chain(paths[-1], target, victim_chain)
+        sources[-1] = target
+        print(f"{level}: broken copy, {victim} on chain 1 takes its scan input from ahead of {skipped}")
+
+    # Simulation
+    filelist = os.path.join(work, f"{level}.f")
+    with open(filelist, "w") as handle:
+        handle.write("\n".join(setting["defines"] + [os.path.abspath(path) for path in sources]
+                               + [os.path.join(ROOT, BENCH)]) + "\n")
+    plusargs = [f"+length{chain.index}={chain.shift_cycles()}" for chain in chains]
+    log = os.path.join(work, f"{level}{'_broken' if broken else ''}.log")
+    with open(log, "w") as handle:
+        try:
+            status = subprocess.run([simulator, filelist, "tb_scan_shift"] + plusargs, cwd=ROOT,
+                                    stdout=handle, stderr=subprocess.STDOUT).returncode
+        except OSError as problem:
+            handle.write(f"{simulator}: {problem}\n")
+            status = 1
+    output = open(log, errors="replace").read()
+    measured = {int(m.group(1)): (int(m.group(2)), int(m.group(4)))
+                for m in re.finditer(r"^chain (\d+) length (\d+) expected (\d+) wrong bits (\d+)", output, re.M)}
+    simulated = status == 0 and "SCAN SHIFT PASS" in output
+
+    # Results
+    passed = {}
+    for chain in chains:
+        result = measured.get(chain.index)
+        first = chain.elements[0][0] if chain.elements else "-"
+        last = chain.elements[-1][0] if chain.elements else "-"
+        passed[chain.index] = (not chain.problems and result is not None
+                               and result[0] == chain.shift_cycles() and result[1] == 0)
+        good &= passed[chain.index]
+        seen = f"{result[0]:5d} cycles, {result[1]} wrong bits" if result else "no result"
+        notes = "; ".join(chain.problems)
+        print(f"{level} chain {chain.index:2d}  {'/'.join(chain.clocks()):4s} {len(chain.elements):5d} flops "
+              f"({chain.falling()} falling)  expect {chain.shift_cycles():5d}  shifted {seen}  "
+              f"{'pass' if passed[chain.index] else 'FAIL'}  {first} .. {last}{'  ' + notes if notes else ''}")
+    if not simulated:
+        good = False
+        print(f"{level}: simulation did not pass, see {log}")
+
+    caught = (broken and len(measured) == len(chains)
+              and measured[1][0] == victim_chain.shift_cycles() - 1
+              and not passed[1] and all(passed[index] for index in passed if index != 1))
+    return good, caught
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Scan shift simulation through every chain of the final netlists.")
+    parser.add_argument("levels", nargs="+", choices=sorted(LEVELS))
+    parser.add_argument("--build", default=os.environ.get("BUILD", "build"), help="folder of the final netlists")
+    parser.add_argument("--out", help="folder of the run's files, BUILD/scan_shift unless given")
+    parser.add_argument("--break", dest="broken", action="store_true",
+                        help="simulate a copy in which chain 1 skips a flop, and exit 0 only if that chain "
+                             "alone fails")
+    args = parser.parse_args()
+
+    simulator = os.environ.get("NETLIST_SIM_RUN") or os.environ.get("SIM_RUN")
+    if not simulator:
+        print("scan_shift: neither NETLIST_SIM_RUN nor SIM_RUN names a simulator hook")
+        print("SCAN SHIFT FAIL")
+        return 1
+    build = os.path.join(ROOT, args.build) if not os.path.isabs(args.build) else args.build
+    work = os.path.abspath(args.out) if args.out else os.path.join(build, "scan_shift")
+    results = [run_level(level, build, work, args.broken, simulator) for level in args.levels]
+    passed = all(good for good, caught in results)
+    print("SCAN SHIFT PASS" if passed else "SCAN SHIFT FAIL")
+    if not args.broken:
+        return 0 if passed else 1
+
+    # The broken copy must fail on its broken chain and nowhere else.
+    caught = all(caught for good, caught in results)
+    print("BROKEN CHAIN CAUGHT" if caught else "BROKEN CHAIN MISSED")
+    return 0 if caught else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
