@@ -54,7 +54,7 @@ def read_sizes(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "units": 1000.0}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "units": 1000.0}
     section = None
     statement = []
     for line in open(path):
@@ -67,6 +67,8 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 numbers = [float(w) for w in words if re.match(r"^-?\d+(\.\d+)?$", w)]
                 design["die"] = (numbers[0], numbers[1], numbers[2], numbers[3])
+            elif words[0] == "ROW":
+                design["rows"].append((float(words[3]), float(words[4]), int(words[7]), float(words[11])))
             elif words[0] in ("COMPONENTS", "PINS", "NETS"):
                 section = words[0]
             continue
@@ -80,6 +82,7 @@ def read_def(path):
         statement = []
     scale = design["units"]
     design["die"] = tuple(value / scale for value in design["die"])
+    design["rows"] = [(x / scale, y / scale, count * step / scale) for x, y, count, step in design["rows"]]
     return design
 
 
@@ -146,19 +149,43 @@ class Checks:
             self.failures.append(text)
 
 
-def check_level(level, def_path, setup_path):
-    settings = read_settings(setup_path)
+def level_sizes(build):
     lefs = [os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")]
     lefs += glob.glob(os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_1P_*.lef"))
-    lefs += glob.glob(os.path.join(ROOT, "build", "lsf_part", "views", "lsf_part.lef"))
-    sizes = read_sizes(lefs)
+    lefs += glob.glob(os.path.join(build, "lsf_part", "views", "lsf_part.lef"))
+    return read_sizes(lefs)
+
+
+def split_components(design, sizes):
+    components = design["components"]
+    macros = {n: c for n, c in components.items() if c[0] in sizes and not c[0].startswith("sg13g2_")}
+    cells = {n: c for n, c in components.items() if c[0].startswith("sg13g2_") and not c[0].startswith(UNCOUNTED)}
+    return macros, cells
+
+
+def utilization(level, design, settings, sizes):
+    # Cell area over the rows left beside the keep-outs, with the area of both
+    macros, cells = split_components(design, sizes)
+    hard, channels = keepout_boxes(level, settings, macros, sizes)
+    hard = [grow(k, -SITE) for k in hard]
+    die = design["die"]
+    margin_x = settings.get("margin_x", settings.get("die_margin", 0.0))
+    margin_y = settings.get("margin_y", settings.get("die_margin", 0.0))
+    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+    cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in cells.values())
+    free_area = row_area(level, core, hard + channels)
+    return cell_area, free_area, cell_area / free_area
+
+
+def check_level(level, def_path, setup_path):
+    settings = read_settings(setup_path)
+    sizes = level_sizes(os.path.join(ROOT, "build"))
     design = read_def(def_path)
     die = design["die"]
     checks = Checks()
 
     components = design["components"]
-    macros = {n: c for n, c in components.items() if c[0] in sizes and not c[0].startswith("sg13g2_")}
-    cells = {n: c for n, c in components.items() if c[0].startswith("sg13g2_") and not c[0].startswith(UNCOUNTED)}
+    macros, cells = split_components(design, sizes)
     placed = all(c[1] is not None for c in components.values())
     checks.expect(placed, f"{level}: every instance is placed")
     if not placed:
@@ -189,23 +216,16 @@ def check_level(level, def_path, setup_path):
         rows = row_area(level, channels[0], hard)
         share = used / rows if rows else 0.0
         checks.expect(share <= CHANNEL_SHARE, f"{level}: channel rows {share:.3f} full, at most {CHANNEL_SHARE:.2f} so that wires keep them")
-    keepouts = hard + channels
 
     # Utilization of the rows beside the keep-outs
-    cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in cells.values())
-    core = (die[0] + settings.get("margin_x", settings.get("die_margin", 0.0)),
-            die[1] + settings.get("margin_y", settings.get("die_margin", 0.0)),
-            die[2] - settings.get("margin_x", settings.get("die_margin", 0.0)),
-            die[3] - settings.get("margin_y", settings.get("die_margin", 0.0)))
-    free_area = row_area(level, core, keepouts)
-    utilization = cell_area / free_area
+    filled = utilization(level, design, settings, sizes)[2]
     if level == "lsf_part":
         target = settings["utilization"]
-        checks.expect(target - 0.02 <= utilization <= target + 0.12,
-                      f"{level}: utilization {utilization:.3f} of the free rows, sized at {target:.2f} and at most {target + 0.12:.2f} placed")
+        checks.expect(target - 0.02 <= filled <= target + 0.12,
+                      f"{level}: utilization {filled:.3f} of the free rows, sized at {target:.2f} and at most {target + 0.12:.2f} placed")
     else:
-        checks.expect(utilization <= settings["place_density"],
-                      f"{level}: spine utilization {utilization:.3f}, at most {settings['place_density']:.2f}")
+        checks.expect(filled <= settings["place_density"],
+                      f"{level}: spine utilization {filled:.3f}, at most {settings['place_density']:.2f}")
 
     # Pin sides
     for name, patterns, edge, span in pin_targets(level, settings, die, macros, sizes):

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.tcl : abstract and timing model of a placed partition
+# views.tcl : abstract and timing model of a routed partition
 # ----------------------------------------------------------------------------
 
 source $env(FLOW_DIR)/$env(DESIGN)/setup.tcl
@@ -19,16 +19,24 @@ foreach line $lines {
 }
 close $stream
 
-# The views come from the clock tree's database, so that the clock pin shows
-# the tree's root and the arcs its insertion delay.
-read_db $build/5_cts.odb
+# The views come from the final database and its extracted parasitics, so
+# that the clock pin shows the routed tree's insertion delay and the arcs the
+# real wires. The parasitics are read ahead of the constraints, whose port
+# budgets count from the propagated arrival.
+read_db $build/6_final.odb
+read_spef $build/6_final.spef
 set ::clock_tree_built 1
 read_sdc $plain
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# The model gives the tree above only the latest flop's insertion delay, so
+# the mean over the partition's flops is written beside it for the top's tree
+# to aim at.
+set stream [open $views/${design}_$corner.clock w]
+puts $stream [format "mean_insertion_ns %.4f" [mean_clock_arrival clk]]
+close $stream
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -22,7 +22,70 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- partition clock pins
+# The tree balances a partition's clock pin against the latest flop of its
+# timing model, which leaves the partition's flops on average early by about
+# half of its own skew. Each pin therefore gets buffers until the mean of its
+# flops (pin arrival plus the mean insertion written beside the model) lies
+# within the tolerance of the top's own mean. No buffer is added once any
+# corner is late by the tolerance, because each buffer moves the slow corner
+# about twice as far as the fast one.
+set partition_tolerance 0.05
+set partition_stages    3
+set views_dir [file dirname [lindex $block_views 0 1]]
+
+set partition_insertion [dict create]
+set top_arrival [dict create]
+foreach name $corners {
+    set stream [open $views_dir/${part_master}_$name.clock]
+    dict set partition_insertion $name [dict get [read $stream] mean_insertion_ns]
+    close $stream
+    dict set top_arrival $name [mean_clock_arrival clk $name]
+}
+
+# Offset of a partition's mean flop from the top's mean flop, by corner
+proc partition_offsets {pin} {
+    global corners partition_insertion top_arrival
+    set offsets {}
+    foreach name $corners {
+        with_output_to_variable text { report_arrival -scene $name -digits 4 $pin }
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "no clk arrival at [get_full_name $pin] in corner $name"
+        }
+        set mean [expr {($early + $late) / 2.0 + [dict get $partition_insertion $name]}]
+        lappend offsets [expr {$mean - [dict get $top_arrival $name]}]
+    }
+    return $offsets
+}
+
+set block [ord::get_db_block]
+set stream [open $reports/5_cts.partitions w]
+puts $stream [format "%-8s %6s  %s" instance buffers "offset by corner ($corners), ns"]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $part_master} continue
+    set name [$inst getName]
+    set pin [get_pins $name/clk]
+    set box [[$inst findITerm clk] getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set offsets [partition_offsets $pin]
+    puts $stream [format "%-8s %6d  %s" $name 0 [lmap offset $offsets { format %+.3f $offset }]]
+    for {set stage 1} {$stage <= $partition_stages} {incr stage} {
+        if {[tcl::mathfunc::min {*}$offsets] >= -$partition_tolerance} break
+        if {[tcl::mathfunc::max {*}$offsets] >= $partition_tolerance} break
+        set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $pin -location $location \
+            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+        set_dont_touch $buffer
+        estimate_parasitics -placement
+        set offsets [partition_offsets $pin]
+        puts $stream [format "%-8s %6d  %s" $name $stage [lmap offset $offsets { format %+.3f $offset }]]
+    }
+}
+close $stream
+detailed_placement
+
 # ---------------------------------------------------------------- repair
+estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
