@@ -42,6 +42,7 @@ lsf_top_MACRO_LEFS   := $(KIT)/sg13g2_sram/lef/$(SRAM_TABLE).lef $(CURDIR)/$(PAR
 lsf_top_MACRO_LIBS   := $(KIT)/sg13g2_sram/lib/$(SRAM_TABLE)_slow_1p08V_125C.lib $(CURDIR)/$(PART_VIEWS)/lsf_part_slow.lib
 
 include tools/tools.mk
+include $(wildcard mk/*.mk)
 
 # ---------------------------------------------------------------- synthesis
 # Synthesis reruns only when the content of its inputs changes. The key holds
@@ -138,12 +139,15 @@ $(BUILD)/lsf_top/6_final.gds: $(BUILD)/lsf_part/6_final.gds
 
 # ---------------------------------------------------------------- partition views
 # One corner a session: with several loaded, every view would get the slow
-# corner's clock-to-output.
-$(PART_VIEWS)/lsf_part_%.lib: $(BUILD)/lsf_part/5_cts.odb flow/common/views.tcl
+# corner's clock-to-output. The views come from the routed partition.
+$(PART_VIEWS)/lsf_part_%.lib: $(BUILD)/lsf_part/6_final.odb flow/common/views.tcl
 	@mkdir -p $(@D)
 	CORNER=$* $(call layout,lsf_part,flow/common/views.tcl,views_$*)
 
 $(PART_LEF): $(PART_VIEWS)/lsf_part_slow.lib
+
+# The top's tree aims the partitions' clock pins at each corner's insertion.
+$(BUILD)/lsf_top/5_cts.odb: $(PART_VIEWS)/lsf_part_slow.lib $(PART_VIEWS)/lsf_part_fast.lib
 
 # ---------------------------------------------------------------- pictures
 lsf_part_IMAGE_LEFS := $(lsf_part_MACRO_LEFS)
@@ -195,6 +199,29 @@ check-floorplan: $(BUILD)/lsf_part/4_place.odb $(BUILD)/lsf_top/4_place.odb
 	python3 scripts/check_floorplan.py lsf_part
 	python3 scripts/check_floorplan.py lsf_top
 
+# ---------------------------------------------------------------- sign-off
+# Every level from its sources to GDS, the sign-off command on each, and the
+# project's own checks. Every step runs, and the summary lists what failed.
+SIGNOFF_STEPS := signoff-lsf_part signoff-lsf_top scan-shift reset-xcheck gate-mbist \
+                 flat-timing clock-tree floorplan-figures power-figures
+
+signoff:
+	@passed=0; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	done; \
+	echo "$$passed steps passed; failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
+
+signoff-lsf_part: lsf_part-gds lsf_part-views
+	signoff run signoff/lsf_part.toml --out $(BUILD)/signoff/lsf_part
+
+signoff-lsf_top: lsf_top-gds signoff-lsf_part
+	signoff run signoff/lsf_top.toml --out $(BUILD)/signoff/lsf_top
+
+.PHONY: signoff signoff-lsf_part signoff-lsf_top
+
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, so that one failure does not hide the others.
 CI_STEPS := ci-lock ci-function ci-lsf_part ci-lsf_top ci-equiv ci-floorplan ci-slack ci-route
@@ -212,8 +239,8 @@ ci-lock:
 	signoff lock
 
 ci-function:
-	signoff run signoff/lsf_part.toml --only design --out $(BUILD)/signoff-ci/lsf_part
-	signoff run signoff/lsf_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci/lsf_top
+	signoff run signoff/lsf_part.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff-ci/lsf_part
+	signoff run signoff/lsf_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/lsf_top
 
 ci-lsf_part: lsf_part lsf_part-views lsf_part-gds
 ci-lsf_top: ci-lsf_part lsf_top lsf_top-gds
