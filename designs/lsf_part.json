@@ -63,8 +63,9 @@
       "+test=reset_core +seed=7",
       "+test=reset_test +seed=8",
       "+test=reset_min +seed=9 +verilator+rand+reset+2",
-      "+test=mbist +seed=10",
-      "+test=random +seed=11"
+      "+test=mbist +seed=10 +verilator+rand+reset+2",
+      "+test=random +seed=11",
+      "+test=registers +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

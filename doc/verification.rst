@@ -84,9 +84,9 @@ from one accepted ``VIEW`` word to the next.
 
 The table below lists the runs, one for each case and a second one of the
 random case. The plusargs are those given
-to the testbench, with ``+period_ns`` added last. The run ``reset_min`` also
-asks the simulator for a random start state of every register and memory
-(``+verilator+rand+reset+2``).
+to the testbench, with ``+period_ns`` added last. The runs ``reset_min`` and
+``mbist`` also ask the sign-off build for a random start state of every
+register and memory (``+verilator+rand+reset+2``).
 
 ====================================  ======  =========  ==========================================  ======================
 Plusargs                              Gaps    out_ready  Content                                     Covers
@@ -111,10 +111,15 @@ Plusargs                              Gaps    out_ready  Content                
 ``+test=reset_min +seed=9``           20%     random     Both resets at minimum length, alone and    DR-7, minimum reset
                                                          together, in each cycle of a BIST request   lengths
                                                          transfer
-``+test=mbist +seed=10``              none    high       Two BIST runs without a reset between,      DR-6 (in_ready), DR-10
-                                                         table loads, then a short view              (run only)
+``+test=mbist +seed=10``              none    high       A BIST run straight after reset from a      DR-6 (in_ready), DR-10
+                                                         random start, table loads, a second run     (run only), BIST
+                                                         without a reset between, a short view       engine reset
 ``+test=random +seed=11``             20%     random     The random case again with other gaps and   As the first random
                                                          ``out_ready`` bursts                        run
+``+test=registers +seed=12``          20%     random     Every register written and read back,       Register map, unused
+                                                         each address bit flipped, unused bits of    fields, drain after a
+                                                         control words set, READ after data words    single data word
+                                                         that close windows
 ====================================  ======  =========  ==========================================  ======================
 
 The limits on latency (28 cycles) and view time (4200 cycles) are errors in
@@ -131,6 +136,14 @@ Figure                     Meaning
 ``workload_end_ns``        Time of the last value, the end of the power window
 ``cycles``                 Length of the run in ``clk`` cycles (every run)
 =========================  ==================================================
+
+The partition testbench ``tb_lsf_part`` drives one partition at its own ports
+and checks every filtered value against a model of its own, together with the
+read response timing and ``flt_idle`` in every cycle. It runs seven views with
+forced and chosen classes, mid-view writes, a BIST pause, an abort and a reset.
+``+part=Q`` selects the partition number, and ``+verdict=BENCH`` makes its last
+line ``BENCH PASS`` or ``BENCH FAIL``, so that it can run as an extra bench of
+the partition's sign-off (``+part=0`` and ``+part=3``).
 
 3 Checks
 ========
@@ -166,8 +179,12 @@ No BIST without a request                          ``in_ready`` never low for 20
 After the first reset each run moves the controller to Test-Logic-Reset by TMS
 and reads IDCODE (0x14C53001) without an instruction scan and again after
 loading IDCODE. It checks BYPASS and an unlisted code (0x5) as a one-bit delay,
-checks that every instruction capture ends in 01, updates MBIST_START with 0 and
-then reads MBIST_STATUS with done and running at 0. After every ``trst_n`` the
+and checks that every instruction capture ends in 01. It then scans through
+the pause states. IDCODE is loaded in two halves around Pause-IR and read in
+two halves around Pause-DR, a scan goes from Capture-DR straight to Exit1-DR
+and must leave IDCODE selected, and BYPASS is loaded through Exit2-IR and
+checked as a one-bit delay. Last, it updates MBIST_START with 0 and reads
+MBIST_STATUS with done and running at 0. After every ``trst_n`` the
 controller is given the two ``tck`` cycles of its release synchronizer, and the
 first scan after them reads IDCODE.
 
@@ -254,32 +271,116 @@ The testbench does not check the following.
   the scan shift simulation.
 * Throughput and latency with ``out_ready`` driven at random, where neither has
   a limit.
+* ``clk`` slower than ``tck``. Every run keeps ``clk`` at its specified period.
 
-6 Mutants
+6 Coverage
+==========
+
+The sign-off coverage check counts the RTL lines and branches that the twelve
+runs reach, at each level with its own module set. The partition is measured
+through the top-level testbench, with its four instances counted as one. The
+figures below come from the runs named, made with the commands of the
+continuous integration (section 8).
+
+=========  ====================  =====================  =====================
+Level      Lines                 Branches               Run folder
+=========  ====================  =====================  =====================
+lsf_part   480 of 480 (100%)     198 of 199 (99.5%)     ``build/cover/ci-part``
+lsf_top    951 of 959 (99.2%)    443 of 448 (98.9%)     ``build/cover/ci-top``
+=========  ====================  =====================  =====================
+
+Every point that no run reaches is unreachable, as the table below explains.
+
+=============================  =================================================
+Point                          Reason
+=============================  =================================================
+lsf_window, pad of key 9 in    At a width of 10 the 3x3 class pads key 9 with
+the 3x3 class (low pad arm)    the high code only, so the low arm is never taken
+lsf_log, saturation of the     REF is at most 14,862,191 for any table contents
+rounded value                  (19 x LN2 plus the largest segment value and
+                               slope step), so the difference never reaches 2^24
+lsf_config, lsf_link_rx and    Default arms for the unused codes of state
+lsf_mbist_ctrl, state          registers, which leave reset in a listed state and
+``default``                    move only between listed states
+=============================  =================================================
+
+7 Mutants
 =========
 
-The sign-off mutant check was run on the eleven runs at the commit that
-added the second BIST run to the mbist case. It passed both bars, and the
-survivors below are kept as known weaknesses of the tests.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic at each level, and the draw stays the same while the RTL does. The table
+below gives the figures of the runs in section 6. The partition testbench
+(section 2) adds one more caught control mutant when it is given to the
+partition's sign-off as an extra bench (run folder ``build/cover/part-extra``),
+but only the top-level testbench counts at a release.
 
-======  =====================================================  ==========================================
-Draw    Mutant                                                 Why no run fails
-======  =====================================================  ==========================================
-all     REF register loaded in every cycle                     The lane's result only moves when REF is
-                                                               computed, so the mutant looks equivalent
-all     BIST request toggle held at its first value            Two runs without a reset in the mbist
-                                                               case catch it in the simulator, but not
-                                                               in the check's own build (not understood)
-all     Drain settling count starting full after a beat        Needs a control word in the cycle after a
-                                                               closing data word, which gaps rarely give
-all     Toggle synchronizer without reset                      Needs a random start with the copy at 1
-control GAIN write of one row blocked or always on             No case reads back or depends on that row
-control Channel 0 write of the view buffer let through         Channel 0's write lands on unused words
-control cfg_valid asserted with every control word             A spurious access with the previous
-                                                               address has no visible effect
-control A table engine memory not enabled at start             Caught since by the check of the
-                                                               signatures against the specification's
-                                                               values (a copy with lane 3's table left
-                                                               out fails it)
-======  =====================================================  ==========================================
+=========================  ============  =============  ==========================
+Level                      All           Control        Proved equivalent
+=========================  ============  =============  ==========================
+lsf_part                   27 of 30      16 of 20       3 (replaced in the draw)
+lsf_part, with partition   27 of 30      17 of 20       3
+testbench
+lsf_top                    27 of 30      19 of 20       1
+=========================  ============  =============  ==========================
 
+The survivors are listed below. None of them changes a port of its level in
+any run that the specification allows with memories free of faults, so no
+test can catch them.
+
+========  =======  ========================================  ===============================================
+Level     Draw     Mutant                                    Why no run fails
+========  =======  ========================================  ===============================================
+lsf_part  all      Clock of the gate of one current-view     The row is written half a cycle early, and a
+                   store row inverted                        slot is only refilled after the last window that
+                                                             reads it has issued
+lsf_part  all      A_REN of bank 0 held at 1                 Writes become write-through, which changes
+                                                             A_DOUT only in cycles whose data nothing takes
+lsf_part  all      Padding of the single class lost in the   A single window has weight 0, so the blend
+                   gather                                    returns the sample whatever the mean is
+lsf_part  control  Write of channel 255 during channel 0     At a width of 10 the wide neighborhood takes
+lsf_top            let through                               only the previous view's center sample, so the
+                                                             previous view's channels 0 and 255 are unused
+lsf_part  control  Configuration read valid without reset    Its input comes from registers in reset, so it
+                                                             clears at the first clock edge of the reset
+lsf_part  control  A_BIST_EN dropped one cycle early after   Only the last read of "down r0" loses its
+                   a bank                                    signature step, and it reads zeros either way.
+                                                             A fault at that address would show it.
+lsf_part  control  Read answer without cfg_valid and a read  At the top a partition's answer is taken only
+                                                             in its cycle. The partition testbench sees
+                                                             ``cfg_rvalid`` outside it and catches it.
+lsf_top   all      BIST request toggle falls back to 0 one   The request becomes a pulse of one ``tck``
+                   ``tck`` cycle after each update           cycle. ``clk`` sees both edges, the second one
+                                                             during the run, where it is dropped. Only a
+                                                             ``clk`` slower than ``tck`` would miss it.
+lsf_top   all      Drain settling count loaded with 8 and    The drain waits up to nine cycles longer, never
+                   wrapping to 0 after its done cycle        shorter, so only the timing of ``in_ready``
+                                                             changes
+lsf_top   all      Toggle synchronizer output without reset  It clears at the first ``clk`` edge of the
+                                                             reset from its first stage
+========  =======  ========================================  ===============================================
+
+The survivors of earlier draws that the tests now catch are listed below with
+the run that catches each.
+
+===============================================  ================================================
+Mutant                                           Caught by
+===============================================  ================================================
+REF loaded in every cycle                        REF read after ``rst_n`` in reset_core and after
+                                                 the power-on reset in registers, because the
+                                                 lane's result register has no reset
+GAIN write of one row blocked                    registers, every row written and read back
+GAIN of one row written on every bus access      registers, READ with its unused data bits set
+``cfg_valid`` asserted with every control word   registers, VIEW with a register address in its
+                                                 unused bits
+Partition address bit 14 stuck at 0              registers, address bits flipped
+BIST engine state without reset                  mbist, BIST from a random start state
+===============================================  ================================================
+
+8 Continuous integration
+========================
+
+Continuous integration runs the design, bench, coverage and mutant checks at
+both levels, with the lock check at the top, each into its own folder. On this
+machine the partition's run took 3 minutes 50 seconds and the top's 6 minutes
+4 seconds, with the twelve runs together taking about 26 seconds of simulation
+at each level.

@@ -18,6 +18,11 @@ CASES = ROOT / "tests" / "cases"
 FLAT_COUNT     = 1000
 FLAT_REFERENCE = 4000
 
+# Bits that each control word leaves unused (interface document, section 2)
+VIEW_IGNORED  = (((1 << 28) - 1) << 48) | (((1 << 12) - 1) << 20)
+WRITE_IGNORED = (((1 << 12) - 1) << 64) | (((1 << 16) - 1) << 32)
+READ_IGNORED  = (((1 << 12) - 1) << 64) | ((1 << 32) - 1)
+
 
 # ----------------------------------------------------------------------------
 # Log table contents
@@ -55,16 +60,19 @@ class Case:
     def control(self, word):
         self.lines.append(model.stim_line(model.STIM_CTRL, word))
 
-    def view(self, reference):
-        self.control(model.view_word(self.view_number, reference))
+    def view(self, reference, ignored=0):
+        self.control(model.view_word(self.view_number, reference) | (ignored & VIEW_IGNORED))
         self.view_number += 1
 
-    def write(self, address, data):
-        self.control(model.write_word(address, data))
+    def write(self, address, data, ignored=0):
+        self.control(model.write_word(address, data) | (ignored & WRITE_IGNORED))
 
-    def read(self, address):
-        self.control(model.read_word(address, self.tag))
+    def read(self, address, ignored=0):
+        self.control(model.read_word(address, self.tag) | (ignored & READ_IGNORED))
         self.tag = (self.tag + 1) & 0xFFFF
+
+    def junk(self):
+        return self.random.getrandbits(80)
 
     def opcode(self, opcode, payload=0):
         self.control((opcode << 76) | payload)
@@ -392,6 +400,7 @@ def case_reset_core():
 
     case.beats(counts_of, 0, 1)
     case.read(model.ADDR_STATUS)
+    case.read(model.ADDR_REF)
     case.read(model.ADDR_DROP_COUNT)
     case.read(model.ADDR_FORCE)
     case.read(model.ADDR_GAIN_BASE)
@@ -471,10 +480,13 @@ def case_reset_min():
 
 def case_mbist():
     case = Case("mbist")
-    case.load_tables()
+
+    # The first run is requested straight after the power-on reset, while an
+    # engine that left reset in a running state would still be busy.
     case.read(model.ADDR_STATUS)
     case.bist(pending=(model.ADDR_NOISE_BASE, 0))
     case.read(model.ADDR_STATUS)
+    case.load_tables()
     case.read(model.ADDR_LOG_BASE + 3)
 
     # A second request without a reset between must start a second run
@@ -484,6 +496,77 @@ def case_mbist():
     case.read(model.ADDR_STATUS)
     case.view(0xFFFFF)
     case.beats(mixed_counts(case.random), 0, 600)
+    return case
+
+
+def register_map():
+    rows = [(model.ADDR_GAIN_BASE + row, 0x040 + 23 * row, 12) for row in range(model.ROWS)]
+    rows += [(model.ADDR_NOISE_BASE + row, 1000 * row + 7, 20) for row in range(model.ROWS)]
+    common = [(model.ADDR_FORCE, 2, 2), (model.ADDR_T_WIDE, 0x0123, 16), (model.ADDR_T_MID, 0x0037, 16),
+              (model.ADDR_W_WIDE, 0x0FE, 9), (model.ADDR_W_MID, 0x05A, 9)]
+    return rows + common
+
+
+def case_registers():
+    case = Case("registers")
+
+    # Read-only registers straight after the power-on reset, REF among them
+    for address in (model.ADDR_ID, model.ADDR_STATUS, model.ADDR_VIEW_COUNT,
+                     model.ADDR_ABORT_COUNT, model.ADDR_DROP_COUNT, model.ADDR_REF):
+        case.read(address)
+    case.load_tables()
+
+    # Every row constant and common register, with the unused bits of each
+    # word set. A read with its unused data bits set must not write.
+    registers = register_map()
+    for address, value, width in registers:
+        case.write(address, value | (case.junk() << width), case.junk())
+    for address, _, _ in registers:
+        case.read(address, case.junk())
+    for address, _, _ in registers:
+        case.read(address)
+
+    # Each address bit flipped in turn, for one row of every partition and
+    # for the common registers
+    bases = [model.ADDR_GAIN_BASE + 16 * lane + 3 + 4 * lane for lane in range(model.LANES)]
+    bases += [model.ADDR_NOISE_BASE + 16 * lane + 5 + 2 * lane for lane in range(model.LANES)]
+    bases += [model.ADDR_FORCE, model.ADDR_T_WIDE, model.ADDR_T_MID, model.ADDR_W_WIDE, model.ADDR_W_MID]
+    aliases = []
+    for base in bases:
+        for bit in range(16):
+            alias = base ^ (1 << bit)
+            if alias not in aliases:
+                aliases.append(alias)
+    for alias in aliases:
+        case.write(alias, case.random.getrandbits(32))
+    for address, _, _ in registers:
+        case.read(address)
+    for alias in aliases:
+        case.read(alias)
+
+    # VIEW words whose unused address field names a partition register. Each
+    # follows a WRITE, so a bus access left over from it would write there.
+    targets = [model.ADDR_FORCE, model.ADDR_T_WIDE, model.ADDR_W_MID]
+    targets += [model.ADDR_GAIN_BASE + 16 * lane + 11 for lane in range(model.LANES)]
+    targets += [model.ADDR_NOISE_BASE + 16 * lane + 2 for lane in range(model.LANES)]
+    for target in targets:
+        case.write(model.ADDR_FORCE, 0)
+        case.view(0xFFFFF, (target << 48) | (case.junk() & ~(0xFFFF << 48)))
+        case.read(target)
+    case.read(model.ADDR_VIEW_COUNT)
+    case.read(model.ADDR_ABORT_COUNT)
+    case.read(model.ADDR_REF)
+
+    # A READ taken in the cycle after a data word that closes a window, with
+    # the pipeline otherwise empty
+    counts_of = low_counts(case.random)
+    case.view(0xC0000)
+    case.beats(counts_of, 0, 40)
+    for beat in range(40, 72):
+        case.data(counts_of(beat))
+        case.read(model.ADDR_STATUS)
+    case.beats(counts_of, 72, 120)
+    case.read(model.ADDR_STATUS)
     return case
 
 
@@ -498,6 +581,7 @@ BUILDERS = {
     "reset_test":    case_reset_test,
     "reset_min":     case_reset_min,
     "mbist":         case_mbist,
+    "registers":     case_registers,
 }
 
 

@@ -60,6 +60,14 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# ---------------------------------------------------------------- benches
+# The partition's own bench drives its configuration and read-back ports
+# directly, which the top reaches only through its own decoder.
+[[extra_bench]]
+top      = "tb_lsf_part"
+files    = ["tb/unit/tb_lsf_part.sv"]
+plusargs = ["+part=0 +verdict=BENCH", "+part=3 +verdict=BENCH"]
+
 # ---------------------------------------------------------------- structure
 # Configuration words cross the spine at 32 bits. The widest field that the
 # partition keeps is a row's 20-bit noise constant, so bits 20 to 31 of the

@@ -607,6 +607,82 @@ module tb_lsf_top;
     end
   endtask
 
+  // Scans through the pause states. An instruction shifted in two halves
+  // around Pause-IR must load as one, IDCODE read in two halves around
+  // Pause-DR must read whole, and a scan with no Shift-DR state changes
+  // nothing.
+  task automatic pause_checks();
+    logic [3:0]   code;
+    logic [3:0]   captured;
+    logic [31:0]  value;
+    logic         bit_out;
+    logic [159:0] bypass_out;
+
+    // IDCODE in two halves of Shift-IR, from BYPASS
+    ir_scan(IR_BYPASS);
+    code = IR_IDCODE;
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, code[0], captured[0]);
+    tap_step(1'b1, code[1], captured[1]);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, code[2], captured[2]);
+    tap_step(1'b1, code[3], captured[3]);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_update();
+    if (captured[1:0] !== 2'b01)
+      fail($sformatf("instruction register captured 0x%h across Pause-IR, low bits must be 01", captured));
+
+    // IDCODE in two halves of Shift-DR
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 12; i++)
+      tap_step(i == 11, 1'b0, value[i]);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 12; i < 32; i++)
+      tap_step(i == 31, 1'b0, value[i]);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_update();
+    if (value !== IDCODE_VALUE)
+      fail($sformatf("IDCODE read across Pause-DR gave 0x%08h, expected 0x%08h", value, IDCODE_VALUE));
+
+    // Capture-DR straight to Exit1-DR, then BYPASS loaded through Exit2-IR
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_update();
+    check_idcode("after a scan without Shift-DR");
+    code = IR_BYPASS;
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, code[i], captured[i]);
+    tap_step(1'b0, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_step(1'b1, 1'b0, bit_out);
+    tap_update();
+    if (captured[1:0] !== 2'b01)
+      fail($sformatf("instruction register captured 0x%h before Exit2-IR, low bits must be 01", captured));
+    dr_scan(8, 160'h96, bypass_out, 1'b0);
+    if (bypass_out[7:0] !== 8'h2C)
+      fail($sformatf("BYPASS loaded through Exit2-IR returned 0x%02h for 0x96, expected 0x2C", bypass_out[7:0]));
+  endtask
+
   task automatic startup_tap_check();
     logic [159:0] value;
     logic [17:0]  status;
@@ -623,6 +699,7 @@ module tb_lsf_top;
     if (value[7:0] !== 8'h78)
       fail($sformatf("unlisted instruction 0x%h returned 0x%02h for 0x3C, expected BYPASS 0x78",
                      IR_UNLISTED, value[7:0]));
+    pause_checks();
     ir_scan(IR_MBIST_START);
     dr_scan(1, 160'h0, value, 1'b0);
     repeat (CHECK_DELAY) @(posedge clk);

@@ -95,6 +95,8 @@ module tb_lsf_part;
   int pushed;
   int discarded;
 
+  string verdict = "UNIT";
+
   int current_view  [256][64];
   int previous_view [256][64];
   int sample_class  [256][16];
@@ -286,7 +288,7 @@ module tb_lsf_part;
   initial begin
     wait (cycle == WATCHDOG);
     $display("ERROR watchdog at cycle %0d, %0d values outstanding", cycle, expected.size());
-    $display("UNIT FAIL");
+    $display("%s FAIL", verdict);
     $finish;
   end
 
@@ -548,6 +550,9 @@ module tb_lsf_part;
     void'($value$plusargs("break=%d", broken));
     void'($value$plusargs("period_ns=%f", period_ns));
 
+    // The sign-off bench list reads the verdict as BENCH PASS
+    void'($value$plusargs("verdict=%s", verdict));
+
     errors        = 0;
     checked       = 0;
     worst_latency = 0;
@@ -673,9 +678,9 @@ module tb_lsf_part;
              part, checked, worst_latency, errors);
     $display("windows by class: %0d single, %0d 3x3, %0d wide", class_seen[0], class_seen[1], class_seen[2]);
     if ((errors == 0) && (checked + discarded == pushed) && (expected.size() == 0)) begin
-      $display("UNIT PASS");
+      $display("%s PASS", verdict);
     end else begin
-      $display("UNIT FAIL");
+      $display("%s FAIL", verdict);
     end
     $finish;
   end
