@@ -157,6 +157,15 @@ $(BUILD)/%/placed.png: $(BUILD)/%/4_place.odb flow/common/image.tcl
 	IMAGE_LEFS="$($*_IMAGE_LEFS)" IMAGE_DEF=$(BUILD)/$*/4_place.def IMAGE_PNG=$@ \
 	$(IMAGE_RUN) flow/common/image.tcl > $(BUILD)/$*/image.log 2>&1 || (tail -n 20 $(BUILD)/$*/image.log; exit 1)
 
+# The routed level, once at full width and once small for the README
+$(BUILD)/%/routed.png: $(BUILD)/%/6_final.odb flow/common/image.tcl
+	IMAGE_LEFS="$($*_IMAGE_LEFS)" IMAGE_DEF=$(BUILD)/$*/6_final.def IMAGE_PNG=$@ IMAGE_WIDTH=1000 \
+	$(IMAGE_RUN) flow/common/image.tcl > $(BUILD)/$*/image_routed.log 2>&1 || (tail -n 20 $(BUILD)/$*/image_routed.log; exit 1)
+
+$(BUILD)/%/routed_small.png: $(BUILD)/%/6_final.odb flow/common/image.tcl
+	IMAGE_LEFS="$($*_IMAGE_LEFS)" IMAGE_DEF=$(BUILD)/$*/6_final.def IMAGE_PNG=$@ IMAGE_WIDTH=360 \
+	$(IMAGE_RUN) flow/common/image.tcl > $(BUILD)/$*/image_small.log 2>&1 || (tail -n 20 $(BUILD)/$*/image_small.log; exit 1)
+
 # ---------------------------------------------------------------- early sign-off
 $(BUILD)/%/early.verdict: $(BUILD)/%/4_place.odb signoff/%.toml $(wildcard signoff/*.limits.toml) constraints/%.func.sdc constraints/%.shift.sdc constraints/%.mbist.sdc
 	rm -rf $(BUILD)/signoff-early/$*
@@ -171,6 +180,7 @@ $(1)-scan:      $(BUILD)/$(1)/3_scan.odb
 $(1)-place:     $(BUILD)/$(1)/4_place.odb
 $(1)-clock:     $(BUILD)/$(1)/5_cts.odb
 $(1)-image:     $(BUILD)/$(1)/placed.png
+$(1)-picture:   $(BUILD)/$(1)/routed.png $(BUILD)/$(1)/routed_small.png
 $(1)-early:     $(BUILD)/$(1)/early.verdict
 $(1)-global:    $(BUILD)/$(1)/6_1_global.odb
 $(1)-route:     $(BUILD)/$(1)/6_2_route.odb
@@ -183,7 +193,7 @@ $(1)-equiv:     $(BUILD)/$(1)/6_final.odb
 	$(EQUIV_RUN) 6_final
 $(1): $(1)-place $(1)-image $(1)-early
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-place $(1)-clock $(1)-global $(1)-route $(1)-eco $(1)-final $(1)-gds
-.PHONY: $(1)-image $(1)-early $(1)-equiv
+.PHONY: $(1)-image $(1)-picture $(1)-early $(1)-equiv
 endef
 $(eval $(call level_targets,lsf_part))
 $(eval $(call level_targets,lsf_top))

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# image.tcl : picture of a placed level from its DEF
+# image.tcl : picture of a level from its DEF
 # ----------------------------------------------------------------------------
 
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -14,4 +14,6 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/Metal5" visible true
 gui::set_display_controls "Layers/TopMetal1" visible true
 gui::set_display_controls "Instances/*" visible true
-save_image -width 1600 $env(IMAGE_PNG)
+set width 1600
+if {[info exists env(IMAGE_WIDTH)]} { set width $env(IMAGE_WIDTH) }
+save_image -width $width $env(IMAGE_PNG)
