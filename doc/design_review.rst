@@ -87,3 +87,28 @@ S-3    minor     A blend weight above 256 would push the output    Weights above
 S-4    moderate  A WRITE offered while BIST is requested could be  Control words are taken either before the      Run bist_midview (GAIN write
                  lost or half applied.                             BIST drain or after BIST ends.                  pending at the request)
 =====  ========  ================================================  ==============================================  ================================
+
+4 Cases found in layout
+=======================
+
+The table below holds cases that the first whole sign-off runs and the
+project's own checks found in the power and clock plans. They change the
+implementation of the plan's sections on power and clocking, not its
+function.
+
+=====  ========  ================================================  ==============================================  ================================
+Id     Severity  Failing case                                      Fix                                             Covered by
+=====  ========  ================================================  ==============================================  ================================
+L-1    serious   The ring's north and south sides meet TopMetal1   Each partition supply strap is carried across   Sign-off ir check and the
+                 only at the die corners, so the VDD tap at the    the margin to its ring side over a via array.   power-figures check, runs
+                 middle of the north edge feeds nothing and the    TopMetal1 straps over the partitions can't be   signoff-2 and signoff-3
+                 top drops 1.81% at workload power (limit 1.0%).   drawn, since the abstract obstructs the layer.
+L-2    moderate  Partition timing views written before routing    The views are written from the routed           Flat timing check against the
+                 miss the hold buffers at the ``smp_`` inputs, so  database with its parasitics, one corner a      top's own timing
+                 the top reads into-partition setup 0.55 ns        session.
+                 better than flat timing.
+L-3    moderate  The tree balances a partition's clock pin         A delay buffer at each partition clock pin      Clock tree check (mean offset
+                 against the latest flop of its view, so the       until the mean flop arrival is within 0.05 ns   0.112 ns slow, 0.007 ns fast)
+                 partitions' flops run 0.177 ns early on the       of the top's at both corners.
+                 top's at the slow corner.
+=====  ========  ================================================  ==============================================  ================================

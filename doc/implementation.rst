@@ -141,11 +141,38 @@ synchronizer or is held behind a synchronized flag. Inputs are driven by
 ``clk`` enters at the west pin and is distributed along the spine, where it
 feeds the top's registers, the log tables and the four partition clock pins.
 The partitions' pins are driven early by the partitions' insertion delay,
-which their timing models carry, since they are written after the
-partition's own clock tree.
-``tck`` has its own small tree at the top. Skew within a level is held under
-150 ps. The clock tree may have no cluster of more than 8 sinks, since the
-kit's Liberty limits every driver to a fanout of 8.
+which their timing models carry, since they are written from the routed
+partition. The tree builder balances a partition's pin against the latest
+flop of that model (1.64 ns at the slow corner), not the mean (1.48 ns), so
+the partitions' flops would run about 0.15 ns early on the top's. After the
+tree, each partition pin therefore gets delay buffers until the mean
+arrival of its flops lies within 0.05 ns of the mean of the top's flops at
+both corners. One buffer a pin was needed (``reports/5_cts.partitions``).
+``tck`` has its own small tree at the top. The clock tree may have no
+cluster of more than 8 sinks, since the kit's Liberty limits every driver
+to a fanout of 8.
+
+The plan holds skew within a level under 150 ps. The tree builder reports
+118.6 ps for the partition's tree. On the routed levels, the arrivals of the
+flops (midpoints of early and late, with the 5% derate) spread further,
+because the branches behind clock gates are balanced coarsely. The table
+below gives the figures of the ``clock-tree`` check on the build of run
+route-2, in ns at the slow corner.
+
+========================  ==========  ==========  ==========
+Sinks                     Earliest    Latest      Spread
+========================  ==========  ==========  ==========
+Partition flops, alone    1.665       2.152       0.244
+Top flops                 2.323       2.868       0.237
+Partition flops, flat     2.190       2.777       0.279
+Top ``tck`` flops         0.805       0.934       0.027
+========================  ==========  ==========  ==========
+
+The mean of the partitions' flops lies 0.112 ns before that of the top's
+flops at the slow corner and 0.007 ns after it at the fast one. The spread
+of 0.24 ns is over the plan's 150 ps. Sign-off's own clock check, which
+judges the registers at the ports against their mean arrival, passes, and
+the slack of every mode is positive, so the spread is listed and left.
 
 A bank's read takes up to 6.9 ns of the 7.81 ns period at the slow corner
 with the load of its capture flop, while its address and data inputs have
@@ -180,16 +207,49 @@ TopMetal2              top     whole die     10.0    30.0
 TopMetal1, TopMetal2   top     core ring     20.0    spacing 5
 =====================  ======  ============  ======  =========
 
-Current enters only at the ten taps on the north and south edges and flows
-north to south, so the drop is set by the TopMetal1 share in that direction.
-For a level fed from both edges with a uniform load, the drop at the middle
-is I x R x H / 8, with I the current per um of width, R the sheet resistance
-of TopMetal1 (0.021 ohm) divided by its share of the width, and H the core
-height. At an estimated 0.6 W for the die (0.5 A at 1.2 V, 150 uA per um),
-a share of 15% in the partitions gives about 6.5 mV, or 0.54% of the supply,
-inside the top's share of 1.0%. The TopMetal2 straps (a share of 33%) spread
-each tap's current along the edge. The power estimate assumes an activity
-of 0.2 without a workload and must be replaced by the workload's power.
+Current enters only at the ten taps on the north and south edges. The
+ring's north and south sides meet TopMetal1 only at the die's corners, and
+TopMetal1 can't be drawn over the partitions, whose abstract obstructs the
+layer. Each partition supply strap is therefore carried across the margin
+to its own ring side on TopMetal1, with a via array under the ring (324
+joins), so that every tap feeds the partitions' straps directly and through
+them the TopMetal2 straps and the spine. Without the joins the VDD tap at
+the middle of the north edge fed nothing and the top dropped 1.81% at
+workload power (run signoff-2).
+
+The drop limit of 2% at 1.25 times the peak workload's power is 1.6% at
+that power, shared as 1.0% at the top and 0.6% in a partition, because the
+drops of the levels add. The peak workload is the bench's workload run,
+every sample taking the widest neighborhood at full rate. The table below
+gives the figures of run signoff-3 (sign-off's own analysis at the
+workload) and of the ``power-figures`` check, which scales the analysis'
+segment currents by 1.25 and judges them against 70% of the technology
+LEF's DC limits.
+
+=================================  ===========  ===========  ===========
+Figure                             lsf_part     lsf_top      Sum
+=================================  ===========  ===========  ===========
+Power at the workload              27.53 mW     140.27 mW
+Drop at the workload, VDD          0.037%       0.322%       0.359%
+Drop at the workload, VSS          0.029%       0.240%       0.269%
+Drop at 1.25 times, VDD            0.046%       0.402%       0.448%
+Drop at 1.25 times, VSS            0.037%       0.300%       0.337%
+Worst wire, share of DC limit      13.6% (M1)   28.2% (M1)
+Worst via, share of DC limit       1.7% (V1)    5.8% (V1-V4)
+=================================  ===========  ===========  ===========
+
+The spine carries no Metal5 straps, against the plan's first power plan,
+because Metal5 runs along the rails there and its straps would cut the
+rails' via stacks. The figures above do not call for them. The table below
+gives the tap currents at the workload, in mA, with the total at 1.25
+times.
+
+=============  =====  =====  =====  =====  =====  ===============
+Net            N 1/6  N 1/2  N 5/6  S 1/4  S 3/4  Total (x 1.25)
+=============  =====  =====  =====  =====  =====  ===============
+VDD            22.90  15.46  21.48  30.37  26.68  116.89 (146.12)
+VSS            20.46  17.42  21.53  26.72  30.76  116.89 (146.11)
+=============  =====  =====  =====  =====  =====  ===============
 
 The table below gives the supply taps, each a 20 um pin on the ring's
 TopMetal2 side, VDD to the west of VSS.
@@ -209,16 +269,31 @@ its scan twin after the floorplan. The kit has no plain flop with a set, so
 synthesis keeps the complement in a cleared flop. After global placement
 the flops of each clock are cut into chains along a serpentine through
 bands of 60.48 um, and each chain runs from ``scan_in[i]`` to
-``scan_out[i]``. No chain ends on a synchronizer stage. The table below
-gives the chains as placed.
+``scan_out[i]``. The stitch fails when any scan flop is left off a chain.
 
-=========  ==========  ======  =====================
-Level      Chains      Clock   Flops a chain
-=========  ==========  ======  =====================
-lsf_part   0 to 2      clk     2,047 to 2,048
-lsf_top    12 to 14    clk     1,341 to 1,342
-lsf_top    15          tck     182
-=========  ==========  ======  =====================
+The six falling-edge flops of ``tck`` (``tdo``, the instruction update stage
+and the BIST request toggle) go at the end of their chain, after every
+rising-edge flop, so no lock-up latch is needed. Such a chain shifts one
+cycle short of its flop count, because the falling-edge flops pass their
+data on within the cycle. A synchronizer's first stage (``meta`` in the
+synchronizer, ``stage[0]`` in the reset synchronizer) never ends a chain.
+The top's ``scan_in[11:0]`` and ``scan_out[11:0]`` pass through the four
+partitions, three chains each. The table below gives the chains of the
+final netlists.
+
+=========  ==========  ======  =============  ============
+Level      Chains      Clock   Flops a chain  Shift cycles
+=========  ==========  ======  =============  ============
+lsf_part   0 to 2      clk     2,047 to 2,048 same
+lsf_top    0 to 11     clk     2,047 to 2,048 same
+lsf_top    12 to 14    clk     1,341 to 1,342 same
+lsf_top    15          tck     182            181
+=========  ==========  ======  =============  ============
+
+``scan_en`` gets its buffer tree from design repair, within the kit's
+fanout limit of 8. At the partition it drives 6,313 pins through 1,049
+buffers in 18 levels, at the top 4,277 pins through 762 buffers in 17
+levels. The tree is not balanced, which the 50 ns shift period allows.
 
 8 Flow
 ======
@@ -228,8 +303,8 @@ writes its own database, DEF and netlist, so make restarts from the first
 stage whose inputs changed. Synthesis reruns only when a hash of its sources,
 script and constraints changes. The partition's abstract and its timing
 models (one corner a session, from constraints without input drivers) are
-written from its clock tree's database, and the top is built on them. The table below
-gives the targets.
+written from its final database with the extracted parasitics, and the top
+is built on them. The table below gives the targets.
 
 ===========================  ==============================================
 Target                       Result
@@ -249,18 +324,54 @@ Target                       Result
 ``LEVEL-early``              early sign-off on the placed DEF
 ``LEVEL-equiv``              final netlist proved equal to the RTL
 ``check-floorplan``          placed levels against sections 1 to 7
-``ci``                       every check above, with a verdict line
+``ci``                       the continuous integration steps, with a
+                             verdict line
+``signoff``                  both levels to GDS, the sign-off command on
+                             each and the checks of the next table
 ===========================  ==============================================
+
+The project's own checks cover what the sign-off command does not measure.
+Each prints one line a chain, group, run or layer and a final PASS or FAIL
+line, and fails when an input is missing or a report can't be read. The
+table below gives them.
+
+=======================  =====================================================
+Target                   Check
+=======================  =====================================================
+``scan-shift``           shifts a marker and a pattern through all 16 chains
+                         of the final netlists in the simulator, and counts
+                         the ``scan_en`` tree's fanout
+``reset-xcheck``         four-state run of the RTL and the final netlists, in
+                         which no control output is unknown after reset
+``gate-mbist``           the bench's BIST run on the assembled final
+                         netlists, with the accesses of all 16 SRAMs counted
+``flat-timing``          the top with four partition netlists and their
+                         parasitics, every mode at slow and fast
+``clock-tree``           insertion delay and spread of every clock and sink
+                         group, per level and flat
+``floorplan-figures``    utilization when sized, placed and final, and
+                         channel widths
+``power-figures``        current density at 1.25 times the workload power
+                         against 70% of the DC limits, tap currents, and the
+                         drop of both levels added
+=======================  =====================================================
+
+Each check has a negative target (``scan-shift-broken``,
+``reset-xcheck-broken``, ``gate-mbist-fault``, ``power-figures-bad``) that
+passes only when the check fails on a spoiled copy: a chain that skips one
+flop, an output flop without its reset, a stuck SRAM cell, and a lowered
+limit or an unreadable current file. The flat timing run was seen to fail
+on a mode without constraints.
 
 9 Results
 =========
 
-The results below come from placement and from the clock tree stage, with
-wires estimated from the placement. Placement is timed at the slow corner
+The results below come from placement and from the clock tree stage of run
+place-1, with wires estimated from the placement. Placement is timed at the slow corner
 with ideal clocks, the banks taken as clocked 1.3 ns early (section 5). The
 clock tree stage is timed at the slow and fast corners with propagated
-clocks, after setup repair and hold repair to a margin of 0.1 ns. No
-routing or extraction has been run, so the figures are estimates.
+clocks, after setup repair and hold repair to a margin of 0.1 ns. These
+figures are estimates, and section 10 gives the routed ones.
 
 ==============================  ============  ============
 Figure                          lsf_part      lsf_top
@@ -298,7 +409,8 @@ partition output drives. Extraction read about 0.33 ns more on long nets
 driven by small gates between the column store and the window than global
 routing had, so a repair on the extracted wires follows detailed routing
 with a setup margin of 0.5 ns. The table below gives the results of run
-route-1 (the run table gives the commit).
+route-2 and the sign-off figures of run signoff-3 on it (the run table gives
+the commits).
 
 ==============================  ============  ============
 Figure                          lsf_part      lsf_top
@@ -307,15 +419,46 @@ Edges over reserved capacity    1,334         85
 Edges over full capacity        0             0
 Router markers, final           0             0
 Antenna violations              0             0
-Setup slack, extracted, repair  +0.508 ns     +0.502 ns
-Hold slack, extracted, repair   +0.097 ns     +0.100 ns
-Setup and hold, sign-off        +0.192 ns,    not run
-                                +0.108 ns
-Cells, cell area                35,149,       20,691,
-                                677,691 um2   427,239 um2
+Setup slack, extracted, repair  +0.508 ns     +0.529 ns
+Hold slack, extracted, repair   +0.097 ns     +0.101 ns
+Setup slack, sign-off           +0.192 ns     +0.500 ns
+Hold slack, sign-off            +0.108 ns     +0.089 ns
+Cells, cell area                35,262,       21,197,
+                                681,073 um2   432,615 um2
+Utilization, final              66.4%         42.5% (spine)
+Sign-off verdict                PASS          PASS
 ==============================  ============  ============
 
-The partition's timing views are still written from its clock-tree database,
-not the routed one, so the top is timed against estimated partition
-timing.
+The top is timed by sign-off against the partition's views, which are
+written from the routed partition. Flat timing of the top with the four
+partition netlists and their parasitics gives +0.508 ns setup at the slow
+corner and +0.097 ns hold at the fast one in the functional mode, with
+every partition port inside its budget (``runs/own_checks.txt``).
+
+11 Die outline and RTL freeze
+=============================
+
+The RTL is frozen at commit f66f76c, the last commit that changed
+``rtl/``. Every run since then, route-1 to signoff-3, used that RTL. A later
+RTL change needs a reason from a report, a review or a failing test, and is
+recorded with it.
+
+The die outline follows from the partition at 58% utilization of its free
+rows (section 1), two partitions side by side across a channel of 40.32 um,
+two above and two below a spine of 396.90 um, a margin of 60.48 um for the
+ring and pins on every side, and the 4:3 aspect ratio (section 3). The
+table below gives the outline that the floorplan scripts build from the
+frozen RTL.
+
+=======================  ==========================
+Figure                   Value
+=======================  ==========================
+Partition die            1644.96 x 1035.72 um
+Partition area           1,703,718 um2
+Top core                 3330.24 x 2468.34 um
+Die width                3451.20 um
+Die height               2589.30 um
+Die area                 8,936,192 um2 (8.94 mm2)
+Aspect ratio             1.333
+=======================  ==========================
 

@@ -262,9 +262,11 @@ S-4     bist_midview, GAIN write offered at the request
 The testbench does not check the following.
 
 * Any internal signal, including the macros' A_BIST_EN and the number of macros
-  under test at a time.
+  under test at a time. The BIST run on the final netlists (section 9) counts
+  both at every macro.
 * A BIST run that finds a fault. No case injects one; the planted-fault
-  script covers it with a faulty bank model.
+  script covers it with a faulty bank model, on the RTL and on the final
+  netlists.
 * The two ``tck`` cycles after ``rst_n`` release in which an MBIST_START update
   is ignored.
 * The scan chains and ``test_mode``, which are held at 0. They are covered by
@@ -384,3 +386,32 @@ both levels, with the lock check at the top, each into its own folder. On this
 machine the partition's run took 3 minutes 50 seconds and the top's 6 minutes
 4 seconds, with the twelve runs together taking about 26 seconds of simulation
 at each level.
+
+9 Checks on the final netlists
+==============================
+
+Three checks of the project run the final netlists of both levels in the
+simulator, four-state and without cell delays. Their results on the build of
+run route-2 are in ``runs/own_checks.txt``. The table below gives them.
+
+==================  ==========================================  ==========================
+Check               What it shows                               Result (run route-2)
+==================  ==========================================  ==========================
+``scan-shift``      a marker and a 32-bit pattern pass every    16 chains, 0 wrong bits
+                    chain in exactly its counted length
+``reset-xcheck``    no control output of the top or the         0 unknown samples on the
+                    partition is unknown from the first cycle   RTL and the netlists
+                    after both resets, from an unknown start
+``gate-mbist``      the mbist run passes with the expected      signatures 0x3F6FF118 and
+                    signatures, every one of the 16 macros      0x91DE3D48, 16 macros, at
+                    sees a full March C-, at most eight at      most 8 at once
+                    once
+==================  ==========================================  ==========================
+
+Each check was seen to fail on a spoiled copy: a chain that skips one flop
+(shifted one cycle short), the top's ``out_valid`` flop without its reset
+(unknown for 320 cycles after reset), and a stuck cell in bank 1 of
+partition 2 (fail flag 0x0080, that partition's signature 0x296F1139). The
+reset check samples once a cycle and asserts both resets together; each
+reset alone is covered by the bench's reset runs on the RTL.
+

@@ -22,6 +22,13 @@ route-1    b60f153  lsf_part  ECO, extracted  +0.508    0    +0.097     none    
 signoff-1  b60f153  lsf_part  sign-off        +0.192    0    +0.108     none      0     677,691     signoff_lsf_part.txt
 route-1    b60f153  lsf_top   global route    +0.480    0    +0.100     85 *      none  427,239     route_1.rst
 route-1    b60f153  lsf_top   ECO, extracted  +0.502    0    +0.100     none      0     427,239     route_1.rst
+signoff-2  497a10d  lsf_top   sign-off        +0.556    0    +0.094     none      8 **  427,239     signoff_2.rst
+route-2    ad1a004  lsf_part  global route    +0.559    0    +0.089     1,334 *   none  680,115     signoff_2.rst
+route-2    ad1a004  lsf_part  ECO, extracted  +0.508    0    +0.097     none      0     681,073     signoff_2.rst
+route-2    ad1a004  lsf_top   global route    +0.495    0    +0.100     85 *      none  424,054     signoff_2.rst
+route-2    ad1a004  lsf_top   ECO, extracted  +0.529    0    +0.101     none      0     432,615     signoff_2.rst
+signoff-3  9115ba3  lsf_part  sign-off        +0.192    0    +0.108     none      0     681,073     signoff_2.rst
+signoff-3  9115ba3  lsf_top   sign-off        +0.500    0    +0.089     none      0     432,615     signoff_2.rst
 =========  =======  ========  ==============  ========  ===  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
@@ -32,3 +39,13 @@ the three banks. Placement and
 clock-tree areas are standard cells only. The top's placed hold figure has
 ideal clocks against a partition timing model written after the
 partition's clock tree, so it only counts after the top's own clock tree.
+DRC marked ** counts markers of the kit's deck in a sign-off run (eight
+off-grid edges of supply tap pins), not router markers. Sign-off rows give
+the commit of the bench and documents; their layout is that of the route
+run before them.
+
+The project's own checks on the build of run route-2 are excerpted in
+``own_checks.txt`` and ``power_figures.txt``. The pictures
+``lsf_part_routed.png``, ``lsf_top_routed.png`` and ``lsf_top_small.png``
+show Metal5 and TopMetal1 of the final layouts of run route-2 and are made
+by ``make LEVEL-picture``. The placed pictures are from run place-1.

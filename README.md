@@ -9,37 +9,49 @@ the window and the previous view's center), converts the result to
 for 128 MHz as a top level (`lsf_top`) with four identical hardened
 partitions (`lsf_part`) and 16 SRAMs.
 
-![Top level as placed](runs/lsf_top_small.png)
+![Top level as routed](runs/lsf_top_small.png)
 
-The design is **not signed off**. Both levels are placed, clock-tree built,
-routed with no router markers or antenna violations and written to GDS at
-full size, with positive slack. The partition's sign-off run passes 25
-checks and fails coverage, mutants and gate simulation, which are listed in
-`signoff/pending`. The top's full sign-off has not run.
+Both levels are **signed off**: run signoff-3 gives SIGNOFF PASS for the
+partition (29 checks) and for the top (30 checks, the partition's report
+included), on the layout of commit ad1a004 with the bench of commit
+9115ba3. The project's own checks pass on the same build. The RTL is frozen
+at commit f66f76c (`doc/implementation.rst`, section 11). One target of the
+plan is missed and listed in `signoff/pending`: the spread of clock arrivals
+within a level.
 
 ## Targets and results
 
 The table below compares the targets of the specification with the measured
-figures. Layout figures come from runs place-1 (commit e3e5a11), route-1
-and signoff-1 (commit b60f153), see `runs/README.rst`. Bench figures come
-from the workload run of the top-level testbench at commit 1d0e2e2
-(`runs/bench.rst`).
+figures of runs route-2 and signoff-3 (`runs/README.rst`, `runs/signoff_2.rst`,
+`runs/own_checks.txt`, `runs/power_figures.txt`). Bench figures come from the
+workload run of the top-level testbench in the same sign-off runs.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, slow corner | 7.8125 ns | partition sign-off slack +0.192 ns; top +0.502 ns after repair on extracted wires (flow's own timing) | signoff-1, route-1 |
-| Hold, fast corner | >= 0 | partition sign-off +0.108 ns; top +0.100 ns (flow) | signoff-1, route-1 |
-| Placed WNS, slow corner | within 5% of the period | +0.559 ns (partition), +0.473 ns (top) | place-1 |
-| View throughput | <= 4,200 cycles | 4,128 cycles | bench workload |
-| Window-to-output latency | <= 28 cycles | 23 cycles | bench workload |
-| Partition cells | 54,000 (estimate 27,000) | 27,481 synthesized, 35,149 routed | place-1, route-1 |
-| Top cells | 48,000 (estimate 24,000) | 14,253 synthesized, 20,691 routed | place-1, route-1 |
-| Partition utilization | 58% at sizing | 58.0% sized, 61.2% placed | place-1 |
-| Die outline | 4:3 | 3451.20 x 2589.30 um | place-1 |
-| Router DRC, antennas | 0 | 0 and 0 at both levels | route-1 |
-| Partition DRC, LVS | clean | pass | signoff-1 |
-| Static IR drop | 0.6% partition, 1.0% top | 0.037% partition (27.5 mW, sign-off's own analysis); top not run | signoff-1 |
-| Sign-off | SIGNOFF PASS | partition FAIL (coverage, mutants, gate simulation); top not run | signoff-1 |
+| Core clock 128 MHz, setup at the slow corner | >= 0 | +0.192 ns partition, +0.500 ns top | signoff-3 |
+| Hold at the fast corner | >= 0 | +0.108 ns partition, +0.089 ns top | signoff-3 |
+| Flat timing across the hierarchy | >= 0, every mode, slow and fast | +0.508 ns setup, +0.097 ns hold (func); shift and mbist also positive | route-2, `flat-timing` |
+| View throughput | <= 4,200 cycles | 4,128 cycles | signoff-3 bench |
+| Window-to-output latency | <= 28 cycles | 23 cycles | signoff-3 bench |
+| Partition cells | 54,000 (estimate 27,000) | 27,478 synthesized, 35,262 routed | signoff-3, route-2 |
+| Top cells | 48,000 (estimate 24,000) | 14,198 synthesized, 21,197 routed | signoff-3, route-2 |
+| Partition utilization | 58% at sizing | 58.0% sized, 61.2% placed, 66.4% final | route-2, `floorplan-figures` |
+| Channels between partitions | <= 50 um | 40.32 um | route-2, `floorplan-figures` |
+| Die outline | 4:3 | 3451.20 x 2589.30 um, 8,936,192 um2 | route-2 |
+| Router DRC, antennas | 0 | 0 and 0 at both levels | route-2 |
+| DRC and LVS | clean | pass at both levels | signoff-3 |
+| Static IR drop at workload | 0.6% partition, 1.0% top | 0.037% / 0.029% partition, 0.322% / 0.240% top (VDD / VSS) | signoff-3 |
+| Static IR drop at 1.25 times peak, both levels | <= 2% per rail | 0.448% VDD, 0.337% VSS | `power-figures` |
+| Current density at 1.25 times peak | < 70% of DC limit | 28.2% worst wire (Metal1), 5.8% worst via | `power-figures` |
+| Tap currents at peak | reported | 15.5 to 30.8 mA a tap at the workload (table in `doc/implementation.rst`, section 6) | `power-figures` |
+| Power at the workload | none | 27.53 mW a partition, 140.27 mW in all | signoff-3 |
+| Coverage, lines and branches | >= 90% | 100% / 99.5% partition, 99.2% / 98.9% top | signoff-3 |
+| Mutants caught | 85% all, 70% control | 27/30 and 17/20 partition, 27/30 and 19/20 top | signoff-3 |
+| Scan chains | <= 2,500 flops, all flops on chains | 16 chains, 182 to 2,048 flops, all 28,774 flops | route-2, `scan-shift` |
+| Memory BIST on the final netlists | all 16 SRAMs pass | 16 SRAMs, expected signatures | route-2, `gate-mbist` |
+| Control outputs after reset | never unknown | 0 unknown samples, RTL and netlists | route-2, `reset-xcheck` |
+| Clock spread within a level | < 150 ps (plan) | 0.244 ns partition, 0.237 ns top flops | route-2, `clock-tree` (pending) |
+| Sign-off | SIGNOFF PASS | PASS at both levels | signoff-3 |
 
 ## Status
 
@@ -51,26 +63,29 @@ Closed:
 * Bit-exact reference model (`model/`) and the generated test cases
   (`tests/cases/`).
 * Full RTL of both levels (`rtl/`), WIDE_SAMPLES set to 10 from synthesis
-  (`runs/sizing.rst`).
-* Top-level testbench: eleven runs pass, and the mutant check passes on the
-  top (survivors listed in `doc/verification.rst`).
-* Both levels synthesized, floorplanned, scan-swapped, placed, clock-tree
+  (`runs/sizing.rst`), frozen at commit f66f76c.
+* Top-level testbench with twelve runs, coverage and mutant checks passing
+  at both levels.
+* Both levels synthesized, floorplanned, scan-stitched, placed, clock-tree
   built, routed and streamed to GDS, equal to the RTL by the equivalence
-  check.
+  check, and signed off (run signoff-3).
+* The project's own checks: scan shift through every chain, the four-state
+  reset check, memory BIST on the assembled final netlists, flat timing,
+  clock insertion and spread, utilization and channels, and current density,
+  tap currents and drop over both levels. Each was seen to fail on a spoiled
+  input.
 
 Open:
 
-* Sign-off of the partition: coverage, mutants and gate simulation were
-  judged with the workload run alone, because the partition's design file
-  listed only that run; it now lists all eleven, and the run has not been
-  repeated (`signoff/pending`).
-* Sign-off of the top, flat timing across the hierarchy, scan chain
-  stitching and its simulation, the four-state reset check, and current
-  density and tap currents at the peak workload.
-* The partition's timing views are written from its clock-tree database.
-* The top's spine carries no Metal5 straps (`runs/placement.rst`).
-* RTL freeze and the die outline for the locked limits have not been
-  declared.
+* The spread of clock arrivals within a level is 0.24 ns against the plan's
+  150 ps (`signoff/pending`). Sign-off's clock and slack checks pass.
+* The top's spine carries no Metal5 straps, against the plan's power plan;
+  the drop and current density figures do not call for them.
+* The top's antenna check does not see the partitions' inputs, whose
+  abstract carries no antenna values; the partition puts diodes at its own
+  inputs, and the kit's stricter antenna deck has not been run on the top.
+* `make signoff` as one command from a clean checkout has not been run; its
+  steps were run one at a time on the build of run route-2.
 
 ## Building and testing
 
@@ -79,16 +94,23 @@ The project needs the sign-off command `signoff`, the IHP SG13G2 kit under
 tool runs each step. `build/` holds every result and can be a link to a
 cache folder.
 
-* Test command (CI): `.ci/run`. It runs `make ci`: the lock, design, bench
-  and mutant checks, the flow of both levels through routing and GDS, the
-  early sign-off on each placed level, the equivalence check of the final
-  netlists, the floorplan check, and the slack and router checks.
+* Test command (CI): `.ci/run`. It runs `make ci`: the lock, design, bench,
+  coverage and mutant checks at both levels, the flow of both levels through
+  routing and GDS, the early sign-off on each placed level, the equivalence
+  check of the final netlists, the floorplan check, and the slack and router
+  checks.
+* `make signoff`: both levels to GDS, the sign-off command on each (the
+  partition first), then the own checks `scan-shift`, `reset-xcheck`,
+  `gate-mbist`, `flat-timing`, `clock-tree`, `floorplan-figures` and
+  `power-figures`. It runs outside CI; the two sign-off runs of run
+  signoff-3 took 37 and 16 minutes.
 * `make lsf_part`, `make lsf_top`: one level through placement, its picture
   and its early sign-off. Stages: `LEVEL-synth`, `-floorplan`, `-scan`,
   `-place`, `-clock`, `-global`, `-route`, `-eco`, `-final`, `-gds`,
-  `-image`, `-early`, `-equiv`.
-* `signoff run signoff/lsf_part.toml`, then `signoff/lsf_top.toml`: the
-  sign-off of each level (about 50 minutes for the partition).
+  `-image`, `-picture`, `-early`, `-equiv`; `lsf_part-views` writes the
+  partition's abstract and timing views.
+* Negative runs of the own checks: `make scan-shift-broken
+  reset-xcheck-broken gate-mbist-fault power-figures-bad`.
 * `make unit`: the unit benches under `tb/unit/`.
 * `make planted-fault`: memory BIST on the top with a stuck bit planted in
   one bank, which must be reported.
@@ -99,11 +121,13 @@ cache folder.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/` | top-level testbench, unit benches, planted-fault bench |
+| `tb/` | top-level testbench, unit benches, planted-fault, scan and netlist benches |
 | `model/` | reference model and case generator |
 | `tests/cases/` | generated stimulus and expected output |
 | `constraints/` | SDCs by mode for both levels |
 | `flow/` | floorplan, grid, scan, placement, clock, routing and ECO scripts |
+| `scripts/` | the own checks, the floorplan check and the sorter generator |
+| `mk/` | make rules of the own checks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `tools/` | tool command lines, synthesis script, hooks, versions |
 | `doc/` | specification, interface, review, verification, implementation |
