@@ -227,7 +227,9 @@ signoff:
 signoff-lsf_part: lsf_part-gds lsf_part-views
 	signoff run signoff/lsf_part.toml --out $(BUILD)/signoff/lsf_part
 
-signoff-lsf_top: lsf_top-gds signoff-lsf_part
+# The top's levels check reads the partition's last report, so the partition
+# runs first in SIGNOFF_STEPS.
+signoff-lsf_top: lsf_top-gds lsf_part-views
 	signoff run signoff/lsf_top.toml --out $(BUILD)/signoff/lsf_top
 
 .PHONY: signoff signoff-lsf_part signoff-lsf_top
