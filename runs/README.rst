@@ -29,6 +29,8 @@ route-2    ad1a004  lsf_top   global route    +0.495    0    +0.100     85 *    
 route-2    ad1a004  lsf_top   ECO, extracted  +0.529    0    +0.101     none      0     432,615     signoff_2.rst
 signoff-3  9115ba3  lsf_part  sign-off        +0.192    0    +0.108     none      0     681,073     signoff_2.rst
 signoff-3  9115ba3  lsf_top   sign-off        +0.500    0    +0.089     none      0     432,615     signoff_2.rst
+signoff-4  dc75961  lsf_part  sign-off        +0.192    0    +0.108     none      0     681,073     signoff_2.rst
+signoff-4  dc75961  lsf_top   sign-off        +0.500    0    +0.089     none      0     432,615     signoff_2.rst
 =========  =======  ========  ==============  ========  ===  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the

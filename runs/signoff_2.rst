@@ -121,3 +121,31 @@ uses the partition's Liberty views, and flat timing across the hierarchy is
 the project's own check (``own_checks.txt``). The deck ran without the
 kit's extra rules at the top, as the configuration sets for a die of this
 size, and density was not checked at either level.
+
+5 Run signoff-4
+===============
+
+``make signoff`` ran on a clean clone of commit dc75961 with an empty home
+folder and 6 threads. It rebuilt both levels from synthesis to GDS and gave
+SIGNOFF PASS for the partition (28 checks) and the top (30 checks, its
+``record`` check now compared with ``signoff.csv``), with the same slack and
+power figures as run signoff-3, and every own check passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS lsf_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS lsf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SCAN SHIFT PASS
+   RESET-X CHECK PASS
+   GATE MBIST PASS
+   flat timing: PASS
+   clock tree: PASS (partition flops against top flops within 0.150 ns)
+   floorplan figures: PASS (channels between partitions at most 50 um)
+   9 steps passed; failed: none
+
+The clone had no copy of the locked limits beside it, so ``lock`` had
+nothing to compare there; runs signoff-3 and CI passed it in the project's
+own folder. The top's step made the partition's sign-off run a second time,
+because it named the partition's step as a prerequisite. That prerequisite
+has since been removed.
+

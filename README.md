@@ -14,7 +14,9 @@ partitions (`lsf_part`) and 16 SRAMs.
 Both levels are **signed off**: run signoff-3 gives SIGNOFF PASS for the
 partition (29 checks) and for the top (30 checks, the partition's report
 included), on the layout of commit ad1a004 with the bench of commit
-9115ba3. The project's own checks pass on the same build. The RTL is frozen
+9115ba3. The project's own checks pass on the same build. `make signoff` on a clean
+clone of commit dc75961 rebuilt both levels to GDS and repeated all of it
+with the same figures (run signoff-4). The RTL is frozen
 at commit f66f76c (`doc/implementation.rst`, section 11). One target of the
 plan is missed and listed in `signoff/pending`: the spread of clock arrivals
 within a level.
@@ -84,8 +86,6 @@ Open:
 * The top's antenna check does not see the partitions' inputs, whose
   abstract carries no antenna values; the partition puts diodes at its own
   inputs, and the kit's stricter antenna deck has not been run on the top.
-* `make signoff` as one command from a clean checkout has not been run; its
-  steps were run one at a time on the build of run route-2.
 
 ## Building and testing
 
