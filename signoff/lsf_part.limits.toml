@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 50.0                    # scan shift at 20 MHz
 uncertainty_ns = [0.05, 0.25]
+
+# Outline
+
+[[goal]]
+figure = "die_area_um2"             # 1644.96 x 1035.72 um outline at 58% utilization
+max = 1703720

@@ -11,6 +11,9 @@ ir_drop_pct = 1.0                   # top share of 1.6% at workload power (2% at
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal2"
 
+[decks]
+density = true                      # the die is filled for tapeout
+
 # Clocks
 
 [[timing.clock]]
@@ -65,3 +68,7 @@ max = 4200
 [[goal]]
 figure = "bench_latency_cycles"     # FIGURE latency_cycles, worst window-to-output latency
 max = 28
+
+[[goal]]
+figure = "die_area_um2"             # 3451.20 x 2589.30 um outline, 4:3, partitions at 58%
+max = 8936200
