@@ -112,3 +112,20 @@ L-3    moderate  The tree balances a partition's clock pin         A delay buffe
                  partitions' flops run 0.177 ns early on the       of the top's at both corners.
                  top's at the slow corner.
 =====  ========  ================================================  ==============================================  ================================
+
+5 Cases found in verification
+=============================
+
+The table below holds cases raised after RTL freeze by the bench runs and by
+a reading of the register map against the flow control.
+
+=====  ========  ================================================  ==============================================  ================================
+Id     Severity  Failing case                                      Fix                                             Covered by
+=====  ========  ================================================  ==============================================  ================================
+V-1    minor     STATUS.bist_running is never seen set during a    Bit 3 of STATUS is reserved and reads 0. The    Runs registers and mbist (STATUS
+                 run, because a READ is answered after its drain   running flag is read in MBIST_STATUS of the     compared with the model), and
+                 and BIST holds ``in_ready`` low from its drain    test access port (interface, sections 4, 6).    the MBIST_STATUS polling of
+                 to its end. A READ already waiting for its drain                                                  every BIST run
+                 when a request arrives sees it set for a run
+                 that has not started, at a clock phase.
+=====  ========  ================================================  ==============================================  ================================

@@ -129,10 +129,19 @@ Bit  Name          Reset  Meaning
 0    in_view       0      A view has begun and has fewer than 4096 data words
 1    buffer_valid  0      The view buffer holds a complete previous view
 2    tables_stale  1      No log table has been written since reset or BIST
-3    bist_running  0      Memory BIST is running
+3    none          0      Reserved, reads 0
 4    bist_done     0      Memory BIST has completed since reset
 5    bist_fail     0      The last memory BIST found a fault
 ===  ============  =====  ===================================================
+
+STATUS holds no running flag for memory BIST. A READ is answered only after
+its drain, and a BIST run holds ``in_ready`` low from its own drain to its
+end, so no READ can be answered while a run is in progress. A flag in bit 3
+would be seen set only by a READ that was already waiting for its drain when
+a request arrived, and then for a run that has not yet started. A run is
+requested and polled at the test access port, whose MBIST_STATUS register
+holds the running flag (section 6), so bit 3 is kept reserved and bits 4 and
+5 keep their places.
 
 A log table entry holds the segment value in bits ``[19:0]`` (unsigned 0.20)
 and the slope to the next entry in bits ``[31:20]``. Entry i is expected to hold

@@ -263,15 +263,16 @@ domain's reset alone are given in the interface document, section 7.
 An MBIST_START update flips the request toggle. lsf_mbist_ctrl sees the edge in
 ``clk`` and runs the sequence below.
 
-1. Request a drain from lsf_link_rx, which holds ``in_ready`` low from the next
-   word boundary, and wait until the drain is complete.
-2. Raise ``bist_mode``. Clear buffer_valid and view_clean, drop
-   ``smp_use_prev`` and set STATUS.bist_running.
+1. Set the running flag of MBIST_STATUS and clear the done flag. Request a
+   drain from lsf_link_rx, which holds ``in_ready`` low from the next word
+   boundary, and wait until the drain is complete.
+2. Raise ``bist_mode``. Clear buffer_valid and view_clean and drop
+   ``smp_use_prev``.
 3. For bank b = 0, 1, 2, pulse ``bist_start`` with ``bist_bank`` = b in every
    partition and, with bank 0, start the table engine. Wait for every
    ``bist_done``. At most eight macros are under test at any time.
-4. Drop ``bist_mode``, set tables_stale, bist_done and bist_fail, and release
-   ``in_ready``.
+4. Drop ``bist_mode``, clear the running flag, set tables_stale, bist_done and
+   bist_fail, and release ``in_ready``.
 
 Each engine runs one pass of March C- (up w0, up r0w1, up r1w0, down r0w1,
 down r1w0, down r0), in which 0 and 1 stand for the all-zero and all-one

@@ -268,6 +268,7 @@ class LsfModel:
 
     # Registers
 
+    # Bit 3 is reserved
     def status(self):
         return (int(self.in_view)
                 | int(self.buffer_valid) << 1

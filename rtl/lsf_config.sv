@@ -18,7 +18,6 @@ module lsf_config
   input  logic         buffer_valid,
   input  logic         abort_pulse,
   input  logic         drop_pulse,
-  input  logic         bist_running,
   input  logic         bist_done,
   input  logic         bist_fail,
   input  logic         bist_end,
@@ -95,7 +94,10 @@ module lsf_config
   logic [5:0]  status;
   logic [31:0] top_rdata;
 
-  assign status    = {bist_fail, bist_done, bist_running, tables_stale, buffer_valid, in_view};
+  // Bit 3 is reserved. A READ is answered only after its drain, and BIST holds
+  // in_ready low from its own drain to its end, so a running flag here would
+  // only show a request that raced a pending READ.
+  assign status    = {bist_fail, bist_done, 1'b0, tables_stale, buffer_valid, in_view};
   assign ref_value = reference;
   assign ref_count = command_word[19:0];
 

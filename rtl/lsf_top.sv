@@ -161,7 +161,6 @@ module lsf_top
     .buffer_valid  (buffer_valid),
     .abort_pulse   (abort_pulse),
     .drop_pulse    (drop_pulse),
-    .bist_running  (mbist_running),
     .bist_done     (mbist_done),
     .bist_fail     (|mbist_fail),
     .bist_end      (bist_end),
