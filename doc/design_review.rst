@@ -128,4 +128,10 @@ V-1    minor     STATUS.bist_running is never seen set during a    Bit 3 of STAT
                  to its end. A READ already waiting for its drain                                                  every BIST run
                  when a request arrives sees it set for a run
                  that has not started, at a clock phase.
+V-2    minor     Random runs failed in the Verilator build alone   Testbench defect. That build read the           Every case at three seeds in
+                 before the testbench streams were changed, with   ``out_ready`` stream's state through an inout   both builds with equal summary
+                 ``in_ready`` low for 2000 cycles, and the cause   argument as 0, so ``out_ready`` was high one    lines (verification plan,
+                 was not found.                                    cycle in 101. The streams return their state.   section 1.5)
+                                                                   No race in the clock gate models, so no RTL
+                                                                   change.
 =====  ========  ================================================  ==============================================  ================================

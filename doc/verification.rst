@@ -79,6 +79,25 @@ data word (the stimulus line named in the expected list) was accepted to the
 cycle in which the value is accepted at ``out_*``. The view time is counted
 from one accepted ``VIEW`` word to the next.
 
+1.5 Simulators
+--------------
+
+The bench runs in the sign-off's Verilator build, which models the kit's clock
+gate from its Liberty function, and in the project's four-state simulator
+with the kit's cell models (``tools/README.rst``). Before commit 1d0e2e2 the
+random runs failed in the Verilator build alone, with ``in_ready`` low for
+2000 cycles. The cause lay in the testbench. That build read the state of the
+``out_ready`` stream, passed from a module variable as an inout argument, as
+0, and the generator keeps 0 at 0, so ``out_ready`` was high for one cycle in
+101, the output queue filled and ``in_ready`` fell by design (interface
+document, section 5). The same bench passes in the other simulator, and the
+current streams return their state. Both clock gate models hold the enable in
+a latch that is open only while ``clk`` is low and AND it with ``clk``, so
+gated and ungated flops take the values from before the same edge, and no race
+was found. Every case ran at its own seed and at seeds 100 and 200 higher (36
+runs) in both builds at commit d6b1ed3. All passed, and each pair printed the
+same summary line.
+
 2 Runs
 ======
 
