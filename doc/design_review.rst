@@ -122,12 +122,12 @@ a reading of the register map against the flow control.
 =====  ========  ================================================  ==============================================  ================================
 Id     Severity  Failing case                                      Fix                                             Covered by
 =====  ========  ================================================  ==============================================  ================================
-V-1    minor     STATUS.bist_running is never seen set during a    Bit 3 of STATUS is reserved and reads 0. The    Runs registers and mbist (STATUS
-                 run, because a READ is answered after its drain   running flag is read in MBIST_STATUS of the     compared with the model), and
-                 and BIST holds ``in_ready`` low from its drain    test access port (interface, sections 4, 6).    the MBIST_STATUS polling of
-                 to its end. A READ already waiting for its drain                                                  every BIST run
-                 when a request arrives sees it set for a run
-                 that has not started, at a clock phase.
+V-1    minor     STATUS.bist_running is never seen set during a    Bit 3 of STATUS is reserved and reads 0. The    Open in the bench, which stops
+                 run, because a READ is answered after its drain   running flag is read in MBIST_STATUS of the     data before each request. A run
+                 and BIST holds ``in_ready`` low from its drain    test access port (interface, sections 4, 6).    with a READ of STATUS waiting
+                 to its end. A READ already waiting for its drain                                                  for its drain at the request
+                 when a request arrives sees it set for a run                                                      read 0x0D before the change and
+                 that has not started, at a clock phase.                                                           0x05 after it
 V-2    minor     Random runs failed in the Verilator build alone   Testbench defect. That build read the           Every case at three seeds in
                  before the testbench streams were changed, with   ``out_ready`` stream's state through an inout   both builds with equal summary
                  ``in_ready`` low for 2000 cycles, and the cause   argument as 0, so ``out_ready`` was high one    lines (verification plan,
