@@ -18,9 +18,11 @@ was a design fault.
   one, so the testbench logged acceptances that the design never made. Inputs
   are now driven 0.1 ns after the edge.
 * The testbench's random streams took their state as an inout argument,
-  which one build did not write back. out_ready and the gaps then repeated
-  and in_ready stalled for thousands of cycles. Each stream now returns its
-  state.
+  which the sign-off's simulator build read as 0. The ``out_ready`` stream
+  then stayed at that state and held the port high only 5 cycles in 500, the
+  output queue filled and in_ready stayed low for thousands of cycles, as the
+  flow control requires. The gap stream was not affected. Each stream now
+  returns its state (verification plan, section 1.5).
 * The test access port updated its registers on the rising edge that leaves
   Update-DR, half a cycle after the standard's falling edge. A trst_n in
   that half cycle reset the port before the BIST request toggle flipped, and
