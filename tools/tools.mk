@@ -13,6 +13,11 @@ LAYOUT_RUN = laypnr -exit
 # Pictures come from OpenROAD itself, which draws what the router can't.
 IMAGE_RUN  = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
+# The hand-off's parasitics and stand-alone constraints come from OpenROAD,
+# as in sign-off: the router's extractor gives other figures, and its timer
+# picks other registers for the port budgets.
+OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
+
 # ---------------------------------------------------------------- simulation
 # $(SIM_RUN) FILELIST TOP [+PLUSARG ...], also from scripts through the
 # exported variable SIM_RUN.
