@@ -1,0 +1,198 @@
+# ----------------------------------------------------------------------------
+# handoff.mk : hand-off views of both levels and their load check
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_RUN     ?= handoff
+HANDOFF_SIGNOFF ?= $(BUILD)/so-slack-top
+HANDOFF_LEVELS  := lsf_part lsf_top
+HANDOFF_MODES   := func shift mbist
+HANDOFF_CORNERS := slow typ fast
+ANTENNA_SCRIPT  := flow/common/antenna_values.tcl
+
+.PHONY: handoff check-handoff check-handoff-spoiled
+
+# ---------------------------------------------------------------- libraries
+# Cells are timed with the flow platform's Liberty, as sign-off times them,
+# and memories with the kit's.
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_typ  := typ_1p20V_25C
+CELL_CORNER_fast := fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ  := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+
+lsf_part_HANDOFF_SRAMS := $(SRAM_WIDE)
+lsf_top_HANDOFF_SRAMS  := $(SRAM_TABLE)
+lsf_part_HANDOFF_LEFS  := $(STD_LEFS) $(lsf_part_MACRO_LEFS)
+lsf_top_HANDOFF_LEFS   := $(STD_LEFS) $(KIT)/sg13g2_sram/lef/$(SRAM_TABLE).lef $(HANDOFF_DIR)/lsf_part/lsf_part.lef
+
+# $(call handoff_libs,LEVEL,CORNER): the Liberty that times LEVEL at CORNER
+handoff_libs = $(PLATFORM_LIBS)/sg13g2_stdcell_$(CELL_CORNER_$(2)).lib \
+	$(foreach master,$($(1)_HANDOFF_SRAMS),$(KIT)/sg13g2_sram/lib/$(master)_$(SRAM_CORNER_$(2)).lib) \
+	$(if $(filter lsf_top,$(1)),$(HANDOFF_DIR)/lsf_part/lsf_part_$(2).lib)
+
+# ---------------------------------------------------------------- provenance
+# Every view depends on a key of the commit, its dirty flag and the run name,
+# rewritten only when one of them moves, so that the manifest never names a
+# commit that did not make the files.
+HANDOFF_COMMIT := $(shell git rev-parse HEAD 2>/dev/null || echo unknown)
+HANDOFF_DIRTY  := $(shell git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo dirty || echo clean)
+HANDOFF_KEY    := $(HANDOFF_DIR)/handoff.key
+
+$(HANDOFF_KEY): FORCE
+	@mkdir -p $(@D)
+	@echo "$(HANDOFF_COMMIT) $(HANDOFF_DIRTY) $(HANDOFF_RUN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+handoff_env = DESIGN=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) FLOW_DIR=$(CURDIR)/flow \
+	COMMIT=$(HANDOFF_COMMIT) RUN=$(HANDOFF_RUN)
+
+# ---------------------------------------------------------------- both levels
+# GDS, netlists and parasitics come from each level's final layout. The
+# netlist with supply pins keeps the fill and decap cells.
+define handoff_level
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds $(HANDOFF_KEY)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v $(if $(filter lsf_top,$(1)),$(HANDOFF_DIR)/$(1)/$(1).abstract.lef) &: \
+		$(BUILD)/$(1)/6_final.odb scripts/handoff_layout.tcl $(HANDOFF_KEY)
+	@mkdir -p $$(@D)
+	$(call handoff_env,$(1)) OUT_DIR=$$(@D) $(if $(filter lsf_top,$(1)),ABSTRACT=$$(@D)/$(1).abstract.lef) \
+	$(LAYOUT_RUN) scripts/handoff_layout.tcl > $$(@D)/layout.log 2>&1 || (tail -n 20 $$(@D)/layout.log; exit 1)
+
+$(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_typ.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef &: \
+		$(BUILD)/$(1)/6_final.def $(filter $(HANDOFF_DIR)/%,$($(1)_HANDOFF_LEFS)) scripts/handoff_spef.tcl $(HANDOFF_KEY)
+	@mkdir -p $$(@D)
+	$(call handoff_env,$(1)) OUT_DIR=$$(@D) LEF_FILES="$($(1)_HANDOFF_LEFS)" \
+	$(OPENROAD_RUN) scripts/handoff_spef.tcl > $$(@D)/spef.log 2>&1 || (tail -n 20 $$(@D)/spef.log; exit 1)
+	@grep RCX-0045 $$(@D)/spef.log
+
+HANDOFF_FILES += $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .pg.v \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),.$(mode).$(corner).sdc)))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# ---------------------------------------------------------------- constraints
+# One session a mode and corner. The files name the register that each
+# clock's port budgets count from.
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(BUILD)/$(1)/6_final.def $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+		$(filter $(HANDOFF_DIR)/%,$($(1)_HANDOFF_LEFS)) constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl \
+		$(call handoff_libs,$(1),$(3)) $(HANDOFF_KEY)
+	@mkdir -p $$(@D)
+	$(call handoff_env,$(1)) MODE=$(2) CORNER=$(3) OUTPUT=$$@ SDC=$(CURDIR)/constraints/$(1).$(2).sdc \
+	LEF_FILES="$($(1)_HANDOFF_LEFS)" LIBERTY_FILES="$(call handoff_libs,$(1),$(3))" SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+	$(OPENROAD_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/sdc_$(2)_$(3).log 2>&1 \
+	|| (tail -n 20 $(HANDOFF_DIR)/$(1)/sdc_$(2)_$(3).log; rm -f $$@; exit 1)
+	@tail -n 1 $(HANDOFF_DIR)/$(1)/sdc_$(2)_$(3).log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# ---------------------------------------------------------------- partition abstract and models
+# The partition's views are the ones that the top was built and signed off
+# on, so they are copied as they stand.
+$(HANDOFF_DIR)/lsf_part/lsf_part.lef: $(PART_LEF) $(HANDOFF_KEY)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/lsf_part/lsf_part_%.lib: $(PART_VIEWS)/lsf_part_%.lib $(HANDOFF_KEY)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ---------------------------------------------------------------- top abstract and models
+# The abstract writer gives every signal pin the antenna figures of the top's
+# own wires and gates. A script that adds or corrects antenna values runs on
+# it where the tree holds one.
+$(HANDOFF_DIR)/lsf_top/lsf_top.lef: $(HANDOFF_DIR)/lsf_top/lsf_top.abstract.lef $(wildcard $(ANTENNA_SCRIPT))
+	@if [ -f $(ANTENNA_SCRIPT) ]; then \
+	    $(call handoff_env,lsf_top) LEF_IN=$(CURDIR)/$< LEF_OUT=$(CURDIR)/$@ \
+	    $(LAYOUT_RUN) $(ANTENNA_SCRIPT) > $(@D)/antenna.log 2>&1 || { tail -n 20 $(@D)/antenna.log; rm -f $@; exit 1; }; \
+	    echo "$(@F): antenna values from $(ANTENNA_SCRIPT)"; \
+	else \
+	    cp $< $@; echo "$(@F): $(ANTENNA_SCRIPT) is not in this tree, antenna values as the abstract writer gives them"; \
+	fi
+
+# One corner a session, from the functional constraints without drivers
+$(HANDOFF_DIR)/lsf_top/lsf_top_%.lib: $(BUILD)/lsf_top/6_final.odb $(HANDOFF_DIR)/lsf_top/lsf_top_%.spef \
+		constraints/lsf_top.func.sdc scripts/handoff_liberty.tcl $(HANDOFF_DIR)/lsf_part/lsf_part_%.lib $(HANDOFF_KEY)
+	$(call handoff_env,lsf_top) CORNER=$* OUTPUT=$@ SDC=$(CURDIR)/constraints/lsf_top.func.sdc \
+	LIBERTY_FILES="$(call handoff_libs,lsf_top,$*)" SPEF=$(HANDOFF_DIR)/lsf_top/lsf_top_$*.spef \
+	$(LAYOUT_RUN) scripts/handoff_liberty.tcl > $(@D)/liberty_$*.log 2>&1 || (tail -n 20 $(@D)/liberty_$*.log; rm -f $@; exit 1)
+
+# ---------------------------------------------------------------- manifest
+# Commit, run and the hash of every view, and the antenna figures of each
+# abstract. A view that is missing fails the target.
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_KEY)
+	@{ echo "commit  $(HANDOFF_COMMIT)"; \
+	   echo "tree    $(HANDOFF_DIRTY)"; \
+	   echo "run     $(HANDOFF_RUN)"; \
+	   echo "layout  $$(sha256sum $(BUILD)/lsf_part/6_final.odb | cut -c1-16) lsf_part/6_final.odb, $$(sha256sum $(BUILD)/lsf_top/6_final.odb | cut -c1-16) lsf_top/6_final.odb"; \
+	   for lef in $(filter %.lef,$(HANDOFF_FILES)); do \
+	       awk -v name=$$(basename $$lef) ' \
+	           /^  PIN / { pin = $$2; signal = 0; antenna = 0 } \
+	           /USE SIGNAL/ { signal = 1 } /ANTENNA/ { antenna = 1 } \
+	           /^  END / && pin != "" { if (signal) { pins++; if (antenna) with++ } pin = "" } \
+	           END { printf "antenna %s: %d of %d signal pins carry antenna values\n", name, with, pins }' $$lef; \
+	   done; \
+	   [ -f $(ANTENNA_SCRIPT) ] || echo "antenna lsf_top.lef: $(ANTENNA_SCRIPT) is not in this tree"; \
+	   echo; \
+	   cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)); } > $@.new
+	@mv $@.new $@
+	@grep -E '^(commit|tree|run|antenna)' $@
+
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+
+# ---------------------------------------------------------------- load check
+# The top's views timed afresh at slow and fast in every mode, against the
+# slack that sign-off gives on the same build.
+CHECK_DIR     := $(HANDOFF_DIR)/check
+CHECK_RUNS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(mode)_$(corner)))
+CHECK_RECORDS := $(CHECK_RUNS:%=$(CHECK_DIR)/check_%.txt)
+
+# The router's timer counts the clock path that a port's register shares with
+# the reference register otherwise than sign-off, and was seen 15 to 37 ps
+# off on output budgets. OpenROAD's timer, which sign-off runs, times the
+# check unless CHECK_RUN names another.
+CHECK_RUN ?= $(OPENROAD_RUN)
+
+check_env = HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) MODE=$(1) CORNER=$(2) \
+	LEF_FILES="$(lsf_top_HANDOFF_LEFS)" LIBERTY_FILES="$(call handoff_libs,lsf_top,$(2))"
+
+# A session that fails leaves no record, which the comparison counts as a miss.
+$(CHECK_DIR)/check_%.txt: scripts/check_handoff.tcl $(HANDOFF_DIR)/MANIFEST.txt FORCE
+	@mkdir -p $(@D)
+	-$(call check_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) RECORD=$@ \
+	$(CHECK_RUN) scripts/check_handoff.tcl > $(@D)/check_$*.log 2>&1
+
+check-handoff: $(CHECK_RECORDS)
+	@tclsh scripts/handoff_compare.tcl $(HANDOFF_SIGNOFF)/report.json $(CHECK_DIR) > $(CHECK_DIR)/check_handoff.txt; \
+	status=$$?; cat $(CHECK_DIR)/check_handoff.txt; exit $$status
+
+# ---------------------------------------------------------------- spoiled inputs
+# Each spoiled copy must fail the comparison for its own reason: the
+# functional slow constraints with a clock 0.1 ns shorter, and a run whose
+# record is missing.
+SPOILED_DIR := $(HANDOFF_DIR)/spoiled
+
+check-handoff-spoiled: $(CHECK_RECORDS)
+	@rm -rf $(SPOILED_DIR) && mkdir -p $(SPOILED_DIR)/period $(SPOILED_DIR)/missing
+	@cp $(CHECK_RECORDS) $(SPOILED_DIR)/period/
+	@sed 's/^create_clock -name clk -period 7.812500 /create_clock -name clk -period 7.712500 /' \
+	    $(HANDOFF_DIR)/lsf_top/lsf_top.func.slow.sdc > $(SPOILED_DIR)/lsf_top.func.slow.sdc
+	@grep -q 'period 7.712500' $(SPOILED_DIR)/lsf_top.func.slow.sdc
+	-@$(call check_env,func,slow) SDC_FILE=$(CURDIR)/$(SPOILED_DIR)/lsf_top.func.slow.sdc \
+	    RECORD=$(SPOILED_DIR)/period/check_func_slow.txt \
+	    $(CHECK_RUN) scripts/check_handoff.tcl > $(SPOILED_DIR)/period.log 2>&1
+	@if tclsh scripts/handoff_compare.tcl $(HANDOFF_SIGNOFF)/report.json $(SPOILED_DIR)/period > $(SPOILED_DIR)/period.txt; then \
+	    echo "check-handoff-spoiled: the shorter clock passed"; exit 1; fi
+	@grep -E '^func +slow .*FAIL: setup differs' $(SPOILED_DIR)/period.txt
+	@cp $(filter-out %/check_shift_fast.txt,$(CHECK_RECORDS)) $(SPOILED_DIR)/missing/
+	@if tclsh scripts/handoff_compare.tcl $(HANDOFF_SIGNOFF)/report.json $(SPOILED_DIR)/missing > $(SPOILED_DIR)/missing.txt; then \
+	    echo "check-handoff-spoiled: the missing record passed"; exit 1; fi
+	@grep -E '^shift +fast .*FAIL: no record' $(SPOILED_DIR)/missing.txt
+	@echo "check-handoff-spoiled: both spoiled inputs failed as they must"
