@@ -15,9 +15,10 @@ LEVEL_FINALS   := $(TIMING_LEVELS:%=$(BUILD)/%/6_final.odb)
 # ---------------------------------------------------------------- flat timing
 # One session a mode and corner, side by side under make -j. A session that
 # fails leaves no record, and the summary fails on the missing line, so every
-# other run still completes.
+# other run still completes. The partition's constraints give the banks' BIST
+# enable and the spine budget, so they are inputs too.
 $(TIMING_DIR)/flat_%.txt: $(LEVEL_FINALS) scripts/flat_timing.tcl scripts/clock_tree.tcl \
-                          constraints/lsf_top.func.sdc constraints/lsf_top.shift.sdc constraints/lsf_top.mbist.sdc
+                          $(foreach level,$(TIMING_LEVELS),$(TIMING_MODES:%=constraints/$(level).%.sdc))
 	@mkdir -p $(@D)
 	@rm -f $@
 	-MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \

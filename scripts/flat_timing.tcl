@@ -49,6 +49,49 @@ foreach partition $partitions {
     read_spef -path $partition $part_dir/6_final.spef
 }
 
+# ---------------------------------------------------------------- partition facts
+# The banks' BIST enable and the spine budget stand in the partition's own
+# constraints, which the top's do not reach. The partition's file for the
+# mode is read in a child interpreter whose constraint commands only note
+# those two values, so that they are written once.
+proc partition_facts {file} {
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+
+    set reader [interp create]
+    $reader eval {
+        set facts [dict create bank_bist_enable {} spine_budget {}]
+        foreach command {create_clock set_clock_uncertainty set_timing_derate set_driving_cell set_load
+                         set_output_delay set_max_delay set_false_path source} {
+            proc $command args {}
+        }
+        foreach kind {ports pins cells clocks} {
+            proc get_$kind args "list $kind {*}\$args"
+        }
+        proc all_inputs {} { list ports * }
+        proc all_outputs {} { list ports * }
+        proc at_mean_arrival {clock} { list -clock $clock }
+        proc set_input_delay args {
+            set objects [lindex $args end]
+            set at [lsearch -exact $args -max]
+            if {$at >= 0 && [lindex $objects 0] eq "ports" && "smp_*" in [lindex $objects 1]} {
+                dict set ::facts spine_budget [lindex $args $at+1]
+            }
+        }
+        proc set_case_analysis {value objects} {
+            if {[string match "*A_BIST_EN*" $objects]} { dict set ::facts bank_bist_enable $value }
+        }
+    }
+    $reader eval $text
+    set facts [$reader eval { set facts }]
+    interp delete $reader
+    if {[dict get $facts spine_budget] eq ""} { error "no spine budget in $file" }
+    return $facts
+}
+
+set facts [partition_facts $root/constraints/lsf_part.$mode.sdc]
+
 # ---------------------------------------------------------------- constraints
 # The mode's constraints bring the 5% derates, early and late on cells and
 # wires, so none are added here. The tree is built, so the port budgets
@@ -57,9 +100,8 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/lsf_top.$mode.sdc
 set_propagated_clock [all_clocks]
 
-# The banks' BIST enable is held by the partition's own constraints in func
-# and mbist, which the top's do not reach, so it is held here the same way.
-set bank_bist_enable [dict get {func 0 shift {} mbist 1} $mode]
+# The banks' BIST enable is held the way the partition's constraints hold it.
+set bank_bist_enable [dict get $facts bank_bist_enable]
 if {$bank_bist_enable ne ""} {
     set banks [get_cells -hierarchical * -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
     set_case_analysis $bank_bist_enable [get_pins -of_objects $banks -filter "name == A_BIST_EN"]
@@ -128,12 +170,12 @@ proc crossing_worst {direction side} {
 }
 
 # ---------------------------------------------------------------- budgets
-# The partition's constraints give its spine ports 4.70 ns of input and
-# output delay from the mean clock arrival at its own flops. Across the
-# hierarchy the top may therefore take up to 4.70 ns before an input port, and
-# the partition up to the rest of the period before an output port.
+# The partition's constraints give its spine ports their input and output
+# delay from the mean clock arrival at its own flops. Across the hierarchy
+# the top may therefore take up to that budget before an input port, and the
+# partition up to the rest of the period before an output port.
 set period [get_property [get_clocks clk] period]
-set spine_delay 4.70
+set spine_delay [dict get $facts spine_budget]
 set output_budget [expr {$period - $spine_delay}]
 
 proc mean_arrival {pins} {
