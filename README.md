@@ -109,8 +109,21 @@ cache folder.
   `-place`, `-clock`, `-global`, `-route`, `-eco`, `-final`, `-gds`,
   `-image`, `-picture`, `-early`, `-equiv`; `lsf_part-views` writes the
   partition's abstract and timing views.
+* `make handoff`: the hand-off views of both levels from their final
+  layouts, under `build/handoff/LEVEL/` (`runs/handoff.rst`). For each
+  level it writes `LEVEL.gds`, the abstract `LEVEL.lef`, the netlists
+  `LEVEL.v` and `LEVEL.pg.v` (with supply pins), `LEVEL_slow.lib`,
+  `_typ.lib` and `_fast.lib`, `LEVEL_slow.spef`, `_typ.spef` and
+  `_fast.spef` at sign-off's extraction corners, and stand-alone
+  constraints `LEVEL.MODE.CORNER.sdc` for func, shift and mbist at each
+  corner. `build/handoff/MANIFEST.txt` gives the commit, tree state and run
+  name (`HANDOFF_RUN`) and the hash of every file.
+* `make check-handoff`: the top's views timed afresh in every mode at slow
+  and fast, against the slack of `signoff run signoff/lsf_top.toml --only
+  slack --out build/so-slack-top` on the same build, within 10 ps.
 * Negative runs of the own checks: `make scan-shift-broken
-  reset-xcheck-broken gate-mbist-fault power-figures-bad`.
+  reset-xcheck-broken gate-mbist-fault power-figures-bad
+  check-handoff-spoiled`.
 * `make unit`: the unit benches under `tb/unit/`.
 * `make planted-fault`: memory BIST on the top with a stuck bit planted in
   one bank, which must be reported.
