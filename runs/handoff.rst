@@ -3,11 +3,11 @@ Run handoff-1: hand-off views of both levels
 ===============================================
 
 Run handoff-1 built the hand-off views of the partition and the top with
-``make handoff HANDOFF_RUN=handoff-1`` on the layout of run route-2, at
-commit 0103061 with the hand-off scripts of commit e7fa5fb not yet
-committed (``MANIFEST.txt`` marks the tree dirty). The load check compares
-the top's views with ``signoff run signoff/lsf_top.toml --only slack`` on
-the same build.
+``make handoff HANDOFF_RUN=handoff-1`` on the layout of run route-2, from a
+clean tree at commit 1592b6e (``MANIFEST.txt``), in 4.9 minutes. The load
+check compares the top's views with ``signoff run signoff/lsf_top.toml
+--only slack`` on the same build, which passed (69 of 69 items, setup
++0.500 ns, hold +0.089 ns).
 
 1 Views
 =======
