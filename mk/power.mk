@@ -18,8 +18,9 @@ power-figures:
 	$(call power_figures,$(POWER_PART_SIGNOFF),$(POWER_TOP_SIGNOFF)) --out $(POWER_DIR)/power_figures.txt
 
 # ---------------------------------------------------------------- bad inputs
-# Each run must fail for its own reason: DC limits cut to a twentieth, and a
-# copy of the partition's currents with one value spoiled.
+# Each run must fail for its own reason: DC limits cut to a twentieth, a copy
+# of the partition's currents with one value spoiled, and a top DEF without
+# rows, which leaves no spine to measure.
 POWER_BAD := $(POWER_DIR)/bad
 
 power-figures-bad:
@@ -28,6 +29,7 @@ power-figures-bad:
 	    --out $(POWER_BAD)/limit.txt > /dev/null; then \
 	    echo "power-figures-bad: scaled limits passed"; exit 1; fi
 	@grep -q 'over 70% of the DC limit' $(POWER_BAD)/limit.txt
+	@grep -q 'spine via stack' $(POWER_BAD)/limit.txt
 	@tail -n 1 $(POWER_BAD)/limit.txt
 	@rm -rf $(POWER_BAD)/lsf_part
 	@mkdir -p $(POWER_BAD)/lsf_part/ir $(POWER_BAD)/lsf_part/layout
@@ -40,6 +42,13 @@ power-figures-bad:
 	@grep -q 'cannot parse' $(POWER_BAD)/spoiled.txt
 	@tail -n 1 $(POWER_BAD)/spoiled.txt
 	@rm -rf $(POWER_BAD)/lsf_part
-	@echo "power-figures-bad: both bad inputs failed as they must"
+	@grep -v '^ROW ' $(POWER_TOP_SIGNOFF)/layout/final.def > $(POWER_BAD)/no_rows.def
+	@if $(call power_figures,$(POWER_PART_SIGNOFF),$(POWER_TOP_SIGNOFF)) --top-def $(POWER_BAD)/no_rows.def \
+	    --out $(POWER_BAD)/no_rows.txt > /dev/null; then \
+	    echo "power-figures-bad: a top without rows passed"; exit 1; fi
+	@grep -q 'no rows, so no spine' $(POWER_BAD)/no_rows.txt
+	@tail -n 1 $(POWER_BAD)/no_rows.txt
+	@rm -f $(POWER_BAD)/no_rows.def
+	@echo "power-figures-bad: all three bad inputs failed as they must"
 
 .PHONY: power-figures power-figures-bad

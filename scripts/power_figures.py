@@ -175,6 +175,7 @@ class Tech:
         self.order = []
         self.kind = {}
         self.min_width = {}
+        self.spacing = {}
         self.pitch = {}
         self.limit = {}
         self.vias = {}
@@ -245,6 +246,12 @@ class Tech:
             self.kind[layer] = tokens[1].upper()
         elif head == "WIDTH" and len(tokens) == 2:
             self.min_width[layer] = float(tokens[1])
+        elif head == "SPACING" and len(tokens) == 2:
+            self.spacing.setdefault(layer, float(tokens[1]))
+        elif head == "SPACINGTABLE" and "WIDTH" in tokens:
+            # The first entry of a parallel-run table is the layer's minimum spacing.
+            position = tokens.index("WIDTH")
+            self.spacing.setdefault(layer, float(tokens[position + 2]))
         elif head == "PITCH" and len(tokens) >= 2:
             self.pitch[layer] = min(float(v) for v in tokens[1:])
         elif head == "DCCURRENTDENSITY":
@@ -344,9 +351,9 @@ def read_def_sections(path):
     if not os.path.isfile(path):
         raise InputError(f"missing DEF {path}")
     sections = defaultdict(list)
-    header = {}
+    header = {"rows": [], "tracks": [], "gcells": []}
     current = None
-    keep = ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS")
+    keep = ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS")
     with open(path) as handle:
         for line in handle:
             stripped = line.strip()
@@ -354,13 +361,23 @@ def read_def_sections(path):
                 word = stripped.split(" ", 1)[0]
                 if word in keep:
                     current = word
+                    sections[current]
                 elif word == "UNITS":
                     header["dbu"] = int(stripped.split()[3])
                 elif word == "DIEAREA":
                     header["die"] = stripped
+                elif word == "ROW":
+                    header["rows"].append(stripped.split())
+                elif word == "TRACKS":
+                    header["tracks"].append(stripped.split())
+                elif word == "GCELLGRID":
+                    header["gcells"].append(stripped.split())
                 continue
             if stripped.startswith("END " + current):
                 current = None
+                continue
+            # Of the signal nets only the Metal5 wires are needed.
+            if current == "NETS" and " Metal5 " not in f" {stripped} ":
                 continue
             sections[current].append(stripped)
     if "dbu" not in header:
@@ -740,7 +757,9 @@ def load_level(def_path, tech, lef_paths):
         if not geometry.pins:
             raise InputError(f"{def_path}: net {net} has no block pins")
 
-    return {"def": def_path, "dbu": dbu, "nets": nets, "routing": tech.routing}
+    return {"def": def_path, "dbu": dbu, "nets": nets, "routing": tech.routing,
+            "rows": header["rows"], "tracks": header["tracks"], "gcells": header["gcells"],
+            "metal5": sections["NETS"]}
 
 
 def read_currents(path, dbu):
@@ -833,6 +852,7 @@ def density_figures(level_data, tech, currents, scale, limit_pct, limit_scale):
     dbu = level_data["dbu"]
     results = {}
     notes = defaultdict(int)
+    array_current = defaultdict(float)
     for net, rows in currents.items():
         geometry = level_data["nets"][net]
         notes["pin polygons taken as their bounding box"] += geometry.polygons
@@ -895,11 +915,12 @@ def density_figures(level_data, tech, currents, scale, limit_pct, limit_scale):
                 else:
                     cuts = arrays[index][4] / shares[index]
                     area = arrays[index][5] / dbu / dbu
+                    array_current[(net, cut_layer, index)] += abs(row[6])
                 limit_ma = tech.cut_limit_ma(cut_layer, area) * limit_scale
                 percent = 100.0 * abs(row[6]) * 1e3 * scale / cuts / limit_ma
                 record(results, cut_layer, net, percent, row[6], f"{cuts:.1f} cuts",
                        (row[1] + row[4]) / 2 / dbu, (row[2] + row[5]) / 2 / dbu, limit_pct)
-    return results, notes
+    return results, notes, array_current
 
 
 def record(results, layer, net, percent, current, size, x, y, limit_pct):
@@ -985,11 +1006,14 @@ def drop_figures(voltages, supply, scale):
         if net == "VSS":
             worst = max(rows, key=lambda r: r[4])
             drop = worst[4]
+            least = min(r[4] for r in rows)
         else:
             worst = min(rows, key=lambda r: r[4])
             drop = supply - worst[4]
+            least = supply - max(r[4] for r in rows)
         figures[net] = {
             "drop_mv": drop * 1e3,
+            "least_mv": least * 1e3,
             "pct": 100.0 * drop / supply,
             "pct_scaled": 100.0 * drop * scale / supply,
             "where": f"{worst[0]}/{worst[1]} ({worst[2]:.1f}, {worst[3]:.1f})",
@@ -997,9 +1021,206 @@ def drop_figures(voltages, supply, scale):
     return figures
 
 
+# ---------------------------------------------------------------- spine
+def spine_box(level_data):
+    # The top has rows only in the spine, so their bounding box is the spine.
+    rows = level_data["rows"]
+    if not rows:
+        raise InputError(f"{level_data['def']}: no rows, so no spine")
+    lows = sorted({int(words[4]) for words in rows})
+    steps = [b - a for a, b in zip(lows, lows[1:]) if b > a]
+    if not steps:
+        raise InputError(f"{level_data['def']}: a single row gives no row height")
+    x0 = min(int(words[3]) for words in rows)
+    x1 = max(int(words[3]) + int(words[7]) * int(words[11]) for words in rows)
+    return (x0, lows[0], x1, lows[-1] + min(steps))
+
+
+def grid_lines(level_data, keyword, axis, layer=None):
+    # TRACKS Y start DO count STEP step LAYER name, or GCELLGRID Y start DO count STEP step
+    for words in level_data[keyword]:
+        if words[1] != axis or (layer is not None and layer not in words):
+            continue
+        start, count, step = int(words[2]), int(words[4]), int(words[6])
+        return [start + i * step for i in range(count)]
+    raise InputError(f"{level_data['def']}: no {axis} {keyword}{' on ' + layer if layer else ''}")
+
+
+def metal5_wires(level_data):
+    # Horizontal Metal5 segments of the signal nets, as (x0, y, x1).
+    wires = []
+    for line in level_data["metal5"]:
+        tokens = line.replace("(", " ( ").replace(")", " ) ").split()
+        for position, token in enumerate(tokens[1:], start=1):
+            if token != "Metal5" or tokens[position - 1] not in ("ROUTED", "NEW", "FIXED"):
+                continue
+            start = position + 1
+            if start < len(tokens) and tokens[start] != "(":
+                start += 1
+            try:
+                p0, _, after = parse_point(tokens, start, (0, 0))
+                if after >= len(tokens) or tokens[after] != "(":
+                    continue
+                p1, _, _ = parse_point(tokens, after, p0)
+            except (ValueError, IndexError, InputError):
+                raise InputError(f"cannot parse the Metal5 wire in: {line}")
+            if p0[1] == p1[1] and p0[0] != p1[0]:
+                wires.append((min(p0[0], p1[0]), p0[1], max(p0[0], p1[0])))
+    return wires
+
+
+def spine_stacks(level_data, tech, array_current, scale, limit_scale, spine):
+    # A via stack is the set of arrays from Via1 up to TopVia1 that share one
+    # centre. A layer's current is the sum of its array's segment currents,
+    # shared evenly over the array's cuts.
+    stack_layers = [tech.cut_between[(a, b)] for a, b in zip(tech.routing, tech.routing[1:])
+                    if (a, b) in tech.cut_between][:5]
+    dbu = level_data["dbu"]
+    stacks = []
+    for net in ("VDD", "VSS"):
+        arrays = level_data["nets"][net].arrays
+        centres = {}
+        for layer in stack_layers:
+            for index, box in enumerate(arrays.get(layer, ())):
+                x = (box[0] + box[2]) // 2
+                y = (box[1] + box[3]) // 2
+                if not (spine[0] <= x <= spine[2] and spine[1] <= y <= spine[3]):
+                    continue
+                key = (round(x / (0.1 * dbu)), round(y / (0.1 * dbu)))
+                stack = centres.setdefault(key, {"net": net, "x": x / dbu, "y": y / dbu, "layers": defaultdict(list)})
+                stack["layers"][layer].append((box, index))
+        for stack in centres.values():
+            if len(stack["layers"]) != len(stack_layers):
+                continue
+            # Two grids can place a via on the same cuts, so the arrays of one
+            # layer add their currents and keep the larger cut count.
+            stack["per_cut"] = {}
+            for layer in stack_layers:
+                found = stack["layers"][layer]
+                current_ma = sum(array_current.get((net, layer, index), 0.0) for _, index in found) * scale * 1e3
+                cuts = max(box[4] for box, _ in found)
+                limit_ma = tech.cut_limit_ma(layer, found[0][0][5] / dbu / dbu) * limit_scale
+                stack["per_cut"][layer] = (current_ma / cuts, 100.0 * current_ma / cuts / limit_ma, cuts)
+            first = stack["per_cut"][stack_layers[0]]
+            stack["current_ma"] = first[0] * first[2]
+            stack["worst"] = max(share for _, share, _ in stack["per_cut"].values())
+            stacks.append(stack)
+    return stack_layers, stacks
+
+
+def spine_metal5(level_data, tech, spine):
+    # Routed Metal5 of the signal nets against the spine's Metal5 tracks. In
+    # each gcell the demand is the wires that cross its centre line and the
+    # supply is the tracks there that no supply shape covers.
+    dbu = level_data["dbu"]
+    tracks = [y for y in grid_lines(level_data, "tracks", "Y", "Metal5") if spine[1] <= y <= spine[3]]
+    if not tracks:
+        raise InputError("no Metal5 tracks in the spine")
+    columns = grid_lines(level_data, "gcells", "X")
+    bands = grid_lines(level_data, "gcells", "Y")
+    wires = [w for w in metal5_wires(level_data) if spine[1] <= w[1] <= spine[3]]
+    if not wires:
+        raise InputError(f"{level_data['def']}: no Metal5 signal wires in the spine")
+    keepout = round((tech.min_width["Metal5"] / 2 + tech.spacing.get("Metal5", 0.0)) * dbu)
+    supply = [rect for net in ("VDD", "VSS") for rect in level_data["nets"][net].layers["Metal5"].rects
+              if rect[3] + keepout > spine[1] and rect[1] - keepout < spine[3]]
+
+    routed = sum(min(w[2], spine[2]) - max(w[0], spine[0]) for w in wires if w[2] > spine[0] and w[0] < spine[2])
+    by_start = sorted(wires)
+    gcells = []
+    worst_column = None
+    for left, right in zip(columns, columns[1:]):
+        x = (left + right) // 2
+        if not spine[0] <= x <= spine[2]:
+            continue
+        crossing = [w[1] for w in by_start[:bisect.bisect_right(by_start, (x, math.inf, math.inf))] if w[2] >= x]
+        covered = set()
+        for rect in supply:
+            if rect[0] <= x <= rect[2]:
+                low = bisect.bisect_right(tracks, rect[1] - keepout)
+                high = bisect.bisect_left(tracks, rect[3] + keepout)
+                covered.update(range(low, high))
+        free = [y for position, y in enumerate(tracks) if position not in covered]
+        if worst_column is None or len(crossing) / max(len(free), 1) > worst_column[1] / max(worst_column[2], 1):
+            worst_column = (x, len(crossing), len(free))
+        for low, high in zip(bands, bands[1:]):
+            if high <= spine[1] or low >= spine[3]:
+                continue
+            demand = sum(1 for y in crossing if low <= y < high)
+            capacity = sum(1 for y in free if low <= y < high)
+            gcells.append((demand, capacity, x, (low + high) // 2))
+    full = sum(1 for demand, capacity, _, _ in gcells if demand > 0 and demand >= capacity)
+    worst_gcell = max(gcells, key=lambda g: (g[0] / g[1] if g[1] else (math.inf if g[0] else 0.0), g[0]))
+    return {"tracks": len(tracks), "width_um": (spine[2] - spine[0]) / dbu, "height_um": (spine[3] - spine[1]) / dbu,
+            "routed_um": routed / dbu, "usage_pct": 100.0 * routed / ((spine[2] - spine[0]) * len(tracks)),
+            "column": worst_column, "gcell": worst_gcell, "gcells": len(gcells), "full": full}
+
+
 # ---------------------------------------------------------------- report
 def rule(title):
     return ["", f"{title}", "=" * len(title), ""]
+
+
+def spine_report(level_data, tech, array_current, taps, args, lines, failures):
+    dbu = level_data["dbu"]
+    spine = spine_box(level_data)
+    layers, stacks = spine_stacks(level_data, tech, array_current, args.scale, args.limit_scale, spine)
+    if not stacks:
+        failures.append("lsf_top: no via stacks found in the spine")
+        return
+    lines.append(f"Spine ({spine[0] / dbu:.2f}, {spine[1] / dbu:.2f}) to ({spine[2] / dbu:.2f}, {spine[3] / dbu:.2f}) um, "
+                 f"the rows' bounding box")
+    lines.append("")
+    counts = {net: sum(1 for stack in stacks if stack["net"] == net) for net in ("VDD", "VSS")}
+    lines.append(f"Via stacks from the rails to {tech.routing[len(layers)]}, {counts['VDD']} on VDD and {counts['VSS']} on VSS,")
+    lines.append("current per cut at the scaled power and its share of the DC limit, heaviest first:")
+    lines.append("")
+    header = f"  {'Net':<4} {'Centre (um)':>20} {'Stack':>9}" + "".join(f" {layer:>19}" for layer in layers)
+    lines.append(header)
+
+    def stack_line(stack, label=""):
+        centre = f"({stack['x']:.1f}, {stack['y']:.1f})"
+        text = f"  {stack['net']:<4} {centre:>20} {stack['current_ma']:6.3f} mA"
+        for layer in layers:
+            per_cut, share, cuts = stack["per_cut"][layer]
+            text += f" {per_cut:7.4f} {share:5.1f}% {cuts:3d}"
+        return text + label
+
+    for stack in sorted(stacks, key=lambda s: -s["worst"])[:5]:
+        lines.append(stack_line(stack))
+    lines.append("")
+    lines.append("Heaviest stack of each tap's net within 200 um of the tap's x:")
+    lines.append("")
+    lines.append(header + "  Tap")
+    for net in ("VDD", "VSS"):
+        for group in sorted(taps[net], key=lambda g: g["name"]):
+            centre = (group["box"][0] + group["box"][2]) / 2 / dbu
+            near = [stack for stack in stacks if stack["net"] == net and abs(stack["x"] - centre) <= 200.0]
+            if near:
+                lines.append(stack_line(max(near, key=lambda s: s["worst"]), f"  {group['name']}"))
+    lines.append("")
+    lines.append("A stack's current is what its rails send up through Via1. Each cut layer gives")
+    lines.append("mA per cut, the share of its DC limit, and the cuts of the array.")
+    worst = max(stacks, key=lambda s: s["worst"])
+    if worst["worst"] > args.limit_pct:
+        failures.append(f"lsf_top: spine via stack at ({worst['x']:.1f}, {worst['y']:.1f}) over {args.limit_pct:g}% of the DC limit")
+
+    metal5 = spine_metal5(level_data, tech, spine)
+    x, demand, free = metal5["column"]
+    g_demand, g_capacity, g_x, g_y = metal5["gcell"]
+    lines.append("")
+    lines.append("Metal5 in the spine, signal wires as routed:")
+    lines.append("")
+    lines.append(f"  Tracks across the spine          {metal5['tracks']} ({metal5['height_um']:.2f} um)")
+    lines.append(f"  Routed length                    {metal5['routed_um']:.0f} um")
+    lines.append(f"  Usage of the track length        {metal5['usage_pct']:.1f}%")
+    lines.append(f"  Fullest gcell column             {demand} wires on {free} free tracks at x = {x / dbu:.1f} um")
+    lines.append(f"  Fullest gcell                    {g_demand} wires on {g_capacity} free tracks at ({g_x / dbu:.1f}, {g_y / dbu:.1f}) um")
+    lines.append(f"  Gcells at or over capacity       {metal5['full']} of {metal5['gcells']}")
+    lines.append("")
+    lines.append("Free tracks are those that no supply shape on Metal5 covers, spacing included.")
+    lines.append("")
+
 
 
 def main():
@@ -1067,7 +1288,7 @@ def run(args, lines, failures):
             voltages[net] = read_voltages(os.path.join(ir, f"{net}.voltage.csv"))
 
         supply = args.supply if args.supply is not None else read_supply(os.path.join(ir, "VDD.log"))
-        results, notes = density_figures(level_data, tech, currents, args.scale, args.limit_pct, args.limit_scale)
+        results, notes, array_current = density_figures(level_data, tech, currents, args.scale, args.limit_pct, args.limit_scale)
         taps = tap_currents(level_data, currents)
         drop = drop_figures(voltages, supply, args.scale)
         drops[level] = drop
@@ -1143,12 +1364,21 @@ def run(args, lines, failures):
         elif abs(totals["VDD"] - totals["VSS"]) > 0.05 * max(totals.values()):
             failures.append(f"{level}: VDD and VSS pin currents differ by more than 5%")
 
+        if level == "lsf_top":
+            spine_report(level_data, tech, array_current, taps, args, lines, failures)
+
         lines.append("Static drop, worst instance supply pin:")
         lines.append("")
         lines.append(f"  {'Net':<4} {'Workload':>12} {'Workload %':>11} {'Scaled %':>9}  Where")
         for net in ("VDD", "VSS"):
             d = drop[net]
             lines.append(f"  {net:<4} {d['drop_mv']:9.2f} mV {d['pct']:10.3f}% {d['pct_scaled']:8.3f}%  {d['where']}")
+        lines.append("")
+        lines.append("Least drop of any instance supply pin at the workload. Every instance sees at")
+        lines.append("least this much, so it lies in the path that all of them share from the pins:")
+        lines.append("")
+        for net in ("VDD", "VSS"):
+            lines.append(f"  {net:<4} {drop[net]['least_mv']:9.2f} mV")
 
     if len(drops) == 2:
         lines.extend(rule("Drop over both levels"))
