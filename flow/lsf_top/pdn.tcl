@@ -14,9 +14,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------- core grid
 # TopMetal2 straps cross the whole die and join the partitions' TopMetal1
-# pins. TopMetal1 straps serve the spine and the channel. Metal5 runs along
-# the rails, where its straps would cut the rails' via stacks, so it is used
-# only over the log tables.
+# pins. TopMetal1 straps serve the spine and the channel. Metal5 serves only
+# the log tables. In the spine it runs along the rails and could join them
+# only at their existing via stacks, so straps there would take the buses'
+# tracks for almost no gain in drop.
 define_pdn_grid -name core -voltage_domains CORE -pins {}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
