@@ -226,23 +226,73 @@ workload) and of the ``power-figures`` check, which scales the analysis'
 segment currents by 1.25 and judges them against 70% of the technology
 LEF's DC limits.
 
-=================================  ===========  ===========  ===========
-Figure                             lsf_part     lsf_top      Sum
-=================================  ===========  ===========  ===========
-Power at the workload              27.53 mW     140.27 mW
-Drop at the workload, VDD          0.037%       0.322%       0.359%
-Drop at the workload, VSS          0.029%       0.240%       0.269%
-Drop at 1.25 times, VDD            0.046%       0.402%       0.448%
-Drop at 1.25 times, VSS            0.037%       0.300%       0.337%
-Worst wire, share of DC limit      13.6% (M1)   28.2% (M1)
-Worst via, share of DC limit       1.7% (V1)    5.8% (V1-V4)
-=================================  ===========  ===========  ===========
+=================================  ============  ============  ===========
+Figure                             lsf_part      lsf_top       Sum
+=================================  ============  ============  ===========
+Power at the workload              27.53 mW      140.27 mW
+Drop at the workload, VDD          0.037%        0.322%        0.359%
+Drop at the workload, VSS          0.029%        0.240%        0.269%
+Drop at 1.25 times, VDD            0.046%        0.402%        0.448%
+Drop at 1.25 times, VSS            0.037%        0.300%        0.337%
+Worst wire, share of DC limit      13.6% (M1)    28.2% (M1)
+Worst via, share of DC limit       1.7% (V1)     5.8% (V1-V4)
+=================================  ============  ============  ===========
 
-The spine carries no Metal5 straps, against the plan's first power plan,
-because Metal5 runs along the rails there and its straps would cut the
-rails' via stacks. The figures above do not call for them. The table below
-gives the tap currents at the workload, in mA, with the total at 1.25
-times.
+The spine's rails reach TopMetal1 through one via stack at every crossing
+with a TopMetal1 strap of their own net, 65.6 um apart along a rail, with
+ten cuts on each of Via1 to Via4 and four on TopVia1. The spine is fed from
+the channel's TopMetal1 straps, which run to the north and south sides of
+the ring, and from the TopMetal2 straps, which run to its east and west
+sides. The heaviest stack therefore lies at the channel's north mouth,
+below the tap at the middle of the north edge. Metal5 is the upper
+horizontal signal layer of the spine and carries a third of the top's
+signal wire (731 of 2,198 mm).
+
+The spine has no Metal5 straps. Metal5 runs along the rails, and a via from
+Metal1 to Metal5 between two TopMetal1 straps would block Metal2 to Metal4
+across the rail, so a Metal5 strap could join a rail only at the stacks that
+are already there. A strap over a rail of its own net cuts no stack of the
+other net, but it adds only a thin path beside the TopMetal2 straps. The
+table below gives the figures behind that choice at 1.25 times the
+workload power, as built and in a trial with a VDD and VSS pair of 2 um
+straps every 30.24 um, each over a rail of its own net (run grid-1).
+
+=========================================  ==================  ==================
+Spine figure                               As built            Trial with straps
+=========================================  ==================  ==================
+Heaviest stack, Via1 to Via4 (a cut)       0.0223 mA, 5.6%     0.0168 mA, 4.2%
+Heaviest stack near any other tap          2.1%, Via1 to Via4  3.8%, TopVia1
+Worst TopVia1 array (a cut)                0.072 mA, 5.2%      0.309 mA, 22.1%
+Worst Metal5 supply segment                4.0%                18.8%
+Top drop at the workload, VDD and VSS      3.16 and 2.37 mV    3.01 and 2.34 mV
+Metal5 routed, share of track length       23.1%               22.3%
+Free Metal5 tracks, fullest column         796 of 946          650 of 946
+Gcells with Metal5 at capacity             0 of 25,928         129 of 25,928
+Global route overflow, gcell edges         85                  232
+Router markers after detailed routing      0                   10
+Setup slack after the ECO                  +0.529 ns           +0.507 ns
+=========================================  ==================  ==================
+
+Shares are of the technology LEF's DC limit (0.4 mA a cut on Via1 to Via4,
+1.4 mA on TopVia1, 2 mA/um on Metal5). As built, the worst TopVia1 array and
+Metal5 segment belong to the log tables' grid. In the trial both lie at the
+channel's mouth. Both analyses of run grid-1 count
+the top's own 30.1 mW only, because sign-off takes a partition's power from
+a whole passing run of the partition. The partitions' current enters at
+their own TopMetal1 pins and does not pass the spine's stacks, and the whole
+sign-off analysis with the partitions gives the same heaviest stack at
+0.0233 mA a cut (5.8%).
+
+The straps lowered the top's drop by 0.15 mV, or 0.013% of the supply, where
+the top uses 0.32% of its share of 1.0%. They drew the spine's current into
+the strap and the TopVia1 array at the channel's mouth, took 146 free
+tracks from the fullest column, nearly tripled the overflow of global
+routing and left ten router markers where they met the log tables' own
+grid. Every stack is already far inside its limit, so the spine is better
+served by the tracks.
+
+The table below gives the tap currents at the workload, in mA, with the
+total at 1.25 times.
 
 =============  =====  =====  =====  =====  =====  ===============
 Net            N 1/6  N 1/2  N 5/6  S 1/4  S 3/4  Total (x 1.25)
