@@ -60,7 +60,7 @@ the plan as written and are fixed in the specification.
 Id     Severity  Failing case                                      Fix                                             Covered by
 =====  ========  ================================================  ==============================================  ================================
 R2-1   serious   After one BIST run the toggle and its ``clk``     The toggle and its ``clk`` copies are reset by  Runs reset_core and reset_test
-                 copies are 1. ``trst_n`` alone clears the toggle  ``rst_n`` only, released through a             (each reset alone after one BIST
+                 copies are 1. ``trst_n`` alone clears the toggle  ``rst_n`` only, released through a              (each reset alone after one BIST
                  and ``rst_n`` alone clears the copies, and        synchronizer in each domain, and ``trst_n``     run), and the control unit test
                  either makes an edge that starts BIST.            never touches them (specification, section 9).  that fails with the toggle on
                                                                                                                    ``trst_n``
@@ -84,7 +84,7 @@ S-2    minor     A VIEW with no data beats would discard a valid   A VIEW after 
                  previous view.                                    the buffer's state.
 S-3    minor     A blend weight above 256 would push the output    Weights above 256 are stored as 256.            Run random (weight writes)
                  beyond the mean.
-S-4    moderate  A WRITE offered while BIST is requested could be  Control words are taken either before the      Run bist_midview (GAIN write
+S-4    moderate  A WRITE offered while BIST is requested could be  Control words are taken either before the       Run bist_midview (GAIN write
                  lost or half applied.                             BIST drain or after BIST ends.                  pending at the request)
 =====  ========  ================================================  ==============================================  ================================
 
@@ -103,7 +103,7 @@ L-1    serious   The ring's north and south sides meet TopMetal1   Each partitio
                  only at the die corners, so the VDD tap at the    the margin to its ring side over a via array.   power-figures check, runs
                  middle of the north edge feeds nothing and the    TopMetal1 straps over the partitions can't be   signoff-2 and signoff-3
                  top drops 1.81% at workload power (limit 1.0%).   drawn, since the abstract obstructs the layer.
-L-2    moderate  Partition timing views written before routing    The views are written from the routed           Flat timing check against the
+L-2    moderate  Partition timing views written before routing     The views are written from the routed           Flat timing check against the
                  miss the hold buffers at the ``smp_`` inputs, so  database with its parasitics, one corner a      top's own timing
                  the top reads into-partition setup 0.55 ns        session.
                  better than flat timing.

@@ -331,14 +331,14 @@ The top's ``scan_in[11:0]`` and ``scan_out[11:0]`` pass through the four
 partitions, three chains each. The table below gives the chains of the
 final netlists.
 
-=========  ==========  ======  =============  ============
-Level      Chains      Clock   Flops a chain  Shift cycles
-=========  ==========  ======  =============  ============
-lsf_part   0 to 2      clk     2,047 to 2,048 same
-lsf_top    0 to 11     clk     2,047 to 2,048 same
-lsf_top    12 to 14    clk     1,341 to 1,342 same
-lsf_top    15          tck     182            181
-=========  ==========  ======  =============  ============
+=========  ==========  ======  ===============  ============
+Level      Chains      Clock   Flops a chain    Shift cycles
+=========  ==========  ======  ===============  ============
+lsf_part   0 to 2      clk     2,047 to 2,048   same
+lsf_top    0 to 11     clk     2,047 to 2,048   same
+lsf_top    12 to 14    clk     1,341 to 1,342   same
+lsf_top    15          tck     182              181
+=========  ==========  ======  ===============  ============
 
 ``scan_en`` gets its buffer tree from design repair, within the kit's
 fanout limit of 8. At the partition it drives 6,313 pins through 1,049

@@ -99,27 +99,27 @@ Registers are written by WRITE and read by READ. Addresses are 16 bits. The
 table below gives the register map. Every register reads back what was written,
 limited to its width, unless the table says otherwise.
 
-================  ===========  =====  ==========  ==============================================
-Address           Name         Width  Reset       Description
-================  ===========  =====  ==========  ==============================================
-0x0000            ID           32     0x4C534601  Read only
-0x0001            STATUS       6      see below   Read only
-0x0002            VIEW_COUNT   16     0           VIEW words accepted, wraps, read only
-0x0003            ABORT_COUNT  16     0           Views aborted by an early VIEW, wraps, read only
-0x0004            DROP_COUNT   16     0           Data words outside a view and control words
-                                                  with an unknown opcode, wraps, read only
-0x0005            REF          24     0           ln(I0) of the current view, read only
-0x0010            FORCE        2      0           0 choose by variance, 1 single, 2 3x3, 3 wide
-0x0011            T_WIDE       16     0x0100      Wide threshold, unsigned 4.12
-0x0012            T_MID        16     0x0029      3x3 threshold, unsigned 4.12
-0x0013            W_WIDE       9      0x100       Wide blend weight, 0 to 256 (bits [8:0] are
-                                                  taken and a value above 256 is stored as 256)
-0x0014            W_MID        9      0x080       3x3 blend weight, as W_WIDE
-0x0100 + r        GAIN[r]      12     0x100       Gain of row r (0 to 63), unsigned 4.8
-0x0200 + r        NOISE[r]     20     0           Noise variance of row r (0 to 63), counts
-0x1000 + 256q + i LOG[q][i]    32     undefined   Log table of lane q (0 to 3), entry i (0 to 255)
-other             none         0      none        Writes are ignored, reads return 0
-================  ===========  =====  ==========  ==============================================
+==================  ===========  =====  ==========  ==============================================
+Address             Name         Width  Reset       Description
+==================  ===========  =====  ==========  ==============================================
+0x0000              ID           32     0x4C534601  Read only
+0x0001              STATUS       6      see below   Read only
+0x0002              VIEW_COUNT   16     0           VIEW words accepted, wraps, read only
+0x0003              ABORT_COUNT  16     0           Views aborted by an early VIEW, wraps, read only
+0x0004              DROP_COUNT   16     0           Data words outside a view and control words
+                                                    with an unknown opcode, wraps, read only
+0x0005              REF          24     0           ln(I0) of the current view, read only
+0x0010              FORCE        2      0           0 choose by variance, 1 single, 2 3x3, 3 wide
+0x0011              T_WIDE       16     0x0100      Wide threshold, unsigned 4.12
+0x0012              T_MID        16     0x0029      3x3 threshold, unsigned 4.12
+0x0013              W_WIDE       9      0x100       Wide blend weight, 0 to 256 (bits [8:0] are
+                                                    taken and a value above 256 is stored as 256)
+0x0014              W_MID        9      0x080       3x3 blend weight, as W_WIDE
+0x0100 + r          GAIN[r]      12     0x100       Gain of row r (0 to 63), unsigned 4.8
+0x0200 + r          NOISE[r]     20     0           Noise variance of row r (0 to 63), counts
+0x1000 + 256q + i   LOG[q][i]    32     undefined   Log table of lane q (0 to 3), entry i (0 to 255)
+other               none         0      none        Writes are ignored, reads return 0
+==================  ===========  =====  ==========  ==============================================
 
 The table below gives the bits of STATUS.
 

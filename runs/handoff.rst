@@ -15,22 +15,22 @@ check compares the top's views with ``signoff run signoff/lsf_top.toml
 Every view comes from the final database or DEF of its level. The table
 below gives what each file holds and where it comes from.
 
-==========================  =================================================
-File                        Contents
-==========================  =================================================
-``LEVEL.gds``               final GDS of the level, the top merged with the
-                            partitions, banks and tables
-``LEVEL.lef``               abstract: pins by layer, obstructions, supply
-                            pins, antenna figures on every signal pin
-``LEVEL_CORNER.lib``        timing model at slow, typ and fast, from the
-                            routed database and its parasitics
-``LEVEL.v``, ``LEVEL.pg.v`` netlist without and with supply pins, the second
-                            with fill and decap cells
-``LEVEL_CORNER.spef``       parasitics at sign-off's three extraction corners
-``LEVEL.MODE.CORNER.sdc``   stand-alone constraints of func, shift and mbist
-``MANIFEST.txt``            commit, tree state, run, antenna coverage and
-                            the hash of every file
-==========================  =================================================
+==================================  =================================================
+File                                Contents
+==================================  =================================================
+``LEVEL.gds``                       final GDS of the level, the top merged with the
+                                    partitions, banks and tables
+``LEVEL.lef``                       abstract: pins by layer, obstructions, supply
+                                    pins, antenna figures on every signal pin
+``LEVEL_CORNER.lib``                timing model at slow, typ and fast, from the
+                                    routed database and its parasitics
+``LEVEL.v``, ``LEVEL.pg.v``         netlist without and with supply pins, the second
+                                    with fill and decap cells
+``LEVEL_CORNER.spef``               parasitics at sign-off's three extraction corners
+``LEVEL.MODE.CORNER.sdc``           stand-alone constraints of func, shift and mbist
+``MANIFEST.txt``                    commit, tree state, run, antenna coverage and
+                                    the hash of every file
+==================================  =================================================
 
 The partition's LEF and Liberty are the views that the top was built and
 signed off on, copied as they stand. The top's Liberty is written one corner

@@ -1,6 +1,6 @@
-=========================================
+===========================================
 Run place-1: both levels placed and clocked
-=========================================
+===========================================
 
 The first placement of the full-size design at WIDE_SAMPLES = 10 (commit
 e3e5a11) took the partition and then the top through synthesis,
