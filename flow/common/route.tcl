@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route.tcl : antenna diodes and route reports for every level
+# route.tcl : vias, corner parasitics, diodes and route reports
 # ----------------------------------------------------------------------------
 
 set diode_master sg13g2_antennanp
@@ -16,6 +16,42 @@ proc use_kit_vias {} {
     dict for {layer ohms} $cut_ohms {
         set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
     }
+}
+
+# ---------------------------------------------------------------- parasitics
+# The platform's rules are nominal. Sign-off extracts with the same rules and
+# scales every capacitance by 1.12 for the slow corner and 0.88 for the fast
+# one, so each corner gets a copy of the nominal SPEF with that unit. The
+# nominal file serves the typical corner.
+set corner_cap_unit {slow 1.12 typ 1.0 fast 0.88}
+
+proc read_corner_spefs {name} {
+    global build corners
+    foreach scene $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $scene] : {}}]
+        read_spef {*}$option $build/$name.$scene.spef
+    }
+}
+
+proc extract_corners {name} {
+    global build platform corners corner_cap_unit
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/$name.spef
+
+    set stream [open $build/$name.spef]
+    set nominal [read $stream]
+    close $stream
+    foreach scene $corners {
+        set unit [dict get $corner_cap_unit $scene]
+        if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $unit PF" scaled]} {
+            error "$name.spef does not give capacitance in 1 PF units"
+        }
+        set stream [open $build/$name.$scene.spef w]
+        puts -nonewline $stream $scaled
+        close $stream
+    }
+    read_corner_spefs $name
 }
 
 # ---------------------------------------------------------------- diodes

@@ -17,12 +17,16 @@ set_thread_count $env(THREADS)
 set corner [expr {[info exists env(CORNER)] ? $env(CORNER) : "slow"}]
 set corners [expr {[info exists env(CORNERS)] ? $env(CORNERS) : $corner}]
 
+# Cells are timed by the flow platform's Liberty, which sign-off reads. The
+# kit's own copy is a later revision that reads about 0.12 ns slower on the
+# partition's worst slow-corner paths. The memories' views are the kit's,
+# whose tables equal the platform's.
 proc read_views {corner {scene ""}} {
-    global kit sram_masters block_views
+    global kit platform sram_masters block_views
     set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
     set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
     set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
-    read_liberty {*}$option $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+    read_liberty {*}$option $platform/lib/sg13g2_stdcell_$cell_corner.lib
     foreach master $sram_masters {
         read_liberty {*}$option $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
     }

@@ -17,10 +17,7 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_layer \
 save_stage 6_2_route
 
 # ---------------------------------------------------------------- extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_2_route.spef
-read_spef $build/6_2_route.spef
+extract_corners 6_2_route
 report_stage 6_2_route
 report_route 6_2_route
 report_corners 6_2_route

@@ -8,7 +8,7 @@ source $env(FLOW_DIR)/common/route.tcl
 load_stage 6_2_route
 use_kit_vias
 set_routing_layers -signal $min_layer-$max_layer
-read_spef $build/6_2_route.spef
+read_corner_spefs 6_2_route
 
 # ---------------------------------------------------------------- repair
 # Long spine nets driven by small gates come out slower once extracted than
@@ -34,10 +34,7 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_layer \
 save_stage 6_3_eco
 
 # ---------------------------------------------------------------- extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_3_eco.spef
-read_spef $build/6_3_eco.spef
+extract_corners 6_3_eco
 report_stage 6_3_eco
 report_route 6_3_eco
 report_corners 6_3_eco

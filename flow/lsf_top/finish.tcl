@@ -20,9 +20,6 @@ foreach net {VDD VSS} {
 # ---------------------------------------------------------------- results
 save_stage 6_final
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+extract_corners 6_final
 report_stage 6_final
 report_corners 6_final
