@@ -25,12 +25,18 @@ proc use_kit_vias {} {
 # nominal file serves the typical corner.
 set corner_cap_unit {slow 1.12 typ 1.0 fast 0.88}
 
+# Port budgets count from the register nearest the mean clock arrival, which
+# the constraints pick as they are read. They are read again over the
+# extracted wires, as sign-off reads them, because the stage loaded them
+# before any parasitics and picked another register.
 proc read_corner_spefs {name} {
-    global build corners
+    global build corners sdc
     foreach scene $corners {
         set option [expr {[llength $corners] > 1 ? [list -corner $scene] : {}}]
         read_spef {*}$option $build/$name.$scene.spef
     }
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
 }
 
 proc extract_corners {name} {
