@@ -1,40 +1,16 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : top timing repair on extracted wires
+# eco.tcl : top margins for repair on extracted wires
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
-source $env(FLOW_DIR)/common/route.tcl
 
-load_stage 6_2_route
-use_kit_vias
-set_routing_layers -signal $min_layer-$max_layer
-read_corner_spefs 6_2_route
-
-# ---------------------------------------------------------------- repair
+# ---------------------------------------------------------------- margins
 # Long spine nets driven by small gates come out slower once extracted than
-# on global routes. They are sized on the extracted wires, with a setup
-# margin for the slow corner's larger wire capacitance, and only the changed
-# nets are routed again. Loads and slews stay 15% under their limits for the
-# same reason.
+# on global routes. The setup margin covers the slow corner's larger wire
+# capacitance, and loads and slews stay 15% under their limits for the same
+# reason.
 set routed_setup_margin 0.5
 set routed_hold_margin  0.05
 set routed_load_margin  15
-global_route -start_incremental
-remove_fillers
-repair_design -cap_margin $routed_load_margin -slew_margin $routed_load_margin
-repair_timing -setup -setup_margin $routed_setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin
-detailed_placement
-filler_placement $fill_masters
-global_connect
-global_route -end_incremental
 
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_layer \
-    -output_drc $reports/6_3_eco.drc -verbose 1
-save_stage 6_3_eco
-
-# ---------------------------------------------------------------- extracted timing
-extract_corners 6_3_eco
-report_stage 6_3_eco
-report_route 6_3_eco
-report_corners 6_3_eco
+source $env(FLOW_DIR)/common/eco.tcl

@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : timing repair on extracted wires for every level
+# ----------------------------------------------------------------------------
+
+source $env(FLOW_DIR)/common/route.tcl
+
+load_stage 6_2_route
+use_kit_vias
+set_routing_layers -signal $min_layer-$max_layer
+read_corner_spefs 6_2_route
+
+# ---------------------------------------------------------------- repair
+# Nets are sized on the extracted wires of both corners with the level's
+# margins, and only the changed nets are routed again.
+global_route -start_incremental
+remove_fillers
+repair_design -cap_margin $routed_load_margin -slew_margin $routed_load_margin
+repair_timing -setup -setup_margin $routed_setup_margin
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+filler_placement $fill_masters
+global_connect
+global_route -end_incremental
+
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_layer \
+    -output_drc $reports/6_3_eco.drc -verbose 1
+save_stage 6_3_eco
+
+# ---------------------------------------------------------------- extracted timing
+extract_corners 6_3_eco
+report_stage 6_3_eco
+report_route 6_3_eco
+report_corners 6_3_eco
