@@ -40,10 +40,12 @@ estimate_parasitics -global_routing
 report_corners 6_1_global.routed
 
 # ---------------------------------------------------------------- repair
-# Extracted wires came out 0.33 ns slower than these estimates on the long
-# nets from the column store to the window, so setup is repaired to a margin
-# that covers them. Hold into the banks keeps the clock tree stage's margin.
-set route_setup_margin 0.35
+# The slow corner's extracted wires read up to 0.9 ns slower than these
+# estimates on the long nets from the column store to the window, which no
+# margin here can cover without sizing paths that already meet. Setup is
+# therefore repaired to zero here and closed on the extracted wires of the
+# next stages. Hold into the banks keeps the clock tree stage's margin.
+set route_setup_margin 0.0
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
