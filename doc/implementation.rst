@@ -330,6 +330,61 @@ Target                       Result
                              each and the checks of the next table
 ===========================  ==============================================
 
+Every stage from the clock tree on times the slow and the fast corner in
+one session. Cells are timed by the flow platform's Liberty, which sign-off
+reads, and the memories by the kit's views, whose tables are the same. The
+route stages extract with the platform's nominal rules, which sign-off uses
+too, and give each corner its own copy of the SPEF with sign-off's
+capacitance unit of 1.12 pF at the slow corner and 0.88 pF at the fast one
+(``LEVEL.slow.spef``, ``LEVEL.fast.spef``, the nominal file serving the
+typical corner). Vias carry the technology LEF's resistances (20 ohm a cut,
+4 ohm for TopVia1, 2.2 ohm for TopVia2) in the extraction and in the route
+stages' estimates. The constraints, with their 5% derates, are read again
+once the parasitics are in, so that port budgets count from the register
+that the extracted clock arrival picks, as at sign-off.
+
+The table below compares the flow's last report with sign-off's slack
+check on the same databases, in ns (``runs/correlation.rst``).
+
+=============================  ===========  ========  ========  ==========
+Database                       Check        Flow      Sign-off  Difference
+=============================  ===========  ========  ========  ==========
+route-2, ``lsf_part``          setup, slow  +0.165    +0.192    -0.027
+route-2, ``lsf_part``          hold, fast   +0.109    +0.108    +0.001
+route-2, ``lsf_top``           setup, slow  +0.468    +0.500    -0.031
+route-2, ``lsf_top``           hold, fast   +0.098    +0.089    +0.010
+correlation-2, ``lsf_part``    setup, slow  +0.061    +0.106    -0.045
+correlation-2, ``lsf_part``    hold, fast   +0.107    +0.107    0.000
+correlation-2, ``lsf_top``     setup, slow  +0.244    +0.336    -0.092
+correlation-2, ``lsf_top``     hold, fast   +0.101    +0.099    +0.002
+=============================  ===========  ========  ========  ==========
+
+What is left lies in the extraction engines and in one timing rule. On the
+same layout the flow's extraction reads 3.3% more capacitance than
+sign-off's in all and about 10% more on nets under 5 fF. Of the
+partition's 363 worst endpoints on database correlation-1, single paths
+read up to 0.14 ns slower in the flow and none more than 0.03 ns faster.
+The place-and-route tool also counts an output budget from the reference
+register's early latency for setup, where sign-off takes the late one, which
+reads the top's outputs about 0.26 ns (twice 5% of 2.56 ns) below sign-off.
+The flow therefore errs on the slow side, and the repair margins of the
+route stages are derived from the band of 0.05 ns in which the partition's
+worst slack agrees. The table below gives them.
+
+===================  ============  ===========  ================================
+Stage                Setup margin  Hold margin  Reason
+===================  ============  ===========  ================================
+Global route         0             0.1 ns       estimates read the slow corner's
+                                                long nets up to 0.9 ns fast,
+                                                more than a margin covers
+Repair on extracted  0.05 ns       0.05 ns      band of agreement with sign-off
+wires, both levels
+===================  ============  ===========  ================================
+
+Loads and slews are repaired 15% inside their limits on the extracted
+wires, because the nets that repair changes are timed on estimates until
+they are routed again.
+
 The project's own checks cover what the sign-off command does not measure.
 Each prints one line a chain, group, run or layer and a final PASS or FAIL
 line, and fails when an input is missing or a report can't be read. The
