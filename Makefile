@@ -95,7 +95,7 @@ $(BUILD)/lsf_top/2_floorplan.odb: $(PART_LEF) $(PART_VIEWS)/lsf_part_slow.lib
 # ---------------------------------------------------------------- routing
 # Global route with repair and fill, detailed route, repair on the extracted
 # wires with a route of the changed nets, and the final database.
-ROUTE_COMMON := flow/common/route.tcl
+ROUTE_COMMON := flow/common/route.tcl flow/common/eco.tcl
 
 $(BUILD)/%/6_1_global.odb: $(BUILD)/%/5_cts.odb flow/%/global.tcl $(ROUTE_COMMON)
 	CORNERS="slow fast" $(call layout,$*,flow/$*/global.tcl,6_1_global)

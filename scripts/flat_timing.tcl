@@ -16,7 +16,8 @@ set_thread_count $env(THREADS)
 
 # ---------------------------------------------------------------- libraries
 # One corner a session. The partition is read as its netlist, never as its
-# timing view, so that its own cells and wires are timed.
+# timing view, so that its own cells and wires are timed. Cells take the flow
+# platform's Liberty and the wires each corner's parasitics, as at sign-off.
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set cell_corner  [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner  [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
@@ -26,7 +27,7 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach master $sram_masters {
     read_lef $kit/sg13g2_sram/lef/$master.lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 foreach master $sram_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
 }
@@ -44,9 +45,9 @@ foreach instance [[ord::get_db_block] getModInsts] {
 }
 set partitions [lsort $partitions]
 
-read_spef $top_dir/6_final.spef
+read_spef $top_dir/6_final.$corner.spef
 foreach partition $partitions {
-    read_spef -path $partition $part_dir/6_final.spef
+    read_spef -path $partition $part_dir/6_final.$corner.spef
 }
 
 # ---------------------------------------------------------------- partition facts
@@ -224,8 +225,8 @@ foreach partition $partitions {
 set report $out_dir/flat_${mode}_$corner.rpt
 set stream [open $report w]
 puts $stream "Flat timing of lsf_top with [llength $partitions] partition netlists, mode $mode, corner $corner"
-puts $stream "Top:       $top_dir/6_final.v, 6_final.spef"
-puts $stream "Partition: $part_dir/6_final.v, 6_final.spef, at [join $partitions {, }]"
+puts $stream "Top:       $top_dir/6_final.v, 6_final.$corner.spef"
+puts $stream "Partition: $part_dir/6_final.v, 6_final.$corner.spef, at [join $partitions {, }]"
 puts $stream ""
 puts $stream [format "%-34s %10s %10s" Figure Setup Hold]
 puts $stream [format "%-34s %10s %10s" "Worst slack (ns)" [figure $setup_wns] [figure $hold_wns]]

@@ -19,12 +19,13 @@ foreach line $lines {
 }
 close $stream
 
-# The views come from the final database and its extracted parasitics, so
-# that the clock pin shows the routed tree's insertion delay and the arcs the
-# real wires. The parasitics are read ahead of the constraints, whose port
-# budgets count from the propagated arrival.
+# The views come from the final database and the extracted parasitics of
+# their own corner, so that the clock pin shows the routed tree's insertion
+# delay and the arcs the real wires. The parasitics are read ahead of the
+# constraints, whose port budgets count from the propagated arrival.
+set parasitics [expr {$corner eq "typ" ? "6_final.spef" : "6_final.$corner.spef"}]
 read_db $build/6_final.odb
-read_spef $build/6_final.spef
+read_spef $build/$parasitics
 set ::clock_tree_built 1
 read_sdc $plain
 set_propagated_clock [all_clocks]
