@@ -140,11 +140,22 @@ $(BUILD)/lsf_top/6_final.gds: $(BUILD)/lsf_part/6_final.gds
 # ---------------------------------------------------------------- partition views
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock-to-output. The views come from the routed partition.
+PART_ABSTRACT := $(PART_VIEWS)/lsf_part.abstract.lef
+
 $(PART_VIEWS)/lsf_part_%.lib: $(BUILD)/lsf_part/6_final.odb flow/common/views.tcl
 	@mkdir -p $(@D)
 	CORNER=$* $(call layout,lsf_part,flow/common/views.tcl,views_$*)
+	@if [ $* = slow ]; then mv $(PART_LEF) $(PART_ABSTRACT); fi
 
-$(PART_LEF): $(PART_VIEWS)/lsf_part_slow.lib
+$(PART_ABSTRACT): $(PART_VIEWS)/lsf_part_slow.lib
+
+# The slow session leaves the abstract, and the LEF that the top and sign-off
+# read is the abstract with every signal pin's antenna values measured on the
+# routed partition.
+$(PART_LEF): $(PART_ABSTRACT) $(BUILD)/lsf_part/6_final.odb flow/common/antenna_values.tcl
+	LEF_IN=$(CURDIR)/$(PART_ABSTRACT) LEF_OUT=$(CURDIR)/$@ \
+	$(call layout,lsf_part,flow/common/antenna_values.tcl,antenna_values)
+	@tail -n 1 $(BUILD)/lsf_part/antenna_values.log
 
 # The top's tree aims the partitions' clock pins at each corner's insertion.
 $(BUILD)/lsf_top/5_cts.odb: $(PART_VIEWS)/lsf_part_slow.lib $(PART_VIEWS)/lsf_part_fast.lib
