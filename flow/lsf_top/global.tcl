@@ -28,10 +28,11 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 
 # ---------------------------------------------------------------- boundary diodes
-# The partitions' abstract carries no antenna values, so the wire from a
-# partition's output to a gate here is judged without the partition's own
-# metal. Each such gate gets a diode beside it. The partitions' inputs have
-# theirs inside the partition.
+# The partition's LEF gives its pins' metal, gate and diffusion areas, but
+# sign-off's antenna check reads only the gates and diffusion, so there the
+# wire from a partition's output to a gate here is judged without the
+# partition's own metal. Each such gate gets a diode beside it. The
+# partitions' inputs have theirs inside the partition.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $part_master} continue
     foreach iterm [$inst getITerms] {
