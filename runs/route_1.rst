@@ -63,7 +63,8 @@ Antenna diodes sit at each partition input and beside each top-level gate
 that a partition output drives, since the partition's abstract carries no
 antenna values. Every switching port has a buffer of its own, because sign-off
 found 58 partition outputs and 3 inputs, and 5 top inputs, meeting logic
-directly.
+directly. Run antenna-1 later found that the abstract did carry antenna
+values, and the diodes stay for the reason that its record gives.
 
 3 Extracted timing
 ==================

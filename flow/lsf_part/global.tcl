@@ -16,8 +16,10 @@ set block [ord::get_db_block]
 buffer_ports -inputs -outputs
 
 # ---------------------------------------------------------------- boundary diodes
-# The partition's abstract carries no antenna values, so the top's wires into
-# an input are unseen here. Each input gets a diode at its pin.
+# The top's wires into an input are drawn after this level is closed, and
+# the top's check sees only the gate and diffusion areas that the abstract
+# gives for the pin. Each input gets a diode at its pin, so that its
+# diffusion covers whatever wire the top adds.
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} continue
