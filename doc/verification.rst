@@ -274,92 +274,155 @@ The testbench does not check the following.
 * Throughput and latency with ``out_ready`` driven at random, where neither has
   a limit.
 * ``clk`` slower than ``tck``. Every run keeps ``clk`` at its specified period.
+* The length of a drain and the cycle in which a partition's ``flt_idle``
+  rises, for which the specification gives no figure (section 7).
 
 6 Coverage
 ==========
 
-The sign-off coverage check counts the RTL lines and branches that the twelve
-runs reach, at each level with its own module set. The partition is measured
-through the top-level testbench, with its four instances counted as one. The
-figures below come from the runs named, made with the commands of the
-continuous integration (section 8).
+The sign-off coverage check counts the RTL lines and branches that the runs
+reach, at each level with its own module set. The partition is measured
+through the top-level testbench, with its four instances counted as one, and
+its check adds the two runs of the partition testbench (section 2). The
+figures below come from ``signoff run signoff/LEVEL.toml -j 4 --only
+bench,coverage,mutants`` at commit 0103061, in the run folders named.
 
-=========  ====================  =====================  =====================
+=========  ====================  =====================  ==========================
 Level      Lines                 Branches               Run folder
-=========  ====================  =====================  =====================
-lsf_part   480 of 480 (100%)     198 of 199 (99.5%)     ``build/cover/ci-part``
-lsf_top    951 of 959 (99.2%)    443 of 448 (98.9%)     ``build/cover/ci-top``
-=========  ====================  =====================  =====================
+=========  ====================  =====================  ==========================
+lsf_part   480 of 480 (100%)     198 of 199 (99.5%)     ``build/so-func-part``
+lsf_top    951 of 959 (99.2%)    443 of 448 (98.9%)     ``build/so-func-top``
+=========  ====================  =====================  ==========================
 
-Every point that no run reaches is unreachable, as the table below explains.
+No run reaches the points in the table below. Each was checked for a legal
+input that would reach it, and none exists.
 
 =============================  =================================================
 Point                          Reason
 =============================  =================================================
-lsf_window, pad of key 9 in    At a width of 10 the 3x3 class pads key 9 with
-the 3x3 class (low pad arm)    the high code only, so the low arm is never taken
-lsf_log, saturation of the     REF is at most 14,862,191 for any table contents
-rounded value                  (19 x LN2 plus the largest segment value and
-                               slope step), so the difference never reaches 2^24
-lsf_config, lsf_link_rx and    Default arms for the unused codes of state
-lsf_mbist_ctrl, state          registers, which leave reset in a listed state and
-``default``                    move only between listed states
+lsf_log, saturation of the     REF and lnI are p x LN2 with p at most 19, plus
+rounded value                  a 20-bit segment value and at most
+(``rounded[16]``)              (4095 x 2047) >> 11 = 4093 from the slope. REF
+                               is therefore at most 14,862,191 for any table
+                               contents and I0, and lnI is at least 0, so
+                               d + 128 stays below 2^24 and the rounded value
+                               below 2^16.
+lsf_window, low pad of the     The 3x3 class has (W - 9) / 2 low pads, none at
+3x3 class                      a WIDE_SAMPLES of 10, so its one pad (key 9)
+                               takes the high code. The arm is reached from a
+                               width of 11.
+lsf_config, lsf_link_rx and    Each state register is cleared by ``rst_n`` to a
+lsf_mbist_ctrl, ``default``    listed state, and each arm moves it to a listed
+of the state register          state, so after a reset no input reaches an
+                               unused code.
 =============================  =================================================
+
+A state register can hold an unused code only at power-up, before the first
+reset. A case that opens with a reset line makes the testbench clock the
+design for 16 cycles from its start state before that reset, and from an
+all-ones start the first ``clk`` edge would take the default arms. Such a case
+was run in a Verilator build with the sign-off's options from all ones and
+from a random state, and in the project's simulator from the unknown state. In
+each run the design's assertion ``pipe_overflow`` (lsf_part) failed within the
+first two ``clk`` edges, before the reset, and the project's simulator also
+reported ``queue_overflow`` (lsf_column). Such a run cannot pass, so no case
+of section 2 opens with a reset line.
 
 7 Mutants
 =========
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
-logic at each level, and the draw stays the same while the RTL does. The table
-below gives the figures of the runs in section 6. The partition testbench
-(section 2) adds one more caught control mutant when it is given to the
-partition's sign-off as an extra bench (run folder ``build/cover/part-extra``),
-but only the top-level testbench counts at a release.
+logic at each level, and the draw stays the same while the RTL does. The
+partition testbench counts in the partition's check as an extra bench, but
+only the top-level testbench counts at a release. The table below gives the
+figures of the runs in section 6.
 
-=========================  ============  =============  ==========================
-Level                      All           Control        Proved equivalent
-=========================  ============  =============  ==========================
-lsf_part                   27 of 30      16 of 20       3 (replaced in the draw)
-lsf_part, with partition   27 of 30      17 of 20       3
-testbench
-lsf_top                    27 of 30      19 of 20       1
-=========================  ============  =============  ==========================
+=========  ============================  ==========  ===========  =================
+Level      Benches                       All         Control      Proved equivalent
+=========  ============================  ==========  ===========  =================
+lsf_part   top-level testbench           27 of 30    16 of 20     3
+lsf_part   with partition testbench      27 of 30    17 of 20     3
+lsf_top    top-level testbench           27 of 30    19 of 20     1
+=========  ============================  ==========  ===========  =================
 
-The survivors are listed below. None of them changes a port of its level in
-any run that the specification allows with memories free of faults, so no
-test can catch them.
+Nine mutants survive, one of them in the draws of both levels. Each was
+checked for a run that the specification allows and whose ports would differ.
+Seven change no port of their level in any such run with memories free of
+faults. The other two (lsf_top 14 and lsf_part 90) change only how long a
+drain or ``flt_idle`` lasts, which the specification does not fix. No test
+can therefore catch them, and they stay in the list below. The number is the
+mutant's number in ``mutants/mutants.csv`` of the run folder, for lsf_part
+first where a mutant is drawn at both levels.
 
-========  =======  ========================================  ===============================================
-Level     Draw     Mutant                                    Why no run fails
-========  =======  ========================================  ===============================================
-lsf_part  all      Clock of the gate of one current-view     The row is written half a cycle early, and a
-                   store row inverted                        slot is only refilled after the last window that
-                                                             reads it has issued
-lsf_part  all      A_REN of bank 0 held at 1                 Writes become write-through, which changes
-                                                             A_DOUT only in cycles whose data nothing takes
-lsf_part  all      Padding of the single class lost in the   A single window has weight 0, so the blend
-                   gather                                    returns the sample whatever the mean is
-lsf_part  control  Write of channel 255 during channel 0     At a width of 10 the wide neighborhood takes
-lsf_top            let through                               only the previous view's center sample, so the
-                                                             previous view's channels 0 and 255 are unused
-lsf_part  control  Configuration read valid without reset    Its input comes from registers in reset, so it
-                                                             clears at the first clock edge of the reset
-lsf_part  control  A_BIST_EN dropped one cycle early after   Only the last read of "down r0" loses its
-                   a bank                                    signature step, and it reads zeros either way.
-                                                             A fault at that address would show it.
-lsf_part  control  Read answer without cfg_valid and a read  At the top a partition's answer is taken only
-                                                             in its cycle. The partition testbench sees
-                                                             ``cfg_rvalid`` outside it and catches it.
-lsf_top   all      BIST request toggle falls back to 0 one   The request becomes a pulse of one ``tck``
-                   ``tck`` cycle after each update           cycle. ``clk`` sees both edges, the second one
-                                                             during the run, where it is dropped. Only a
-                                                             ``clk`` slower than ``tck`` would miss it.
-lsf_top   all      Drain settling count loaded with 8 and    The drain waits up to nine cycles longer, never
-                   wrapping to 0 after its done cycle        shorter, so only the timing of ``in_ready``
-                                                             changes
-lsf_top   all      Toggle synchronizer output without reset  It clears at the first ``clk`` edge of the
-                                                             reset from its first stage
-========  =======  ========================================  ===============================================
+========  =======  ==================================  ==================================================
+Level     Number   Mutant                              Why no run can tell it apart
+========  =======  ==================================  ==================================================
+lsf_part  9        Clock pin of the gate of slot 0,    The row is written at the falling edge ahead of
+                   store row 10, inverted              its rising edge. A window reads a store row only
+                                                       in cycles in which no beat writes it, as the
+                                                       ``store_hazard`` assertion checks in each run, so
+                                                       each read sees the same value.
+lsf_part  11       ``A_REN`` of bank 0 held at 1       Writes become write-through and change ``A_DOUT``.
+                                                       The ring takes ``A_DOUT`` only in the cycle after
+                                                       a read and the BIST engine only after its own
+                                                       reads, so the written value is not taken.
+lsf_part  30       Padding of the single class lost    A single window has weight 0 (specification,
+                   in the gather                       section 3), so the blend returns the sample
+                                                       whatever the sorted keys give as the mean.
+both      90, 101  Write of channel 255 let through    During channel 0, slot 3 still holds channel 255
+                   during channel 0                    of the view before, which that view's last two
+                                                       writes put at addresses 510 and 511, so the extra
+                                                       writes store the same words. Where that view was
+                                                       aborted, or a reset or BIST came between, the
+                                                       buffer is invalid and the words are not read. The
+                                                       two writes keep ``flt_idle`` low a little longer
+                                                       in the first beats of a view.
+lsf_part  91       Read valid of lsf_part_config       Its input comes from the registered ``cfg_valid``,
+                   without reset                       which is in reset, so it takes 0 at the first
+                                                       ``clk`` edge of a reset. The partition's own
+                                                       ``cfg_rvalid`` register keeps its reset, and a
+                                                       reset lasts at least 4 ``clk`` cycles (interface
+                                                       document, section 7).
+lsf_part  106      ``A_BIST_EN`` dropped one cycle     The last read of a bank (down r0 at address 0) is
+                   early after a bank                  left out of the fail flags and the signature. It
+                                                       reads zeros, which give the same signature step as
+                                                       a memory not under test. With a fault at that
+                                                       address the signature would differ from the
+                                                       design's, but the sign-off benches run the kit's
+                                                       memory model, which has none.
+lsf_top   11       BIST request toggle set in          The request becomes a pulse of one ``tck`` cycle
+                   Update-DR and cleared in the next   (six ``clk`` cycles). The controller starts on its
+                   ``tck`` cycle                       rising edge and has left IDLE when the falling
+                                                       edge arrives, so that edge is dropped as a request
+                                                       during a run. Only a ``clk`` slower than ``tck``
+                                                       could miss the pulse, and BIST runs at the core
+                                                       clock of 128 MHz.
+lsf_top   14       Drain settling count loaded with 8  The count is settled for one cycle in nine instead
+                   after a data word, its bit 3        of staying settled, so a drain ends up to eight
+                   inverted at each count              cycles later, never earlier. Only the time for
+                                                       which ``in_ready`` is low changes.
+lsf_top   20       Output of the BIST toggle           Its first stage is cleared by ``rst_n``, so it
+                   synchronizer in ``clk`` without     takes 0 at the first ``clk`` edge of a reset,
+                   reset                               while the controller that reads it is still in
+                                                       reset.
+========  =======  ==================================  ==================================================
+
+Mutants 14 and 90 could be caught once the specification gives a figure to
+check. Mutant 14 lengthens every drain. Written into a copy of lsf_link_rx, it
+let the control case (seed 4, in the project's simulator) pass in 28,474
+``clk`` cycles against 23,955, because each of the case's 1,024 table WRITEs
+waits for the next settled count. A
+bound on the time for which a control word holds ``in_ready`` low with the
+pipeline empty would catch it at the top. A bound on the delay from the last
+bank access of the buffer's schedule (specification, section 6) to
+``flt_idle`` would catch mutant 90 in the partition testbench.
+
+The mutant that answers a configuration read without ``cfg_valid`` and a read
+(lsf_part, control) is caught by the partition testbench, which sees
+``cfg_rvalid`` outside a read, and not by the top-level testbench. At the top a
+partition's answer is taken only in the read's own cycle, and for any address
+only one partition holds the register, so an answer outside a read reaches no
+port.
 
 The survivors of earlier draws that the tests now catch are listed below with
 the run that catches each.
@@ -385,7 +448,10 @@ Continuous integration runs the design, bench, coverage and mutant checks at
 both levels, with the lock check at the top, each into its own folder. On this
 machine the partition's run took 3 minutes 50 seconds and the top's 6 minutes
 4 seconds, with the twelve runs together taking about 26 seconds of simulation
-at each level.
+at each level. The runs of section 6, made on four cores while other jobs
+held most of the machine, took 12 minutes 48 seconds for the partition and
+15 minutes 7 seconds for the top. Their bench runs took 26 and 29 seconds of
+simulation.
 
 9 Checks on the final netlists
 ==============================
