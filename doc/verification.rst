@@ -350,9 +350,12 @@ checked for a run that the specification allows and whose ports would differ.
 Seven change no port of their level in any such run with memories free of
 faults. The other two (lsf_top 14 and lsf_part 90) change only how long a
 drain or ``flt_idle`` lasts, which the specification does not fix. No test
-can therefore catch them, and they stay in the list below. The number is the
-mutant's number in ``mutants/mutants.csv`` of the run folder, for lsf_part
-first where a mutant is drawn at both levels.
+can therefore catch them, and they stay in the list below. Each of them also
+passed eight runs at other seeds in the sign-off's mutant build (random at
+seeds 21 and 22, control 23, reset_min 24, mbist 25, registers 26, reset_core
+27 and bist_midview 28). The number is the mutant's number in
+``mutants/mutants.csv`` of the run folder, for lsf_part first where a mutant
+is drawn at both levels.
 
 ========  =======  ==================================  ==================================================
 Level     Number   Mutant                              Why no run can tell it apart
