@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock.tcl : partition clock tree, bank advance and timing repair
+# clock.tcl : partition clock tree, balance, bank advance and repair
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
@@ -25,7 +25,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The kit limits every driver to a fanout of 8, the tree's leaves too.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance
 
 # Each bank gets one buffer of its own at its clock pins, fed from the port.
 set block [ord::get_db_block]

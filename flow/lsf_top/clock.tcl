@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock.tcl : top clock trees and timing repair
+# clock.tcl : top clock trees, balance, partition pins and repair
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
@@ -13,7 +13,8 @@ set_routing_layers -signal $min_layer-$max_layer
 # kit's fanout limit of 8.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance
 
 # ---------------------------------------------------------------- propagated timing
 # Port budgets follow the tree, so the constraints are read again.
