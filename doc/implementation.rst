@@ -140,39 +140,72 @@ synchronizer or is held behind a synchronized flag. Inputs are driven by
 
 ``clk`` enters at the west pin and is distributed along the spine, where it
 feeds the top's registers, the log tables and the four partition clock pins.
-The partitions' pins are driven early by the partitions' insertion delay,
-which their timing models carry, since they are written from the routed
-partition. The tree builder balances a partition's pin against the latest
-flop of that model (1.64 ns at the slow corner), not the mean (1.48 ns), so
-the partitions' flops would run about 0.15 ns early on the top's. After the
-tree, each partition pin therefore gets delay buffers until the mean
-arrival of its flops lies within 0.05 ns of the mean of the top's flops at
-both corners. One buffer a pin was needed (``reports/5_cts.partitions``).
-``tck`` has its own small tree at the top. The clock tree may have no
-cluster of more than 8 sinks, since the kit's Liberty limits every driver
-to a fanout of 8.
+``tck`` has its own small tree at the top. Each level's tree is built by the
+tree builder with clusters of at most 8 sinks, since the kit's Liberty
+limits every driver to a fanout of 8, and with no tree wire longer than
+500 um. A longer trunk net moves whole branches when the router detours it
+(a 1,406 um net in the partition was routed over 1,619 um and put 0.068 ns
+on every path behind it).
 
-The plan holds skew within a level under 150 ps. The tree builder reports
-118.6 ps for the partition's tree. On the routed levels, the arrivals of the
-flops (midpoints of early and late, with the 5% derate) spread further,
-because the branches behind clock gates are balanced coarsely. The table
-below gives the figures of the ``clock-tree`` check on the build of run
-route-2, in ns at the slow corner.
+The tree builder balances on wires estimated from the placement, and these
+follow the routed arrivals poorly, because routed clock wires in crowded
+regions carry more capacitance (0.162 fF/um in the band between the third
+bank and the spine edge, 0.118 fF/um in the partition's east half). The
+clock tree stage therefore routes its level globally on trial, times the
+tree on those routes and balances it again. Every branch whose earliest
+flop lies more than half a step below the latest flop less 0.08 ns gets
+delay buffers (``sg13g2_buf_4``) at its input, as many as its latest flop
+allows, and the round is repeated on the rerouted nets. One buffer adds
+about 0.15 ns at the slow corner. The table below gives the settings of the
+``clock tree`` sections of the levels' ``setup.tcl``.
+
+=========================  ============  ====================================
+Setting                    Value         Use
+=========================  ============  ====================================
+``clock_cluster_size``     8             sinks a leaf buffer drives
+``clock_buffer_distance``  500 um        longest tree wire
+``clock_balance_spread``   0.08 ns       aim of the balance on the trial route
+``clock_balance_step``     0.15 ns       first guess of one buffer's delay
+``clock_balance_rounds``   4             rounds of the balance
+=========================  ============  ====================================
+
+At the top the tree cells above the partition clock pins and the log
+tables are left out of the balance. The partitions' pins are driven early
+by the partitions' insertion delay, which their timing models carry, since
+they are written from the routed partition. The tree builder balances a
+partition's pin against the latest flop of that model (1.76 ns at the slow
+corner), not the mean (1.61 ns). After the balance, each partition pin
+therefore gets delay buffers, timed on the trial route, until the mean
+arrival of its flops lies within 0.05 ns of the mean of the top's flops at
+both corners, and no more once either corner is 0.05 ns late. The western
+pins took three buffers and the eastern pins one
+(``reports/5_cts.partitions``).
+
+The plan holds skew within a level under 150 ps. The table below gives the
+arrivals of the flops (midpoints of early and late, with the 5% derate)
+from the ``clock-tree`` check on the build of run clock-3, in ns at the
+slow corner.
 
 ========================  ==========  ==========  ==========
 Sinks                     Earliest    Latest      Spread
 ========================  ==========  ==========  ==========
-Partition flops, alone    1.665       2.152       0.244
-Top flops                 2.323       2.868       0.237
-Partition flops, flat     2.190       2.777       0.279
-Top ``tck`` flops         0.805       0.934       0.027
+Partition flops, alone    1.768       2.249       0.220
+Top flops                 2.520       3.099       0.237
+Partition flops, flat     2.448       3.171       0.371
+Top ``tck`` flops         0.723       0.841       0.025
 ========================  ==========  ==========  ==========
 
-The mean of the partitions' flops lies 0.112 ns before that of the top's
-flops at the slow corner and 0.007 ns after it at the fast one. The spread
-of 0.24 ns is over the plan's 150 ps. Sign-off's own clock check, which
-judges the registers at the ports against their mean arrival, passes, and
-the slack of every mode is positive, so the spread is listed and left.
+The mean of the partitions' flops lies 0.014 ns before that of the top's
+flops at the slow corner and 0.083 ns after it at the fast one. The spread
+within each level is over the plan's 150 ps and is listed in
+``signoff/pending`` with its cause (runs clock-1 to clock-3). The balance
+moves a branch only in whole buffers, and the routed wires still differ
+from the trial route by a regional pattern of about 0.07 ns in the
+partition. Along the top's spine they do not follow the trial route. The
+spread of the partition flops in the flat design also holds the 0.15 ns
+between the western and eastern partition pins. Sign-off's own clock
+check, which judges the registers at the ports against their mean arrival,
+passes, and the slack of every mode is positive.
 
 A bank's read takes up to 6.9 ns of the 7.81 ns period at the slow corner
 with the load of its capture flop, while its address and data inputs have
