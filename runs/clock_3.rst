@@ -147,3 +147,15 @@ corner and +0.097 ns hold at the fast one in the functional mode (the
 levels were proved equal to the RTL (``make LEVEL-equiv``), and the CI
 slack and route checks pass. The other sign-off checks and the simulations
 on the final netlists were not run on this build.
+
+5 Outcome
+=========
+
+The partition's part of this run is kept. The top's part (tree wires
+capped at 500 um, the balance on a trial route and the partition pins aimed
+on it) is not. It left the spread of the top's flops at 0.237 ns at the
+slow corner, spread the partition pins by 0.150 ns, widened the partition
+flops' spread in the flat design from 0.279 to 0.371 ns and cut the top's
+hold slack at sign-off from +0.089 to +0.064 ns. The top's clock tree
+stage is therefore that of run route-2, on the partition views of this
+build.

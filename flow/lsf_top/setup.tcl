@@ -56,12 +56,4 @@ set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer      sg13g2_buf_16
 set clock_cluster_size     8
 set clock_cluster_diameter 60
-# Tree wires stop at 500 um, so that a detour of the router moves a branch
-# by little. A delay buffer adds about 0.15 ns late at the slow corner, which
-# the balance measures again after its first round.
-set clock_buffer_distance  500
-set clock_balance_spread   0.08
-set clock_balance_rounds   4
-set clock_balance_step     0.15
-set clock_delay_buffer     sg13g2_buf_4
 set hold_margin            0.1
