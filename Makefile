@@ -86,7 +86,7 @@ $(BUILD)/%/4_place.odb: $(BUILD)/%/3_scan.odb flow/%/place.tcl
 	$(call layout,$*,flow/$*/place.tcl,4_place)
 	@cat $(BUILD)/$*/reports/4_place.rpt
 
-$(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb flow/%/clock.tcl
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb flow/%/clock.tcl flow/common/route.tcl
 	CORNERS="slow fast" $(call layout,$*,flow/$*/clock.tcl,5_cts)
 	@cat $(BUILD)/$*/reports/5_cts.rpt
 
