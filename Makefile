@@ -54,7 +54,7 @@ $(BUILD)/%/synth.key: FORCE
 	@sha256sum $(call synth_inputs,$*) | sed 's|$(CURDIR)/||' | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(BUILD)/lsf_top/synth.key: $(PART_VIEWS)/lsf_part_slow.lib
+$(BUILD)/lsf_top/synth.key: $(PART_VIEWS)/lsf_part_slow.lib $(PART_LEF)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.key
 	DESIGN=$* OUT_DIR=$(CURDIR)/$(@D) \
