@@ -103,19 +103,42 @@ $(BUILD)/%/6_1_global.odb: $(BUILD)/%/5_cts.odb flow/%/global.tcl $(ROUTE_COMMON
 
 $(BUILD)/%/6_2_route.odb: $(BUILD)/%/6_1_global.odb flow/%/route.tcl $(ROUTE_COMMON)
 	CORNERS="slow fast" $(call layout,$*,flow/$*/route.tcl,6_2_route)
-	@grep violations $(BUILD)/$*/reports/6_2_route.rpt
-	@cat $(BUILD)/$*/reports/6_2_route.corners
 
-$(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_2_route.odb flow/%/eco.tcl $(ROUTE_COMMON)
+$(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_2_route.odb $(BUILD)/%/6_2_route.slow.spef flow/%/eco.tcl $(ROUTE_COMMON)
 	CORNERS="slow fast" $(call layout,$*,flow/$*/eco.tcl,6_3_eco)
-	@grep violations $(BUILD)/$*/reports/6_3_eco.rpt
-	@cat $(BUILD)/$*/reports/6_3_eco.corners
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_3_eco.odb flow/%/finish.tcl $(ROUTE_COMMON)
 	CORNERS="slow fast" $(call layout,$*,flow/$*/finish.tcl,6_final)
-	@cat $(BUILD)/$*/reports/6_final.corners
 
-$(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb ;
+$(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb $(BUILD)/%/reports/6_final.corners ;
+
+# ---------------------------------------------------------------- extraction
+# Every routed stage is extracted by OpenROAD from its DEF, as sign-off
+# extracts, because the router's own extraction read 3.3% more capacitance
+# and about 10% more on nets under 5 fF. The stage's reports and the next
+# stage read the corner files.
+define routed_stage
+$(BUILD)/$(1)/$(2).spef $(BUILD)/$(1)/$(2).slow.spef $(BUILD)/$(1)/$(2).fast.spef &: $(BUILD)/$(1)/$(2).odb flow/common/extract.tcl
+	BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) STAGE=$(2) LEF_FILES="$(STD_LEFS) $($(1)_MACRO_LEFS)" \
+	$(call timed,$(BUILD)/$(1)/$(2)_extract) $(OPENROAD_RUN) flow/common/extract.tcl > $(BUILD)/$(1)/$(2)_extract.log 2>&1 \
+	|| (tail -n 20 $(BUILD)/$(1)/$(2)_extract.log; exit 1)
+	@grep -h 'RCX-0045\|RCX-0043' $(BUILD)/$(1)/$(2)_extract.log | tail -n 1
+
+$(BUILD)/$(1)/reports/$(2).corners: $(BUILD)/$(1)/$(2).slow.spef flow/common/extracted.tcl $(ROUTE_COMMON)
+	STAGE=$(2) CORNERS="slow fast" $(call layout,$(1),flow/common/extracted.tcl,$(2)_report)
+	$(if $(filter-out 6_final,$(2)),@grep -h violations $(BUILD)/$(1)/reports/$(2).rpt)
+	@cat $$@
+
+$(1)-$(3): $(BUILD)/$(1)/reports/$(2).corners
+endef
+$(foreach level,lsf_part lsf_top, \
+    $(eval $(call routed_stage,$(level),6_2_route,route)) \
+    $(eval $(call routed_stage,$(level),6_3_eco,eco)) \
+    $(eval $(call routed_stage,$(level),6_final,final)))
+
+# Readers of the final parasitics and of the repaired stage's report
+$(PART_LIBS): $(BUILD)/lsf_part/6_final.slow.spef
+ci-route: $(BUILD)/lsf_part/reports/6_3_eco.corners $(BUILD)/lsf_top/reports/6_3_eco.corners
 
 # ---------------------------------------------------------------- layout stream
 # The routed DEF is merged with the kit's cell and memory layouts, and the top

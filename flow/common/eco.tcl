@@ -25,9 +25,3 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_layer \
     -output_drc $reports/6_3_eco.drc -verbose 1
 save_stage 6_3_eco
-
-# ---------------------------------------------------------------- extracted timing
-extract_corners 6_3_eco
-report_stage 6_3_eco
-report_route 6_3_eco
-report_corners 6_3_eco

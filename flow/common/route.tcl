@@ -19,12 +19,10 @@ proc use_kit_vias {} {
 }
 
 # ---------------------------------------------------------------- parasitics
-# The platform's rules are nominal. Sign-off extracts with the same rules and
-# scales every capacitance by 1.12 for the slow corner and 0.88 for the fast
-# one, so each corner gets a copy of the nominal SPEF with that unit. The
-# nominal file serves the typical corner.
-set corner_cap_unit {slow 1.12 typ 1.0 fast 0.88}
-
+# Each routed stage is extracted in a session of its own, with sign-off's
+# engine and rules, into a nominal SPEF and a copy for each corner with
+# sign-off's capacitance scaling of 1.12 (slow) and 0.88 (fast).
+#
 # Port budgets count from the register nearest the mean clock arrival, which
 # the constraints pick as they are read. They are read again over the
 # extracted wires, as sign-off reads them, because the stage loaded them
@@ -33,31 +31,11 @@ proc read_corner_spefs {name} {
     global build corners sdc
     foreach scene $corners {
         set option [expr {[llength $corners] > 1 ? [list -corner $scene] : {}}]
-        read_spef {*}$option $build/$name.$scene.spef
+        set file [expr {$scene eq "typ" ? "$name.spef" : "$name.$scene.spef"}]
+        read_spef {*}$option $build/$file
     }
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-}
-
-proc extract_corners {name} {
-    global build platform corners corner_cap_unit
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/$name.spef
-
-    set stream [open $build/$name.spef]
-    set nominal [read $stream]
-    close $stream
-    foreach scene $corners {
-        set unit [dict get $corner_cap_unit $scene]
-        if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $unit PF" scaled]} {
-            error "$name.spef does not give capacitance in 1 PF units"
-        }
-        set stream [open $build/$name.$scene.spef w]
-        puts -nonewline $stream $scaled
-        close $stream
-    }
-    read_corner_spefs $name
 }
 
 # ---------------------------------------------------------------- diodes

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route.tcl : partition detailed route and timing on extracted wires
+# route.tcl : partition detailed route
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
@@ -13,11 +13,4 @@ set_routing_layers -signal $min_layer-$max_layer
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_layer \
     -output_drc $reports/6_2_route.drc -verbose 1
 
-# The database is written ahead of extraction, which drops the router's patches.
 save_stage 6_2_route
-
-# ---------------------------------------------------------------- extracted timing
-extract_corners 6_2_route
-report_stage 6_2_route
-report_route 6_2_route
-report_corners 6_2_route

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# finish.tcl : top final checks, database and parasitics
+# finish.tcl : top final checks and database
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
@@ -19,7 +19,3 @@ foreach net {VDD VSS} {
 
 # ---------------------------------------------------------------- results
 save_stage 6_final
-
-extract_corners 6_final
-report_stage 6_final
-report_corners 6_final
