@@ -36,6 +36,62 @@ proc read_corner_spefs {name} {
     }
     read_sdc $sdc
     set_propagated_clock [all_clocks]
+    count_outputs_as_signoff $name
+}
+
+# ---------------------------------------------------------------- output budgets
+# The router's timer counts an output budget from the reference register's
+# early arrival at setup and its late one at hold, where sign-off takes the
+# late and the early arrival. Each output delay is therefore set again from
+# the ideal edge, the setup budget less the register's late arrival at the
+# slow corner and the hold budget less its early arrival at the fast one.
+# These are the corners at which each check binds, so fast setup and slow
+# hold at the outputs read optimistic here and are left to sign-off.
+proc count_outputs_as_signoff {name} {
+    global reports corners
+    set setup_scene [expr {"slow" in $corners ? "slow" : [lindex $corners 0]}]
+    set hold_scene  [expr {"fast" in $corners ? "fast" : [lindex $corners end]}]
+    set pattern {^set_output_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$}
+
+    write_sdc $reports/$name.budgets.sdc
+    set stream [open $reports/$name.budgets.sdc]
+    set lines [split [read $stream] "\n"]
+    close $stream
+
+    set budgets {max {} min {}}
+    foreach line $lines {
+        if {![regexp $pattern $line -> delay clock side pin ports]} continue
+        set scene [expr {$side eq "max" ? $setup_scene : $hold_scene}]
+        with_output_to_variable text [list report_arrival -scene $scene -digits 6 [get_pins $pin]]
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            error "$name: no rising $clock arrival at $pin in $scene"
+        }
+        set arrival [expr {$side eq "max" ? $late : $early}]
+        dict lappend budgets $side [list [expr {$delay - $arrival}] $clock $ports]
+    }
+    if {![llength [dict get $budgets max]] || ![llength [dict get $budgets min]]} {
+        error "$name: no output budget counts from a reference register"
+    }
+
+    foreach budget [dict get $budgets max] {
+        lassign $budget delay clock ports
+        unset_output_delay -clock $clock [get_ports $ports]
+    }
+    foreach side {max min} {
+        foreach budget [dict get $budgets $side] {
+            lassign $budget delay clock ports
+            set_output_delay $delay -clock $clock -$side -add_delay [get_ports $ports]
+        }
+    }
+
+    write_sdc $reports/$name.outputs.sdc
+    set stream [open $reports/$name.outputs.sdc]
+    set left [regexp -all -line {^set_output_delay .*-reference_pin} [read $stream]]
+    close $stream
+    if {$left} {
+        error "$name: $left output delays still count from a reference register"
+    }
+    puts "$name: [llength [dict get $budgets max]] setup and [llength [dict get $budgets min]] hold output budgets from the ideal edge"
 }
 
 # ---------------------------------------------------------------- diodes
