@@ -1,5 +1,5 @@
 =======================================================
-Runs correlation-1 and -2: flow timing against sign-off
+Runs correlation-1 to -4: flow timing against sign-off
 =======================================================
 
 On the layout of run route-2 the flow read +0.508 ns of setup slack at the
@@ -141,3 +141,94 @@ equivalence check was run on the new layouts, and the top's power was not
 measured. The partition's timing views are still written from the nominal
 SPEF at every corner, so the top is timed against a slow view whose wires
 carry nominal capacitance.
+
+5 Extraction and output budgets
+===============================
+
+The build of commit 1e7fa36, whose partition views read each corner's
+parasitics, read the top's worst setup slack +0.281 ns in the flow against
++0.312 ns at sign-off. Both name the same path, from ``in_data[76]`` to the
+clock gate of ``u_link_rx``. The router's timer on sign-off's own slow SPEF
+gave +0.3122 ns in the same session, equal to sign-off, so all of that gap
+was in the router's extraction. The top's outputs were not the worst paths
+on that build, but they read low for a second reason. For setup the router
+counts an output budget from the reference register's early arrival, with a
+reconvergence credit, and for hold from its late one, where sign-off takes
+the late arrival for setup and the early one for hold. On the worst output
+of run correlation-3 (``out_data[50]``) the two timers read the reference
+register's clock at 2.519 ns and 2.785 ns after the edge.
+
+Run correlation-3 (commit 4cc6d2e) takes the parasitics of every routed
+stage from an OpenROAD extraction in a make step of its own. The stage
+writes its database and DEF, the extraction writes ``NAME.spef``,
+``NAME.slow.spef`` and ``NAME.fast.spef`` with sign-off's rules and scaling,
+and a report session and the next stage read them. Run correlation-4
+(commit 7e1f52e) also sets every output delay that counts from a reference
+register again from the ideal edge, the setup budget less that register's
+late arrival at the slow corner and the hold budget less its early arrival
+at the fast one. No budget changes at sign-off. Both runs rebuilt both
+levels from global route with 4 threads, and the top from synthesis, since
+the partition's views changed.
+
+The table below gives the flow's final report and sign-off's slack check on
+the same database, in ns.
+
+=============================  ===========  ========  ========  ==========
+Database                       Check        Flow      Sign-off  Difference
+=============================  ===========  ========  ========  ==========
+1e7fa36, ``lsf_top``           setup, slow  +0.281    +0.312    -0.031
+1e7fa36, ``lsf_top``           hold, fast   +0.102    +0.102    0.000
+correlation-3, ``lsf_part``    setup, slow  +0.058    +0.059    -0.001
+correlation-3, ``lsf_part``    hold, fast   +0.107    +0.107    0.000
+correlation-3, ``lsf_top``     setup, slow  +0.261    +0.259    +0.002
+correlation-3, ``lsf_top``     hold, fast   +0.099    +0.098    +0.001
+correlation-4, ``lsf_part``    setup, slow  +0.058    +0.059    -0.001
+correlation-4, ``lsf_part``    hold, fast   +0.107    +0.107    0.000
+correlation-4, ``lsf_top``     setup, slow  +0.556    +0.557    -0.001
+correlation-4, ``lsf_top``     hold, fast   +0.090    +0.091    -0.001
+=============================  ===========  ========  ========  ==========
+
+The top's outputs are compared in the next table, in ns. The flow's figures
+before the change come from the same session on the same database, with the
+constraints read as they were.
+
+============================  ================  ============  ========  ========
+Output check, database        Port              Flow, before  Flow      Sign-off
+============================  ================  ============  ========  ========
+setup, slow, correlation-3    ``out_data[50]``  +0.630        +0.743    +0.745
+hold, fast, correlation-3     ``out_data[23]``  +0.440        +0.490    +0.490
+hold, fast, correlation-3     ``scan_out[13]``  not run       +0.305    +0.305
+worst setup, correlation-4    ``out_data[11]``  +0.515        +0.643    +0.642
+worst hold, correlation-4     ``out_data[57]``  +0.602        +0.675    +0.675
+============================  ================  ============  ========  ========
+
+On correlation-4 the worst output (``out_data[11]``) would have been the
+top's worst path in the flow at +0.515 ns, 42 ps below sign-off, had the
+output budgets been read as before. The worst path at both timers is now
+internal, from ``u_config.reference[0]`` to ``u_log3.value[15]``, as
+sign-off's report gives it:
+
+.. code-block:: text
+
+   figures: period_ns=7.8125 setup_slack_ns=0.55689 hold_slack_ns=0.090574
+   PASS  slack        69 of 69 items passed, 68 s
+
+Cells and area moved little. The partition ends with 34,807 cells
+(676,020 um2) and the top with 19,999 cells (423,323 um2). Sign-off's slack
+check passed every item at both levels on both runs.
+
+6 What was run and what was not
+===============================
+
+Sign-off ran ``--only slack`` at the top on the 1e7fa36 build and on both
+runs, and at the partition on both runs. The partition's figures on the
+1e7fa36 build were not taken by sign-off. No other sign-off check, no flat
+timing, DRC, LVS, IR drop or equivalence check was run on the new layouts.
+The output budget script stops the stage when it finds no budget with a
+reference register (seen on the placed top, which has no clock tree) and
+when a referenced delay is left after the change (seen once on a first
+version, which left the 88 hold delays in place). The extraction step fails
+on a missing DEF. The flow's fast-corner setup and slow-corner hold at the
+outputs now read optimistic, because each output delay holds one corner's
+arrival, and are left to sign-off, where both have more than 1.8 ns of
+slack. The margins of the route stages were kept.
