@@ -365,9 +365,10 @@ Target                       Result
 ``LEVEL-place``              global placement, chains, repair, timing report
 ``LEVEL-clock``              clock tree, hold and setup repair at two corners
 ``LEVEL-global``             global route, repair on its parasitics
-``LEVEL-route``              detailed route and antenna repair
-``LEVEL-eco``                repair on extracted wires, changed nets routed
-``LEVEL-final``              fill cells, final database, DEF and parasitics
+``LEVEL-route``              detailed route, its extraction and reports
+``LEVEL-eco``                repair on extracted wires, changed nets routed,
+                             extraction and reports
+``LEVEL-final``              final checks, database, DEF and parasitics
 ``LEVEL-gds``                GDS merged with the kit's cells and macros
 ``lsf_part-views``           abstract and slow, typical and fast models
 ``LEVEL-image``              ``build/LEVEL/placed.png``
@@ -382,16 +383,25 @@ Target                       Result
 
 Every stage from the clock tree on times the slow and the fast corner in
 one session. Cells are timed by the flow platform's Liberty, which sign-off
-reads, and the memories by the kit's views, whose tables are the same. The
-route stages extract with the platform's nominal rules, which sign-off uses
-too, and give each corner its own copy of the SPEF with sign-off's
-capacitance unit of 1.12 pF at the slow corner and 0.88 pF at the fast one
-(``LEVEL.slow.spef``, ``LEVEL.fast.spef``, the nominal file serving the
-typical corner). Vias carry the technology LEF's resistances (20 ohm a cut,
+reads, and the memories by the kit's views, whose tables are the same. Each
+routed stage (detailed route, repair on extracted wires, final) writes its
+database and DEF, and a step of its own extracts that DEF in OpenROAD with
+the platform's nominal rules, as sign-off does. It writes ``NAME.spef`` and
+a copy for each corner with the capacitance scaled by 1.12 (slow) and 0.88
+(fast), resistance unchanged. A report session and the next stage read
+those files. Vias carry the technology LEF's resistances (20 ohm a cut,
 4 ohm for TopVia1, 2.2 ohm for TopVia2) in the extraction and in the route
 stages' estimates. The constraints, with their 5% derates, are read again
 once the parasitics are in, so that port budgets count from the register
 that the extracted clock arrival picks, as at sign-off.
+
+The place-and-route tool counts an output budget from the reference
+register's early arrival for setup and its late one for hold, the reverse
+of sign-off. The route stages therefore set each such output delay again
+from the ideal edge, the setup budget less the register's late arrival at
+the slow corner and the hold budget less its early arrival at the fast
+corner. Fast-corner setup and slow-corner hold at the outputs then read
+optimistic in the flow and are judged by sign-off alone.
 
 The table below compares the flow's last report with sign-off's slack
 check on the same databases, in ns (``runs/correlation.rst``).
@@ -399,27 +409,18 @@ check on the same databases, in ns (``runs/correlation.rst``).
 =============================  ===========  ========  ========  ==========
 Database                       Check        Flow      Sign-off  Difference
 =============================  ===========  ========  ========  ==========
-route-2, ``lsf_part``          setup, slow  +0.165    +0.192    -0.027
-route-2, ``lsf_part``          hold, fast   +0.109    +0.108    +0.001
-route-2, ``lsf_top``           setup, slow  +0.468    +0.500    -0.031
-route-2, ``lsf_top``           hold, fast   +0.098    +0.089    +0.010
 correlation-2, ``lsf_part``    setup, slow  +0.061    +0.106    -0.045
-correlation-2, ``lsf_part``    hold, fast   +0.107    +0.107    0.000
 correlation-2, ``lsf_top``     setup, slow  +0.244    +0.336    -0.092
-correlation-2, ``lsf_top``     hold, fast   +0.101    +0.099    +0.002
+correlation-4, ``lsf_part``    setup, slow  +0.058    +0.059    -0.001
+correlation-4, ``lsf_part``    hold, fast   +0.107    +0.107    0.000
+correlation-4, ``lsf_top``     setup, slow  +0.556    +0.557    -0.001
+correlation-4, ``lsf_top``     hold, fast   +0.090    +0.091    -0.001
 =============================  ===========  ========  ========  ==========
 
-What is left lies in the extraction engines and in one timing rule. On the
-same layout the flow's extraction reads 3.3% more capacitance than
-sign-off's in all and about 10% more on nets under 5 fF. Of the
-partition's 363 worst endpoints on database correlation-1, single paths
-read up to 0.14 ns slower in the flow and none more than 0.03 ns faster.
-The place-and-route tool also counts an output budget from the reference
-register's early latency for setup, where sign-off takes the late one, which
-reads the top's outputs about 0.26 ns (twice 5% of 2.56 ns) below sign-off.
-The flow therefore errs on the slow side, and the repair margins of the
-route stages are derived from the band of 0.05 ns in which the partition's
-worst slack agrees. The table below gives them.
+The route stages' repair margins were set while the flow still read up to
+92 ps low, and are kept. Nets that repair changes are timed on estimates
+until they are routed again, and the margins cover that. The table below
+gives them.
 
 ===================  ============  ===========  ================================
 Stage                Setup margin  Hold margin  Reason
@@ -427,8 +428,8 @@ Stage                Setup margin  Hold margin  Reason
 Global route         0             0.1 ns       estimates read the slow corner's
                                                 long nets up to 0.9 ns fast,
                                                 more than a margin covers
-Repair on extracted  0.05 ns       0.05 ns      band of agreement with sign-off
-wires, both levels
+Repair on extracted  0.05 ns       0.05 ns      repaired nets timed on
+wires, both levels                              estimates until routed again
 ===================  ============  ===========  ================================
 
 Loads and slews are repaired 15% inside their limits on the extracted
@@ -534,8 +535,12 @@ Utilization, final              66.4%         42.5% (spine)
 Sign-off verdict                PASS          PASS
 ==============================  ============  ============
 
-The top is timed by sign-off against the partition's views, which are
-written from the routed partition. Flat timing of the top with the four
+Run correlation-4 rebuilt both levels with the extraction step and the
+output budgets of section 8. Its figures agree with sign-off within 2 ps
+(section 8), and sign-off's slack check passes every item at both levels
+(+0.059 ns setup and +0.107 ns hold in the partition, +0.557 ns and
++0.091 ns at the top). The top is timed by sign-off against the
+partition's views, which are written from the routed partition. Flat timing of the top with the four
 partition netlists and their parasitics gives +0.508 ns setup at the slow
 corner and +0.097 ns hold at the fast one in the functional mode, with
 every partition port inside its budget (``runs/own_checks.txt``).
