@@ -19,12 +19,10 @@ proc use_kit_vias {} {
 }
 
 # ---------------------------------------------------------------- parasitics
-# The platform's rules are nominal. Sign-off extracts with the same rules and
-# scales every capacitance by 1.12 for the slow corner and 0.88 for the fast
-# one, so each corner gets a copy of the nominal SPEF with that unit. The
-# nominal file serves the typical corner.
-set corner_cap_unit {slow 1.12 typ 1.0 fast 0.88}
-
+# Each routed stage is extracted in a session of its own, with sign-off's
+# engine and rules, into a nominal SPEF and a copy for each corner with
+# sign-off's capacitance scaling of 1.12 (slow) and 0.88 (fast).
+#
 # Port budgets count from the register nearest the mean clock arrival, which
 # the constraints pick as they are read. They are read again over the
 # extracted wires, as sign-off reads them, because the stage loaded them
@@ -33,31 +31,67 @@ proc read_corner_spefs {name} {
     global build corners sdc
     foreach scene $corners {
         set option [expr {[llength $corners] > 1 ? [list -corner $scene] : {}}]
-        read_spef {*}$option $build/$name.$scene.spef
+        set file [expr {$scene eq "typ" ? "$name.spef" : "$name.$scene.spef"}]
+        read_spef {*}$option $build/$file
     }
     read_sdc $sdc
     set_propagated_clock [all_clocks]
+    count_outputs_as_signoff $name
 }
 
-proc extract_corners {name} {
-    global build platform corners corner_cap_unit
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/$name.spef
+# ---------------------------------------------------------------- output budgets
+# The router's timer counts an output budget from the reference register's
+# early arrival at setup and its late one at hold, where sign-off takes the
+# late and the early arrival. Each output delay is therefore set again from
+# the ideal edge, the setup budget less the register's late arrival at the
+# slow corner and the hold budget less its early arrival at the fast one.
+# These are the corners at which each check binds, so fast setup and slow
+# hold at the outputs read optimistic here and are left to sign-off.
+proc count_outputs_as_signoff {name} {
+    global reports corners
+    set setup_scene [expr {"slow" in $corners ? "slow" : [lindex $corners 0]}]
+    set hold_scene  [expr {"fast" in $corners ? "fast" : [lindex $corners end]}]
+    set pattern {^set_output_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$}
 
-    set stream [open $build/$name.spef]
-    set nominal [read $stream]
+    write_sdc $reports/$name.budgets.sdc
+    set stream [open $reports/$name.budgets.sdc]
+    set lines [split [read $stream] "\n"]
     close $stream
-    foreach scene $corners {
-        set unit [dict get $corner_cap_unit $scene]
-        if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $unit PF" scaled]} {
-            error "$name.spef does not give capacitance in 1 PF units"
+
+    set budgets {max {} min {}}
+    foreach line $lines {
+        if {![regexp $pattern $line -> delay clock side pin ports]} continue
+        set scene [expr {$side eq "max" ? $setup_scene : $hold_scene}]
+        with_output_to_variable text [list report_arrival -scene $scene -digits 6 [get_pins $pin]]
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            error "$name: no rising $clock arrival at $pin in $scene"
         }
-        set stream [open $build/$name.$scene.spef w]
-        puts -nonewline $stream $scaled
-        close $stream
+        set arrival [expr {$side eq "max" ? $late : $early}]
+        dict lappend budgets $side [list [expr {$delay - $arrival}] $clock $ports]
     }
-    read_corner_spefs $name
+    if {![llength [dict get $budgets max]] || ![llength [dict get $budgets min]]} {
+        error "$name: no output budget counts from a reference register"
+    }
+
+    foreach budget [dict get $budgets max] {
+        lassign $budget delay clock ports
+        unset_output_delay -clock $clock [get_ports $ports]
+    }
+    foreach side {max min} {
+        foreach budget [dict get $budgets $side] {
+            lassign $budget delay clock ports
+            set_output_delay $delay -clock $clock -$side -add_delay [get_ports $ports]
+        }
+    }
+
+    write_sdc $reports/$name.outputs.sdc
+    set stream [open $reports/$name.outputs.sdc]
+    set left [regexp -all -line {^set_output_delay .*-reference_pin} [read $stream]]
+    close $stream
+    if {$left} {
+        error "$name: $left output delays still count from a reference register"
+    }
+    puts "$name: [llength [dict get $budgets max]] setup and [llength [dict get $budgets min]] hold output budgets from the ideal edge"
 }
 
 # ---------------------------------------------------------------- diodes
