@@ -8,7 +8,7 @@ TIMING_CORNERS := slow fast
 TIMING_LEVELS  := lsf_part lsf_top
 FLAT_RUNS      := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
 FLAT_RECORDS   := $(FLAT_RUNS:%=$(TIMING_DIR)/flat_%.txt)
-LEVEL_FINALS   := $(TIMING_LEVELS:%=$(BUILD)/%/6_final.odb)
+LEVEL_FINALS   := $(foreach level,$(TIMING_LEVELS),$(foreach file,6_final.odb 6_final.slow.spef 6_final.fast.spef,$(BUILD)/$(level)/$(file)))
 
 .PHONY: flat-timing clock-tree floorplan-figures
 
@@ -45,7 +45,7 @@ flat-timing: $(FLAT_RECORDS)
 # Each level alone from its routed database, and the flat design measured in
 # the functional flat sessions.
 define clock_tree_level
-$(TIMING_DIR)/clock_tree_$(1)_$(2).txt: $(BUILD)/$(1)/6_final.odb scripts/clock_tree.tcl constraints/$(1).func.sdc
+$(TIMING_DIR)/clock_tree_$(1)_$(2).txt: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.$(2).spef scripts/clock_tree.tcl constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	-LEVEL=$(1) CORNER=$(2) OUT_DIR=$$(@D) DESIGN=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) \

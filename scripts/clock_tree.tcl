@@ -9,7 +9,7 @@ if {![info exists level]} {
     set level $env(LEVEL)
     source $env(FLOW_DIR)/$level/setup.tcl
     load_stage 6_final
-    read_spef $build/6_final.spef
+    read_spef $build/6_final.$corner.spef
     set out_dir $env(OUT_DIR)
     file mkdir $out_dir
 }
