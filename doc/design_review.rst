@@ -91,10 +91,9 @@ S-4    moderate  A WRITE offered while BIST is requested could be  Control words
 4 Cases found in layout
 =======================
 
-The table below holds cases that the first whole sign-off runs and the
-project's own checks found in the power and clock plans. They change the
-implementation of the plan's sections on power and clocking, not its
-function.
+The table below holds cases that the whole sign-off runs, the project's own
+checks and the closure runs found in the power, clock, timing and layout
+plans. They change the implementation of the plan, not its function.
 
 =====  ========  ================================================  ==============================================  ================================
 Id     Severity  Failing case                                      Fix                                             Covered by
@@ -111,6 +110,26 @@ L-3    moderate  The tree balances a partition's clock pin         A delay buffe
                  against the latest flop of its view, so the       until the mean flop arrival is within 0.05 ns   0.112 ns slow, 0.007 ns fast)
                  partitions' flops run 0.177 ns early on the       of the top's at both corners.
                  top's at the slow corner.
+L-4    serious   The top's GDS fails the kit's density rules       A fill step after the stream of each level      Sign-off drc with the density
+                 (Activ 29.6% and Metal1 to Metal5 9.8% to 26.5%   fills Activ, GatPoly and Metal1 to TopMetal1    rules at the top, and the own
+                 of the die against a minimum of 35%, windows      outside the banks, tables and their halos. The  density measure before and after
+                 down to 4.0% against 25%).                        top fills TopMetal2 over the partitions and     (run density-1)
+                                                                   every layer in the spine, channel and margins.
+L-5    minor     The top's antenna check was taken to be blind to  The abstract did carry them. The partition LEF  Sign-off antenna check at the
+                 the partitions' pins, and sign-off's check reads  now carries values measured on the routed       top, and spoiled LEFs that the
+                 only a pin's gate and diffusion areas, not the    database, and the diodes beside top gates that  flow's check flags (run
+                 partition's own metal on the net.                 partition outputs drive stay.                   antenna-1)
+L-6    moderate  Flop arrivals spread 0.244 ns in the partition    Tree wires capped at 500 um and the partition   Clock-tree check, runs clock-1
+                 and 0.237 ns at the top at the slow corner,       tree balanced on a trial global route (0.220    to clock-3. Open in
+                 against the plan's 150 ps, because routed clock   ns). The top keeps its tree. Listed as open     ``signoff/pending``
+                 wires follow the builder's estimates poorly.      after three attempts.
+L-7    moderate  The flow read 0.3 ns more setup slack than        Each routed stage is extracted as sign-off      Sign-off slack check against the
+                 sign-off at the slow corner (nominal parasitics   extracts, per corner, cells take sign-off's     flow's report on the same
+                 at both corners, another Liberty revision), so    Liberty and output budgets count as sign-off    database, runs correlation-1 to
+                 it repaired to a 0.5 ns margin.                   counts them. Margins 0 and 0.05 ns.             correlation-4
+L-8    minor     The spine has no Metal5 straps, against the       None. Its heaviest via stack carries 5.8% of    Power-figures check (via stacks
+                 plan's layer plan for the top, where the spine's  the DC limit and Metal5 is 23.1% used. A trial  near each tap, Metal5 use), run
+                 buses and the heaviest tap currents meet.         pair of straps gained 0.15 mV and cost tracks.  grid-1
 =====  ========  ================================================  ==============================================  ================================
 
 5 Cases found in verification
