@@ -581,10 +581,13 @@ every partition port inside its budget (``runs/own_checks.txt``).
 11 Die outline and RTL freeze
 =============================
 
-The RTL is frozen at commit f66f76c, the last commit that changed
-``rtl/``. Every run since then, route-1 to signoff-3, used that RTL. A later
-RTL change needs a reason from a report, a review or a failing test, and is
-recorded with it.
+The RTL was frozen at commit f66f76c. Every run from route-1 to signoff-4
+used that RTL. A later RTL change needs a reason from a report, a review or
+a failing test, and is recorded with it. One change has been made since, at
+commit d6b1ed3: bit 3 of STATUS (``bist_running``) is reserved and reads 0,
+because no READ could see it set in a run (review row V-1). It touches the
+top's configuration unit only, so the partition's netlist is unchanged. The
+runs from correlation-1 on use that RTL.
 
 The die outline follows from the partition at 58% utilization of its free
 rows (section 1), two partitions side by side across a channel of 40.32 um,
