@@ -587,7 +587,7 @@ a failing test, and is recorded with it. One change has been made since, at
 commit d6b1ed3: bit 3 of STATUS (``bist_running``) is reserved and reads 0,
 because no READ could see it set in a run (review row V-1). It touches the
 top's configuration unit only, so the partition's netlist is unchanged. The
-runs from correlation-1 on use that RTL.
+runs from correlation-3 on use that RTL.
 
 The die outline follows from the partition at 58% utilization of its free
 rows (section 1), two partitions side by side across a channel of 40.32 um,
