@@ -169,43 +169,42 @@ Setting                    Value         Use
 ``clock_balance_rounds``   4             rounds of the balance
 =========================  ============  ====================================
 
-At the top the tree cells above the partition clock pins and the log
-tables are left out of the balance. The partitions' pins are driven early
-by the partitions' insertion delay, which their timing models carry, since
-they are written from the routed partition. The tree builder balances a
-partition's pin against the latest flop of that model (1.76 ns at the slow
-corner), not the mean (1.61 ns). After the balance, each partition pin
-therefore gets delay buffers, timed on the trial route, until the mean
-arrival of its flops lies within 0.05 ns of the mean of the top's flops at
-both corners, and no more once either corner is 0.05 ns late. The western
-pins took three buffers and the eastern pins one
+At the top the tree is built by the tree builder alone, without the trial
+route and its balance. A trial of that balance at the top (run clock-3)
+left the spread of the top's flops where it was and cost hold slack, and was
+not kept. The partitions' pins are driven early by the partitions'
+insertion delay, which their timing models carry, since they are written
+from the routed partition with the parasitics of their own corner. The tree
+builder balances a partition's pin against the latest flop of that model,
+not the mean. After the tree, each partition pin therefore gets delay
+buffers until the mean arrival of its flops lies within 0.05 ns of the mean
+of the top's flops at both corners. One buffer a pin was needed
 (``reports/5_cts.partitions``).
 
 The plan holds skew within a level under 150 ps. The table below gives the
 arrivals of the flops (midpoints of early and late, with the 5% derate)
-from the ``clock-tree`` check on the build of run clock-3, in ns at the
-slow corner.
+from the ``clock-tree`` check on the build of run release-1, in ns at the
+slow corner with the slow corner's parasitics.
 
 ========================  ==========  ==========  ==========
 Sinks                     Earliest    Latest      Spread
 ========================  ==========  ==========  ==========
-Partition flops, alone    1.768       2.249       0.220
-Top flops                 2.520       3.099       0.237
-Partition flops, flat     2.448       3.171       0.371
-Top ``tck`` flops         0.723       0.841       0.025
+Partition flops, alone    2.037       2.499       0.236
+Top flops                 2.607       3.111       0.219
+Partition flops, flat     2.529       3.059       0.252
+Top ``tck`` flops         0.978       1.132       0.048
 ========================  ==========  ==========  ==========
 
-The mean of the partitions' flops lies 0.014 ns before that of the top's
-flops at the slow corner and 0.083 ns after it at the fast one. The spread
+The mean of the partitions' flops lies 0.072 ns before that of the top's
+flops at the slow corner and 0.004 ns before it at the fast one. The spread
 within each level is over the plan's 150 ps and is listed in
 ``signoff/pending`` with its cause (runs clock-1 to clock-3). The balance
 moves a branch only in whole buffers, and the routed wires still differ
 from the trial route by a regional pattern of about 0.07 ns in the
-partition. Along the top's spine they do not follow the trial route. The
-spread of the partition flops in the flat design also holds the 0.15 ns
-between the western and eastern partition pins. Sign-off's own clock
-check, which judges the registers at the ports against their mean arrival,
-passes, and the slack of every mode is positive.
+partition. Along the top's spine the trial route does not follow the routed
+wires. Sign-off's own clock check, which judges the registers at the ports
+against their mean arrival, passes, and the slack of every mode is
+positive.
 
 A bank's read takes up to 6.9 ns of the 7.81 ns period at the slow corner
 with the load of its capture flop, while its address and data inputs have
