@@ -31,6 +31,18 @@ signoff-3  9115ba3  lsf_part  sign-off        +0.192    0    +0.108     none    
 signoff-3  9115ba3  lsf_top   sign-off        +0.500    0    +0.089     none      0     432,615     signoff_2.rst
 signoff-4  dc75961  lsf_part  sign-off        +0.192    0    +0.108     none      0     681,073     signoff_2.rst
 signoff-4  dc75961  lsf_top   sign-off        +0.500    0    +0.089     none      0     432,615     signoff_2.rst
+corr-2     e92ac05  lsf_part  ECO, extracted  +0.061    0    +0.107     none      0     675,038     correlation.rst
+corr-2     e92ac05  lsf_part  sign-off slack  +0.106    0    +0.107     none      none  675,038     correlation.rst
+corr-2     e92ac05  lsf_top   ECO, extracted  +0.244    0    +0.101     none      0     423,514     correlation.rst
+corr-2     e92ac05  lsf_top   sign-off slack  +0.336    0    +0.099     none      none  423,514     correlation.rst
+grid-1     0103061  lsf_top   global route    +0.433    0    none       232 *     none  none        grid.rst
+grid-1     0103061  lsf_top   ECO, extracted  +0.507    0    +0.100     none      10    none        grid.rst
+clock-3    0aaa481  lsf_part  sign-off slack  +0.174    0    +0.110     none      none  none        clock_3.rst
+clock-3    0aaa481  lsf_top   sign-off slack  +0.478    0    +0.064     none      none  none        clock_3.rst
+corr-4     7e1f52e  lsf_part  ECO, extracted  +0.058    0    +0.107     none      0     676,020     correlation.rst
+corr-4     7e1f52e  lsf_part  sign-off slack  +0.059    0    +0.107     none      none  676,020     correlation.rst
+corr-4     7e1f52e  lsf_top   ECO, extracted  +0.556    0    +0.090     none      0     423,323     correlation.rst
+corr-4     7e1f52e  lsf_top   sign-off slack  +0.557    0    +0.091     none      none  423,323     correlation.rst
 =========  =======  ========  ==============  ========  ===  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
@@ -44,7 +56,13 @@ partition's clock tree, so it only counts after the top's own clock tree.
 DRC marked ** counts markers of the kit's deck in a sign-off run (eight
 off-grid edges of supply tap pins), not router markers. Sign-off rows give
 the commit of the bench and documents; their layout is that of the route
-run before them.
+run before them. Rows named corr-N are runs correlation-N. Sign-off slack
+rows come from sign-off's slack check alone on that run's layout. Run
+grid-1 was a trial with Metal5 straps in the spine, not kept, whose DRC
+column counts router markers. Runs clock-1 and clock-2 were judged on the
+clock-tree check alone (``clock_1.rst``, ``clock_2.rst``), and runs
+antenna-1, density-1 and handoff-1 changed no timing (``antenna.rst``,
+``density.rst``, ``handoff.rst``).
 
 The project's own checks on the build of run route-2 are excerpted in
 ``own_checks.txt`` and ``power_figures.txt``. The pictures
