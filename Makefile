@@ -119,7 +119,7 @@ $(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb ;
 
 # ---------------------------------------------------------------- layout stream
 # The routed DEF is merged with the kit's cell and memory layouts, and the top
-# with the partition's own stream.
+# with the partition's filled stream.
 STREAM_RUN := klayout -zz -r flow/common/stream.py
 SRAM_GDS    = $(KIT)/sg13g2_sram/gds/$(1).gds
 
@@ -129,13 +129,34 @@ lsf_top_STREAM_LEFS  := $(STD_LEFS) $(lsf_top_MACRO_LEFS)
 lsf_top_STREAM_GDS   := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(call SRAM_GDS,$(SRAM_TABLE)) \
                         $(call SRAM_GDS,$(SRAM_WIDE)) $(BUILD)/lsf_part/6_final.gds
 
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/common/stream.py
+$(BUILD)/%/6_stream.gds: $(BUILD)/%/6_final.def flow/common/stream.py
 	$(call timed,$(BUILD)/$*/6_stream) $(STREAM_RUN) -rd DEF_FILE=$< -rd GDS_FILE=$@ \
 	    -rd "LEF_FILES=$($*_STREAM_LEFS)" -rd "GDS_FILES=$($*_STREAM_GDS)" > $(BUILD)/$*/6_stream.log 2>&1 \
 	    || (grep -v 'No mapping for purpose' $(BUILD)/$*/6_stream.log | tail -n 20; exit 1)
 	@tail -n 1 $(BUILD)/$*/6_stream.log
 
-$(BUILD)/lsf_top/6_final.gds: $(BUILD)/lsf_part/6_final.gds
+$(BUILD)/lsf_top/6_stream.gds: $(BUILD)/lsf_part/6_final.gds
+
+# ---------------------------------------------------------------- fill
+# Each level fills the layers that it owns. The SRAMs keep out the layers
+# that they draw, and at the top the partitions keep out every layer but
+# TopMetal2. Fill enters the SRAMs' placement halos up to 5 um from the
+# macros, because without the halos Activ, Metal2 and Metal3 stay under the
+# kit's global density minimum (runs/density.rst).
+FILL_RUN := klayout -zz -r flow/common/fill.py
+
+lsf_part_FILL_LAYERS := Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+lsf_part_FILL_MACROS := $(SRAM_WIDE):5
+lsf_part_FILL_BLOCKS :=
+lsf_top_FILL_LAYERS  := Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+lsf_top_FILL_MACROS  := $(SRAM_TABLE):5
+lsf_top_FILL_BLOCKS  := lsf_part
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_stream.gds flow/common/fill.py
+	$(call timed,$(BUILD)/$*/6_fill) $(FILL_RUN) -rd IN_GDS=$< -rd OUT_GDS=$@ \
+	    -rd "FILL_LAYERS=$($*_FILL_LAYERS)" -rd "MACROS=$($*_FILL_MACROS)" -rd "BLOCKS=$($*_FILL_BLOCKS)" \
+	    > $(BUILD)/$*/6_fill.log 2>&1 || (tail -n 20 $(BUILD)/$*/6_fill.log; exit 1)
+	@cat $(BUILD)/$*/6_fill.log
 
 # ---------------------------------------------------------------- partition views
 # One corner a session: with several loaded, every view would get the slow
