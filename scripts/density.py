@@ -196,10 +196,10 @@ def main():
             raise InputError(f"{args.gds}: empty top cell")
         results = measure(layout, top, chip, names, args.threads)
         lines, failed = report(args.gds, chip, results, args.judge)
+        lines.insert(-1, f"measured in {time.time() - started:.0f} s")
     except (InputError, RuntimeError) as error:
         lines, failed = [f"density: FAIL, {error}"], 1
 
-    lines.insert(-1, f"measured in {time.time() - started:.0f} s")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.out:
