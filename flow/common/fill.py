@@ -31,6 +31,7 @@ FILL = {
 }
 FILLER = 22
 DRAWN = (0, 2)
+GRID = 0.005
 
 # GatPoly fill sits inside every Activ square, clear of its edges, so that no
 # GatPoly edge crosses Activ and the end-cap rule has nothing to measure. The
@@ -63,11 +64,6 @@ def microns(value):
     return int(round(value / dbu))
 
 
-def layer_index(number, datatype):
-    index = layout.find_layer(number, datatype)
-    return index
-
-
 # ---------------------------------------------------------------- keep-outs
 # A macro keeps out each layer that it draws, with its own margin, and a block
 # each layer that it draws, so that a level fills over them only the layers
@@ -96,7 +92,7 @@ outlines.merge()
 def draws(cell_name, number):
     cell = layout.cell(cell_name)
     for datatype in DRAWN + (FILLER,):
-        index = layer_index(number, datatype)
+        index = layout.find_layer(number, datatype)
         if index is not None and not cell.bbox_per_layer(index).empty():
             return True
     return False
@@ -136,10 +132,10 @@ def free_area(name, region):
     processor.frame = pya.DBox(die.to_dtype(dbu))
     processor.input("keep", region)
     processor.var("space", microns(space))
-    processor.var("edge", microns(gap / 2) + 1)
+    processor.var("edge", microns(gap / 2) + microns(GRID))
     names = []
     for datatype in DRAWN:
-        index = layer_index(number, datatype)
+        index = layout.find_layer(number, datatype)
         if index is None:
             continue
         shapes = top.begin_shapes_rec(index)
@@ -187,12 +183,26 @@ def place(name, free):
                                None, None, pya.Vector(), None)
             free -= pya.Region(canvas.begin_shapes_rec(filler)).sized(gap)
     canvas.flatten(-1, True)
-    counts = {}
+
+    # The pattern's origin in each polygon can fall off the drawing grid.
+    # Snapping moves a shape by at most half a grid step and keeps its size,
+    # which the spaces above allow for.
+    shapes = {}
     for index in scratch.layer_indexes():
         info = scratch.get_info(index)
-        target = layout.layer(info.layer, info.datatype)
-        top.shapes(target).insert(canvas.shapes(index))
-        counts[info.layer] = (canvas.shapes(index).size(), pya.Region(canvas.shapes(index)).area() * dbu * dbu)
+        shapes[info.layer] = pya.Region(canvas.shapes(index)).snapped(microns(GRID), microns(GRID))
+
+    # Two free polygons can meet at a corner, and their fill then comes
+    # closer than the gap. Both shapes of such a pair are dropped.
+    close = shapes[number].space_check(gap - microns(GRID)).polygons()
+    dropped = shapes[number].interacting(close)
+    for layer_number in shapes:
+        shapes[layer_number] = shapes[layer_number].not_interacting(dropped)
+
+    counts = {}
+    for layer_number, region in shapes.items():
+        top.shapes(layout.layer(layer_number, FILLER)).insert(region)
+        counts[layer_number] = (region.count(), region.area() * dbu * dbu, dropped.count())
     return counts
 
 
@@ -207,9 +217,9 @@ for name in layers:
     else:
         free = free_area(name, region)
     counts = place(name, free)
-    shapes, area = counts[number]
+    shapes, area, dropped = counts[number]
     extra = f", GatPoly {counts[GATPOLY[0]][1] / 1e6:.4f} mm2" if name == "Activ" else ""
-    print(f"{name}: {shapes} shapes, {area / 1e6:.4f} mm2{extra}, {time.time() - begun:.0f} s")
+    print(f"{name}: {shapes} shapes, {area / 1e6:.4f} mm2{extra}, {dropped} dropped, {time.time() - begun:.0f} s")
 
 # ---------------------------------------------------------------- output
 if len(layout.top_cells()) != 1:
