@@ -22,16 +22,16 @@ lsf_top,bench_latency_cycles,23
 lsf_top,bench_view_cycles,4128
 lsf_top,bench_workload_end_ns,161197
 lsf_top,bench_workload_start_ns,32205
-lsf_top,cell_area_um2,432615
+lsf_top,cell_area_um2,425422
 lsf_top,core_area_um2,1.32177e+06
 lsf_top,die_area_um2,8.93619e+06
 lsf_top,excepted_endpoints,2440
 lsf_top,exceptions,32
-lsf_top,hold_slack_ns,0.088533
+lsf_top,hold_slack_ns,0.094784
 lsf_top,max_delays_ns,57.8125
 lsf_top,period_ns,7.8125
-lsf_top,power_mw,140.272
-lsf_top,setup_slack_ns,0.499547
-lsf_top,synth_cells,14198
+lsf_top,power_mw,142.326
+lsf_top,setup_slack_ns,0.484401
+lsf_top,synth_cells,14265
 lsf_top,timed_endpoints,30036
-lsf_top,wire_length_um,2.21392e+06
+lsf_top,wire_length_um,2.18498e+06
