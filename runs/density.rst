@@ -132,10 +132,20 @@ channel, the partitions' edges and the spine). Every marker lies within
 3 um of a crop's edge, where the crop cuts shapes, and none inside.
 
 The top's sign-off drc (``signoff run signoff/lsf_top.toml --only drc
---out build/so-drc-top``) was started on the final GDS, but did not end
-within the session. Its density deck spent about 8 minutes on each local
-window rule of each metal, so it needs well over an hour. The partition's
-drc and lvs were not run, for the same reason.
+--out build/so-drc-top``) ran on the final GDS. Its density deck finished
+in 2,333 s with no marker, and its global figures equal those above to the
+last digit:
+
+.. code-block:: text
+
+   Activ      Density % = 39.07%  [Min = 35.00%,  Max = 55.00%]
+   Metal2     Density % = 35.65%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal2  Density % = 66.11%  [Min = 25.00%,  Max = 70.00%]
+
+The main rules of that run had not ended after 45 minutes and were stopped,
+so the run gave no verdict. The partition's drc and lvs on its filled GDS
+were not run. Both are still needed, the partition's first, since the top's
+levels check reads the partition's report.
 
 5 Not checked
 =============
