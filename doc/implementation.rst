@@ -401,7 +401,8 @@ Target                       Result
 ``LEVEL-eco``                repair on extracted wires, changed nets routed,
                              extraction and reports
 ``LEVEL-final``              final checks, database, DEF and parasitics
-``LEVEL-gds``                GDS merged with the kit's cells and macros
+``LEVEL-gds``                GDS merged with the kit's cells and macros,
+                             then filled (``runs/density.rst``)
 ``lsf_part-views``           abstract and slow, typical and fast models
 ``LEVEL-image``              ``build/LEVEL/placed.png``
 ``LEVEL-early``              early sign-off on the placed DEF
@@ -492,13 +493,17 @@ Target                   Check
 ``power-figures``        current density at 1.25 times the workload power
                          against 70% of the DC limits, tap currents, and the
                          drop of both levels added
+``density-figures``      density of every counted layer of both filled GDS,
+                         over the die and in 800 um windows, the top held to
+                         the kit's limits
 =======================  =====================================================
 
 Each check has a negative target (``scan-shift-broken``,
-``reset-xcheck-broken``, ``gate-mbist-fault``, ``power-figures-bad``) that
-passes only when the check fails on a spoiled copy: a chain that skips one
-flop, an output flop without its reset, a stuck SRAM cell, and a lowered
-limit or an unreadable current file. The flat timing run was seen to fail
+``reset-xcheck-broken``, ``gate-mbist-fault``, ``power-figures-bad``,
+``density-figures-bad``) that passes only when the check fails on a spoiled
+copy: a chain that skips one flop, an output flop without its reset, a
+stuck SRAM cell, a lowered limit or an unreadable current file, and the
+top's GDS before fill. The flat timing run was seen to fail
 on a mode without constraints.
 
 9 Results
