@@ -43,6 +43,8 @@ corr-4     7e1f52e  lsf_part  ECO, extracted  +0.058    0    +0.107     none    
 corr-4     7e1f52e  lsf_part  sign-off slack  +0.059    0    +0.107     none      none  676,020     correlation.rst
 corr-4     7e1f52e  lsf_top   ECO, extracted  +0.556    0    +0.090     none      0     423,323     correlation.rst
 corr-4     7e1f52e  lsf_top   sign-off slack  +0.557    0    +0.091     none      none  423,323     correlation.rst
+release-1  10e56cb  lsf_part  sign-off        +0.067    0    +0.103     none      0     676,070     release_1.rst
+release-1  10e56cb  lsf_top   sign-off        +0.484    0    +0.095     none      0     425,422     release_1.rst
 =========  =======  ========  ==============  ========  ===  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
@@ -64,8 +66,10 @@ clock-tree check alone (``clock_1.rst``, ``clock_2.rst``), and runs
 antenna-1, density-1 and handoff-1 changed no timing (``antenna.rst``,
 ``density.rst``, ``handoff.rst``).
 
-The project's own checks on the build of run route-2 are excerpted in
-``own_checks.txt`` and ``power_figures.txt``. The pictures
-``lsf_part_routed.png``, ``lsf_top_routed.png`` and ``lsf_top_small.png``
-show Metal5 and TopMetal1 of the final layouts of run route-2 and are made
-by ``make LEVEL-picture``. The placed pictures are from run place-1.
+The project's own checks and the sign-off reports of run release-1 are
+excerpted in ``own_checks.txt``, ``power_figures.txt``,
+``signoff_lsf_part.txt``, ``signoff_lsf_top.txt`` and
+``release_signoff.txt``. The pictures ``lsf_part_routed.png``,
+``lsf_top_routed.png`` and ``lsf_top_small.png`` show Metal5 and TopMetal1
+of the final layouts of run release-1 and are made by ``make
+LEVEL-picture``. The placed pictures are from run place-1.

@@ -97,7 +97,7 @@ own, which the kit does not judge. Its figures show what each partition
 brings to the top.
 
 ==========  ==============  ==============  ==============  ==============
-Layer       lsf_part before lsf_part after  lsf_top before  lsf_top after
+Layer       Part, before    Part, after     Top, before     Top, after
 ==========  ==============  ==============  ==============  ==============
 Activ       32.60 / 27.01   38.12 / 37.49   29.56 / 24.31   39.07 / 35.87
 GatPoly     19.12 / 16.04   20.77 / 19.22   18.01 / 14.48   20.86 / 19.09

@@ -4,7 +4,11 @@ Run handoff-1: hand-off views of both levels
 
 Run handoff-1 built the hand-off views of the partition and the top with
 ``make handoff HANDOFF_RUN=handoff-1`` on the layout of run route-2, from a
-clean tree at commit 1592b6e (``MANIFEST.txt``), in 4.9 minutes. The load
+clean tree of the hand-off work before it joined the main line (its
+``MANIFEST.txt`` named that commit), in 4.9 minutes. Run release-1 built
+the views again from a clean checkout of the release commit and matched
+the top's sign-off slack in all six mode and corner runs within 0.1 ps
+(``release_1.rst``). The load
 check compares the top's views with ``signoff run signoff/lsf_top.toml
 --only slack`` on the same build, which passed (69 of 69 items, setup
 +0.500 ns, hold +0.089 ns).

@@ -1,0 +1,276 @@
+==================================
+Jewelweed-LSF integration notes
+==================================
+
+Jewelweed-LSF (``lsf_top``) is a hardened block of 3451.20 x 2589.30 um in
+IHP SG13G2 that filters one detector sector at 128 MHz. It holds four copies
+of the hardened partition ``lsf_part``, the four log tables and the top's own
+logic. The chip places it as one macro, feeds it from ten supply taps on its
+north and south edges, and connects the link receiver on the west edge, the
+slip-ring framer on the east edge and the test pins on the south edge. The
+views that this note describes are built by ``make handoff`` (README,
+building section). Unless stated otherwise, the figures come from run
+release-1 on commit 10e56cb.
+
+1 Outline and placement
+=======================
+
+The block is a rectangle with its origin at the lower left corner. It is
+drawn in orientation N and may be placed in N or FS (mirrored about the x
+axis) only, since the test pins must face south and the supply taps lie on
+the north and south edges as the pad plan puts them. The table below gives
+the outline.
+
+=========================  ====================================
+Item                       Value
+=========================  ====================================
+Outline                    3451.20 x 2589.30 um (8.94 mm2)
+Aspect ratio               4:3
+Placement grid             0.48 um in x, 3.78 um in y (core site)
+Signal pins                Metal3 (west, east), Metal4 (south)
+Supply taps                TopMetal2, on the core ring
+Routing inside the block   Metal1 to TopMetal1 for signals
+Obstructed layers          Metal1 to TopMetal2 over the whole outline,
+                           except the pins
+=========================  ====================================
+
+The outline is a multiple of the placement grid in both directions, so the
+block sits on the chip's rows when its origin does. Chip wires may cross the
+block only above TopMetal2.
+
+2 Pins
+======
+
+Every signal pin is 0.72 x 0.20 um (Metal3) or 0.20 x 0.72 um (Metal4) at
+the edge, on the routing track grid. The table below gives the pins by
+interface, with the range of their centers along the edge. The functions are
+given in the interface datasheet, section 1.
+
+==============  ======  ==========  ======  ======  ==========================
+Pins            Dir     Interface   Side    Layer   Range along the edge (um)
+==============  ======  ==========  ======  ======  ==========================
+clk             in      clock       west    Metal3  y 1290.24
+rst_n           in      reset       west    Metal3  y 1254.96
+in_valid        in      link        west    Metal3  y 1300.32
+in_ready        out     link        west    Metal3  y 1299.48
+in_ctrl         in      link        west    Metal3  y 1303.68
+in_data[79:0]   in      link        west    Metal3  y 1226.40 to 1422.12
+out_valid       out     framer      east    Metal3  y 1320.48
+out_ready       in      framer      east    Metal3  y 1306.20
+out_ctrl        out     framer      east    Metal3  y 1327.20
+out_keep[3:0]   out     framer      east    Metal3  y 1296.12 to 1330.56
+out_data[63:0]  out     framer      east    Metal3  y 1176.84 to 1407.84
+tck             in      test port   south   Metal4  x 1789.44
+tms             in      test port   south   Metal4  x 1778.88
+tdi             in      test port   south   Metal4  x 1787.52
+tdo             out     test port   south   Metal4  x 1745.28
+trst_n          in      test port   south   Metal4  x 1746.24
+scan_en         in      scan        south   Metal4  x 1651.20
+test_mode       in      scan        south   Metal4  x 1788.48
+scan_in[15:0]   in      scan        south   Metal4  x 1652.16 to 1800.96
+scan_out[15:0]  out     scan        south   Metal4  x 1645.44 to 1804.80
+==============  ======  ==========  ======  ======  ==========================
+
+The LEF abstract gives the exact position of each bit and the antenna values
+of every signal pin (gate area, diffusion area and partial metal area by
+layer), so the chip's antenna check can count the block's side of each net.
+
+3 Supply
+========
+
+The block has one supply, VDD at 1.2 V nominal (1.08 V at the slow corner),
+and ground VSS. Current enters only at ten taps, five for each net, each a
+20 x 20 um pin on the ring's TopMetal2, three on the north edge and two on
+the south edge. The table below gives the taps, with their currents at the
+peak workload (an all-low-signal view at full rate, every sample taking the
+widest neighborhood) and at 1.25 times that power.
+
+=======  =======  ==================  ===========  ===========
+Net      Edge     Center (um)         Workload     1.25 times
+=======  =======  ==================  ===========  ===========
+VDD      north    555.32, 2571.82     23.23 mA     29.04 mA
+VDD      north    1705.60, 2571.82    15.68 mA     19.60 mA
+VDD      north    2855.88, 2571.82    21.78 mA     27.23 mA
+VDD      south    842.80, 17.48       30.85 mA     38.56 mA
+VDD      south    2568.40, 17.48      27.07 mA     33.84 mA
+VSS      north    595.32, 2546.82     20.76 mA     25.95 mA
+VSS      north    1745.60, 2546.82    17.67 mA     22.09 mA
+VSS      north    2895.88, 2546.82    21.84 mA     27.30 mA
+VSS      south    882.80, 42.48       27.12 mA     33.90 mA
+VSS      south    2608.40, 42.48      31.21 mA     39.01 mA
+=======  =======  ==================  ===========  ===========
+
+Each rail draws 118.6 mA at the workload (142.33 mW) and 148.3 mA at 1.25
+times. The static drop is shared between the levels, because the drops of
+the top and of a partition add, and the specification allows 2% per rail at
+1.25 times the peak power. The table below gives the worst static drop of
+each rail and the worst current density, as a share of the technology's DC
+limit, at 1.25 times the peak power.
+
+=================================  ===========  =============  ===========
+Figure                             lsf_part     lsf_top        Combined
+=================================  ===========  =============  ===========
+Drop budget at 1.25 times          0.75%        1.25%          2.0%
+Worst drop, VDD                    0.046%       0.402%         0.448%
+Worst drop, VSS                    0.037%       0.300%         0.337%
+Worst wire, share of DC limit      13.2% (M1)   24.4% (M1)
+Worst via, share of DC limit       2.0% (V1)    5.2% (TV1)
+=================================  ===========  =============  ===========
+
+The table below gives the layer plan of both grids.
+
+=====================  =========  ======================  ======  =========
+Layer                  Level      Use                     Width   Pitch
+=====================  =========  ======================  ======  =========
+Metal1                 both       rails                   0.44    3.78
+Metal5                 partition  over the banks          2.0     30.24
+TopMetal1              partition  straps, supply pins     6.0     40.0
+Metal5                 top        over the log tables     2.0     30.24
+TopMetal1              top        spine and channel       4.0     65.6
+TopMetal2              top        whole die               10.0    30.0
+TopMetal1, TopMetal2   top        core ring               20.0    spacing 5
+=====================  =========  ======================  ======  =========
+
+4 Clocks and port budgets
+=========================
+
+The block has two clocks, asynchronous to each other. The table below gives
+them. Uncertainty is 0.25 ns for setup and 0.05 ns for hold on both.
+
+=========  ==========  ==========================  =========================
+Clock      Pin         Period                      Use
+=========  ==========  ==========================  =========================
+clk        clk         7.8125 ns (128 MHz)         core, functional and BIST
+clk        clk         50 ns                       scan shift
+tck        tck         50 ns (20 MHz)              test access port
+=========  ==========  ==========================  =========================
+
+Every port budget counts from the mean arrival of its clock at the block's
+own registers, not from the clock pin. At the slow corner that arrival is
+2.854 ns after the ``clk`` pin and 1.058 ns after the ``tck`` pin; at the
+fast corner it is 1.234 ns and 0.438 ns. An input budget is the latest time,
+after that arrival, at which the signal may arrive at the pin, and an output
+budget is the time after that arrival that the outside logic needs. The
+table below gives the budgets. Every minimum delay is 0.
+
+============================  ============  ============  ===========
+Pins                          Mode          Input, max    Output, max
+============================  ============  ============  ===========
+in_valid, in_ctrl, in_data    func, mbist   3.10 ns
+in_ready                      func, mbist                 3.10 ns
+out_ready                     func, mbist   3.90 ns
+out_valid, out_ctrl, out_*    func, mbist                 3.90 ns
+tms, tdi, tdo                 all           22.5 ns       22.5 ns
+scan_in, scan_out [14:0]      func, mbist   3.52 ns       3.52 ns
+scan_in, scan_out [15]        all           22.5 ns       22.5 ns
+data and scan pins            shift         22.5 ns       22.5 ns
+============================  ============  ============  ===========
+
+Inputs are timed with the drive of ``sg13g2_buf_4`` and outputs with a load
+of 20 fF. The hand-off SDC of each mode (func, shift, mbist) holds these
+budgets as numbers, with the clock arrival that they count from.
+
+5 Resets
+========
+
+``rst_n`` resets the ``clk`` domain and ``trst_n`` the test access port.
+Each is asserted asynchronously and released through a two-stage
+synchronizer in its own domain, and the two may be asserted and released in
+any order. The table below gives their minimum lengths and what each does
+alone.
+
+=======  =================  ==========================================================
+Reset    Minimum length     Effect alone
+=======  =================  ==========================================================
+rst_n    4 ``clk`` cycles   Loses every value in flight, clears every register to its
+                            reset value, aborts a BIST run and clears the BIST
+                            request. ``in_ready`` stays low for at least 8 ``clk``
+                            cycles after release, and ``out_valid`` is low from
+                            assertion until after release.
+trst_n   2 ``tck`` cycles   Returns the test access port to Test-Logic-Reset with
+                            IDCODE selected. It neither starts nor stops a BIST run
+                            and leaves the data path untouched.
+=======  =================  ==========================================================
+
+An MBIST_START update within two ``tck`` cycles of the release of ``rst_n``
+is ignored.
+
+6 Test
+======
+
+6.1 Scan
+--------
+
+The block has 16 scan chains, one ``scan_in`` and one ``scan_out`` each. In
+scan test ``test_mode`` is held high, which bypasses the reset
+synchronizers, and ``scan_en`` high shifts the chains, with ``clk`` at
+50 ns. Both resets are held released while the chains shift. In functional
+operation ``test_mode`` and ``scan_en`` must be tied low. The table below
+gives the chains.
+
+=========  ======  ======================  ==============  ============
+Chains     Clock   Flops a chain           Shift cycles    Domain
+=========  ======  ======================  ==============  ============
+0 to 11    clk     2,047 to 2,048          same            partitions
+12 to 14   clk     1,341 to 1,342          same            top
+15         tck     182                     181             test port
+=========  ======  ======================  ==============  ============
+
+Partition q holds chains 3q to 3q+2. Chain 15 ends with six flops on the
+falling edge of ``tck``, so it shifts one cycle short of its length.
+
+6.2 Test access port
+--------------------
+
+The test access port follows IEEE 1149.1 with a 4-bit instruction register
+and IDCODE 0x14C53001. The table below gives the instructions. An unlisted
+code selects BYPASS.
+
+======  ============  ====  =====================================================
+Code    Instruction   DR    Description
+======  ============  ====  =====================================================
+0x1     IDCODE        32    Selected after Test-Logic-Reset
+0x8     MBIST_START   1     Update-DR with a 1 requests one memory BIST run
+0x9     MBIST_STATUS  18    ``{fail[15:0], running, done}``, done in bit 0
+0xA     MBIST_SIG     160   Five 32-bit signatures, partition q in [32q+31:32q],
+                            log tables in [159:128]
+0xF     BYPASS        1     Bypass register
+======  ============  ====  =====================================================
+
+6.3 Memory BIST
+---------------
+
+Memory BIST runs March C- on all 16 SRAMs with ``clk`` at 128 MHz, in the
+functional clock mode. The procedure is:
+
+1. Reset the test access port (``trst_n`` or five ``tms`` high cycles) and
+   keep ``rst_n`` released.
+2. Shift MBIST_START into the instruction register and a 1 through its data
+   register. The block drains its pipeline, holds ``in_ready`` low and tests
+   bank q of every partition together with the four log tables, one bank a
+   partition at a time, so at most eight SRAMs run at once.
+3. Poll MBIST_STATUS until ``done`` (bit 0) is 1. A run takes about
+   17,920 ``clk`` cycles (140 us).
+4. Read MBIST_STATUS for the fail flags (0 when every SRAM passes) and
+   MBIST_SIG for the signatures.
+
+The expected signatures of a passing run are 0x3F6FF118 for each partition
+and 0x91DE3D48 for the log tables. BIST leaves every log table entry at 0,
+so the tables must be written again before data is processed.
+
+7 Estimates and open items
+==========================
+
+Some figures rest on an abstract or a timing model and are therefore
+estimates:
+
+* The top's timing at sign-off uses the partition's timing models, written
+  from the routed partition with its extracted parasitics. Flat timing of
+  the top with the four partition netlists gives the same worst setup slack at the partition (+0.066 ns against +0.067 ns).
+* The top's drop and current density treat each partition as its abstract's
+  supply pins with the partition's own current. The combined drop adds the
+  worst drops of the two levels, which is pessimistic.
+* The log tables and banks are timed with the kit's slow, typical and fast
+  views, and their power with the kit's typical figures.
+
+Open items are listed in the README.

@@ -11,49 +11,54 @@ partitions (`lsf_part`) and 16 SRAMs.
 
 ![Top level as routed](runs/lsf_top_small.png)
 
-Both levels are **signed off**: run signoff-3 gives SIGNOFF PASS for the
-partition (29 checks) and for the top (30 checks, the partition's report
-included), on the layout of commit ad1a004 with the bench of commit
-9115ba3. The project's own checks pass on the same build. `make signoff` on a clean
-clone of commit dc75961 rebuilt both levels to GDS and repeated all of it
-with the same figures (run signoff-4). The RTL is frozen
-at commit f66f76c (`doc/implementation.rst`, section 11). One target of the
-plan is missed and listed in `signoff/pending`: the spread of clock arrivals
-within a level.
+Release 1.0 is commit 10e56cb, of 2026-12-23. Run release-1 built both levels
+from a clean checkout of that commit with `make signoff` and gave SIGNOFF
+PASS for the partition (30 checks) and for the top (31 checks, the kit's
+density rules and the partition's report included). `signoff run --release`
+passed at both levels on the same build, and so did every own check
+(`runs/release_1.rst`). The figures below come from that run. The RTL was
+frozen at commit f66f76c and changed once since, at commit d6b1ed3, with a
+review row as its reason (`doc/implementation.rst`, section 11). One target
+of the plan is missed and listed in `signoff/pending`: the spread of clock
+arrivals within a level.
 
 ## Targets and results
 
 The table below compares the targets of the specification with the measured
-figures of runs route-2 and signoff-3 (`runs/README.rst`, `runs/signoff_2.rst`,
-`runs/own_checks.txt`, `runs/power_figures.txt`). Bench figures come from the
-workload run of the top-level testbench in the same sign-off runs.
+figures of run release-1 on commit 10e56cb (`runs/README.rst`,
+`runs/release_1.rst`, `runs/own_checks.txt`, `runs/power_figures.txt`,
+`runs/density.rst`). Bench figures come from the workload run of the
+top-level testbench in the same sign-off runs.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock 128 MHz, setup at the slow corner | >= 0 | +0.192 ns partition, +0.500 ns top | signoff-3 |
-| Hold at the fast corner | >= 0 | +0.108 ns partition, +0.089 ns top | signoff-3 |
-| Flat timing across the hierarchy | >= 0, every mode, slow and fast | +0.508 ns setup, +0.097 ns hold (func); shift and mbist also positive | route-2, `flat-timing` |
-| View throughput | <= 4,200 cycles | 4,128 cycles | signoff-3 bench |
-| Window-to-output latency | <= 28 cycles | 23 cycles | signoff-3 bench |
-| Partition cells | 54,000 (estimate 27,000) | 27,478 synthesized, 35,262 routed | signoff-3, route-2 |
-| Top cells | 48,000 (estimate 24,000) | 14,198 synthesized, 21,197 routed | signoff-3, route-2 |
-| Partition utilization | 58% at sizing | 58.0% sized, 61.2% placed, 66.4% final | route-2, `floorplan-figures` |
-| Channels between partitions | <= 50 um | 40.32 um | route-2, `floorplan-figures` |
-| Die outline | 4:3 | 3451.20 x 2589.30 um, 8,936,192 um2 | route-2 |
-| Router DRC, antennas | 0 | 0 and 0 at both levels | route-2 |
-| DRC and LVS | clean | pass at both levels | signoff-3 |
-| Static IR drop at workload | 0.6% partition, 1.0% top | 0.037% / 0.029% partition, 0.322% / 0.240% top (VDD / VSS) | signoff-3 |
-| Static IR drop at 1.25 times peak, both levels | <= 2% per rail | 0.448% VDD, 0.337% VSS | `power-figures` |
-| Current density at 1.25 times peak | < 70% of DC limit | 28.2% worst wire (Metal1), 5.8% worst via | `power-figures` |
-| Tap currents at peak | reported | 15.5 to 30.8 mA a tap at the workload (table in `doc/implementation.rst`, section 6) | `power-figures` |
-| Power at the workload | none | 27.53 mW a partition, 140.27 mW in all | signoff-3 |
-| Coverage, lines and branches | >= 90% | 100% / 99.5% partition, 99.2% / 98.9% top | signoff-3 |
-| Mutants caught | 85% all, 70% control | 27/30 and 17/20 partition, 27/30 and 19/20 top | signoff-3 |
-| Scan chains | <= 2,500 flops, all flops on chains | 16 chains, 182 to 2,048 flops, all 28,774 flops | route-2, `scan-shift` |
-| Memory BIST on the final netlists | all 16 SRAMs pass | 16 SRAMs, expected signatures | route-2, `gate-mbist` |
-| Control outputs after reset | never unknown | 0 unknown samples, RTL and netlists | route-2, `reset-xcheck` |
-| Clock spread within a level | < 150 ps (plan) | 0.244 ns partition, 0.237 ns top flops | route-2, `clock-tree` (pending) |
-| Sign-off | SIGNOFF PASS | PASS at both levels | signoff-3 |
+| Core clock 128 MHz, setup at the slow corner | >= 0 | +0.067 ns partition, +0.484 ns top | release-1 sign-off |
+| Hold at the fast corner | >= 0 | +0.103 ns partition, +0.095 ns top | release-1 sign-off |
+| Flat timing across the hierarchy | >= 0, every mode, slow and fast | +0.066 ns setup, +0.095 ns hold (func); shift and mbist also positive | release-1, `flat-timing` |
+| Flow against sign-off, same database | within 50 ps | within 2 ps at both levels | correlation-4 |
+| View throughput | <= 4,200 cycles | 4,128 cycles | release-1 bench |
+| Window-to-output latency | <= 28 cycles | 23 cycles | release-1 bench |
+| Partition cells | 54,000 (estimate 27,000) | 27,478 synthesized, 34,695 routed | release-1 |
+| Top cells | 48,000 (estimate 24,000) | 14,265 synthesized, 20,334 routed | release-1 |
+| Partition utilization | 58% at sizing | 58.0% sized, 61.0% placed, 65.9% final | release-1, `floorplan-figures` |
+| Channels between partitions | <= 50 um | 40.32 um | release-1, `floorplan-figures` |
+| Die outline | 4:3, frozen at RTL freeze | 3451.20 x 2589.30 um, 8,936,192 um2; partition 1644.96 x 1035.72 um | release-1 sign-off goals |
+| Router DRC, antennas | 0 | 0 and 0 at both levels | release-1 |
+| DRC, density and LVS | clean | pass at both levels, density at the top | release-1 sign-off |
+| Layer density after fill (top) | kit's limits | 35.65% to 66.11% global, every layer within limits | density-1, `density-figures` |
+| Static IR drop at workload | 0.6% partition, 1.0% top | 0.034% / 0.021% partition, 0.318% / 0.223% top (VDD / VSS) | release-1 sign-off |
+| Static IR drop at 1.25 times peak, both levels | <= 2% per rail | 0.439% VDD, 0.304% VSS (top 0.397% / 0.278%, partition 0.042% / 0.026%) | release-1, `power-figures` |
+| Current density at 1.25 times peak | < 70% of DC limit | 24.4% worst wire (Metal1), 5.2% worst via (TopVia1) | release-1, `power-figures` |
+| Tap currents at peak | reported | 15.7 to 31.2 mA a tap at the workload, 118.6 mA a rail (table in `doc/integration.rst`, section 3) | release-1, `power-figures` |
+| Power at the workload | none | 28.02 mW a partition, 142.33 mW in all | release-1 sign-off |
+| Coverage, lines and branches | >= 90% | 100% / 99.5% partition, 99.2% / 98.9% top | release-1 sign-off |
+| Mutants caught | 85% all, 70% control | 27/30 and 17/20 partition, 27/30 and 19/20 top | release-1 sign-off |
+| Scan chains | <= 2,500 flops, all flops on chains | 16 chains, 182 to 2,048 flops, all 28,774 flops | release-1, `scan-shift` |
+| Memory BIST on the final netlists | all 16 SRAMs pass | 16 SRAMs, signatures 0x3F6FF118 a partition, 0x91DE3D48 the tables | release-1, `gate-mbist` |
+| Control outputs after reset | never unknown | 0 unknown samples, RTL and netlists | release-1, `reset-xcheck` |
+| Hand-off views | load and time as sign-off | all 6 mode and corner runs of the top equal sign-off within 0.1 ps | release-1, `check-handoff` |
+| Clock spread within a level | < 150 ps (plan) | 0.236 ns partition, 0.219 ns top flops | release-1, `clock-tree` (pending) |
+| Sign-off | SIGNOFF PASS, `--release` | PASS at both levels, `--release` passes | release-1 |
 
 ## Status
 
@@ -61,34 +66,49 @@ Closed:
 
 * Specification (`doc/spec.rst`), interface datasheet (`doc/interface.rst`),
   review table (`doc/design_review.rst`), verification plan
-  (`doc/verification.rst`) and implementation notes (`doc/implementation.rst`).
+  (`doc/verification.rst`), implementation notes (`doc/implementation.rst`)
+  and integration notes (`doc/integration.rst`).
 * Bit-exact reference model (`model/`) and the generated test cases
   (`tests/cases/`).
 * Full RTL of both levels (`rtl/`), WIDE_SAMPLES set to 10 from synthesis
-  (`runs/sizing.rst`), frozen at commit f66f76c.
+  (`runs/sizing.rst`).
 * Top-level testbench with twelve runs, coverage and mutant checks passing
-  at both levels.
+  at both levels. Each surviving mutant and each branch that no run reaches
+  has its reason in the verification plan, sections 6 and 7.
 * Both levels synthesized, floorplanned, scan-stitched, placed, clock-tree
-  built, routed and streamed to GDS, equal to the RTL by the equivalence
-  check, and signed off (run signoff-3).
-* The top's power grid as section 6 of the implementation notes gives it.
-  The spine carries no Metal5 straps, because its via stacks stay under 6%
-  of their DC limit and its Metal5 tracks serve the buses. A trial with
-  straps gained 0.15 mV of drop for 18% of the free Metal5 tracks of the
-  spine's fullest column (run grid-1).
+  built, routed, filled and streamed to GDS, equal to the RTL by the
+  equivalence check, and signed off with `--release` (run release-1).
+* Fill of every layer that the kit's density rules count, at both levels
+  (`runs/density.rst`).
+* The partition's LEF carries antenna values measured on its routed
+  database, which the top's check reads (`runs/antenna.rst`).
+* The flow times each corner as sign-off does and agrees with it within
+  2 ps on the same database, and the route stages repair to margins set
+  from that agreement (`runs/correlation.rst`).
+* The top's power grid against the plan's power section. The spine needs
+  no Metal5 straps, because its via stacks stay under 6% of their DC limit
+  and its Metal5 tracks serve the buses (`runs/grid.rst`).
+* Hand-off views of both levels (`make handoff`), which reproduce the top's
+  sign-off slack in a fresh timing session (`runs/handoff.rst`).
 * The project's own checks: scan shift through every chain, the four-state
   reset check, memory BIST on the assembled final netlists, flat timing,
-  clock insertion and spread, utilization and channels, and current density,
-  tap currents and drop over both levels. Each was seen to fail on a spoiled
-  input.
+  clock insertion and spread, utilization and channels, density, and current
+  density, tap currents and drop over both levels. Each was seen to fail on
+  a spoiled input.
 
 Open:
 
-* The spread of clock arrivals within a level is 0.24 ns against the plan's
-  150 ps (`signoff/pending`). Sign-off's clock and slack checks pass.
-* The top's antenna check does not see the partitions' inputs, whose
-  abstract carries no antenna values; the partition puts diodes at its own
-  inputs, and the kit's stricter antenna deck has not been run on the top.
+* The spread of clock arrivals within a level is 0.236 ns (partition) and 0.219 ns (top) against the
+  plan's 150 ps after three attempts (`signoff/pending`, runs clock-1 to
+  clock-3). Sign-off's clock and slack checks pass.
+* Sign-off extracts the DEF, which holds no fill, so the coupling of the
+  metal fill to signal wires (0.43 um away at the closest) is in no slack
+  figure. The partition's setup slack is +0.067 ns.
+* The kit's stricter antenna deck, run once on the top's GDS, also missed a
+  violation planted in a test layout, so it is no evidence either way
+  (`runs/antenna.rst`).
+* Two mutants (lsf_top 14, lsf_part 90) change only how long a drain or
+  `flt_idle` lasts, which the specification does not bound.
 
 ## Building and testing
 
@@ -105,8 +125,8 @@ cache folder.
 * `make signoff`: both levels to GDS, the sign-off command on each (the
   partition first), then the own checks `scan-shift`, `reset-xcheck`,
   `gate-mbist`, `flat-timing`, `clock-tree`, `floorplan-figures` and
-  `power-figures`. It runs outside CI; the two sign-off runs of run
-  signoff-3 took 37 and 16 minutes.
+  `power-figures`. It runs outside CI. In run release-1 it took 2 hours
+  50 minutes, most of it the two levels' DRC (47 and 57 minutes).
 * `make lsf_part`, `make lsf_top`: one level through placement, its picture
   and its early sign-off. Stages: `LEVEL-synth`, `-floorplan`, `-scan`,
   `-place`, `-clock`, `-global`, `-route`, `-eco`, `-final`, `-gds`,
@@ -123,10 +143,13 @@ cache folder.
   name (`HANDOFF_RUN`) and the hash of every file.
 * `make check-handoff`: the top's views timed afresh in every mode at slow
   and fast, against the slack of `signoff run signoff/lsf_top.toml --only
-  slack --out build/so-slack-top` on the same build, within 10 ps.
+  slack --out build/so-slack-top` on the same build (or the run that
+  `HANDOFF_SIGNOFF` names), within 10 ps.
+* `make density-figures`: the density of every counted layer of both
+  filled GDS (`runs/density.rst`).
 * Negative runs of the own checks: `make scan-shift-broken
   reset-xcheck-broken gate-mbist-fault power-figures-bad
-  check-handoff-spoiled`.
+  check-handoff-spoiled density-figures-bad`.
 * `make unit`: the unit benches under `tb/unit/`.
 * `make planted-fault`: memory BIST on the top with a stuck bit planted in
   one bank, which must be reported.
