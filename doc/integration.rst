@@ -111,8 +111,8 @@ limit, at 1.25 times the peak power.
 Figure                             lsf_part     lsf_top        Combined
 =================================  ===========  =============  ===========
 Drop budget at 1.25 times          0.75%        1.25%          2.0%
-Worst drop, VDD                    0.046%       0.402%         0.448%
-Worst drop, VSS                    0.037%       0.300%         0.337%
+Worst drop, VDD                    0.042%       0.397%         0.439%
+Worst drop, VSS                    0.026%       0.278%         0.304%
 Worst wire, share of DC limit      13.2% (M1)   24.4% (M1)
 Worst via, share of DC limit       2.0% (V1)    5.2% (TV1)
 =================================  ===========  =============  ===========
