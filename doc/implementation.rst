@@ -415,8 +415,13 @@ Target                       Result
 ===========================  ==============================================
 
 Every stage from the clock tree on times the slow and the fast corner in
-one session. Cells are timed by the flow platform's Liberty, which sign-off
-reads, and the memories by the kit's views, whose tables are the same. Each
+one session. Every step, synthesis and the equivalence proof included, reads
+the cells from the flow platform's Liberty (revision 0.1.3), which sign-off
+and the hand-off views read too. The kit's own copy (revision 0.1.4) differs
+in input capacitance ranges, footprint names and the syntax of its delay
+conditions, and is read nowhere. The memories are timed by the kit's views,
+because the platform has no 256x32 view, and their tables are the same as
+the platform's for the 512x64 macro. Each
 routed stage (detailed route, repair on extracted wires, final) writes its
 database and DEF, and a step of its own extracts that DEF in OpenROAD with
 the platform's nominal rules, as sign-off does. It writes ``NAME.spef`` and

@@ -13,6 +13,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
 KIT = os.path.join(PDK_ROOT, "ihp-sg13g2", "libs.ref")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 BENCH = "tb/scan/tb_scan_shift.sv"
 
 LEVELS = {
@@ -438,7 +439,7 @@ def port_tree(design, port):
 
 
 def fanout_limit():
-    library = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
+    library = os.path.join(PLATFORM, "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
     match = re.search(r"default_max_fanout\s*:\s*([\d.]+)", open(library).read())
     return float(match.group(1))
 
