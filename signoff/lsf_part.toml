@@ -13,6 +13,12 @@ gds   = "build/lsf_part/6_final.gds"
 [timing]
 max_delay_ns = 50.0                 # reset bound in scan shift, one shift period
 
+# ---------------------------------------------------------------- release 1.1 goals
+# Power at the workload, typical corner
+[[goal]]
+figure = "power_mw"                 # 28.02 mW of release 1.0, less 20%
+max = 22.4
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"

@@ -20,6 +20,12 @@ max_delay_ns = 50.0                 # resets and clock crossings in scan shift
 [decks]
 extra_rules = false
 
+# ---------------------------------------------------------------- release 1.1 goals
+# Power at the workload, typical corner
+[[goal]]
+figure = "power_mw"                 # 142.33 mW of release 1.0 in all, less 20%
+max = 114.0
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
