@@ -52,3 +52,48 @@ power-figures-bad:
 	@echo "power-figures-bad: all three bad inputs failed as they must"
 
 .PHONY: power-figures power-figures-bad
+
+# ---------------------------------------------------------------- breakdown
+# Power by cell kind and unit from a sign-off folder per level, with the
+# planned gating and tree figures. Registers that the keep patterns match stay
+# on the free-running clock: state machines, pulse flops, synchronizers.
+SIGNOFF_DIR   ?= $(BUILD)/signoff
+BREAKDOWN_DIR := $(BUILD)/power/breakdown
+TYPICAL_LIB   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+BIST_KEEP     := state|address|element|ramp_count|read_captured|read_sampled|second_op|done|mem_bist_en
+
+lsf_part_BREAKDOWN := --gate u_config --gate u_mbist --keep 'u_mbist\.($(BIST_KEEP))'
+lsf_part_CLOCKS    := clk
+lsf_top_BREAKDOWN  := --gate u_config --gate u_mbist_ctrl --gate u_table_mbist \
+	--keep 'u_config\.(state|cfg_valid|cfg_write|command_done|ctrl_response|ctrl_valid|read_table|read_wait|ref_start|table_valid|table_write)|u_mbist_ctrl\.(bist_|done|drain_request|idle_count|running|state|table_start|toggle_seen|u_toggle_sync)|u_table_mbist\.($(BIST_KEEP))'
+lsf_top_CLOCKS     := clk tck
+
+power_netlist = SIGNOFF_DIR=$(1) OUT=$(2) CLOCK_PORTS="$($(3)_CLOCKS)" STD_LIB=$(TYPICAL_LIB) \
+	$(OPENROAD_RUN) scripts/power_netlist.tcl > $(2).log 2>&1 || (tail -n 5 $(2).log; exit 1)
+power_breakdown = python3 scripts/power_breakdown.py --signoff $(1) --netlist $(2) --level $(3) $($(3)_BREAKDOWN)
+
+power-breakdown:
+	@mkdir -p $(BREAKDOWN_DIR)
+	@for level in lsf_part lsf_top; do test -d $(SIGNOFF_DIR)/$$level || { echo "power-breakdown: no $(SIGNOFF_DIR)/$$level"; exit 1; }; done
+	$(call power_netlist,$(SIGNOFF_DIR)/lsf_part,$(BREAKDOWN_DIR)/lsf_part.net,lsf_part)
+	$(call power_netlist,$(SIGNOFF_DIR)/lsf_top,$(BREAKDOWN_DIR)/lsf_top.net,lsf_top)
+	$(call power_breakdown,$(SIGNOFF_DIR)/lsf_part,$(BREAKDOWN_DIR)/lsf_part.net,lsf_part) > $(BREAKDOWN_DIR)/lsf_part.txt
+	$(call power_breakdown,$(SIGNOFF_DIR)/lsf_top,$(BREAKDOWN_DIR)/lsf_top.net,lsf_top) > $(BREAKDOWN_DIR)/lsf_top.txt
+	@cat $(BREAKDOWN_DIR)/lsf_part.txt $(BREAKDOWN_DIR)/lsf_top.txt
+
+# A spoiled power value and a sign-off folder without its layout must each
+# stop the breakdown.
+power-breakdown-bad: power-breakdown
+	@rm -rf $(BREAKDOWN_DIR)/bad
+	@mkdir -p $(BREAKDOWN_DIR)/bad/lsf_part/power
+	@sed '3s/\t[^\t]*$$/\t1.0e-0x/' $(SIGNOFF_DIR)/lsf_part/power/instances.tsv > $(BREAKDOWN_DIR)/bad/lsf_part/power/instances.tsv
+	@if $(call power_breakdown,$(BREAKDOWN_DIR)/bad/lsf_part,$(BREAKDOWN_DIR)/lsf_part.net,lsf_part) \
+	    > /dev/null 2> $(BREAKDOWN_DIR)/bad/spoiled.txt; then \
+	    echo "power-breakdown-bad: spoiled instances passed"; exit 1; fi
+	@grep 'cannot parse' $(BREAKDOWN_DIR)/bad/spoiled.txt
+	@if $(call power_netlist,$(BREAKDOWN_DIR)/bad/lsf_part,$(BREAKDOWN_DIR)/bad/lsf_part.net,lsf_part) > /dev/null; then \
+	    echo "power-breakdown-bad: a folder without its layout passed"; exit 1; fi
+	@grep 'missing input' $(BREAKDOWN_DIR)/bad/lsf_part.net.log
+	@echo "power-breakdown-bad: both bad inputs failed as they must"
+
+.PHONY: power-breakdown power-breakdown-bad
