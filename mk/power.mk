@@ -64,7 +64,10 @@ BIST_KEEP     := state|address|element|ramp_count|read_captured|read_sampled|sec
 
 lsf_part_BREAKDOWN := --gate u_config --gate u_mbist --keep 'u_mbist\.($(BIST_KEEP))'
 lsf_part_CLOCKS    := clk
-lsf_top_BREAKDOWN  := --gate u_config --gate u_mbist_ctrl --gate u_table_mbist \
+# The top's command fields load with each control word, and command_done
+# pulses in about one cycle in twenty at the workload, so every top gate is
+# taken as open for that share.
+lsf_top_BREAKDOWN  := --gate u_config --gate u_mbist_ctrl --gate u_table_mbist --open-fraction 0.05 \
 	--keep 'u_config\.(state|cfg_valid|cfg_write|command_done|ctrl_response|ctrl_valid|read_table|read_wait|ref_start|table_valid|table_write)|u_mbist_ctrl\.(bist_|done|drain_request|idle_count|running|state|table_start|toggle_seen|u_toggle_sync)|u_table_mbist\.($(BIST_KEEP))'
 lsf_top_CLOCKS     := clk tck
 

@@ -430,9 +430,11 @@ def plan(breakdown, options, units, share, tree):
     for name in gated:
         groups[re.sub(r"\[\d+\]|\$.*", "", name)] += 1
     new_gates = sum(math.ceil(count / options.flops_per_gate) for count in groups.values())
-    clock_pins = sum(breakdown.idle[name][0] for name in gated)
-    leaves = sum(share.get(name, 0.0) for name in gated)
-    gate_cost = new_gates * (gate_each + gate_pin_pf * 1e-12 * energy)
+    closed = 1.0 - options.open_fraction
+    clock_pins = closed * sum(breakdown.idle[name][0] for name in gated)
+    leaves = closed * sum(share.get(name, 0.0) for name in gated)
+    # A new gate's clock pin is a sink of the rebuilt tree and is priced there.
+    gate_cost = new_gates * gate_each
     gating = clock_pins + leaves - gate_cost
 
     # Tree by domain, each net's switching split by the capacitance that it charges
@@ -454,12 +456,12 @@ def plan(breakdown, options, units, share, tree):
         row["gated"] += sum(1 for n, p, m, c in loads if n in gated)
         row["internal"] += internal
         row["sink"] += rate * sink_pf * 1e-12 * energy
-        row["gated_sink"] += rate * gated_pf * 1e-12 * energy
+        row["gated_sink"] += closed * rate * gated_pf * 1e-12 * energy
         row["input"] += rate * buffer_pf * 1e-12 * energy
         wire_power = rate * (wire + other_pf) * 1e-12 * energy
         if sink_pf:
             row["leaf_wire"] += wire_power
-            row["gated_wire"] += wire_power * gated_pf / sink_pf
+            row["gated_wire"] += closed * wire_power * gated_pf / sink_pf
         else:
             row["trunk_wire"] += wire_power
 
@@ -492,9 +494,9 @@ def plan(breakdown, options, units, share, tree):
 
     rows = [
         ["gated flops", len(gated), f"{kept} stay on the free-running clock"],
-        ["their clock pins", mw(clock_pins), "saved while the gates are closed"],
+        ["their clock pins", mw(clock_pins), f"saved while the gates are closed, {100 * closed:.0f}% of cycles"],
         ["their leaf share", mw(leaves), "saved with each group placed behind its gate"],
-        ["new gates", new_gates, f"one per {options.flops_per_gate} flops of a register, {mw(gate_each + gate_pin_pf * 1e-12 * energy, 4)} mW each"],
+        ["new gates", new_gates, f"one per {options.flops_per_gate} flops of a register, {mw(gate_each, 4)} mW each"],
         ["gating saves", mw(gating), ""],
         ["free-running tree buffers", int(free["buffers"]), f"{int(free['sinks'])} sinks now"],
         ["  rebuilt", int(free["rebuilt"]), f"{int(free['sinks'] - free['gated'] + new_gates)} sinks at fanout {options.fanout}"],
@@ -555,6 +557,7 @@ def main():
     parser.add_argument("--flops-per-gate", type=int, default=32)
     parser.add_argument("--gate-pin-pf", type=float, default=0.0)
     parser.add_argument("--fanout", type=int, default=8)
+    parser.add_argument("--open-fraction", type=float, default=0.0, help="share of cycles with a gate open")
     options = parser.parse_args()
     options.instances = os.path.join(options.signoff, "power", "instances.tsv")
     try:
