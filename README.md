@@ -147,9 +147,12 @@ cache folder.
   `HANDOFF_SIGNOFF` names), within 10 ps.
 * `make density-figures`: the density of every counted layer of both
   filled GDS (`runs/density.rst`).
+* `make power-breakdown`: power of both levels by cell kind and unit, with
+  the planned gating and clock tree priced, from `build/signoff` or the
+  folder that `SIGNOFF_DIR` names (`runs/power_breakdown.rst`).
 * Negative runs of the own checks: `make scan-shift-broken
   reset-xcheck-broken gate-mbist-fault power-figures-bad
-  check-handoff-spoiled density-figures-bad`.
+  check-handoff-spoiled density-figures-bad power-breakdown-bad`.
 * `make unit`: the unit benches under `tb/unit/`.
 * `make planted-fault`: memory BIST on the top with a stuck bit planted in
   one bank, which must be reported.
