@@ -12,7 +12,9 @@ sign-off's groups and prices each planned change before the RTL is changed.
 Every table below comes from ``make power-breakdown THREADS=1`` on the
 sign-off folders of run release-1 (commit 10e56cb). Its whole output is in
 ``power_breakdown.txt``, and the same target will give the after-table on the
-release 1.1 build.
+release 1.1 build. The tree-alone rows of section 4.2 come from
+``scripts/power_breakdown.py`` on the same inputs without ``--gate``, and the
+top in all and the floor case of section 4.3 are sums of these figures.
 
 1 Method
 ========
