@@ -7,6 +7,7 @@ module lsf_config
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Control words after the drain
   input  logic         command_valid,
@@ -113,40 +114,104 @@ module lsf_config
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      view_count  <= 16'd0;
+  // Every gate of a register with a reset also opens while rst_n is asserted.
+  // A two-state simulator that starts with the reset already low sees no
+  // falling edge, and the clock then applies the clear.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
+  // Counters, each clocked by its own increment
+  logic view_step;
+  logic view_clk;
+  logic abort_clk;
+  logic drop_clk;
+
+  assign view_step = command_valid & (opcode == OP_VIEW);
+
+  lsf_clock_gate u_view_gate (
+    .clk       (clk),
+    .enable    (view_step | in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (view_clk)
+  );
+
+  lsf_clock_gate u_abort_gate (
+    .clk       (clk),
+    .enable    (abort_pulse | in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (abort_clk)
+  );
+
+  lsf_clock_gate u_drop_gate (
+    .clk       (clk),
+    .enable    (drop_pulse | in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (drop_clk)
+  );
+
+  always_ff @(posedge view_clk or negedge rst_n) begin
+    if (!rst_n)
+      view_count <= 16'd0;
+    else
+      view_count <= view_count + 16'd1;
+  end
+
+  always_ff @(posedge abort_clk or negedge rst_n) begin
+    if (!rst_n)
       abort_count <= 16'd0;
-      drop_count  <= 16'd0;
-    end else begin
-      if (command_valid & (opcode == OP_VIEW)) begin
-        view_count <= view_count + 16'd1;
-      end
-      if (abort_pulse) begin
-        abort_count <= abort_count + 16'd1;
-      end
-      if (drop_pulse) begin
-        drop_count <= drop_count + 16'd1;
-      end
-    end
+    else
+      abort_count <= abort_count + 16'd1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge drop_clk or negedge rst_n) begin
+    if (!rst_n)
+      drop_count <= 16'd0;
+    else
+      drop_count <= drop_count + 16'd1;
+  end
+
+  // Reference
+  logic reference_load;
+  logic reference_clk;
+
+  assign reference_load = (state == STATE_REF) & ref_valid;
+
+  lsf_clock_gate u_reference_gate (
+    .clk       (clk),
+    .enable    (reference_load | in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (reference_clk)
+  );
+
+  always_ff @(posedge reference_clk or negedge rst_n) begin
+    if (!rst_n)
       reference <= 24'd0;
-    end else if ((state == STATE_REF) & ref_valid) begin
+    else
       reference <= ref_result;
-    end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Stale tables flag
+  logic stale_set;
+  logic stale_clear;
+  logic stale_clk;
+
+  assign stale_set   = bist_end;
+  assign stale_clear = command_valid & (opcode == OP_WRITE) & table_hit;
+
+  lsf_clock_gate u_stale_gate (
+    .clk       (clk),
+    .enable    (stale_set | stale_clear | in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (stale_clk)
+  );
+
+  // A BIST end wins over a table write in the same cycle.
+  always_ff @(posedge stale_clk or negedge rst_n) begin
+    if (!rst_n)
       tables_stale <= 1'b1;
-    end else if (bist_end) begin
-      tables_stale <= 1'b1;
-    end else if (command_valid & (opcode == OP_WRITE) & table_hit) begin
-      tables_stale <= 1'b0;
-    end
+    else
+      tables_stale <= stale_set;
   end
 
   // ==========================================================================
@@ -261,33 +326,46 @@ module lsf_config
 
   // Fields are loaded with each control word and held, so the spine's bus
   // toggles only once a control word.
-  always_ff @(posedge clk) begin
-    if (command_valid) begin
-      cfg_addr    <= address;
-      cfg_wdata   <= data;
-      table_addr  <= address[7:0];
-      table_wdata <= data;
-    end
-  end
-
-  // View header (opcode 1) or read response (opcode 3)
+  logic        field_clk;
+  logic        ctrl_data_clk;
   logic        ctrl_response;
   logic [15:0] ctrl_tag;
   logic [31:0] ctrl_data;
 
-  always_ff @(posedge clk) begin
-    if (command_valid) begin
-      ctrl_response <= opcode != OP_VIEW;
-      ctrl_tag      <= tag;
-    end
+  lsf_clock_gate u_field_gate (
+    .clk       (clk),
+    .enable    (command_valid),
+    .scan_en   (scan_en),
+    .gated_clk (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    cfg_addr    <= address;
+    cfg_wdata   <= data;
+    table_addr  <= address[7:0];
+    table_wdata <= data;
   end
 
-  always_ff @(posedge clk) begin
+  // View header (opcode 1) or read response (opcode 3)
+  always_ff @(posedge field_clk) begin
+    ctrl_response <= opcode != OP_VIEW;
+    ctrl_tag      <= tag;
+  end
+
+  // Response data also follows the read in flight
+  lsf_clock_gate u_ctrl_data_gate (
+    .clk       (clk),
+    .enable    (command_valid | (state == STATE_READ)),
+    .scan_en   (scan_en),
+    .gated_clk (ctrl_data_clk)
+  );
+
+  always_ff @(posedge ctrl_data_clk) begin
     if (command_valid & (opcode == OP_VIEW)) begin
       ctrl_data <= {12'd0, command_word[19:0]};
     end else if (command_valid) begin
       ctrl_data <= top_rdata;
-    end else if (state == STATE_READ) begin
+    end else begin
       ctrl_data <= read_data;
     end
   end

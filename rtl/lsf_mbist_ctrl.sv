@@ -5,6 +5,7 @@
 module lsf_mbist_ctrl (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         bist_toggle,
   output logic         drain_request,
   input  logic         drained,
@@ -172,8 +173,20 @@ module lsf_mbist_ctrl (
   // ==========================================================================
 
   // Loaded once at the end of a run and held, so the test access port can
-  // sample them behind its synchronized copy of done.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // sample them behind its synchronized copy of done. The load falls on the
+  // edge on which bist_mode falls, so the gate is still open for it. The gate
+  // also opens in reset, because a two-state simulator that starts with the
+  // reset low sees no edge to clear the results.
+  logic result_clk;
+
+  lsf_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (bist_mode || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail      <= '0;
       signature <= '0;

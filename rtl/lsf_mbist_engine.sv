@@ -9,6 +9,8 @@ module lsf_mbist_engine #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          bist_mode,
   input  logic                          start,
   input  logic                          clear,
   input  logic [MEMORIES-1:0]           select,
@@ -164,7 +166,21 @@ module lsf_mbist_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Data and results are clocked only in BIST mode, which is registered and
+  // stays high from before the start until well after the last signature
+  // step. The read flags above stay on the free clock, so they always fall.
+  // The gate also opens in reset, because a two-state simulator that starts
+  // with the reset low sees no edge to clear the results.
+  logic result_clk;
+
+  lsf_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (bist_mode || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     read_data <= mem_dout;
   end
 
@@ -203,7 +219,7 @@ module lsf_mbist_engine #(
   end
 
   // Results
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail      <= '0;
       signature <= SIGNATURE_SEED;

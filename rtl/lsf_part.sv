@@ -118,6 +118,7 @@ module lsf_part
   lsf_part_config u_config (
     .clk         (clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .part_id     (part_id),
     .cfg_valid   (config_valid),
     .cfg_write   (config_write),
@@ -278,6 +279,8 @@ module lsf_part
   ) u_mbist (
     .clk         (clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
+    .bist_mode   (test_active),
     .start       (test_start),
     .clear       (test_start && (test_bank == 2'd0)),
     .select      (test_select),

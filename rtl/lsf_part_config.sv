@@ -5,6 +5,7 @@
 module lsf_part_config (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [1:0]        part_id,
   input  logic              cfg_valid,
   input  logic              cfg_write,
@@ -54,21 +55,53 @@ module lsf_part_config (
 
   assign write = cfg_valid && cfg_write;
 
+  // Every gate here also opens while rst_n is asserted. A two-state simulator
+  // that starts with the reset already low sees no falling edge, and the
+  // clock then applies the clear.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // --------------------------------------------------------------------------
   // Row constants
   // --------------------------------------------------------------------------
 
+  // Row gates and registers
   for (genvar r = 0; r < 16; r++) begin : g_row
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        row_gain[r*12 +: 12]  <= GAIN_RESET;
+    logic gain_write;
+    logic noise_write;
+    logic gain_clk;
+    logic noise_clk;
+
+    assign gain_write  = write && gain_hit && row == 4'(r);
+    assign noise_write = write && noise_hit && row == 4'(r);
+
+    lsf_clock_gate u_gain_gate (
+      .clk       (clk),
+      .enable    (gain_write || in_reset),
+      .scan_en   (scan_en),
+      .gated_clk (gain_clk)
+    );
+
+    lsf_clock_gate u_noise_gate (
+      .clk       (clk),
+      .enable    (noise_write || in_reset),
+      .scan_en   (scan_en),
+      .gated_clk (noise_clk)
+    );
+
+    always_ff @(posedge gain_clk or negedge rst_n) begin
+      if (!rst_n)
+        row_gain[r*12 +: 12] <= GAIN_RESET;
+      else
+        row_gain[r*12 +: 12] <= cfg_wdata[11:0];
+    end
+
+    always_ff @(posedge noise_clk or negedge rst_n) begin
+      if (!rst_n)
         row_noise[r*20 +: 20] <= '0;
-      end else if (write && row == 4'(r)) begin
-        if (gain_hit)
-          row_gain[r*12 +: 12] <= cfg_wdata[11:0];
-        if (noise_hit)
-          row_noise[r*20 +: 20] <= cfg_wdata[19:0];
-      end
+      else
+        row_noise[r*20 +: 20] <= cfg_wdata[19:0];
     end
   end
 
@@ -81,25 +114,81 @@ module lsf_part_config (
 
   assign weight = (cfg_wdata[8:0] > 9'd256) ? 9'd256 : cfg_wdata[8:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Gates by register
+  logic force_clk;
+  logic t_wide_clk;
+  logic t_mid_clk;
+  logic w_wide_clk;
+  logic w_mid_clk;
+
+  lsf_clock_gate u_force_gate (
+    .clk       (clk),
+    .enable    ((write && force_hit) || in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (force_clk)
+  );
+
+  lsf_clock_gate u_t_wide_gate (
+    .clk       (clk),
+    .enable    ((write && t_wide_hit) || in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (t_wide_clk)
+  );
+
+  lsf_clock_gate u_t_mid_gate (
+    .clk       (clk),
+    .enable    ((write && t_mid_hit) || in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (t_mid_clk)
+  );
+
+  lsf_clock_gate u_w_wide_gate (
+    .clk       (clk),
+    .enable    ((write && w_wide_hit) || in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (w_wide_clk)
+  );
+
+  lsf_clock_gate u_w_mid_gate (
+    .clk       (clk),
+    .enable    ((write && w_mid_hit) || in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (w_mid_clk)
+  );
+
+  always_ff @(posedge force_clk or negedge rst_n) begin
+    if (!rst_n)
       force_class <= '0;
-      t_wide      <= T_WIDE_RESET;
-      t_mid       <= T_MID_RESET;
-      w_wide      <= W_WIDE_RESET;
-      w_mid       <= W_MID_RESET;
-    end else if (write) begin
-      if (force_hit)
-        force_class <= cfg_wdata[1:0];
-      if (t_wide_hit)
-        t_wide <= cfg_wdata[15:0];
-      if (t_mid_hit)
-        t_mid <= cfg_wdata[15:0];
-      if (w_wide_hit)
-        w_wide <= weight;
-      if (w_mid_hit)
-        w_mid <= weight;
-    end
+    else
+      force_class <= cfg_wdata[1:0];
+  end
+
+  always_ff @(posedge t_wide_clk or negedge rst_n) begin
+    if (!rst_n)
+      t_wide <= T_WIDE_RESET;
+    else
+      t_wide <= cfg_wdata[15:0];
+  end
+
+  always_ff @(posedge t_mid_clk or negedge rst_n) begin
+    if (!rst_n)
+      t_mid <= T_MID_RESET;
+    else
+      t_mid <= cfg_wdata[15:0];
+  end
+
+  always_ff @(posedge w_wide_clk or negedge rst_n) begin
+    if (!rst_n)
+      w_wide <= W_WIDE_RESET;
+    else
+      w_wide <= weight;
+  end
+
+  always_ff @(posedge w_mid_clk or negedge rst_n) begin
+    if (!rst_n)
+      w_mid <= W_MID_RESET;
+    else
+      w_mid <= weight;
   end
 
   // --------------------------------------------------------------------------
@@ -131,7 +220,19 @@ module lsf_part_config (
       read_value = 32'(w_mid);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens for a request and for the cycle after an answer, so that
+  // cfg_rvalid and cfg_rdata fall back to zero. It must never follow the write
+  // enable, or no answer is ever loaded.
+  logic response_clk;
+
+  lsf_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (answer || cfg_rvalid || in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rvalid <= 1'b0;
       cfg_rdata  <= '0;

@@ -154,6 +154,7 @@ module lsf_top
   lsf_config u_config (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .command_valid (command_valid),
     .command_word  (command_word),
     .command_done  (command_done),
@@ -500,6 +501,7 @@ module lsf_top
   lsf_mbist_ctrl u_mbist_ctrl (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .bist_toggle     (bist_toggle),
     .drain_request   (drain_request),
     .drained         (drained),
@@ -529,6 +531,8 @@ module lsf_top
   ) u_table_mbist (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .bist_mode   (bist_mode),
     .start       (table_start),
     .clear       (table_clear),
     .select      (4'hF),

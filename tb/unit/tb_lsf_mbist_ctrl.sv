@@ -80,6 +80,7 @@ module tb_lsf_mbist_ctrl;
   lsf_mbist_ctrl u_ctrl (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (1'b0),
     .bist_toggle     (bist_toggle),
     .drain_request   (drain_request),
     .drained         (drained),
@@ -200,6 +201,8 @@ module tb_lsf_mbist_ctrl;
     ) u_mbist (
       .clk         (clk),
       .rst_n       (part_rst_n),
+      .scan_en     (1'b0),
+      .bist_mode   (mode_in),
       .start       (start_in),
       .clear       (start_in && bank_in == 2'd0),
       .select      (3'b001 << bank_in),
@@ -259,6 +262,8 @@ module tb_lsf_mbist_ctrl;
   ) u_table_mbist (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (1'b0),
+    .bist_mode   (bist_mode),
     .start       (table_start),
     .clear       (table_clear),
     .select      (4'hF),

@@ -32,6 +32,8 @@ module tb_lsf_mbist_engine_run #(
   // Engine
   // ==========================================================================
 
+  logic                          scan_en;
+  logic                          bist_mode;
   logic                          start;
   logic                          clear;
   logic [MEMORIES-1:0]           select;
@@ -54,6 +56,8 @@ module tb_lsf_mbist_engine_run #(
   ) dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .bist_mode   (bist_mode),
     .start       (start),
     .clear       (clear),
     .select      (select),
@@ -257,6 +261,8 @@ module tb_lsf_mbist_engine_run #(
       access_count[m] = 0;
     end
     @(negedge clk);
+    bist_mode = 1'b1;
+    @(negedge clk);
     start  = 1'b1;
     clear  = with_clear;
     select = memories;
@@ -275,6 +281,7 @@ module tb_lsf_mbist_engine_run #(
     check(done && !busy, "run did not finish");
     done_cycle = cycle;
     @(negedge clk);
+    bist_mode = 1'b0;
     check(expected.size() == 0, $sformatf("%0d accesses missing", expected.size()));
     check(first_access_cycle - bist_en_rise_cycle == 2,
           $sformatf("first access %0d cycles after A_BIST_EN rose, expected 2",
@@ -309,10 +316,12 @@ module tb_lsf_mbist_engine_run #(
   logic [31:0]         clean_all;
 
   initial begin
-    rst_n  = 1'b0;
-    start  = 1'b0;
-    clear  = 1'b0;
-    select = '0;
+    rst_n     = 1'b0;
+    scan_en   = 1'b0;
+    bist_mode = 1'b0;
+    start     = 1'b0;
+    clear     = 1'b0;
+    select    = '0;
     all_memories = '1;
     for (int m = 0; m < MEMORIES; m++) begin
       read_register[m] = '0;
@@ -380,13 +389,36 @@ module tb_lsf_mbist_engine_run #(
     run(all_memories, 1'b0);
     check(fail == 1, "fail flag not sticky across runs");
     @(negedge clk);
+    bist_mode = 1'b1;
+    clear     = 1'b1;
+    @(negedge clk);
+    bist_mode = 1'b0;
+    clear     = 1'b0;
+    check(fail == '0 && signature == 32'hFFFF_FFFF && done, "clear did not reset the results");
+
+    // Outside BIST mode the results ignore a clear, and the read data is held
+    // unless the scan enable opens the gate.
+    run(all_memories, 1'b1);
+    clean_all = signature;
+    @(negedge clk);
     clear = 1'b1;
     @(negedge clk);
     clear = 1'b0;
-    check(fail == '0 && signature == 32'hFFFF_FFFF && done, "clear did not reset the results");
+    check(fail == '0 && signature == clean_all, "clear acted with the gate closed");
+    for (int m = 0; m < MEMORIES; m++) begin
+      read_register[m] = DATA_BITS'(m + 5);
+    end
+    @(negedge clk);
+    check(dut.read_data != mem_dout, "read data loaded with the gate closed");
+    scan_en = 1'b1;
+    @(negedge clk);
+    scan_en = 1'b0;
+    check(dut.read_data == mem_dout, "scan enable did not open the gate");
 
     // Reset during a run stops it and drops A_BIST_EN at once
     build_march();
+    @(negedge clk);
+    bist_mode = 1'b1;
     @(negedge clk);
     start  = 1'b1;
     select = all_memories;
@@ -396,10 +428,17 @@ module tb_lsf_mbist_engine_run #(
     rst_n = 1'b0;
     #1;
     check(mem_bist_en == '0 && !mem_men && !busy && !done, "reset did not stop the run");
+    check(fail == '0 && signature == 32'hFFFF_FFFF, "reset did not clear the gated results");
     @(negedge clk);
-    rst_n = 1'b1;
+    rst_n     = 1'b1;
+    bist_mode = 1'b0;
     expected.delete();
     repeat (4) @(negedge clk);
+
+    // A clean run straight after the reset, so that no read flag is left over
+    run(all_memories, 1'b1);
+    check(fail == '0 && signature == clean_signature(32'hFFFF_FFFF, all_memories),
+          $sformatf("run after a reset in mid-run gave fail %b signature %h", fail, signature));
     finished = 1'b1;
   end
 

@@ -10,6 +10,7 @@ module tb_lsf_part_config;
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
+  logic              scan_en = 1'b0;
   logic [1:0]        part_id = '0;
   logic              cfg_valid = 1'b0;
   logic              cfg_write = 1'b0;
