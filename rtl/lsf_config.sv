@@ -151,24 +151,27 @@ module lsf_config
   );
 
   always_ff @(posedge view_clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       view_count <= 16'd0;
-    else
+    end else begin
       view_count <= view_count + 16'd1;
+    end
   end
 
   always_ff @(posedge abort_clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       abort_count <= 16'd0;
-    else
+    end else begin
       abort_count <= abort_count + 16'd1;
+    end
   end
 
   always_ff @(posedge drop_clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       drop_count <= 16'd0;
-    else
+    end else begin
       drop_count <= drop_count + 16'd1;
+    end
   end
 
   // Reference
@@ -185,10 +188,11 @@ module lsf_config
   );
 
   always_ff @(posedge reference_clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       reference <= 24'd0;
-    else
+    end else begin
       reference <= ref_result;
+    end
   end
 
   // Stale tables flag
@@ -208,10 +212,11 @@ module lsf_config
 
   // A BIST end wins over a table write in the same cycle.
   always_ff @(posedge stale_clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       tables_stale <= 1'b1;
-    else
+    end else begin
       tables_stale <= stale_set;
+    end
   end
 
   // ==========================================================================
