@@ -178,6 +178,92 @@ module tb_lsf_part_config;
   endtask
 
   // --------------------------------------------------------------------------
+  // Directed cases
+  // --------------------------------------------------------------------------
+
+  // One access in the next cycle, through the model
+  task automatic present(bit is_write, logic [15:0] address, logic [31:0] data);
+    logic [31:0] value;
+    @(negedge clk);
+    check_outputs();
+    cfg_valid = 1'b1;
+    cfg_write = is_write;
+    cfg_addr  = address;
+    cfg_wdata = data;
+    response  = 1'b0;
+    if (is_write) begin
+      write_model(address, data);
+    end else begin
+      response      = lookup(address, value);
+      response_data = value;
+    end
+  endtask
+
+  task automatic idle();
+    @(negedge clk);
+    check_outputs();
+    cfg_valid = 1'b0;
+    response  = 1'b0;
+  endtask
+
+  task automatic directed();
+    logic [15:0] gain_address;
+
+    gain_address = 16'h0100 + 16'(16 * part_id + 7);
+
+    // A READ right after a WRITE to the same register sees the new value,
+    // and a WRITE right after a READ leaves the answer at the old one.
+    present(1'b1, 16'h0011, 32'h0000_0200);
+    present(1'b0, 16'h0011, 32'hFFFF_FFFF);
+    present(1'b1, 16'h0011, 32'h0000_0333);
+    present(1'b0, 16'h0011, 32'h0);
+    present(1'b1, gain_address, 32'h0000_0ABC);
+    present(1'b0, gain_address, 32'h0);
+    present(1'b1, gain_address, 32'h0000_0123);
+    idle();
+
+    // The answer clears in the cycle after it, whatever follows
+    present(1'b0, 16'h0014, 32'h0);
+    present(1'b1, 16'h0014, 32'h0000_0077);
+    present(1'b1, 16'h0013, 32'h0000_0101);
+    idle();
+    idle();
+
+    // Reset in the cycle of a READ, then a READ in the first cycle after it
+    present(1'b0, gain_address, 32'h0);
+    @(negedge clk);
+    rst_n     = 1'b0;
+    cfg_valid = 1'b0;
+    reset_model();
+    #1;
+    check_outputs();
+    @(negedge clk);
+    check_outputs();
+    rst_n = 1'b1;
+    present(1'b0, gain_address, 32'h0);
+    present(1'b0, 16'h0012, 32'h0);
+    idle();
+
+    // The scan enable opens every gate, so each register takes the write
+    // data without a write.
+    @(negedge clk);
+    check_outputs();
+    cfg_wdata = 32'h000A_5A5A;
+    scan_en   = 1'b1;
+    for (int r = 0; r < 16; r++) begin
+      write_model(16'h0100 + 16'(16 * part_id + r), cfg_wdata);
+      write_model(16'h0200 + 16'(16 * part_id + r), cfg_wdata);
+    end
+    for (int address = 16'h0010; address <= 16'h0014; address++) begin
+      write_model(16'(address), cfg_wdata);
+    end
+    @(negedge clk);
+    scan_en = 1'b0;
+    check_outputs();
+    idle();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -199,6 +285,7 @@ module tb_lsf_part_config;
       end
       @(negedge clk);
       check_outputs();
+      directed();
     end
 
     $display("%0d writes, %0d reads, %0d answered, %0d errors", writes, reads, answered, errors);
