@@ -50,12 +50,14 @@ module tb_lsf_part;
   logic [2:0]  bist_fail;
   logic [31:0] bist_signature;
   logic [2:0]  scan_out;
+  logic        scan_en;
+  logic        test_mode;
 
   lsf_part dut (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .scan_in        (3'd0),
     .scan_out       (scan_out),
     .smp_valid      (smp_valid),
@@ -96,6 +98,9 @@ module tb_lsf_part;
   int discarded;
 
   string verdict = "UNIT";
+
+  logic [31:0] first_signature;
+  bit          signature_known;
 
   int current_view  [256][64];
   int previous_view [256][64];
@@ -529,6 +534,12 @@ module tb_lsf_part;
       $display("ERROR BIST result fail %b signature %08x", bist_fail, bist_signature);
     end
     $display("BIST done at cycle %0d, signature %08x", cycle, bist_signature);
+    if (signature_known && (bist_signature !== first_signature)) begin
+      errors++;
+      $display("ERROR BIST signature %08x differs from the first run's %08x", bist_signature, first_signature);
+    end
+    first_signature = bist_signature;
+    signature_known = 1'b1;
     repeat (4) begin
       idle_cycle();
     end
@@ -537,6 +548,118 @@ module tb_lsf_part;
     repeat (4) begin
       idle_cycle();
     end
+  endtask
+
+  // A WRITE and a READ of one address in consecutive cycles. The READ is
+  // answered three cycles after it is presented, with the value after the
+  // WRITE when the WRITE comes first and the value before it otherwise.
+  task automatic write_meets_read(int addr, int old_data, int new_data, bit write_first);
+    int answer_cycle;
+    for (int slot = 0; slot < 2; slot++) begin
+      @(negedge clk);
+      cfg_valid <= 1'b1;
+      cfg_write <= (slot == 0) == write_first;
+      cfg_addr  <= 16'(addr);
+      cfg_wdata <= ((slot == 0) == write_first) ? 32'(new_data) : 32'($urandom);
+    end
+    answer_cycle = write_first ? 4 : 3;
+    for (int wait_cycle = 2; wait_cycle <= 5; wait_cycle++) begin
+      idle_cycle();
+      if (cfg_rvalid !== (wait_cycle == answer_cycle)) begin
+        errors++;
+        $display("ERROR read of 0x%04x next to a write: cfg_rvalid %b %0d cycles after", addr, cfg_rvalid, wait_cycle);
+      end
+      if (cfg_rdata !== ((wait_cycle == answer_cycle) ? 32'(write_first ? new_data : old_data) : 32'd0)) begin
+        errors++;
+        $display("ERROR read of 0x%04x next to a write: cfg_rdata 0x%08x %0d cycles after", addr, cfg_rdata, wait_cycle);
+      end
+    end
+  endtask
+
+  // A reset in the cycle after a READ is presented, so no answer may appear
+  task automatic reset_in_read(int addr);
+    @(negedge clk);
+    cfg_valid <= 1'b1;
+    cfg_write <= 1'b0;
+    cfg_addr  <= 16'(addr);
+    idle_cycle();
+    rst_n <= 1'b0;
+    repeat (4) begin
+      idle_cycle();
+      if (cfg_rvalid !== 1'b0) begin
+        errors++;
+        $display("ERROR read of 0x%04x answered through a reset", addr);
+      end
+    end
+    register_defaults();
+    rst_n <= 1'b1;
+    repeat (8) begin
+      idle_cycle();
+      if (cfg_rvalid !== 1'b0) begin
+        errors++;
+        $display("ERROR read of 0x%04x answered after a reset", addr);
+      end
+    end
+  endtask
+
+  // A BIST run cut by a reset in bank 1
+  task automatic reset_in_bist();
+    drain();
+    @(negedge clk);
+    bist_mode    <= 1'b1;
+    smp_use_prev <= 1'b0;
+    use_previous  = 1'b0;
+    repeat (4) begin
+      idle_cycle();
+    end
+    @(negedge clk);
+    bist_start <= 1'b1;
+    bist_bank  <= 2'd1;
+    idle_cycle();
+    repeat (300 + $urandom_range(0, 300)) begin
+      idle_cycle();
+    end
+    rst_n     <= 1'b0;
+    bist_mode <= 1'b0;
+    bist_bank <= 2'd0;
+    repeat (4) begin
+      idle_cycle();
+    end
+    if ((bist_done !== 1'b0) || (bist_fail !== 3'd0) || (bist_signature !== 32'd0)) begin
+      errors++;
+      $display("ERROR BIST results not cleared by a reset in mid-run");
+    end
+    register_defaults();
+    rst_n <= 1'b1;
+    repeat (8) begin
+      idle_cycle();
+    end
+  endtask
+
+  // Scan shift with test_mode: every gate passes the clock while scan_en is
+  // high, the chains are left with whatever they shifted, and a reset through
+  // the bypass and a functional reset restore the registers.
+  task automatic scan_phase();
+    drain();
+    @(negedge clk);
+    test_mode <= 1'b1;
+    idle_cycle();
+    scan_en <= 1'b1;
+    repeat (64) begin
+      idle_cycle();
+      cfg_wdata <= 32'($urandom);
+    end
+    scan_en <= 1'b0;
+    idle_cycle();
+    rst_n <= 1'b0;
+    repeat (2) begin
+      idle_cycle();
+    end
+    rst_n <= 1'b1;
+    idle_cycle();
+    test_mode <= 1'b0;
+    idle_cycle();
+    reset_pulse();
   endtask
 
   // ==========================================================================
@@ -575,6 +698,8 @@ module tb_lsf_part;
     bist_mode      = 1'b0;
     bist_start     = 1'b0;
     bist_bank      = 2'd0;
+    scan_en        = 1'b0;
+    test_mode      = 1'b0;
 
     repeat (6) begin
       idle_cycle();
@@ -669,6 +794,36 @@ module tb_lsf_part;
     send_view(0, 4095, 0);
     drain();
     $display("view 7 done at cycle %0d, %0d values, %0d lost to the reset", cycle, checked, discarded);
+
+    // Register traffic: WRITE meeting READ, and a reset in mid-read
+    // Only partition 0 answers for the common registers.
+    if (part == 0) begin
+      write_meets_read(ADDR_T_WIDE, T_WIDE_RESET, 16'h0200, 1'b1);
+      write_meets_read(ADDR_T_WIDE, 16'h0200, 16'h0180, 1'b0);
+    end
+    write_meets_read(ADDR_GAIN_BASE + 16 * part + 9, GAIN_RESET, 12'h0345, 1'b1);
+    write_meets_read(ADDR_NOISE_BASE + 16 * part + 2, 0, 20'h54321, 1'b0);
+    reset_in_read(ADDR_GAIN_BASE + 16 * part + 9);
+    config_read(ADDR_GAIN_BASE + 16 * part + 9, GAIN_RESET);
+    config_read(ADDR_NOISE_BASE + 16 * part + 2, 0);
+
+    // BIST cut by a reset, then a whole run that must repeat the first signature
+    reset_in_bist();
+    test_pause();
+
+    // Scan shift, then view 8 from the reset values
+    scan_phase();
+    config_read(ADDR_GAIN_BASE + 16 * part + 9, GAIN_RESET);
+    config_read(ADDR_NOISE_BASE + 16 * part + 2, 0);
+    if (part == 0) begin
+      config_read(ADDR_W_MID, W_MID_RESET);
+    end
+    next_view();
+    fill_random();
+    start_view(1'b0);
+    send_view(0, 4095, 0);
+    drain();
+    $display("view 8 done at cycle %0d, %0d values", cycle, checked);
 
     repeat (10) begin
       idle_cycle();
