@@ -20,7 +20,11 @@ module tb_lsf_top_smoke;
   logic [3:0]  out_keep;
   logic [63:0] out_data;
   logic        tck = 1'b0;
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
   logic        tdo;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
   logic        trst_n = 1'b1;
   logic [15:0] scan_out;
 
@@ -40,12 +44,12 @@ module tb_lsf_top_smoke;
     .out_keep  (out_keep),
     .out_data  (out_data),
     .tck       (tck),
-    .tms       (1'b1),
-    .tdi       (1'b0),
+    .tms       (tms),
+    .tdi       (tdi),
     .tdo       (tdo),
     .trst_n    (trst_n),
-    .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
     .scan_in   (16'd0),
     .scan_out  (scan_out)
   );
@@ -162,6 +166,51 @@ module tb_lsf_top_smoke;
   endfunction
 
   // ==========================================================================
+  // Test access port, resets and scan
+  // ==========================================================================
+
+  `include "tb/unit/lsf_jtag_tasks.svh"
+
+  localparam logic [3:0] IR_MBIST_START  = 4'h8;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
+
+  task automatic load_tables();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int i = 0; i < 256; i++) begin
+        send_write(16'h1000 + 16'(256 * lane + i), table_model[i]);
+      end
+    end
+  endtask
+
+  // Start a run and poll MBIST_STATUS until done
+  task automatic bist_run(input string what);
+    logic [3:0]   captured;
+    logic [159:0] value;
+    int           polls;
+    jtag_instruction(IR_MBIST_START, captured);
+    jtag_data(1, 160'h1, value);
+    polls = 0;
+    do begin
+      repeat (200) @(posedge tck);
+      jtag_instruction(IR_MBIST_STATUS, captured);
+      jtag_data(18, '0, value);
+      polls++;
+    end while (!value[0] && polls < 40);
+    if (value[17:0] !== 18'h1) begin
+      $error("%s: MBIST_STATUS %h after %0d polls", what, value[17:0], polls);
+      errors++;
+    end
+  endtask
+
+  // The core reset alone, with an edge so that every flop sees it
+  task automatic core_reset(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -202,11 +251,7 @@ module tb_lsf_top_smoke;
       table_model[i][19:0]  = 20'(longint'(segment[i]));
       table_model[i][31:20] = (i == 255) ? 12'(LN2 - longint'(segment[255])) : 12'(longint'(segment[i + 1] - segment[i]));
     end
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int i = 0; i < 256; i++) begin
-        send_write(16'h1000 + 16'(256 * lane + i), table_model[i]);
-      end
-    end
+    load_tables();
     send_read(16'h1000 + 16'(256 * 2 + 77), 16'h0B01);
     expect_control(response(16'h0B01, table_model[77]), "table read");
     send_read(16'h0001, 16'h0B02);
@@ -266,6 +311,57 @@ module tb_lsf_top_smoke;
     send_read(16'h0004, 16'h0F01);
     expect_control(response(16'h0F01, 32'd2), "DROP_COUNT");
 
+    // BIST marks the tables stale until they are written again
+    jtag_reset();
+    bist_run("first BIST run");
+    send_read(16'h0001, 16'h1001);
+    expect_control(response(16'h1001, 32'h14), "STATUS after BIST");
+    load_tables();
+    send_read(16'h0001, 16'h1002);
+    expect_control(response(16'h1002, 32'h10), "STATUS after BIST and a table load");
+    bist_run("second BIST run");
+    send_read(16'h0001, 16'h1003);
+    expect_control(response(16'h1003, 32'h14), "STATUS after the second BIST");
+
+    // Core reset while a partition READ is in flight, then a READ in the
+    // first cycle that in_ready allows
+    fork
+      send_read(16'h0105, 16'h1101);
+      begin
+        repeat (3) @(posedge clk);
+        core_reset(4);
+      end
+    join
+    control_words.delete();
+    send_read(16'h0002, 16'h1102);
+    expect_control(response(16'h1102, 32'd0), "VIEW_COUNT after a reset in mid-read");
+    send_read(16'h0001, 16'h1103);
+    expect_control(response(16'h1103, 32'h04), "STATUS after a reset in mid-read");
+    send_read(16'h0105, 16'h1104);
+    expect_control(response(16'h1104, 32'h0100), "GAIN[5] after a reset in mid-read");
+
+    // Scan shift with test_mode, then a reset through the bypass and a
+    // functional one. No transfer is taken while the chains shift.
+    out_ready = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    repeat (64) @(negedge clk);
+    scan_en = 1'b0;
+    core_reset(2);
+    @(negedge clk);
+    test_mode = 1'b0;
+    core_reset(6);
+    out_ready = 1'b1;
+    repeat (20) @(posedge clk);
+    control_words.delete();
+    send_read(16'h0001, 16'h1201);
+    expect_control(response(16'h1201, 32'h04), "STATUS after scan");
+    send_read(16'h0011, 16'h1202);
+    expect_control(response(16'h1202, 32'h0100), "T_WIDE after scan");
+    send_read(16'h0005, 16'h1203);
+    expect_control(response(16'h1203, 32'h0), "REF after scan");
+
     if (control_words.size() != 0) begin
       $error("%0d unexpected control words", control_words.size());
       errors++;
@@ -280,7 +376,7 @@ module tb_lsf_top_smoke;
   end
 
   initial begin
-    #1ms;
+    #3ms;
     $error("watchdog");
     $display("UNIT FAIL (watchdog)");
     $finish;
