@@ -257,6 +257,61 @@ in each domain through its own synchronizer, so that neither reset alone can
 make an edge that starts BIST. Minimum reset lengths and the effect of one
 domain's reset alone are given in the interface document, section 7.
 
+Clock gates (lsf_clock_gate, a latch-based gate with ``scan_en`` on its test
+enable) serve the enable of every pipeline stage. Register groups that hold
+their value for most cycles are gated as well, each by its own load condition,
+as the table below lists. State machines, pulse flops and the BIST request
+synchronizer stay on the free-running clock, so a request from ``tck`` or from
+the link is always seen and every pulse falls in the cycle after it rises. A
+gated register holds the same value as before in every cycle in which it is
+used, so no port, register read or cycle count changes. The flop counts are read from synthesized netlists of
+release 1.1. The partition's come from its own synthesis, and the top's from
+each of its three units synthesized alone, because the whole top needs the
+partition's layout views.
+
+================  ==========================================  ===========================================  =====
+Unit              Group                                       Gate enable                                  Flops
+================  ==========================================  ===========================================  =====
+lsf_part_config   GAIN and NOISE of each row, 32 gates        WRITE to that row's GAIN or NOISE            512
+lsf_part_config   FORCE, T_WIDE, T_MID, W_WIDE, W_MID,        WRITE to that register                       52
+                  one gate each
+lsf_part_config   ``cfg_rvalid``, ``cfg_rdata``               READ that the partition answers, or          33
+                                                              ``cfg_rvalid``
+lsf_mbist_engine  Read data, fail flags and signature of the  Registered ``bist_mode`` (``test_active``    227
+                  partition's engine                          in the partition)
+lsf_config        ``cfg_addr``, ``cfg_wdata``,                ``command_valid``                            105
+                  ``table_addr``, ``table_wdata``, header
+                  and response fields
+lsf_config        Response data                               ``command_valid``, or a READ in flight       32
+lsf_config        VIEW_COUNT, ABORT_COUNT, DROP_COUNT,        Its own increment                            48
+                  one gate each
+lsf_config        REF                                         Result of the reference lane                 24
+lsf_config        STATUS.tables_stale                         End of BIST, or a WRITE to a table           1
+lsf_mbist_engine  Read data, fail flags and signature of the  ``bist_mode``                                164
+                  table engine
+lsf_mbist_ctrl    MBIST_STATUS fail flags, MBIST_SIG          ``bist_mode``                                176
+================  ==========================================  ===========================================  =====
+
+In all, 824 of the 847 flops of lsf_part_config and the partition's BIST
+engine sit behind 39 new gates, and 550 of the 606 flops of lsf_config, the
+table BIST engine and lsf_mbist_ctrl behind 10. The rest are state, pulse and
+synchronizer flops.
+
+Every gate of a group with a reset also opens while that reset is asserted.
+The clear is asynchronous and needs no clock edge, but a two-state simulator
+that starts with the reset already low sees no edge of it.
+
+Three rules keep the gated groups exact. First, the read response is never
+gated by the write enable, because ``cfg_rvalid`` and ``cfg_rdata`` must load
+an answer and return to zero in the cycle after it. Second, the BIST results
+are gated from the registered ``bist_mode``, which rises before the first
+start and falls on the edge that loads the controller's results, after the
+engines' last signature step. The engines' read flags and ``bist_end`` stay on
+the free clock, because a gate that closed on the edge that sets a flag would
+leave it set and add steps on zero data to the next bank's signature. Third,
+no register of lsf_config is written by a WRITE, so none of its gates follows
+the write enable, and its state machine and pulses stay ungated.
+
 10 Memory BIST
 ==============
 
