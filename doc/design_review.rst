@@ -154,3 +154,39 @@ V-2    minor     Random runs failed in the Verilator build alone   Testbench def
                                                                    No race in the clock gate models, so no RTL
                                                                    change.
 =====  ========  ================================================  ==============================================  ================================
+
+6 Release 1.1 review
+====================
+
+Release 1.1 extends clock gating to the register groups that hold their value
+for most cycles. The change was reviewed against the requirements and the
+plan's clock section, with mode changes worked through the RTL of release 1.0.
+The table below holds the findings on the function. Each failing case was
+reproduced on a copy of the RTL with the faulty gate, and the unit test or
+testbench named last in its row failed on it.
+
+=====  ========  ================================================  ==============================================  ================================
+Id     Severity  Failing case                                      Fix                                             Covered by
+=====  ========  ================================================  ==============================================  ================================
+DR-11  moderate  With the whole BIST controller gated off outside  The synchronizer, ``toggle_seen``, state and    Runs mbist and bist_midview, and
+                 a run, the toggle synchronizer and                pulse flops stay on the free clock. Only        the BIST control unit test
+                 ``toggle_seen`` stop as well. MBIST_START flips   ``fail`` and ``signature`` are gated, by        (status 0 with the controller
+                 the toggle, no request is seen and MBIST_STATUS   ``bist_mode`` (specification, section 9).       gated whole)
+                 never shows done.
+DR-12  serious   No register of the top's configuration unit is    Each group has its own load. Fields follow      Every run opens with a VIEW,
+                 written by a WRITE. Gated by the write enable, a  ``command_valid``, counters their increments,   registers reads the counters and
+                 VIEW never reaches the reference state,           REF its load and ``tables_stale`` its set or    REF, and the top smoke unit test
+                 ``command_done`` never pulses and ``in_ready``    clear. State machine and pulses are ungated.    (22 errors with the fields
+                 stays low.                                                                                        behind the write enable)
+DR-13  serious   Behind the write enable the partition's read      The response is gated by the read that the      Run registers, the partition
+                 response (``cfg_rvalid``, ``cfg_rdata``) never    partition answers and by ``cfg_rvalid``, so     testbench (WRITE meeting READ in
+                 loads an answer, so a READ of T_WIDE after a      that both return to zero one cycle after an     both orders) and the partition
+                 WRITE of 0x0200 returns 0.                        answer.                                         register unit test
+DR-14  serious   A gate that closes on the edge that sets a flag,  BIST data and results are gated by the          Expected signatures in run
+                 such as one enabled by ``running`` or by the      registered ``bist_mode``, which stays high      mbist, a second BIST in the
+                 engine's march, leaves ``bist_end`` or            until after their last update. The read flags   partition testbench that must
+                 ``tables_stale`` set and ``read_captured`` at 1   and ``bist_end`` stay on the free clock.        repeat the first signature, and
+                 into the next bank, which spoils every good                                                       STATUS.tables_stale read as 0
+                 partition's signature.                                                                            after BIST and a table reload in
+                                                                                                                   the top smoke unit test
+=====  ========  ================================================  ==============================================  ================================
