@@ -158,8 +158,14 @@ Figure                     Meaning
 
 The partition testbench ``tb_lsf_part`` drives one partition at its own ports
 and checks every filtered value against a model of its own, together with the
-read response timing and ``flt_idle`` in every cycle. It runs seven views with
+read response timing and ``flt_idle`` in every cycle. It runs eight views with
 forced and chosen classes, mid-view writes, a BIST pause, an abort and a reset.
+After the seventh view it presents a WRITE and a READ of one register in
+consecutive cycles in both orders, resets the partition in the cycle after a
+READ, cuts a BIST run by a reset and then runs BIST again, whose signature must
+equal the first run's. It then shifts for 64 cycles with ``scan_en`` and
+``test_mode`` high, resets through the bypass and runs the eighth view from the
+reset values.
 ``+part=Q`` selects the partition number, and ``+verdict=BENCH`` makes its last
 line ``BENCH PASS`` or ``BENCH FAIL``, so that it can run as an extra bench of
 the partition's sign-off (``+part=0`` and ``+part=3``).
@@ -240,6 +246,40 @@ request. The request for the first of them is scanned beforehand and parked in
 Pause-DR, so that this reset meets traffic in flight, and the next word is
 offered through the last of them. No run may follow any of these requests.
 
+3.5 Clock gating
+----------------
+
+The register groups gated in release 1.1 (specification, section 9) load
+exactly as before, so every run of section 2 passes unchanged. The cases below
+were added to the unit tests and the partition testbench, which can drive the
+ports that the top-level testbench holds. Each was seen to fail on a copy of
+the RTL with the faulty gate that the last column names.
+
+====================  ==============================================  ==================================
+Test                  Cases                                           Fails with
+====================  ==============================================  ==================================
+tb_lsf_part_config    WRITE then READ of one register in the next     Read response gated by the write
+                      cycle and the reverse, answer cleared in the    enable (686 errors). A gain gate
+                      cycle after it whatever follows, reset in the   with its test enable tied low
+                      cycle of a READ and a READ in the first cycle   (scan case)
+                      after it, and one cycle of ``scan_en`` that
+                      loads every gated register
+tb_lsf_part           WRITE meeting READ at the ports, reset in       Read flags and results gated while
+                      mid-read, BIST cut by a reset and a second      the engine marches (fail 110,
+                      whole run with the first run's signature,       signature 0xEC05E3C2 against
+                      scan shift with ``test_mode``                   0x17699E82)
+tb_lsf_mbist_engine   Results held and clear ignored outside BIST     Gate always open (4 errors). Gate
+                      mode, ``scan_en`` opening the data gate, reset  with its test enable tied low
+                      in mid-run and a clean run after it             (2 errors)
+tb_lsf_mbist_ctrl     BIST runs started from an idle controller       Synchronizer, ``toggle_seen`` and
+                                                                      state behind the mode gate
+                                                                      (MBIST_STATUS 0, 73 errors)
+tb_lsf_top_smoke      STATUS after each of two BIST runs and after    ``tables_stale`` gate without its
+                      a table reload, reset in mid-READ and a READ    set (2 errors). Fields behind the
+                      in the first ready cycle, scan shift with       write enable (22 errors)
+                      ``test_mode``
+====================  ==============================================  ==================================
+
 4 Review findings
 =================
 
@@ -273,6 +313,14 @@ S-1     ramp_forced, channel 254 of the second views
 S-2     control, VIEW after VIEW
 S-3     random, weight writes above 256
 S-4     bist_midview, GAIN write offered at the request
+DR-11   mbist and bist_midview, each a BIST start from an idle controller
+DR-12   every run, each opening with a VIEW, and registers, which reads the
+        counters and REF
+DR-13   registers, READ after reset and after WRITE. The WRITE meeting a
+        READ in consecutive cycles is tested at the partition's ports
+        (section 3.5).
+DR-14   mbist, expected signatures. STATUS.tables_stale after BIST and a
+        table reload is tested in the top smoke unit test (section 3.5).
 ======  ===================================================================
 
 5 Not covered
