@@ -294,7 +294,7 @@ lsf_mbist_ctrl    MBIST_STATUS fail flags, MBIST_SIG          ``bist_mode``     
 
 In all, 824 of the 847 flops of lsf_part_config and the partition's BIST
 engine sit behind 39 new gates, and 550 of the 606 flops of lsf_config, the
-table BIST engine and lsf_mbist_ctrl behind 10. The rest are state, pulse and
+table BIST engine and lsf_mbist_ctrl behind 9. The rest are state, pulse and
 synchronizer flops.
 
 Every gate of a group with a reset also opens while that reset is asserted.
