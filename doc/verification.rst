@@ -361,6 +361,25 @@ lsf_part   480 of 480 (100%)     198 of 199 (99.5%)     ``build/so-func-part``
 lsf_top    951 of 959 (99.2%)    443 of 448 (98.9%)     ``build/so-func-top``
 =========  ====================  =====================  ==========================
 
+The clock gating of release 1.1 was measured by ``signoff run
+signoff/LEVEL.toml -j 3 --only design,bench,coverage,mutants`` (the top with
+``-j 2`` and the lock check), the partition at commit 5d2422e and the top at
+commit e2b85b7, which has the same RTL and top-level testbench. The table below
+gives the figures.
+
+=========  ====================  =====================  ==========================
+Level      Lines                 Branches               Run folder
+=========  ====================  =====================  ==========================
+lsf_part   481 of 481 (100%)     192 of 193 (99.48%)    ``build/so-fn-part``
+lsf_top    951 of 959 (99.17%)   427 of 432 (98.84%)    ``build/so-fn-top``
+=========  ====================  =====================  ==========================
+
+The same points stay unreached as before, one in the partition and five at the
+top. The branch figures are lower only because the register enables that
+moved into clock gates took reached branches out of the count (6 in the
+partition, 16 at the top), so both levels miss the branch figures of release
+1.0 (99.50% and 98.88%) by that arithmetic.
+
 No run reaches the points in the table below. Each was checked for a legal
 input that would reach it, and none exists.
 
@@ -475,6 +494,37 @@ lsf_top   20       Output of the BIST toggle           Its first stage is cleare
                    synchronizer in ``clk`` without     takes 0 at the first ``clk`` edge of a reset,
                    reset                               while the controller that reads it is still in
                                                        reset.
+========  =======  ==================================  ==================================================
+
+The runs of release 1.1 draw again, because the gated units changed. The
+table below gives their figures.
+
+=========  ============================  ==========  ===========  =================
+Level      Benches                       All         Control      Proved equivalent
+=========  ============================  ==========  ===========  =================
+lsf_part   with partition testbench      27 of 30    18 of 20     1
+lsf_top    top-level testbench           27 of 30    19 of 20     2
+=========  ============================  ==========  ===========  =================
+
+Seven of the nine survivors of that draw are the cases above under new
+numbers: lsf_part 11 (``A_REN`` held at 1), 27 (single class padding), 90
+(write of channel 255) and 107 (the engine leaves RAMP_DOWN after one cycle,
+so ``A_BIST_EN`` falls one cycle early), and lsf_top 13 (drain settling
+count), 20 (toggle synchronizer without reset) and 98 (write of channel 255).
+The other two are listed below.
+
+========  =======  ==================================  ==================================================
+Level     Number   Mutant                              Why the sign-off benches can't tell it apart
+========  =======  ==================================  ==================================================
+lsf_part  24       ``test_active`` (the registered     It takes ``bist_mode`` at the first ``clk`` edge
+                   ``bist_mode``) without reset        of a reset, which lasts at least 4 cycles, and
+                                                       ``bist_mode`` comes from a register of the top
+                                                       that the same reset clears.
+lsf_top   10       BIST request toggle always set to   The first request still starts a run and the
+                   1, so only the first request after  second is lost. The mbist case reads results that
+                   a reset starts a run                the first run left, which equal the second's. The
+                                                       top smoke unit test catches it, since STATUS
+                                                       reads tables_stale as 0 after the second request.
 ========  =======  ==================================  ==================================================
 
 Mutants 14 and 90 could be caught once the specification gives a figure to
