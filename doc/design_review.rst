@@ -160,7 +160,8 @@ V-2    minor     Random runs failed in the Verilator build alone   Testbench def
 
 Release 1.1 extends clock gating to the register groups that hold their value
 for most cycles. The change was reviewed against the requirements and the
-plan's clock section, with mode changes worked through the RTL of release 1.0.
+architecture plan, section 8, with mode changes worked through the RTL of
+release 1.0.
 The table below holds the findings on the function. Each failing case was
 reproduced on a copy of the RTL with the faulty gate, and the unit test or
 testbench named last in its row failed on it.
