@@ -158,8 +158,14 @@ Figure                     Meaning
 
 The partition testbench ``tb_lsf_part`` drives one partition at its own ports
 and checks every filtered value against a model of its own, together with the
-read response timing and ``flt_idle`` in every cycle. It runs seven views with
+read response timing and ``flt_idle`` in every cycle. It runs eight views with
 forced and chosen classes, mid-view writes, a BIST pause, an abort and a reset.
+After the seventh view it presents a WRITE and a READ of one register in
+consecutive cycles in both orders, resets the partition in the cycle after a
+READ, cuts a BIST run by a reset and then runs BIST again, whose signature must
+equal the first run's. It then shifts for 64 cycles with ``scan_en`` and
+``test_mode`` high, resets through the bypass and runs the eighth view from the
+reset values.
 ``+part=Q`` selects the partition number, and ``+verdict=BENCH`` makes its last
 line ``BENCH PASS`` or ``BENCH FAIL``, so that it can run as an extra bench of
 the partition's sign-off (``+part=0`` and ``+part=3``).
@@ -240,6 +246,40 @@ request. The request for the first of them is scanned beforehand and parked in
 Pause-DR, so that this reset meets traffic in flight, and the next word is
 offered through the last of them. No run may follow any of these requests.
 
+3.5 Clock gating
+----------------
+
+The register groups gated in release 1.1 (specification, section 9) load
+exactly as before, so every run of section 2 passes unchanged. The cases below
+were added to the unit tests and the partition testbench, which can drive the
+ports that the top-level testbench holds. Each was seen to fail on a copy of
+the RTL with the faulty gate that the last column names.
+
+====================  ==============================================  ==================================
+Test                  Cases                                           Fails with
+====================  ==============================================  ==================================
+tb_lsf_part_config    WRITE then READ of one register in the next     Read response gated by the write
+                      cycle and the reverse, answer cleared in the    enable (686 errors). A gain gate
+                      cycle after it whatever follows, reset in the   with its test enable tied low
+                      cycle of a READ and a READ in the first cycle   (scan case)
+                      after it, and one cycle of ``scan_en`` that
+                      loads every gated register
+tb_lsf_part           WRITE meeting READ at the ports, reset in       Read flags and results gated while
+                      mid-read, BIST cut by a reset and a second      the engine marches (fail 110,
+                      whole run with the first run's signature,       signature 0xEC05E3C2 against
+                      scan shift with ``test_mode``                   0x17699E82)
+tb_lsf_mbist_engine   Results held and clear ignored outside BIST     Gate always open (4 errors). Gate
+                      mode, ``scan_en`` opening the data gate, reset  with its test enable tied low
+                      in mid-run and a clean run after it             (2 errors)
+tb_lsf_mbist_ctrl     BIST runs started from an idle controller       Synchronizer, ``toggle_seen`` and
+                                                                      state behind the mode gate
+                                                                      (MBIST_STATUS 0, 73 errors)
+tb_lsf_top_smoke      STATUS after each of two BIST runs and after    ``tables_stale`` gate without its
+                      a table reload, reset in mid-READ and a READ    set (2 errors). Fields behind the
+                      in the first ready cycle, scan shift with       write enable (22 errors)
+                      ``test_mode``
+====================  ==============================================  ==================================
+
 4 Review findings
 =================
 
@@ -273,6 +313,14 @@ S-1     ramp_forced, channel 254 of the second views
 S-2     control, VIEW after VIEW
 S-3     random, weight writes above 256
 S-4     bist_midview, GAIN write offered at the request
+DR-11   mbist and bist_midview, each a BIST start from an idle controller
+DR-12   every run, each opening with a VIEW, and registers, which reads the
+        counters and REF
+DR-13   registers, READ after reset and after WRITE. The WRITE meeting a
+        READ in consecutive cycles is tested at the partition's ports
+        (section 3.5).
+DR-14   mbist, expected signatures. STATUS.tables_stale after BIST and a
+        table reload is tested in the top smoke unit test (section 3.5).
 ======  ===================================================================
 
 5 Not covered
@@ -312,6 +360,25 @@ Level      Lines                 Branches               Run folder
 lsf_part   480 of 480 (100%)     198 of 199 (99.5%)     ``build/so-func-part``
 lsf_top    951 of 959 (99.2%)    443 of 448 (98.9%)     ``build/so-func-top``
 =========  ====================  =====================  ==========================
+
+The clock gating of release 1.1 was measured by ``signoff run
+signoff/LEVEL.toml -j 3 --only design,bench,coverage,mutants`` (the top with
+``-j 2`` and the lock check), the partition at commit 5d2422e and the top at
+commit e2b85b7, which has the same RTL and top-level testbench. The table below
+gives the figures.
+
+=========  ====================  =====================  ==========================
+Level      Lines                 Branches               Run folder
+=========  ====================  =====================  ==========================
+lsf_part   481 of 481 (100%)     192 of 193 (99.48%)    ``build/so-fn-part``
+lsf_top    951 of 959 (99.17%)   427 of 432 (98.84%)    ``build/so-fn-top``
+=========  ====================  =====================  ==========================
+
+The same points stay unreached as before, one in the partition and five at the
+top. The branch figures are lower only because the register enables that
+moved into clock gates took reached branches out of the count (6 in the
+partition, 16 at the top), so both levels miss the branch figures of release
+1.0 (99.50% and 98.88%) by that arithmetic.
 
 No run reaches the points in the table below. Each was checked for a legal
 input that would reach it, and none exists.
@@ -427,6 +494,37 @@ lsf_top   20       Output of the BIST toggle           Its first stage is cleare
                    synchronizer in ``clk`` without     takes 0 at the first ``clk`` edge of a reset,
                    reset                               while the controller that reads it is still in
                                                        reset.
+========  =======  ==================================  ==================================================
+
+The runs of release 1.1 draw again, because the gated units changed. The
+table below gives their figures.
+
+=========  ============================  ==========  ===========  =================
+Level      Benches                       All         Control      Proved equivalent
+=========  ============================  ==========  ===========  =================
+lsf_part   with partition testbench      27 of 30    18 of 20     1
+lsf_top    top-level testbench           27 of 30    19 of 20     2
+=========  ============================  ==========  ===========  =================
+
+Seven of the nine survivors of that draw are the cases above under new
+numbers: lsf_part 11 (``A_REN`` held at 1), 27 (single class padding), 90
+(write of channel 255) and 107 (the engine leaves RAMP_DOWN after one cycle,
+so ``A_BIST_EN`` falls one cycle early), and lsf_top 13 (drain settling
+count), 20 (toggle synchronizer without reset) and 98 (write of channel 255).
+The other two are listed below.
+
+========  =======  ==================================  ==================================================
+Level     Number   Mutant                              Why the sign-off benches can't tell it apart
+========  =======  ==================================  ==================================================
+lsf_part  24       ``test_active`` (the registered     It takes ``bist_mode`` at the first ``clk`` edge
+                   ``bist_mode``) without reset        of a reset, which lasts at least 4 cycles, and
+                                                       ``bist_mode`` comes from a register of the top
+                                                       that the same reset clears.
+lsf_top   10       BIST request toggle always set to   The first request still starts a run and the
+                   1, so only the first request after  second is lost. The mbist case reads results that
+                   a reset starts a run                the first run left, which equal the second's. The
+                                                       top smoke unit test catches it, since STATUS
+                                                       reads tables_stale as 0 after the second request.
 ========  =======  ==================================  ==================================================
 
 Mutants 14 and 90 could be caught once the specification gives a figure to
