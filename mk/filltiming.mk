@@ -80,37 +80,54 @@ fill-timing:
 	echo "fill timing: PASS at both levels"
 
 # ---------------------------------------------------------------- spoiled inputs
-# Each spoiled copy must fail the comparison for its own reason: fill grown
-# by 0.5 um on every side, so that it overlaps the signal wires, timed in the
-# functional mode at the slow corner beside the real records, and the stream
-# before fill, which holds no fill shape.
+# Each spoiled copy of the top's inputs must fail the comparison for its own
+# reason: fill grown by 0.2 um on every side, so that it comes within
+# 0.23 um of the signal wires, fill grown by 0.5 um, so that it overlaps
+# them, each timed in the functional mode at the slow corner beside the real
+# records, and the stream before fill, which holds no fill shape. Every copy
+# is run, and the target fails if any of them passes.
 SPOIL_LEVEL := lsf_top
 SPOIL_DIR   := $(FILL_DIR)/spoiled
 SPOIL_RUN   := func_slow_filled
+SPOIL_ENV    = LEF_FILES="$(STD_LEFS) $($(SPOIL_LEVEL)_MACRO_LEFS)" DEF_FILE=$(BUILD)/$(SPOIL_LEVEL)/6_final.def
+
+# $(call spoil_grown,NAME,GROWTH)
+define spoil_grown
+	@rm -rf $(SPOIL_DIR)/$(1) && mkdir -p $(SPOIL_DIR)/$(1)
+	@cp $(FILL_DIR)/$(SPOIL_LEVEL)/*_*.txt $(FILL_DIR)/$(SPOIL_LEVEL)/unfilled.log $(FILL_DIR)/$(SPOIL_LEVEL)/unfilled.nets $(SPOIL_DIR)/$(1)/
+	@rm -f $(SPOIL_DIR)/$(1)/$(SPOIL_RUN).txt
+	-$(FILL_SHAPES) -rd IN_GDS=$(BUILD)/$(SPOIL_LEVEL)/6_final.gds -rd OUT_FILE=$(SPOIL_DIR)/$(1)/fill.txt -rd GROW=$(2) \
+	    > $(SPOIL_DIR)/$(1)/fill.log 2>&1
+	-$(SPOIL_ENV) FILL_SHAPES=$(SPOIL_DIR)/$(1)/fill.txt OUT_PREFIX=$(SPOIL_DIR)/$(1)/filled \
+	$(OPENROAD_RUN) scripts/fill_extract.tcl > $(SPOIL_DIR)/$(1)/filled.log 2>&1
+	-$(SPOIL_ENV) DESIGN=$(SPOIL_LEVEL) MODE=func CORNER=slow VARIANT=filled SPEF=$(SPOIL_DIR)/$(1)/filled.slow.spef \
+	LIBERTY_FILES="$(call fill_libs,$(SPOIL_LEVEL),slow)" RECORD=$(SPOIL_DIR)/$(1)/$(SPOIL_RUN).txt REPORT=$(SPOIL_DIR)/$(1)/$(SPOIL_RUN).rpt \
+	$(OPENROAD_RUN) scripts/fill_timing.tcl > $(SPOIL_DIR)/$(1)/$(SPOIL_RUN).log 2>&1
+endef
+
+# $(call spoil_verdict,NAME,EXPECTED)
+define spoil_verdict
+	@if $(FILL_COMPARE) $(SPOIL_LEVEL) $(SPOIL_DIR)/$(1) "$(FILL_MODES)" "$(FILL_CORNERS)" > $(SPOIL_DIR)/$(1).txt; then \
+	    echo "spoiled $(1): PASSED, which it must not"; \
+	elif grep -Eq '^FAIL: ($(2))' $(SPOIL_DIR)/$(1).txt; then \
+	    echo "spoiled $(1): failed as it must"; grep -E '^FAIL: ($(2))' $(SPOIL_DIR)/$(1).txt; \
+	else \
+	    echo "spoiled $(1): failed for another reason"; grep '^FAIL' $(SPOIL_DIR)/$(1).txt; \
+	fi | tee -a $(SPOIL_DIR)/verdicts.txt
+endef
 
 fill-timing-spoiled: $($(SPOIL_LEVEL)_FILL_RECORDS) $(BUILD)/$(SPOIL_LEVEL)/6_stream.gds
-	@rm -rf $(SPOIL_DIR) && mkdir -p $(SPOIL_DIR)/grown $(SPOIL_DIR)/empty
-	@cp $(FILL_DIR)/$(SPOIL_LEVEL)/*_*.txt $(FILL_DIR)/$(SPOIL_LEVEL)/unfilled.log $(FILL_DIR)/$(SPOIL_LEVEL)/unfilled.nets $(SPOIL_DIR)/grown/
-	@rm -f $(SPOIL_DIR)/grown/$(SPOIL_RUN).txt
-	$(FILL_SHAPES) -rd IN_GDS=$(BUILD)/$(SPOIL_LEVEL)/6_final.gds -rd OUT_FILE=$(SPOIL_DIR)/grown/fill.txt -rd GROW=0.5 \
-	    > $(SPOIL_DIR)/grown/fill.log 2>&1
-	LEF_FILES="$(STD_LEFS) $($(SPOIL_LEVEL)_MACRO_LEFS)" DEF_FILE=$(BUILD)/$(SPOIL_LEVEL)/6_final.def \
-	FILL_SHAPES=$(SPOIL_DIR)/grown/fill.txt OUT_PREFIX=$(SPOIL_DIR)/grown/filled \
-	$(OPENROAD_RUN) scripts/fill_extract.tcl > $(SPOIL_DIR)/grown/filled.log 2>&1
-	-DESIGN=$(SPOIL_LEVEL) MODE=func CORNER=slow VARIANT=filled SPEF=$(SPOIL_DIR)/grown/filled.slow.spef \
-	LIBERTY_FILES="$(call fill_libs,$(SPOIL_LEVEL),slow)" LEF_FILES="$(STD_LEFS) $($(SPOIL_LEVEL)_MACRO_LEFS)" \
-	DEF_FILE=$(BUILD)/$(SPOIL_LEVEL)/6_final.def RECORD=$(SPOIL_DIR)/grown/$(SPOIL_RUN).txt REPORT=$(SPOIL_DIR)/grown/$(SPOIL_RUN).rpt \
-	$(OPENROAD_RUN) scripts/fill_timing.tcl > $(SPOIL_DIR)/grown/$(SPOIL_RUN).log 2>&1
-	@if $(FILL_COMPARE) $(SPOIL_LEVEL) $(SPOIL_DIR)/grown "$(FILL_MODES)" "$(FILL_CORNERS)" > $(SPOIL_DIR)/grown.txt; then \
-	    echo "fill-timing-spoiled: the grown fill passed"; exit 1; fi
-	@grep -E '^FAIL: func slow: setup slack with fill' $(SPOIL_DIR)/grown.txt
+	@rm -rf $(SPOIL_DIR) && mkdir -p $(SPOIL_DIR)/empty
+	$(call spoil_grown,close,0.2)
+	$(call spoil_verdict,close,func slow: setup slack with fill)
+	$(call spoil_grown,overlap,0.5)
+	$(call spoil_verdict,overlap,func slow: setup slack with fill)
 	@cp $(FILL_DIR)/$(SPOIL_LEVEL)/*_*.txt $(FILL_DIR)/$(SPOIL_LEVEL)/unfilled.log $(FILL_DIR)/$(SPOIL_LEVEL)/unfilled.nets $(SPOIL_DIR)/empty/
 	-$(FILL_SHAPES) -rd IN_GDS=$(BUILD)/$(SPOIL_LEVEL)/6_stream.gds -rd OUT_FILE=$(SPOIL_DIR)/empty/fill.txt \
 	    > $(SPOIL_DIR)/empty/fill.log 2>&1
-	-LEF_FILES="$(STD_LEFS) $($(SPOIL_LEVEL)_MACRO_LEFS)" DEF_FILE=$(BUILD)/$(SPOIL_LEVEL)/6_final.def \
-	FILL_SHAPES=$(SPOIL_DIR)/empty/fill.txt OUT_PREFIX=$(SPOIL_DIR)/empty/filled \
+	-$(SPOIL_ENV) FILL_SHAPES=$(SPOIL_DIR)/empty/fill.txt OUT_PREFIX=$(SPOIL_DIR)/empty/filled \
 	$(OPENROAD_RUN) scripts/fill_extract.tcl > $(SPOIL_DIR)/empty/filled.log 2>&1
-	@if $(FILL_COMPARE) $(SPOIL_LEVEL) $(SPOIL_DIR)/empty "$(FILL_MODES)" "$(FILL_CORNERS)" > $(SPOIL_DIR)/empty.txt; then \
-	    echo "fill-timing-spoiled: the empty fill passed"; exit 1; fi
-	@grep -E '^FAIL: (no count of fill shapes|no fill shape was read)' $(SPOIL_DIR)/empty.txt
-	@echo "fill-timing-spoiled: both spoiled inputs failed as they must"
+	$(call spoil_verdict,empty,no fill shape was read)
+	@if grep -q 'PASSED\|another reason' $(SPOIL_DIR)/verdicts.txt; then \
+	    echo "fill-timing-spoiled: FAIL, a spoiled input was not caught as it must be"; exit 1; fi
+	@echo "fill-timing-spoiled: every spoiled input failed as it must"

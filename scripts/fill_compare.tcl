@@ -23,10 +23,12 @@ set written ""
 regexp {wrote \S+: (\d+) fill shapes} [read_text $dir/fill.log] -> written
 set loaded ""
 regexp {fill shapes in the database: (\d+)} [read_text $dir/filled.log] -> loaded
-if {$written eq "" || $loaded eq ""} {
-    fault "no count of fill shapes"
-} elseif {$written == 0 || $loaded == 0} {
+if {$written eq ""} {
+    fault "no count of fill shapes from the GDS"
+} elseif {$written == 0} {
     fault "no fill shape was read"
+} elseif {$loaded eq ""} {
+    fault "no count of fill shapes in the extracted database"
 } elseif {$written != $loaded} {
     fault "$written fill shapes written, $loaded in the database"
 }
