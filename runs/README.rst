@@ -9,43 +9,45 @@ clocks and estimated wires. Overflow and DRC stay empty until a level is
 routed. The records named in the last column give the paths and the
 decisions.
 
-=========  =======  ========  ==============  ========  ===  =========  ========  ====  ==========  ====================
-Run        Commit   Level     Stage           WNS (ns)  TNS  Hold (ns)  Overflow  DRC   Area (um2)  Record
-=========  =======  ========  ==============  ========  ===  =========  ========  ====  ==========  ====================
-sizing     6a6abe6  lsf_part  synthesis       +0.17     0    none       none      none  955,309     sizing.rst
-place-1    e3e5a11  lsf_part  placement       +0.559    0    +0.196     none      none  627,675     placement.rst
-place-1    e3e5a11  lsf_part  clock tree      +0.234    0    +0.100     none      none  673,090     placement.rst
-place-1    e3e5a11  lsf_top   placement       +0.473    0    -0.398     none      none  390,640     placement.rst
-place-1    e3e5a11  lsf_top   clock tree      +0.104    0    +0.100     none      none  418,063     placement.rst
-route-1    b60f153  lsf_part  global route    +0.559    0    +0.089     1,334 *   none  677,691     route_1.rst
-route-1    b60f153  lsf_part  ECO, extracted  +0.508    0    +0.097     none      0     677,691     route_1.rst
-signoff-1  b60f153  lsf_part  sign-off        +0.192    0    +0.108     none      0     677,691     signoff_lsf_part.txt
-route-1    b60f153  lsf_top   global route    +0.480    0    +0.100     85 *      none  427,239     route_1.rst
-route-1    b60f153  lsf_top   ECO, extracted  +0.502    0    +0.100     none      0     427,239     route_1.rst
-signoff-2  497a10d  lsf_top   sign-off        +0.556    0    +0.094     none      8 **  427,239     signoff_2.rst
-route-2    ad1a004  lsf_part  global route    +0.559    0    +0.089     1,334 *   none  680,115     signoff_2.rst
-route-2    ad1a004  lsf_part  ECO, extracted  +0.508    0    +0.097     none      0     681,073     signoff_2.rst
-route-2    ad1a004  lsf_top   global route    +0.495    0    +0.100     85 *      none  424,054     signoff_2.rst
-route-2    ad1a004  lsf_top   ECO, extracted  +0.529    0    +0.101     none      0     432,615     signoff_2.rst
-signoff-3  9115ba3  lsf_part  sign-off        +0.192    0    +0.108     none      0     681,073     signoff_2.rst
-signoff-3  9115ba3  lsf_top   sign-off        +0.500    0    +0.089     none      0     432,615     signoff_2.rst
-signoff-4  dc75961  lsf_part  sign-off        +0.192    0    +0.108     none      0     681,073     signoff_2.rst
-signoff-4  dc75961  lsf_top   sign-off        +0.500    0    +0.089     none      0     432,615     signoff_2.rst
-corr-2     e92ac05  lsf_part  ECO, extracted  +0.061    0    +0.107     none      0     675,038     correlation.rst
-corr-2     e92ac05  lsf_part  sign-off slack  +0.106    0    +0.107     none      none  675,038     correlation.rst
-corr-2     e92ac05  lsf_top   ECO, extracted  +0.244    0    +0.101     none      0     423,514     correlation.rst
-corr-2     e92ac05  lsf_top   sign-off slack  +0.336    0    +0.099     none      none  423,514     correlation.rst
-grid-1     0103061  lsf_top   global route    +0.433    0    none       232 *     none  none        grid.rst
-grid-1     0103061  lsf_top   ECO, extracted  +0.507    0    +0.100     none      10    none        grid.rst
-clock-3    0aaa481  lsf_part  sign-off slack  +0.174    0    +0.110     none      none  none        clock_3.rst
-clock-3    0aaa481  lsf_top   sign-off slack  +0.478    0    +0.064     none      none  none        clock_3.rst
-corr-4     7e1f52e  lsf_part  ECO, extracted  +0.058    0    +0.107     none      0     676,020     correlation.rst
-corr-4     7e1f52e  lsf_part  sign-off slack  +0.059    0    +0.107     none      none  676,020     correlation.rst
-corr-4     7e1f52e  lsf_top   ECO, extracted  +0.556    0    +0.090     none      0     423,323     correlation.rst
-corr-4     7e1f52e  lsf_top   sign-off slack  +0.557    0    +0.091     none      none  423,323     correlation.rst
-release-1  10e56cb  lsf_part  sign-off        +0.067    0    +0.103     none      0     676,070     release_1.rst
-release-1  10e56cb  lsf_top   sign-off        +0.484    0    +0.095     none      0     425,422     release_1.rst
-=========  =======  ========  ==============  ========  ===  =========  ========  ====  ==========  ====================
+=============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
+Run            Commit   Level     Stage            WNS (ns)  TNS     Hold (ns)  Overflow  DRC   Area (um2)  Record
+=============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
+sizing         6a6abe6  lsf_part  synthesis        +0.17     0       none       none      none  955,309     sizing.rst
+place-1        e3e5a11  lsf_part  placement        +0.559    0       +0.196     none      none  627,675     placement.rst
+place-1        e3e5a11  lsf_part  clock tree       +0.234    0       +0.100     none      none  673,090     placement.rst
+place-1        e3e5a11  lsf_top   placement        +0.473    0       -0.398     none      none  390,640     placement.rst
+place-1        e3e5a11  lsf_top   clock tree       +0.104    0       +0.100     none      none  418,063     placement.rst
+route-1        b60f153  lsf_part  global route     +0.559    0       +0.089     1,334 *   none  677,691     route_1.rst
+route-1        b60f153  lsf_part  ECO, extracted   +0.508    0       +0.097     none      0     677,691     route_1.rst
+signoff-1      b60f153  lsf_part  sign-off         +0.192    0       +0.108     none      0     677,691     signoff_lsf_part.txt
+route-1        b60f153  lsf_top   global route     +0.480    0       +0.100     85 *      none  427,239     route_1.rst
+route-1        b60f153  lsf_top   ECO, extracted   +0.502    0       +0.100     none      0     427,239     route_1.rst
+signoff-2      497a10d  lsf_top   sign-off         +0.556    0       +0.094     none      8 **  427,239     signoff_2.rst
+route-2        ad1a004  lsf_part  global route     +0.559    0       +0.089     1,334 *   none  680,115     signoff_2.rst
+route-2        ad1a004  lsf_part  ECO, extracted   +0.508    0       +0.097     none      0     681,073     signoff_2.rst
+route-2        ad1a004  lsf_top   global route     +0.495    0       +0.100     85 *      none  424,054     signoff_2.rst
+route-2        ad1a004  lsf_top   ECO, extracted   +0.529    0       +0.101     none      0     432,615     signoff_2.rst
+signoff-3      9115ba3  lsf_part  sign-off         +0.192    0       +0.108     none      0     681,073     signoff_2.rst
+signoff-3      9115ba3  lsf_top   sign-off         +0.500    0       +0.089     none      0     432,615     signoff_2.rst
+signoff-4      dc75961  lsf_part  sign-off         +0.192    0       +0.108     none      0     681,073     signoff_2.rst
+signoff-4      dc75961  lsf_top   sign-off         +0.500    0       +0.089     none      0     432,615     signoff_2.rst
+corr-2         e92ac05  lsf_part  ECO, extracted   +0.061    0       +0.107     none      0     675,038     correlation.rst
+corr-2         e92ac05  lsf_part  sign-off slack   +0.106    0       +0.107     none      none  675,038     correlation.rst
+corr-2         e92ac05  lsf_top   ECO, extracted   +0.244    0       +0.101     none      0     423,514     correlation.rst
+corr-2         e92ac05  lsf_top   sign-off slack   +0.336    0       +0.099     none      none  423,514     correlation.rst
+grid-1         0103061  lsf_top   global route     +0.433    0       none       232 *     none  none        grid.rst
+grid-1         0103061  lsf_top   ECO, extracted   +0.507    0       +0.100     none      10    none        grid.rst
+clock-3        0aaa481  lsf_part  sign-off slack   +0.174    0       +0.110     none      none  none        clock_3.rst
+clock-3        0aaa481  lsf_top   sign-off slack   +0.478    0       +0.064     none      none  none        clock_3.rst
+corr-4         7e1f52e  lsf_part  ECO, extracted   +0.058    0       +0.107     none      0     676,020     correlation.rst
+corr-4         7e1f52e  lsf_part  sign-off slack   +0.059    0       +0.107     none      none  676,020     correlation.rst
+corr-4         7e1f52e  lsf_top   ECO, extracted   +0.556    0       +0.090     none      0     423,323     correlation.rst
+corr-4         7e1f52e  lsf_top   sign-off slack   +0.557    0       +0.091     none      none  423,323     correlation.rst
+release-1      10e56cb  lsf_part  sign-off         +0.067    0       +0.103     none      0     676,070     release_1.rst
+release-1      10e56cb  lsf_top   sign-off         +0.484    0       +0.095     none      0     425,422     release_1.rst
+fill-timing-1  fdcef91  lsf_part  fill, extracted  -0.260    -1.888  +0.100     none      none  none        fill_timing.rst
+fill-timing-1  fdcef91  lsf_top   fill, extracted  +0.141    0       +0.090     none      none  none        fill_timing.rst
+=============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
 tracks reserved per layer; no edge is over its full capacity. Routed
@@ -64,7 +66,9 @@ grid-1 was a trial with Metal5 straps in the spine, not kept, whose DRC
 column counts router markers. Runs clock-1 and clock-2 were judged on the
 clock-tree check alone (``clock_1.rst``, ``clock_2.rst``), and runs
 antenna-1, density-1 and handoff-1 changed no timing (``antenna.rst``,
-``density.rst``, ``handoff.rst``).
+``density.rst``, ``handoff.rst``). Rows of run fill-timing-1 time the
+release-1 layout with its metal fill extracted as a grounded net, and give
+the commit of the check.
 
 The project's own checks and the sign-off reports of run release-1 are
 excerpted in ``own_checks.txt``, ``power_figures.txt``,

@@ -1,0 +1,209 @@
+============================================
+Run fill-timing-1: slack with the metal fill
+============================================
+
+Sign-off extracts each level from its DEF, which holds no fill, so the
+capacitance that the metal fill adds to signal wires is in no sign-off
+slack. Run fill-timing-1 times both levels of the release-1 build with
+their fill. It ran ``make fill-timing`` at commit fdcef91 with 3 jobs of
+one thread each, on a copy of the release-1 build whose layout files were
+marked old (``make -o``), so that nothing upstream of the check was made
+again. The partition misses setup with fill at the slow corner and the
+top passes.
+
+1 Method
+========
+
+The fill shapes are read from the level's own top cell in ``6_final.gds``
+(filler datatype, Metal1 to TopMetal2). Each one becomes a rectangle of a
+special net ``FILL_GROUND`` of type ground, added in the extraction
+session to the database read from ``6_final.def``. That database is then
+extracted exactly as the flow extracts a routed stage, with the kit's rules
+and the capacitance scaled by 1.12 at slow and 0.88 at fast. A second
+session extracts the same DEF without the fill, so the fill is the only
+difference between the two sets of parasitics. The unfilled parasitics
+equal the flow's ``6_final.slow.spef`` and ``6_final.fast.spef`` line for
+line at both levels.
+
+Each mode (func, shift, mbist) is timed at each corner on each set of
+parasitics, one session a corner, with the libraries that sign-off reads,
+the mode's constraints, propagated clocks, on-chip variation and the
+recovery, removal and gating checks. At the top the partitions are their
+Liberty views, so the partitions' own fill counts only in the partition's
+run. The unfilled sessions reproduce sign-off's release-1 slack to the
+third decimal in every mode and corner (for example +0.067 ns setup at the
+partition and +0.484 ns at the top, slow corner, functional mode).
+
+The target fails when any slack with fill is negative, when a record is
+missing or cannot be read, when the extracted database holds no fill
+shape or fewer than the GDS, and when the ground capacitance does not
+rise with the fill.
+
+2 Fill in the extraction
+========================
+
+The table below shows that the fill reached the extractor. Capacitance is
+the nominal total over the signal nets in pF.
+
+===========================  ===========  ===========
+Figure                       lsf_part     lsf_top
+===========================  ===========  ===========
+Fill shapes, GDS and layout  550,289      1,052,540
+Wires extracted, unfilled    354,019      201,957
+Wires extracted, filled      904,308      1,254,497
+Ground, unfilled             257.7        225.0
+Ground, filled               298.5        272.4
+Coupling, unfilled           150.7        110.4
+Coupling, filled             149.4        108.6
+===========================  ===========  ===========
+
+The extractor reads exactly one wire more for each fill shape. Ground
+capacitance rises by 15.8% at the partition and 21.1% at the top,
+while coupling between signal nets falls a little, because fill between
+two wires takes part of their coupling to ground. The nets on the
+partition's worst path gain as follows (nominal ground capacitance in fF).
+
+===========  ==========  ========  ========================================
+Net          Unfilled    Filled    Driver
+===========  ==========  ========  ========================================
+``net3806``  85.16       91.94     ``load_slew3806`` (sg13g2_buf_1)
+``net5364``  35.32       44.70     ``rebuffer5364`` (sg13g2_inv_1)
+``net5405``  82.63       105.52    ``remap6115`` (sg13g2_and4_2)
+===========  ==========  ========  ========================================
+
+The largest single gain is on ``net8694`` at the partition (240.5 to
+342.2 fF) and on ``u_tap.instruction[3]`` at the top (98.5 to 199.4 fF).
+
+3 Results
+=========
+
+The tables below give the worst slack in ns without fill, with fill and
+the change, as the target reports them
+(``build/fill_timing/LEVEL.txt``).
+
+Partition (``lsf_part``):
+
+======  ======  ========  ========  ========  ========  ========  ========
+Mode    Corner  Setup     Filled    Change    Hold      Filled    Change
+======  ======  ========  ========  ========  ========  ========  ========
+func    slow    +0.067    -0.260    -0.327    +0.305    +0.282    -0.023
+func    fast    +2.019    +1.958    -0.061    +0.103    +0.100    -0.003
+shift   slow    +23.012   +22.835   -0.177    +0.305    +0.282    -0.023
+shift   fast    +24.038   +23.980   -0.058    +0.103    +0.100    -0.003
+mbist   slow    +0.067    -0.260    -0.327    +0.305    +0.282    -0.023
+mbist   fast    +2.019    +1.958    -0.061    +0.103    +0.100    -0.003
+======  ======  ========  ========  ========  ========  ========  ========
+
+Top (``lsf_top``):
+
+======  ======  ========  ========  ========  ========  ========  ========
+Mode    Corner  Setup     Filled    Change    Hold      Filled    Change
+======  ======  ========  ========  ========  ========  ========  ========
+func    slow    +0.484    +0.141    -0.343    +0.283    +0.259    -0.024
+func    fast    +1.935    +1.917    -0.018    +0.095    +0.090    -0.005
+shift   slow    +1.546    +1.517    -0.029    +0.283    +0.259    -0.024
+shift   fast    +1.935    +1.917    -0.018    +0.095    +0.090    -0.005
+mbist   slow    +0.484    +0.141    -0.343    +0.283    +0.259    -0.024
+mbist   fast    +1.935    +1.917    -0.018    +0.095    +0.090    -0.005
+======  ======  ========  ========  ========  ========  ========  ========
+
+.. code-block:: text
+
+   FAIL: func slow: setup slack with fill -0.260 ns
+   FAIL: mbist slow: setup slack with fill -0.260 ns
+   fill timing lsf_part: FAIL
+   fill timing lsf_top: PASS
+
+Hold moves by at most 24 ps and is at least +0.090 ns at both levels.
+
+4 Worst paths with fill
+=======================
+
+At the partition's slow corner 19 endpoints fail in the functional and
+BIST modes, with a total negative slack of -1.888 ns. The ten worst are
+write data of banks 0 and 1 (``A_DIN``) and the window's ``gather_keys``
+registers:
+
+.. code-block:: text
+
+   u_view_buffer.g_bank[0].u_sram.u_macro/A_DIN[49]    9.081    9.341   -0.260 (VIOLATED)
+   u_view_buffer.g_bank[0].u_sram.u_macro/A_DIN[45]    9.043    9.288   -0.245 (VIOLATED)
+   u_window.gather_keys[22]$_DFF_P_/D                  9.329    9.555   -0.226 (VIOLATED)
+   u_window.gather_keys[161]$_DFF_P_/D                 9.425    9.605   -0.180 (VIOLATED)
+   u_view_buffer.g_bank[1].u_sram.u_macro/A_DIN[50]    9.050    9.214   -0.165 (VIOLATED)
+
+The worst path runs from ``u_view_buffer.access_addr[2]`` to ``A_DIN[49]``
+of bank 0. Its last stages are single-drive cells on long wires, and they
+carry most of the delay:
+
+.. code-block:: text
+
+   0.196    1.239    0.952    7.771 ^ load_slew3806/X (sg13g2_buf_1)
+   0.117    0.833    1.309    9.080 v rebuffer5364/Y (sg13g2_inv_1)
+   0.073    0.198    0.248    9.329 ^ rebuffer5365/Y (sg13g2_inv_8)
+
+Fill costs the partition 0.327 ns of setup slack, against a sign-off slack
+of +0.067 ns and the flow's repair margin of 0.05 ns on extracted wires.
+Two fixes are open and are not part of this run: a larger space between
+fill and signal wires on the layers that these nets use, or repair to a
+margin that covers the fill.
+
+At the top the worst path with fill is the output ``out_data[36]`` at
++0.141 ns, which reads +0.542 ns without fill. It runs from
+``u_link_tx.out_data[36]`` through two ``sg13g2_buf_1`` on long wires
+(129, 117 and 198 fF at slow) to the east edge.
+
+5 Spoiled inputs
+================
+
+``make fill-timing-spoiled`` (commit baf410e, same run) runs the
+comparison on three spoiled copies of
+the top's inputs, none of which is ever used as the real input. Every
+fill shape is grown by 0.2 um on each side in the first copy, so that it
+comes within 0.23 um of the signal wires, and by 0.5 um in the second, so
+that it overlaps them. Both are timed again in the functional mode at the
+slow corner beside the real records. The third reads the fill from the
+stream before fill (``6_stream.gds``). Each must fail for its own reason.
+The table below gives what the target reported.
+
+==========  ==============  =================  ============================
+Copy        Ground (pF)     Setup, func slow   Verdict
+==========  ==============  =================  ============================
+real        272.4           +0.141             pass
+close       297.6           -0.102             failed as it must
+overlap     262.6           +0.185             passed, which it must not
+empty       none            none               failed as it must
+==========  ==============  =================  ============================
+
+.. code-block:: text
+
+   spoiled close: failed as it must
+   FAIL: func slow: setup slack with fill -0.102 ns
+   spoiled overlap: PASSED, which it must not
+   spoiled empty: failed as it must
+   FAIL: no fill shape was read
+   fill-timing-spoiled: FAIL, a spoiled input was not caught as it must be
+
+The overlap copy is a listed miss and stays in the target, so the target
+fails. Where a fill shape overlaps a wire, the extractor finds no space
+between them and counts less capacitance than for fill beside the wire
+(262.6 pF against 272.4 pF, and 158,706 coupling capacitors against
+187,556), so the slack rises. This check therefore cannot tell fill that
+overlaps a signal wire from fill that keeps its space, and it gives no
+evidence on that fault.
+
+6 Not modeled and not checked
+=============================
+
+Fill is floating in silicon. Grounding it bounds its capacitance from
+above, so the filled figures are pessimistic, and the slack with floating
+fill lies between the two columns. No floating-fill extraction was run.
+Active and GatPoly fill carry no wires and are not extracted. The SRAMs
+are read by their LEF views with and without fill alike. At the top the
+partitions' fill is not seen, since the partitions are timed by their
+views, and the top's own fill over them (TopMetal2) is. The typical
+corner, crosstalk and the hand-off views with fill were not run. Sign-off
+itself was not run on the filled parasitics, because it extracts afresh
+from the DEF. Fill that overlaps a signal wire is not caught (section 5).
+The partition's failing paths were not timed with floating fill, so
+whether they fail in silicon is open.

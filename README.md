@@ -94,16 +94,20 @@ Closed:
   reset check, memory BIST on the assembled final netlists, flat timing,
   clock insertion and spread, utilization and channels, density, and current
   density, tap currents and drop over both levels. Each was seen to fail on
-  a spoiled input.
+  a spoiled input. Timing with the metal fill (`make fill-timing`) failed on
+  fill moved closer to the wires and on the stream before fill, but not on
+  fill that overlaps the wires (`runs/fill_timing.rst`).
 
 Open:
 
 * The spread of clock arrivals within a level is 0.236 ns (partition) and 0.219 ns (top) against the
   plan's 150 ps after three attempts (`signoff/pending`, runs clock-1 to
   clock-3). Sign-off's clock and slack checks pass.
-* Sign-off extracts the DEF, which holds no fill, so the coupling of the
-  metal fill to signal wires (0.43 um away at the closest) is in no slack
-  figure. The partition's setup slack is +0.067 ns.
+* Sign-off extracts the DEF, which holds no fill. With the metal fill
+  extracted as a grounded net (`make fill-timing`, `runs/fill_timing.rst`),
+  the partition's setup slack at the slow corner falls from +0.067 ns to
+  -0.260 ns and the top's from +0.484 ns to +0.141 ns. Grounded fill bounds
+  floating fill from above, and the fix is still open (`signoff/pending`).
 * The kit's stricter antenna deck, run once on the top's GDS, also missed a
   violation planted in a test layout, so it is no evidence either way
   (`runs/antenna.rst`).
