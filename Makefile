@@ -104,7 +104,7 @@ $(BUILD)/%/6_1_global.odb: $(BUILD)/%/5_cts.odb flow/%/global.tcl $(ROUTE_COMMON
 $(BUILD)/%/6_2_route.odb: $(BUILD)/%/6_1_global.odb flow/%/route.tcl $(ROUTE_COMMON)
 	CORNERS="slow fast" $(call layout,$*,flow/$*/route.tcl,6_2_route)
 
-$(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_2_route.odb $(BUILD)/%/6_2_route.slow.spef flow/%/eco.tcl $(ROUTE_COMMON)
+$(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_2_route.odb $(BUILD)/%/6_2_route.filled.slow.spef flow/%/eco.tcl $(ROUTE_COMMON)
 	CORNERS="slow fast" $(call layout,$*,flow/$*/eco.tcl,6_3_eco)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_3_eco.odb flow/%/finish.tcl $(ROUTE_COMMON)
@@ -180,6 +180,36 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_stream.gds flow/common/fill.py
 	    -rd "FILL_LAYERS=$($*_FILL_LAYERS)" -rd "MACROS=$($*_FILL_MACROS)" -rd "BLOCKS=$($*_FILL_BLOCKS)" \
 	    > $(BUILD)/$*/6_fill.log 2>&1 || (tail -n 20 $(BUILD)/$*/6_fill.log; exit 1)
 	@cat $(BUILD)/$*/6_fill.log
+
+# ---------------------------------------------------------------- repair with fill
+# The repair on extracted wires reads the routed stage extracted with its
+# metal fill, drawn as a grounded net, because fill took 0.33 ns of setup
+# slack from the partition's bank write paths (runs/fill_timing.rst). The
+# routed stage is streamed and filled as the final one is.
+FILL_SHAPES_RUN := klayout -zz -r scripts/fill_shapes.py
+
+$(BUILD)/%/6_2_route_stream.gds: $(BUILD)/%/6_2_route.def flow/common/stream.py
+	$(STREAM_RUN) -rd DEF_FILE=$< -rd GDS_FILE=$@ \
+	    -rd "LEF_FILES=$($*_STREAM_LEFS)" -rd "GDS_FILES=$($*_STREAM_GDS)" > $(BUILD)/$*/6_2_route_stream.log 2>&1 \
+	    || (grep -v 'No mapping for purpose' $(BUILD)/$*/6_2_route_stream.log | tail -n 20; exit 1)
+
+$(BUILD)/lsf_top/6_2_route_stream.gds: $(BUILD)/lsf_part/6_final.gds
+
+$(BUILD)/%/6_2_route_fill.gds: $(BUILD)/%/6_2_route_stream.gds flow/common/fill.py
+	$(FILL_RUN) -rd IN_GDS=$< -rd OUT_GDS=$@ \
+	    -rd "FILL_LAYERS=$($*_FILL_LAYERS)" -rd "MACROS=$($*_FILL_MACROS)" -rd "BLOCKS=$($*_FILL_BLOCKS)" \
+	    > $(BUILD)/$*/6_2_route_fill.log 2>&1 || (tail -n 20 $(BUILD)/$*/6_2_route_fill.log; exit 1)
+
+$(BUILD)/%/6_2_route.fill.txt: $(BUILD)/%/6_2_route_fill.gds scripts/fill_shapes.py
+	$(FILL_SHAPES_RUN) -rd IN_GDS=$< -rd OUT_FILE=$@ > $(BUILD)/$*/6_2_route_shapes.log 2>&1 \
+	    || (tail -n 5 $(BUILD)/$*/6_2_route_shapes.log; rm -f $@; exit 1)
+
+$(BUILD)/%/6_2_route.filled.slow.spef $(BUILD)/%/6_2_route.filled.fast.spef: $(BUILD)/%/6_2_route.odb $(BUILD)/%/6_2_route.fill.txt scripts/fill_extract.tcl
+	LEF_FILES="$(STD_LEFS) $($*_MACRO_LEFS)" DEF_FILE=$(BUILD)/$*/6_2_route.def \
+	FILL_SHAPES=$(BUILD)/$*/6_2_route.fill.txt OUT_PREFIX=$(BUILD)/$*/6_2_route.filled \
+	$(call timed,$(BUILD)/$*/6_2_route_filled) $(OPENROAD_RUN) scripts/fill_extract.tcl > $(BUILD)/$*/6_2_route_filled.log 2>&1 \
+	    || (tail -n 20 $(BUILD)/$*/6_2_route_filled.log; exit 1)
+	@grep -h '^nominal\|^fill shapes' $(BUILD)/$*/6_2_route_filled.log
 
 # ---------------------------------------------------------------- partition views
 # One corner a session: with several loaded, every view would get the slow

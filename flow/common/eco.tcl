@@ -7,7 +7,10 @@ source $env(FLOW_DIR)/common/route.tcl
 load_stage 6_2_route
 use_kit_vias
 set_routing_layers -signal $min_layer-$max_layer
-read_corner_spefs 6_2_route
+
+# The extracted wires include the metal fill as a grounded net, which bounds
+# its coupling from above. Sign-off extracts the layout without fill.
+read_corner_spefs 6_2_route.filled
 
 # ---------------------------------------------------------------- repair
 # Nets are sized on the extracted wires of both corners with the level's
