@@ -26,7 +26,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance
+    -distance_between_buffers $clock_buffer_distance -max_slew $clock_max_slew
 
 # Each bank gets one buffer of its own at its clock pins, fed from the port.
 set block [ord::get_db_block]

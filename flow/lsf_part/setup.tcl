@@ -45,10 +45,16 @@ set place_density   0.66
 set bank_clock_advance 1.3
 
 # ---------------------------------------------------------------- clock tree
-set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Leaves are sized for a slew of 150 ps at the slow corner and may span
+# 120 um, so that a leaf buffer reaches the fanout limit of 8. At the
+# default aim of 84 ps and 60 um the leaves drove three flops on average.
+# Only the root takes a sg13g2_buf_16, because each one costs as much clock
+# power as four sg13g2_buf_4.
+set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer      sg13g2_buf_16
 set clock_cluster_size     8
-set clock_cluster_diameter 60
+set clock_cluster_diameter 120
+set clock_max_slew         0.15
 # Tree wires stop at 500 um, so that a detour of the router moves a branch
 # by little. A delay buffer adds about 0.15 ns late at the slow corner, which
 # the balance measures again after its first round.
