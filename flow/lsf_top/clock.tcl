@@ -13,7 +13,7 @@ set_routing_layers -signal $min_layer-$max_layer
 # kit's fanout limit of 8.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter
+    -sink_clustering_max_diameter $clock_cluster_diameter -max_slew $clock_max_slew
 
 # ---------------------------------------------------------------- propagated timing
 # Port budgets follow the tree, so the constraints are read again.

@@ -52,8 +52,13 @@ set max_layer       TopMetal1
 set place_density   0.55
 
 # ---------------------------------------------------------------- clock tree
-set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer      sg13g2_buf_16
+# Leaves are sized for a slew of 150 ps at the slow corner and may span
+# 120 um, so that a leaf buffer reaches the fanout limit of 8. No tree cell
+# is larger than a sg13g2_buf_8, the root behind each clock gate included,
+# because the tree's delay to the top's flops runs at the full clock rate.
+set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer      sg13g2_buf_8
 set clock_cluster_size     8
-set clock_cluster_diameter 60
+set clock_cluster_diameter 120
+set clock_max_slew         0.15
 set hold_margin            0.1
