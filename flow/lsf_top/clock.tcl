@@ -29,9 +29,17 @@ estimate_parasitics -placement
 # flops (pin arrival plus the mean insertion written beside the model) lies
 # within the tolerance of the top's own mean. No buffer is added once any
 # corner is late by the tolerance, because each buffer moves the slow corner
-# about twice as far as the fast one.
+# about twice as far as the fast one. The buffer at the pin drives the
+# partition's clock input, and any further stage is a smaller delay buffer
+# ahead of it, since it drives that one input alone.
 set partition_tolerance 0.05
-set partition_stages    3
+set partition_stages    5
+
+# Routed wires put the top's flops 0.23 ns later than the placement estimate
+# at the slow corner, against the partition flops, and left the fast corner
+# where it was (run clock-4, the offset went from -0.01 to -0.25 ns). The aim
+# allows for that shift, so the offsets count from the routed arrival.
+set partition_route_shift {slow 0.23 fast 0.0}
 set views_dir [file dirname [lindex $block_views 0 1]]
 
 set partition_insertion [dict create]
@@ -45,7 +53,7 @@ foreach name $corners {
 
 # Offset of a partition's mean flop from the top's mean flop, by corner
 proc partition_offsets {pin} {
-    global corners partition_insertion top_arrival
+    global corners partition_insertion top_arrival partition_route_shift
     set offsets {}
     foreach name $corners {
         with_output_to_variable text { report_arrival -scene $name -digits 4 $pin }
@@ -53,7 +61,8 @@ proc partition_offsets {pin} {
             error "no clk arrival at [get_full_name $pin] in corner $name"
         }
         set mean [expr {($early + $late) / 2.0 + [dict get $partition_insertion $name]}]
-        lappend offsets [expr {$mean - [dict get $top_arrival $name]}]
+        set shift [expr {[dict exists $partition_route_shift $name] ? [dict get $partition_route_shift $name] : 0.0}]
+        lappend offsets [expr {$mean - [dict get $top_arrival $name] - $shift}]
     }
     return $offsets
 }
@@ -70,16 +79,22 @@ foreach inst [$block getInsts] {
                        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     set offsets [partition_offsets $pin]
     puts $stream [format "%-8s %6d  %s" $name 0 [lmap offset $offsets { format %+.3f $offset }]]
+    set load $pin
+    set cell $clock_root_buffer
+    set stages {}
     for {set stage 1} {$stage <= $partition_stages} {incr stage} {
         if {[tcl::mathfunc::min {*}$offsets] >= -$partition_tolerance} break
         if {[tcl::mathfunc::max {*}$offsets] >= $partition_tolerance} break
-        set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $pin -location $location \
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $load -location $location \
             -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
-        set_dont_touch $buffer
+        lappend stages $buffer
+        set load [get_pins [get_full_name $buffer]/A]
+        set cell $clock_delay_buffer
         estimate_parasitics -placement
         set offsets [partition_offsets $pin]
         puts $stream [format "%-8s %6d  %s" $name $stage [lmap offset $offsets { format %+.3f $offset }]]
     }
+    foreach buffer $stages { set_dont_touch $buffer }
 }
 close $stream
 detailed_placement

@@ -61,4 +61,5 @@ set clock_root_buffer      sg13g2_buf_8
 set clock_cluster_size     8
 set clock_cluster_diameter 120
 set clock_max_slew         0.15
+set clock_delay_buffer     sg13g2_buf_4
 set hold_margin            0.1
