@@ -147,6 +147,17 @@ limits every driver to a fanout of 8, and with no tree wire longer than
 (a 1,406 um net in the partition was routed over 1,619 um and put 0.068 ns
 on every path behind it).
 
+The trees are built from their sinks for clock power. Leaves aim at a slew
+of 150 ps at the slow corner (about 100 ps at the typical corner, where
+sign-off's limit is 150 ps) and may span 120 um, so that a leaf buffer
+drives close to 8 flops even where a gate's group is spread. The tree cells
+are ``sg13g2_buf_2``, ``_4`` and ``_8``. The partition's root is a
+``sg13g2_buf_16``, and the top's root, the root behind each of its gates
+and its partition pin buffers are ``sg13g2_buf_8``. In run release-1 the
+builder's default slew aim of 84 ps and clusters of 60 um gave leaves of
+three flops on average and a clock power of 8.46 mW in a partition and
+6.29 mW at the top. Run clock-6 has 6.11 and 4.47 mW.
+
 The tree builder balances on wires estimated from the placement, and these
 follow the routed arrivals poorly, because routed clock wires in crowded
 regions carry more capacitance (0.162 fF/um in the band between the third
@@ -163,6 +174,8 @@ about 0.15 ns at the slow corner. The table below gives the settings of the
 Setting                    Value         Use
 =========================  ============  ====================================
 ``clock_cluster_size``     8             sinks a leaf buffer drives
+``clock_cluster_diameter`` 120 um        largest span of a leaf cluster
+``clock_max_slew``         0.15 ns       slew aim at the flops, slow corner
 ``clock_buffer_distance``  500 um        longest tree wire
 ``clock_balance_spread``   0.08 ns       aim of the balance on the trial route
 ``clock_balance_step``     0.15 ns       first guess of one buffer's delay
@@ -178,7 +191,11 @@ from the routed partition with the parasitics of their own corner. The tree
 builder balances a partition's pin against the latest flop of that model,
 not the mean. After the tree, each partition pin therefore gets delay
 buffers until the mean arrival of its flops lies within 0.05 ns of the mean
-of the top's flops at both corners. One buffer a pin was needed
+of the top's flops at both corners. Routed wires put the top's flops about
+0.23 ns later at the slow corner than the placement estimate does, against
+the partition pins, so the aim subtracts that shift at the slow corner. The
+buffer at the pin is a ``sg13g2_buf_8`` and further stages are
+``sg13g2_buf_4`` ahead of it. Two to four stages a pin were needed
 (``reports/5_cts.partitions``).
 
 The plan holds skew within a level under 150 ps. The table below gives the
@@ -462,7 +479,11 @@ Global route         0             0.1 ns       estimates read the slow corner's
                                                 long nets up to 0.9 ns fast,
                                                 more than a margin covers
 Repair on extracted  0.05 ns       0.05 ns      repaired nets timed on
-wires, both levels                              estimates until routed again
+wires, top                                      estimates until routed again
+Repair on extracted  0.1 ns        0.05 ns      the partition view's minimum
+wires, partition                                period is taken at a 1.9 ns
+                                                clock edge, where the bank
+                                                write paths lose 0.056 ns
 ===================  ============  ===========  ================================
 
 Loads and slews are repaired 15% inside their limits on the extracted

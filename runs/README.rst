@@ -45,6 +45,14 @@ corr-4     7e1f52e  lsf_top   ECO, extracted  +0.556    0    +0.090     none    
 corr-4     7e1f52e  lsf_top   sign-off slack  +0.557    0    +0.091     none      none  423,323     correlation.rst
 release-1  10e56cb  lsf_part  sign-off        +0.067    0    +0.103     none      0     676,070     release_1.rst
 release-1  10e56cb  lsf_top   sign-off        +0.484    0    +0.095     none      0     425,422     release_1.rst
+clock-4    a2120a1  lsf_part  ECO, extracted  +0.055    0    +0.102     none      0     661,587     clock_4.rst
+clock-4    a2120a1  lsf_part  sign-off slack  +0.056    0    +0.102     none      none  661,587     clock_4.rst
+clock-4    20632e3  lsf_top   ECO, extracted  +0.182    0    +0.091     none      0     413,413     clock_4.rst
+clock-4    20632e3  lsf_top   sign-off slack  -0.001 +  0    +0.091     none      none  413,413     clock_4.rst
+clock-5    6c9de5c  lsf_top   ECO, extracted  +0.318    0    +0.092     none      0     414,197     clock_5.rst
+clock-5    6c9de5c  lsf_top   sign-off slack  -0.001 +  0    +0.092     none      none  414,197     clock_5.rst
+clock-6    346f420  lsf_part  ECO, extracted  +0.088    0    +0.102     none      0     661,608     clock_6.rst
+clock-6    346f420  lsf_top   ECO, extracted  +0.110    0    +0.100     none      0     412,921     clock_6.rst
 =========  =======  ========  ==============  ========  ===  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
@@ -61,7 +69,8 @@ the commit of the bench and documents; their layout is that of the route
 run before them. Rows named corr-N are runs correlation-N. Sign-off slack
 rows come from sign-off's slack check alone on that run's layout. Run
 grid-1 was a trial with Metal5 straps in the spine, not kept, whose DRC
-column counts router markers. Runs clock-1 and clock-2 were judged on the
+column counts router markers. Sign-off slack marked + is the minimum period at the partition clock pins
+that the partition's timing view gave (``clock_6.rst``). Runs clock-1 and clock-2 were judged on the
 clock-tree check alone (``clock_1.rst``, ``clock_2.rst``), and runs
 antenna-1, density-1 and handoff-1 changed no timing (``antenna.rst``,
 ``density.rst``, ``handoff.rst``).
