@@ -200,26 +200,26 @@ buffer at the pin is a ``sg13g2_buf_8`` and further stages are
 
 The plan holds skew within a level under 150 ps. The table below gives the
 arrivals of the flops (midpoints of early and late, with the 5% derate)
-from the ``clock-tree`` check on the build of run release-1, in ns at the
+from the ``clock-tree`` check on the build of run clock-6, in ns at the
 slow corner with the slow corner's parasitics.
 
 ========================  ==========  ==========  ==========
 Sinks                     Earliest    Latest      Spread
 ========================  ==========  ==========  ==========
-Partition flops, alone    2.037       2.499       0.236
-Top flops                 2.607       3.111       0.219
-Partition flops, flat     2.529       3.059       0.252
-Top ``tck`` flops         0.978       1.132       0.048
+Partition flops, alone    2.170       2.644       0.234
+Top flops                 3.010       3.760       0.413
+Partition flops, flat     3.013       3.736       0.386
+Top ``tck`` flops         1.060       1.197       0.024
 ========================  ==========  ==========  ==========
 
-The mean of the partitions' flops lies 0.072 ns before that of the top's
-flops at the slow corner and 0.004 ns before it at the fast one. The spread
+The mean of the partitions' flops lies 0.030 ns before that of the top's
+flops at the slow corner and 0.056 ns after it at the fast one. The spread
 within each level is over the plan's 150 ps and is listed in
-``signoff/pending`` with its cause (runs clock-1 to clock-3). The balance
+``signoff/pending`` with its cause (runs clock-1 to clock-6). The balance
 moves a branch only in whole buffers, and the routed wires still differ
 from the trial route by a regional pattern of about 0.07 ns in the
-partition. Along the top's spine the trial route does not follow the routed
-wires. Sign-off's own clock check, which judges the registers at the ports
+partition. The top's flops are balanced by the tree builder alone.
+Sign-off's own clock check, which judges the registers at the ports
 against their mean arrival, passes, and the slack of every mode is
 positive.
 

@@ -53,6 +53,8 @@ clock-5    6c9de5c  lsf_top   ECO, extracted  +0.318    0    +0.092     none    
 clock-5    6c9de5c  lsf_top   sign-off slack  -0.001 +  0    +0.092     none      none  414,197     clock_5.rst
 clock-6    346f420  lsf_part  ECO, extracted  +0.088    0    +0.102     none      0     661,608     clock_6.rst
 clock-6    346f420  lsf_top   ECO, extracted  +0.110    0    +0.100     none      0     412,921     clock_6.rst
+clock-6    346f420  lsf_part  sign-off slack  +0.088    0    +0.102     none      none  661,608     clock_6.rst
+clock-6    346f420  lsf_top   sign-off slack  +0.110    0    +0.100     none      none  412,921     clock_6.rst
 =========  =======  ========  ==============  ========  ===  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the

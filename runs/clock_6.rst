@@ -69,10 +69,10 @@ Flop arrivals, slow (ns)          2.04 to 2.50   2.17 to 2.64   2.61 to 3.11   3
 Spread of flops, slow (ns)        0.236          0.234          0.219          0.413
 Offset of partition flops (ns)    within 0.150   none           within 0.150   -0.030 /
                                                                                +0.056
-Clock slew, typical (ps)          50.6           100.5          54.5           TOPSLEW
+Clock slew, typical (ps)          50.6           100.5          54.5           94.3
 Clock power (mW)                  8.46           6.11           6.29           4.47
-Setup / hold, sign-off (ns)       +0.067 /       +0.088 /       +0.484 /       TOPSLACK
-                                  +0.103         +0.102         +0.095
+Setup / hold, sign-off (ns)       +0.067 /       +0.088 /       +0.484 /       +0.110 /
+                                  +0.103         +0.102         +0.095         +0.100
 ================================  =============  =============  =============  =============
 
 .. code-block:: text
@@ -80,9 +80,12 @@ Setup / hold, sign-off (ns)       +0.067 /       +0.088 /       +0.484 /       T
    PASS  slack        60 of 60 items passed, 312 s
    PASS  clocks       15 of 15 items passed, 593 s
    PASS  slack        69 of 69 items passed, 216 s
-   figures: power_mw=25.509
+   PASS  clocks       24 of 24 items passed, 363 s
+   min_period/func/slow_1p08V_125C pass 0.0467 ns (at least 0), u_part0/clk
 
-The first two lines are the partition's, the third the top's. The
+The first two lines are the partition's, the rest the top's. The top's
+port registers lie within 0.203 ns of their mean at the slow corner
+(limit 0.5 ns), against 0.079 ns in release-1. The
 partition's total power at the workload is 25.51 mW (28.02 mW in
 release-1). The top's total of 28.98 mW leaves out the partitions, whose
 power was run into another folder, so it is not comparable with
