@@ -170,17 +170,17 @@ allows, and the round is repeated on the rerouted nets. One buffer adds
 about 0.15 ns at the slow corner. The table below gives the settings of the
 ``clock tree`` sections of the levels' ``setup.tcl``.
 
-=========================  ============  ====================================
-Setting                    Value         Use
-=========================  ============  ====================================
-``clock_cluster_size``     8             sinks a leaf buffer drives
-``clock_cluster_diameter`` 120 um        largest span of a leaf cluster
-``clock_max_slew``         0.15 ns       slew aim at the flops, slow corner
-``clock_buffer_distance``  500 um        longest tree wire
-``clock_balance_spread``   0.08 ns       aim of the balance on the trial route
-``clock_balance_step``     0.15 ns       first guess of one buffer's delay
-``clock_balance_rounds``   4             rounds of the balance
-=========================  ============  ====================================
+==========================  ============  ====================================
+Setting                     Value         Use
+==========================  ============  ====================================
+``clock_cluster_size``      8             sinks a leaf buffer drives
+``clock_cluster_diameter``  120 um        largest span of a leaf cluster
+``clock_max_slew``          0.15 ns       slew aim at the flops, slow corner
+``clock_buffer_distance``   500 um        longest tree wire
+``clock_balance_spread``    0.08 ns       aim of the balance on the trial route
+``clock_balance_step``      0.15 ns       first guess of one buffer's delay
+``clock_balance_rounds``    4             rounds of the balance
+==========================  ============  ====================================
 
 At the top the tree is built by the tree builder alone, without the trial
 route and its balance. A trial of that balance at the top (run clock-3)

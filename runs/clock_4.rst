@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run clock-4: both clock trees rebuilt from their sinks
-=====================================================
+======================================================
 
 The plan asks each level's clock power to fall by at least a quarter, to
 at most 6.3 mW in a partition and 4.7 mW at the top, with timing closed.

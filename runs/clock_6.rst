@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run clock-6: partition setup margin for its timing view
-=====================================================
+=======================================================
 
 In runs clock-4 and clock-5 sign-off's slack check of the top failed at
 the four partition clock pins, while the partition's own sign-off passed
