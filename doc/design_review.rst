@@ -162,9 +162,10 @@ Release 1.1 extends clock gating to the register groups that hold their value
 for most cycles. The change was reviewed against the requirements and the
 architecture plan, section 8, with mode changes worked through the RTL of
 release 1.0.
-The table below holds the findings on the function. Each failing case was
+The table below holds the findings. Each failing case of DR-11 to DR-14 was
 reproduced on a copy of the RTL with the faulty gate, and the unit test or
-testbench named last in its row failed on it.
+testbench named last in its row failed on it. DR-15 concerns the power
+budget and is covered by runs.
 
 =====  ========  ================================================  ==============================================  ================================
 Id     Severity  Failing case                                      Fix                                             Covered by
@@ -190,4 +191,9 @@ DR-14  serious   A gate that closes on the edge that sets a flag,  BIST data and
                  into the next bank, which spoils every good                                                       STATUS.tables_stale read as 0
                  partition's signature.                                                                            after BIST and a table reload in
                                                                                                                    the top smoke unit test
+DR-15  serious   Gating alone saves at most 4.65 of the 5.62 mW    Both trees are built again from their sinks,    Run breakdown-1 closes both
+                 that the partition's goal needs, and about 22 of  leaves filled towards the fanout limit at a     rows on paper before the RTL
+                 the 28.3 mW that the top's needs, before the      150 ps slew, so that each level's clock power   change, runs clock-4 to clock-6
+                 flops that stay clocked and the new gates. The    falls by at least a quarter (8.46 to 6.3 mW in  measure the trees, and the
+                 tree rebuild had no figure.                       a partition, 6.29 to 4.7 mW at the top).        power goals of sign-off
 =====  ========  ================================================  ==============================================  ================================
