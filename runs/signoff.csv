@@ -14,7 +14,7 @@ lsf_part,max_delays_ns,57.8125
 lsf_part,period_ns,7.8125
 lsf_part,power_mw,28.021
 lsf_part,setup_slack_ns,0.066733
-lsf_part,synth_cells,27478
+lsf_part,synth_cells,26020
 lsf_part,timed_endpoints,41303
 lsf_part,wire_length_um,2.46281e+06
 lsf_top,bench_cycles,20835
