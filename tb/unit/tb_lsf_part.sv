@@ -311,12 +311,9 @@ module tb_lsf_part;
     bist_start     <= 1'b0;
   endtask
 
-  task automatic config_write(int addr, int data);
-    @(negedge clk);
-    cfg_valid <= 1'b1;
-    cfg_write <= 1'b1;
-    cfg_addr  <= 16'(addr);
-    cfg_wdata <= 32'(data);
+  // Register model, written in the order in which the bus presents accesses.
+  // Weights take bits [8:0] and store a value above 256 as 256.
+  function automatic void model_write(int addr, int data);
     if (addr == ADDR_FORCE) begin
       force_code = data & 3;
     end
@@ -327,10 +324,10 @@ module tb_lsf_part;
       t_mid = data & 16'hFFFF;
     end
     if (addr == ADDR_W_WIDE) begin
-      w_wide = (data > 256) ? 256 : data;
+      w_wide = ((data & 9'h1FF) > 256) ? 256 : (data & 9'h1FF);
     end
     if (addr == ADDR_W_MID) begin
-      w_mid = (data > 256) ? 256 : data;
+      w_mid = ((data & 9'h1FF) > 256) ? 256 : (data & 9'h1FF);
     end
     if ((addr >= ADDR_GAIN_BASE) && (addr < ADDR_GAIN_BASE + 64)) begin
       gain[addr - ADDR_GAIN_BASE] = data & 12'hFFF;
@@ -338,6 +335,38 @@ module tb_lsf_part;
     if ((addr >= ADDR_NOISE_BASE) && (addr < ADDR_NOISE_BASE + 64)) begin
       noise[addr - ADDR_NOISE_BASE] = data & 20'hFFFFF;
     end
+  endfunction
+
+  // Rows answer in their own partition, and the common registers in
+  // partition 0 alone.
+  function automatic bit model_read(int addr, output int data);
+    data = 0;
+    if ((addr >= ADDR_GAIN_BASE) && (addr < ADDR_GAIN_BASE + 64)) begin
+      data = gain[addr - ADDR_GAIN_BASE];
+      return (addr - ADDR_GAIN_BASE) / 16 == part;
+    end
+    if ((addr >= ADDR_NOISE_BASE) && (addr < ADDR_NOISE_BASE + 64)) begin
+      data = noise[addr - ADDR_NOISE_BASE];
+      return (addr - ADDR_NOISE_BASE) / 16 == part;
+    end
+    case (addr)
+      ADDR_FORCE:  data = force_code;
+      ADDR_T_WIDE: data = t_wide;
+      ADDR_T_MID:  data = t_mid;
+      ADDR_W_WIDE: data = w_wide;
+      ADDR_W_MID:  data = w_mid;
+      default:     return 1'b0;
+    endcase
+    return part == 0;
+  endfunction
+
+  task automatic config_write(int addr, int data);
+    @(negedge clk);
+    cfg_valid <= 1'b1;
+    cfg_write <= 1'b1;
+    cfg_addr  <= 16'(addr);
+    cfg_wdata <= 32'(data);
+    model_write(addr, data);
     idle_cycle();
   endtask
 
@@ -540,6 +569,144 @@ module tb_lsf_part;
   endtask
 
   // ==========================================================================
+  // Read-back on the configuration bus
+  // ==========================================================================
+
+  // With bus_checking set, every cycle is checked: an answered read shows
+  // cfg_rvalid and its data exactly three cycles after it was presented,
+  // and every other cycle shows cfg_rvalid low and cfg_rdata zero.
+  typedef struct {
+    longint due;
+    int     data;
+    int     addr;
+  } answer_t;
+
+  answer_t answers [$];
+  bit      bus_checking = 1'b0;
+  int      bus_reads;
+  int      bus_answers;
+  int      bus_writes;
+
+  always @(negedge clk) begin
+    if (bus_checking && rst_n) begin
+      if ((answers.size() != 0) && (answers[0].due == cycle)) begin
+        if ((cfg_rvalid !== 1'b1) || (cfg_rdata !== 32'(answers[0].data))) begin
+          errors++;
+          $display("ERROR cycle %0d: read of 0x%04x answered %b 0x%08x, expected 0x%08x", cycle,
+                   answers[0].addr, cfg_rvalid, cfg_rdata, answers[0].data);
+        end
+        void'(answers.pop_front());
+      end else if ((cfg_rvalid !== 1'b0) || (cfg_rdata !== 32'd0)) begin
+        errors++;
+        $display("ERROR cycle %0d: cfg_rvalid %b cfg_rdata 0x%08x with no read due", cycle, cfg_rvalid, cfg_rdata);
+      end
+    end
+  end
+
+  // One access in the next cycle, leaving the bus driven
+  task automatic bus_access(bit write, int addr, int data);
+    int expected_data;
+
+    @(negedge clk);
+    cfg_valid <= 1'b1;
+    cfg_write <= write;
+    cfg_addr  <= 16'(addr);
+    cfg_wdata <= 32'(data);
+    if (write) begin
+      model_write(addr, data);
+      bus_writes++;
+    end else begin
+      bus_reads++;
+      if (model_read(addr, expected_data)) begin
+        answers.push_back('{cycle + 3, expected_data, addr});
+        bus_answers++;
+      end
+    end
+  endtask
+
+  task automatic bus_quiet();
+    idle_cycle();
+    while (answers.size() != 0) begin
+      idle_cycle();
+    end
+    idle_cycle();
+  endtask
+
+  function automatic int draw_bus_address();
+    case ($urandom_range(0, 9))
+      0, 1, 2: return ADDR_GAIN_BASE + 16 * part + $urandom_range(0, 15);
+      3, 4, 5: return ADDR_NOISE_BASE + 16 * part + $urandom_range(0, 15);
+      6, 7:    return ADDR_FORCE + $urandom_range(0, 4);
+      8:       return (($urandom_range(0, 1) != 0) ? ADDR_GAIN_BASE : ADDR_NOISE_BASE) + $urandom_range(0, 63);
+      default: return $urandom_range(0, 16'hFFFF);
+    endcase
+  endfunction
+
+  task automatic read_back_cases(string where);
+    int own_gain;
+    int own_noise;
+
+    own_gain  = ADDR_GAIN_BASE + 16 * part + 7;
+    own_noise = ADDR_NOISE_BASE + 16 * part + 11;
+    bus_checking = 1'b1;
+
+    // Reset values, back to back, with reads of other partitions' rows
+    // between
+    for (int row = 0; row < 16; row++) begin
+      bus_access(1'b0, ADDR_GAIN_BASE + 16 * part + row, 0);
+      bus_access(1'b0, ADDR_NOISE_BASE + 16 * part + row, 0);
+      bus_access(1'b0, ADDR_GAIN_BASE + 16 * ((part + 1) % 4) + row, 0);
+    end
+    for (int addr = ADDR_FORCE; addr <= ADDR_W_MID; addr++) begin
+      bus_access(1'b0, addr, 0);
+    end
+    bus_quiet();
+
+    // READ after WRITE
+    bus_access(1'b1, ADDR_T_WIDE, 16'h0200);
+    bus_access(1'b1, own_gain, 12'h0ABC);
+    bus_quiet();
+    bus_access(1'b0, ADDR_T_WIDE, 0);
+    bus_access(1'b0, own_gain, 0);
+    bus_quiet();
+
+    // WRITE in the cycle before and in the cycle after a READ of one address
+    bus_access(1'b1, own_gain, 12'h0234);
+    bus_access(1'b0, own_gain, 0);
+    bus_access(1'b1, own_gain, 12'h0345);
+    bus_access(1'b0, own_gain, 0);
+    bus_access(1'b0, own_noise, 0);
+    bus_access(1'b1, own_noise, 20'hF_1234);
+    bus_access(1'b1, ADDR_W_WIDE, 300);
+    bus_access(1'b0, ADDR_W_WIDE, 0);
+    bus_access(1'b0, own_noise, 0);
+    bus_quiet();
+
+    // Random accesses on every cycle or with short gaps
+    for (int access = 0; access < 400; access++) begin
+      if ($urandom_range(0, 99) < 15) begin
+        idle_cycle();
+      end
+      bus_access($urandom_range(0, 99) < 40, draw_bus_address(), $urandom());
+    end
+    bus_quiet();
+
+    // Back to the reset values for what follows
+    for (int row = 0; row < 64; row++) begin
+      bus_access(1'b1, ADDR_GAIN_BASE + row, GAIN_RESET);
+      bus_access(1'b1, ADDR_NOISE_BASE + row, 0);
+    end
+    bus_access(1'b1, ADDR_FORCE, 0);
+    bus_access(1'b1, ADDR_T_WIDE, T_WIDE_RESET);
+    bus_access(1'b1, ADDR_T_MID, T_MID_RESET);
+    bus_access(1'b1, ADDR_W_WIDE, W_WIDE_RESET);
+    bus_access(1'b1, ADDR_W_MID, W_MID_RESET);
+    bus_quiet();
+    bus_checking = 1'b0;
+    $display("read-back %s: %0d reads, %0d answered, %0d writes", where, bus_reads, bus_answers, bus_writes);
+  endtask
+
+  // ==========================================================================
   // Test sequence
   // ==========================================================================
 
@@ -585,6 +752,7 @@ module tb_lsf_part;
     end
 
     // Register path
+    read_back_cases("after reset");
     config_read(ADDR_GAIN_BASE + 16 * part + 3, GAIN_RESET);
     config_write(ADDR_NOISE_BASE + 16 * part + 5, 1234);
     config_read(ADDR_NOISE_BASE + 16 * part + 5, 1234);
@@ -663,6 +831,7 @@ module tb_lsf_part;
     start_view(1'b0);
     send_view(0, 1000 + $urandom_range(0, 1000), 0);
     reset_pulse();
+    read_back_cases("after the reset in view 6");
     config_read(ADDR_GAIN_BASE + 16 * part + 3, GAIN_RESET);
     fill_random();
     start_view(1'b0);
