@@ -19,4 +19,11 @@ scan-shift: $(BUILD)/lsf_part/6_final.odb $(BUILD)/lsf_top/6_final.odb $(SCAN_BE
 scan-shift-broken: $(BUILD)/lsf_part/6_final.odb $(SCAN_BENCH)
 	$(SCAN_SHIFT) --break --out $(BUILD)/scan_shift_broken lsf_part
 
-.PHONY: scan-shift scan-shift-broken
+# ---------------------------------------------------------------- broken gate
+# A copy of the partition in which one clock gate's test enable is tied low.
+# The target passes only when that gate is reported and the chains that it
+# clocks fail with every functional enable held low, while the others pass.
+scan-shift-gate-broken: $(BUILD)/lsf_part/6_final.odb $(SCAN_BENCH)
+	$(SCAN_SHIFT) --break-gate --out $(BUILD)/scan_shift_gate_broken lsf_part
+
+.PHONY: scan-shift scan-shift-broken scan-shift-gate-broken

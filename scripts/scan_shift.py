@@ -297,6 +297,44 @@ class Design:
         self.clock_cache[key] = result
         return result
 
+    # First clock gate on the way from a clock pin back to its port
+    def gate_of(self, context, net):
+        while True:
+            kind, where, found = self.driver(context, net)
+            if kind != "cell":
+                return None
+            instance, pin = found
+            if CLOCK_GATE.match(instance.cell):
+                return self.path(where, instance)
+            if not (BUFFER.match(instance.cell) or INVERTER.match(instance.cell)):
+                return None
+            context, net = where, instance.pins["A"][0]
+
+    # Port that drives a pin through buffers and pairs of inverters, or what
+    # stops the search. Repair buffers a net with inverter pairs as well.
+    def buffered_root(self, context, net):
+        inverted = 0
+        while True:
+            kind, where, found = self.driver(context, net)
+            if kind == "port":
+                return f"inverted {found}" if inverted else found
+            if kind != "cell":
+                return f"{kind} {found}"
+            instance, pin = found
+            if INVERTER.match(instance.cell):
+                inverted ^= 1
+            elif not BUFFER.match(instance.cell):
+                return f"{instance.cell} {self.path(where, instance)}"
+            context, net = where, instance.pins["A"][0]
+
+    def all_cells(self, pattern, context=None):
+        context = context or ((self.top, None),)
+        for instance in self.modules[context[-1][0]].instances:
+            if instance.cell in self.modules:
+                yield from self.all_cells(pattern, context + ((instance.cell, instance),))
+            elif pattern.match(instance.cell):
+                yield context, instance
+
     def all_flops(self, context=None):
         context = context or ((self.top, None),)
         for instance in self.modules[context[-1][0]].instances:
@@ -312,6 +350,7 @@ class Chain:
         self.index = index
         self.elements = []
         self.problems = []
+        self.gates = set()
 
     def clocks(self):
         return sorted({element[2] or "none" for element in self.elements})
@@ -369,6 +408,7 @@ def trace_chain(design, index):
         if SCAN_FLOP.match(instance.cell) and pin == "Q":
             clock, clock_inverted = design.clock_of(context, instance.pins["CLK"][0])
             chain.elements.append((name, instance.cell, clock, clock_inverted))
+            chain.gates.add(design.gate_of(context, instance.pins["CLK"][0]))
             net = instance.pins["SCD"][0]
         elif LOCKUP.match(instance.cell) and pin == "Q":
             clock, clock_inverted = design.clock_of(context, instance.pins["GATE_N"][0])
@@ -410,6 +450,59 @@ def break_chain(source, target, chain):
     return skipped, victim
 
 
+# ---------------------------------------------------------------- clock gates
+# Every gate's test enable must come from the scan_en port through buffers
+# alone. Returns the number of gates and those that fail, with their root.
+def gate_test_enables(design):
+    gates = 0
+    wrong = []
+    for context, instance in design.all_cells(CLOCK_GATE):
+        gates += 1
+        name = design.path(context, instance)
+        if "SCE" not in instance.pins:
+            wrong.append((name, "no test enable"))
+            continue
+        root = design.buffered_root(context, instance.pins["SCE"][0])
+        if root != "scan_en":
+            wrong.append((name, root))
+    return gates, wrong
+
+
+def gate_statements(text):
+    return re.finditer(r"\n\s*sg13g2_s?lgcp_\w+\s+(\S+)\s*\(.*?\);", text, flags=re.S)
+
+
+# A copy with every gate's functional enable tied low, so that only the test
+# enable can open a gated group.
+def close_gates(source, target):
+    text = open(source).read()
+    pieces = []
+    end = 0
+    for match in gate_statements(text):
+        statement = re.sub(r"\.GATE\((.*?)\)(\s*[,)])", lambda m: f".GATE(1'b0){m.group(2)}", match.group(0),
+                           count=1, flags=re.S)
+        pieces += [text[end:match.start()], statement]
+        end = match.end()
+    open(target, "w").write("".join(pieces) + text[end:])
+
+
+# A copy in which one gate's test enable is tied low. The gate chosen is the
+# first, by name, whose flops lie on a chain.
+def break_gate(source, target, chains):
+    gated = sorted({gate for chain in chains for gate in chain.gates if gate and "/" not in gate})
+    if not gated:
+        raise SystemExit("scan_shift: no gate of the level's own module clocks a chain")
+    victim = gated[0]
+    text = open(source).read()
+    for match in gate_statements(text):
+        if match.group(1).lstrip("\\") == victim:
+            statement = re.sub(r"\.SCE\((.*?)\)(\s*[,)])", lambda m: f".SCE(1'b0){m.group(2)}", match.group(0),
+                               count=1, flags=re.S)
+            open(target, "w").write(text[:match.start()] + statement + text[match.end():])
+            return victim
+    raise SystemExit(f"scan_shift: gate {victim} not found in {source}")
+
+
 # ---------------------------------------------------------------- enable trees
 # Sinks, buffers, depth and largest fanout of the tree that a port drives in
 # the level's own module.
@@ -444,9 +537,35 @@ def fanout_limit():
 
 
 # ---------------------------------------------------------------- run
+# One simulation of the bench on the given netlists. Returns the length and
+# wrong bits seen on each chain and whether the bench passed.
+def simulate(level, sources, chains, work, name, simulator):
+    setting = LEVELS[level]
+    filelist = os.path.join(work, f"{name}.f")
+    with open(filelist, "w") as handle:
+        handle.write("\n".join(setting["defines"] + [os.path.abspath(path) for path in sources]
+                               + [os.path.join(ROOT, BENCH)]) + "\n")
+    plusargs = [f"+length{chain.index}={chain.shift_cycles()}" for chain in chains]
+    log = os.path.join(work, f"{name}.log")
+    with open(log, "w") as handle:
+        try:
+            status = subprocess.run([simulator, filelist, "tb_scan_shift"] + plusargs, cwd=ROOT,
+                                    stdout=handle, stderr=subprocess.STDOUT).returncode
+        except OSError as problem:
+            handle.write(f"{simulator}: {problem}\n")
+            status = 1
+    output = open(log, errors="replace").read()
+    measured = {int(m.group(1)): (int(m.group(2)), int(m.group(4)))
+                for m in re.finditer(r"^chain (\d+) length (\d+) expected (\d+) wrong bits (\d+)", output, re.M)}
+    simulated = status == 0 and "SCAN SHIFT PASS" in output
+    if not simulated:
+        print(f"{level}: simulation {name} did not pass, see {log}")
+    return measured, simulated
+
+
 # Returns whether the level passed and, for a broken copy, whether exactly
-# the broken chain failed, one cycle short.
-def run_level(level, build, work, broken, simulator):
+# the broken chain or gate was caught.
+def run_level(level, build, work, broken, broken_gate, simulator):
     setting = LEVELS[level]
     paths = [os.path.join(build, name, "6_final.v") for name in setting["netlists"]]
     for path in paths:
@@ -472,57 +591,78 @@ def run_level(level, build, work, broken, simulator):
         print(f"{level}: {port} drives {sinks} sinks through {buffers} buffers, depth {depth}, "
               f"largest fanout {largest} (limit {limit:g}) {'pass' if within else 'FAIL'}")
 
-    # Broken copy
+    # Broken copies
     os.makedirs(work, exist_ok=True)
     sources = list(paths)
     victim_chain = chains[1]
+    victim_gate = None
     if broken:
         target = os.path.join(work, f"broken_{setting['netlists'][-1]}.v")
         skipped, victim = break_chain(paths[-1], target, victim_chain)
         sources[-1] = target
         print(f"{level}: broken copy, {victim} on chain 1 takes its scan input from ahead of {skipped}")
+    if broken_gate:
+        target = os.path.join(work, f"broken_gate_{setting['netlists'][-1]}.v")
+        victim_gate = break_gate(paths[-1], target, chains)
+        sources[-1] = target
+        print(f"{level}: broken copy, gate {victim_gate} has its test enable tied low")
 
-    # Simulation
-    filelist = os.path.join(work, f"{level}.f")
-    with open(filelist, "w") as handle:
-        handle.write("\n".join(setting["defines"] + [os.path.abspath(path) for path in sources]
-                               + [os.path.join(ROOT, BENCH)]) + "\n")
-    plusargs = [f"+length{chain.index}={chain.shift_cycles()}" for chain in chains]
-    log = os.path.join(work, f"{level}{'_broken' if broken else ''}.log")
-    with open(log, "w") as handle:
-        try:
-            status = subprocess.run([simulator, filelist, "tb_scan_shift"] + plusargs, cwd=ROOT,
-                                    stdout=handle, stderr=subprocess.STDOUT).returncode
-        except OSError as problem:
-            handle.write(f"{simulator}: {problem}\n")
-            status = 1
-    output = open(log, errors="replace").read()
-    measured = {int(m.group(1)): (int(m.group(2)), int(m.group(4)))
-                for m in re.finditer(r"^chain (\d+) length (\d+) expected (\d+) wrong bits (\d+)", output, re.M)}
-    simulated = status == 0 and "SCAN SHIFT PASS" in output
+    # Test enables of the clock gates, read from what is simulated
+    gates, wrong = gate_test_enables(Design(read_netlists(sources), level) if broken_gate else design)
+    good &= not wrong
+    print(f"{level}: {gates} clock gates, {gates - len(wrong)} with their test enable from scan_en "
+          f"{'pass' if not wrong else 'FAIL'}")
+    for name, root in wrong:
+        print(f"{level}: gate {name} takes its test enable from {root}")
+
+    # Simulation with the gates' own enables, then with every enable tied low
+    closed_sources = []
+    for source, netlist in zip(sources, setting["netlists"]):
+        target = os.path.join(work, f"closed_{netlist}.v")
+        close_gates(source, target)
+        closed_sources.append(target)
+    suffix = "_broken" if broken else "_broken_gate" if broken_gate else ""
+    measured, simulated = simulate(level, sources, chains, work, f"{level}{suffix}", simulator)
+    closed, closed_simulated = simulate(level, closed_sources, chains, work, f"{level}_closed{suffix}", simulator)
+    good &= simulated and closed_simulated
 
     # Results
     passed = {}
+    passed_closed = {}
     for chain in chains:
         result = measured.get(chain.index)
+        result_closed = closed.get(chain.index)
         first = chain.elements[0][0] if chain.elements else "-"
         last = chain.elements[-1][0] if chain.elements else "-"
         passed[chain.index] = (not chain.problems and result is not None
                                and result[0] == chain.shift_cycles() and result[1] == 0)
-        good &= passed[chain.index]
+        passed_closed[chain.index] = (result_closed is not None and result_closed[0] == chain.shift_cycles()
+                                      and result_closed[1] == 0)
+        good &= passed[chain.index] and passed_closed[chain.index]
         seen = f"{result[0]:5d} cycles, {result[1]} wrong bits" if result else "no result"
+        seen_closed = f"{result_closed[0]:5d} cycles, {result_closed[1]} wrong bits" if result_closed else "no result"
         notes = "; ".join(chain.problems)
+        gated = len(chain.gates - {None})
         print(f"{level} chain {chain.index:2d}  {'/'.join(chain.clocks()):4s} {len(chain.elements):5d} flops "
-              f"({chain.falling()} falling)  expect {chain.shift_cycles():5d}  shifted {seen}  "
-              f"{'pass' if passed[chain.index] else 'FAIL'}  {first} .. {last}{'  ' + notes if notes else ''}")
-    if not simulated:
-        good = False
-        print(f"{level}: simulation did not pass, see {log}")
+              f"({chain.falling()} falling, {gated} gates)  expect {chain.shift_cycles():5d}  shifted {seen}  "
+              f"gates closed {seen_closed}  {'pass' if passed[chain.index] and passed_closed[chain.index] else 'FAIL'}"
+              f"  {first} .. {last}{'  ' + notes if notes else ''}")
 
-    caught = (broken and len(measured) == len(chains)
-              and measured[1][0] == victim_chain.shift_cycles() - 1
-              and not passed[1] and all(passed[index] for index in passed if index != 1))
-    return good, caught
+    if broken:
+        caught = (len(measured) == len(chains)
+                  and measured[1][0] == victim_chain.shift_cycles() - 1
+                  and not passed[1] and all(passed[index] for index in passed if index != 1))
+        return good, caught
+    if broken_gate:
+        through = {chain.index for chain in chains if victim_gate in chain.gates}
+        others_pass = all(passed_closed[index] for index in passed_closed if index not in through)
+        caught = ([name for name, root in wrong] == [victim_gate] and len(closed) == len(chains)
+                  and all(not passed_closed[index] for index in through) and others_pass)
+        open_missed = all(passed[index] for index in through)
+        print(f"{level}: gate {victim_gate} clocks flops on chains {sorted(through)}; with the gates' own enables "
+              f"those chains {'still shift, so that run alone misses the fault' if open_missed else 'fail too'}")
+        return good, caught
+    return good, False
 
 
 def main():
@@ -533,7 +673,12 @@ def main():
     parser.add_argument("--break", dest="broken", action="store_true",
                         help="simulate a copy in which chain 1 skips a flop, and exit 0 only if that chain "
                              "alone fails")
+    parser.add_argument("--break-gate", dest="broken_gate", action="store_true",
+                        help="simulate a copy in which one clock gate's test enable is tied low, and exit 0 only "
+                             "if that gate alone and the chains that it clocks fail")
     args = parser.parse_args()
+    if args.broken and args.broken_gate:
+        parser.error("--break and --break-gate are separate runs")
 
     simulator = os.environ.get("NETLIST_SIM_RUN") or os.environ.get("SIM_RUN")
     if not simulator:
@@ -542,15 +687,16 @@ def main():
         return 1
     build = os.path.join(ROOT, args.build) if not os.path.isabs(args.build) else args.build
     work = os.path.abspath(args.out) if args.out else os.path.join(build, "scan_shift")
-    results = [run_level(level, build, work, args.broken, simulator) for level in args.levels]
+    results = [run_level(level, build, work, args.broken, args.broken_gate, simulator) for level in args.levels]
     passed = all(good for good, caught in results)
     print("SCAN SHIFT PASS" if passed else "SCAN SHIFT FAIL")
-    if not args.broken:
+    if not (args.broken or args.broken_gate):
         return 0 if passed else 1
 
-    # The broken copy must fail on its broken chain and nowhere else.
+    # A broken copy must fail on what was broken and nowhere else.
     caught = all(caught for good, caught in results)
-    print("BROKEN CHAIN CAUGHT" if caught else "BROKEN CHAIN MISSED")
+    what = "CHAIN" if args.broken else "GATE"
+    print(f"BROKEN {what} CAUGHT" if caught else f"BROKEN {what} MISSED")
     return 0 if caught else 1
 
 
