@@ -159,7 +159,9 @@ Figure                     Meaning
 The partition testbench ``tb_lsf_part`` drives one partition at its own ports
 and checks every filtered value against a model of its own, together with the
 read response timing and ``flt_idle`` in every cycle. It runs seven views with
-forced and chosen classes, mid-view writes, a BIST pause, an abort and a reset.
+forced and chosen classes, mid-view writes, a BIST pause, an abort and a reset,
+and reads back the registers after the first reset and after the reset in
+view 6 (section 3.5).
 ``+part=Q`` selects the partition number, and ``+verdict=BENCH`` makes its last
 line ``BENCH PASS`` or ``BENCH FAIL``, so that it can run as an extra bench of
 the partition's sign-off (``+part=0`` and ``+part=3``).
@@ -240,6 +242,100 @@ request. The request for the first of them is scanned beforehand and parked in
 Pause-DR, so that this reset meets traffic in flight, and the next word is
 offered through the last of them. No run may follow any of these requests.
 
+3.5 Gated register groups
+-------------------------
+
+Release 1.1 clocks the register groups that hold their value for most cycles
+through gates, each enabled by its own load condition. The tests in the table
+below check each such group at the ports, so they pass on the ungated and the
+gated RTL alike. ``tb_lsf_top_bist`` drives ``lsf_top`` at its link and test
+access ports and runs in ``make unit``. The partition's read-back cases are
+part of the partition testbench.
+
+===================  ================  ==========================================================
+Test                 Bench             Checks
+===================  ================  ==========================================================
+Top read-back        tb_lsf_top_bist   Reset values of FORCE, the thresholds, the weights, and
+                                       GAIN and NOISE of one row in each partition. T_WIDE after
+                                       a WRITE of 0x0200. A READ offered in the cycle after a
+                                       WRITE of its address returns the new value, and a WRITE
+                                       offered in the cycle after a READ leaves the READ with the
+                                       old one. Two READs back to back.
+Partition read-back  tb_lsf_part       Every cycle of the ``cfg_`` bus is checked: an answered
+                                       read shows ``cfg_rvalid`` and its data exactly 3 cycles
+                                       later, and every other cycle shows ``cfg_rvalid`` low and
+                                       ``cfg_rdata`` zero. All 16 own rows and the common
+                                       registers are read back to back, with rows of the next
+                                       partition between. WRITE and READ of one address meet in
+                                       adjacent cycles in both orders. 400 random accesses
+                                       follow, 15% of them after one idle cycle.
+BIST from idle       tb_lsf_top_bist   MBIST_START after 50,000 idle cycles. MBIST_STATUS is
+                                       polled from 2,000 cycles after the request until done is
+                                       1 and running 0, within 40,000 cycles. Running must be
+                                       read at least once, the fail flags must be 0, the
+                                       signatures as in section 3.3, and ``in_ready`` low for at
+                                       least 10,000 cycles.
+Tables stale         tb_lsf_top_bist   STATUS reads 0x14 after each run (bist_done and
+                                       tables_stale), and a table entry reads 0 after the
+                                       first. STATUS reads 0x10 after the 1,024 entries are
+                                       written again, and after a single entry is written
+                                       following the second run. A flat view (count 1000, I0
+                                       4000) through the rewritten tables gives the model's
+                                       value in every lane. The second run, without a reset
+                                       between, gives the first run's signatures.
+Resets in a run      tb_lsf_top_bist   ``rst_n`` of 4 cycles 1 cycle after ``in_ready`` falls for
+                                       a run's drain and 3,000, 8,000 and 14,000 cycles after
+                                       (banks 0, 1 and 2), with a READ of STATUS offered through
+                                       the reset. ``in_ready`` stays low through the reset and for
+                                       8 edges after it, the READ is taken within 20 cycles more
+                                       and returns 0x04, and no word from before the reset
+                                       leaves. A run requested once the READ is answered
+                                       completes with the specified signatures.
+Resets in an access  tb_lsf_top_bist   ``rst_n`` of 4 cycles in each of cycles 0 to 11 after a
+                                       WRITE of T_WIDE or a READ of GAIN is taken. A response to
+                                       the READ may leave only before the reset, with the right
+                                       data. The READ offered through the reset returns the reset
+                                       value, and nothing else leaves.
+===================  ================  ==========================================================
+
+A WRITE and a READ never meet in one cycle. The top takes one control word a
+cycle and acts on each only after its own drain, and the partition's bus
+carries one access a cycle. The interface document gives the outcome of a
+READ after a WRITE at the top (section 5), but neither document gives the
+order on the partition's bus. The partition testbench expects accesses to
+take effect in the order presented, so a READ in the cycle before a WRITE of
+its address returns the old value.
+
+Each test was seen to fail on a copy of the RTL with one faulty gate, made in
+the build folder and never committed. The table below gives the copies and
+what failed. The runs used the release 1.0 RTL with the one file replaced.
+
+==================  ======================================  ==================================================
+File                Gate added                              Failure seen
+==================  ======================================  ==================================================
+lsf_part_config     Read response (``cfg_rvalid``,          Partition read-back: no answer to the first read
+                    ``cfg_rdata``) enabled by the write     (GAIN of row 0 after reset), 486 errors in
+                                                            partition 0. Top read-back: T_WIDE after reset
+                                                            read 0 for 0x0100, 35 errors.
+lsf_part_config     Read response enabled by the read       Partition read-back: ``cfg_rvalid`` high with no
+                    alone, so ``cfg_rvalid`` never clears   read due, 893 errors in partition 0. Top
+                                                            read-back: NOISE of row 50 read before its WRITE
+                                                            returned 0xABC, 10 errors.
+lsf_mbist_ctrl      ``bist_end`` enabled by ``running``,    Tables stale: STATUS 0x14 after the tables are
+                    which closes on the edge that sets it   written again, expected 0x10, 3 errors.
+lsf_mbist_ctrl      Request synchronizer and                BIST from idle: done not read within 40,572
+                    ``toggle_seen`` enabled by ``running``  cycles, 20 errors.
+lsf_mbist_engine    Read check pipeline enabled by the      BIST from idle: fail flags and the partitions'
+                    macro access, which closes on the       signatures unknown, tables' signature
+                    edge of the last read                   0xF331D431. The second run gave fail flags
+                                                            0xF000, 20 errors.
+lsf_mbist_engine    Read check pipeline enabled by start    Resets in a run: the runs after the resets in
+                    or busy, its flops without reset        banks 0, 1 and 2 gave 0x1EB9B563 in every
+                                                            partition, the last with fail flags 0x0249, 8
+                                                            errors. The runs before the reset in bank 0
+                                                            passed.
+==================  ======================================  ==================================================
+
 4 Review findings
 =================
 
@@ -273,6 +369,13 @@ S-1     ramp_forced, channel 254 of the second views
 S-2     control, VIEW after VIEW
 S-3     random, weight writes above 256
 S-4     bist_midview, GAIN write offered at the request
+DR-11   tb_lsf_top_bist, BIST from idle after 50,000 idle cycles
+        (section 3.5), as well as mbist and bist_midview
+DR-13   tb_lsf_top_bist top read-back and tb_lsf_part partition read-back
+        (section 3.5), as well as registers
+DR-14   tb_lsf_top_bist tables stale, with the second run's signatures
+        (section 3.5), as well as mbist and the BIST run on the final
+        netlists (section 9)
 ======  ===================================================================
 
 5 Not covered
@@ -487,6 +590,7 @@ Check               What it shows                               Result (run rout
 ==================  ==========================================  ==========================
 ``scan-shift``      a marker and a 32-bit pattern pass every    16 chains, 0 wrong bits
                     chain in exactly its counted length
+                    (first run alone, see below)
 ``reset-xcheck``    no control output of the top or the         0 unknown samples on the
                     partition is unknown from the first cycle   RTL and the netlists
                     after both resets, from an unknown start
@@ -502,4 +606,21 @@ Each check was seen to fail on a spoiled copy: a chain that skips one flop
 partition 2 (fail flag 0x0080, that partition's signature 0x296F1139). The
 reset check samples once a cycle and asserts both resets together; each
 reset alone is covered by the bench's reset runs on the RTL.
+
+The scan shift check runs every chain twice. In the first run each gate's
+enable is whatever the flops' shifted contents and the held inputs give, so
+a gated group whose enable stays high would shift even without its test
+enable. The second run therefore uses a copy of the netlists in which every
+gate's enable is tied low, so that only the test enable can open a gate.
+The check also follows each gate's test enable back through buffers and
+inverter pairs, and fails unless it reaches ``scan_en``. On both levels
+routed from the release 1.0 RTL (commit 398bf64, in a build of its own),
+all 170 gates of the partition and all 747 at the top take their test
+enable from ``scan_en``, and every chain shifts its counted length with 0
+wrong bits in both runs. ``make scan-shift-gate-broken`` ties the test enable
+of one partition gate (``u_blend.g_gate[0]``) low. The trace reports that
+gate alone, and chains 1 and 2, which hold its flops, shift no marker and
+give 2,097 wrong bits each with the enables tied low. On that copy the
+first run failed as well, because that gate's enable was low throughout the
+shift.
 
