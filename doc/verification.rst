@@ -287,7 +287,7 @@ Resets in a run      tb_lsf_top_bist   ``rst_n`` of 4 cycles 1 cycle after ``in_
                                        a run's drain and 3,000, 8,000 and 14,000 cycles after
                                        (banks 0, 1 and 2), with a READ of STATUS offered through
                                        the reset. ``in_ready`` stays low through the reset and for
-                                       8 edges after it, the READ is taken within 20 cycles more
+                                       8 edges after it, the READ is taken within 100 cycles more
                                        and returns 0x04, and no word from before the reset
                                        leaves. A run requested once the READ is answered
                                        completes with the specified signatures.
@@ -316,7 +316,7 @@ File                Gate added                              Failure seen
 lsf_part_config     Read response (``cfg_rvalid``,          Partition read-back: no answer to the first read
                     ``cfg_rdata``) enabled by the write     (GAIN of row 0 after reset), 486 errors in
                                                             partition 0. Top read-back: T_WIDE after reset
-                                                            read 0 for 0x0100, 35 errors.
+                                                            read 0 for 0x0100, 49 errors.
 lsf_part_config     Read response enabled by the read       Partition read-back: ``cfg_rvalid`` high with no
                     alone, so ``cfg_rvalid`` never clears   read due, 893 errors in partition 0. Top
                                                             read-back: NOISE of row 50 read before its WRITE

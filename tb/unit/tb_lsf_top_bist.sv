@@ -154,6 +154,7 @@ module tb_lsf_top_bist;
   endfunction
 
   longint accepted_cycle;
+  int     taken_latest = 0;
 
   // Offers a word from the next falling edge and returns after the rising
   // edge that takes it, with in_valid still high.
@@ -383,15 +384,19 @@ module tb_lsf_top_bist;
     end
   endtask
 
-  // The word offered through the reset must be taken within a few cycles
-  // of the eighth edge.
+  // The interface document gives no upper bound for in_ready after a
+  // reset. The limit of 100 cycles only tells an aborted run from one that
+  // goes on, which would hold in_ready low for thousands of cycles.
   task automatic wait_taken(input string what);
     longint offered;
+    bit     taken;
     offered = cycle;
     do @(posedge clk); while (!in_ready && cycle - offered < 100);
+    taken          = in_ready;
     accepted_cycle = cycle;
     end_offer();
-    if (accepted_cycle - offered > 20) fail($sformatf("%s: taken %0d cycles after the eighth edge", what, accepted_cycle - offered));
+    if (!taken) fail($sformatf("%s: not taken within 100 cycles of the eighth edge", what));
+    if (accepted_cycle - offered > taken_latest) taken_latest = int'(accepted_cycle - offered);
   endtask
 
   // A word of the epoch before the reset may only be the response of the
@@ -529,12 +534,14 @@ module tb_lsf_top_bist;
 
     // Core reset in each cycle after a configuration access
     for (int delay = 0; delay < 12; delay++) begin
-      access_with_reset(delay, delay % 2 == 0);
+      access_with_reset(delay, 1'b1);
+      access_with_reset(delay, 1'b0);
     end
     check_reset_values("after the resets");
 
     expect_quiet("end of run");
-    $display("%0d cycles", cycle);
+    $display("%0d cycles, words offered through a reset taken at most %0d cycles after the eighth edge",
+             cycle, taken_latest);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
