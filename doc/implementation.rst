@@ -6,8 +6,9 @@ Jewelweed-LSF is laid out in IHP SG13G2 as a top level with four copies of
 one hardened partition. Each level is synthesized, floorplanned, given its
 power grid, scan-inserted and placed by its own scripts under ``flow/``,
 driven by the Makefile. The sizes below are derived from the synthesized
-netlists of the current RTL (``WIDE_SAMPLES`` = 10) and are recomputed by the
-floorplan scripts at every run, so a change of the RTL moves the outlines.
+netlist frozen at RTL freeze (``WIDE_SAMPLES`` = 10). The floorplan scripts
+size the rows on that netlist's scan cell area (594,376 um2), so that the
+outlines stay as frozen when the RTL changes, as it did for release 1.1.
 All timing figures are at the slow corner (1.08 V, 125 C).
 
 1 Partition outline

@@ -4,19 +4,19 @@ lsf_part,bench_latency_cycles,23
 lsf_part,bench_view_cycles,4128
 lsf_part,bench_workload_end_ns,161197
 lsf_part,bench_workload_start_ns,32205
-lsf_part,cell_area_um2,676065
-lsf_part,core_area_um2,1.66317e+06
-lsf_part,die_area_um2,1.70372e+06
-lsf_part,excepted_endpoints,1594
+lsf_part,cell_area_um2,671105
+lsf_part,core_area_um2,1.64432e+06
+lsf_part,die_area_um2,1.68462e+06
+lsf_part,excepted_endpoints,1672
 lsf_part,exceptions,14
-lsf_part,hold_slack_ns,0.102799
+lsf_part,hold_slack_ns,0.100389
 lsf_part,max_delays_ns,57.8125
 lsf_part,period_ns,7.8125
-lsf_part,power_mw,28.021
-lsf_part,setup_slack_ns,0.066733
+lsf_part,power_mw,21.0589
+lsf_part,setup_slack_ns,0.2601
 lsf_part,synth_cells,26020
-lsf_part,timed_endpoints,41303
-lsf_part,wire_length_um,2.46281e+06
+lsf_part,timed_endpoints,41420
+lsf_part,wire_length_um,2.45329e+06
 lsf_top,bench_cycles,20835
 lsf_top,bench_latency_cycles,23
 lsf_top,bench_view_cycles,4128

@@ -41,7 +41,12 @@ set stack_h [expr {$bank_halo + 3 * $bank_h + $bank_halo + $bank_channel}]
 # come out at its aspect ratio. The height is found by bisection.
 set row_h  3.78
 set site_w 0.48
-set rows_area [expr {$cell_area / $utilization}]
+
+# The rows are sized on the scan cell area of the netlist frozen at RTL
+# freeze, so that later RTL changes keep the partition's outline and the
+# top's die.
+set frozen_cell_area 594376
+set rows_area [expr {$frozen_cell_area / $utilization}]
 
 proc die_width_for {height} {
     global die_aspect spine_height die_margin part_channel margin_y
@@ -61,7 +66,7 @@ set core_w [expr {ceil(($rows_area + $stack_w * $stack_h) / $core_h / $site_w) *
 set die_w  [expr {$core_w + 2 * $margin_x}]
 set die_h  [expr {$core_h + 2 * $margin_y}]
 
-puts [format "outline: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" $cell_area $core_w $core_h $die_w $die_h]
+puts [format "outline: cells %.0f um2 (frozen %.0f um2), core %.2f x %.2f um, die %.2f x %.2f um" $cell_area $frozen_cell_area $core_w $core_h $die_w $die_h]
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_w $die_h] \
