@@ -188,6 +188,8 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_stream.gds flow/common/fill.py
 # routed stage is streamed and filled as the final one is.
 FILL_SHAPES_RUN := klayout -zz -r scripts/fill_shapes.py
 
+$(BUILD)/%/6_2_route.def: $(BUILD)/%/6_2_route.odb ;
+
 $(BUILD)/%/6_2_route_stream.gds: $(BUILD)/%/6_2_route.def flow/common/stream.py
 	$(STREAM_RUN) -rd DEF_FILE=$< -rd GDS_FILE=$@ \
 	    -rd "LEF_FILES=$($*_STREAM_LEFS)" -rd "GDS_FILES=$($*_STREAM_GDS)" > $(BUILD)/$*/6_2_route_stream.log 2>&1 \
