@@ -207,3 +207,38 @@ itself was not run on the filled parasitics, because it extracts afresh
 from the DEF. Fill that overlaps a signal wire is not caught (section 5).
 The partition's failing paths were not timed with floating fill, so
 whether they fail in silicon is open.
+
+7 Repair with the fill (run fill-timing-2)
+==========================================
+
+The partition's repair on extracted wires now reads the routed stage
+extracted with its metal fill as a grounded net (Makefile, section "repair
+with fill"). The routed stage is streamed and filled as the final layout
+is, and its fill shapes are drawn into the extraction by the same scripts as
+this check. The repair then keeps its 0.05 ns setup margin on slack that
+already holds the fill. Run fill-timing-2 built the partition on commit
+06c4807 (the gated RTL with the release 1.0 tree settings) and ran
+``make fill-timing-lsf_part`` on it. The table below gives its slack (ns).
+
+=====  ======  ========  =========  =======  =========  =======
+Mode   Corner  Setup     With fill  Hold     With fill  Verdict
+=====  ======  ========  =========  =======  =========  =======
+func   slow    +0.237    +0.052     +0.303   +0.335     pass
+func   fast    +2.055    +2.030     +0.090   +0.102     pass
+shift  slow    +22.862   +22.688    +0.303   +0.335     pass
+shift  fast    +24.039   +24.020    +0.090   +0.102     pass
+mbist  slow    +0.237    +0.052     +0.303   +0.335     pass
+mbist  fast    +2.055    +2.030     +0.090   +0.102     pass
+=====  ======  ========  =========  =======  =========  =======
+
+::
+
+   Fill shapes: 537284 from the GDS, 537284 in the extracted database.
+   Nominal capacitance in pF: ground 259.2 to 298.8, coupling 148.6 to 147.4.
+   fill timing lsf_part: PASS
+
+The fill still takes 0.185 ns from the slowest path, but the repair has
+already paid for it, so the slack without fill rose from +0.059 ns to
++0.237 ns. The fill after the repair differs from the fill that the repair
+saw only where cells and wires changed. Both levels are timed with their
+fill in run release-2 (``release_2.rst``).
