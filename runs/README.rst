@@ -57,6 +57,8 @@ clock-6        346f420  lsf_part  sign-off slack   +0.088    0       +0.102     
 clock-6        346f420  lsf_top   sign-off slack   +0.110    0       +0.100     none      none  412,921     clock_6.rst
 fill-timing-1  fdcef91  lsf_part  fill, extracted  -0.260    -1.888  +0.100     none      none  none        fill_timing.rst
 fill-timing-1  fdcef91  lsf_top   fill, extracted  +0.141    0       +0.090     none      none  none        fill_timing.rst
+gating-1       79ad805  lsf_part  ECO, extracted   +0.059    0       +0.098     none      0     none        gating_1.rst
+fill-timing-2  06c4807  lsf_part  fill, extracted  +0.052    0       +0.102     none      none  none        fill_timing.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
@@ -79,7 +81,9 @@ clock-tree check alone (``clock_1.rst``, ``clock_2.rst``), and runs
 antenna-1, density-1 and handoff-1 changed no timing (``antenna.rst``,
 ``density.rst``, ``handoff.rst``). Rows of run fill-timing-1 time the
 release-1 layout with its metal fill extracted as a grounded net, and give
-the commit of the check.
+the commit of the check. Run fill-timing-2 times a partition repaired on
+wires extracted with its fill, and run gating-1 built the gated RTL with the
+release 1.0 tree settings (``gating_1.rst``).
 
 The project's own checks and the sign-off reports of run release-1 are
 excerpted in ``own_checks.txt``, ``power_figures.txt``,
