@@ -4,34 +4,34 @@ lsf_part,bench_latency_cycles,23
 lsf_part,bench_view_cycles,4128
 lsf_part,bench_workload_end_ns,161197
 lsf_part,bench_workload_start_ns,32205
-lsf_part,cell_area_um2,671105
-lsf_part,core_area_um2,1.64432e+06
-lsf_part,die_area_um2,1.68462e+06
+lsf_part,cell_area_um2,658197
+lsf_part,core_area_um2,1.66317e+06
+lsf_part,die_area_um2,1.70372e+06
 lsf_part,excepted_endpoints,1672
 lsf_part,exceptions,14
-lsf_part,hold_slack_ns,0.100389
+lsf_part,hold_slack_ns,0.093686
 lsf_part,max_delays_ns,57.8125
 lsf_part,period_ns,7.8125
-lsf_part,power_mw,21.0589
-lsf_part,setup_slack_ns,0.2601
+lsf_part,power_mw,20.087
+lsf_part,setup_slack_ns,0.216647
 lsf_part,synth_cells,26020
 lsf_part,timed_endpoints,41420
-lsf_part,wire_length_um,2.45329e+06
+lsf_part,wire_length_um,2.4324e+06
 lsf_top,bench_cycles,20835
 lsf_top,bench_latency_cycles,23
 lsf_top,bench_view_cycles,4128
 lsf_top,bench_workload_end_ns,161197
 lsf_top,bench_workload_start_ns,32205
-lsf_top,cell_area_um2,425422
+lsf_top,cell_area_um2,414656
 lsf_top,core_area_um2,1.32177e+06
 lsf_top,die_area_um2,8.93619e+06
-lsf_top,excepted_endpoints,2440
+lsf_top,excepted_endpoints,2454
 lsf_top,exceptions,32
-lsf_top,hold_slack_ns,0.094784
+lsf_top,hold_slack_ns,0.068532
 lsf_top,max_delays_ns,57.8125
 lsf_top,period_ns,7.8125
-lsf_top,power_mw,142.326
-lsf_top,setup_slack_ns,0.484401
-lsf_top,synth_cells,14265
-lsf_top,timed_endpoints,30036
-lsf_top,wire_length_um,2.18498e+06
+lsf_top,power_mw,25.4837
+lsf_top,setup_slack_ns,0.210099
+lsf_top,synth_cells,13984
+lsf_top,timed_endpoints,30063
+lsf_top,wire_length_um,2.34229e+06
