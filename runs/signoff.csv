@@ -30,7 +30,7 @@ lsf_top,exceptions,32
 lsf_top,hold_slack_ns,0.068532
 lsf_top,max_delays_ns,57.8125
 lsf_top,period_ns,7.8125
-lsf_top,power_mw,25.4837
+lsf_top,power_mw,105.832
 lsf_top,setup_slack_ns,0.210099
 lsf_top,synth_cells,13984
 lsf_top,timed_endpoints,30063
