@@ -59,6 +59,11 @@ fill-timing-1  fdcef91  lsf_part  fill, extracted  -0.260    -1.888  +0.100     
 fill-timing-1  fdcef91  lsf_top   fill, extracted  +0.141    0       +0.090     none      none  none        fill_timing.rst
 gating-1       79ad805  lsf_part  ECO, extracted   +0.059    0       +0.098     none      0     none        gating_1.rst
 fill-timing-2  06c4807  lsf_part  fill, extracted  +0.052    0       +0.102     none      none  none        fill_timing.rst
+release-2      ee796f9  lsf_part  sign-off         +0.217    0       +0.094     none      0     658,197     release_2.rst
+release-2      ee796f9  lsf_top   sign-off         +0.210    0       +0.069     none      0     414,656     release_2.rst
+release-2      ee796f9  lsf_part  fill, extracted  +0.087    0       +0.100     none      none  none        fill_timing.rst
+release-2      ee796f9  lsf_top   fill, extracted  +0.172    0       +0.101     none      none  none        fill_timing.rst
+release-2      ee796f9  flat      flat timing      -0.096    -1.336  +0.069     none      none  none        release_2.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
@@ -85,10 +90,10 @@ the commit of the check. Run fill-timing-2 times a partition repaired on
 wires extracted with its fill, and run gating-1 built the gated RTL with the
 release 1.0 tree settings (``gating_1.rst``).
 
-The project's own checks and the sign-off reports of run release-1 are
+The project's own checks and the sign-off reports of run release-2 are
 excerpted in ``own_checks.txt``, ``power_figures.txt``,
-``signoff_lsf_part.txt``, ``signoff_lsf_top.txt`` and
-``release_signoff.txt``. The pictures ``lsf_part_routed.png``,
-``lsf_top_routed.png`` and ``lsf_top_small.png`` show Metal5 and TopMetal1
-of the final layouts of run release-1 and are made by ``make
-LEVEL-picture``. The placed pictures are from run place-1.
+``signoff_lsf_part.txt``, ``signoff_lsf_top.txt``,
+``release_signoff.txt`` and ``power_breakdown_release_2.txt``. The pictures
+``lsf_part_routed.png``, ``lsf_top_routed.png`` and ``lsf_top_small.png``
+show Metal5 and TopMetal1 of the final layouts of run release-2 and are made
+by ``make LEVEL-picture``. The placed pictures are from run place-1.

@@ -242,3 +242,21 @@ already paid for it, so the slack without fill rose from +0.059 ns to
 +0.237 ns. The fill after the repair differs from the fill that the repair
 saw only where cells and wires changed. Both levels are timed with their
 fill in run release-2 (``release_2.rst``).
+
+8 Release build (run release-2)
+===============================
+
+``make signoff`` of run release-2 ran the check on both levels of release
+1.1, whose repair stage reads the routed stage with its fill at both levels.
+The table below gives the slowest setup and the fastest hold slack (ns).
+
+========  ======  ========  =========  =======  =========
+Level     Mode    Setup     With fill  Hold     With fill
+========  ======  ========  =========  =======  =========
+lsf_part  func    +0.217    +0.087     +0.094   +0.100
+lsf_top   func    +0.210    +0.172     +0.069   +0.101
+========  ======  ========  =========  =======  =========
+
+The BIST mode gives the same figures as the functional mode and the shift
+mode more slack (``own_checks.txt``). Both levels pass, so the fill row left
+``signoff/pending``.

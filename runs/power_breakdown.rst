@@ -281,3 +281,30 @@ Their data path would need its own enable, so they are not planned for 1.1.
   sign-off's power is, so glitch power is not included.
 * ``make power-breakdown-bad`` was run and failed on both spoiled inputs
   (a power value of ``1.0e-0x`` and a sign-off folder without its layout).
+
+6 After the change (run release-2)
+==================================
+
+The same generator was run on the sign-off folders of run release-2, which
+built release 1.1 from a clean checkout. Its whole output is in
+``power_breakdown_release_2.txt``. The table below sets the estimate of
+section 4 beside the measured figures (mW, typical corner, workload run).
+
+=============================  ==========  ========  ==========
+Figure                         release-1   Estimate  release-2
+=============================  ==========  ========  ==========
+Partition, total               28.02       19.87     20.09
+Partition, clock group         8.46        4.79      5.05
+Partition, flop clock pins     13.21                 8.63
+Partition u_config, own        3.30                  0.15
+Top's own logic                30.24       24.94     25.48
+Top, clock group               6.29        3.66      3.79
+Top in all                     142.33      104.42    105.83
+=============================  ==========  ========  ==========
+
+The partition's clock group is the tree buffers (4.59 mW on 2,704 buffers,
+1,952 of them driving sinks) and the 209 gates (0.47 mW). Both levels land
+within 1.5% of the estimate. The flops that never change at the workload
+outside the gated groups are still clocked: 3.28 mW in the partition's
+sorter, 2.03 mW in its variance unit and 0.94 mW in its window unit,
+counted with their leaf share.

@@ -11,108 +11,118 @@ partitions (`lsf_part`) and 16 SRAMs.
 
 ![Top level as routed](runs/lsf_top_small.png)
 
-Release 1.0 is commit 10e56cb, of 2026-12-23. Run release-1 built both levels
-from a clean checkout of that commit with `make signoff` and gave SIGNOFF
-PASS for the partition (30 checks) and for the top (31 checks, the kit's
-density rules and the partition's report included). `signoff run --release`
-passed at both levels on the same build, and so did every own check
-(`runs/release_1.rst`). The figures below come from that run. The RTL was
-frozen at commit f66f76c and changed once since, at commit d6b1ed3, with a
-review row as its reason (`doc/implementation.rst`, section 11). One target
-of the plan is missed and listed in `signoff/pending`: the spread of clock
-arrivals within a level.
+Release 1.1 is commit ee796f9, of 2026-12-23. It keeps the function, ports,
+outline and limits of release 1.0 (commit 10e56cb) and draws 26% less power
+at the peak workload (28% in a partition): the register groups that hold their value sit behind
+clock gates of their own, and both clock trees are built again from their
+sinks (`runs/gating_1.rst`, `runs/clock_4.rst` to `clock_6.rst`,
+`runs/power_breakdown.rst`). Run release-2 built both levels from a clean
+checkout of that commit with `make signoff` and gave SIGNOFF PASS for the
+partition (30 checks) and for the top (31 checks), with the power goals and
+the renewed record. `signoff run --release` and `signoff lock` passed on the
+same build. Seven of the eight own checks passed. Flat timing across the
+hierarchy misses setup by 0.096 ns, so release 1.1 is signed off by the
+sign-off command but not by every own check (`runs/release_2.rst`). The
+spread of clock arrivals within a level also stays over the plan's 150 ps.
+Both are listed in `signoff/pending`. Commits after ee796f9 hold only these
+records and documents.
 
 ## Targets and results
 
-The table below compares the targets of the specification with the measured
-figures of run release-1 on commit 10e56cb (`runs/README.rst`,
-`runs/release_1.rst`, `runs/own_checks.txt`, `runs/power_figures.txt`,
-`runs/density.rst`). Bench figures come from the workload run of the
-top-level testbench in the same sign-off runs.
+The table below compares the targets of the specification with the figures
+of run release-2 on commit ee796f9 (`runs/README.rst`, `runs/release_2.rst`,
+`runs/own_checks.txt`, `runs/power_figures.txt`) and, where they differ, of
+run release-1 on commit 10e56cb. Bench figures come from the workload run of
+the top-level testbench in the same sign-off runs.
 
-| Target | Limit | Measured | Where |
+| Target | Limit | Release 1.0 (release-1) | Release 1.1 (release-2) |
 |---|---|---|---|
-| Core clock 128 MHz, setup at the slow corner | >= 0 | +0.067 ns partition, +0.484 ns top | release-1 sign-off |
-| Hold at the fast corner | >= 0 | +0.103 ns partition, +0.095 ns top | release-1 sign-off |
-| Flat timing across the hierarchy | >= 0, every mode, slow and fast | +0.066 ns setup, +0.095 ns hold (func); shift and mbist also positive | release-1, `flat-timing` |
-| Flow against sign-off, same database | within 50 ps | within 2 ps at both levels | correlation-4 |
-| View throughput | <= 4,200 cycles | 4,128 cycles | release-1 bench |
-| Window-to-output latency | <= 28 cycles | 23 cycles | release-1 bench |
-| Partition cells | 54,000 (estimate 27,000) | 27,478 synthesized, 34,695 routed | release-1 |
-| Top cells | 48,000 (estimate 24,000) | 14,265 synthesized, 20,334 routed | release-1 |
-| Partition utilization | 58% at sizing | 58.0% sized, 61.0% placed, 65.9% final | release-1, `floorplan-figures` |
-| Channels between partitions | <= 50 um | 40.32 um | release-1, `floorplan-figures` |
-| Die outline | 4:3, frozen at RTL freeze | 3451.20 x 2589.30 um, 8,936,192 um2; partition 1644.96 x 1035.72 um | release-1 sign-off goals |
-| Router DRC, antennas | 0 | 0 and 0 at both levels | release-1 |
-| DRC, density and LVS | clean | pass at both levels, density at the top | release-1 sign-off |
-| Layer density after fill (top) | kit's limits | 35.65% to 66.11% global, every layer within limits | density-1, `density-figures` |
-| Static IR drop at workload | 0.6% partition, 1.0% top | 0.034% / 0.021% partition, 0.318% / 0.223% top (VDD / VSS) | release-1 sign-off |
-| Static IR drop at 1.25 times peak, both levels | <= 2% per rail | 0.439% VDD, 0.304% VSS (top 0.397% / 0.278%, partition 0.042% / 0.026%) | release-1, `power-figures` |
-| Current density at 1.25 times peak | < 70% of DC limit | 24.4% worst wire (Metal1), 5.2% worst via (TopVia1) | release-1, `power-figures` |
-| Tap currents at peak | reported | 15.7 to 31.2 mA a tap at the workload, 118.6 mA a rail (table in `doc/integration.rst`, section 3) | release-1, `power-figures` |
-| Power at the workload | none | 28.02 mW a partition, 142.33 mW in all | release-1 sign-off |
-| Coverage, lines and branches | >= 90% | 100% / 99.5% partition, 99.2% / 98.9% top | release-1 sign-off |
-| Mutants caught | 85% all, 70% control | 27/30 and 17/20 partition, 27/30 and 19/20 top | release-1 sign-off |
-| Scan chains | <= 2,500 flops, all flops on chains | 16 chains, 182 to 2,048 flops, all 28,774 flops | release-1, `scan-shift` |
-| Memory BIST on the final netlists | all 16 SRAMs pass | 16 SRAMs, signatures 0x3F6FF118 a partition, 0x91DE3D48 the tables | release-1, `gate-mbist` |
-| Control outputs after reset | never unknown | 0 unknown samples, RTL and netlists | release-1, `reset-xcheck` |
-| Hand-off views | load and time as sign-off | all 6 mode and corner runs of the top equal sign-off within 0.1 ps | release-1, `check-handoff` |
-| Clock spread within a level | < 150 ps (plan) | 0.236 ns partition, 0.219 ns top flops | release-1, `clock-tree` (pending) |
-| Sign-off | SIGNOFF PASS, `--release` | PASS at both levels, `--release` passes | release-1 |
+| Power at the workload, partition | goal 22.4 mW (1.1) | 28.02 mW | 20.09 mW |
+| Power at the workload, in all | goal 114.0 mW (1.1) | 142.33 mW | 105.83 mW |
+| Clock power (sign-off's clock group) | a quarter off (plan) | 8.46 mW partition, 6.29 mW top | 5.05 mW partition, 3.79 mW top |
+| Core clock 128 MHz, setup at the slow corner | >= 0 | +0.067 ns partition, +0.484 ns top | +0.217 ns partition, +0.210 ns top |
+| Hold at the fast corner | >= 0 | +0.103 ns partition, +0.095 ns top | +0.094 ns partition, +0.069 ns top |
+| Flat timing across the hierarchy | >= 0, every mode, slow and fast | +0.066 ns setup, +0.095 ns hold | -0.096 ns setup (outputs), +0.069 ns hold (pending) |
+| Slack with metal fill (own check) | >= 0 | -0.260 ns partition, +0.141 ns top | +0.087 ns partition, +0.172 ns top |
+| View throughput | <= 4,200 cycles | 4,128 cycles | same |
+| Window-to-output latency | <= 28 cycles | 23 cycles | same |
+| Partition cells | 54,000 (estimate 27,000) | 27,478 synthesized | 26,020 synthesized, 34,308 placed |
+| Top cells | 48,000 (estimate 24,000) | 14,265 synthesized | 13,984 synthesized, 19,917 placed |
+| Partition utilization | 58% at sizing | 58.0% sized, 65.9% final | 56.9% of the frozen rows, 64.2% final |
+| Channels between partitions | <= 50 um | 40.32 um | same |
+| Die outline | 4:3, frozen at RTL freeze | 3451.20 x 2589.30 um; partition 1644.96 x 1035.72 um | same |
+| Router DRC, antennas | 0 | 0 and 0 at both levels | same |
+| DRC, density and LVS | clean | pass at both levels, density at the top | same |
+| Static IR drop at workload | 0.6% partition, 1.0% top | 0.034% / 0.021% partition, 0.318% / 0.223% top | 0.019% / 0.015% partition, 0.260% / 0.253% top (VDD / VSS) |
+| Static IR drop at 1.25 times peak, both levels | <= 2% per rail | 0.439% VDD, 0.304% VSS | 0.348% VDD, 0.334% VSS |
+| Current density at 1.25 times peak | < 70% of DC limit | 24.4% wire, 5.2% via | 31.3% worst wire (top Metal1), 8.1% worst via (TopVia1) |
+| Tap currents at peak | reported | 15.7 to 31.2 mA a tap, 118.6 mA a rail | 11.7 to 23.3 mA a tap, 88.2 mA a rail |
+| Coverage, lines and branches | >= 90% | 100% / 99.5% partition, 99.2% / 98.9% top | 100% / 99.5% partition, 99.2% / 98.8% top |
+| Mutants caught | 85% all, 70% control | 27/30 and 17/20 partition, 27/30 and 19/20 top | 27/30 and 18/20 partition, 27/30 and 19/20 top |
+| Scan chains | <= 2,500 flops, all flops on chains | 16 chains, all 28,774 flops | same, also with every gate's own enable low |
+| Memory BIST on the final netlists | all 16 SRAMs pass | signatures 0x3F6FF118 a partition, 0x91DE3D48 the tables | same |
+| Control outputs after reset | never unknown | 0 unknown samples | same |
+| Hand-off views | load and time as sign-off | 6 runs within 0.1 ps | all 6 mode and corner runs of the top within 0.1 ps |
+| Clock spread within a level | < 150 ps (plan) | 0.236 ns partition, 0.219 ns top | 0.331 ns partition, 0.303 ns top (pending) |
+| Sign-off | SIGNOFF PASS, `--release` | PASS at both levels | PASS at both levels, `--release` and lock pass |
 
 ## Status
 
-Closed:
+Closed in release 1.1:
 
-* Specification (`doc/spec.rst`), interface datasheet (`doc/interface.rst`),
-  review table (`doc/design_review.rst`), verification plan
-  (`doc/verification.rst`), implementation notes (`doc/implementation.rst`)
-  and integration notes (`doc/integration.rst`).
-* Bit-exact reference model (`model/`) and the generated test cases
-  (`tests/cases/`).
-* Full RTL of both levels (`rtl/`), WIDE_SAMPLES set to 10 from synthesis
-  (`runs/sizing.rst`).
-* Top-level testbench with twelve runs, coverage and mutant checks passing
-  at both levels. Each surviving mutant and each branch that no run reaches
-  has its reason in the verification plan, sections 6 and 7.
-* Both levels synthesized, floorplanned, scan-stitched, placed, clock-tree
-  built, routed, filled and streamed to GDS, equal to the RTL by the
-  equivalence check, and signed off with `--release` (run release-1).
-* Fill of every layer that the kit's density rules count, at both levels
-  (`runs/density.rst`).
-* The partition's LEF carries antenna values measured on its routed
-  database, which the top's check reads (`runs/antenna.rst`).
-* The flow times each corner as sign-off does and agrees with it within
-  2 ps on the same database, and the route stages repair to margins set
-  from that agreement (`runs/correlation.rst`).
-* The top's power grid against the plan's power section. The spine needs
-  no Metal5 straps, because its via stacks stay under 6% of their DC limit
-  and its Metal5 tracks serve the buses (`runs/grid.rst`).
-* Hand-off views of both levels (`make handoff`), which reproduce the top's
-  sign-off slack in a fresh timing session (`runs/handoff.rst`).
-* The project's own checks: scan shift through every chain, the four-state
-  reset check, memory BIST on the assembled final netlists, flat timing,
-  clock insertion and spread, utilization and channels, density, and current
-  density, tap currents and drop over both levels. Each was seen to fail on
-  a spoiled input. Timing with the metal fill (`make fill-timing`) failed on
-  fill moved closer to the wires and on the stream before fill, but not on
-  fill that overlaps the wires (`runs/fill_timing.rst`).
+* Clock gates for every register group that holds its value: the
+  partition's row constants, thresholds and read response and its BIST
+  results, and the top's command fields, counters, REF, `tables_stale` and
+  BIST results (specification, section 9; review rows DR-11 to DR-15).
+  824 flops a partition and 550 at the top sit behind 48 new gates.
+* Clock trees built from their sinks, with leaves at a 150 ps slew over
+  120 um and smaller cells; each level's clock power fell by 40%.
+* Tests of the gated groups at the ports of the top and the partition, each
+  seen to fail on a copy with a faulty gate, and a scan shift with every
+  gate's own enable low (verification plan, sections 3.5 and 3.6).
+* Timing with the metal fill (`make fill-timing`): both levels keep positive
+  slack with their fill extracted as a grounded net, because the repair on
+  extracted wires now reads the routed stage with its fill
+  (`runs/fill_timing.rst`).
+* One cell Liberty revision (the platform's 0.1.3) at every step, synthesis
+  included (`doc/implementation.rst`, section 8).
+* The partition's outline stays as frozen, although the gated RTL
+  synthesizes smaller.
+* Power by cell kind and unit before and after (`make power-breakdown`,
+  `runs/power_breakdown.rst`).
+
+Closed in release 1.0 and kept: the specification, interface datasheet,
+review table, verification plan, implementation and integration notes; the
+reference model and test cases; the full RTL; the top-level testbench;
+both levels to GDS with fill; antenna values in the partition's LEF; flow
+and sign-off slack within 2 ps; the power grid; the hand-off views; and the
+own checks, each seen to fail on a spoiled input.
 
 Open:
 
-* The spread of clock arrivals within a level is 0.236 ns (partition) and 0.219 ns (top) against the
-  plan's 150 ps after three attempts (`signoff/pending`, runs clock-1 to
-  clock-3). Sign-off's clock and slack checks pass.
-* Sign-off extracts the DEF, which holds no fill. With the metal fill
-  extracted as a grounded net (`make fill-timing`, `runs/fill_timing.rst`),
-  the partition's setup slack at the slow corner falls from +0.067 ns to
-  -0.260 ns and the top's from +0.484 ns to +0.141 ns. Grounded fill bounds
-  floating fill from above, and the fix is still open (`signoff/pending`).
-* The kit's stricter antenna deck, run once on the top's GDS, also missed a
-  violation planted in a test layout, so it is no evidence either way
-  (`runs/antenna.rst`).
-* Two mutants (lsf_top 14, lsf_part 90) change only how long a drain or
-  `flt_idle` lasts, which the specification does not bound.
+* Flat timing of run release-2 misses setup by 0.096 ns at the top's
+  `out_data` outputs and by 0.023 ns on paths from `u_part2` into the spine
+  at the slow corner. Each level passes sign-off alone. At flat level the
+  output budget counts from a partition register, whose clock path shares
+  less of the tree with the launching register, and the new top tree
+  spreads the top's flops over 0.303 ns (`signoff/pending`,
+  `runs/release_2.rst`). No repair was run.
+* The spread of clock arrivals within a level is 0.331 ns (partition) and
+  0.303 ns (top) against the plan's 150 ps. The trees were built for clock
+  power, and the gated groups were not placed together behind their gates
+  (`signoff/pending`). Sign-off's clock and slack checks pass.
+* Further recovery priced in run breakdown-1 was not made. Flops that never
+  change at the workload outside the gated groups still take 3.28 mW in a
+  partition's sorter, 2.03 mW in its variance unit and 0.94 mW in its
+  window unit, and each would need an enable of its own.
+* The fill-timing check grounds the fill, which bounds floating fill from
+  above, and cannot tell fill that overlaps a signal wire from fill that
+  keeps its space (`make fill-timing-spoiled` fails on that case).
+* The kit's stricter antenna deck also missed a violation planted in a test
+  layout, so it is no evidence either way (`runs/antenna.rst`).
+* Mutants lsf_top 14 and lsf_part 90 change only how long a drain or
+  `flt_idle` lasts, which the specification does not bound. Two more
+  survive the gating (lsf_top 10, lsf_part 24, verification plan).
 
 ## Building and testing
 
@@ -128,9 +138,10 @@ cache folder.
   checks.
 * `make signoff`: both levels to GDS, the sign-off command on each (the
   partition first), then the own checks `scan-shift`, `reset-xcheck`,
-  `gate-mbist`, `flat-timing`, `clock-tree`, `floorplan-figures` and
-  `power-figures`. It runs outside CI. In run release-1 it took 2 hours
-  50 minutes, most of it the two levels' DRC (47 and 57 minutes).
+  `gate-mbist`, `flat-timing`, `clock-tree`, `floorplan-figures`,
+  `power-figures` and `fill-timing`. It runs outside CI. In run release-2
+  it took 1 hour 48 minutes on a build whose flow had just run, most of it
+  the two levels' DRC.
 * `make lsf_part`, `make lsf_top`: one level through placement, its picture
   and its early sign-off. Stages: `LEVEL-synth`, `-floorplan`, `-scan`,
   `-place`, `-clock`, `-global`, `-route`, `-eco`, `-final`, `-gds`,
@@ -154,9 +165,13 @@ cache folder.
 * `make power-breakdown`: power of both levels by cell kind and unit, with
   the planned gating and clock tree priced, from `build/signoff` or the
   folder that `SIGNOFF_DIR` names (`runs/power_breakdown.rst`).
+* `make fill-timing`: slack of both levels in every mode at slow and fast,
+  extracted with and without their metal fill (`runs/fill_timing.rst`).
 * Negative runs of the own checks: `make scan-shift-broken
-  reset-xcheck-broken gate-mbist-fault power-figures-bad
-  check-handoff-spoiled density-figures-bad power-breakdown-bad`.
+  scan-shift-gate-broken reset-xcheck-broken gate-mbist-fault
+  power-figures-bad check-handoff-spoiled density-figures-bad
+  power-breakdown-bad fill-timing-spoiled`. The last fails by design,
+  since one of its spoiled inputs is not caught.
 * `make unit`: the unit benches under `tb/unit/`.
 * `make planted-fault`: memory BIST on the top with a stuck bit planted in
   one bank, which must be reported.
