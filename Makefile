@@ -104,7 +104,7 @@ $(BUILD)/%/6_1_global.odb: $(BUILD)/%/5_cts.odb flow/%/global.tcl $(ROUTE_COMMON
 $(BUILD)/%/6_2_route.odb: $(BUILD)/%/6_1_global.odb flow/%/route.tcl $(ROUTE_COMMON)
 	CORNERS="slow fast" $(call layout,$*,flow/$*/route.tcl,6_2_route)
 
-$(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_2_route.odb $(BUILD)/%/6_2_route.filled.slow.spef flow/%/eco.tcl $(ROUTE_COMMON)
+$(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_2_route.odb $(BUILD)/%/6_2_route.filled.slow.spef flow/%/eco.tcl $(ROUTE_COMMON) $(LAYOUT_HOOK)
 	CORNERS="slow fast" $(call layout,$*,flow/$*/eco.tcl,6_3_eco)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_3_eco.odb flow/%/finish.tcl $(ROUTE_COMMON)

@@ -4,6 +4,17 @@
 
 source $env(FLOW_DIR)/common/route.tcl
 
+# ---------------------------------------------------------------- hold repair
+# OpenROAD's hold repair delays only the ends under the margin. A router that
+# also pads ends which meet it redefines this procedure in its hook, and
+# keeps that padding only where the level's routed_hold_padding is 1.
+proc repair_hold {margin padding} {
+    repair_timing -hold -hold_margin $margin
+}
+if {[info exists env(LAYOUT_HOOK)]} {
+    source $env(LAYOUT_HOOK)
+}
+
 load_stage 6_2_route
 use_kit_vias
 set_routing_layers -signal $min_layer-$max_layer
@@ -19,7 +30,7 @@ global_route -start_incremental
 remove_fillers
 repair_design -cap_margin $routed_load_margin -slew_margin $routed_load_margin
 repair_timing -setup -setup_margin $routed_setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin
+repair_hold $routed_hold_margin $routed_hold_padding
 detailed_placement
 filler_placement $fill_masters
 global_connect

@@ -17,5 +17,6 @@ source [file dirname [info script]]/setup.tcl
 set routed_setup_margin 0.1
 set routed_hold_margin  0.05
 set routed_load_margin  15
+set routed_hold_padding 1
 
 source $env(FLOW_DIR)/common/eco.tcl

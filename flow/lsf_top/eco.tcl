@@ -12,4 +12,9 @@ set routed_setup_margin 0.05
 set routed_hold_margin  0.05
 set routed_load_margin  15
 
+# Ends that meet the hold margin get no further delay. Padding them put up to
+# three delay cells on every out_data and scan_out path, 2.3 ns at the slow
+# corner, and flat timing then missed setup at those ports (run release-2).
+set routed_hold_padding 0
+
 source $env(FLOW_DIR)/common/eco.tcl
