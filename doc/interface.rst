@@ -168,6 +168,11 @@ WRITE to a log table or VIEW        Applies to exactly the values whose windows 
 (reference)                         the control word, because the drain has emptied the
                                     pipeline. A table write never meets a lookup.
 READ after WRITE to one address     Returns the written data.
+WRITE and READ of one register on   Take effect in the order presented. A READ returns the
+a partition's ``cfg_`` bus          value of every WRITE presented before it, in the cycle
+                                    just before included. A WRITE presented after a READ,
+                                    up to and in the cycle of its answer, leaves the answer
+                                    unchanged (specification, section 11).
 VIEW in mid-view (1 to 4095 data    The view is aborted after the drain. Windows still open
 words of the view accepted)         never give values. ABORT_COUNT is incremented and the view
                                     buffer is marked invalid.

@@ -389,6 +389,23 @@ partition 0, of FORCE, the thresholds and the weights. Every partition takes
 writes to FORCE, the thresholds and the weights, and writes to GAIN and NOISE
 for its own rows.
 
+The ``cfg_`` bus carries one access a cycle, and accesses take effect in the
+order in which they are presented. A READ returns the value left by every
+WRITE presented before it, including a WRITE in the cycle just before. A
+WRITE presented after a READ leaves the answer to that READ unchanged, also
+while the answer is pending and in the cycle in which ``cfg_rvalid`` is high.
+The table below gives the answer to a READ of one register presented in cycle
+t, which is answered in cycle t+3, for each cycle of a WRITE of the same
+register. It holds for GAIN and NOISE of the rows that the partition holds
+and, in partition 0, for FORCE, the thresholds and the weights.
+
+=================================  ======================================
+WRITE presented in cycle           Answer of the READ
+=================================  ======================================
+t-1 or earlier                     Value written, as stored
+t+1, t+2 or t+3                    Value before the WRITE
+=================================  ======================================
+
 ``smp_view_start`` arrives at least three cycles before the first beat of the
 view. ``flt_valid`` pulses for every window in issue order. Values of the four
 partitions for one issue cycle arrive at the top in the same cycle.
