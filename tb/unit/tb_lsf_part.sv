@@ -605,6 +605,75 @@ module tb_lsf_part;
     end
   endtask
 
+  // ==========================================================================
+  // Access order on the configuration bus
+  // ==========================================================================
+
+  // One WRITE and one READ of addr in the given cycles of the case, and a
+  // READ in cycle 5 that must see the WRITE. The ports are sampled at each
+  // rising edge, so that a path from an input to cfg_rdata is also seen.
+  task automatic order_case(string name, int addr, int write_cycle, int read_cycle);
+    localparam int SETTLED_READ = 5;
+
+    int old_value;
+    int new_value;
+    int data;
+    int read_answer;
+    bit answered;
+    bit failed;
+    bit want_valid;
+    int want_data;
+
+    answered = model_read(addr, old_value);
+    new_value = old_value;
+    while (new_value == old_value) begin
+      data = $urandom();
+      model_write(addr, data);
+      void'(model_read(addr, new_value));
+    end
+    read_answer = (write_cycle < read_cycle) ? new_value : old_value;
+    failed      = 1'b0;
+
+    for (int slot = 0; slot < SETTLED_READ + 5; slot++) begin
+      idle_cycle();
+      if ((slot == write_cycle) || (slot == read_cycle) || (slot == SETTLED_READ)) begin
+        cfg_valid <= 1'b1;
+        cfg_write <= (slot == write_cycle);
+        cfg_addr  <= 16'(addr);
+        cfg_wdata <= (slot == write_cycle) ? 32'(data) : 32'($urandom);
+      end
+
+      @(posedge clk);
+      want_valid = answered && ((slot == read_cycle + 3) || (slot == SETTLED_READ + 3));
+      want_data  = 0;
+      if (want_valid) begin
+        want_data = (slot == read_cycle + 3) ? read_answer : new_value;
+      end
+      if ((cfg_rvalid !== want_valid) || (cfg_rdata !== 32'(want_data))) begin
+        failed = 1'b1;
+        errors++;
+        $display("ERROR order %s of 0x%04x, cycle %0d: cfg_rvalid %b cfg_rdata 0x%08x, expected %b 0x%08x",
+                 name, addr, slot, cfg_rvalid, cfg_rdata, want_valid, want_data);
+      end
+    end
+
+    $display("order %s of 0x%04x: %s", name, addr, failed ? "FAIL" : "PASS");
+  endtask
+
+  // Every order for a row constant and a register answered in partition 0 alone
+  task automatic order_cases();
+    int addresses [4];
+
+    addresses = '{ADDR_GAIN_BASE + 16 * part + 6, ADDR_NOISE_BASE + 16 * part + 13, ADDR_T_MID, ADDR_W_WIDE};
+    foreach (addresses[index]) begin
+      order_case("WRITE then READ 1 cycle later", addresses[index], 0, 1);
+      order_case("WRITE then READ 2 cycles later", addresses[index], 0, 2);
+      order_case("READ then WRITE 1 cycle later", addresses[index], 1, 0);
+      order_case("READ then WRITE 2 cycles later", addresses[index], 2, 0);
+      order_case("READ then WRITE in its answer cycle", addresses[index], 3, 0);
+    end
+  endtask
+
   // A reset in the cycle after a READ is presented, so no answer may appear
   task automatic reset_in_read(int addr);
     @(negedge clk);
@@ -964,7 +1033,7 @@ module tb_lsf_part;
     drain();
     $display("view 7 done at cycle %0d, %0d values, %0d lost to the reset", cycle, checked, discarded);
 
-    // Register traffic: WRITE meeting READ, and a reset in mid-read
+    // Register traffic: WRITE meeting READ, access order, and a reset in mid-read
     // Only partition 0 answers for the common registers.
     if (part == 0) begin
       write_meets_read(ADDR_T_WIDE, T_WIDE_RESET, 16'h0200, 1'b1);
@@ -972,6 +1041,7 @@ module tb_lsf_part;
     end
     write_meets_read(ADDR_GAIN_BASE + 16 * part + 9, GAIN_RESET, 12'h0345, 1'b1);
     write_meets_read(ADDR_NOISE_BASE + 16 * part + 2, 0, 20'h54321, 1'b0);
+    order_cases();
     reset_in_read(ADDR_GAIN_BASE + 16 * part + 9);
     config_read(ADDR_GAIN_BASE + 16 * part + 9, GAIN_RESET);
     config_read(ADDR_NOISE_BASE + 16 * part + 2, 0);
