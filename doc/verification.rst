@@ -161,7 +161,8 @@ and checks every filtered value against a model of its own, together with the
 read response timing and ``flt_idle`` in every cycle. It runs eight views with
 forced and chosen classes, mid-view writes, a BIST pause, an abort and a reset.
 After the seventh view it presents a WRITE and a READ of one register in
-consecutive cycles in both orders, resets the partition in the cycle after a
+consecutive cycles in both orders and runs the access order cases of section
+3.7, resets the partition in the cycle after a
 READ, cuts a BIST run by a reset and then runs BIST again, whose signature must
 equal the first run's. It then shifts for 64 cycles with ``scan_en`` and
 ``test_mode`` high, resets through the bypass and runs the eighth view from the
@@ -340,10 +341,8 @@ Resets in an access  tb_lsf_top_bist   ``rst_n`` of 4 cycles in each of cycles 0
 A WRITE and a READ never meet in one cycle. The top takes one control word a
 cycle and acts on each only after its own drain, and the partition's bus
 carries one access a cycle. The interface document gives the outcome of a
-READ after a WRITE at the top (section 5), but neither document gives the
-order on the partition's bus. The partition testbench expects accesses to
-take effect in the order presented, so a READ in the cycle before a WRITE of
-its address returns the old value.
+READ after a WRITE at the top (section 5), and the specification gives the
+order on the partition's bus (section 11), which section 3.7 tests.
 
 Each test was seen to fail on a copy of the RTL with one faulty gate, made in
 the build folder and never committed. The table below gives the copies and
@@ -374,6 +373,80 @@ lsf_mbist_engine    Read check pipeline enabled by start    Resets in a run: the
                                                             errors. The runs before the reset in bank 0
                                                             passed.
 ==================  ======================================  ==================================================
+
+3.7 Access order on the partition bus
+-------------------------------------
+
+In the RTL both accesses pass the partition's input registers. A WRITE
+presented in cycle t loads its register at the edge that ends cycle t+1, and
+a READ presented in cycle t takes its value at that same edge, from the
+registers as they stood before it. The answer then passes the partition's
+output register and shows in cycle t+3. A READ in the cycle after a WRITE
+therefore sees it with no cycle to spare, and a WRITE in the cycle after a
+READ loads one cycle after the READ has taken its value. This is the order
+that the specification gives, for the rows of the partition and for the
+registers that partition 0 answers.
+
+The partition testbench runs the cases below after the seventh view, each
+for GAIN of row 6, NOISE of row 13, T_MID and W_WIDE of the partition under
+test (20 cases). Every case writes a value that differs from the stored one
+and ends with a READ in cycle 5 that must return it. ``cfg_rvalid`` and
+``cfg_rdata`` are sampled at every rising edge of cycles 0 to 9, so that a
+path from an input to ``cfg_rdata`` would also be seen, and each case prints
+its own line, ``order CASE of ADDRESS: PASS`` or ``FAIL``. In partitions 1
+to 3 the READs of T_MID and W_WIDE must stay unanswered. All 20 cases passed
+in partitions 0 and 3 in the sign-off's Verilator build, as run by ``signoff
+run signoff/lsf_part.toml --only design,bench,coverage -j 2`` at commit
+ebb2463, with line and branch coverage unchanged (481 of 481 and 192 of
+193), and in partition 1 in ``make unit``.
+
+=====================================  =====  ====  ========================
+Case                                   WRITE  READ  Answer in cycle READ + 3
+=====================================  =====  ====  ========================
+WRITE then READ 1 cycle later          0      1     Value written
+WRITE then READ 2 cycles later         0      2     Value written
+READ then WRITE 1 cycle later          1      0     Value before the WRITE
+READ then WRITE 2 cycles later         2      0     Value before the WRITE
+READ then WRITE in its answer cycle    3      0     Value before the WRITE
+=====================================  =====  ====  ========================
+
+Each case was seen to fail on a spoiled copy of the RTL. The copies were
+made in the build folder from commit ebb2463, with the one file of the table
+below replaced, and never committed. The partition testbench of that commit
+ran against each copy in the project's simulator (``SIM_RUN``) with
+``+part=0`` and ``+part=3``. The RTL itself passed both runs with all 20
+cases. Each copy failed the cases of the last column, in partition 0 for all
+four registers and in partition 3 for the two rows, and passed every other
+order case. The last column gives the ERROR lines of the runs in partitions
+0 and 3.
+
+================  ==========================================  ===============================  ============
+File              Change                                      Cases failed                     Errors
+================  ==========================================  ===============================  ============
+lsf_part_config   Answer read from copies of the registers    WRITE then READ 1 cycle later    13 and 11
+                  loaded one cycle late
+lsf_part_config   Answer read from copies loaded two cycles   WRITE then READ 1 and 2 cycles   25 and 19
+                  late                                        later, and the READ in cycle 5
+                                                              of the answer cycle case
+lsf_part_config   ``cfg_rdata`` replaced by the write data    READ then WRITE 1 cycle later    15 and 11
+                  while ``cfg_rvalid`` is high and a WRITE
+                  of the answered address is present
+lsf_part          Port ``cfg_rdata`` replaced by the          READ then WRITE 2 cycles later   6 and 3
+                  registered write data of a WRITE of the
+                  answered address
+lsf_part          Port ``cfg_rdata`` replaced by              READ then WRITE in its answer    6 and 3
+                  ``cfg_wdata`` of a WRITE of the answered    cycle
+                  address at the ports
+================  ==========================================  ===============================  ============
+
+On the first three copies the read-back cases of section 3.6 and the WRITE
+meeting a READ in consecutive cycles failed as well. On the last two only the
+random accesses of the read-back cases failed, at two accesses in partition 0
+and one in partition 3, so the order cases are the ones that hold each order.
+A copy that takes the answer one cycle late still passes the cases in which
+the WRITE follows the READ, because that WRITE loads a cycle after the READ
+has taken its value. The last three copies therefore pass the written data
+into a pending answer.
 
 4 Review findings
 =================
@@ -415,8 +488,9 @@ DR-12   every run, each opening with a VIEW, and registers, which reads the
         counters and REF
 DR-13   registers, READ after reset and after WRITE. The WRITE meeting a
         READ in consecutive cycles is tested at the partition's ports
-        (section 3.5), and read-back in tb_lsf_top_bist and tb_lsf_part
-        (section 3.6).
+        (section 3.5), read-back in tb_lsf_top_bist and tb_lsf_part
+        (section 3.6), and the access order on the partition's bus in
+        tb_lsf_part (section 3.7).
 DR-14   mbist, expected signatures, and the BIST run on the final netlists
         (section 9). STATUS.tables_stale after BIST and a table reload is
         tested in the top smoke unit test (section 3.5) and in
