@@ -50,3 +50,17 @@ task automatic jtag_data(input int length, input logic [159:0] data_in,
                          output logic [159:0] data_out);
   jtag_shift(1'b0, length, data_in, data_out);
 endtask
+
+// Instruction scan, then a data scan of zeros
+task automatic jtag_read(input logic [3:0] code, input int length, output logic [159:0] value);
+  logic [3:0] captured;
+  jtag_instruction(code, captured);
+  jtag_data(length, '0, value);
+endtask
+
+task automatic jtag_mbist_request(input logic bit_value);
+  logic [3:0]   captured;
+  logic [159:0] unused;
+  jtag_instruction(lsf_pkg::IR_MBIST_START, captured);
+  jtag_data(1, 160'(bit_value), unused);
+endtask

@@ -7,7 +7,6 @@
 module tb_lsf_log;
 
   localparam int LATENCY = 5;
-  localparam int LN2     = 726817;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -62,40 +61,12 @@ module tb_lsf_log;
   // Reference arithmetic
   // ==========================================================================
 
-  logic [31:0] table_model [256];
-  int          errors = 0;
-  longint      cycle = 0;
+  int     errors = 0;
+  longint cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  function automatic longint ln_model(input int unsigned count);
-    int      position;
-    int      normalized;
-    int      index;
-    int      rest;
-    longint  segment;
-    longint  slope;
-    position = 0;
-    for (int bit_index = 0; bit_index < 20; bit_index++) begin
-      if (count[bit_index]) position = bit_index;
-    end
-    normalized = (count << (19 - position)) & 32'hFFFFF;
-    index      = (normalized >> 11) & 8'hFF;
-    rest       = normalized & 11'h7FF;
-    segment    = table_model[index] & 32'hFFFFF;
-    slope      = table_model[index] >> 20;
-    return longint'(position) * LN2 + segment + ((slope * rest) >> 11);
-  endfunction
-
-  function automatic int unsigned value_model(input int unsigned count, input longint reference);
-    longint difference;
-    longint rounded;
-    if (count == 0) return 16'hFFFF;
-    difference = reference - ln_model(count);
-    if (difference <= 0) return 0;
-    rounded = (difference + 128) >> 8;
-    return (rounded > 16'hFFFF) ? 16'hFFFF : int'(rounded);
-  endfunction
+  `include "tb/unit/lsf_log_model.svh"
 
   function automatic longint ref_model(input int unsigned count);
     return (count == 0) ? 0 : ln_model(count);
@@ -141,18 +112,13 @@ module tb_lsf_log;
   // ==========================================================================
 
   task automatic write_table(input bit spec_values);
-    longint segment [257];
-    for (int i = 0; i <= 256; i++) begin
-      segment[i] = longint'($floor($ln(1.0 + real'(i) / 256.0) * 1048576.0 + 0.5));
-    end
-    for (int i = 0; i < 256; i++) begin
-      if (spec_values) begin
-        table_model[i] = {12'(segment[i + 1] - segment[i]), 20'(segment[i])};
-      end else begin
+    if (spec_values) begin
+      build_table();
+    end else begin
+      for (int i = 0; i < 256; i++) begin
         table_model[i] = $urandom();
       end
     end
-    table_model[255][31:20] = spec_values ? 12'(LN2 - segment[255]) : table_model[255][31:20];
     for (int i = 0; i < 256; i++) begin
       @(negedge clk);
       table_valid = 1'b1;

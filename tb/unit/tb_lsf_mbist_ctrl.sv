@@ -349,20 +349,6 @@ module tb_lsf_mbist_ctrl;
     end
   endtask
 
-  task automatic read_register(input logic [3:0] code, input int length,
-                               output logic [159:0] value);
-    logic [3:0] captured;
-    jtag_instruction(code, captured);
-    jtag_data(length, '0, value);
-  endtask
-
-  task automatic request_bist();
-    logic [3:0]   captured;
-    logic [159:0] unused;
-    jtag_instruction(IR_MBIST_START, captured);
-    jtag_data(1, 160'h1, unused);
-  endtask
-
   task automatic pulse_rst_n(input int cycles);
     @(negedge clk);
     rst_n = 1'b0;
@@ -386,13 +372,13 @@ module tb_lsf_mbist_ctrl;
     int           polls = 0;
     do begin
       repeat (200) @(posedge tck);
-      read_register(IR_MBIST_STATUS, 18, value);
+      jtag_read(IR_MBIST_STATUS, 18, value);
       polls++;
     end while (!value[0] && polls < RUN_CYCLES / 1200 + 10);
     check(value[1:0] == 2'b01, $sformatf("%s: status %h after %0d polls", what, value[17:0], polls));
     check(value[17:2] == expect_fail,
           $sformatf("%s: fail %h, expected %h", what, value[17:2], expect_fail));
-    read_register(IR_MBIST_SIG, 160, value);
+    jtag_read(IR_MBIST_SIG, 160, value);
     for (int q = 0; q < 4; q++) begin
       if (expect_fail[3*q +: 3] == 3'b000) begin
         check(value[32*q +: 32] == PART_SIGNATURE,
@@ -417,7 +403,7 @@ module tb_lsf_mbist_ctrl;
   // The toggle flips at the last step of the request, 1 ns before it returns
   task automatic request_then_wait(input int cycles);
     logic toggle_before = bist_toggle;
-    request_bist();
+    jtag_mbist_request(1'b1);
     check(bist_toggle !== toggle_before, "request did not flip the toggle");
     repeat (cycles) @(posedge clk);
   endtask
@@ -445,14 +431,14 @@ module tb_lsf_mbist_ctrl;
     trst_n = 1'b1;
     repeat (2) jtag_step(1'b1, 1'b0, unused);
     jtag_step(1'b0, 1'b0, unused);
-    read_register(IR_IDCODE, 32, value);
+    jtag_read(IR_IDCODE, 32, value);
     check(value[31:0] == IDCODE_VALUE, $sformatf("IDCODE %h", value[31:0]));
-    read_register(IR_MBIST_STATUS, 18, value);
+    jtag_read(IR_MBIST_STATUS, 18, value);
     check(value[17:0] == 18'h0, "status after reset");
 
     // One run
     bist_en_seen = 1'b0;
-    request_bist();
+    jtag_mbist_request(1'b1);
     finish_run("first run");
     check(run_count == 1 && end_count == 1, $sformatf("%0d runs", run_count));
     check(bist_en_seen, "no macro was tested");
@@ -460,18 +446,18 @@ module tb_lsf_mbist_ctrl;
     // rst_n alone after a run starts nothing and clears done
     pulse_rst_n(4);
     expect_no_run("rst_n alone");
-    read_register(IR_MBIST_STATUS, 18, value);
+    jtag_read(IR_MBIST_STATUS, 18, value);
     check(value[17:0] == 18'h0, $sformatf("status after rst_n %h", value[17:0]));
 
     // A new request still runs
-    request_bist();
+    jtag_mbist_request(1'b1);
     finish_run("run after rst_n");
     check(run_count == 2, "second run missing");
 
     // trst_n alone after a run starts nothing and keeps the results
     pulse_trst_n(2);
     expect_no_run("trst_n alone");
-    read_register(IR_MBIST_STATUS, 18, value);
+    jtag_read(IR_MBIST_STATUS, 18, value);
     check(value[1:0] == 2'b01 && value[17:2] == expect_fail, "results lost by trst_n");
 
     // Both together at their minimum lengths
@@ -480,7 +466,7 @@ module tb_lsf_mbist_ctrl;
       pulse_trst_n(2);
     join
     expect_no_run("both resets");
-    request_bist();
+    jtag_mbist_request(1'b1);
     finish_run("run after both resets");
     check(run_count == 3, "third run missing");
 
@@ -493,7 +479,7 @@ module tb_lsf_mbist_ctrl;
       expect_no_run($sformatf("rst_n %0d cycles into the transfer", k));
       check(!bist_en_seen && run_count == runs_before,
             $sformatf("rst_n %0d cycles into the transfer: macros tested", k));
-      read_register(IR_MBIST_STATUS, 18, value);
+      jtag_read(IR_MBIST_STATUS, 18, value);
       check(value[17:0] == 18'h0, "done not cleared by rst_n in the transfer");
     end
 
@@ -509,7 +495,7 @@ module tb_lsf_mbist_ctrl;
 
     // trst_n in the middle of a run does not stop it
     runs_before = run_count;
-    request_bist();
+    jtag_mbist_request(1'b1);
     repeat (4000) @(posedge clk);
     check(bist_mode, "run not in progress");
     pulse_trst_n(2);
@@ -517,7 +503,7 @@ module tb_lsf_mbist_ctrl;
     check(run_count == runs_before + 1 && end_count == run_count, "run cut by trst_n");
 
     // rst_n in the middle of a run aborts it and drops every A_BIST_EN
-    request_bist();
+    jtag_mbist_request(1'b1);
     repeat (4000) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b0;
@@ -526,7 +512,7 @@ module tb_lsf_mbist_ctrl;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     expect_no_run("rst_n during a run");
-    read_register(IR_MBIST_STATUS, 18, value);
+    jtag_read(IR_MBIST_STATUS, 18, value);
     check(value[17:0] == 18'h0, "status after an aborted run");
 
     repeat (10) @(posedge clk);

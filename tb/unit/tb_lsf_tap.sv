@@ -85,13 +85,6 @@ module tb_lsf_tap;
     jtag_data(length, '0, value);
   endtask
 
-  task automatic request_bist(input logic bit_value);
-    logic [3:0]   captured;
-    logic [159:0] unused;
-    jtag_instruction(IR_MBIST_START, captured);
-    jtag_data(1, 160'(bit_value), unused);
-  endtask
-
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -167,11 +160,11 @@ module tb_lsf_tap;
     // One toggle for each update with a 1
     check(bist_toggle === 1'b0, "toggle moved before any request");
     count_before = toggle_count;
-    request_bist(1'b1);
+    jtag_mbist_request(1'b1);
     check(bist_toggle === 1'b1 && toggle_count == count_before + 1, "first request");
-    request_bist(1'b0);
+    jtag_mbist_request(1'b0);
     check(bist_toggle === 1'b1 && toggle_count == count_before + 1, "update with 0 toggled");
-    request_bist(1'b1);
+    jtag_mbist_request(1'b1);
     check(bist_toggle === 1'b0 && toggle_count == count_before + 2, "second request");
 
     // Update through Pause-DR and Exit2-DR toggles once
@@ -217,7 +210,7 @@ module tb_lsf_tap;
     read_data(IR_MBIST_STATUS, 18, value);
     check(value[17:0] == 18'h0, $sformatf("status during rst_n %h", value[17:0]));
     count_before = toggle_count;
-    request_bist(1'b1);
+    jtag_mbist_request(1'b1);
     check(bist_toggle === 1'b0, "request taken during rst_n");
 
     // An update within two tck cycles of the release is ignored
@@ -232,7 +225,7 @@ module tb_lsf_tap;
     @(posedge tck);
     jtag_step(1'b0, 1'b0, unused);
     check(bist_toggle === 1'b0, "update within the release was taken");
-    request_bist(1'b1);
+    jtag_mbist_request(1'b1);
     check(bist_toggle === 1'b1, "request after the release was lost");
 
     // Scan test mode bypasses both reset synchronizers

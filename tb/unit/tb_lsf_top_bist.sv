@@ -6,7 +6,6 @@
 
 module tb_lsf_top_bist;
 
-  localparam int          LN2             = 726817;
   localparam real         PERIOD          = 7.8125;
   localparam int          IDLE_CYCLES     = 50000;
   localparam int          POLL_LIMIT      = 40000;
@@ -26,7 +25,6 @@ module tb_lsf_top_bist;
   // One row of each partition
   localparam int SAMPLE_ROWS [4] = '{0, 21, 42, 63};
 
-  localparam logic [3:0] IR_MBIST_START  = 4'h8;
   localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
   localparam logic [3:0] IR_MBIST_SIG    = 4'hA;
 
@@ -101,91 +99,15 @@ module tb_lsf_top_bist;
   // Log table and flat field model
   // ==========================================================================
 
-  logic [31:0] table_model [256];
-
-  task automatic build_table();
-    real segment [257];
-    for (int i = 0; i <= 256; i++) begin
-      segment[i] = $floor($ln(1.0 + real'(i) / 256.0) * 1048576.0 + 0.5);
-    end
-    for (int i = 0; i < 256; i++) begin
-      table_model[i][19:0]  = 20'(longint'(segment[i]));
-      table_model[i][31:20] = (i == 255) ? 12'(LN2 - longint'(segment[255]))
-                                         : 12'(longint'(segment[i + 1] - segment[i]));
-    end
-  endtask
-
-  function automatic longint ln_model(input int unsigned count);
-    int     position;
-    int     normalized;
-    longint word;
-    position = 0;
-    for (int bit_index = 0; bit_index < 20; bit_index++) begin
-      if (count[bit_index]) position = bit_index;
-    end
-    normalized = (count << (19 - position)) & 32'hFFFFF;
-    word       = table_model[(normalized >> 11) & 8'hFF];
-    return longint'(position) * LN2 + (word & 32'hFFFFF) + (((word >> 20) * (normalized & 11'h7FF)) >> 11);
-  endfunction
-
-  function automatic int unsigned value_model(input int unsigned count, input longint reference);
-    longint difference;
-    if (count == 0) return 16'hFFFF;
-    difference = reference - ln_model(count);
-    if (difference <= 0) return 0;
-    difference = (difference + 128) >> 8;
-    return (difference > 16'hFFFF) ? 16'hFFFF : int'(difference);
-  endfunction
+  `include "lsf_log_model.svh"
 
   // ==========================================================================
   // Input words
   // ==========================================================================
 
-  function automatic logic [79:0] write_word(input logic [15:0] address, input logic [31:0] data);
-    return {4'd2, 12'd0, address, 16'd0, data};
-  endfunction
+  `include "lsf_link_tasks.svh"
 
-  function automatic logic [79:0] read_word(input logic [15:0] address, input logic [15:0] tag);
-    return {4'd3, 12'd0, address, tag, 32'd0};
-  endfunction
-
-  function automatic logic [63:0] response(input logic [15:0] tag, input logic [31:0] data);
-    return {4'd3, 12'd0, tag, data};
-  endfunction
-
-  longint accepted_cycle;
-  int     taken_latest = 0;
-
-  // Offers a word from the next falling edge and returns after the rising
-  // edge that takes it, with in_valid still high.
-  task automatic offer_word(input bit control, input logic [79:0] word);
-    @(negedge clk);
-    in_valid = 1'b1;
-    in_ctrl  = control;
-    in_data  = word;
-    @(posedge clk);
-    while (!in_ready) @(posedge clk);
-    accepted_cycle = cycle;
-  endtask
-
-  task automatic end_offer();
-    @(negedge clk);
-    in_valid = 1'b0;
-    in_ctrl  = 1'b0;
-  endtask
-
-  task automatic send_word(input bit control, input logic [79:0] word);
-    offer_word(control, word);
-    end_offer();
-  endtask
-
-  task automatic send_write(input logic [15:0] address, input logic [31:0] data);
-    send_word(1'b1, write_word(address, data));
-  endtask
-
-  task automatic send_read(input logic [15:0] address, input logic [15:0] tag);
-    send_word(1'b1, read_word(address, tag));
-  endtask
+  int taken_latest = 0;
 
   // Two control words, the second offered in the cycle after the first is taken
   task automatic send_pair(input logic [79:0] first, input logic [79:0] second);
@@ -261,14 +183,6 @@ module tb_lsf_top_bist;
   // Register groups
   // ==========================================================================
 
-  task automatic write_tables();
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int i = 0; i < 256; i++) begin
-        send_write(ADDR_LOG + 16'(256 * lane + i), table_model[i]);
-      end
-    end
-  endtask
-
   task automatic check_reset_values(input string where);
     check_read(ADDR_STATUS, TABLES_STALE, {"STATUS ", where});
     check_read(ADDR_FORCE, 32'h0, {"FORCE ", where});
@@ -300,18 +214,9 @@ module tb_lsf_top_bist;
     end
   end
 
-  task automatic mbist_request();
-    logic [3:0]   captured;
-    logic [159:0] unused;
-    jtag_instruction(IR_MBIST_START, captured);
-    jtag_data(1, 160'd1, unused);
-  endtask
-
   task automatic mbist_status(output logic [17:0] status);
-    logic [3:0]   captured;
     logic [159:0] data_out;
-    jtag_instruction(IR_MBIST_STATUS, captured);
-    jtag_data(18, 160'd0, data_out);
+    jtag_read(IR_MBIST_STATUS, 18, data_out);
     status = data_out[17:0];
   endtask
 
@@ -320,7 +225,6 @@ module tb_lsf_top_bist;
   // specification and against the first run.
   task automatic complete_bist(input string what);
     logic [17:0]  status;
-    logic [3:0]   captured;
     logic [159:0] signatures;
     longint       requested;
     bit           running_seen;
@@ -343,8 +247,7 @@ module tb_lsf_top_bist;
     if (status[17:2] !== 16'h0) fail($sformatf("%s: fail flags %h", what, status[17:2]));
     if (ready_low_longest < 10000) fail($sformatf("%s: in_ready low for only %0d cycles", what, ready_low_longest));
 
-    jtag_instruction(IR_MBIST_SIG, captured);
-    jtag_data(160, 160'd0, signatures);
+    jtag_read(IR_MBIST_SIG, 160, signatures);
     if (signatures !== {TABLE_SIGNATURE, {4{PART_SIGNATURE}}}) begin
       fail($sformatf("%s: signatures %h", what, signatures));
     end
@@ -389,6 +292,7 @@ module tb_lsf_top_bist;
   // goes on, which would hold in_ready low for thousands of cycles.
   task automatic wait_taken(input string what);
     longint offered;
+    longint accepted_cycle;
     bit     taken;
     offered = cycle;
     do @(posedge clk); while (!in_ready && cycle - offered < 100);
@@ -413,7 +317,7 @@ module tb_lsf_top_bist;
     logic [159:0] unused;
 
     // Delay counted from the fall of in_ready for the run's drain
-    mbist_request();
+    jtag_mbist_request(1'b1);
     for (int waited = 0; in_ready !== 1'b0 && waited < 100; waited++) @(posedge clk);
     repeat (delay) @(posedge clk);
     if (in_ready !== 1'b0) fail($sformatf("%s: no run in progress at the reset", what));
@@ -495,7 +399,7 @@ module tb_lsf_top_bist;
     write_tables();
     check_read(ADDR_STATUS, 32'h0, "STATUS after the tables are written");
     repeat (IDLE_CYCLES) @(posedge clk);
-    mbist_request();
+    jtag_mbist_request(1'b1);
     complete_bist("BIST after a long idle");
 
     // Tables stale between the run and the rewrite
@@ -507,7 +411,7 @@ module tb_lsf_top_bist;
 
     // A flat view through the rewritten tables
     expected_flat = value_model(1000, ln_model(4000));
-    send_word(1'b1, {4'd1, 28'd0, 16'd3, 12'd0, 20'd4000});
+    send_view(16'd3, 20'd4000);
     expect_control({4'd1, 12'd0, 16'd3, 12'd0, 20'd4000}, "view header after the rewrite");
     view_open = 1'b1;
     for (int beat = 0; beat < 4096; beat++) begin
@@ -520,7 +424,7 @@ module tb_lsf_top_bist;
     end
 
     // Second run without a reset between, then one table entry written
-    mbist_request();
+    jtag_mbist_request(1'b1);
     complete_bist("second BIST");
     check_read(ADDR_STATUS, BIST_DONE | TABLES_STALE, "STATUS after the second run");
     send_write(ADDR_LOG + 16'(768 + 9), table_model[9]);

@@ -6,8 +6,6 @@
 
 module tb_lsf_top_smoke;
 
-  localparam int LN2 = 726817;
-
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
   logic        in_valid = 1'b0;
@@ -58,59 +56,16 @@ module tb_lsf_top_smoke;
   // Expected arithmetic
   // ==========================================================================
 
-  logic [31:0] table_model [256];
-  int          errors = 0;
-  int          values_per_lane = 254 * 16;
+  int errors = 0;
+  int values_per_lane = 254 * 16;
 
-  function automatic longint ln_model(input int unsigned count);
-    int     position;
-    int     normalized;
-    longint word;
-    position = 0;
-    for (int bit_index = 0; bit_index < 20; bit_index++) begin
-      if (count[bit_index]) position = bit_index;
-    end
-    normalized = (count << (19 - position)) & 32'hFFFFF;
-    word       = table_model[(normalized >> 11) & 8'hFF];
-    return longint'(position) * LN2 + (word & 32'hFFFFF) + (((word >> 20) * (normalized & 11'h7FF)) >> 11);
-  endfunction
-
-  function automatic int unsigned value_model(input int unsigned count, input longint reference);
-    longint difference;
-    if (count == 0) return 16'hFFFF;
-    difference = reference - ln_model(count);
-    if (difference <= 0) return 0;
-    difference = (difference + 128) >> 8;
-    return (difference > 16'hFFFF) ? 16'hFFFF : int'(difference);
-  endfunction
+  `include "tb/unit/lsf_log_model.svh"
 
   // ==========================================================================
   // Input side
   // ==========================================================================
 
-  task automatic send_word(input bit control, input logic [79:0] word);
-    @(negedge clk);
-    in_valid = 1'b1;
-    in_ctrl  = control;
-    in_data  = word;
-    @(posedge clk);
-    while (!in_ready) @(posedge clk);
-    @(negedge clk);
-    in_valid = 1'b0;
-    in_ctrl  = 1'b0;
-  endtask
-
-  task automatic send_write(input logic [15:0] address, input logic [31:0] data);
-    send_word(1'b1, {4'd2, 12'd0, address, 16'd0, data});
-  endtask
-
-  task automatic send_read(input logic [15:0] address, input logic [15:0] tag);
-    send_word(1'b1, {4'd3, 12'd0, address, tag, 32'd0});
-  endtask
-
-  task automatic send_view(input logic [15:0] number, input logic [19:0] reference_count);
-    send_word(1'b1, {4'd1, 28'd0, number, 12'd0, reference_count});
-  endtask
+  `include "tb/unit/lsf_link_tasks.svh"
 
   // ==========================================================================
   // Output side
@@ -161,39 +116,23 @@ module tb_lsf_top_smoke;
     end
   endtask
 
-  function automatic logic [63:0] response(input logic [15:0] tag, input logic [31:0] data);
-    return {4'd3, 12'd0, tag, data};
-  endfunction
-
   // ==========================================================================
   // Test access port, resets and scan
   // ==========================================================================
 
   `include "tb/unit/lsf_jtag_tasks.svh"
 
-  localparam logic [3:0] IR_MBIST_START  = 4'h8;
   localparam logic [3:0] IR_MBIST_STATUS = 4'h9;
-
-  task automatic load_tables();
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int i = 0; i < 256; i++) begin
-        send_write(16'h1000 + 16'(256 * lane + i), table_model[i]);
-      end
-    end
-  endtask
 
   // Start a run and poll MBIST_STATUS until done
   task automatic bist_run(input string what);
-    logic [3:0]   captured;
     logic [159:0] value;
     int           polls;
-    jtag_instruction(IR_MBIST_START, captured);
-    jtag_data(1, 160'h1, value);
+    jtag_mbist_request(1'b1);
     polls = 0;
     do begin
       repeat (200) @(posedge tck);
-      jtag_instruction(IR_MBIST_STATUS, captured);
-      jtag_data(18, '0, value);
+      jtag_read(IR_MBIST_STATUS, 18, value);
       polls++;
     end while (!value[0] && polls < 40);
     if (value[17:0] !== 18'h1) begin
@@ -214,8 +153,7 @@ module tb_lsf_top_smoke;
   // Sequence
   // ==========================================================================
 
-  int   low_cycles;
-  real  segment [257];
+  int low_cycles;
 
   initial begin
     // Assert the reset with an edge, so that every flop sees it
@@ -244,14 +182,8 @@ module tb_lsf_top_smoke;
     expect_control(response(16'h0A02, 32'h04), "STATUS after reset");
 
     // Log tables as the interface document gives them, lane q offset by q
-    for (int i = 0; i <= 256; i++) begin
-      segment[i] = $floor($ln(1.0 + real'(i) / 256.0) * 1048576.0 + 0.5);
-    end
-    for (int i = 0; i < 256; i++) begin
-      table_model[i][19:0]  = 20'(longint'(segment[i]));
-      table_model[i][31:20] = (i == 255) ? 12'(LN2 - longint'(segment[255])) : 12'(longint'(segment[i + 1] - segment[i]));
-    end
-    load_tables();
+    build_table();
+    write_tables();
     send_read(16'h1000 + 16'(256 * 2 + 77), 16'h0B01);
     expect_control(response(16'h0B01, table_model[77]), "table read");
     send_read(16'h0001, 16'h0B02);
@@ -316,7 +248,7 @@ module tb_lsf_top_smoke;
     bist_run("first BIST run");
     send_read(16'h0001, 16'h1001);
     expect_control(response(16'h1001, 32'h14), "STATUS after BIST");
-    load_tables();
+    write_tables();
     send_read(16'h0001, 16'h1002);
     expect_control(response(16'h1002, 32'h10), "STATUS after BIST and a table load");
     bist_run("second BIST run");
