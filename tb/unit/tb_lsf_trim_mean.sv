@@ -168,30 +168,25 @@ module tb_lsf_trim_mean;
     end
   endtask
 
+  task automatic drop_in_flight();
+    sent -= values.size();
+    means.delete();
+    values.delete();
+  endtask
+
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
+  task automatic next_vector();
+    scan_en = (cycle > VECTORS / 2 && $urandom_range(0, 7) == 0);
+    drive(rst_n && sent < VECTORS && $urandom_range(0, 3) != 0);
+  endtask
+
+  `include "tb/unit/lsf_vector_loop.svh"
+
   initial begin
-    repeat (3) @(negedge clk);
-    rst_n = 1'b1;
-
-    for (cycle = 0; checked < VECTORS && cycle < 4 * VECTORS; cycle++) begin
-      @(negedge clk);
-      check_outputs();
-
-      // Reset in mid-traffic drops every vector in flight
-      rst_n = (cycle != VECTORS / 4);
-      if (!rst_n) begin
-        sent -= values.size();
-        means.delete();
-        values.delete();
-      end
-
-      scan_en = (cycle > VECTORS / 2 && $urandom_range(0, 7) == 0);
-      drive(rst_n && sent < VECTORS && $urandom_range(0, 3) != 0);
-      sent += int'(in_valid);
-    end
+    run_vectors();
 
     if (checked < VECTORS) begin
       $display("ERROR %0d vectors checked", checked);

@@ -111,7 +111,7 @@ module tb_lsf_variance;
   // Check
   // --------------------------------------------------------------------------
 
-  task automatic check_output();
+  task automatic check_outputs();
     entry_t entry;
     if (!out_valid)
       return;
@@ -133,28 +133,23 @@ module tb_lsf_variance;
     checked++;
   endtask
 
+  task automatic drop_in_flight();
+    sent -= expected.size();
+    expected.delete();
+  endtask
+
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
+  task automatic next_vector();
+    drive(rst_n && sent < VECTORS && $urandom_range(0, 4) != 0);
+  endtask
+
+  `include "tb/unit/lsf_vector_loop.svh"
+
   initial begin
-    repeat (3) @(negedge clk);
-    rst_n = 1'b1;
-
-    for (cycle = 0; checked < VECTORS && cycle < 4 * VECTORS; cycle++) begin
-      @(negedge clk);
-      check_output();
-
-      // Reset in mid-traffic drops every sample in flight
-      rst_n = (cycle != VECTORS / 4);
-      if (!rst_n) begin
-        sent -= expected.size();
-        expected.delete();
-      end
-
-      drive(rst_n && sent < VECTORS && $urandom_range(0, 4) != 0);
-      sent += int'(in_valid);
-    end
+    run_vectors();
 
     if (checked < VECTORS) begin
       $display("ERROR %0d vectors checked", checked);
