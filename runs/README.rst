@@ -64,6 +64,9 @@ release-2      ee796f9  lsf_top   sign-off         +0.210    0       +0.069     
 release-2      ee796f9  lsf_part  fill, extracted  +0.087    0       +0.100     none      none  none        fill_timing.rst
 release-2      ee796f9  lsf_top   fill, extracted  +0.172    0       +0.101     none      none  none        fill_timing.rst
 release-2      ee796f9  flat      flat timing      -0.096    -1.336  +0.069     none      none  none        release_2.rst
+hold-1         f33141b  lsf_top   ECO, extracted   +0.355    0       +0.069     none      0     409,127     hold_1.rst
+hold-1         f33141b  lsf_top   sign-off slack   +0.355    0       +0.069     none      none  409,127     hold_1.rst
+hold-1         f33141b  flat      flat timing      +0.215    0       +0.069     none      none  none        hold_1.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
@@ -88,7 +91,9 @@ antenna-1, density-1 and handoff-1 changed no timing (``antenna.rst``,
 release-1 layout with its metal fill extracted as a grounded net, and give
 the commit of the check. Run fill-timing-2 times a partition repaired on
 wires extracted with its fill, and run gating-1 built the gated RTL with the
-release 1.0 tree settings (``gating_1.rst``).
+release 1.0 tree settings (``gating_1.rst``). Run hold-1 built the top
+with hold repair only at ends under the margin (``hold_1.rst``), and its
+sign-off slack row comes from ``--only timing``.
 
 The project's own checks and the sign-off reports of run release-2 are
 excerpted in ``own_checks.txt``, ``power_figures.txt``,

@@ -22,16 +22,16 @@ lsf_top,bench_latency_cycles,23
 lsf_top,bench_view_cycles,4128
 lsf_top,bench_workload_end_ns,161197
 lsf_top,bench_workload_start_ns,32205
-lsf_top,cell_area_um2,414656
+lsf_top,cell_area_um2,409127
 lsf_top,core_area_um2,1.32177e+06
 lsf_top,die_area_um2,8.93619e+06
 lsf_top,excepted_endpoints,2454
 lsf_top,exceptions,32
-lsf_top,hold_slack_ns,0.068532
+lsf_top,hold_slack_ns,0.068524
 lsf_top,max_delays_ns,57.8125
 lsf_top,period_ns,7.8125
-lsf_top,power_mw,105.832
-lsf_top,setup_slack_ns,0.210099
+lsf_top,power_mw,105.657
+lsf_top,setup_slack_ns,0.355472
 lsf_top,synth_cells,13984
 lsf_top,timed_endpoints,30063
-lsf_top,wire_length_um,2.34229e+06
+lsf_top,wire_length_um,2.33567e+06
