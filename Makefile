@@ -46,13 +46,17 @@ include $(wildcard mk/*.mk)
 
 # ---------------------------------------------------------------- synthesis
 # Synthesis reruns only when the content of its inputs changes. The key holds
-# a hash of them and is rewritten only when that hash moves.
+# a hash of them and is rewritten only when that hash moves. Each make
+# session hashes into a file of its own, since two sessions side by side
+# would otherwise write one file, and either could take a half-written hash
+# for a change and lay the level out again.
 synth_inputs = $($(1)_SYNTH_FILES) $(HEADERS) tools/synth.tcl constraints/$(1).func.sdc $($(1)_MACRO_LIBS)
 
 $(BUILD)/%/synth.key: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(call synth_inputs,$*) | sed 's|$(CURDIR)/||' | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; \
+	sha256sum $(call synth_inputs,$*) | sed 's|$(CURDIR)/||' | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(BUILD)/lsf_top/synth.key: $(PART_VIEWS)/lsf_part_slow.lib $(PART_LEF)
 
