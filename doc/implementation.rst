@@ -157,8 +157,9 @@ are ``sg13g2_buf_2``, ``_4`` and ``_8``. The partition's root is a
 and its partition pin buffers are ``sg13g2_buf_8``. In run release-1 the
 builder's default slew aim of 84 ps and clusters of 60 um gave leaves of
 three flops on average and a clock power of 8.46 mW in a partition and
-6.29 mW at the top. Run clock-6 has 6.11 and 4.47 mW, and run release-2,
-with the gated register groups of release 1.1, 5.05 and 3.79 mW.
+6.29 mW at the top. Run clock-6 has 6.11 and 4.47 mW, and runs release-2
+and release-3, with the gated register groups of release 1.1, 5.05 and
+3.79 mW.
 
 The tree builder balances on wires estimated from the placement, and these
 follow the routed arrivals poorly, because routed clock wires in crowded
@@ -202,22 +203,22 @@ buffer at the pin is a ``sg13g2_buf_8`` and further stages are
 
 The plan holds skew within a level under 150 ps. The table below gives the
 arrivals of the flops (midpoints of early and late, with the 5% derate)
-from the ``clock-tree`` check on the build of run release-2, in ns at the
+from the ``clock-tree`` check on the build of run release-3, in ns at the
 slow corner with the slow corner's parasitics.
 
 ========================  ==========  ==========  ==========
 Sinks                     Earliest    Latest      Spread
 ========================  ==========  ==========  ==========
 Partition flops, alone    2.576       3.195       0.331
-Top flops                 4.156       4.911       0.303
-Partition flops, flat     4.223       5.060       0.374
+Top flops                 4.154       4.910       0.303
+Partition flops, flat     4.222       5.059       0.374
 Top ``tck`` flops         1.054       1.189       0.024
 ========================  ==========  ==========  ==========
 
-The mean of the partitions' flops lies 0.017 ns before that of the top's
+The mean of the partitions' flops lies 0.018 ns before that of the top's
 flops at the slow corner and 0.011 ns after it at the fast one. The spread
 within each level is over the plan's 150 ps and is listed in
-``signoff/pending`` with its cause (runs clock-1 to clock-6 and release-2). The balance
+``signoff/pending`` with its cause (runs clock-1 to clock-6 and release-3). The balance
 moves a branch only in whole buffers, and the routed wires still differ
 from the trial route by a regional pattern of about 0.07 ns in the
 partition. The top's flops are balanced by the tree builder alone.
@@ -651,20 +652,24 @@ are built from their sinks (section 5), and the repair on extracted wires
 reads the routed stage with its metal fill, drawn as a grounded net. The
 partition's rows stay sized on the netlist frozen at RTL freeze, so its
 outline does not move although the gated RTL synthesizes 1,458 cells
-smaller. The table below gives the figures of run release-2 beside those of
-run release-1 (typical corner for power, slow corner for setup).
+smaller. The top's repair on extracted wires delays only the ends that miss
+its hold margin, because the router's padding of ends that met it put three
+delay cells on every output path, and flat timing then missed setup at the
+outputs (run hold-1). The table below gives the figures of run release-3
+beside those of run release-1 (typical corner for power, slow corner for
+setup). Run release-2 built the same partition and the padded top.
 
 ===============================  ===========  ===========
-Figure                           release-1    release-2
+Figure                           release-1    release-3
 ===============================  ===========  ===========
 Partition power                  28.02 mW     20.09 mW
 Partition clock group            8.46 mW      5.05 mW
-Top power in all                 142.33 mW    105.83 mW
+Top power in all                 142.33 mW    105.66 mW
 Top clock group                  6.29 mW      3.79 mW
 Partition setup, alone           +0.067 ns    +0.217 ns
-Top setup, alone                 +0.484 ns    +0.210 ns
+Top setup, alone                 +0.484 ns    +0.355 ns
 Partition setup with fill        -0.260 ns    +0.087 ns
-Flat setup                       +0.066 ns    -0.096 ns
+Flat setup                       +0.066 ns    +0.215 ns
 ===============================  ===========  ===========
 
 The breakdown of each level by cell kind and unit is in the run record of

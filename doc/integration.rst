@@ -10,7 +10,7 @@ north and south edges, and connects the link receiver on the west edge, the
 slip-ring framer on the east edge and the test pins on the south edge. The
 views that this note describes are built by ``make handoff`` (README,
 building section). Unless stated otherwise, the figures come from run
-release-2 on commit ee796f9 (release 1.1).
+release-3 on commit fd39197 (release 1.1).
 
 1 Outline and placement
 =======================
@@ -88,19 +88,19 @@ widest neighborhood) and at 1.25 times that power.
 =======  =======  ==================  ===========  ===========
 Net      Edge     Center (um)         Workload     1.25 times
 =======  =======  ==================  ===========  ===========
-VDD      north    555.32, 2571.82     17.27 mA     21.58 mA
-VDD      north    1705.60, 2571.82    11.67 mA     14.59 mA
-VDD      north    2855.88, 2571.82    16.23 mA     20.28 mA
-VDD      south    842.80, 17.48       22.91 mA     28.63 mA
-VDD      south    2568.40, 17.48      20.13 mA     25.17 mA
-VSS      north    595.32, 2546.82     15.40 mA     19.25 mA
-VSS      north    1745.60, 2546.82    13.14 mA     16.42 mA
-VSS      north    2895.88, 2546.82    16.24 mA     20.30 mA
-VSS      south    882.80, 42.48       20.17 mA     25.21 mA
-VSS      south    2608.40, 42.48      23.25 mA     29.06 mA
+VDD      north    555.32, 2571.82     17.24 mA     21.55 mA
+VDD      north    1705.60, 2571.82    11.65 mA     14.56 mA
+VDD      north    2855.88, 2571.82    16.20 mA     20.24 mA
+VDD      south    842.80, 17.48       22.87 mA     28.58 mA
+VDD      south    2568.40, 17.48      20.10 mA     25.12 mA
+VSS      north    595.32, 2546.82     15.38 mA     19.23 mA
+VSS      north    1745.60, 2546.82    13.11 mA     16.39 mA
+VSS      north    2895.88, 2546.82    16.21 mA     20.26 mA
+VSS      south    882.80, 42.48       20.14 mA     25.18 mA
+VSS      south    2608.40, 42.48      23.20 mA     29.00 mA
 =======  =======  ==================  ===========  ===========
 
-Each rail draws 88.2 mA at the workload (105.83 mW) and 110.2 mA at 1.25
+Each rail draws 88.05 mA at the workload (105.66 mW) and 110.06 mA at 1.25
 times. The static drop is shared between the levels, because the drops of
 the top and of a partition add, and the specification allows 2% per rail at
 1.25 times the peak power. The table below gives the worst static drop of
@@ -111,8 +111,8 @@ limit, at 1.25 times the peak power.
 Figure                             lsf_part     lsf_top        Combined
 =================================  ===========  =============  ===========
 Drop budget at 1.25 times          0.75%        1.25%          2.0%
-Worst drop, VDD                    0.023%       0.325%         0.348%
-Worst drop, VSS                    0.019%       0.316%         0.334%
+Worst drop, VDD                    0.023%       0.324%         0.347%
+Worst drop, VSS                    0.019%       0.315%         0.334%
 Worst wire, share of DC limit      12.5% (M1)   31.3% (M1)
 Worst via, share of DC limit       2.1% (V1)    8.1% (TV1)
 =================================  ===========  =============  ===========
@@ -147,8 +147,8 @@ tck        tck         50 ns (20 MHz)              test access port
 
 Every port budget counts from the mean arrival of its clock at the block's
 own registers, not from the clock pin. At the slow corner that arrival is
-4.581 ns after the ``clk`` pin and 1.125 ns after the ``tck`` pin; at the
-fast corner it is 1.832 ns and 0.426 ns. An input budget is the latest time,
+4.580 ns after the ``clk`` pin and 1.125 ns after the ``tck`` pin; at the
+fast corner it is 1.831 ns and 0.426 ns. An input budget is the latest time,
 after that arrival, at which the signal may arrive at the pin, and an output
 budget is the time after that arrival that the outside logic needs. The
 table below gives the budgets. Every minimum delay is 0.
@@ -266,10 +266,10 @@ estimates:
 
 * The top's timing at sign-off uses the partition's timing models, written
   from the routed partition with its extracted parasitics. Flat timing of
-  the top with the four partition netlists misses setup by 0.096 ns at the
-  ``out_data`` outputs and by 0.023 ns from ``u_part2`` into the spine at
-  the slow corner, where sign-off of each level alone passes (README, open
-  items).
+  the top with the four partition netlists passes in every mode, with
+  +0.215 ns of setup at the slow corner (inside the partitions) and
+  +0.069 ns of hold at the fast corner, and paths from the partitions into
+  the spine keep +0.973 ns of setup.
 * The top's drop and current density treat each partition as its abstract's
   supply pins with the partition's own current. The combined drop adds the
   worst drops of the two levels, which is pessimistic.

@@ -67,6 +67,11 @@ release-2      ee796f9  flat      flat timing      -0.096    -1.336  +0.069     
 hold-1         f33141b  lsf_top   ECO, extracted   +0.355    0       +0.069     none      0     409,127     hold_1.rst
 hold-1         f33141b  lsf_top   sign-off slack   +0.355    0       +0.069     none      none  409,127     hold_1.rst
 hold-1         f33141b  flat      flat timing      +0.215    0       +0.069     none      none  none        hold_1.rst
+release-3      fd39197  lsf_part  sign-off         +0.217    0       +0.094     none      0     658,197     release_3.rst
+release-3      fd39197  lsf_top   sign-off         +0.355    0       +0.069     none      0     409,127     release_3.rst
+release-3      fd39197  lsf_part  fill, extracted  +0.087    0       +0.100     none      none  none        fill_timing.rst
+release-3      fd39197  lsf_top   fill, extracted  +0.189    0       +0.074     none      none  none        fill_timing.rst
+release-3      fd39197  flat      flat timing      +0.215    0       +0.069     none      none  none        release_3.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
@@ -95,10 +100,12 @@ release 1.0 tree settings (``gating_1.rst``). Run hold-1 built the top
 with hold repair only at ends under the margin (``hold_1.rst``), and its
 sign-off slack row comes from ``--only timing``.
 
-The project's own checks and the sign-off reports of run release-2 are
+The project's own checks and the sign-off reports of run release-3 are
 excerpted in ``own_checks.txt``, ``power_figures.txt``,
-``signoff_lsf_part.txt``, ``signoff_lsf_top.txt``,
-``release_signoff.txt`` and ``power_breakdown_release_2.txt``. The pictures
-``lsf_part_routed.png``, ``lsf_top_routed.png`` and ``lsf_top_small.png``
-show Metal5 and TopMetal1 of the final layouts of run release-2 and are made
+``signoff_lsf_part.txt``, ``signoff_lsf_top.txt`` and
+``release_signoff.txt``, and the power breakdown of run release-2 in
+``power_breakdown_release_2.txt``. The pictures ``lsf_part_routed.png``,
+``lsf_top_routed.png`` and ``lsf_top_small.png`` show Metal5 and TopMetal1
+of the final layouts of run release-3 (the partition's is that of run
+release-2, the same layout) and are made
 by ``make LEVEL-picture``. The placed pictures are from run place-1.

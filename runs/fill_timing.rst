@@ -260,3 +260,24 @@ lsf_top   func    +0.210    +0.172     +0.069   +0.101
 The BIST mode gives the same figures as the functional mode and the shift
 mode more slack (``own_checks.txt``). Both levels pass, so the fill row left
 ``signoff/pending``.
+
+9 Release build (run release-3)
+===============================
+
+Run release-3 built the same partition and a top whose repair on extracted
+wires no longer pads ends that meet the hold margin (``hold_1.rst``). The
+table below gives the check's figures (ns) from that build's ``make
+signoff``.
+
+========  ======  ========  =========  =======  =========
+Level     Mode    Setup     With fill  Hold     With fill
+========  ======  ========  =========  =======  =========
+lsf_part  func    +0.217    +0.087     +0.094   +0.100
+lsf_top   func    +0.355    +0.189     +0.069   +0.074
+========  ======  ========  =========  =======  =========
+
+The top's worst setup path at the slow corner runs from the input
+``out_ready`` to the clock gate of an entry of ``u_link_tx``
+(``u_link_tx.g_entry[8].u_entry_gate``), with and without fill, and fill
+takes 0.166 ns from it. In run release-2 fill took 0.038 ns from the top's
+worst slack, which then lay on other paths. Both levels pass.

@@ -82,3 +82,8 @@ each of the four), as in the partition's own sign-off. Sign-off's timing
 checks of the top (``--only timing``) passed with +0.355 ns of setup and
 +0.069 ns of hold. The hold cells that the partition's repair pads in the
 same way were not examined.
+
+Run release-3 built the same sources from a clean checkout and gave the
+same layout, with SIGNOFF PASS at both levels: the top's setup slack is
++0.355 ns, its hold slack +0.069 ns and its power 105.66 mW in all,
+against 105.83 mW in run release-2 (``release_3.rst``).

@@ -11,52 +11,55 @@ partitions (`lsf_part`) and 16 SRAMs.
 
 ![Top level as routed](runs/lsf_top_small.png)
 
-Release 1.1 is commit ee796f9, of 2026-12-23. It keeps the function, ports,
+Release 1.1 is commit fd39197, of 2026-12-23. It keeps the function, ports,
 outline and limits of release 1.0 (commit 10e56cb) and draws 26% less power
-at the peak workload (28% in a partition): the register groups that hold their value sit behind
-clock gates of their own, and both clock trees are built again from their
-sinks (`runs/gating_1.rst`, `runs/clock_4.rst` to `clock_6.rst`,
-`runs/power_breakdown.rst`). Run release-2 built both levels from a clean
-checkout of that commit with `make signoff` and gave SIGNOFF PASS for the
-partition (30 checks) and for the top (31 checks), with the power goals and
-the renewed record. `signoff run --release` and `signoff lock` passed on the
-same build. Seven of the eight own checks passed. Flat timing across the
-hierarchy misses setup by 0.096 ns, so release 1.1 is signed off by the
-sign-off command but not by every own check (`runs/release_2.rst`). The
-spread of clock arrivals within a level also stays over the plan's 150 ps.
-Both are listed in `signoff/pending`. Commits after ee796f9 hold only these
-records and documents.
+at the peak workload (28% in a partition): the register groups that hold
+their value sit behind clock gates of their own, and both clock trees are
+built again from their sinks (`runs/gating_1.rst`, `runs/clock_4.rst` to
+`clock_6.rst`, `runs/power_breakdown.rst`). Run release-3 built both levels
+from a clean checkout and ran `make signoff` on that commit. It gave SIGNOFF
+PASS for the partition (30 checks) and for the top (31 checks), with the
+power goals and the renewed record, and all eight own checks passed, flat
+timing across the hierarchy included. `signoff run --release`, `make handoff
+check-handoff` and `signoff lock` passed on the same build
+(`runs/release_3.rst`). An earlier candidate, commit ee796f9 (run
+release-2), missed flat timing by 0.096 ns at the top's outputs, where hold
+repair had padded paths that met hold already (`runs/hold_1.rst`). The
+spread of clock arrivals within a level stays over the plan's 150 ps and is
+listed in `signoff/pending`. Commits after fd39197 hold records, documents,
+tool log excerpts and a change to how the Makefile compares the synthesis
+key, which changes no result.
 
 ## Targets and results
 
 The table below compares the targets of the specification with the figures
-of run release-2 on commit ee796f9 (`runs/README.rst`, `runs/release_2.rst`,
+of run release-3 on commit fd39197 (`runs/README.rst`, `runs/release_3.rst`,
 `runs/own_checks.txt`, `runs/power_figures.txt`) and, where they differ, of
 run release-1 on commit 10e56cb. Bench figures come from the workload run of
 the top-level testbench in the same sign-off runs.
 
-| Target | Limit | Release 1.0 (release-1) | Release 1.1 (release-2) |
+| Target | Limit | Release 1.0 (release-1) | Release 1.1 (release-3) |
 |---|---|---|---|
 | Power at the workload, partition | goal 22.4 mW (1.1) | 28.02 mW | 20.09 mW |
-| Power at the workload, in all | goal 114.0 mW (1.1) | 142.33 mW | 105.83 mW |
+| Power at the workload, in all | goal 114.0 mW (1.1) | 142.33 mW | 105.66 mW |
 | Clock power (sign-off's clock group) | a quarter off (plan) | 8.46 mW partition, 6.29 mW top | 5.05 mW partition, 3.79 mW top |
-| Core clock 128 MHz, setup at the slow corner | >= 0 | +0.067 ns partition, +0.484 ns top | +0.217 ns partition, +0.210 ns top |
+| Core clock 128 MHz, setup at the slow corner | >= 0 | +0.067 ns partition, +0.484 ns top | +0.217 ns partition, +0.355 ns top |
 | Hold at the fast corner | >= 0 | +0.103 ns partition, +0.095 ns top | +0.094 ns partition, +0.069 ns top |
-| Flat timing across the hierarchy | >= 0, every mode, slow and fast | +0.066 ns setup, +0.095 ns hold | -0.096 ns setup (outputs), +0.069 ns hold (pending) |
-| Slack with metal fill (own check) | >= 0 | -0.260 ns partition, +0.141 ns top | +0.087 ns partition, +0.172 ns top |
+| Flat timing across the hierarchy | >= 0, every mode, slow and fast | +0.066 ns setup, +0.095 ns hold | +0.215 ns setup, +0.069 ns hold |
+| Slack with metal fill (own check) | >= 0 | -0.260 ns partition, +0.141 ns top | +0.087 ns partition, +0.189 ns top |
 | View throughput | <= 4,200 cycles | 4,128 cycles | same |
 | Window-to-output latency | <= 28 cycles | 23 cycles | same |
 | Partition cells | 54,000 (estimate 27,000) | 27,478 synthesized | 26,020 synthesized, 34,308 placed |
-| Top cells | 48,000 (estimate 24,000) | 14,265 synthesized | 13,984 synthesized, 19,917 placed |
+| Top cells | 48,000 (estimate 24,000) | 14,265 synthesized | 13,984 synthesized, 19,454 placed |
 | Partition utilization | 58% at sizing | 58.0% sized, 65.9% final | 56.9% of the frozen rows, 64.2% final |
 | Channels between partitions | <= 50 um | 40.32 um | same |
 | Die outline | 4:3, frozen at RTL freeze | 3451.20 x 2589.30 um; partition 1644.96 x 1035.72 um | same |
 | Router DRC, antennas | 0 | 0 and 0 at both levels | same |
 | DRC, density and LVS | clean | pass at both levels, density at the top | same |
-| Static IR drop at workload | 0.6% partition, 1.0% top | 0.034% / 0.021% partition, 0.318% / 0.223% top | 0.019% / 0.015% partition, 0.260% / 0.253% top (VDD / VSS) |
-| Static IR drop at 1.25 times peak, both levels | <= 2% per rail | 0.439% VDD, 0.304% VSS | 0.348% VDD, 0.334% VSS |
+| Static IR drop at workload | 0.6% partition, 1.0% top | 0.034% / 0.021% partition, 0.318% / 0.223% top | 0.019% / 0.015% partition, 0.259% / 0.252% top (VDD / VSS) |
+| Static IR drop at 1.25 times peak, both levels | <= 2% per rail | 0.439% VDD, 0.304% VSS | 0.347% VDD, 0.334% VSS |
 | Current density at 1.25 times peak | < 70% of DC limit | 24.4% wire, 5.2% via | 31.3% worst wire (top Metal1), 8.1% worst via (TopVia1) |
-| Tap currents at peak | reported | 15.7 to 31.2 mA a tap, 118.6 mA a rail | 11.7 to 23.3 mA a tap, 88.2 mA a rail |
+| Tap currents at peak | reported | 15.7 to 31.2 mA a tap, 118.6 mA a rail | 11.65 to 23.20 mA a tap, 88.05 mA a rail |
 | Coverage, lines and branches | >= 90% | 100% / 99.5% partition, 99.2% / 98.9% top | 100% / 99.5% partition, 99.2% / 98.8% top |
 | Mutants caught | 85% all, 70% control | 27/30 and 17/20 partition, 27/30 and 19/20 top | 27/30 and 18/20 partition, 27/30 and 19/20 top |
 | Scan chains | <= 2,500 flops, all flops on chains | 16 chains, all 28,774 flops | same, also with every gate's own enable low |
@@ -90,6 +93,13 @@ Closed in release 1.1:
   synthesizes smaller.
 * Power by cell kind and unit before and after (`make power-breakdown`,
   `runs/power_breakdown.rst`).
+* Flat timing across the hierarchy: the top's repair on extracted wires
+  delays only the ends under its hold margin, and the 250 delay cells that
+  the router's hold repair had put on the `out_data` paths are gone
+  (`runs/hold_1.rst`). Flat setup is +0.215 ns, inside the partitions.
+* The order of a WRITE and a READ of one register on a partition's `cfg_`
+  bus is specified (specification, section 11; interface, section 5) and
+  tested in the partition testbench (verification plan, section 3.7).
 
 Closed in release 1.0 and kept: the specification, interface datasheet,
 review table, verification plan, implementation and integration notes; the
@@ -100,13 +110,6 @@ own checks, each seen to fail on a spoiled input.
 
 Open:
 
-* Flat timing of run release-2 misses setup by 0.096 ns at the top's
-  `out_data` outputs and by 0.023 ns on paths from `u_part2` into the spine
-  at the slow corner. Each level passes sign-off alone. At flat level the
-  output budget counts from a partition register, whose clock path shares
-  less of the tree with the launching register, and the new top tree
-  spreads the top's flops over 0.303 ns (`signoff/pending`,
-  `runs/release_2.rst`). No repair was run.
 * The spread of clock arrivals within a level is 0.331 ns (partition) and
   0.303 ns (top) against the plan's 150 ps. The trees were built for clock
   power, and the gated groups were not placed together behind their gates
@@ -123,6 +126,13 @@ Open:
 * Mutants lsf_top 14 and lsf_part 90 change only how long a drain or
   `flt_idle` lasts, which the specification does not bound. Two more
   survive the gating (lsf_top 10, lsf_part 24, verification plan).
+* In a `make` session that follows another, steps can synthesize and lay
+  out the top again although no source changed. The results are the same
+  files (hashes checked in run release-3), but the cause was not found
+  (`runs/release_3.rst`, section 3). Give `make` the final files with `-o`
+  when only checks must run.
+* The partition's repair still pads hold ends that meet the margin. Its
+  delay cells were not examined.
 
 ## Building and testing
 
@@ -139,8 +149,8 @@ cache folder.
 * `make signoff`: both levels to GDS, the sign-off command on each (the
   partition first), then the own checks `scan-shift`, `reset-xcheck`,
   `gate-mbist`, `flat-timing`, `clock-tree`, `floorplan-figures`,
-  `power-figures` and `fill-timing`. It runs outside CI. In run release-2
-  it took 1 hour 48 minutes on a build whose flow had just run, most of it
+  `power-figures` and `fill-timing`. It runs outside CI. In run release-3
+  it took 1 hour 13 minutes on a build whose flow had just run, most of it
   the two levels' DRC.
 * `make lsf_part`, `make lsf_top`: one level through placement, its picture
   and its early sign-off. Stages: `LEVEL-synth`, `-floorplan`, `-scan`,
