@@ -35,30 +35,34 @@ PART_LIBS   := $(PART_VIEWS)/lsf_part_slow.lib $(PART_VIEWS)/lsf_part_typ.lib $(
 # Per level: synthesis sources, macro views and the picture's LEFs
 lsf_part_SYNTH_FILES := $(PART_FILES)
 lsf_part_MACRO_LEFS  := $(KIT)/sg13g2_sram/lef/$(SRAM_WIDE).lef
-lsf_part_MACRO_LIBS  := $(KIT)/sg13g2_sram/lib/$(SRAM_WIDE)_slow_1p08V_125C.lib
+lsf_part_KIT_LIBS    := $(KIT)/sg13g2_sram/lib/$(SRAM_WIDE)_slow_1p08V_125C.lib
+lsf_part_MACRO_LIBS  := $(lsf_part_KIT_LIBS)
 
 lsf_top_SYNTH_FILES  := $(filter-out $(PART_ONLY),$(TOP_FILES))
 lsf_top_MACRO_LEFS   := $(KIT)/sg13g2_sram/lef/$(SRAM_TABLE).lef $(CURDIR)/$(PART_LEF)
-lsf_top_MACRO_LIBS   := $(KIT)/sg13g2_sram/lib/$(SRAM_TABLE)_slow_1p08V_125C.lib $(CURDIR)/$(PART_VIEWS)/lsf_part_slow.lib
+lsf_top_KIT_LIBS     := $(KIT)/sg13g2_sram/lib/$(SRAM_TABLE)_slow_1p08V_125C.lib
+lsf_top_MACRO_LIBS   := $(lsf_top_KIT_LIBS) $(CURDIR)/$(PART_VIEWS)/lsf_part_slow.lib
 
 include tools/tools.mk
 include $(wildcard mk/*.mk)
 
 # ---------------------------------------------------------------- synthesis
-# Synthesis reruns only when the content of its inputs changes. The key holds
-# a hash of them and is rewritten only when that hash moves. Each make
-# session hashes into a file of its own, since two sessions side by side
-# would otherwise write one file, and either could take a half-written hash
-# for a change and lay the level out again.
-synth_inputs = $($(1)_SYNTH_FILES) $(HEADERS) tools/synth.tcl constraints/$(1).func.sdc $($(1)_MACRO_LIBS)
+# Synthesis reruns only when the content of its sources changes. Each level's
+# key holds a hash of them and is written while make reads this file, and
+# only when the hash moves, so a touched but unchanged source redoes nothing
+# and make -n never takes the key for remade. The partition's views are built
+# files, and the top's synthesis depends on them by time. The key goes
+# through a file of this session's own, since two sessions side by side could
+# otherwise read a half-written one.
+synth_sources = $($(1)_SYNTH_FILES) $(HEADERS) tools/synth.tcl constraints/$(1).func.sdc $($(1)_KIT_LIBS)
 
-$(BUILD)/%/synth.key: FORCE
-	@mkdir -p $(@D)
-	@new=$@.$$$$; \
-	sha256sum $(call synth_inputs,$*) | sed 's|$(CURDIR)/||' | sha256sum > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+content_key = $(shell mkdir -p $(dir $(1)) && \
+	new=$$(sha256sum $(2) | sed 's|$(CURDIR)/||' | sha256sum) && \
+	if [ "$$new" != "$$(cat $(1) 2>/dev/null)" ]; then echo "$$new" > $(1).$$$$ && mv $(1).$$$$ $(1); fi)
 
-$(BUILD)/lsf_top/synth.key: $(PART_VIEWS)/lsf_part_slow.lib $(PART_LEF)
+$(foreach level,lsf_part lsf_top,$(call content_key,$(BUILD)/$(level)/synth.key,$(call synth_sources,$(level))))
+
+$(BUILD)/lsf_top/synth.v: $(PART_VIEWS)/lsf_part_slow.lib $(PART_LEF)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.key
 	DESIGN=$* OUT_DIR=$(CURDIR)/$(@D) \
@@ -114,7 +118,10 @@ $(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_2_route.odb $(BUILD)/%/6_2_route.filled.slo
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_3_eco.odb flow/%/finish.tcl $(ROUTE_COMMON)
 	CORNERS="slow fast" $(call layout,$*,flow/$*/finish.tcl,6_final)
 
-$(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb $(BUILD)/%/reports/6_final.corners ;
+# The final stage writes its DEF with the database. The final report is
+# asked for by the level targets, not through the DEF, which it postdates, so
+# that make -n sees nothing to remake behind the DEF.
+$(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb ;
 
 # ---------------------------------------------------------------- extraction
 # Every routed stage is extracted by OpenROAD from its DEF, as sign-off
@@ -276,8 +283,8 @@ $(1)-early:     $(BUILD)/$(1)/early.verdict
 $(1)-global:    $(BUILD)/$(1)/6_1_global.odb
 $(1)-route:     $(BUILD)/$(1)/6_2_route.odb
 $(1)-eco:       $(BUILD)/$(1)/6_3_eco.odb
-$(1)-final:     $(BUILD)/$(1)/6_final.odb
-$(1)-gds:       $(BUILD)/$(1)/6_final.gds
+$(1)-final:     $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/reports/6_final.corners
+$(1)-gds:       $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/reports/6_final.corners
 $(1)-equiv:     $(BUILD)/$(1)/6_final.odb
 	DESIGN=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
 	RTL_FILES="$$(addprefix $(CURDIR)/,$$($(1)_SYNTH_FILES))" INCLUDE_DIR=$(CURDIR)/rtl \
