@@ -232,13 +232,15 @@ PART_ABSTRACT := $(PART_VIEWS)/lsf_part.abstract.lef
 $(PART_VIEWS)/lsf_part_%.lib: $(BUILD)/lsf_part/6_final.odb flow/common/views.tcl
 	@mkdir -p $(@D)
 	CORNER=$* $(call layout,lsf_part,flow/common/views.tcl,views_$*)
-	@if [ $* = slow ]; then mv $(PART_LEF) $(PART_ABSTRACT); fi
 
-$(PART_ABSTRACT): $(PART_VIEWS)/lsf_part_slow.lib
+# The slow session also writes the abstract, under a name of its own, so that
+# a rerun never takes away the LEF that the top reads.
+$(PART_VIEWS)/lsf_part_slow.lib $(PART_ABSTRACT) &: $(BUILD)/lsf_part/6_final.odb $(BUILD)/lsf_part/6_final.slow.spef flow/common/views.tcl
+	@mkdir -p $(@D)
+	CORNER=slow $(call layout,lsf_part,flow/common/views.tcl,views_slow)
 
-# The slow session leaves the abstract, and the LEF that the top and sign-off
-# read is the abstract with every signal pin's antenna values measured on the
-# routed partition.
+# The LEF that the top and sign-off read is the abstract with every signal
+# pin's antenna values measured on the routed partition.
 $(PART_LEF): $(PART_ABSTRACT) $(BUILD)/lsf_part/6_final.odb flow/common/antenna_values.tcl
 	LEF_IN=$(CURDIR)/$(PART_ABSTRACT) LEF_OUT=$(CURDIR)/$@ \
 	$(call layout,lsf_part,flow/common/antenna_values.tcl,antenna_values)

@@ -39,5 +39,5 @@ set stream [open $views/${design}_$corner.clock w]
 puts $stream [format "mean_insertion_ns %.4f" [mean_clock_arrival clk]]
 close $stream
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $views/$design.abstract.lef
 }
