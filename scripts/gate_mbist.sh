@@ -6,6 +6,9 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
+top_build=${TOP_BUILD:-$build/lsf_top}
+top_design=${TOP_DESIGN:-design.json}
+gatesim=${GATESIM_DIR:-$build/gatesim}
 run=${NETLIST_SIM_RUN:-tools/hooks/netlist_sim.sh}
 export THREADS=${THREADS:-3}
 
@@ -18,12 +21,12 @@ case ${1:-} in
     *) echo "usage: $0 [--fault]"; exit 2 ;;
 esac
 
-out=$build/gatesim/gate_mbist
-[ $fault -eq 1 ] && out=$build/gatesim/gate_mbist_fault
+out=$gatesim/gate_mbist
+[ $fault -eq 1 ] && out=$gatesim/gate_mbist_fault
 rm -rf "$out"
 mkdir -p "$out"
 
-top_netlist=$build/lsf_top/6_final.v
+top_netlist=$top_build/6_final.v
 part_netlist=$build/lsf_part/6_final.v
 for netlist in "$top_netlist" "$part_netlist"; do
     if [ ! -s "$netlist" ]; then
@@ -34,8 +37,8 @@ for netlist in "$top_netlist" "$part_netlist"; do
 done
 
 # The bench's own BIST run, with its plusargs as the sign-off runs it
-plusargs=$(python3 -c 'import json; print(next(p for p in json.load(open("design.json"))["bench"]["plusargs"] if p.startswith("+test=mbist")))') || {
-    echo "no +test=mbist run in design.json"
+plusargs=$(python3 -c 'import json, sys; print(next(p for p in json.load(open(sys.argv[1]))["bench"]["plusargs"] if p.startswith("+test=mbist")))' "$top_design") || {
+    echo "no +test=mbist run in $top_design"
     echo "GATE MBIST FAIL (cannot run)"
     exit 2
 }
@@ -47,14 +50,19 @@ march_passes=5
 
 # ---------------------------------------------------------------- file lists
 monitors=(tb/gate/sram_bist_pkg.sv tb/gate/sram_bist_monitor.sv tb/gate/sram_bist_bind.sv)
-bench=(tb/lsf_tb_pkg.sv tb/tb_lsf_top.sv)
+mapfile -t bench < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$top_design")
+if [ ${#bench[@]} -eq 0 ]; then
+    echo "no bench files in $top_design"
+    echo "GATE MBIST FAIL (cannot run)"
+    exit 2
+fi
 
 # Both levels' final netlists assembled
 printf '%s\n' "$top_netlist" "$part_netlist" "${monitors[@]}" "${bench[@]}" > "$out/netlists.f"
 
 # The partition's final netlist in the top's RTL
-python3 -c 'import json; print("\n".join(f for f in json.load(open("design.json"))["files"] if f != "rtl/lsf_part.sv"))' \
-    > "$out/partition.f"
+python3 -c 'import json, os, sys; print("\n".join(f for f in json.load(open(sys.argv[1]))["files"] if os.path.basename(f) != "lsf_part.sv"))' \
+    "$top_design" > "$out/partition.f"
 printf '%s\n' "$part_netlist" "${monitors[@]}" "${bench[@]}" >> "$out/partition.f"
 
 # A stuck cell in bank 1 of partition 2, fail bit 7

@@ -6,6 +6,9 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
+top_build=${TOP_BUILD:-$build/lsf_top}
+top_design=${TOP_DESIGN:-design.json}
+gatesim=${GATESIM_DIR:-$build/gatesim}
 rtl_run=${SIM_RUN:-tools/hooks/sim.sh}
 netlist_run=${NETLIST_SIM_RUN:-tools/hooks/netlist_sim.sh}
 export THREADS=${THREADS:-3}
@@ -19,12 +22,12 @@ case ${1:-} in
     *) echo "usage: $0 [--break]"; exit 2 ;;
 esac
 
-out=$build/gatesim/reset_xcheck
-[ $broken -eq 1 ] && out=$build/gatesim/reset_xcheck_broken
+out=$gatesim/reset_xcheck
+[ $broken -eq 1 ] && out=$gatesim/reset_xcheck_broken
 rm -rf "$out"
 mkdir -p "$out"
 
-top_netlist=$build/lsf_top/6_final.v
+top_netlist=$top_build/6_final.v
 part_netlist=$build/lsf_part/6_final.v
 for netlist in "$top_netlist" "$part_netlist"; do
     if [ ! -s "$netlist" ]; then
@@ -58,7 +61,7 @@ if [ $broken -eq 1 ]; then
 fi
 
 # ---------------------------------------------------------------- file lists
-{ rtl_files design.json; echo tb/gate/reset_x_pkg.sv; echo tb/gate/tb_reset_x.sv; } > "$out/rtl_top.f"
+{ rtl_files "$top_design"; echo tb/gate/reset_x_pkg.sv; echo tb/gate/tb_reset_x.sv; } > "$out/rtl_top.f"
 { rtl_files designs/lsf_part.json; echo tb/gate/reset_x_pkg.sv; echo tb/gate/tb_reset_x_part.sv; } > "$out/rtl_part.f"
 printf '%s\n' "$top_netlist" "$part_netlist" tb/gate/reset_x_pkg.sv tb/gate/tb_reset_x.sv > "$out/netlist_top.f"
 printf '%s\n' "$part_netlist" tb/gate/reset_x_pkg.sv tb/gate/tb_reset_x_part.sv > "$out/netlist_part.f"

@@ -487,13 +487,15 @@ def close_gates(source, target):
     open(target, "w").write("".join(pieces) + text[end:])
 
 
-# A copy in which one gate's test enable is tied low. The gate chosen is the
-# first, by name, whose flops lie on a chain.
-def break_gate(source, target, chains):
+# A copy in which one gate's test enable is tied low. The gate is the one
+# named, or else the first, by name, whose flops lie on a chain.
+def break_gate(source, target, chains, name=None):
     gated = sorted({gate for chain in chains for gate in chain.gates if gate and "/" not in gate})
     if not gated:
         raise SystemExit("scan_shift: no gate of the level's own module clocks a chain")
-    victim = gated[0]
+    if name and name not in gated:
+        raise SystemExit(f"scan_shift: gate {name} clocks no chain in {source}")
+    victim = name or gated[0]
     text = open(source).read()
     for match in gate_statements(text):
         if match.group(1).lstrip("\\") == victim:
@@ -566,9 +568,9 @@ def simulate(level, sources, chains, work, name, simulator):
 
 # Returns whether the level passed and, for a broken copy, whether exactly
 # the broken chain or gate was caught.
-def run_level(level, build, work, broken, broken_gate, simulator):
+def run_level(level, folders, work, broken, broken_gate, simulator, chain_index, gate_name):
     setting = LEVELS[level]
-    paths = [os.path.join(build, name, "6_final.v") for name in setting["netlists"]]
+    paths = [os.path.join(folders[name], "6_final.v") for name in setting["netlists"]]
     for path in paths:
         if not os.path.exists(path):
             print(f"{level}: missing netlist {path}")
@@ -592,20 +594,23 @@ def run_level(level, build, work, broken, broken_gate, simulator):
         print(f"{level}: {port} drives {sinks} sinks through {buffers} buffers, depth {depth}, "
               f"largest fanout {largest} (limit {limit:g}) {'pass' if within else 'FAIL'}")
 
-    # Broken copies
+    # Broken copies of the level's own netlist
     os.makedirs(work, exist_ok=True)
     sources = list(paths)
-    victim_chain = chains[1]
+    victim_chain = None
     victim_gate = None
     if broken:
-        target = os.path.join(work, f"broken_{setting['netlists'][-1]}.v")
-        skipped, victim = break_chain(paths[-1], target, victim_chain)
-        sources[-1] = target
-        print(f"{level}: broken copy, {victim} on chain 1 takes its scan input from ahead of {skipped}")
+        if not 0 <= chain_index < len(chains):
+            raise SystemExit(f"scan_shift: {level} has no chain {chain_index}")
+        victim_chain = chains[chain_index]
+        target = os.path.join(work, f"broken_{setting['netlists'][0]}.v")
+        skipped, victim = break_chain(paths[0], target, victim_chain)
+        sources[0] = target
+        print(f"{level}: broken copy, {victim} on chain {chain_index} takes its scan input from ahead of {skipped}")
     if broken_gate:
-        target = os.path.join(work, f"broken_gate_{setting['netlists'][-1]}.v")
-        victim_gate = break_gate(paths[-1], target, chains)
-        sources[-1] = target
+        target = os.path.join(work, f"broken_gate_{setting['netlists'][0]}.v")
+        victim_gate = break_gate(paths[0], target, chains, gate_name)
+        sources[0] = target
         print(f"{level}: broken copy, gate {victim_gate} has its test enable tied low")
 
     # Test enables of the clock gates, read from what is simulated
@@ -651,8 +656,8 @@ def run_level(level, build, work, broken, broken_gate, simulator):
 
     if broken:
         caught = (len(measured) == len(chains)
-                  and measured[1][0] == victim_chain.shift_cycles() - 1
-                  and not passed[1] and all(passed[index] for index in passed if index != 1))
+                  and measured[chain_index][0] == victim_chain.shift_cycles() - 1
+                  and not passed[chain_index] and all(passed[index] for index in passed if index != chain_index))
         return good, caught
     if broken_gate:
         through = {chain.index for chain in chains if victim_gate in chain.gates}
@@ -670,13 +675,16 @@ def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation through every chain of the final netlists.")
     parser.add_argument("levels", nargs="+", choices=sorted(LEVELS))
     parser.add_argument("--build", default=os.environ.get("BUILD", "build"), help="folder of the final netlists")
+    parser.add_argument("--top-build", help="folder of the top's final netlist, BUILD/lsf_top unless given")
     parser.add_argument("--out", help="folder of the run's files, BUILD/scan_shift unless given")
     parser.add_argument("--break", dest="broken", action="store_true",
-                        help="simulate a copy in which chain 1 skips a flop, and exit 0 only if that chain "
+                        help="simulate a copy in which one chain skips a flop, and exit 0 only if that chain "
                              "alone fails")
     parser.add_argument("--break-gate", dest="broken_gate", action="store_true",
                         help="simulate a copy in which one clock gate's test enable is tied low, and exit 0 only "
                              "if that gate alone and the chains that it clocks fail")
+    parser.add_argument("--chain", type=int, default=1, help="chain that --break shortens, 1 unless given")
+    parser.add_argument("--gate", help="gate that --break-gate breaks, the first by name unless given")
     args = parser.parse_args()
     if args.broken and args.broken_gate:
         parser.error("--break and --break-gate are separate runs")
@@ -687,8 +695,12 @@ def main():
         print("SCAN SHIFT FAIL")
         return 1
     build = os.path.join(ROOT, args.build) if not os.path.isabs(args.build) else args.build
+    folders = {name: os.path.join(build, name) for name in ("lsf_part", "lsf_top")}
+    if args.top_build:
+        folders["lsf_top"] = os.path.join(ROOT, args.top_build)
     work = os.path.abspath(args.out) if args.out else os.path.join(build, "scan_shift")
-    results = [run_level(level, build, work, args.broken, args.broken_gate, simulator) for level in args.levels]
+    results = [run_level(level, folders, work, args.broken, args.broken_gate, simulator, args.chain, args.gate)
+               for level in args.levels]
     passed = all(good for good, caught in results)
     print("SCAN SHIFT PASS" if passed else "SCAN SHIFT FAIL")
     if not (args.broken or args.broken_gate):
