@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 POWER_PART_SIGNOFF ?= $(BUILD)/signoff/lsf_part
-POWER_TOP_SIGNOFF  ?= $(BUILD)/signoff/lsf_top
-POWER_DIR          := $(BUILD)/power
+POWER_TOP_SIGNOFF  ?= $(CHECK_SIGNOFF)
+POWER_DIR          := $(BUILD)/power$(CHECK_SUFFIX)
 
 power_figures = python3 scripts/power_figures.py \
 	--tech-lef $(word 1,$(STD_LEFS)) \

@@ -3,27 +3,37 @@
 # ----------------------------------------------------------------------------
 
 # Netlists run through the gate-level hook, which leaves out the cells' timing.
+# The checks read the final netlists that the build holds and never start
+# the layout.
 
-SCAN_SHIFT := THREADS=$(THREADS) NETLIST_SIM_RUN=$(NETLIST_SIM_RUN) python3 scripts/scan_shift.py --build $(BUILD)
+SCAN_SHIFT := THREADS=$(THREADS) NETLIST_SIM_RUN=$(NETLIST_SIM_RUN) python3 scripts/scan_shift.py --build $(BUILD) \
+	--top-build $(CHECK_TOP)
 SCAN_BENCH := scripts/scan_shift.py $(wildcard tb/scan/*.sv)
+
+# Broken copies are made of this level, chain and gate (empty for the first
+# gate by name).
+SCAN_BROKEN_LEVEL ?= lsf_part
+SCAN_BROKEN_CHAIN ?= 1
+SCAN_BROKEN_GATE  ?=
 
 # ---------------------------------------------------------------- every chain
 # The partition alone, then the top with the partition's netlist in all four
 # places.
-scan-shift: $(BUILD)/lsf_part/6_final.odb $(BUILD)/lsf_top/6_final.odb $(SCAN_BENCH)
-	$(SCAN_SHIFT) lsf_part lsf_top
+scan-shift: $(SCAN_BENCH)
+	$(SCAN_SHIFT) --out $(BUILD)/scan_shift$(CHECK_SUFFIX) $(CHECK_LEVELS)
 
 # ---------------------------------------------------------------- broken chain
-# A copy of the partition in which chain 1 skips one flop. The target passes
+# A copy of the level in which one chain skips one flop. The target passes
 # only when that chain fails and every other chain passes.
-scan-shift-broken: $(BUILD)/lsf_part/6_final.odb $(SCAN_BENCH)
-	$(SCAN_SHIFT) --break --out $(BUILD)/scan_shift_broken lsf_part
+scan-shift-broken: $(SCAN_BENCH)
+	$(SCAN_SHIFT) --break --chain $(SCAN_BROKEN_CHAIN) --out $(BUILD)/scan_shift_broken$(CHECK_SUFFIX) $(SCAN_BROKEN_LEVEL)
 
 # ---------------------------------------------------------------- broken gate
-# A copy of the partition in which one clock gate's test enable is tied low.
+# A copy of the level in which one clock gate's test enable is tied low.
 # The target passes only when that gate is reported and the chains that it
 # clocks fail with every functional enable held low, while the others pass.
-scan-shift-gate-broken: $(BUILD)/lsf_part/6_final.odb $(SCAN_BENCH)
-	$(SCAN_SHIFT) --break-gate --out $(BUILD)/scan_shift_gate_broken lsf_part
+scan-shift-gate-broken: $(SCAN_BENCH)
+	$(SCAN_SHIFT) --break-gate $(if $(SCAN_BROKEN_GATE),--gate $(SCAN_BROKEN_GATE)) \
+	    --out $(BUILD)/scan_shift_gate_broken$(CHECK_SUFFIX) $(SCAN_BROKEN_LEVEL)
 
 .PHONY: scan-shift scan-shift-broken scan-shift-gate-broken

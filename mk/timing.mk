@@ -2,13 +2,14 @@
 # timing.mk : flat timing, clock trees and floorplan figures
 # ----------------------------------------------------------------------------
 
-TIMING_DIR     := $(BUILD)/timing
+TIMING_DIR     := $(BUILD)/timing$(CHECK_SUFFIX)
 TIMING_MODES   := func shift mbist
 TIMING_CORNERS := slow fast
 TIMING_LEVELS  := lsf_part lsf_top
+CLOCK_LEVELS   := $(CHECK_LEVELS)
 FLAT_RUNS      := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
 FLAT_RECORDS   := $(FLAT_RUNS:%=$(TIMING_DIR)/flat_%.txt)
-LEVEL_FINALS   := $(foreach level,$(TIMING_LEVELS),$(foreach file,6_final.odb 6_final.slow.spef 6_final.fast.spef,$(BUILD)/$(level)/$(file)))
+FLAT_INPUTS    := $(foreach level,$(TIMING_LEVELS),$(foreach file,6_final.v 6_final.slow.spef 6_final.fast.spef,$(call level_build,$(level))/$(file)))
 
 .PHONY: flat-timing clock-tree floorplan-figures
 
@@ -17,12 +18,15 @@ LEVEL_FINALS   := $(foreach level,$(TIMING_LEVELS),$(foreach file,6_final.odb 6_
 # fails leaves no record, and the summary fails on the missing line, so every
 # other run still completes. The partition's constraints give the banks' BIST
 # enable and the spine budget, so they are inputs too.
-$(TIMING_DIR)/flat_%.txt: $(LEVEL_FINALS) scripts/flat_timing.tcl scripts/clock_tree.tcl \
+$(TIMING_DIR)/flat.key: FORCE
+	$(call input_key,$(FLAT_INPUTS))
+
+$(TIMING_DIR)/flat_%.txt: $(TIMING_DIR)/flat.key scripts/flat_timing.tcl scripts/clock_tree.tcl \
                           $(foreach level,$(TIMING_LEVELS),$(TIMING_MODES:%=constraints/$(level).%.sdc))
 	@mkdir -p $(@D)
 	@rm -f $@
 	-MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	PART_DIR=$(BUILD)/lsf_part TOP_DIR=$(BUILD)/lsf_top OUT_DIR=$(@D) \
+	PART_DIR=$(BUILD)/lsf_part TOP_DIR=$(CHECK_TOP) OUT_DIR=$(@D) \
 	$(LAYOUT_RUN) scripts/flat_timing.tcl > $(@D)/flat_$*.log 2>&1
 
 flat-timing: $(FLAT_RECORDS)
@@ -45,18 +49,21 @@ flat-timing: $(FLAT_RECORDS)
 # Each level alone from its routed database, and the flat design measured in
 # the functional flat sessions.
 define clock_tree_level
-$(TIMING_DIR)/clock_tree_$(1)_$(2).txt: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.$(2).spef scripts/clock_tree.tcl constraints/$(1).func.sdc
+$(TIMING_DIR)/clock_tree_$(1)_$(2).key: FORCE
+	$$(call input_key,$(call level_build,$(1))/6_final.odb $(call level_build,$(1))/6_final.$(2).spef)
+
+$(TIMING_DIR)/clock_tree_$(1)_$(2).txt: $(TIMING_DIR)/clock_tree_$(1)_$(2).key scripts/clock_tree.tcl constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
 	@rm -f $$@
-	-LEVEL=$(1) CORNER=$(2) OUT_DIR=$$(@D) DESIGN=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) \
+	-LEVEL=$(1) CORNER=$(2) OUT_DIR=$$(@D) DESIGN=$(1) BUILD_DIR=$(CURDIR)/$(call level_build,$(1)) \
 	SDC=$(CURDIR)/constraints/$(1).func.sdc FLOW_DIR=$(CURDIR)/flow \
 	$(LAYOUT_RUN) scripts/clock_tree.tcl > $$(@D)/clock_tree_$(1)_$(2).log 2>&1
 endef
-$(foreach level,$(TIMING_LEVELS),$(foreach corner,$(TIMING_CORNERS),$(eval $(call clock_tree_level,$(level),$(corner)))))
+$(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(TIMING_CORNERS),$(eval $(call clock_tree_level,$(level),$(corner)))))
 
 $(TIMING_DIR)/clock_tree_flat_%.txt: $(TIMING_DIR)/flat_func_%.txt ;
 
-CLOCK_TABLES := $(foreach level,$(TIMING_LEVELS) flat,$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/clock_tree_$(level)_$(corner).txt))
+CLOCK_TABLES := $(foreach level,$(CLOCK_LEVELS) flat,$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/clock_tree_$(level)_$(corner).txt))
 
 # The top's tree must clock the partitions' flops with its own, within the
 # level skew of 150 ps.
