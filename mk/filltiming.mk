@@ -85,7 +85,7 @@ fill-timing:
 	    $(MAKE) --no-print-directory fill-timing-$$level || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "fill timing: FAIL at$$failed"; exit 1; fi; \
-	echo "fill timing: PASS at both levels"
+	echo "fill timing: PASS at $(if $(word 2,$(FILL_LEVELS)),both levels,$(FILL_LEVELS))"
 
 # ---------------------------------------------------------------- spoiled inputs
 # Each spoiled copy of the top's inputs must fail the comparison for its own
