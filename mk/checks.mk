@@ -16,9 +16,8 @@ CHECK_SUFFIX  ?=
 level_build = $(if $(filter lsf_top,$(1)),$(CHECK_TOP),$(BUILD)/$(1))
 
 # ---------------------------------------------------------------- layout inputs
-# No check names a layout file as a prerequisite. Make would then run
-# synthesis and layout for a check wherever a level looks stale, and make -n
-# lists every stage, because the synthesis key is remade in each session.
+# No check names a layout file as a prerequisite, so that a check never
+# runs synthesis or layout where a level looks stale to make.
 # A check's records depend on a key of their own instead, which holds the
 # size and time of every layout file that they read and is rewritten only
 # when one of them moves. A missing file fails the key and the check.
