@@ -495,6 +495,12 @@ DR-14   mbist, expected signatures, and the BIST run on the final netlists
         (section 9). STATUS.tables_stale after BIST and a table reload is
         tested in the top smoke unit test (section 3.5) and in
         tb_lsf_top_bist with the second run's signatures (section 3.6).
+DR-16   sat_count, READ after 300 idle cycles and every READ after
+        saturated values (section 10.2)
+DR-17   sat_count, READ and VIEW at once after a last beat of 0xFFFF and a
+        READ at once in mid-view (sections 10.2 and 10.3)
+DR-18   Not a function, covered by the frozen check of the ECO's sign-off
+DR-19   sat_count, a view of 16,256 saturated values
 ======  ===================================================================
 
 5 Not covered
@@ -793,3 +799,212 @@ give 2,097 wrong bits each with the enables tied low. On that copy the
 first run failed as well, because that gate's enable was low throughout the
 shift.
 
+
+10 Release 1.2
+==============
+
+Release 1.2 adds the read-only register SAT_COUNT at 0x0006, which counts
+the values of 0xFFFF sent at ``out_*`` since the last VIEW took effect
+(design plan, section 10). The model, the cases and the testbench of release
+1.2 stand as patches in ``eco/`` beside the RTL patch, and ``make eco-src``
+applies them to a copy under the build folder, where the patched model
+writes every case again. The model counts each value of 0xFFFF in its own
+lane, clears the count at a VIEW and at ``rst_n``, and answers a READ of
+0x0006 with it. The registers case now also reads SAT_COUNT after the
+power-on reset, after its VIEW words and at its end, where it reads 0.
+
+10.1 Runs
+---------
+
+The sign-off allows twelve runs, and release 1.1 already has twelve, so
+the new case ``sat_count`` is played in an existing run. ``+test`` takes
+several cases separated by commas and plays them in turn in one
+simulation. Every case after the first starts with both resets at the
+lengths of section 1.2, so that the design is in the state from which the
+model starts, and it keeps its own gap rate, ``out_ready`` setting, checks
+and SUMMARY line. The run ends with one verdict. The fifth run became
+``+test=row_constants,sat_count +seed=5``, because row_constants was the
+shortest run (6,553 cycles) and has the settings that the new case needs,
+10% gaps and ``out_ready`` high. Every case of release 1.1 keeps its run,
+seed and content. Extending one of them instead would have changed what it
+tests, and merging the two random runs would have lost a seed.
+
+The stimulus format has three additions, listed in the table below (README
+of ``tests/cases``). The model reads neither of the new kinds nor the flag.
+
+============  ===============================================================
+Addition      Effect in the testbench
+============  ===============================================================
+Bit 80        The data or control word is offered in the cycle after the word
+              before it was accepted, with no gap.
+Kind 5        No word is offered for the given number of ``clk`` cycles.
+Kind 6        ``out_ready`` is held low for the given number of cycles while
+              the next lines go on. The latency limit is not checked from the
+              hold until the output queue has been seen empty.
+============  ===============================================================
+
+10.2 Cases
+----------
+
+The sat_count case runs with FORCE at 1 except where the table says
+otherwise, so that a sample of count 0 gives 0xFFFF in its lane and no other
+sample does. Every view has an I0 of 0xFFFFF, so every header carries
+0xFFFF in lane 0. The table below lists its parts in order, with the
+SAT_COUNT that each READ must return and the review finding that it covers.
+
+=======================  ========================================  ================  ========
+Part                     Stimulus                                  SAT_COUNT read    Covers
+=======================  ========================================  ================  ========
+Reset value              READ before the tables are loaded         0
+No saturated value       600 beats, most counts 1, so the values   0
+                         reach 0xDDCF, READ at once
+Known count in every     Zeros in one row of every channel in the  249, 368, 755     DR-17
+lane pattern             channel's 4-bit lane pattern, channel
+                         100 and the last four channels 0. READ
+                         at once after the last window of
+                         channel 100, READ after a WRITE, and
+                         READ at once after the last beat
+Idle cycles              300 cycles without input, then READ       755               DR-16
+Every value saturated    A whole view of counts of 0, READ at      16,256            DR-19
+                         once
+WRITE                    WRITE of 0x0006 at once and of FORCE      16,256
+Data outside a view      Three data words of 0 after the view,     16,256
+                         READ of DROP_COUNT
+Control words            READ of a NOISE row holding 0xFFFF with   16,256
+                         tag 0xFFFF (0xFFFF in lanes 0 and 2)
+VIEW after VIEW          FORCE 0, VIEW number 0xFFFF, VIEW at      0
+                         once, READ at once
+Filtered counts of 0     Patches of 3 by 3 zeros in every lane     32
+                         pattern take the wide class, READ at
+                         beat 3000
+VIEW at once             VIEW at once after the last beat, whose   0                 DR-17
+                         lanes are all 0xFFFF, READ at once
+Aborted view             READ at once after beat 300, VIEW at      33, 0
+                         once after beat 400, READ at once
+``out_ready`` low        Hold of 400 cycles after beat 690, while  305
+                         channels 40 to 42 are 0 in every lane
+BIST in mid-view         BIST with FORCE written, tables loaded    305, 354
+                         again, READ, 400 more beats, READ
+``trst_n`` alone         In mid-view, 300 beats later a READ       431
+``rst_n`` alone          In mid-view, READ offered through the     0
+                         reset
+=======================  ========================================  ================  ========
+
+The last beat of a view carries lanes 1 to 3 only, because lane 0 closes
+two windows in the last slot and the other lanes three. In the parts that
+end a view, the beats before it carry 0xFFFF in all four lanes.
+
+A value of 0xFFFF can also come from rounding overflow in the log lane,
+but no input reaches it. REF is at most 14,862,191 for any table contents
+and I0 (section 6), so the largest value is 58,055 (0xE2C7) and no value of
+0xFFFF comes from a count other than 0. The case therefore counts zero
+segments only, through the sample itself and through the filter.
+
+10.3 Spoiled copies
+-------------------
+
+Each part was seen to fail on a copy of the patched RTL with one fault,
+made outside the repository and never committed. Each copy ran the case
+alone (``+test=sat_count +seed=5``) in the project's simulator
+(``SIM_RUN``), and the unchanged copy passed. The table below gives each
+fault and the reads that it failed, with the value read where the case
+expects another.
+
+=========================================  ====================================================
+Fault                                      Parts failed (value read, expected)
+=========================================  ====================================================
+Flag taken from bit 15 of the value        No saturated value (1,544, 0) and every later
+                                           count
+Lane 3 flag left out of the sum            Known count (188, 249), every value saturated
+                                           (12,192, 16,256), filtered counts (24, 32)
+Count adds the sum one cycle later, and    Known count, READ at once after channel 100
+the flags and the sum left out of the      (245, 249) and after the last beat (752, 755),
+drain                                      every value saturated (16,253, 16,256)
+Flags and sum clocked by the VIEW_COUNT    Every READ after saturated values, the idle
+gate                                       cycles among them, reads 0
+Flags held between values, as on a lane's  The first READ in mid-view never ends its drain,
+value gate                                 and the run stops at the 2,000-cycle stall check
+The same, with the flags and the sum left  Idle cycles (2,310, 755) and every later count
+out of the drain
+13-bit count                               Every value saturated (8,064, 16,256)
+Count cleared by a READ                    Known count, second READ (119, 368)
+Count cleared by a WRITE                   Known count (119, 368), WRITE (0, 16,256)
+Count cleared by a dropped data word       Data outside a view (0, 16,256)
+Count taken from every word accepted at    VIEW after VIEW (1, 0), control words
+``out_*``, control words included          (16,259, 16,256), no saturated value (1, 0)
+Count cleared when the VIEW word is        VIEW at once (91, 0), aborted view (3, 0)
+accepted, ahead of its drain
+No clear by a VIEW that aborts a view      Aborted view (44, 0)
+Count taken at ``out_*`` without           ``out_ready`` low (1,901, 305)
+``out_ready``
+Count cleared at the end of BIST           BIST in mid-view (0, 305)
+Count also cleared by ``trst_n``           ``trst_n`` alone (39, 431)
+Count without reset                        Reset value (unknown), ``rst_n`` alone (465, 0),
+                                           and the first SAT_COUNT read of registers
+=========================================  ====================================================
+
+The fault of review finding DR-17 itself, the flags and the sum left out of
+the drain with the count as designed, passed every run. The drain of
+release 1.1 also waits for the output queue to empty. A value leaves its
+lane in cycle n and ``out_*`` in n+1 at the earliest, so the queue is empty
+from n+2, and the control word acts from ``command_valid`` in n+3. The flag
+is set in n+1, the sum in n+2 and the count in n+3, in time for both the
+READ and the clear of a VIEW. Leaving ``sat_busy`` out changes only the
+cycle in which ``in_ready`` rises after such a drain, one cycle earlier,
+for which the specification gives no figure. The copy with the count one
+cycle later shows that the READ cases have no cycle to spare.
+
+10.4 Coverage and mutants
+-------------------------
+
+Coverage and mutants of the patched RTL ran with ``signoff run
+signoff/lsf_top_eco.toml --only coverage,mutants -j 4`` at commit 3c9ef1c,
+in the run folder ``build/so-eco-mut``. The table below compares them with
+release 1.1 (section 6 and section 7).
+
+=================  ========================  ========================
+Figure             Release 1.1, lsf_top      Release 1.2, lsf_top_eco
+=================  ========================  ========================
+Lines              951 of 959 (99.17%)       967 of 975 (99.18%)
+Branches           427 of 432 (98.84%)       433 of 438 (98.86%)
+Mutants, all       27 of 30                  27 of 30
+Mutants, control   19 of 20                  19 of 20
+Proved equivalent  2                         2
+=================  ========================  ========================
+
+Every line and branch of the new logic is reached. The five points that
+stay unreached are those of section 6, so no exclusion is needed. The
+draw is taken from the text of each expression, and none of its 50
+mutants lies in the new logic. The four survivors are those of release
+1.1 under the same numbers (section 7): lsf_top 10 (BIST request toggle),
+13 (drain settling count), 20 (toggle synchronizer without reset) and 98
+(write of channel 255).
+
+The new logic was therefore drawn on its own, for review and not for
+sign-off, from a configuration kept in the build folder that holds every
+module but lsf_config and lsf_top free of mutants (``build/so-eco-mut-config``).
+Seven of its mutants lie in the new logic and six are caught: two in the
+count's adder and register and one in its clear value, the sum's adder,
+``sat_step`` inverted and ``|lane_busy`` held at 1. The survivor is
+``sat_flag != 0`` held at 0 in ``sat_busy`` (number 14). A flag is set in
+the cycle after its value leaves the lane, and in that cycle the value is
+in the output register, so the queue is not empty and the drain is open
+anyway. The term therefore never changes a port, and no test can catch
+it. The sum's term keeps the drain open for one cycle more, which only the
+cycle in which ``in_ready`` rises shows (section 10.3). The other survivors
+of that draw lie in the logic of release 1.1.
+
+Two more draws of the whole design (``--seed 2`` and ``--seed 3``, folders
+``build/so-eco-mut-seed2`` and ``build/so-eco-mut-seed3``) hold no mutant
+of the new logic either. Both miss a bar in the logic of release 1.1 (control
+13 of 20, and all 23 of 30). Their survivors are not answered here.
+
+10.5 Not covered
+----------------
+
+* A value of 0xFFFF from rounding overflow, which no input reaches
+  (section 10.2).
+* The cycle in which ``in_ready`` rises after a drain that waits for the
+  sum, for which the specification gives no figure.
+* The clock gate of the count in scan shift, which the scan shift simulation
+  covers.
