@@ -104,7 +104,15 @@ diff -ruN a/rtl/lsf_pkg.sv b/rtl/lsf_pkg.sv
 diff -ruN a/rtl/lsf_top.sv b/rtl/lsf_top.sv
 --- a/rtl/lsf_top.sv
 +++ b/rtl/lsf_top.sv
-@@ -80,7 +80,7 @@
+@@ -62,6 +62,7 @@
+   logic        drop_pulse;
+   logic        drain_request;
+   logic        drained;
++  logic        sat_busy;
+   logic        bist_mode;
+   logic        bist_begin;
+   logic        bist_end;
+@@ -80,7 +81,7 @@
      .view_start    (view_start),
      .use_prev      (use_prev),
      .part_idle     (flt_idle),
@@ -113,13 +121,12 @@ diff -ruN a/rtl/lsf_top.sv b/rtl/lsf_top.sv
      .queue_empty   (queue_empty),
      .queue_space   (queue_space),
      .command_valid (command_valid),
-@@ -146,6 +146,9 @@
+@@ -146,6 +147,8 @@
    logic [23:0]  ref_result;
    logic         ctrl_valid;
    logic [63:0]  ctrl_word;
 +  logic [3:0]   value_valid;
 +  logic [63:0]  value_data;
-+  logic         sat_busy;
    logic         mbist_running;
    logic         mbist_done;
    logic [15:0]  mbist_fail;
