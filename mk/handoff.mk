@@ -1,16 +1,34 @@
 # ----------------------------------------------------------------------------
-# handoff.mk : hand-off views of both levels and their load check
+# handoff.mk : hand-off views of a release and their load check
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_RUN     ?= handoff
-HANDOFF_SIGNOFF ?= $(BUILD)/so-slack-top
+HANDOFF_SIGNOFF ?=
 HANDOFF_LEVELS  := lsf_part lsf_top
 HANDOFF_MODES   := func shift mbist
 HANDOFF_CORNERS := slow typ fast
 ANTENNA_SCRIPT  := flow/common/antenna_values.tcl
 
 .PHONY: handoff check-handoff check-handoff-spoiled
+
+# ---------------------------------------------------------------- releases
+# Release 1.2 keeps the partition of release 1.1 and takes the top after its
+# ECO, whose layout has a build folder of its own. Each release's views go to
+# a folder of their own under the same file names, and RELEASE picks the
+# release that the targets below make.
+RELEASE ?= 1.1
+
+HANDOFF_DIR_1.1 := $(BUILD)/handoff
+HANDOFF_DIR_1.2 := $(BUILD)/handoff-1.2
+HANDOFF_TOP_1.1 := lsf_top
+HANDOFF_TOP_1.2 := lsf_top_eco
+
+HANDOFF_DIR := $(HANDOFF_DIR_$(RELEASE))
+HANDOFF_TOP := $(HANDOFF_TOP_$(RELEASE))
+$(if $(HANDOFF_DIR),,$(error RELEASE=$(RELEASE) names no release with hand-off views, only 1.1 and 1.2))
+
+lsf_part_LAYOUT := $(BUILD)/lsf_part
+lsf_top_LAYOUT  := $(BUILD)/$(HANDOFF_TOP)
 
 # ---------------------------------------------------------------- libraries
 # Cells are timed with the flow platform's Liberty, as sign-off times them,
@@ -46,25 +64,25 @@ $(HANDOFF_KEY): FORCE
 	@echo "$(HANDOFF_COMMIT) $(HANDOFF_DIRTY) $(HANDOFF_RUN)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-handoff_env = DESIGN=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) FLOW_DIR=$(CURDIR)/flow \
+handoff_env = DESIGN=$(1) BUILD_DIR=$(CURDIR)/$($(1)_LAYOUT) FLOW_DIR=$(CURDIR)/flow \
 	COMMIT=$(HANDOFF_COMMIT) RUN=$(HANDOFF_RUN)
 
 # ---------------------------------------------------------------- both levels
 # GDS, netlists and parasitics come from each level's final layout. The
 # netlist with supply pins keeps the fill and decap cells.
 define handoff_level
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds $(HANDOFF_KEY)
+$(HANDOFF_DIR)/$(1)/$(1).gds: $($(1)_LAYOUT)/6_final.gds $(HANDOFF_KEY)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v $(if $(filter lsf_top,$(1)),$(HANDOFF_DIR)/$(1)/$(1).abstract.lef) &: \
-		$(BUILD)/$(1)/6_final.odb scripts/handoff_layout.tcl $(HANDOFF_KEY)
+		$($(1)_LAYOUT)/6_final.odb scripts/handoff_layout.tcl $(HANDOFF_KEY)
 	@mkdir -p $$(@D)
 	$(call handoff_env,$(1)) OUT_DIR=$$(@D) $(if $(filter lsf_top,$(1)),ABSTRACT=$$(@D)/$(1).abstract.lef) \
 	$(LAYOUT_RUN) scripts/handoff_layout.tcl > $$(@D)/layout.log 2>&1 || (tail -n 20 $$(@D)/layout.log; exit 1)
 
 $(HANDOFF_DIR)/$(1)/$(1)_slow.spef $(HANDOFF_DIR)/$(1)/$(1)_typ.spef $(HANDOFF_DIR)/$(1)/$(1)_fast.spef &: \
-		$(BUILD)/$(1)/6_final.def $(filter $(HANDOFF_DIR)/%,$($(1)_HANDOFF_LEFS)) scripts/handoff_spef.tcl $(HANDOFF_KEY)
+		$($(1)_LAYOUT)/6_final.def $(filter $(HANDOFF_DIR)/%,$($(1)_HANDOFF_LEFS)) scripts/handoff_spef.tcl $(HANDOFF_KEY)
 	@mkdir -p $$(@D)
 	$(call handoff_env,$(1)) OUT_DIR=$$(@D) LEF_FILES="$($(1)_HANDOFF_LEFS)" \
 	$(OPENROAD_RUN) scripts/handoff_spef.tcl > $$(@D)/spef.log 2>&1 || (tail -n 20 $$(@D)/spef.log; exit 1)
@@ -80,7 +98,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # One session a mode and corner. The files name the register that each
 # clock's port budgets count from.
 define handoff_sdc
-$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $(BUILD)/$(1)/6_final.def $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc: $($(1)_LAYOUT)/6_final.def $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
 		$(filter $(HANDOFF_DIR)/%,$($(1)_HANDOFF_LEFS)) constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl \
 		$(call handoff_libs,$(1),$(3)) $(HANDOFF_KEY)
 	@mkdir -p $$(@D)
@@ -118,7 +136,7 @@ $(HANDOFF_DIR)/lsf_top/lsf_top.lef: $(HANDOFF_DIR)/lsf_top/lsf_top.abstract.lef 
 	fi
 
 # One corner a session, from the functional constraints without drivers
-$(HANDOFF_DIR)/lsf_top/lsf_top_%.lib: $(BUILD)/lsf_top/6_final.odb $(HANDOFF_DIR)/lsf_top/lsf_top_%.spef \
+$(HANDOFF_DIR)/lsf_top/lsf_top_%.lib: $(lsf_top_LAYOUT)/6_final.odb $(HANDOFF_DIR)/lsf_top/lsf_top_%.spef \
 		constraints/lsf_top.func.sdc scripts/handoff_liberty.tcl $(HANDOFF_DIR)/lsf_part/lsf_part_%.lib $(HANDOFF_KEY)
 	$(call handoff_env,lsf_top) CORNER=$* OUTPUT=$@ SDC=$(CURDIR)/constraints/lsf_top.func.sdc \
 	LIBERTY_FILES="$(call handoff_libs,lsf_top,$*)" SPEF=$(HANDOFF_DIR)/lsf_top/lsf_top_$*.spef \
@@ -128,10 +146,11 @@ $(HANDOFF_DIR)/lsf_top/lsf_top_%.lib: $(BUILD)/lsf_top/6_final.odb $(HANDOFF_DIR
 # Commit, run and the hash of every view, and the antenna figures of each
 # abstract. A view that is missing fails the target.
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_KEY)
-	@{ echo "commit  $(HANDOFF_COMMIT)"; \
+	@{ echo "release $(RELEASE)"; \
+	   echo "commit  $(HANDOFF_COMMIT)"; \
 	   echo "tree    $(HANDOFF_DIRTY)"; \
 	   echo "run     $(HANDOFF_RUN)"; \
-	   echo "layout  $$(sha256sum $(BUILD)/lsf_part/6_final.odb | cut -c1-16) lsf_part/6_final.odb, $$(sha256sum $(BUILD)/lsf_top/6_final.odb | cut -c1-16) lsf_top/6_final.odb"; \
+	   echo "layout  $$(sha256sum $(lsf_part_LAYOUT)/6_final.odb | cut -c1-16) lsf_part/6_final.odb, $$(sha256sum $(lsf_top_LAYOUT)/6_final.odb | cut -c1-16) $(HANDOFF_TOP)/6_final.odb"; \
 	   for lef in $(filter %.lef,$(HANDOFF_FILES)); do \
 	       awk -v name=$$(basename $$lef) ' \
 	           /^  PIN / { pin = $$2; signal = 0; antenna = 0 } \
@@ -143,7 +162,7 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_KEY)
 	   echo; \
 	   cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)); } > $@.new
 	@mv $@.new $@
-	@grep -E '^(commit|tree|run|antenna)' $@
+	@grep -E '^(release|commit|tree|run|antenna)' $@
 
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
 
@@ -169,18 +188,53 @@ $(CHECK_DIR)/check_%.txt: scripts/check_handoff.tcl $(HANDOFF_DIR)/MANIFEST.txt 
 	-$(call check_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) RECORD=$@ \
 	$(CHECK_RUN) scripts/check_handoff.tcl > $(@D)/check_$*.log 2>&1
 
-check-handoff: $(CHECK_RECORDS)
-	@tclsh scripts/handoff_compare.tcl $(HANDOFF_SIGNOFF)/report.json $(CHECK_DIR) > $(CHECK_DIR)/check_handoff.txt; \
+# ---------------------------------------------------------------- sign-off run
+# The slack is compared with a sign-off run whose inputs hold the top's final
+# DEF, the partition's views and the top's constraints as they are now, by
+# their hashes. The run that HANDOFF_SIGNOFF names is taken as it stands.
+# Otherwise the level's whole run is taken if it matches, then the hand-off's
+# own slack run, and the slack run is made again when neither matches.
+SIGNOFF_WHOLE  := $(BUILD)/signoff/$(HANDOFF_TOP)
+SIGNOFF_SLACK_lsf_top     := $(BUILD)/so-slack-top
+SIGNOFF_SLACK_lsf_top_eco := $(BUILD)/so-slack-top-eco
+SIGNOFF_SLACK  := $(SIGNOFF_SLACK_$(HANDOFF_TOP))
+SIGNOFF_INPUTS := $(lsf_top_LAYOUT)/6_final.def $(PART_LEF) $(PART_LIBS) $(HANDOFF_MODES:%=constraints/lsf_top.%.sdc)
+
+# The ECO's configuration reads the patched sources.
+SIGNOFF_NEEDS_lsf_top_eco := $(BUILD)/eco/src.stamp
+
+$(CHECK_DIR)/signoff.txt: $(SIGNOFF_INPUTS) $(SIGNOFF_NEEDS_$(HANDOFF_TOP)) FORCE
+	@mkdir -p $(@D)
+	@run=$(HANDOFF_SIGNOFF); \
+	for candidate in $(SIGNOFF_WHOLE) $(SIGNOFF_SLACK); do \
+	    [ -z "$$run" ] && [ -f $$candidate/report.json ] || continue; \
+	    if tclsh scripts/handoff_compare.tcl $$candidate - $(SIGNOFF_INPUTS) > $(@D)/candidate.txt; then \
+	        run=$$candidate; \
+	    else \
+	        echo "$$candidate is not a run of these files:"; grep -E '^ +(DIFFERS|MISSING|UNTIMED)' $(@D)/candidate.txt; \
+	    fi; \
+	done; \
+	if [ -z "$$run" ]; then \
+	    echo "no sign-off run of this layout: signoff run signoff/$(HANDOFF_TOP).toml --only slack --out $(SIGNOFF_SLACK)"; \
+	    signoff run signoff/$(HANDOFF_TOP).toml --only slack --out $(SIGNOFF_SLACK) > $(@D)/signoff.log 2>&1; \
+	    tail -n 1 $(@D)/signoff.log; \
+	    run=$(SIGNOFF_SLACK); \
+	fi; \
+	echo "sign-off run: $$run"; \
+	echo $$run > $@
+
+check-handoff: $(CHECK_RECORDS) $(CHECK_DIR)/signoff.txt
+	@tclsh scripts/handoff_compare.tcl $$(cat $(CHECK_DIR)/signoff.txt) $(CHECK_DIR) $(SIGNOFF_INPUTS) > $(CHECK_DIR)/check_handoff.txt; \
 	status=$$?; cat $(CHECK_DIR)/check_handoff.txt; exit $$status
 
 # ---------------------------------------------------------------- spoiled inputs
 # Each spoiled copy must fail the comparison for its own reason: the
-# functional slow constraints with a clock 0.1 ns shorter, and a run whose
-# record is missing.
+# functional slow constraints with a clock 0.1 ns shorter, a run whose
+# record is missing, and a sign-off report whose top DEF was another.
 SPOILED_DIR := $(HANDOFF_DIR)/spoiled
 
-check-handoff-spoiled: $(CHECK_RECORDS)
-	@rm -rf $(SPOILED_DIR) && mkdir -p $(SPOILED_DIR)/period $(SPOILED_DIR)/missing
+check-handoff-spoiled: $(CHECK_RECORDS) $(CHECK_DIR)/signoff.txt
+	@rm -rf $(SPOILED_DIR) && mkdir -p $(SPOILED_DIR)/period $(SPOILED_DIR)/missing $(SPOILED_DIR)/layout
 	@cp $(CHECK_RECORDS) $(SPOILED_DIR)/period/
 	@sed 's/^create_clock -name clk -period 7.812500 /create_clock -name clk -period 7.712500 /' \
 	    $(HANDOFF_DIR)/lsf_top/lsf_top.func.slow.sdc > $(SPOILED_DIR)/lsf_top.func.slow.sdc
@@ -188,11 +242,18 @@ check-handoff-spoiled: $(CHECK_RECORDS)
 	-@$(call check_env,func,slow) SDC_FILE=$(CURDIR)/$(SPOILED_DIR)/lsf_top.func.slow.sdc \
 	    RECORD=$(SPOILED_DIR)/period/check_func_slow.txt \
 	    $(CHECK_RUN) scripts/check_handoff.tcl > $(SPOILED_DIR)/period.log 2>&1
-	@if tclsh scripts/handoff_compare.tcl $(HANDOFF_SIGNOFF)/report.json $(SPOILED_DIR)/period > $(SPOILED_DIR)/period.txt; then \
+	@run=$$(cat $(CHECK_DIR)/signoff.txt); \
+	if tclsh scripts/handoff_compare.tcl $$run $(SPOILED_DIR)/period $(SIGNOFF_INPUTS) > $(SPOILED_DIR)/period.txt; then \
 	    echo "check-handoff-spoiled: the shorter clock passed"; exit 1; fi
 	@grep -E '^func +slow .*FAIL: setup differs' $(SPOILED_DIR)/period.txt
 	@cp $(filter-out %/check_shift_fast.txt,$(CHECK_RECORDS)) $(SPOILED_DIR)/missing/
-	@if tclsh scripts/handoff_compare.tcl $(HANDOFF_SIGNOFF)/report.json $(SPOILED_DIR)/missing > $(SPOILED_DIR)/missing.txt; then \
+	@run=$$(cat $(CHECK_DIR)/signoff.txt); \
+	if tclsh scripts/handoff_compare.tcl $$run $(SPOILED_DIR)/missing $(SIGNOFF_INPUTS) > $(SPOILED_DIR)/missing.txt; then \
 	    echo "check-handoff-spoiled: the missing record passed"; exit 1; fi
 	@grep -E '^shift +fast .*FAIL: no record' $(SPOILED_DIR)/missing.txt
-	@echo "check-handoff-spoiled: both spoiled inputs failed as they must"
+	@def=$$(sha256sum $(lsf_top_LAYOUT)/6_final.def | cut -c1-64); \
+	sed "s/$$def/$$(echo $$def | tr 0-9a-f 1-9a-f0)/" $$(cat $(CHECK_DIR)/signoff.txt)/report.json > $(SPOILED_DIR)/layout/report.json; \
+	if tclsh scripts/handoff_compare.tcl $(SPOILED_DIR)/layout $(CHECK_DIR) $(SIGNOFF_INPUTS) > $(SPOILED_DIR)/layout.txt; then \
+	    echo "check-handoff-spoiled: the run of another DEF passed"; exit 1; fi
+	@grep -E '^ *DIFFERS .*6_final.def' $(SPOILED_DIR)/layout.txt
+	@echo "check-handoff-spoiled: all three spoiled inputs failed as they must"
