@@ -170,7 +170,44 @@ Inputs are timed with the drive of ``sg13g2_buf_4`` and outputs with a load
 of 20 fF. The hand-off SDC of each mode (func, shift, mbist) holds these
 budgets as numbers, with the clock arrival that they count from.
 
-5 Resets
+5 Clock pin capacitance
+=======================
+
+The chip's clock driver sees the ``clk`` pin of ``lsf_top``, whose load is
+the top's root buffer (``sg13g2_buf_8``) and 0.79 mm of wire, and it is
+sized on the top's figures below. The ``clk`` pins of the four partitions
+lie inside the block. Each is driven by a ``sg13g2_buf_8`` of the top's
+tree, whose load and slew the top's sign-off checks.
+
+The partition's timing view gives its own ``clk`` pin 0.542 pF at the slow
+corner in release 1.1, against 0.306 pF in release 1.0. The 0.441 pF noted
+between them came from a trial of the new tree (run clock-4), which was
+never released. The figure is the partition's clock port net as routed: the
+inputs of the tree's root buffer and of the three bank clock buffers
+(``sg13g2_buf_16``), one antenna diode, and the wire. The bank buffers stand
+at the banks on the west side, so that the banks are clocked early, and the
+floorplan leaves the ``clk`` pin free along the spine edge. The netlist of
+release 1.1 moved the pin from 230.9 to 1556.6 um from the partition's west
+edge, and with the rebuilt clock tree the port net grew from 2.10 to 4.24
+mm. The buffer pins and the wire add up to the view's figure within 0.1 fF
+in both releases. Release 1.2 keeps the partition of release 1.1, so its
+figures stand. The table below gives the figures in pF, each with the file
+that it comes from.
+
+==========================  ===========  ===========  ===============================================
+Figure                      Release 1.0  Release 1.1  Source
+==========================  ===========  ===========  ===============================================
+``lsf_top`` clk, slow       not built    0.081        ``lsf_top_slow.lib``, hand-off of run handoff-2
+``lsf_top`` clk, typical    not built    0.074        ``lsf_top_typ.lib``, hand-off of run handoff-2
+``lsf_top`` clk, fast       not built    0.067        ``lsf_top_fast.lib``, hand-off of run handoff-2
+Partition clk, slow         0.306        0.542        ``lsf_part_slow.lib`` of runs clk-cap-1 and release-3
+Partition clk, typical      0.285        0.496        ``lsf_part_typ.lib`` of runs clk-cap-1 and release-3
+Partition clk, fast         0.264        0.450        ``lsf_part_fast.lib`` of runs clk-cap-1 and release-3
+Buffer and diode pins       0.066        0.066        platform cell Liberty, slow corner, pin ``A``
+Port net wire, slow         0.240        0.476        ``6_final.slow.spef``, net ``clk``
+==========================  ===========  ===========  ===============================================
+
+6 Resets
 ========
 
 ``rst_n`` resets the ``clk`` domain and ``trst_n`` the test access port.
@@ -195,10 +232,10 @@ trst_n   2 ``tck`` cycles   Returns the test access port to Test-Logic-Reset wit
 An MBIST_START update within two ``tck`` cycles of the release of ``rst_n``
 is ignored.
 
-6 Test
+7 Test
 ======
 
-6.1 Scan
+7.1 Scan
 --------
 
 The block has 16 scan chains, one ``scan_in`` and one ``scan_out`` each. In
@@ -219,7 +256,7 @@ Chains     Clock   Flops a chain           Shift cycles    Domain
 Partition q holds chains 3q to 3q+2. Chain 15 ends with six flops on the
 falling edge of ``tck``, so it shifts one cycle short of its length.
 
-6.2 Test access port
+7.2 Test access port
 --------------------
 
 The test access port follows IEEE 1149.1 with a 4-bit instruction register
@@ -237,7 +274,7 @@ Code    Instruction   DR    Description
 0xF     BYPASS        1     Bypass register
 ======  ============  ====  =====================================================
 
-6.3 Memory BIST
+7.3 Memory BIST
 ---------------
 
 Memory BIST runs March C- on all 16 SRAMs with ``clk`` at 128 MHz, in the
@@ -258,7 +295,7 @@ The expected signatures of a passing run are 0x3F6FF118 for each partition
 and 0x91DE3D48 for the log tables. BIST leaves every log table entry at 0,
 so the tables must be written again before data is processed.
 
-7 Estimates and open items
+8 Estimates and open items
 ==========================
 
 Some figures rest on an abstract or a timing model and are therefore
