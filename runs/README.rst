@@ -91,8 +91,10 @@ grid-1 was a trial with Metal5 straps in the spine, not kept, whose DRC
 column counts router markers. Sign-off slack marked + is the minimum period at the partition clock pins
 that the partition's timing view gave (``clock_6.rst``). Runs clock-1 and clock-2 were judged on the
 clock-tree check alone (``clock_1.rst``, ``clock_2.rst``), and runs
-antenna-1, density-1 and handoff-1 changed no timing (``antenna.rst``,
-``density.rst``, ``handoff.rst``). Rows of run fill-timing-1 time the
+antenna-1, density-1, handoff-1 and handoff-2 changed no timing
+(``antenna.rst``, ``density.rst``, ``handoff.rst``, ``handoff_2.rst``), and
+run clk-cap-1 rebuilt partitions of earlier commits in a scratch folder to
+explain the clock pin's capacitance (``clk_pin_cap.rst``). Rows of run fill-timing-1 time the
 release-1 layout with its metal fill extracted as a grounded net, and give
 the commit of the check. Run fill-timing-2 times a partition repaired on
 wires extracted with its fill, and run gating-1 built the gated RTL with the

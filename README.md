@@ -164,12 +164,19 @@ cache folder.
   `_typ.lib` and `_fast.lib`, `LEVEL_slow.spef`, `_typ.spef` and
   `_fast.spef` at sign-off's extraction corners, and stand-alone
   constraints `LEVEL.MODE.CORNER.sdc` for func, shift and mbist at each
-  corner. `build/handoff/MANIFEST.txt` gives the commit, tree state and run
-  name (`HANDOFF_RUN`) and the hash of every file.
+  corner. `build/handoff/MANIFEST.txt` gives the release, commit, tree
+  state and run name (`HANDOFF_RUN`) and the hash of every file. With
+  `RELEASE=1.2` the views of release 1.2 (the partition of release 1.1 and
+  the top after its ECO, from `build/lsf_top_eco/`) go to
+  `build/handoff-1.2/` under the same names (`runs/handoff_2.rst`).
 * `make check-handoff`: the top's views timed afresh in every mode at slow
-  and fast, against the slack of `signoff run signoff/lsf_top.toml --only
-  slack --out build/so-slack-top` on the same build (or the run that
-  `HANDOFF_SIGNOFF` names), within 10 ps.
+  and fast, against sign-off's slack on the same files, within 10 ps. The
+  sign-off run is the one that `HANDOFF_SIGNOFF` names, else the first of
+  the top's whole run (`build/signoff/lsf_top`, or `lsf_top_eco`) and the
+  slack run `build/so-slack-top` (or `so-slack-top-eco`) whose recorded
+  input hashes hold the top's final DEF, the partition's views and the
+  top's constraints. When neither does, the slack run is made again. The
+  check fails when the run that it takes read other files.
 * `make density-figures`: the density of every counted layer of both
   filled GDS (`runs/density.rst`).
 * `make power-breakdown`: power of both levels by cell kind and unit, with
