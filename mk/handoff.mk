@@ -59,10 +59,10 @@ HANDOFF_COMMIT := $(shell git rev-parse HEAD 2>/dev/null || echo unknown)
 HANDOFF_DIRTY  := $(shell git status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo dirty || echo clean)
 HANDOFF_KEY    := $(HANDOFF_DIR)/handoff.key
 
-$(HANDOFF_KEY): FORCE
-	@mkdir -p $(@D)
-	@echo "$(HANDOFF_COMMIT) $(HANDOFF_DIRTY) $(HANDOFF_RUN)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# The key is written while make reads its files, as the synthesis keys are,
+# so that make -n never takes it for remade.
+$(shell mkdir -p $(HANDOFF_DIR) && key="$(HANDOFF_COMMIT) $(HANDOFF_DIRTY) $(HANDOFF_RUN)" && \
+	if [ "$$key" != "$$(cat $(HANDOFF_KEY) 2>/dev/null)" ]; then echo "$$key" > $(HANDOFF_KEY).$$$$ && mv $(HANDOFF_KEY).$$$$ $(HANDOFF_KEY); fi)
 
 handoff_env = DESIGN=$(1) BUILD_DIR=$(CURDIR)/$($(1)_LAYOUT) FLOW_DIR=$(CURDIR)/flow \
 	COMMIT=$(HANDOFF_COMMIT) RUN=$(HANDOFF_RUN)
