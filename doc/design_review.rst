@@ -197,3 +197,48 @@ DR-15  serious   Gating alone saves at most 4.65 of the 5.62 mW    Both trees ar
                  flops that stay clocked and the new gates. The    falls by at least a quarter (8.46 to 6.3 mW in  measure the trees, and the
                  tree rebuild had no figure.                       a partition, 6.29 to 4.7 mW at the top).        power goals of sign-off
 =====  ========  ================================================  ==============================================  ================================
+
+7 Release 1.2 review
+====================
+
+Release 1.2 adds SAT_COUNT to the top as a functional ECO on the routed
+database of release 1.1 (specification, section 9; interface, sections 4
+and 5). The plan of the change was reviewed against the requirements and
+the architecture plan, with the drain and the clock tree of release 1.1
+worked through cycle by cycle. The table below holds the findings.
+
+=====  ========  ================================================  ==============================================  ================================
+Id     Severity  Failing case                                      Fix                                             Covered by
+=====  ========  ================================================  ==============================================  ================================
+DR-16  serious   The count flops sit beside VIEW_COUNT, whose      The count has a gate of its own, opened by a    Idle part of the sat_count case
+                 gated leaf is nearest. Hung on it, the count is   nonzero sum or a VIEW, with ``scan_en`` as its  (755 after 300 idle cycles), the
+                 clocked only at the clear, so a view with 100     test enable. Flags and sum run on the           ECO's equivalence check and the
+                 values of 0xFFFF reads 0. A flag behind a lane's  free-running clock. The ECO adds leaf buffers   clock-tree check of the ECO
+                 value gate holds its last 1, and the sum adds it  on ungated branches, chosen by free fanout.     level
+                 in every idle cycle. Sixteen new flops on one
+                 leaf break its fanout of 8.
+DR-17  serious   The last beat of a view holds 0xFFFF in lane 3.   The flags and the sum are part of the drain of  Parts of the sat_count case that
+                 The flag reaches the sum a cycle after the value  VIEW, WRITE, READ and BIST start, which waits   READ, or VIEW and READ, at once
+                 leaves and the count a cycle later, while a       while either is nonzero (at most two cycles a   after saturated last beats, seen
+                 drain that tracks values only lets a READ act     drain).                                         to fail on a copy with the count
+                 first and miss it, and lets a VIEW clear with                                                     a cycle later
+                 the sum in flight, so the value is lost or
+                 counted in the next view.
+DR-18  serious   Every free site of the 1.1 top holds fill. With   Fill, tap and antenna cells are exceptions by   The frozen check and its figures
+                 the start cells locked the new cells have no      class. The ECO takes fill out, places, buffers  in the ECO level's sign-off, and
+                 site, taking fill out counts as removed start     long nets, clocks, stitches scan, routes,       the router's unrouted-net and
+                 cells, and repeaters for the new nets inserted    extracts, repairs timing and antennas, fills    DRC checks in CI
+                 after refill find no site and leave nets          again and extracts. Only the changed logic is
+                 unrouted.                                         synthesized and tied to existing nets.
+DR-19  moderate  Every VIEW clears and a view gives at most        A 14-bit count without a stop, read with bits   A view of 16,256 saturated
+                 16,256 values, so a 16-bit count with a stop at   [15:14] at 0.                                   values in the sat_count case,
+                 0xFFFF never stops. Its branch cannot be                                                          and coverage and mutants of the
+                 covered, and a mutant that removes it survives.                                                   patched RTL
+=====  ========  ================================================  ==============================================  ================================
+
+The fix of DR-17 cannot be seen at the ports on its own. The drain of
+release 1.1 already waits until the output queue has sent its last word,
+and a saturated value leaves the queue no earlier than the count has taken
+it, so a copy without the flags and sum in the drain passes every case and
+only raises ``in_ready`` a cycle sooner. The mutant that removes them
+survives for that reason (verification plan, section 10).
