@@ -156,3 +156,11 @@ lsf_top_eco-equiv: $(ECO_BUILD)/6_final.odb
 	$(EQUIV_RUN) 6_final
 
 .PHONY: lsf_top_eco-final lsf_top_eco-gds lsf_top_eco-equiv
+
+# ---------------------------------------------------------------- scan shift
+# The ECO's chains are traced and shifted as the top's are, with the
+# partition's netlist in all four places.
+scan-shift-eco: $(ECO_BUILD)/6_final.odb $(BUILD)/lsf_part/6_final.odb scripts/scan_shift.py $(wildcard tb/scan/*.sv)
+	$(SCAN_SHIFT) --out $(BUILD)/scan_shift_eco lsf_top_eco
+
+.PHONY: scan-shift-eco
