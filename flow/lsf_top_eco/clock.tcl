@@ -105,7 +105,7 @@ foreach group {free gated} sinks [list $free $gated] {
         set point [centroid $members]
         set input [expr {$group eq "free" ? [pick_branch $point] : $gated_net}]
         set name eco_clknet_leaf_[incr index]
-        set buffer [add_buffer $name $leaf_buffer $input $members $point]
+        set buffer [add_buffer eco_clkbuf_leaf_$index $name $leaf_buffer $input $members $point]
         [$block findNet $name] setSigType CLOCK
         puts $stream [format "%-22s %-8s %6d  %s (%d loads)" $name $group [llength $members] [$input getName] \
             [llength [net_loads $input]]]

@@ -251,10 +251,10 @@ proc centroid {iterms} {
 }
 
 # New buffer at a point, driving the given pins from the given net
-proc add_buffer {name master input loads point} {
+proc add_buffer {name net_name master input loads point} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block $net_name]
     $buffer setLocation {*}$point
     $buffer setPlacementStatus PLACED
     [$buffer findITerm X] connect $output
@@ -268,11 +268,15 @@ proc add_buffer {name master input loads point} {
 # wires until they are routed again, and buffer any net for hold. Start
 # cells are never resized or removed, and clock nets are left to the clock
 # stage. Cells and nets that the start kept untouched stay so afterwards.
+# Start cells are also locked, because timing repair moves cells that are
+# only untouchable.
 proc protect_start {nets_too} {
-    global protected
+    global protected start_status
     set protected {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![is_start $inst] || [is_fill $inst] || [$inst isDoNotTouch]} continue
+        if {![is_start $inst]} continue
+        $inst setPlacementStatus LOCKED
+        if {[is_fill $inst] || [$inst isDoNotTouch]} continue
         $inst setDoNotTouch 1
         lappend protected $inst
     }
@@ -286,9 +290,14 @@ proc protect_start {nets_too} {
 }
 
 proc release_start {} {
-    global protected
+    global protected start_status
     foreach object $protected { $object setDoNotTouch 0 }
     set protected {}
+    set block [ord::get_db_block]
+    dict for {name status} $start_status {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { $inst setPlacementStatus $status }
+    }
 }
 
 # ---------------------------------------------------------------- report
