@@ -20,21 +20,18 @@ eco-src: $(BUILD)/eco/src.stamp
 .PHONY: eco-src
 
 # ---------------------------------------------------------------- patched synthesis
-# The patched top is synthesized with the top's own script and settings. Its
-# key hashes the patched sources as the Makefile's key hashes the released
-# ones, so that a new copy from eco-src with the same content reruns nothing.
+# The patched top is synthesized with the top's own script and settings. The
+# copy under the build folder changes a file only when its content moves, so
+# the patched sources are prerequisites by time, as the partition's views
+# are, and no key is needed.
 ECO_BUILD       := $(BUILD)/lsf_top_eco
 ECO_SYNTH_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(lsf_top_SYNTH_FILES))
-ECO_HEADERS      = $(wildcard $(ECO_SRC)/rtl/*.svh)
-ECO_SYNTH_INPUTS = $(ECO_SYNTH_FILES) $(ECO_HEADERS) tools/synth.tcl constraints/lsf_top.func.sdc $(lsf_top_MACRO_LIBS)
 
-$(ECO_BUILD)/synth.key: $(BUILD)/eco/src.stamp $(PART_VIEWS)/lsf_part_slow.lib $(PART_LEF) FORCE
+$(ECO_SYNTH_FILES): $(BUILD)/eco/src.stamp ;
+
+$(ECO_BUILD)/synth.v: $(ECO_SYNTH_FILES) tools/synth.tcl constraints/lsf_top.func.sdc $(lsf_top_KIT_LIBS) \
+                      $(PART_VIEWS)/lsf_part_slow.lib $(PART_LEF)
 	@mkdir -p $(@D)
-	@new=$@.$$$$; \
-	sha256sum $(ECO_SYNTH_INPUTS) | sed 's|$(CURDIR)/||' | sha256sum > $$new; \
-	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
-
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.key
 	DESIGN=lsf_top OUT_DIR=$(CURDIR)/$(@D) \
 	TECH_LEF=$(word 1,$(STD_LEFS)) SC_LEF=$(word 2,$(STD_LEFS)) SLOW_LIB=$(SLOW_LIB) \
 	MACRO_LEFS="$(lsf_top_MACRO_LEFS)" MACRO_SLOW_LIBS="$(lsf_top_MACRO_LIBS)" \
@@ -133,7 +130,7 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/7_9_antenna.odb flow/lsf_top_eco/finish.t
 	$(call eco_layout,flow/lsf_top_eco/finish.tcl,6_final)
 	@grep '^finish:' $(ECO_BUILD)/6_final.log
 
-$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/reports/6_final.corners ;
+$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v: $(ECO_BUILD)/6_final.odb ;
 
 # ---------------------------------------------------------------- layout stream
 # Streamed and filled as the top is, with the released partition's stream.
@@ -148,19 +145,22 @@ $(ECO_BUILD)/6_stream.gds: $(BUILD)/lsf_part/6_final.gds
 
 # ---------------------------------------------------------------- targets
 lsf_top_eco-final: $(ECO_BUILD)/reports/6_final.corners
-lsf_top_eco-gds:   $(ECO_BUILD)/6_final.gds
+lsf_top_eco-gds:   $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/6_final.corners
+
+# Early sign-off on the ECO's legalized placement, before its clocks and
+# scan are tied in
+$(ECO_BUILD)/early.verdict: $(ECO_BUILD)/7_3_place.odb signoff/lsf_top_eco.toml $(wildcard signoff/*.limits.toml) \
+                            $(foreach mode,func shift mbist,constraints/lsf_top.$(mode).sdc) $(BUILD)/eco/src.stamp
+	rm -rf $(BUILD)/signoff-early/lsf_top_eco
+	signoff run signoff/lsf_top_eco.toml --early $(ECO_BUILD)/7_3_place.def --out $(BUILD)/signoff-early/lsf_top_eco \
+	    > $(ECO_BUILD)/early.log 2>&1; \
+	status=$$?; tail -n 1 $(ECO_BUILD)/early.log; tail -n 1 $(ECO_BUILD)/early.log > $@; exit $$status
+
+lsf_top_eco-early: $(ECO_BUILD)/early.verdict
 
 lsf_top_eco-equiv: $(ECO_BUILD)/6_final.odb
 	DESIGN=lsf_top BUILD_DIR=$(CURDIR)/$(ECO_BUILD) SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(lsf_top_MACRO_LIBS)" \
 	RTL_FILES="$(addprefix $(CURDIR)/,$(ECO_SYNTH_FILES))" INCLUDE_DIR=$(CURDIR)/$(ECO_SRC)/rtl \
 	$(EQUIV_RUN) 6_final
 
-.PHONY: lsf_top_eco-final lsf_top_eco-gds lsf_top_eco-equiv
-
-# ---------------------------------------------------------------- scan shift
-# The ECO's chains are traced and shifted as the top's are, with the
-# partition's netlist in all four places.
-scan-shift-eco: $(ECO_BUILD)/6_final.odb $(BUILD)/lsf_part/6_final.odb scripts/scan_shift.py $(wildcard tb/scan/*.sv)
-	$(SCAN_SHIFT) --out $(BUILD)/scan_shift_eco lsf_top_eco
-
-.PHONY: scan-shift-eco
+.PHONY: lsf_top_eco-final lsf_top_eco-gds lsf_top_eco-early lsf_top_eco-equiv

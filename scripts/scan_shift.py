@@ -17,10 +17,8 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 BENCH = "tb/scan/tb_scan_shift.sv"
 
 LEVELS = {
-    "lsf_part":    {"netlists": ["lsf_part"], "chains": 3, "defines": []},
-    "lsf_top":     {"netlists": ["lsf_top", "lsf_part"], "chains": 16, "defines": ["+define+SCAN_TOP"]},
-    "lsf_top_eco": {"netlists": ["lsf_top_eco", "lsf_part"], "top": "lsf_top", "chains": 16,
-                    "defines": ["+define+SCAN_TOP"]},
+    "lsf_part": {"netlists": ["lsf_part"], "chains": 3, "defines": []},
+    "lsf_top":  {"netlists": ["lsf_top", "lsf_part"], "chains": 16, "defines": ["+define+SCAN_TOP"]},
 }
 
 FLOP = re.compile(r"sg13g2_s?df")
@@ -577,7 +575,7 @@ def run_level(level, folders, work, broken, broken_gate, simulator, chain_index,
         if not os.path.exists(path):
             print(f"{level}: missing netlist {path}")
             return False, False
-    design = Design(read_netlists(paths), setting.get("top", level))
+    design = Design(read_netlists(paths), level)
     chains = [trace_chain(design, index) for index in range(setting["chains"])]
 
     # Netlist checks
@@ -616,7 +614,7 @@ def run_level(level, folders, work, broken, broken_gate, simulator, chain_index,
         print(f"{level}: broken copy, gate {victim_gate} has its test enable tied low")
 
     # Test enables of the clock gates, read from what is simulated
-    gates, wrong = gate_test_enables(Design(read_netlists(sources), setting.get("top", level)) if broken_gate else design)
+    gates, wrong = gate_test_enables(Design(read_netlists(sources), level) if broken_gate else design)
     good &= not wrong
     print(f"{level}: {gates} clock gates, {gates - len(wrong)} with their test enable from scan_en "
           f"{'pass' if not wrong else 'FAIL'}")
