@@ -43,6 +43,13 @@ lsf_top_MACRO_LEFS   := $(KIT)/sg13g2_sram/lef/$(SRAM_TABLE).lef $(CURDIR)/$(PAR
 lsf_top_KIT_LIBS     := $(KIT)/sg13g2_sram/lib/$(SRAM_TABLE)_slow_1p08V_125C.lib
 lsf_top_MACRO_LIBS   := $(lsf_top_KIT_LIBS) $(CURDIR)/$(PART_VIEWS)/lsf_part_slow.lib
 
+# Content keys, also used by the included rules
+synth_sources = $($(1)_SYNTH_FILES) $(HEADERS) tools/synth.tcl constraints/$(1).func.sdc $($(1)_KIT_LIBS)
+
+content_key = $(shell mkdir -p $(dir $(1)) && \
+	new=$$(sha256sum $(2) | sed 's|$(CURDIR)/||' | sha256sum) && \
+	if [ "$$new" != "$$(cat $(1) 2>/dev/null)" ]; then echo "$$new" > $(1).$$$$ && mv $(1).$$$$ $(1); fi)
+
 include tools/tools.mk
 include $(wildcard mk/*.mk)
 
@@ -54,12 +61,6 @@ include $(wildcard mk/*.mk)
 # files, and the top's synthesis depends on them by time. The key goes
 # through a file of this session's own, since two sessions side by side could
 # otherwise read a half-written one.
-synth_sources = $($(1)_SYNTH_FILES) $(HEADERS) tools/synth.tcl constraints/$(1).func.sdc $($(1)_KIT_LIBS)
-
-content_key = $(shell mkdir -p $(dir $(1)) && \
-	new=$$(sha256sum $(2) | sed 's|$(CURDIR)/||' | sha256sum) && \
-	if [ "$$new" != "$$(cat $(1) 2>/dev/null)" ]; then echo "$$new" > $(1).$$$$ && mv $(1).$$$$ $(1); fi)
-
 $(foreach level,lsf_part lsf_top,$(call content_key,$(BUILD)/$(level)/synth.key,$(call synth_sources,$(level))))
 
 $(BUILD)/lsf_top/synth.v: $(PART_VIEWS)/lsf_part_slow.lib $(PART_LEF)

@@ -20,18 +20,16 @@ eco-src: $(BUILD)/eco/src.stamp
 .PHONY: eco-src
 
 # ---------------------------------------------------------------- patched synthesis
-# The patched top is synthesized with the top's own script and settings. The
-# copy under the build folder changes a file only when its content moves, so
-# the patched sources are prerequisites by time, as the partition's views
-# are, and no key is needed.
+# The patched top is synthesized with the top's own script and settings. Its
+# key hashes the patches and the released sources that the copy is made
+# from, as the released levels' keys do, and the copy is brought up to date
+# before synthesis reads it.
 ECO_BUILD       := $(BUILD)/lsf_top_eco
 ECO_SYNTH_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(lsf_top_SYNTH_FILES))
 
-$(ECO_SYNTH_FILES): $(BUILD)/eco/src.stamp ;
+$(call content_key,$(ECO_BUILD)/synth.key,$(ECO_PATCHES) scripts/eco_sources.py $(call synth_sources,lsf_top))
 
-$(ECO_BUILD)/synth.v: $(ECO_SYNTH_FILES) tools/synth.tcl constraints/lsf_top.func.sdc $(lsf_top_KIT_LIBS) \
-                      $(PART_VIEWS)/lsf_part_slow.lib $(PART_LEF)
-	@mkdir -p $(@D)
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.key $(PART_VIEWS)/lsf_part_slow.lib $(PART_LEF) | $(BUILD)/eco/src.stamp
 	DESIGN=lsf_top OUT_DIR=$(CURDIR)/$(@D) \
 	TECH_LEF=$(word 1,$(STD_LEFS)) SC_LEF=$(word 2,$(STD_LEFS)) SLOW_LIB=$(SLOW_LIB) \
 	MACRO_LEFS="$(lsf_top_MACRO_LEFS)" MACRO_SLOW_LIBS="$(lsf_top_MACRO_LIBS)" \
