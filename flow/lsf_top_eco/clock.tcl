@@ -24,6 +24,8 @@ close $stream
 set gate [$block findInst $sat_gate]
 set gated_net [[$gate findITerm GCLK] getNet]
 set gated [net_loads $gated_net]
+set gate_pins [lmap iterm $free { if {[$iterm getInst] ne $gate} continue; set iterm }]
+set free [lmap iterm $free { if {[$iterm getInst] eq $gate} continue; set iterm }]
 
 # ---------------------------------------------------------------- clusters
 # Each sink starts as a cluster of its own, and the two clusters whose union
@@ -92,6 +94,24 @@ proc pick_branch {point} {
     return $net
 }
 
+# ---------------------------------------------------------------- gate
+# The new gate takes its clock where the gates of its own unit take theirs,
+# on the ungated net with free fanout nearest to it, so that its flops, one
+# leaf below it, arrive with the unit's other gated registers. On a leaf of
+# its own it put them 0.33 ns after the top's latest flop (run eco-1).
+set tree [lmap entry [tree_nets [$block findNet clk]] { lindex $entry 0 }]
+set unit [lindex [split $sat_gate .] 0]
+set sibling_nets {}
+foreach inst [$block getInsts] {
+    if {$inst eq $gate || ![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+    if {![string match $unit.* [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net in $tree && $net ni $sibling_nets} { lappend sibling_nets $net }
+}
+set gate_net [nearest_free $sibling_nets [pin_location [lindex $gate_pins 0]] $leaf_fanout]
+if {$gate_net eq ""} { error "clock: no clock net of the $unit gates has free fanout" }
+connect_pin_to [lindex $gate_pins 0] $gate_net
+
 # ---------------------------------------------------------------- leaves
 set clock_rule [$block findNonDefaultRule $clock_branch_rule]
 $gated_net setSigType CLOCK
@@ -111,8 +131,10 @@ foreach group {free gated} sinks [list $free $gated] {
             [llength [net_loads $input]]]
     }
 }
+puts $stream [format "%-22s %-8s %6d  %s (%d loads)" [$gate getName] gate 1 [$gate_net getName] \
+    [llength [net_loads $gate_net]]]
 close $stream
-puts "clock: $index leaf buffers"
+puts "clock: $index leaf buffers, the gate on [$gate_net getName]"
 
 # ---------------------------------------------------------------- legalization
 set added [lmap inst [new_cells] { if {$inst in $before} continue; set inst }]
