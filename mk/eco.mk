@@ -142,8 +142,20 @@ lsf_top_eco_FILL_BLOCKS  = $(lsf_top_FILL_BLOCKS)
 
 $(ECO_BUILD)/6_stream.gds: $(BUILD)/lsf_part/6_final.gds
 
+# Pictures as the top's, and one of the cells that the ECO added
+lsf_top_eco_IMAGE_LEFS = $(lsf_top_IMAGE_LEFS)
+
+$(ECO_BUILD)/added_cells.txt: $(ECO_BUILD)/6_final.odb $(BUILD)/lsf_top/6_final.odb scripts/eco_new_cells.py
+	python3 scripts/eco_new_cells.py $(BUILD)/lsf_top/6_final.def $(ECO_BUILD)/6_final.def > $@.new
+	@mv $@.new $@
+
+$(ECO_BUILD)/added.png: $(ECO_BUILD)/added_cells.txt flow/lsf_top_eco/image.tcl
+	IMAGE_LEFS="$(lsf_top_eco_IMAGE_LEFS)" IMAGE_DEF=$(ECO_BUILD)/6_final.def IMAGE_PNG=$@ IMAGE_CELLS=$< \
+	$(IMAGE_RUN) flow/lsf_top_eco/image.tcl > $(ECO_BUILD)/image_added.log 2>&1 || (tail -n 20 $(ECO_BUILD)/image_added.log; exit 1)
+
 # ---------------------------------------------------------------- targets
 lsf_top_eco-final: $(ECO_ROUTED:%=$(ECO_BUILD)/reports/%.corners)
+lsf_top_eco-picture: $(ECO_BUILD)/routed.png $(ECO_BUILD)/routed_small.png $(ECO_BUILD)/added.png
 lsf_top_eco-gds:   $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/6_final.corners
 
 # Early sign-off on the ECO's legalized placement, before its clocks and
@@ -162,4 +174,4 @@ lsf_top_eco-equiv: $(ECO_BUILD)/6_final.odb
 	RTL_FILES="$(addprefix $(CURDIR)/,$(ECO_SYNTH_FILES))" INCLUDE_DIR=$(CURDIR)/$(ECO_SRC)/rtl \
 	$(EQUIV_RUN) 6_final
 
-.PHONY: lsf_top_eco-final lsf_top_eco-gds lsf_top_eco-early lsf_top_eco-equiv
+.PHONY: lsf_top_eco-final lsf_top_eco-picture lsf_top_eco-gds lsf_top_eco-early lsf_top_eco-equiv
