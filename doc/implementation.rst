@@ -674,3 +674,64 @@ Flat setup                       +0.066 ns    +0.215 ns
 
 The breakdown of each level by cell kind and unit is in the run record of
 run breakdown-1 and its section on run release-2.
+
+
+13 Release 1.2
+==============
+
+Release 1.2 adds SAT_COUNT to the top (specification, section 9) as a
+functional ECO on the top's routed database of release 1.1. The released
+RTL, constraints and layout scripts are unchanged, so make builds the 1.1
+databases of both levels exactly, and the partition, its views and its GDS
+are those of release 1.1. The change stands as patches in ``eco/`` (RTL,
+model, cases and testbench), which make applies to a copy under the build
+folder. The ECO is a chain of layout stages in ``flow/lsf_top_eco/``, each
+saving its database, from a copy of the top's 1.1 final database.
+
+The patched top is synthesized with the top's own script and compared with
+the released synthesis register by register (``scripts/eco_patch.py``).
+Registers whose next-state function is unchanged keep their cells. The cones
+of the 22 new registers and gates and of the 44 register inputs whose
+function changed (the read multiplexer, the address decode that now takes
+0x0006, and the drain, which also waits for the flags and the sum) are
+copied into the database and tied to its nets, and the released gates that
+then drive nothing are removed. The stages below follow.
+
+===========  ==============================================================
+Stage        Work
+===========  ==============================================================
+7_1_patch    New cells and nets of the edit list, 189 dead gates removed
+7_2_unfill   Fill taken out where the new cells go (3,621 fill cells)
+7_3_place    New cells legalized with every start cell locked
+7_4_buffer   Repeaters on the new and changed nets (182), more fill out
+7_5_clock    Flags and sum on two new leaves of ungated ``clk`` branches
+             with free fanout, the count gate on the net of the
+             configuration unit's other gates, its 14 flops on two leaves
+             behind it, no leaf over 8 sinks
+7_6_scan     The 21 new flops stitched into chain 13 (1,341 to 1,362 flops),
+             the nearest of chains 12 to 14
+7_7_route    Incremental route of the 959 new and changed nets
+7_8_repair   Timing repair on the extracted wires with incremental routing
+7_9_antenna  Diodes at the new boundary nets (23) and the antenna check
+6_final      Fill placed again, final database, extraction and reports
+===========  ==============================================================
+
+The ECO's sign-off configuration ``lsf_top_eco`` has the limits of
+``lsf_top`` and a frozen table whose start is the top's 1.1 final DEF. Ports,
+pins, pin order, the outline and the placement of every start cell are kept,
+and the gates that the patch replaces are listed by name. The table below
+gives the figures of the record runs on the clean build of run release-4
+beside those of release 1.1 (run release-3).
+
+===============================  ===========  ===========
+Figure                           release-3    release-4
+===============================  ===========  ===========
+Top cells, fill aside            19,454       19,807
+Cells added, removed                          517, 189
+Cells moved, resized                          0, 0
+Nets rerouted                                 1,443
+Top setup, slow                  +0.355 ns    +0.145 ns
+Top hold, fast                   +0.069 ns    +0.069 ns
+Top power in all                 105.66 mW    105.80 mW
+Synthesized top cells            13,984       14,062
+===============================  ===========  ===========
