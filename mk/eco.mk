@@ -119,7 +119,8 @@ $(ECO_BUILD)/reports/$(1).corners: $(ECO_BUILD)/$(1).slow.spef flow/lsf_top_eco/
 	$(call eco_layout,flow/lsf_top_eco/report.tcl,$(1)_report,STAGE=$(1))
 	@cat $(ECO_BUILD)/reports/$(1).rpt $$@
 endef
-$(foreach stage,7_7_route 7_8_repair 7_9_antenna 6_final,$(eval $(call eco_routed_stage,$(stage))))
+ECO_ROUTED := 7_7_route 7_8_repair 7_9_antenna 6_final
+$(foreach stage,$(ECO_ROUTED),$(eval $(call eco_routed_stage,$(stage))))
 
 $(ECO_BUILD)/7_8_repair.odb: $(ECO_BUILD)/7_7_route.odb $(ECO_BUILD)/7_7_route.slow.spef flow/lsf_top_eco/repair.tcl $(ECO_FLOW) $(LAYOUT_HOOK)
 	$(call eco_layout,flow/lsf_top_eco/repair.tcl,7_8_repair)
@@ -147,7 +148,7 @@ lsf_top_eco_FILL_BLOCKS  = $(lsf_top_FILL_BLOCKS)
 $(ECO_BUILD)/6_stream.gds: $(BUILD)/lsf_part/6_final.gds
 
 # ---------------------------------------------------------------- targets
-lsf_top_eco-final: $(ECO_BUILD)/reports/6_final.corners
+lsf_top_eco-final: $(ECO_ROUTED:%=$(ECO_BUILD)/reports/%.corners)
 lsf_top_eco-gds:   $(ECO_BUILD)/6_final.gds
 
 lsf_top_eco-equiv: $(ECO_BUILD)/6_final.odb
