@@ -72,6 +72,9 @@ release-3      fd39197  lsf_top   sign-off         +0.355    0       +0.069     
 release-3      fd39197  lsf_part  fill, extracted  +0.087    0       +0.100     none      none  none        fill_timing.rst
 release-3      fd39197  lsf_top   fill, extracted  +0.189    0       +0.074     none      none  none        fill_timing.rst
 release-3      fd39197  flat      flat timing      +0.215    0       +0.069     none      none  none        release_3.rst
+eco-1          2b8db9a  eco       route, extracted +0.143    0       +0.069     none      0     413,607     eco_1.rst
+eco-1          2b8db9a  eco       sign-off         +0.145    0       +0.069     none      0     413,732     eco_1.rst
+eco-1          2b8db9a  flat      flat timing      +0.215    0       +0.069     none      none  none        eco_1.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
@@ -98,7 +101,9 @@ the commit of the check. Run fill-timing-2 times a partition repaired on
 wires extracted with its fill, and run gating-1 built the gated RTL with the
 release 1.0 tree settings (``gating_1.rst``). Run hold-1 built the top
 with hold repair only at ends under the margin (``hold_1.rst``), and its
-sign-off slack row comes from ``--only timing``.
+sign-off slack row comes from ``--only timing``. Run eco-1 is release 1.2,
+the saturated-value count added as an ECO of the release-3 top; its level
+``eco`` is ``lsf_top_eco`` and its area is the top's (``eco_1.rst``).
 
 The project's own checks and the sign-off reports of run release-3 are
 excerpted in ``own_checks.txt``, ``power_figures.txt``,
