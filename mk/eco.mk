@@ -158,12 +158,12 @@ lsf_top_eco-final: $(ECO_ROUTED:%=$(ECO_BUILD)/reports/%.corners)
 lsf_top_eco-picture: $(ECO_BUILD)/routed.png $(ECO_BUILD)/routed_small.png $(ECO_BUILD)/added.png
 lsf_top_eco-gds:   $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/6_final.corners
 
-# Early sign-off on the ECO's legalized placement, before its clocks and
-# scan are tied in
-$(ECO_BUILD)/early.verdict: $(ECO_BUILD)/7_3_place.odb signoff/lsf_top_eco.toml $(wildcard signoff/*.limits.toml) \
+# Early sign-off on the ECO's placement once its clocks and scan are tied in,
+# since the new flops have no clock before the clock stage
+$(ECO_BUILD)/early.verdict: $(ECO_BUILD)/7_6_scan.odb signoff/lsf_top_eco.toml $(wildcard signoff/*.limits.toml) \
                             $(foreach mode,func shift mbist,constraints/lsf_top.$(mode).sdc) $(BUILD)/eco/src.stamp
 	rm -rf $(BUILD)/signoff-early/lsf_top_eco
-	signoff run signoff/lsf_top_eco.toml --early $(ECO_BUILD)/7_3_place.def --out $(BUILD)/signoff-early/lsf_top_eco \
+	signoff run signoff/lsf_top_eco.toml --early $(ECO_BUILD)/7_6_scan.def --out $(BUILD)/signoff-early/lsf_top_eco \
 	    > $(ECO_BUILD)/early.log 2>&1; \
 	status=$$?; tail -n 1 $(ECO_BUILD)/early.log; tail -n 1 $(ECO_BUILD)/early.log > $@; exit $$status
 
