@@ -295,7 +295,34 @@ The expected signatures of a passing run are 0x3F6FF118 for each partition
 and 0x91DE3D48 for the log tables. BIST leaves every log table entry at 0,
 so the tables must be written again before data is processed.
 
-8 Estimates and open items
+8 Release 1.2
+=============
+
+Release 1.2 changes only the top, by an ECO that adds SAT_COUNT (interface,
+section 4). Its ports, pins, pin order, outline and the placement of every
+cell of release 1.1 are unchanged, as sign-off's frozen check holds, so the
+floorplan, pins and supply of sections 1 to 3 stand. The partition and its
+views are those of release 1.1. ``make handoff RELEASE=1.2`` writes the
+views of release 1.2 under ``build/handoff-1.2``. The table below gives the
+figures of release 1.2 that differ from release 1.1, from run release-4.
+
+==================================  ==================  ==================
+Figure                              Release 1.1         Release 1.2
+==================================  ==================  ==================
+Power at the workload, in all       105.66 mW           105.80 mW
+Top setup slack, slow               +0.355 ns           +0.145 ns
+Spine to partition paths, setup     +0.566 ns           +0.579 ns
+Partition to spine paths, setup     +0.973 ns           +0.260 ns
+Tap currents at the workload        11.65 to 23.20 mA   11.66 to 23.23 mA
+Drop at 1.25 times, summed          0.347 / 0.334%      0.349 / 0.334%
+Scan chain 13                       1,341 flops         1,362 flops
+==================================  ==================  ==================
+
+Paths from the partitions' ``flt_idle`` outputs into the drain of
+lsf_link_rx now pass through the ECO's copy of the drain logic, and set the
+top's worst setup slack.
+
+9 Estimates and open items
 ==========================
 
 Some figures rest on an abstract or a timing model and are therefore
@@ -306,7 +333,8 @@ estimates:
   the top with the four partition netlists passes in every mode, with
   +0.215 ns of setup at the slow corner (inside the partitions) and
   +0.069 ns of hold at the fast corner, and paths from the partitions into
-  the spine keep +0.973 ns of setup.
+  the spine keep +0.973 ns of setup in release 1.1 and +0.260 ns in release
+  1.2.
 * The top's drop and current density treat each partition as its abstract's
   supply pins with the partition's own current. The combined drop adds the
   worst drops of the two levels, which is pessimistic.

@@ -72,9 +72,14 @@ release-3      fd39197  lsf_top   sign-off         +0.355    0       +0.069     
 release-3      fd39197  lsf_part  fill, extracted  +0.087    0       +0.100     none      none  none        fill_timing.rst
 release-3      fd39197  lsf_top   fill, extracted  +0.189    0       +0.074     none      none  none        fill_timing.rst
 release-3      fd39197  flat      flat timing      +0.215    0       +0.069     none      none  none        release_3.rst
-eco-1          2b8db9a  eco       route, extracted +0.143    0       +0.069     none      0     413,607     eco_1.rst
+eco-1          2b8db9a  eco       ECO, extracted   +0.143    0       +0.069     none      0     413,607     eco_1.rst
 eco-1          2b8db9a  eco       sign-off         +0.145    0       +0.069     none      0     413,732     eco_1.rst
 eco-1          2b8db9a  flat      flat timing      +0.215    0       +0.069     none      none  none        eco_1.rst
+release-4      04d67d2  lsf_part  sign-off         +0.217    0       +0.094     none      0     658,197     release_4.rst
+release-4      04d67d2  lsf_top   sign-off         +0.355    0       +0.069     none      0     409,127     release_4.rst
+release-4      04d67d2  eco       sign-off         +0.145    0       +0.069     none      0     413,732     release_4.rst
+release-4      04d67d2  eco       fill, extracted  +0.067    0       +0.075     none      none  none        release_4.rst
+release-4      04d67d2  flat      flat timing      +0.215    0       +0.069     none      none  none        release_4.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
@@ -103,16 +108,20 @@ the commit of the check. Run fill-timing-2 times a partition repaired on
 wires extracted with its fill, and run gating-1 built the gated RTL with the
 release 1.0 tree settings (``gating_1.rst``). Run hold-1 built the top
 with hold repair only at ends under the margin (``hold_1.rst``), and its
-sign-off slack row comes from ``--only timing``. Run eco-1 is release 1.2,
+sign-off slack row comes from ``--only timing``. Run rebuild-1 changed the build rules and no layout (``rebuild_1.rst``). Run eco-1 is release 1.2,
 the saturated-value count added as an ECO of the release-3 top; its level
 ``eco`` is ``lsf_top_eco`` and its area is the top's (``eco_1.rst``).
 
-The project's own checks and the sign-off reports of run release-3 are
-excerpted in ``own_checks.txt``, ``power_figures.txt``,
-``signoff_lsf_part.txt``, ``signoff_lsf_top.txt`` and
-``release_signoff.txt``, and the power breakdown of run release-2 in
-``power_breakdown_release_2.txt``. The pictures ``lsf_part_routed.png``,
-``lsf_top_routed.png`` and ``lsf_top_small.png`` show Metal5 and TopMetal1
-of the final layouts of run release-3 (the partition's is that of run
-release-2, the same layout) and are made
-by ``make LEVEL-picture``. The placed pictures are from run place-1.
+The project's own checks and the sign-off reports of run release-4 are
+excerpted in ``own_checks.txt`` and ``own_checks_eco.txt``,
+``power_figures.txt`` and ``power_figures_eco.txt``,
+``signoff_lsf_part.txt``, ``signoff_lsf_top.txt``,
+``signoff_lsf_top_eco.txt`` and ``release_signoff.txt``, and the power
+breakdown of run release-2 in ``power_breakdown_release_2.txt``. The
+pictures ``lsf_part_routed.png`` and ``lsf_top_routed.png`` show Metal5 and
+TopMetal1 of the final layouts of run release-3 (the partition's is that of
+run release-2, the same layout), and ``lsf_top_eco_routed.png`` and
+``lsf_top_small.png`` those of the ECO level of run release-4, made by
+``make LEVEL-picture``. ``lsf_top_eco_added.png`` shows only the cells that
+the ECO added, with the partitions and macros, from ``make
+lsf_top_eco-picture``. The placed pictures are from run place-1.
