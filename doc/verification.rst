@@ -805,7 +805,7 @@ shift.
 
 Release 1.2 adds the read-only register SAT_COUNT at 0x0006, which counts
 the values of 0xFFFF sent at ``out_*`` since the last VIEW took effect
-(design plan, section 10). The model, the cases and the testbench of release
+(specification, section 9; interface, section 4). The model, the cases and the testbench of release
 1.2 stand as patches in ``eco/`` beside the RTL patch, and ``make eco-src``
 applies them to a copy under the build folder, where the patched model
 writes every case again. The model counts each value of 0xFFFF in its own

@@ -4,7 +4,7 @@ Run eco-1: saturated-value count as an ECO of the top
 
 Release 1.2 adds ``SAT_COUNT`` to the top's configuration unit as a
 functional ECO on the routed top of release 1.1 (specification, section
-10). The RTL change is ``eco/rtl.patch``, which ``make eco-src`` applies to
+9; implementation notes, section 13). The RTL change is ``eco/rtl.patch``, which ``make eco-src`` applies to
 a copy under ``build/eco/src``. The ECO starts from a copy of the top's 1.1
 final database and runs the stages of ``flow/lsf_top_eco/`` through
 ``make lsf_top_eco-gds``. The partition and its views are those of release
