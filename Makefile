@@ -150,8 +150,7 @@ $(foreach level,lsf_part lsf_top, \
 
 # Readers of the final parasitics and of the repaired stage's report
 $(PART_LIBS): $(BUILD)/lsf_part/6_final.slow.spef
-ci-route: $(BUILD)/lsf_part/reports/6_3_eco.corners $(BUILD)/lsf_top/reports/6_3_eco.corners \
-          $(BUILD)/lsf_top_eco/reports/7_9_antenna.corners
+ci-route: $(BUILD)/lsf_part/reports/6_3_eco.corners $(BUILD)/lsf_top/reports/6_3_eco.corners
 
 # ---------------------------------------------------------------- layout stream
 # The routed DEF is merged with the kit's cell and memory layouts, and the top
@@ -314,10 +313,9 @@ check-floorplan: $(BUILD)/lsf_part/4_place.odb $(BUILD)/lsf_top/4_place.odb
 # ---------------------------------------------------------------- sign-off
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks. Every step runs, and the summary lists what failed.
-SIGNOFF_STEPS := signoff-lsf_part signoff-lsf_top signoff-lsf_top_eco \
+SIGNOFF_STEPS := signoff-lsf_part signoff-lsf_top \
                  scan-shift reset-xcheck gate-mbist flat-timing clock-tree floorplan-figures \
-                 power-figures fill-timing scan-shift-eco reset-xcheck-eco gate-mbist-eco \
-                 flat-timing-eco clock-tree-eco power-figures-eco fill-timing-eco
+                 power-figures fill-timing
 
 signoff:
 	@passed=0; failed=""; \
@@ -336,15 +334,11 @@ signoff-lsf_part: lsf_part-gds lsf_part-views
 signoff-lsf_top: lsf_top-gds lsf_part-views
 	signoff run signoff/lsf_top.toml --out $(BUILD)/signoff/lsf_top
 
-# Release 1.2: the top after its ECO, with the partition of release 1.1
-signoff-lsf_top_eco: lsf_top_eco-gds lsf_part-views eco-src
-	signoff run signoff/lsf_top_eco.toml --out $(BUILD)/signoff/lsf_top_eco
-
-.PHONY: signoff signoff-lsf_part signoff-lsf_top signoff-lsf_top_eco
+.PHONY: signoff signoff-lsf_part signoff-lsf_top
 
 # ---------------------------------------------------------------- continuous integration
 # Every step runs, so that one failure does not hide the others.
-CI_STEPS := ci-lock ci-function ci-lsf_part ci-lsf_top ci-lsf_top_eco ci-equiv ci-floorplan ci-slack ci-route
+CI_STEPS := ci-lock ci-function ci-lsf_part ci-lsf_top ci-equiv ci-floorplan ci-slack ci-route
 
 ci:
 	@passed=0; failed=0; \
@@ -361,13 +355,10 @@ ci-lock:
 ci-function:
 	signoff run signoff/lsf_part.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff-ci/lsf_part
 	signoff run signoff/lsf_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/lsf_top
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/lsf_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci/lsf_top_eco
 
 ci-lsf_part: lsf_part lsf_part-views lsf_part-gds
 ci-lsf_top: ci-lsf_part lsf_top lsf_top-gds
-ci-lsf_top_eco: ci-lsf_top lsf_top_eco-final lsf_top_eco-early
-ci-equiv: ci-lsf_top_eco lsf_part-equiv lsf_top-equiv lsf_top_eco-equiv
+ci-equiv: ci-lsf_top lsf_part-equiv lsf_top-equiv
 ci-floorplan: ci-lsf_top check-floorplan
 
 # Negative setup or hold slack after the clock tree fails unless
@@ -385,11 +376,9 @@ ci-slack: ci-lsf_top
 	done
 
 # Router or antenna markers, or negative slack on the extracted wires, fail
-# unless signoff/pending lists LEVEL_route_drc or LEVEL_route_slack. The ECO
-# level is judged after its own repair and antenna stages.
-ci-route: ci-lsf_top_eco
-	@for report in $(BUILD)/lsf_part/reports/6_3_eco.rpt $(BUILD)/lsf_top/reports/6_3_eco.rpt \
-	               $(BUILD)/lsf_top_eco/reports/7_9_antenna.rpt; do \
+# unless signoff/pending lists LEVEL_route_drc or LEVEL_route_slack.
+ci-route: ci-lsf_top
+	@for report in $(BUILD)/lsf_part/reports/6_3_eco.rpt $(BUILD)/lsf_top/reports/6_3_eco.rpt; do \
 	    level=$$(basename $$(dirname $$(dirname $$report))); \
 	    setup=$$(awk '$$1 == "wns_ns" { print $$2 }' $$report); \
 	    hold=$$(awk '$$1 == "hold_wns_ns" { print $$2 }' $$report); \
@@ -406,6 +395,6 @@ ci-route: ci-lsf_top_eco
 	    fi; \
 	done
 
-.PHONY: ci-lock ci-function ci-lsf_part ci-lsf_top ci-lsf_top_eco ci-equiv ci-floorplan ci-slack ci-route
+.PHONY: ci-lock ci-function ci-lsf_part ci-lsf_top ci-equiv ci-floorplan ci-slack ci-route
 
 FORCE:

@@ -69,7 +69,7 @@
       "+test=random +seed=2",
       "+test=ramp_forced +seed=3",
       "+test=control +seed=4",
-      "+test=row_constants +seed=5",
+      "+test=row_constants,sat_count +seed=5",
       "+test=bist_midview +seed=6",
       "+test=reset_core +seed=7",
       "+test=reset_test +seed=8",

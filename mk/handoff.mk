@@ -11,21 +11,13 @@ ANTENNA_SCRIPT  := flow/common/antenna_values.tcl
 
 .PHONY: handoff check-handoff check-handoff-spoiled
 
-# ---------------------------------------------------------------- releases
-# Release 1.2 keeps the partition of release 1.1 and takes the top after its
-# ECO, whose layout has a build folder of its own. Each release's views go to
-# a folder of their own under the same file names, and RELEASE picks the
-# release that the targets below make.
-RELEASE ?= 1.1
+# ---------------------------------------------------------------- release
+# The views of the release that this checkout builds. Releases 1.1 and 1.2
+# are built from their own commits.
+RELEASE := 1.3
 
-HANDOFF_DIR_1.1 := $(BUILD)/handoff
-HANDOFF_DIR_1.2 := $(BUILD)/handoff-1.2
-HANDOFF_TOP_1.1 := lsf_top
-HANDOFF_TOP_1.2 := lsf_top_eco
-
-HANDOFF_DIR := $(HANDOFF_DIR_$(RELEASE))
-HANDOFF_TOP := $(HANDOFF_TOP_$(RELEASE))
-$(if $(HANDOFF_DIR),,$(error RELEASE=$(RELEASE) names no release with hand-off views, only 1.1 and 1.2))
+HANDOFF_DIR := $(BUILD)/handoff-$(RELEASE)
+HANDOFF_TOP := lsf_top
 
 lsf_part_LAYOUT := $(BUILD)/lsf_part
 lsf_top_LAYOUT  := $(BUILD)/$(HANDOFF_TOP)
@@ -195,15 +187,10 @@ $(CHECK_DIR)/check_%.txt: scripts/check_handoff.tcl $(HANDOFF_DIR)/MANIFEST.txt 
 # Otherwise the level's whole run is taken if it matches, then the hand-off's
 # own slack run, and the slack run is made again when neither matches.
 SIGNOFF_WHOLE  := $(BUILD)/signoff/$(HANDOFF_TOP)
-SIGNOFF_SLACK_lsf_top     := $(BUILD)/so-slack-top
-SIGNOFF_SLACK_lsf_top_eco := $(BUILD)/so-slack-top-eco
-SIGNOFF_SLACK  := $(SIGNOFF_SLACK_$(HANDOFF_TOP))
+SIGNOFF_SLACK  := $(BUILD)/so-slack-top
 SIGNOFF_INPUTS := $(lsf_top_LAYOUT)/6_final.def $(PART_LEF) $(PART_LIBS) $(HANDOFF_MODES:%=constraints/lsf_top.%.sdc)
 
-# The ECO's configuration reads the patched sources.
-SIGNOFF_NEEDS_lsf_top_eco := $(BUILD)/eco/src.stamp
-
-$(CHECK_DIR)/signoff.txt: $(SIGNOFF_INPUTS) $(SIGNOFF_NEEDS_$(HANDOFF_TOP)) FORCE
+$(CHECK_DIR)/signoff.txt: $(SIGNOFF_INPUTS) FORCE
 	@mkdir -p $(@D)
 	@run=$(HANDOFF_SIGNOFF); \
 	for candidate in $(SIGNOFF_WHOLE) $(SIGNOFF_SLACK); do \

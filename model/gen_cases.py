@@ -54,22 +54,32 @@ class Case:
         self.tag = 0
         self.view_number = 0
 
-    def data(self, counts):
-        self.lines.append(model.stim_line(model.STIM_DATA, model.data_word(counts)))
+    def data(self, counts, at_once=False):
+        self.lines.append(model.stim_line(model.STIM_DATA, model.data_word(counts)) | (model.STIM_AT_ONCE if at_once else 0))
 
-    def control(self, word):
-        self.lines.append(model.stim_line(model.STIM_CTRL, word))
+    def control(self, word, at_once=False):
+        self.lines.append(model.stim_line(model.STIM_CTRL, word) | (model.STIM_AT_ONCE if at_once else 0))
 
-    def view(self, reference, ignored=0):
-        self.control(model.view_word(self.view_number, reference) | (ignored & VIEW_IGNORED))
-        self.view_number += 1
+    def view(self, reference, ignored=0, number=None, at_once=False):
+        if number is not None:
+            self.view_number = number
+        self.control(model.view_word(self.view_number, reference) | (ignored & VIEW_IGNORED), at_once)
+        self.view_number = (self.view_number + 1) & 0xFFFF
 
-    def write(self, address, data, ignored=0):
-        self.control(model.write_word(address, data) | (ignored & WRITE_IGNORED))
+    def write(self, address, data, ignored=0, at_once=False):
+        self.control(model.write_word(address, data) | (ignored & WRITE_IGNORED), at_once)
 
-    def read(self, address, ignored=0):
-        self.control(model.read_word(address, self.tag) | (ignored & READ_IGNORED))
+    def read(self, address, ignored=0, tag=None, at_once=False):
+        if tag is not None:
+            self.tag = tag
+        self.control(model.read_word(address, self.tag) | (ignored & READ_IGNORED), at_once)
         self.tag = (self.tag + 1) & 0xFFFF
+
+    def idle(self, cycles):
+        self.lines.append(model.idle_line(cycles))
+
+    def hold(self, cycles):
+        self.lines.append(model.hold_line(cycles))
 
     def junk(self):
         return self.random.getrandbits(80)
@@ -512,7 +522,8 @@ def case_registers():
 
     # Read-only registers straight after the power-on reset, REF among them
     for address in (model.ADDR_ID, model.ADDR_STATUS, model.ADDR_VIEW_COUNT,
-                     model.ADDR_ABORT_COUNT, model.ADDR_DROP_COUNT, model.ADDR_REF):
+                     model.ADDR_ABORT_COUNT, model.ADDR_DROP_COUNT, model.ADDR_REF,
+                     model.ADDR_SAT_COUNT):
         case.read(address)
     case.load_tables()
 
@@ -556,6 +567,7 @@ def case_registers():
     case.read(model.ADDR_VIEW_COUNT)
     case.read(model.ADDR_ABORT_COUNT)
     case.read(model.ADDR_REF)
+    case.read(model.ADDR_SAT_COUNT)
 
     # A READ taken in the cycle after a data word that closes a window, with
     # the pipeline otherwise empty
@@ -566,6 +578,148 @@ def case_registers():
         case.data(counts_of(beat))
         case.read(model.ADDR_STATUS)
     case.beats(counts_of, 72, 120)
+    case.read(model.ADDR_STATUS)
+    case.read(model.ADDR_SAT_COUNT)
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Saturated values
+# ----------------------------------------------------------------------------
+
+# Lanes set in a 4-bit pattern. The patterns give 0xFFFF in 0 to 4 lanes
+# of one cycle.
+def lanes_of(pattern):
+    return [lane for lane in range(model.LANES) if pattern >> lane & 1]
+
+
+# Counts of 1 give the largest values, 0xDDCF at an I0 of 0xFFFFF.
+def high_values(generator):
+    return lambda beat: [generator.choice((1, 1, generator.randint(1, model.SAMPLE_MAX))) for _ in range(model.LANES)]
+
+
+# With FORCE at 1 each sample is its own value, so a count of 0 gives 0xFFFF
+# in its lane and no other count does. One row of every channel takes the
+# channel's pattern, and the channels listed and the last four are 0
+# throughout.
+def single_zeros(generator, zero_channels):
+    def counts_of(beat):
+        channel = beat >> 4
+        row = beat & 15
+        counts = [generator.randint(100, 60000) for _ in range(model.LANES)]
+        if channel in zero_channels or channel >= 252:
+            return [0] * model.LANES
+        if row == channel % 13 + 1:
+            for lane in lanes_of(channel % 16):
+                counts[lane] = 0
+        return counts
+    return counts_of
+
+
+# Patches of 0 over three rows and three channels, in the lanes of a pattern.
+# A sample of 0 takes the wide class, so each patch gives 0xFFFF where its
+# filtered count is 0.
+def zero_patches(generator):
+    def counts_of(beat):
+        channel = beat >> 4
+        row = beat & 15
+        counts = [generator.randint(100, 60000) for _ in range(model.LANES)]
+        if channel >= 252:
+            return [0] * model.LANES
+        start = channel - channel % 12
+        first_row = start % 11 + 2
+        if 12 <= start and channel - start < 3 and first_row <= row < first_row + 3:
+            for lane in lanes_of(start // 12 % 15 + 1):
+                counts[lane] = 0
+        return counts
+    return counts_of
+
+
+def case_sat_count():
+    case = Case("sat_count")
+    generator = case.random
+    case.read(model.ADDR_SAT_COUNT)
+    case.load_tables()
+    case.write(model.ADDR_FORCE, 1)
+
+    # No saturated value
+    case.view(0xFFFFF)
+    case.beats(high_values(generator), 0, 600)
+    case.read(model.ADDR_SAT_COUNT, at_once=True)
+
+    # Zeros in every lane pattern, READ in mid-view, and the last beats
+    # saturated in every lane with a READ at once and after idle cycles
+    counts_of = single_zeros(generator, (100,))
+    case.view(0xFFFFF)
+    case.beats(counts_of, 0, 1631)
+    case.read(model.ADDR_SAT_COUNT, at_once=True)
+    case.write(model.ADDR_FORCE, 1)
+    case.beats(counts_of, 1631, 2500)
+    case.read(model.ADDR_SAT_COUNT)
+    case.beats(counts_of, 2500, model.BEATS_PER_VIEW)
+    case.read(model.ADDR_SAT_COUNT, at_once=True)
+    case.idle(300)
+    case.read(model.ADDR_SAT_COUNT)
+
+    # Every value saturated, then WRITE, data outside a view and a read
+    # response with 0xFFFF in two lanes
+    case.view(0xFFFFF)
+    case.beats(flat(0), 0, model.BEATS_PER_VIEW)
+    case.read(model.ADDR_SAT_COUNT, at_once=True)
+    case.write(model.ADDR_SAT_COUNT, 0, at_once=True)
+    case.write(model.ADDR_FORCE, 1)
+    case.read(model.ADDR_SAT_COUNT)
+    case.beats(flat(0), 0, 3)
+    case.read(model.ADDR_DROP_COUNT)
+    case.read(model.ADDR_SAT_COUNT)
+    case.write(model.ADDR_NOISE_BASE + 5, 0xFFFF)
+    case.read(model.ADDR_NOISE_BASE + 5, tag=0xFFFF)
+    case.read(model.ADDR_SAT_COUNT)
+
+    # VIEW after VIEW, the first with 0xFFFF in two lanes of its header
+    case.write(model.ADDR_FORCE, 0)
+    case.view(0xFFFFF, number=0xFFFF)
+    case.view(0xFFFFF, at_once=True)
+    case.read(model.ADDR_SAT_COUNT, at_once=True)
+
+    # Filtered counts of 0, then a VIEW at once after the last beat
+    counts_of = zero_patches(generator)
+    case.beats(counts_of, 0, 3000)
+    case.read(model.ADDR_SAT_COUNT)
+    case.beats(counts_of, 3000, model.BEATS_PER_VIEW)
+    case.view(0xFFFFF, at_once=True)
+    case.read(model.ADDR_SAT_COUNT, at_once=True)
+
+    # Aborted view
+    case.write(model.ADDR_FORCE, 1)
+    counts_of = single_zeros(generator, (40, 41, 42))
+    case.beats(counts_of, 0, 300)
+    case.read(model.ADDR_SAT_COUNT, at_once=True)
+    case.beats(counts_of, 300, 400)
+    case.view(0xFFFFF, at_once=True)
+    case.read(model.ADDR_SAT_COUNT, at_once=True)
+
+    # out_ready low while saturated values wait at the port
+    case.beats(counts_of, 0, 690)
+    case.hold(400)
+    case.beats(counts_of, 690, 1000)
+    case.read(model.ADDR_SAT_COUNT, at_once=True)
+
+    # BIST, trst_n alone and rst_n alone in mid-view
+    case.bist(pending=(model.ADDR_FORCE, 1))
+    case.load_tables()
+    case.read(model.ADDR_SAT_COUNT)
+    case.read(model.ADDR_STATUS)
+    case.beats(counts_of, 1000, 1400)
+    case.read(model.ADDR_SAT_COUNT)
+    case.beats(counts_of, 1400, 1700)
+    case.reset(core=False, test=True)
+    case.beats(counts_of, 1700, 2000)
+    case.read(model.ADDR_SAT_COUNT)
+    case.beats(counts_of, 2000, 2300)
+    case.reset(core=True)
+    case.read(model.ADDR_SAT_COUNT)
+    case.read(model.ADDR_VIEW_COUNT)
     case.read(model.ADDR_STATUS)
     return case
 
@@ -582,6 +736,7 @@ BUILDERS = {
     "reset_min":     case_reset_min,
     "mbist":         case_mbist,
     "registers":     case_registers,
+    "sat_count":     case_sat_count,
 }
 
 

@@ -28,6 +28,11 @@ STIM_DATA  = 1
 STIM_CTRL  = 2
 STIM_BIST  = 3
 STIM_RESET = 4
+STIM_IDLE  = 5
+STIM_HOLD  = 6
+
+# A data or control line with this bit is offered without a gap
+STIM_AT_ONCE = 1 << 80
 
 EXP_END     = 0
 EXP_VALUE   = 1
@@ -44,6 +49,7 @@ ADDR_VIEW_COUNT  = 0x0002
 ADDR_ABORT_COUNT = 0x0003
 ADDR_DROP_COUNT  = 0x0004
 ADDR_REF         = 0x0005
+ADDR_SAT_COUNT   = 0x0006
 ADDR_FORCE       = 0x0010
 ADDR_T_WIDE      = 0x0011
 ADDR_T_MID       = 0x0012
@@ -108,6 +114,14 @@ def bist_line(expect_fail=False):
 
 def reset_line(core=True, test=False, length=0):
     return stim_line(STIM_RESET, ((length & 0xFF) << 8) | (int(test) << 1) | int(core))
+
+
+def idle_line(cycles):
+    return stim_line(STIM_IDLE, cycles & 0xFFFF)
+
+
+def hold_line(cycles):
+    return stim_line(STIM_HOLD, cycles & 0xFFFF)
 
 
 def value_line(lane, index, value):
@@ -235,6 +249,7 @@ class LsfModel:
         self.abort_count = 0
         self.drop_count = 0
         self.reference = 0
+        self.sat_count = 0
         self.tables_stale = True
         self.bist_done = False
         self.bist_fail = False
@@ -289,6 +304,8 @@ class LsfModel:
             return self.drop_count
         if address == ADDR_REF:
             return self.reference & 0xFFFFFF
+        if address == ADDR_SAT_COUNT:
+            return self.sat_count & 0x3FFF
         if address == ADDR_FORCE:
             return self.force
         if address == ADDR_T_WIDE:
@@ -394,6 +411,8 @@ class LsfModel:
         for lane, row, window_channel in SCHEDULE[beat]:
             value = self.window_value(lane, row, window_channel)
             self.expected.append(value_line(lane, index, value))
+            if value == VALUE_MAX:
+                self.sat_count += 1
 
         self.beat += 1
         if self.beat == BEATS_PER_VIEW:
@@ -413,6 +432,7 @@ class LsfModel:
         else:
             self.reference = log_of(reference, self.lane_entry(0))
         self.view_count = (self.view_count + 1) & 0xFFFF
+        self.sat_count = 0
 
         if self.in_view and self.beat > 0:
             self.abort_count = (self.abort_count + 1) & 0xFFFF
@@ -496,6 +516,8 @@ class LsfModel:
                 self.bist(word)
             elif kind == STIM_RESET:
                 self.reset(word, after_bist)
+            elif kind in (STIM_IDLE, STIM_HOLD):
+                pass
             else:
                 raise ModelError(f"line {index}: unknown kind {kind}")
             after_bist = kind == STIM_BIST

@@ -216,5 +216,53 @@ class Events(unittest.TestCase):
         self.assertEqual([value(word) for word in results[0]], [value(word) for word in results[1]])
 
 
+class SaturatedCount(unittest.TestCase):
+
+    def sat_reads(self, case):
+        responses = controls_of(model.run(case.finish()))
+        return [word & 0xFFFFFFFF for word in responses if word >> 60 == model.HEADER_READ]
+
+    def test_each_lane_counts(self):
+        case = loaded_case()
+        case.write(model.ADDR_FORCE, 1)
+        case.view(4000)
+        case.beats(lambda beat: [0, 1000, 0, 0] if beat == 16 * 5 + 3 else [1000] * 4, 0, 200)
+        case.read(model.ADDR_SAT_COUNT)
+        case.beats(flat(0), 200, 232)
+        case.read(model.ADDR_SAT_COUNT)
+        first, second = self.sat_reads(case)
+        self.assertEqual(first, 3)
+        self.assertGreater(second, first)
+
+    def test_clear_and_keep(self):
+        case = loaded_case()
+        case.write(model.ADDR_FORCE, 1)
+        case.view(4000)
+        case.beats(flat(0), 0, 64)
+        case.read(model.ADDR_SAT_COUNT)
+        case.write(model.ADDR_SAT_COUNT, 0)
+        case.reset(core=False, test=True)
+        case.bist(pending=(model.ADDR_FORCE, 1))
+        case.load_tables()
+        case.read(model.ADDR_SAT_COUNT)
+        case.view(4000)
+        case.read(model.ADDR_SAT_COUNT)
+        case.beats(flat(0), 0, 64)
+        case.reset(core=True)
+        case.read(model.ADDR_SAT_COUNT)
+        before, kept, after_view, after_reset = self.sat_reads(case)
+        self.assertEqual(before, 2 * 64)
+        self.assertEqual(kept, before)
+        self.assertEqual(after_view, 0)
+        self.assertEqual(after_reset, 0)
+
+    def test_full_view(self):
+        case = loaded_case()
+        case.view(4000)
+        case.beats(flat(0), 0, model.BEATS_PER_VIEW)
+        case.read(model.ADDR_SAT_COUNT)
+        self.assertEqual(self.sat_reads(case), [4 * 254 * 16])
+
+
 if __name__ == "__main__":
     unittest.main()

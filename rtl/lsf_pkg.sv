@@ -34,6 +34,7 @@ package lsf_pkg;
   parameter logic [15:0] ADDR_ABORT_COUNT = 16'h0003;
   parameter logic [15:0] ADDR_DROP_COUNT  = 16'h0004;
   parameter logic [15:0] ADDR_REF         = 16'h0005;
+  parameter logic [15:0] ADDR_SAT_COUNT   = 16'h0006;
   parameter logic [15:0] ADDR_FORCE       = 16'h0010;
   parameter logic [15:0] ADDR_T_WIDE      = 16'h0011;
   parameter logic [15:0] ADDR_T_MID       = 16'h0012;

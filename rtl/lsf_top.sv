@@ -62,6 +62,7 @@ module lsf_top
   logic        drop_pulse;
   logic        drain_request;
   logic        drained;
+  logic        sat_busy;
   logic        bist_mode;
   logic        bist_begin;
   logic        bist_end;
@@ -80,7 +81,7 @@ module lsf_top
     .view_start    (view_start),
     .use_prev      (use_prev),
     .part_idle     (flt_idle),
-    .lanes_busy    (|lane_busy),
+    .lanes_busy    ((|lane_busy) | sat_busy),
     .queue_empty   (queue_empty),
     .queue_space   (queue_space),
     .command_valid (command_valid),
@@ -146,6 +147,8 @@ module lsf_top
   logic [23:0]  ref_result;
   logic         ctrl_valid;
   logic [63:0]  ctrl_word;
+  logic [3:0]   value_valid;
+  logic [63:0]  value_data;
   logic         mbist_running;
   logic         mbist_done;
   logic [15:0]  mbist_fail;
@@ -165,6 +168,9 @@ module lsf_top
     .bist_done     (mbist_done),
     .bist_fail     (|mbist_fail),
     .bist_end      (bist_end),
+    .value_valid   (value_valid),
+    .value_data    (value_data),
+    .sat_busy      (sat_busy),
     .cfg_valid     (cfg_valid),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
@@ -328,8 +334,6 @@ module lsf_top
   // Log lanes
   // ==========================================================================
 
-  logic [3:0]   value_valid;
-  logic [63:0]  value_data;
   logic [3:0]   table_bist_en;
   logic         table_bist_men;
   logic         table_bist_wen;

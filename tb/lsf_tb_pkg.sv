@@ -10,6 +10,11 @@ package lsf_tb_pkg;
   localparam logic [3:0] STIM_CTRL  = 4'd2;
   localparam logic [3:0] STIM_BIST  = 4'd3;
   localparam logic [3:0] STIM_RESET = 4'd4;
+  localparam logic [3:0] STIM_IDLE  = 4'd5;
+  localparam logic [3:0] STIM_HOLD  = 4'd6;
+
+  // Data and control lines with this bit set are offered without a gap
+  localparam int STIM_AT_ONCE = 80;
 
   // Expected line kinds
   localparam logic [3:0] EXP_END     = 4'd0;
