@@ -19,6 +19,16 @@ max_delay_ns = 50.0                 # reset bound in scan shift, one shift perio
 figure = "power_mw"                 # 28.02 mW of release 1.0, less 20%
 max = 22.4
 
+# ---------------------------------------------------------------- release 1.3 goals
+# Power and clock power at the workload, no higher than release 1.2's
+[[goal]]
+figure = "power_mw"
+max = 20.09
+
+[[goal]]
+figure = "clock_power_mw"
+max = 5.05
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"

@@ -26,6 +26,17 @@ extra_rules = false
 figure = "power_mw"                 # 142.33 mW of release 1.0 in all, less 20%
 max = 114.0
 
+# ---------------------------------------------------------------- release 1.3 goals
+# Power in all and the top's clock power at the workload, no higher than
+# release 1.2's
+[[goal]]
+figure = "power_mw"
+max = 105.80
+
+[[goal]]
+figure = "clock_power_mw"
+max = 3.83
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
