@@ -110,7 +110,7 @@ Address             Name         Width  Reset       Description
                                                     with an unknown opcode, wraps, read only
 0x0005              REF          24     0           ln(I0) of the current view, read only
 0x0006              SAT_COUNT    14     0           Values of 0xFFFF sent since the last VIEW,
-                                                    read only, release 1.2 (reads 0 in 1.1)
+                                                    read only (release 1.1 reads 0 here)
 0x0010              FORCE        2      0           0 choose by variance, 1 single, 2 3x3, 3 wide
 0x0011              T_WIDE       16     0x0100      Wide threshold, unsigned 4.12
 0x0012              T_MID        16     0x0029      3x3 threshold, unsigned 4.12
@@ -145,15 +145,16 @@ requested and polled at the test access port, whose MBIST_STATUS register
 holds the running flag (section 6), so bit 3 is kept reserved and bits 4 and
 5 keep their places.
 
-SAT_COUNT is added in release 1.2. It counts the values sent at ``out_*``
-that equal 0xFFFF, lane by lane, since the last VIEW took effect, so a beat
+SAT_COUNT counts the values sent at ``out_*`` that equal 0xFFFF, lane by
+lane, since the last VIEW took effect, so a beat
 with three saturated lanes adds three. Both sources of 0xFFFF are counted, a
 zero segment (a filtered count of 0) and rounding overflow, but the view
 header's REF is not a value and is not counted. The count is cleared by
 ``rst_n`` and by each VIEW once its drain is complete, and WRITE, READ, data
 words outside a view and memory BIST leave it unchanged. A view gives at most
 4 x 254 x 16 = 16,256 values, so the 14 bits never wrap, and a READ returns
-the count in bits ``[13:0]`` with bits ``[31:14]`` at 0. In release 1.1 the
+the count in bits ``[13:0]`` with bits ``[31:14]`` at 0. The register came
+in release 1.2 and is part of the RTL from release 1.3. In release 1.1 the
 address falls to the partitions' bus, where no register answers, and a READ
 of 0x0006 returns 0.
 
@@ -187,11 +188,11 @@ a partition's ``cfg_`` bus          value of every WRITE presented before it, in
                                     just before included. A WRITE presented after a READ,
                                     up to and in the cycle of its answer, leaves the answer
                                     unchanged (specification, section 11).
-READ of SAT_COUNT (release 1.2)     The drain also waits until the count has taken every
+READ of SAT_COUNT                   The drain also waits until the count has taken every
                                     saturated value that has left the log lanes, so the
                                     answer counts exactly the values ahead of the response
                                     in the output stream since the last VIEW.
-VIEW and SAT_COUNT (release 1.2)    The count is cleared when the VIEW takes effect, after
+VIEW and SAT_COUNT                  The count is cleared when the VIEW takes effect, after
                                     its drain. A value that left before the VIEW is counted
                                     in the view before it and never in the new one. A READ
                                     right after the VIEW returns 0.
@@ -213,7 +214,7 @@ Memory BIST against traffic         BIST starts only after the drain and holds `
 BIST against a pending WRITE        A control word is either taken before the BIST's drain
                                     begins and completed before BIST starts, or taken after
                                     BIST ends. No accepted WRITE is lost.
-BIST and SAT_COUNT (release 1.2)    BIST waits for the same drain as a READ and leaves the
+BIST and SAT_COUNT                  BIST waits for the same drain as a READ and leaves the
                                     count unchanged.
 BIST and the view buffer            BIST start marks the buffer invalid. It becomes valid again
                                     when a view whose VIEW word was accepted after BIST ended

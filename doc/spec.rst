@@ -210,9 +210,9 @@ control word.
 
 The drain is complete when lsf_link_rx has seen, after a settling time of the
 spine's depth, that every partition reports ``flt_idle``, the log lanes are
-empty and the output queue has sent its last word. In release 1.2 the
-saturated-value flags and their sum (section 9) must be zero as well, which
-adds at most two cycles to a drain.
+empty and the output queue has sent its last word. The saturated-value flags
+and their sum (section 9) must be zero as well, which adds at most two cycles
+to a drain.
 
 8 Pipeline and latency
 ======================
@@ -288,7 +288,7 @@ lsf_config        Response data                               ``command_valid``,
 lsf_config        VIEW_COUNT, ABORT_COUNT, DROP_COUNT,        Its own increment                            48
                   one gate each
 lsf_config        REF                                         Result of the reference lane                 24
-lsf_config        SAT_COUNT (release 1.2)                     Nonzero sum of flags, or a VIEW              14
+lsf_config        SAT_COUNT                                   Nonzero sum of flags, or a VIEW              14
 lsf_config        STATUS.tables_stale                         End of BIST, or a WRITE to a table           1
 lsf_mbist_engine  Read data, fail flags and signature of the  ``bist_mode``                                164
                   table engine
@@ -300,7 +300,8 @@ engine sit behind 39 new gates, and 550 of the 606 flops of lsf_config, the
 table BIST engine and lsf_mbist_ctrl behind 9. The rest are state, pulse and
 synchronizer flops.
 
-Release 1.2 adds SAT_COUNT to lsf_config. Each log lane's output is
+SAT_COUNT sits in lsf_config. It came in release 1.2 as an ECO and is part
+of the RTL from release 1.3. Each log lane's output is
 compared with 0xFFFF and the result registered as a flag, the four flags are
 added into a registered sum, and the count adds the sum. The flags and the
 sum stay on the free-running clock, because a flag behind a gate would hold
