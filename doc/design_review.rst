@@ -242,3 +242,35 @@ and a saturated value leaves the queue no earlier than the count has taken
 it, so a copy without the flags and sum in the drain passes every case and
 only raises ``in_ready`` a cycle sooner. The mutant that removes them
 survives for that reason (verification plan, section 10).
+
+8 Release 1.3 review
+====================
+
+Release 1.3 builds both levels again from RTL that holds SAT_COUNT, with the
+clock structure of the implementation document, section 14.
+The clock plan was reviewed against the requirements and the figures of
+release 1.2, with the port budgets worked through at the slow corner. The
+table below holds the findings.
+
+=====  ========  ================================================  ==============================================  ================================
+Id     Severity  Failing case                                      Fix                                             Covered by
+=====  ========  ================================================  ==============================================  ================================
+DR-20  none      The top's flops, ``out_*`` registers included,    None. Port budgets count from the mean clock    Sign-off's port budgets and
+                 arrive with the partitions' flops, 4.37 to 4.68   arrival at the level's registers, so launch     clock check at every corner, and
+                 ns after ``clk`` at the slow corner. Counted      and reference move together, and sign-off       the insertion delay at the port
+                 from the pin, 1.05 times that arrival plus        holds port registers within 2% of the period    registers in the integration
+                 clock-to-output and the east route exceeds the    of that mean. An early branch for ``out_*``     notes
+                 3.66 ns that the 3.9 ns output delay leaves.      would fail it. The chip must match the top's
+                                                                   insertion at its own registers.
+DR-21  medium    Spread and insertion were quoted from different   Arrival is the midpoint of early and late       The clock-tree check, which
+                 measures: ranges of the earliest early and        with the 5% derates at the slow corner with     reports arrival, spread,
+                 latest late arrival, spreads of midpoints. The    slow parasitics. Spread is latest less          insertion and the four pin
+                 150 ps target had no defined measure.             earliest over every flop of one instance of a   arrivals by that definition, seen
+                                                                   level, and insertion is that range.             to fail on a tree with one
+                                                                                                                   branch delayed
+DR-22  low       Carried into a respin, the ECO's goals (no start  The locked limits, the power goals of release   Sign-off configurations of
+                 cell moved, the partition's files unchanged, at   1.1 and 1.2, the bench goals and every own      ``lsf_part`` and ``lsf_top``
+                 most 800 cells added) fail by design, since the   check carry over. The ECO's goals retire with   with the goals of release 1.3,
+                 partition's clock pin moves and every cell is     the ECO level.                                  and no ECO configuration
+                 placed again.
+=====  ========  ================================================  ==============================================  ================================
