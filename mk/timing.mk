@@ -24,7 +24,7 @@ $(TIMING_DIR)/flat.key: FORCE
 $(TIMING_DIR)/flat_%.txt: $(TIMING_DIR)/flat.key scripts/flat_timing.tcl scripts/clock_tree.tcl \
                           $(foreach level,$(TIMING_LEVELS),$(TIMING_MODES:%=constraints/$(level).%.sdc))
 	@mkdir -p $(@D)
-	@rm -f $@
+	@rm -f $@ $(if $(filter func_%,$*),$(@D)/clock_tree_flat_$(lastword $(subst _, ,$*)).txt)
 	-MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	PART_DIR=$(BUILD)/lsf_part TOP_DIR=$(CHECK_TOP) OUT_DIR=$(@D) \
 	$(LAYOUT_RUN) scripts/flat_timing.tcl > $(@D)/flat_$*.log 2>&1
@@ -47,7 +47,22 @@ flat-timing: $(FLAT_RECORDS)
 
 # ---------------------------------------------------------------- clock trees
 # Each level alone from its routed database, and the flat design measured in
-# the functional flat sessions.
+# the functional flat sessions. A flop's arrival is the midpoint of its early
+# and late clock arrival with the derates, from the clock port of its level.
+# The partitions' flops are timed against the top's flops in the flat design
+# only, and the partition pin's load is read from its slow view.
+CLOCK_RECORDS := $(foreach run,lsf_part_slow lsf_top_slow lsf_top_fast flat_slow flat_fast,$(TIMING_DIR)/clock_tree_$(run).txt)
+CLOCK_LIBERTY := $(BUILD)/lsf_part/views/lsf_part_slow.lib
+
+# Targets of release 1.3, and the latest flop arrivals of release 1.1
+CLOCK_TARGETS := CLOCK_SPREAD_MAX=0.150 CLOCK_PIN_SPREAD_MAX=0.030 CLOCK_OFFSET_MAX=0.050 \
+                 CLOCK_PIN_CAP_MAX=0.100 CLOCK_PART_LATEST_BELOW=3.040 CLOCK_TOP_LATEST_BELOW=4.680 CLOCK_PORT=clk
+CLOCK_JUDGE   := $(CLOCK_TARGETS) tclsh scripts/clock_tree_judge.tcl
+
+# $(call clock_tree_session,LEVEL,CORNER,LEVEL FOLDER,OUT FOLDER)
+clock_tree_session = LEVEL=$(1) CORNER=$(2) OUT_DIR=$(4) DESIGN=$(1) BUILD_DIR=$(abspath $(3)) \
+	SDC=$(CURDIR)/constraints/$(1).func.sdc FLOW_DIR=$(CURDIR)/flow
+
 define clock_tree_level
 $(TIMING_DIR)/clock_tree_$(1)_$(2).key: FORCE
 	$$(call input_key,$(call level_build,$(1))/6_final.odb $(call level_build,$(1))/6_final.$(2).spef)
@@ -55,31 +70,18 @@ $(TIMING_DIR)/clock_tree_$(1)_$(2).key: FORCE
 $(TIMING_DIR)/clock_tree_$(1)_$(2).txt: $(TIMING_DIR)/clock_tree_$(1)_$(2).key scripts/clock_tree.tcl constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
 	@rm -f $$@
-	-LEVEL=$(1) CORNER=$(2) OUT_DIR=$$(@D) DESIGN=$(1) BUILD_DIR=$(CURDIR)/$(call level_build,$(1)) \
-	SDC=$(CURDIR)/constraints/$(1).func.sdc FLOW_DIR=$(CURDIR)/flow \
+	-$$(call clock_tree_session,$(1),$(2),$(call level_build,$(1)),$$(@D)) \
 	$(LAYOUT_RUN) scripts/clock_tree.tcl > $$(@D)/clock_tree_$(1)_$(2).log 2>&1
 endef
-$(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(TIMING_CORNERS),$(eval $(call clock_tree_level,$(level),$(corner)))))
+$(eval $(call clock_tree_level,lsf_part,slow))
+$(eval $(call clock_tree_level,lsf_top,slow))
+$(eval $(call clock_tree_level,lsf_top,fast))
 
 $(TIMING_DIR)/clock_tree_flat_%.txt: $(TIMING_DIR)/flat_func_%.txt ;
 
-CLOCK_TABLES := $(foreach level,$(CLOCK_LEVELS) flat,$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/clock_tree_$(level)_$(corner).txt))
-
-# The top's tree must clock the partitions' flops with its own, within the
-# level skew of 150 ps.
-clock-tree: $(CLOCK_TABLES)
-	@{ echo "Clock arrival in ns at the rising edge: earliest early, latest late, and the mean and spread of midpoints."; \
-	   printf '%-8s %-5s %-5s %-16s %6s %6s %8s %8s %8s %8s\n' level corner clock sinks pins timed earliest latest mean spread; \
-	   for table in $(CLOCK_TABLES); do \
-	       cat $$table 2>/dev/null || echo "$$(basename $$table .txt) did not complete"; \
-	   done; } > $(TIMING_DIR)/clock_tree.txt
-	@verdict=$$(awk -v tables=$(words $(CLOCK_TABLES)) ' \
-	    /did not complete|no arrival/ { bad = 1 } \
-	    $$1 == "flat" && $$4 == "offset" { offsets++; if ($$5 > 0.150 || $$5 < -0.150) bad = 1 } \
-	    END { print (bad || offsets < $(words $(TIMING_CORNERS))) ? "FAIL" : "PASS" }' $(TIMING_DIR)/clock_tree.txt); \
-	echo "clock tree: $$verdict (partition flops against top flops within 0.150 ns)" >> $(TIMING_DIR)/clock_tree.txt; \
-	cat $(TIMING_DIR)/clock_tree.txt; \
-	[ "$$verdict" = PASS ]
+clock-tree: $(CLOCK_RECORDS)
+	@$(CLOCK_JUDGE) $(CLOCK_LIBERTY) $(CLOCK_RECORDS) > $(TIMING_DIR)/clock_tree.txt; \
+	status=$$?; cat $(TIMING_DIR)/clock_tree.txt; exit $$status
 
 # ---------------------------------------------------------------- floorplan figures
 FLOORPLAN_STAGES := 3_scan 4_place 6_final

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_tree.tcl : clock insertion delay and skew by level
+# clock_tree.tcl : clock arrival, spread and insertion by level
 # ----------------------------------------------------------------------------
 
 # Run alone, the script loads one level's routed database with the flow's own
@@ -14,88 +14,107 @@ if {![info exists level]} {
     file mkdir $out_dir
 }
 
-# ---------------------------------------------------------------- sinks
-# Clock pins by clock and by where they sit. The SRAMs count as registers to
-# the timer and are taken apart from the flops. Registers on the falling edge
-# are left out, because their arrival counts from the other edge.
-proc sink_place {level name} {
-    if {$level eq "lsf_part" || [string match u_part*/* $name]} { return partition }
+# ---------------------------------------------------------------- partitions
+# Partitions are found by their master, as hierarchical instances in the flat
+# design and as block cells at the top alone.
+if {$level eq "lsf_part"} {
+    set partitions {}
+} elseif {![info exists partitions]} {
+    set partitions [lsort [lmap cell [get_cells * -filter "ref_name == lsf_part"] { get_full_name $cell }]]
+}
+
+proc owner {name} {
+    global level partitions
+    if {$level eq "lsf_part"} { return partition }
+    foreach partition $partitions {
+        if {[string match $partition/* $name]} { return partition }
+    }
     return top
 }
 
-proc clock_sinks {level} {
+# ---------------------------------------------------------------- sinks
+# Flops are the rising-edge registers of each clock. SRAMs and clock gates
+# are taken apart, and so are block cells, whose own flops count in the flat
+# design only.
+proc clock_sinks {} {
+    global level partitions
     set groups [dict create]
     foreach clock [all_clocks] {
         set clock_name [get_name $clock]
         foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
             set cell [get_property $pin instance]
-            if {[get_property $cell is_memory] || [get_property $cell is_macro]} continue
-            set place [sink_place $level [get_full_name $pin]]
-            dict lappend groups "$clock_name {$place flops}" $pin
-        }
-    }
-    foreach cell [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] {
-        set pin [get_pins [get_full_name $cell]/A_CLK]
-        set place [sink_place $level [get_full_name $cell]]
-        foreach clock [get_property $pin clocks] {
-            dict lappend groups "[get_name $clock] {$place SRAMs}" $pin
+            if {[get_property $cell is_memory]} {
+                set kind SRAMs
+            } elseif {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} {
+                continue
+            } else {
+                set kind flops
+            }
+            dict lappend groups [list $clock_name [owner [get_full_name $pin]] $kind] $pin
         }
     }
     if {$level ne "lsf_top"} { return $groups }
-    foreach cell [get_cells * -filter "ref_name == lsf_part"] {
-        set pin [get_pins [get_full_name $cell]/clk]
-        foreach clock [get_property $pin clocks] {
-            dict lappend groups "[get_name $clock] {partition pins}" $pin
+
+    # Partition clock pins, whatever their name or place
+    foreach partition $partitions {
+        foreach pin [get_pins $partition/* -filter "direction == input"] {
+            foreach clock [get_property $pin clocks] {
+                dict lappend groups [list [get_name $clock] partition pins] $pin
+            }
         }
     }
     return $groups
 }
 
 # ---------------------------------------------------------------- arrivals
-# Earliest early and latest late arrival of the rising edge, and the mean and
-# spread of each pin's midpoint between the two, derates included.
+# A pin's arrival is the midpoint of its early and late arrival of the rising
+# edge, derates included. A pin without both fails the run.
 proc arrival_figures {pins} {
     set earliest ""
     set latest ""
-    set middles {}
+    set sum 0.0
     foreach pin $pins {
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
-        if {![string is double -strict $early] || ![string is double -strict $late]} continue
-        if {$earliest eq "" || $early < $earliest} { set earliest $early }
-        if {$latest eq "" || $late > $latest} { set latest $late }
-        lappend middles [expr {($early + $late) / 2.0}]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            error "no clock arrival at [get_full_name $pin]"
+        }
+        set middle [expr {($early + $late) / 2.0}]
+        set sum [expr {$sum + $middle}]
+        if {$earliest eq "" || $middle < [lindex $earliest 0]} { set earliest [list $middle [get_full_name $pin]] }
+        if {$latest eq "" || $middle > [lindex $latest 0]} { set latest [list $middle [get_full_name $pin]] }
     }
-    if {![llength $middles]} { return [list [llength $pins] 0 "" "" "" ""] }
-    set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
-    set spread [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
-    return [list [llength $pins] [llength $middles] $earliest $latest $mean $spread]
+    set mean [expr {$sum / [llength $pins]}]
+    set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    return [list [llength $pins] [lindex $earliest 0] [lindex $latest 0] $mean $spread [lindex $earliest 1] [lindex $latest 1]]
 }
 
-# ---------------------------------------------------------------- table
-set clock_table $out_dir/clock_tree_${level}_$corner.txt
-set stream [open $clock_table w]
+# ---------------------------------------------------------------- record
+# One line a clock and group: count, earliest, latest, mean and spread of the
+# arrivals in ns, then the earliest and latest pin. The record is written
+# last and whole, so that a session that stops early leaves none.
+set lines {}
 set means [dict create]
-dict for {key pins} [clock_sinks $level] {
-    lassign $key clock_name group
-    lassign [arrival_figures $pins] count timed earliest latest mean spread
-    if {$timed == 0} {
-        puts $stream [format "%-8s %-5s %-5s %-16s %6d %6d  no arrival" $level $corner $clock_name $group $count $timed]
-        continue
-    }
-    dict set means $clock_name $group $mean
-    puts $stream [format "%-8s %-5s %-5s %-16s %6d %6d %8.3f %8.3f %8.3f %8.3f" \
-        $level $corner $clock_name $group $count $timed $earliest $latest $mean $spread]
+dict for {key pins} [clock_sinks] {
+    lassign $key clock_name owner kind
+    lassign [arrival_figures $pins] count earliest latest mean spread first last
+    dict set means $clock_name "$owner $kind" $mean
+    lappend lines [format "arrival %-8s %-5s %-5s %-9s %-6s %6d %8.3f %8.3f %8.3f %8.3f %s %s" \
+        $level $corner $clock_name $owner $kind $count $earliest $latest $mean $spread $first $last]
 }
 
-# The offset between the partitions' flops and the top's flops shows whether
-# the top's tree drove the partition pins early by their insertion delay.
+# The partitions' flops against the top's own show whether the top's tree
+# drives the partition pins early by exactly their insertion delay.
 if {$level eq "flat"} {
-    foreach clock_name [dict keys $means] {
-        if {![dict exists $means $clock_name {partition flops}] || ![dict exists $means $clock_name {top flops}]} continue
-        set offset [expr {[dict get $means $clock_name {partition flops}] - [dict get $means $clock_name {top flops}]}]
-        puts $stream [format "%-8s %-5s %-5s %-16s %8.3f" $level $corner $clock_name offset $offset]
-    }
+    set partition_mean [dict get $means clk {partition flops}]
+    set top_mean [dict get $means clk {top flops}]
+    lappend lines [format "offset  %-8s %-5s %-5s %8.3f %8.3f %8.3f" $level $corner clk \
+        $partition_mean $top_mean [expr {$partition_mean - $top_mean}]]
 }
+
+set clock_table $out_dir/clock_tree_${level}_$corner.txt
+set stream [open $clock_table.part w]
+puts $stream [join $lines \n]
 close $stream
+file rename -force $clock_table.part $clock_table
 puts "clock tree: [file tail $clock_table]"

@@ -1,0 +1,178 @@
+# ----------------------------------------------------------------------------
+# clock_tree_judge.tcl : clock-tree figures against their targets
+# ----------------------------------------------------------------------------
+
+# Arguments: the partition's slow Liberty view, then the arrival records of
+# lsf_part slow, lsf_top slow, lsf_top fast, flat slow and flat fast. The
+# targets come from the environment. The table goes to stdout, and the exit
+# status is 1 on any miss, missing record or unparsed line.
+lassign $argv liberty part_slow top_slow top_fast flat_slow flat_fast
+
+set spread_limit      $env(CLOCK_SPREAD_MAX)
+set pin_limit         $env(CLOCK_PIN_SPREAD_MAX)
+set offset_limit      $env(CLOCK_OFFSET_MAX)
+set capacitance_limit $env(CLOCK_PIN_CAP_MAX)
+set part_latest_limit $env(CLOCK_PART_LATEST_BELOW)
+set top_latest_limit  $env(CLOCK_TOP_LATEST_BELOW)
+set clock_port        $env(CLOCK_PORT)
+
+set faults {}
+set rows {}
+set arrivals {}
+
+proc fault {text} {
+    lappend ::faults $text
+}
+
+proc number {value} {
+    string is double -strict $value
+}
+
+# ---------------------------------------------------------------- records
+# Every line of a record must parse, and every record must be there.
+proc read_record {file} {
+    global arrivals
+    set lines [dict create]
+    if {![file exists $file]} {
+        fault "no record [file tail $file], so its run did not complete"
+        return $lines
+    }
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    foreach line [split [string trim $text] \n] {
+        set fields [regexp -all -inline {\S+} $line]
+        switch -- [lindex $fields 0] {
+            arrival {
+                lassign $fields - level corner clock owner kind count earliest latest mean spread
+                if {[llength $fields] != 13 || ![string is integer -strict $count]
+                    || ![number $earliest] || ![number $latest] || ![number $mean] || ![number $spread]} {
+                    fault "unparsed line in [file tail $file]: $line"
+                    continue
+                }
+                dict set lines "$clock $owner $kind" [list $count $earliest $latest $mean $spread \
+                    [lindex $fields 11] [lindex $fields 12]]
+                lappend arrivals [lrange $fields 1 10]
+            }
+            offset {
+                lassign $fields - level corner clock partition_mean top_mean offset
+                if {[llength $fields] != 7 || ![number $partition_mean] || ![number $top_mean] || ![number $offset]} {
+                    fault "unparsed line in [file tail $file]: $line"
+                    continue
+                }
+                dict set lines "$clock offset" [list $partition_mean $top_mean $offset]
+            }
+            default {
+                fault "unparsed line in [file tail $file]: $line"
+            }
+        }
+    }
+    return $lines
+}
+
+proc figure {lines key} {
+    if {![dict exists $lines $key]} {
+        fault "no $key line"
+        return ""
+    }
+    dict get $lines $key
+}
+
+# $name, level and corner, value in ns or pF, target as text, verdict
+proc row {name level corner value target pass {note ""}} {
+    if {$value eq ""} {
+        set shown missing
+        set pass 0
+    } else {
+        set shown [format %.3f $value]
+    }
+    set result [expr {$pass ? "PASS" : "FAIL"}]
+    lappend ::rows [format "%-16s %-8s %-6s %9s  %-12s %-5s %s" $name $level $corner $shown $target $result $note]
+    if {!$pass && $value ne ""} { fault "$name $level $corner $shown against $target" }
+}
+
+set records [dict create]
+foreach {name file} [list part_slow $part_slow top_slow $top_slow top_fast $top_fast flat_slow $flat_slow flat_fast $flat_fast] {
+    dict set records $name [read_record $file]
+}
+
+# ---------------------------------------------------------------- spread and insertion
+# Own flops of each level on the slow corner. Insertion is judged by the
+# latest arrival, which must fall below the figure of release 1.1.
+foreach {level record owner latest_limit} [list lsf_part part_slow partition $part_latest_limit lsf_top top_slow top $top_latest_limit] {
+    lassign [figure [dict get $records $record] "clk $owner flops"] count earliest latest mean spread first last
+    if {$count eq ""} {
+        row flop_spread $level slow "" "<=$spread_limit" 0
+        row insertion $level slow "" "<$latest_limit" 0
+        continue
+    }
+    row flop_spread $level slow $spread "<=$spread_limit" [expr {$spread <= $spread_limit}] "latest $last"
+    row insertion $level slow $latest "<$latest_limit" [expr {$latest < $latest_limit}] \
+        [format "range %.3f to %.3f" $earliest $latest]
+}
+
+# ---------------------------------------------------------------- partition pins
+foreach corner {slow fast} {
+    lassign [figure [dict get $records top_$corner] "clk partition pins"] count earliest latest mean spread first last
+    if {$count eq ""} {
+        row pin_spread lsf_top $corner "" "<=$pin_limit" 0
+    } elseif {$count != 4} {
+        row pin_spread lsf_top $corner $spread "<=$pin_limit" 0 "$count partition pins, not 4"
+    } else {
+        row pin_spread lsf_top $corner $spread "<=$pin_limit" [expr {$spread <= $pin_limit}] "latest $last"
+    }
+}
+
+# ---------------------------------------------------------------- mean offset
+foreach corner {slow fast} {
+    lassign [figure [dict get $records flat_$corner] "clk offset"] partition_mean top_mean offset
+    if {$offset eq ""} {
+        row mean_offset flat $corner "" "+-$offset_limit" 0
+        continue
+    }
+    row mean_offset flat $corner $offset "+-$offset_limit" [expr {abs($offset) <= $offset_limit}] \
+        [format "partition %.3f, top %.3f" $partition_mean $top_mean]
+}
+
+# ---------------------------------------------------------------- pin capacitance
+# The view gives capacitance in pF. The first capacitance of the clock pin's
+# group is its own, ahead of any timing group.
+set capacitance ""
+set pin_pattern {pin\s*\(\s*"?@"?\s*\)\s*\{[^{}]*\mcapacitance\s*:\s*([^;\s]+)\s*;}
+if {![file exists $liberty]} {
+    fault "no Liberty view $liberty"
+} else {
+    set stream [open $liberty]
+    set text [read $stream]
+    close $stream
+    if {![regexp -nocase -line {^\s*capacitive_load_unit\s*\(\s*1\s*,\s*pf\s*\)} $text]} {
+        fault "$liberty does not give capacitance in pF"
+    } elseif {![regexp [string map [list @ $clock_port] $pin_pattern] $text -> capacitance] || ![number $capacitance]} {
+        fault "no capacitance of pin $clock_port in $liberty"
+        set capacitance ""
+    }
+}
+row clk_capacitance lsf_part slow $capacitance "<=$capacitance_limit" \
+    [expr {$capacitance ne "" && $capacitance <= $capacitance_limit}] [file tail $liberty]
+
+# ---------------------------------------------------------------- report
+puts "Clock-tree figures against the release 1.3 targets, in ns and pF."
+puts ""
+puts [format "%-16s %-8s %-6s %9s  %-12s %-5s %s" figure level corner measured target result note]
+puts [join $rows \n]
+puts ""
+puts "Clock arrivals, midpoints of early and late in ns."
+puts ""
+puts [format "%-8s %-6s %-5s %-9s %-6s %6s %8s %8s %8s %8s" level corner clock owner sinks count earliest latest mean spread]
+foreach line $arrivals {
+    puts [format "%-8s %-6s %-5s %-9s %-6s %6s %8s %8s %8s %8s" {*}$line]
+}
+puts ""
+foreach text $faults {
+    puts "FAIL: $text"
+}
+if {[llength $faults]} {
+    puts "clock tree: FAIL"
+    exit 1
+}
+puts "clock tree: PASS"
