@@ -314,7 +314,7 @@ check-floorplan: $(BUILD)/lsf_part/4_place.odb $(BUILD)/lsf_top/4_place.odb
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks. Every step runs, and the summary lists what failed.
 SIGNOFF_STEPS := signoff-lsf_part signoff-lsf_top \
-                 scan-shift reset-xcheck gate-mbist flat-timing clock-tree floorplan-figures \
+                 scan-shift reset-xcheck gate-mbist flat-timing clock-tree clock-tree-spoiled floorplan-figures \
                  power-figures fill-timing
 
 signoff:

@@ -11,7 +11,7 @@ FLAT_RUNS      := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNE
 FLAT_RECORDS   := $(FLAT_RUNS:%=$(TIMING_DIR)/flat_%.txt)
 FLAT_INPUTS    := $(foreach level,$(TIMING_LEVELS),$(foreach file,6_final.v 6_final.slow.spef 6_final.fast.spef,$(call level_build,$(level))/$(file)))
 
-.PHONY: flat-timing clock-tree floorplan-figures
+.PHONY: flat-timing clock-tree clock-tree-spoiled floorplan-figures
 
 # ---------------------------------------------------------------- flat timing
 # One session a mode and corner, side by side under make -j. A session that
@@ -55,9 +55,16 @@ CLOCK_RECORDS := $(foreach run,lsf_part_slow lsf_top_slow lsf_top_fast flat_slow
 CLOCK_LIBERTY := $(BUILD)/lsf_part/views/lsf_part_slow.lib
 
 # Targets of release 1.3, and the latest flop arrivals of release 1.1
-CLOCK_TARGETS := CLOCK_SPREAD_MAX=0.150 CLOCK_PIN_SPREAD_MAX=0.030 CLOCK_OFFSET_MAX=0.050 \
-                 CLOCK_PIN_CAP_MAX=0.100 CLOCK_PART_LATEST_BELOW=3.040 CLOCK_TOP_LATEST_BELOW=4.680 CLOCK_PORT=clk
-CLOCK_JUDGE   := $(CLOCK_TARGETS) tclsh scripts/clock_tree_judge.tcl
+CLOCK_SPREAD_MAX        := 0.150
+CLOCK_PIN_SPREAD_MAX    := 0.030
+CLOCK_OFFSET_MAX        := 0.050
+CLOCK_PIN_CAP_MAX       := 0.100
+CLOCK_PART_LATEST_BELOW := 3.040
+CLOCK_TOP_LATEST_BELOW  := 4.680
+CLOCK_PORT              := clk
+CLOCK_TARGETS := CLOCK_SPREAD_MAX CLOCK_PIN_SPREAD_MAX CLOCK_OFFSET_MAX CLOCK_PIN_CAP_MAX \
+                 CLOCK_PART_LATEST_BELOW CLOCK_TOP_LATEST_BELOW CLOCK_PORT
+CLOCK_JUDGE   := $(foreach name,$(CLOCK_TARGETS),$(name)=$($(name))) tclsh scripts/clock_tree_judge.tcl
 
 # $(call clock_tree_session,LEVEL,CORNER,LEVEL FOLDER,OUT FOLDER)
 clock_tree_session = LEVEL=$(1) CORNER=$(2) OUT_DIR=$(4) DESIGN=$(1) BUILD_DIR=$(abspath $(3)) \
@@ -82,6 +89,80 @@ $(TIMING_DIR)/clock_tree_flat_%.txt: $(TIMING_DIR)/flat_func_%.txt ;
 clock-tree: $(CLOCK_RECORDS)
 	@$(CLOCK_JUDGE) $(CLOCK_LIBERTY) $(CLOCK_RECORDS) > $(TIMING_DIR)/clock_tree.txt; \
 	status=$$?; cat $(TIMING_DIR)/clock_tree.txt; exit $$status
+
+# ---------------------------------------------------------------- spoiled inputs
+# Each spoiled copy must fail the clock-tree check for its own reason, with
+# its figure moved from the clean record by more than 0.1: a delay cell on
+# the latest partition flop's branch (flop spread), on the partition clock
+# port (insertion, spread unmoved), on the latest partition pin at the top
+# (pin spread) and on all four pins (mean offset), and a slow view whose clk
+# pin reads 2 pF. The copies are made in a scratch session on each routed
+# database, which stays as it is.
+CLOCK_SPOIL_DIR := $(TIMING_DIR)/spoiled
+CLOCK_CLEAN     := $(CLOCK_SPOIL_DIR)/clean.txt
+
+# $(call clock_spoil,NAME,LEVEL,SETTINGS)
+define clock_spoil
+	@mkdir -p $(CLOCK_SPOIL_DIR)/$(1)/$(2) $(CLOCK_SPOIL_DIR)/$(1)/lsf_part
+	@ln -sfn $(abspath $(BUILD)/lsf_part/views) $(CLOCK_SPOIL_DIR)/$(1)/lsf_part/views
+	@for corner in $(TIMING_CORNERS); do \
+	    ln -sf $(abspath $(call level_build,$(2)))/6_final.$$corner.spef $(CLOCK_SPOIL_DIR)/$(1)/$(2)/; done
+	@$(call clock_tree_session,$(2),slow,$(call level_build,$(2)),$(CLOCK_SPOIL_DIR)/$(1)/$(2)) SPOIL=$(1) $(3) \
+	$(LAYOUT_RUN) scripts/clock_tree_spoil.tcl > $(CLOCK_SPOIL_DIR)/$(1)/spoil.log 2>&1 \
+	    || { tail -n 20 $(CLOCK_SPOIL_DIR)/$(1)/spoil.log; exit 1; }
+	@grep '^spoiled:' $(CLOCK_SPOIL_DIR)/$(1)/spoil.log
+endef
+
+# $(call clock_spoil_level,NAME,LEVEL): the level's own check on the copy
+define clock_spoil_level
+	-@$(call clock_tree_session,$(2),slow,$(CLOCK_SPOIL_DIR)/$(1)/$(2),$(CLOCK_SPOIL_DIR)/$(1)) \
+	$(LAYOUT_RUN) scripts/clock_tree.tcl > $(CLOCK_SPOIL_DIR)/$(1)/check.log 2>&1
+endef
+
+# $(call clock_spoil_verdict,NAME,RECORD,LIBERTY,FIGURE,UNMOVED FIGURE)
+# The named record and Liberty view are swapped into the clean set.
+define clock_spoil_verdict
+	@if $(CLOCK_JUDGE) $(3) $(patsubst $(TIMING_DIR)/$(2),$(CLOCK_SPOIL_DIR)/$(1)/$(2),$(CLOCK_RECORDS)) \
+	        > $(CLOCK_SPOIL_DIR)/$(1).txt; then \
+	    echo "spoiled $(1): PASSED, which it must not"; touch $(CLOCK_SPOIL_DIR)/missed; \
+	elif awk -v figure="$(4)" -v unmoved="$(5)" ' \
+	        FNR == 1 { file++ } \
+	        NF >= 6 && $$4 ~ /^-?[0-9.]+$$/ { value[file, $$1 " " $$2 " " $$3] = $$4; result[file, $$1 " " $$2 " " $$3] = $$6 } \
+	        END { moved = value[2, figure] - value[1, figure]; \
+	              still = unmoved == "" ? 0 : value[2, unmoved] - value[1, unmoved]; \
+	              if (moved < 0) moved = -moved; if (still < 0) still = -still; \
+	              printf "spoiled $(1): %s %s, moved %.3f from %s", figure, result[2, figure], moved, value[1, figure]; \
+	              if (unmoved != "") printf "; %s moved %.3f", unmoved, still; print ""; \
+	              exit !(result[2, figure] == "FAIL" && moved > 0.1 && still < 0.02) }' \
+	        $(CLOCK_CLEAN) $(CLOCK_SPOIL_DIR)/$(1).txt; then \
+	    echo "spoiled $(1): failed as it must"; \
+	else \
+	    echo "spoiled $(1): failed for another reason"; grep '^FAIL' $(CLOCK_SPOIL_DIR)/$(1).txt; touch $(CLOCK_SPOIL_DIR)/missed; \
+	fi
+endef
+
+clock-tree-spoiled: $(CLOCK_RECORDS) scripts/clock_tree_spoil.tcl
+	@rm -rf $(CLOCK_SPOIL_DIR) && mkdir -p $(CLOCK_SPOIL_DIR)/capacitance
+	@$(CLOCK_JUDGE) $(CLOCK_LIBERTY) $(CLOCK_RECORDS) > $(CLOCK_CLEAN) || [ -s $(CLOCK_CLEAN) ]
+	$(call clock_spoil,leaf,lsf_part)
+	$(call clock_spoil_level,leaf,lsf_part)
+	$(call clock_spoil_verdict,leaf,clock_tree_lsf_part_slow.txt,$(CLOCK_LIBERTY),flop_spread lsf_part slow)
+	$(call clock_spoil,root,lsf_part,SPOIL_LATEST_ABOVE=$(CLOCK_PART_LATEST_BELOW))
+	$(call clock_spoil_level,root,lsf_part)
+	$(call clock_spoil_verdict,root,clock_tree_lsf_part_slow.txt,$(CLOCK_LIBERTY),insertion lsf_part slow,flop_spread lsf_part slow)
+	$(call clock_spoil,pin,lsf_top)
+	$(call clock_spoil_level,pin,lsf_top)
+	$(call clock_spoil_verdict,pin,clock_tree_lsf_top_slow.txt,$(CLOCK_LIBERTY),pin_spread lsf_top slow)
+	$(call clock_spoil,pins,lsf_top)
+	-@MODE=func CORNER=slow PART_DIR=$(BUILD)/lsf_part TOP_DIR=$(CLOCK_SPOIL_DIR)/pins/lsf_top OUT_DIR=$(CLOCK_SPOIL_DIR)/pins \
+	$(LAYOUT_RUN) scripts/flat_timing.tcl > $(CLOCK_SPOIL_DIR)/pins/check.log 2>&1
+	$(call clock_spoil_verdict,pins,clock_tree_flat_slow.txt,$(CLOCK_LIBERTY),mean_offset flat slow)
+	@awk '/pin *\( *"?clk"? *\)/ { pin = 1 } pin && /^ *capacitance *:/ { sub(/:.*/, ": 2.0;"); pin = 0 } { print }' \
+	    $(CLOCK_LIBERTY) > $(CLOCK_SPOIL_DIR)/capacitance/lsf_part_slow.lib
+	$(call clock_spoil_verdict,capacitance,,$(CLOCK_SPOIL_DIR)/capacitance/lsf_part_slow.lib,clk_capacitance lsf_part slow)
+	@if [ -e $(CLOCK_SPOIL_DIR)/missed ]; then \
+	    echo "clock-tree-spoiled: FAIL, a spoiled input was not caught as it must be"; exit 1; fi
+	@echo "clock-tree-spoiled: every spoiled input failed as it must"
 
 # ---------------------------------------------------------------- floorplan figures
 FLOORPLAN_STAGES := 3_scan 4_place 6_final
