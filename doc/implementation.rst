@@ -515,8 +515,10 @@ Target                   Check
                          netlists, with the accesses of all 16 SRAMs counted
 ``flat-timing``          the top with four partition netlists and their
                          parasitics, every mode at slow and fast
-``clock-tree``           insertion delay and spread of every clock and sink
-                         group, per level and flat
+``clock-tree``           flop spread and insertion delay of each level, the
+                         four partition pins' arrivals, the flat mean offset
+                         and the partition ``clk`` load, against the targets
+                         of release 1.3
 ``floorplan-figures``    utilization when sized, placed and final, and
                          channel widths
 ``power-figures``        current density at 1.25 times the workload power
@@ -529,10 +531,11 @@ Target                   Check
 
 Each check has a negative target (``scan-shift-broken``,
 ``reset-xcheck-broken``, ``gate-mbist-fault``, ``power-figures-bad``,
-``density-figures-bad``) that passes only when the check fails on a spoiled
-copy: a chain that skips one flop, an output flop without its reset, a
-stuck SRAM cell, a lowered limit or an unreadable current file, and the
-top's GDS before fill. The flat timing run was seen to fail
+``density-figures-bad``, ``clock-tree-spoiled``) that passes only when the
+check fails on a spoiled copy: a chain that skips one flop, an output flop
+without its reset, a stuck SRAM cell, a lowered limit or an unreadable
+current file, the top's GDS before fill, and delayed clock branches or an
+overloaded ``clk`` pin. The flat timing run was seen to fail
 on a mode without constraints.
 
 9 Results

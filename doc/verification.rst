@@ -501,6 +501,7 @@ DR-17   sat_count, READ and VIEW at once after a last beat of 0xFFFF and a
         READ at once in mid-view (sections 10.2 and 10.3)
 DR-18   Not a function, covered by the frozen check of the ECO's sign-off
 DR-19   sat_count, a view of 16,256 saturated values
+DR-21   Not a function, covered by the clock-tree check (section 9.1)
 ======  ===================================================================
 
 5 Not covered
@@ -798,6 +799,85 @@ gate alone, and chains 1 and 2, which hold its flops, shift no marker and
 give 2,097 wrong bits each with the enables tied low. On that copy the
 first run failed as well, because that gate's enable was low throughout the
 shift.
+
+9.1 Clock-tree check
+--------------------
+
+``make clock-tree`` measures the clock plan of release 1.3 on the routed
+databases of both levels, each alone with its extracted parasitics, and on
+the flat design of the flat timing runs. A flop's arrival is the midpoint of
+its early and late clock arrival with the 5% derates, counted from the clock
+port of its level, at the slow corner with slow parasitics unless the table
+says fast. Flops are the rising-edge registers of ``clk``. SRAMs, clock gates
+and the partitions' block cells at the top are not counted as flops. The
+partitions are found by their master ``lsf_part`` and their clock pin by the
+clock that reaches it, so the check holds when that pin moves or the top's
+tree is built anew. The table below gives the figures and their targets.
+
+=======================  ===============================================  ===========================
+Figure                   Measured over                                    Target
+=======================  ===============================================  ===========================
+Flop spread              every flop of one partition alone, and the       at most 0.150 ns
+                         top's own flops, latest arrival less earliest
+Insertion delay          the same flops, earliest to latest arrival       latest below 3.04 ns in the
+                                                                          partition and 4.68 ns at
+                                                                          the top
+Partition pin spread     the four partition clock pins at the top,        at most 0.030 ns
+                         slow and fast
+Mean offset              mean arrival of the partitions' flops less       within 0.050 ns either way
+                         that of the top's flops, flat, slow and fast
+Partition ``clk`` load   capacitance of the pin in the partition's slow   at most 0.10 pF
+                         view
+=======================  ===============================================  ===========================
+
+The record ``timing/clock_tree.txt`` in the build folder holds each figure
+with its target and result, followed by the arrivals of every sink group.
+The check fails on any miss, on a missing record, on a line that it cannot
+parse and on a session that did not finish.
+
+The build of the release 1.3 RTL with the layout scripts of release 1.2, in
+which the partition ``clk`` pin stands where release 1.1 placed it, fails the
+check. Its figures, the state before the clock changes of release 1.3, are
+given in the table below.
+
+=======================  ========  ======  ================  ======
+Figure                   Level     Corner  Measured (ns)     Result
+=======================  ========  ======  ================  ======
+Flop spread              lsf_part  slow    0.331             FAIL
+Flop spread              lsf_top   slow    0.274             FAIL
+Insertion delay          lsf_part  slow    2.712 to 3.043    FAIL
+Insertion delay          lsf_top   slow    4.457 to 4.730    FAIL
+Partition pin spread     lsf_top   slow    0.012             PASS
+Partition pin spread     lsf_top   fast    0.022             PASS
+Mean offset              flat      slow    +0.065            FAIL
+Mean offset              flat      fast    +0.022            PASS
+Partition ``clk`` load   lsf_part  slow    0.542 pF          FAIL
+=======================  ========  ======  ================  ======
+
+``make clock-tree-spoiled`` makes five spoiled inputs in a scratch folder
+and passes only when each of them fails the check on its own figure, moved
+by more than 0.1 from the clean record. The delay cells are added in a
+session on a copy of the routed database, and the routed databases stay as
+they are. The target takes under a minute and runs in ``make signoff``. The
+table below gives the copies and their figures on the same build.
+
+=====================================================  ==========================  ======  ========
+Spoiled copy                                           Figure                      Clean   Spoiled
+=====================================================  ==========================  ======  ========
+A delay cell on the leaf of the latest partition flop  flop spread, lsf_part       0.331   0.939
+Delay cells after the partition's ``clk`` port until   insertion, lsf_part         3.043   3.978
+its latest flop arrives after 3.04 ns (spread
+unmoved)
+A delay cell before the latest partition pin at the    pin spread, lsf_top, slow   0.012   2.617
+top
+A delay cell before each of the four partition pins    mean offset, flat, slow     0.065   3.152
+The slow view with 2.0 pF on ``clk``                   ``clk`` load (pF)           0.542   2.000
+=====================================================  ==========================  ======  ========
+
+The nets that a delay cell drives have no extracted parasitics, so their
+delays rest on pin loads alone. The spoiled copies are timed at the slow
+corner only, and the fast figures of the pins and the mean offset were not
+spoiled.
 
 
 10 Release 1.2

@@ -6,7 +6,6 @@ TIMING_DIR     := $(BUILD)/timing$(CHECK_SUFFIX)
 TIMING_MODES   := func shift mbist
 TIMING_CORNERS := slow fast
 TIMING_LEVELS  := lsf_part lsf_top
-CLOCK_LEVELS   := $(CHECK_LEVELS)
 FLAT_RUNS      := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
 FLAT_RECORDS   := $(FLAT_RUNS:%=$(TIMING_DIR)/flat_%.txt)
 FLAT_INPUTS    := $(foreach level,$(TIMING_LEVELS),$(foreach file,6_final.v 6_final.slow.spef 6_final.fast.spef,$(call level_build,$(level))/$(file)))
@@ -46,11 +45,14 @@ flat-timing: $(FLAT_RECORDS)
 	[ "$$verdict" = PASS ]
 
 # ---------------------------------------------------------------- clock trees
-# Each level alone from its routed database, and the flat design measured in
-# the functional flat sessions. A flop's arrival is the midpoint of its early
-# and late clock arrival with the derates, from the clock port of its level.
-# The partitions' flops are timed against the top's flops in the flat design
-# only, and the partition pin's load is read from its slow view.
+# The partition alone at slow, the top alone at slow and fast, and the flat
+# design in the functional flat sessions. Each session records every sink
+# group's arrivals, a flop's arrival being the midpoint of its early and late
+# clock arrival with the derates, from the clock port of its level. The judge
+# holds the flop spread and insertion of each level, the spread of the four
+# partition pins, the flat offset of the partitions' mean flop arrival from
+# the top's and the partition clk pin's load in its slow view to the targets
+# below. It fails on a miss, a missing record or an unparsed line.
 CLOCK_RECORDS := $(foreach run,lsf_part_slow lsf_top_slow lsf_top_fast flat_slow flat_fast,$(TIMING_DIR)/clock_tree_$(run).txt)
 CLOCK_LIBERTY := $(BUILD)/lsf_part/views/lsf_part_slow.lib
 
