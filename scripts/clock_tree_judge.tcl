@@ -2,10 +2,7 @@
 # clock_tree_judge.tcl : clock-tree figures against their targets
 # ----------------------------------------------------------------------------
 
-# Arguments: the partition's slow Liberty view, then the arrival records of
-# lsf_part slow, lsf_top slow, lsf_top fast, flat slow and flat fast. The
-# targets come from the environment. The table goes to stdout, and the exit
-# status is 1 on any miss, missing record or unparsed line.
+# Records in the order of CLOCK_RECORDS in timing.mk
 lassign $argv liberty part_slow top_slow top_fast flat_slow flat_fast
 
 set spread_limit      $env(CLOCK_SPREAD_MAX)
@@ -78,7 +75,7 @@ proc figure {lines key} {
     dict get $lines $key
 }
 
-# $name, level and corner, value in ns or pF, target as text, verdict
+# One table row, and a fault where it misses
 proc row {name level corner value target pass {note ""}} {
     if {$value eq ""} {
         set shown missing
