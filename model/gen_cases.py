@@ -724,6 +724,35 @@ def case_sat_count():
     return case
 
 
+# Zeros in a random set of lanes of each beat, so that the count steps by 0
+# to 4 in a cycle.
+def lane_zeros(generator, chance):
+    return lambda beat: [0 if generator.random() < chance else generator.randint(100, 60000)
+                         for _ in range(model.LANES)]
+
+
+def case_sat_carry():
+    case = Case("sat_carry")
+    generator = case.random
+    case.load_tables()
+    case.write(model.ADDR_FORCE, 1)
+
+    # One view that takes the count past 8192, read at uneven steps so that
+    # every bit is read at both values and after its carries
+    counts_of = lane_zeros(generator, 0.85)
+    case.view(0xFFFFF)
+    case.read(model.ADDR_SAT_COUNT)
+    beat = 0
+    while beat < model.BEATS_PER_VIEW - 200:
+        step = generator.randint(60, 260)
+        case.beats(counts_of, beat, beat + step)
+        case.read(model.ADDR_SAT_COUNT, at_once=generator.random() < 0.5)
+        beat += step
+    case.beats(counts_of, beat, model.BEATS_PER_VIEW)
+    case.read(model.ADDR_SAT_COUNT, at_once=True)
+    return case
+
+
 BUILDERS = {
     "workload":      case_workload,
     "random":        case_random,
@@ -737,6 +766,7 @@ BUILDERS = {
     "mbist":         case_mbist,
     "registers":     case_registers,
     "sat_count":     case_sat_count,
+    "sat_carry":     case_sat_carry,
 }
 
 
