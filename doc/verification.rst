@@ -107,39 +107,40 @@ to the testbench, with ``+period_ns`` added last. The runs ``reset_min`` and
 ``mbist`` also ask the sign-off build for a random start state of every
 register and memory (``+verilator+rand+reset+2``).
 
-====================================  ======  =========  ==========================================  ======================
-Plusargs                              Gaps    out_ready  Content                                     Covers
-====================================  ======  =========  ==========================================  ======================
-``+test=workload +seed=1``            none    high       Four views at full rate, every sample       Throughput, latency,
-                                                         taking the wide neighborhood                DR-9, activity for
-                                                                                                     power
-``+test=random +seed=2``              20%     random     Three views of mixed counts, WRITE and      S-3, output hold and
-                                                         READ in mid-view, single and back to back   queue full
-``+test=ramp_forced +seed=3``         10%     high       Ramp views with FORCE 2 and 3, flat views   DR-1, DR-2, DR-3, S-1
-                                                         with each class forced
-``+test=control +seed=4``             20%     random     Data outside a view, unknown opcodes, VIEW  DR-4, S-2
-                                                         after 1000 beats, READ after beat 165,
-                                                         VIEW after VIEW, counter reads
-``+test=row_constants +seed=5``       10%     high       Row gain and noise writes after beat 163    DR-5
-``+test=bist_midview +seed=6``        10%     high       BIST after 2000 beats with a WRITE          DR-6, R2-2, S-4
-                                                         pending, table reload, two more views
-``+test=reset_core +seed=7``          20%     random     ``rst_n`` alone in mid-view after a BIST    DR-7, R2-1
-                                                         run, data offered through the reset
-``+test=reset_test +seed=8``          20%     random     ``trst_n`` alone in mid-view after a BIST   DR-7, R2-1
-                                                         run, TAP access right after
-``+test=reset_min +seed=9``           20%     random     Both resets at minimum length, alone and    DR-7, minimum reset
-                                                         together, in each cycle of a BIST request   lengths
-                                                         transfer
-``+test=mbist +seed=10``              none    high       A BIST run straight after reset from a      DR-6 (in_ready), DR-10
-                                                         random start, table loads, a second run     (run only), BIST
-                                                         without a reset between, a short view       engine reset
-``+test=random +seed=11``             20%     random     The random case again with other gaps and   As the first random
-                                                         ``out_ready`` bursts                        run
-``+test=registers +seed=12``          20%     random     Every register written and read back,       Register map, unused
-                                                         each address bit flipped, unused bits of    fields, drain after a
-                                                         control words set, READ after data words    single data word
-                                                         that close windows
-====================================  ======  =========  ==========================================  ======================
+======================================  ======  =========  ==========================================  ======================
+Plusargs                                Gaps    out_ready  Content                                     Covers
+======================================  ======  =========  ==========================================  ======================
+``+test=workload +seed=1``              none    high       Four views at full rate, every sample       Throughput, latency,
+                                                           taking the wide neighborhood                DR-9, activity for
+                                                                                                       power
+``+test=random +seed=2``                20%     random     Three views of mixed counts, WRITE and      S-3, output hold and
+                                                           READ in mid-view, single and back to back   queue full
+``+test=ramp_forced +seed=3``           10%     high       Ramp views with FORCE 2 and 3, flat views   DR-1, DR-2, DR-3, S-1
+                                                           with each class forced
+``+test=control +seed=4``               20%     random     Data outside a view, unknown opcodes, VIEW  DR-4, S-2
+                                                           after 1000 beats, READ after beat 165,
+                                                           VIEW after VIEW, counter reads
+``+test=row_constants +seed=5``         10%     high       Row gain and noise writes after beat 163    DR-5
+``+test=bist_midview +seed=6``          10%     high       BIST after 2000 beats with a WRITE          DR-6, R2-2, S-4
+                                                           pending, table reload, two more views
+``+test=reset_core +seed=7``            20%     random     ``rst_n`` alone in mid-view after a BIST    DR-7, R2-1
+                                                           run, data offered through the reset
+``+test=reset_test +seed=8``            20%     random     ``trst_n`` alone in mid-view after a BIST   DR-7, R2-1
+                                                           run, TAP access right after
+``+test=reset_min +seed=9``             20%     random     Both resets at minimum length, alone and    DR-7, minimum reset
+                                                           together, in each cycle of a BIST request   lengths
+                                                           transfer
+``+test=mbist +seed=10``                none    high       A BIST run straight after reset from a      DR-6 (in_ready), DR-10
+                                                           random start, table loads, a second run     (run only), BIST
+                                                           without a reset between, a short view       engine reset
+``+test=random +seed=11``               20%     random     The random case again with other gaps and   As the first random
+                                                           ``out_ready`` bursts                        run
+``+test=registers,sat_carry +seed=12``  20%     random     Every register written and read back,       Register map, unused
+                                                           each address bit flipped, unused bits of    fields, drain after a
+                                                           control words set, READ after data words    single data word,
+                                                           that close windows, then the sat_carry      SAT_COUNT carries
+                                                           case (section 10.4)
+======================================  ======  =========  ==========================================  ======================
 
 The limits on latency (28 cycles) and view time (4200 cycles) are errors in
 the workload run. The latency limit is also an error in every run with
@@ -800,15 +801,15 @@ first run failed as well, because that gate's enable was low throughout the
 shift.
 
 
-10 Release 1.2
-==============
+10 Saturated value count
+========================
 
-Release 1.2 adds the read-only register SAT_COUNT at 0x0006, which counts
+Release 1.2 added the read-only register SAT_COUNT at 0x0006, which counts
 the values of 0xFFFF sent at ``out_*`` since the last VIEW took effect
-(specification, section 9; interface, section 4). The model, the cases and the testbench of release
-1.2 stand as patches in ``eco/`` beside the RTL patch, and ``make eco-src``
-applies them to a copy under the build folder, where the patched model
-writes every case again. The model counts each value of 0xFFFF in its own
+(specification, section 9; interface, section 4). It was built as an ECO,
+with the model, the cases and the testbench as patches beside the RTL
+patch. From release 1.3 the count is part of the RTL, and the model and
+the case generator hold it like every other register. The model counts each value of 0xFFFF in its own
 lane, clears the count at a VIEW and at ``rst_n``, and answers a READ of
 0x0006 with it. The registers case now also reads SAT_COUNT after the
 power-on reset, after its VIEW words and at its end, where it reads 0.
@@ -954,23 +955,117 @@ cycle in which ``in_ready`` rises after such a drain, one cycle earlier,
 for which the specification gives no figure. The copy with the count one
 cycle later shows that the READ cases have no cycle to spare.
 
-10.4 Coverage and mutants
+10.4 Carries of the count
 -------------------------
 
-Coverage and mutants of the patched RTL ran with ``signoff run
-signoff/lsf_top_eco.toml --only coverage,mutants -j 4`` at commit 3c9ef1c,
-in the run folder ``build/so-eco-mut``. The table below compares them with
-release 1.1 (section 6 and section 7).
+The count is 14 bits wide and steps by the sum of four flags, 0 to 4 in a
+cycle. The sat_count case reads it at both values of every bit, but the
+carries out of bits 9 to 12 happen only in its view of 16,256 saturated
+values, which is read once, at its end. The sat_carry case reads every
+carry within a short stretch instead. It takes
+one view with FORCE at 1 and counts of 0 in a random set of lanes of each
+beat (each lane 0 with a chance of 0.85), so the sum takes every value from
+0 to 4. SAT_COUNT is read after the VIEW, 26 times in mid-view at steps of
+65 to 260 beats, and at once after the last beat, 15 of the 28 reads at
+once after the word before. The table below gives the values read, which
+the model computes.
 
-=================  ========================  ========================
-Figure             Release 1.1, lsf_top      Release 1.2, lsf_top_eco
-=================  ========================  ========================
-Lines              951 of 959 (99.17%)       967 of 975 (99.18%)
-Branches           427 of 432 (98.84%)       433 of 438 (98.86%)
-Mutants, all       27 of 30                  27 of 30
-Mutants, control   19 of 20                  19 of 20
-Proved equivalent  2                         2
-=================  ========================  ========================
+========  ====================================================================
+Reads     SAT_COUNT
+========  ====================================================================
+1 to 10   0, 106, 570, 1,449, 2,082, 2,617, 3,120, 3,404, 3,667, 4,436
+11 to 19  5,092, 5,680, 5,958, 6,706, 7,143, 7,415, 8,177, 8,517, 9,081
+20 to 28  9,957, 10,705, 11,610, 11,860, 12,270, 12,600, 12,867, 13,138, 13,817
+========  ====================================================================
+
+Every bit is read at 0 and at 1, and between two reads the count passes a
+multiple of 2^(k+1) for every bit k from 0 to 12. Bit 13 takes no carry
+out, because a view sends at most 16,256 values. The case runs after
+registers in the twelfth run (``+test=registers,sat_carry +seed=12``),
+which stays shorter than the fifth. The table below gives the bench
+figures before and after the case was added.
+
+=====================  ====================  ====================
+Figure                 Without sat_carry     With sat_carry
+=====================  ====================  ====================
+Twelfth run, cycles    15,470                33,091
+sat_carry alone        none                  17,479 cycles, 1.0 s
+Longest run, cycles    58,929 (fifth run)    58,929 (fifth run)
+All runs, cycles       484,829               502,450
+Simulation, all runs   23.1 s                17.7 s
+Bench check, 4 cores   30.7 s                25.9 s
+=====================  ====================  ====================
+
+The cycles of all runs grow by 3.6%. The times depend on the load of the
+machine, which fell between the two checks (``build/so-bench`` and
+``build/so-bench-after``).
+
+Copies of the RTL with one fault in the count's adder were built with the
+sign-off's simulator options, each fault chosen by a plusarg of the copy.
+The faults were every sum bit stuck at 0, stuck at 1 and inverted, and the
+carry out of every bit below 13 stuck at 0, stuck at 1 and inverted (81
+faults). The sat_carry case failed on all 81, alone and in the twelfth run,
+with 11 to 27 of its 28 reads wrong. The fifth run failed on all 81 as
+well. The registers case passed on all of them, because it reads the count
+only at 0. The sign-off draw of release 1.3 holds the inverted bit 9 of
+the adder (lsf_top 14). The fifth run catches it, and so does the twelfth
+run alone, whose sat_carry reads are wrong from the second read on.
+
+10.5 Coverage and mutants
+-------------------------
+
+Coverage and mutants of the patched RTL of release 1.2 ran with
+``signoff run signoff/lsf_top_eco.toml --only coverage,mutants -j 4`` at
+commit 3c9ef1c, in the run folder ``build/so-eco-mut``. Those of release
+1.3 ran with ``signoff run signoff/lsf_top.toml --only
+design,bench,coverage,mutants -j 3``, with the sat_carry case, in the run
+folder ``build/so-mut-top`` (record ``runs/bench_13.rst``). The table below
+compares them with release 1.1 (section 6 and section 7).
+
+=================  ======================  ======================  ======================
+Figure             Release 1.1, lsf_top    Release 1.2, ECO level  Release 1.3, lsf_top
+=================  ======================  ======================  ======================
+Lines              951 of 959 (99.17%)     967 of 975 (99.18%)     967 of 975 (99.18%)
+Branches           427 of 432 (98.84%)     433 of 438 (98.86%)     433 of 438 (98.86%)
+Mutants, all       27 of 30                27 of 30                27 of 30
+Mutants, control   19 of 20                19 of 20                19 of 20
+Proved equivalent  2                       2                       2
+=================  ======================  ======================  ======================
+
+In release 1.3 the count's logic was rewritten into ``lsf_config``, so the
+draw holds one mutant of it, bit 9 of the count's adder inverted (lsf_top
+14). It is caught by the twelfth run, and the fifth catches it as well
+(section 10.4). The survivors are again lsf_top 10, 13, 20 and 98, with
+the reasons of section 7. The same draw before the sat_carry case was
+added (``build/so-mut-top-base``) gave the same figures and survivors.
+
+The partition ran with ``signoff run signoff/lsf_part.toml --only
+design,bench,coverage,mutants -j 4`` in ``build/so-mut-part``. Its runs
+hold neither SAT_COUNT case, because the count lies outside the
+partition. The table below gives its figures.
+
+=================  =====================================
+Figure             Release 1.3, lsf_part
+=================  =====================================
+Lines              481 of 481 (100%)
+Branches           192 of 193 (99.48%)
+Mutants, all       27 of 30 (the same by the top-level
+                   testbench alone)
+Mutants, control   18 of 20 (16 of 20 by the top-level
+                   testbench alone)
+Proved equivalent  1
+=================  =====================================
+
+Its survivors are lsf_part 11, 24, 27, 90 and 107, those of the second
+draw of release 1.1 with the reasons of section 7.
+
+Note that mutant 10 does not hold the request toggle at 1. The mutated
+term is the value that the toggle keeps between requests, so the toggle
+returns to 0 at the next falling edge of ``tck`` and every request becomes
+a pulse of one ``tck`` cycle. In the mbist run both requests start a run.
+It is therefore the case of mutant 11 of the first draw of release 1.1
+(section 7), whose second edge arrives while the run is going and is
+dropped, and no run at the specified clocks can catch it.
 
 Every line and branch of the new logic is reached. The five points that
 stay unreached are those of section 6, so no exclusion is needed. The
@@ -999,7 +1094,7 @@ Two more draws of the whole design (``--seed 2`` and ``--seed 3``, folders
 of the new logic either. Both miss a bar in the logic of release 1.1 (control
 13 of 20, and all 23 of 30). Their survivors are not answered here.
 
-10.5 Not covered
+10.6 Not covered
 ----------------
 
 * A value of 0xFFFF from rounding overflow, which no input reaches
