@@ -120,7 +120,9 @@ Plusargs                                Gaps    out_ready  Content              
 ``+test=control +seed=4``               20%     random     Data outside a view, unknown opcodes, VIEW  DR-4, S-2
                                                            after 1000 beats, READ after beat 165,
                                                            VIEW after VIEW, counter reads
-``+test=row_constants +seed=5``         10%     high       Row gain and noise writes after beat 163    DR-5
+``+test=row_constants,sat_count        10%     high       Row gain and noise writes after beat 163,   DR-5, DR-16, DR-17,
++seed=5``                                                  then SAT_COUNT over views with saturated    DR-19
+                                                           values (section 10)
 ``+test=bist_midview +seed=6``          10%     high       BIST after 2000 beats with a WRITE          DR-6, R2-2, S-4
                                                            pending, table reload, two more views
 ``+test=reset_core +seed=7``            20%     random     ``rst_n`` alone in mid-view after a BIST    DR-7, R2-1
