@@ -375,6 +375,7 @@ def pin_targets(level, settings, die, macros, sizes):
         length = settings["pin_end_length"]
         return [("sample", settings["sample_pins"], "bottom", (die[0], die[0] + length)),
                 ("filtered", settings["filtered_pins"], "bottom", (die[2] - length, die[2])),
+                ("clock", [settings["clock_pin"]], "bottom", ((die[0] + die[2]) / 2 - 0.5, (die[0] + die[2]) / 2 + 0.5)),
                 ("other", ["*"], "bottom", (die[0], die[2]))]
     parts = [box_of(c, sizes) for c in macros.values() if c[0] == settings["part_master"]]
     bottom = min(p[1] for p in parts)

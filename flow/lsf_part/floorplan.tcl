@@ -111,23 +111,53 @@ foreach row [$block getRows] {
 
 # ---------------------------------------------------------------- pins
 # Every pin sits on the spine edge, samples at its west end and filtered
-# values at its east end, so data flows west to east as on the spine.
-proc port_names {patterns} {
-    set names {}
-    foreach term [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$term getName]]} { lappend names [$term getName] }
-        }
-    }
-    return $names
+# values towards its east end, so data flows west to east as on the spine.
+# Each group's pins are spread evenly over its span in name and bit order, on
+# the vertical tracks, and the clock pin takes the middle of the edge, which
+# puts the four partitions' clock pins symmetric about the die's centre line.
+set pin_track [ord::microns_to_dbu 0.48]
+set pin_offset [ord::microns_to_dbu 0.24]
+set pin_width [ord::microns_to_dbu 0.20]
+set pin_depth [ord::microns_to_dbu 0.72]
+set placed_pins [dict create]
+
+proc spine_pin {name x} {
+    global block pin_layer_v pin_track pin_offset pin_width pin_depth placed_pins
+    set x [expr {round(([ord::microns_to_dbu $x] - $pin_offset) / double($pin_track)) * $pin_track + $pin_offset}]
+    if {[dict exists $placed_pins $x]} { error "pin $name falls on the track of [dict get $placed_pins $x]" }
+    dict set placed_pins $x $name
+    set term [$block findBTerm $name]
+    set pin [odb::dbBPin_create $term]
+    set layer [[ord::get_db_tech] findLayer $pin_layer_v]
+    odb::dbBox_create $pin $layer [expr {$x - $pin_width / 2}] 0 [expr {$x + $pin_width / 2}] $pin_depth
+    $pin setPlacementStatus FIRM
 }
 
-set west_end [format "bottom:%.2f-%.2f" 0 $pin_end_length]
-set east_end [format "bottom:%.2f-%.2f" [expr {$die_w - $pin_end_length}] $die_w]
-set_io_pin_constraint -pin_names [port_names $sample_pins] -region $west_end
-set_io_pin_constraint -pin_names [port_names $filtered_pins] -region $east_end
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v \
-    -exclude left:* -exclude right:* -exclude top:*
+set signal_ports [lsort -dictionary [lmap term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    $term getName
+}]]
+
+spine_pin $clock_pin [expr {$die_w / 2}]
+set unplaced [lsearch -all -inline -exact -not $signal_ports $clock_pin]
+
+foreach {group patterns first last} $pin_groups {
+    set names {}
+    foreach name $unplaced {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { lappend names $name; break }
+        }
+    }
+    if {![llength $names]} { error "pin group $group matches no port" }
+    set unplaced [lmap name $unplaced { if {$name in $names} continue; set name }]
+    set count [llength $names]
+    set pitch [expr {$count > 1 ? ($last - $first) / ($count - 1) : 0.0}]
+    foreach name $names index [lsearch -all $names *] {
+        spine_pin $name [expr {$first + $index * $pitch}]
+    }
+    puts [format "pins: %-8s %3d from %8.2f to %8.2f um" $group $count $first $last]
+}
+if {[llength $unplaced]} { error "ports in no pin group: $unplaced" }
 
 # ---------------------------------------------------------------- power grid
 source [file dirname [info script]]/pdn.tcl

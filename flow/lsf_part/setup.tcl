@@ -21,11 +21,23 @@ set margin_y        7.56
 set bank_master     RM_IHPSG13_1P_512x64_c2_bm_bist
 set bank_halo       40.0
 set bank_channel    120.0
-set pin_layer_h     Metal3
 set pin_layer_v     Metal4
 set sample_pins     {smp_*}
 set filtered_pins   {flt_*}
 set pin_end_length  400.0
+
+# Pins on the spine edge, by group from west to east: first and last pin
+# centre in um from the partition's west edge. The clock pin sits at the
+# middle of the edge.
+set pin_groups {
+    samples  {smp_*}                                   149.28  399.84
+    bist     {bist_*}                                  835.68  925.92
+    scan_out {scan_out*}                              1059.36 1062.24
+    filtered {flt_*}                                  1245.60 1356.96
+    control  {cfg_* rst_n test_mode scan_en}          1380.00 1630.08
+    scan_in  {scan_in*}                               1640.16 1642.08
+}
+set clock_pin       clk
 
 # ---------------------------------------------------------------- power grid
 set rail_width      0.44
