@@ -4,20 +4,24 @@
 
 source $env(FLOW_DIR)/common/route.tcl
 
-# ---------------------------------------------------------------- hold repair
-# OpenROAD's hold repair delays only the ends under the margin. A router that
-# also pads ends which meet it redefines this procedure in its hook, and
-# keeps that padding only where the level's routed_hold_padding is 1.
-proc repair_hold {margin padding} {
-    repair_timing -hold -hold_margin $margin
-}
-if {[info exists env(LAYOUT_HOOK)]} {
-    source $env(LAYOUT_HOOK)
-}
-
 load_stage 6_2_route
 use_kit_vias
-set_routing_layers -signal $min_layer-$max_layer
+if {[info exists clock_min_layer]} {
+    set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+} else {
+    set_routing_layers -signal $min_layer-$max_layer
+}
+global_route -start_incremental
+remove_fillers
+
+# ---------------------------------------------------------------- clock balance
+# A level that balances its clock tree on its routed wires does so on the
+# extraction without fill, as sign-off extracts, since fill adds about 0.1 ns
+# more to the sparse regions' clock paths than to the crowded ones.
+if {[llength [info procs balance_routed_tree]]} {
+    read_corner_spefs 6_2_route
+    balance_routed_tree
+}
 
 # The extracted wires include the metal fill as a grounded net, which bounds
 # its coupling from above. Sign-off extracts the layout without fill.
@@ -26,8 +30,6 @@ read_corner_spefs 6_2_route.filled
 # ---------------------------------------------------------------- repair
 # Nets are sized on the extracted wires of both corners with the level's
 # margins, and only the changed nets are routed again.
-global_route -start_incremental
-remove_fillers
 repair_design -cap_margin $routed_load_margin -slew_margin $routed_load_margin
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_hold $routed_hold_margin $routed_hold_padding

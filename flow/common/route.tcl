@@ -94,6 +94,17 @@ proc count_outputs_as_signoff {name} {
     puts "$name: [llength [dict get $budgets max]] setup and [llength [dict get $budgets min]] hold output budgets from the ideal edge"
 }
 
+# ---------------------------------------------------------------- hold repair
+# OpenROAD's hold repair delays only the ends under the margin. A router that
+# also pads ends which meet it redefines this procedure in its hook, and
+# keeps that padding only where padding is 1.
+proc repair_hold {margin padding} {
+    repair_timing -hold -hold_margin $margin
+}
+if {[info exists env(LAYOUT_HOOK)]} {
+    source $env(LAYOUT_HOOK)
+}
+
 # ---------------------------------------------------------------- diodes
 # A diode is dropped at a point on its net and legalized later with the rest.
 proc add_diode {net x y} {

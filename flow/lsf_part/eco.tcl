@@ -10,13 +10,39 @@ source [file dirname [info script]]/setup.tcl
 # setup and hold margins and the 15% on loads and slews cover that.
 #
 # The partition's timing view takes the clock pin's minimum period at the
-# slowest clock edge of its table (1.9 ns), where the write paths into the
-# banks lose about 0.056 ns because the banks' own clock buffers hang on the
-# port net. Setup is therefore repaired to 0.1 ns, so that the top's period
-# check at the partition pins passes.
+# slowest clock edge of its table. With the banks' clock buffers on the port
+# net that edge cost the bank write paths about 0.056 ns (run clock-6), and
+# setup is still repaired to 0.1 ns to keep the top's period check at the
+# partition pins clear of it.
 set routed_setup_margin 0.1
 set routed_hold_margin  0.05
 set routed_load_margin  15
-set routed_hold_padding 1
+
+# Hold cells go only to ends under the margin.
+set routed_hold_padding 0
+
+# ---------------------------------------------------------------- clock balance
+# The tree is balanced on the extracted wires of its own route, where the
+# crowding under the banks is seen as it is. Early branches get delay
+# buffers sized by their measured delay, and the detailed route then wires
+# only the nets that they split.
+source [file dirname [info script]]/balance.tcl
+
+proc balance_routed_tree {} {
+    global reports clock_balance_window
+    set sinks [balance_sinks]
+    lassign [sink_range $sinks] earliest latest
+    set buffers [balance_by_buffers $sinks [expr {$latest - $clock_balance_window}] $latest]
+    foreach name $buffers { set_dont_touch [get_cells $name] }
+
+    set sizes [dict create]
+    foreach name $buffers { dict incr sizes [get_property [get_cells $name] ref_name] }
+    set stream [open $reports/6_3_eco.balance w]
+    puts $stream [format "%-8s %8.3f %8.3f %8.3f" before $earliest $latest [expr {$latest - $earliest}]]
+    lassign [sink_range $sinks] earliest latest
+    puts $stream [format "%-8s %8.3f %8.3f %8.3f" after $earliest $latest [expr {$latest - $earliest}]]
+    puts $stream "buffers [llength $buffers] $sizes"
+    close $stream
+}
 
 source $env(FLOW_DIR)/common/eco.tcl

@@ -7,7 +7,7 @@ source $env(FLOW_DIR)/common/route.tcl
 
 load_stage 5_cts
 use_kit_vias
-set_routing_layers -signal $min_layer-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- port buffers
@@ -51,7 +51,7 @@ set route_setup_margin 0.0
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_global.repaired.rpt
 

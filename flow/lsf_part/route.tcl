@@ -7,7 +7,7 @@ source $env(FLOW_DIR)/common/route.tcl
 
 load_stage 6_1_global
 use_kit_vias
-set_routing_layers -signal $min_layer-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # ---------------------------------------------------------------- detailed route
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_layer \

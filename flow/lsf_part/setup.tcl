@@ -64,15 +64,15 @@ set bank_clock_advance 1.3
 # power as four sg13g2_buf_4.
 set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer      sg13g2_buf_16
+set clock_input_buffer     sg13g2_buf_16
 set clock_cluster_size     8
 set clock_cluster_diameter 120
 set clock_max_slew         0.15
 # Tree wires stop at 500 um, so that a detour of the router moves a branch
-# by little. A delay buffer adds about 0.15 ns late at the slow corner, which
-# the balance measures again after its first round.
+# by little, and nets above the leaves stay on Metal4 and Metal5. The tree
+# is balanced on its routed wires to a window of 90 ps below the latest
+# flop, in late arrivals at the slow corner.
 set clock_buffer_distance  500
-set clock_balance_spread   0.08
-set clock_balance_rounds   4
-set clock_balance_step     0.15
-set clock_delay_buffer     sg13g2_buf_4
+set clock_min_layer        Metal4
+set clock_balance_window   0.09
 set hold_margin            0.1
