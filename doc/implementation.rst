@@ -161,16 +161,20 @@ three flops on average and a clock power of 8.46 mW in a partition and
 and release-3, with the gated register groups of release 1.1, 5.05 and
 3.79 mW.
 
-The tree builder balances on wires estimated from the placement, and these
-follow the routed arrivals poorly, because routed clock wires in crowded
-regions carry more capacitance (0.162 fF/um in the band between the third
-bank and the spine edge, 0.118 fF/um in the partition's east half). The
-clock tree stage therefore routes its level globally on trial, times the
-tree on those routes and balances it again. Every branch whose earliest
-flop lies more than half a step below the latest flop less 0.08 ns gets
-delay buffers (``sg13g2_buf_4``) at its input, as many as its latest flop
-allows, and the round is repeated on the rerouted nets. One buffer adds
-about 0.15 ns at the slow corner. The table below gives the settings of the
+In the partition the ``clk`` pin drives one ``sg13g2_buf_16`` beside it
+and nothing else but the input's antenna diode, so that its slow view gives
+the pin 0.023 pF. That buffer drives the tree's root and the three bank
+buffers. Clock nets above the leaves are routed on Metal4 and Metal5. The
+tree builder balances on wires estimated from the placement, and on the
+routed partition the flops in the crowded band between the third bank and
+the spine edge come out about 0.2 ns later than those in the east half,
+which a trial global route does not foretell. The partition's tree is
+therefore balanced in the repair on extracted wires, on the routed stage's
+own extraction without fill, which is what sign-off extracts. Every branch
+that starts more than 0.04 ns below a window of 0.09 ns under the latest
+flop gets a delay buffer at its input where its latest flop leaves room,
+sized ``sg13g2_buf_1``, ``_2`` or ``_4`` by its measured delay, which gives
+steps of about 0.08 to 0.15 ns. The table below gives the settings of the
 ``clock tree`` sections of the levels' ``setup.tcl``.
 
 ==========================  ============  ====================================
@@ -180,9 +184,8 @@ Setting                     Value         Use
 ``clock_cluster_diameter``  120 um        largest span of a leaf cluster
 ``clock_max_slew``          0.15 ns       slew aim at the flops, slow corner
 ``clock_buffer_distance``   500 um        longest tree wire
-``clock_balance_spread``    0.08 ns       aim of the balance on the trial route
-``clock_balance_step``      0.15 ns       first guess of one buffer's delay
-``clock_balance_rounds``    4             rounds of the balance
+``clock_min_layer``         Metal4        lowest layer above the leaves (part)
+``clock_balance_window``    0.09 ns       window of the routed balance (part)
 ==========================  ============  ====================================
 
 At the top the tree is built by the tree builder alone, without the trial
@@ -218,10 +221,9 @@ Top ``tck`` flops         1.054       1.189       0.024
 The mean of the partitions' flops lies 0.018 ns before that of the top's
 flops at the slow corner and 0.011 ns after it at the fast one. The spread
 within each level is over the plan's 150 ps and is listed in
-``signoff/pending`` with its cause (runs clock-1 to clock-6 and release-3). The balance
-moves a branch only in whole buffers, and the routed wires still differ
-from the trial route by a regional pattern of about 0.07 ns in the
-partition. The top's flops are balanced by the tree builder alone.
+``signoff/pending`` with its cause (runs clock-1 to clock-6 and release-3). In release
+1.3 the partition's spread is 0.249 ns (run clock-7), because the nets that
+the balance buffers split are routed again after it. The top's flops are balanced by the tree builder alone.
 Sign-off's own clock check, which judges the registers at the ports
 against their mean arrival, passes, and the slack of every mode is
 positive.
@@ -231,7 +233,7 @@ with the load of its capture flop, while its address and data inputs have
 1 ns and more to spare. The banks are therefore clocked 1.3 ns before the
 partition's registers. Placement is timed with that advance. The clock tree
 stage builds it by taking the bank clock pins off the tree and giving each
-bank a buffer of its own, fed from the clock port ahead of the tree.
+bank a buffer of its own, fed from the clock input buffer ahead of the tree.
 The scan shift runs ``clk`` at 50 ns.
 
 6 Power grid
