@@ -21,11 +21,23 @@ set margin_y        7.56
 set bank_master     RM_IHPSG13_1P_512x64_c2_bm_bist
 set bank_halo       40.0
 set bank_channel    120.0
-set pin_layer_h     Metal3
 set pin_layer_v     Metal4
 set sample_pins     {smp_*}
 set filtered_pins   {flt_*}
 set pin_end_length  400.0
+
+# Pins on the spine edge, by group from west to east: first and last pin
+# centre in um from the partition's west edge. The clock pin sits at the
+# middle of the edge.
+set pin_groups {
+    samples  {smp_*}                                   149.28  399.84
+    bist     {bist_*}                                  835.68  925.92
+    scan_out {scan_out*}                              1059.36 1062.24
+    filtered {flt_*}                                  1245.60 1356.96
+    control  {cfg_* rst_n test_mode scan_en}          1380.00 1630.08
+    scan_in  {scan_in*}                               1640.16 1642.08
+}
+set clock_pin       clk
 
 # ---------------------------------------------------------------- power grid
 set rail_width      0.44
@@ -52,15 +64,15 @@ set bank_clock_advance 1.3
 # power as four sg13g2_buf_4.
 set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer      sg13g2_buf_16
+set clock_input_buffer     sg13g2_buf_16
 set clock_cluster_size     8
 set clock_cluster_diameter 120
 set clock_max_slew         0.15
 # Tree wires stop at 500 um, so that a detour of the router moves a branch
-# by little. A delay buffer adds about 0.15 ns late at the slow corner, which
-# the balance measures again after its first round.
+# by little, and nets above the leaves stay on Metal4 and Metal5. The tree
+# is balanced on its routed wires to a window of 90 ps below the latest
+# flop, in late arrivals at the slow corner.
 set clock_buffer_distance  500
-set clock_balance_spread   0.08
-set clock_balance_rounds   4
-set clock_balance_step     0.15
-set clock_delay_buffer     sg13g2_buf_4
+set clock_min_layer        Metal4
+set clock_balance_window   0.09
 set hold_margin            0.1
