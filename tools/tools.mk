@@ -9,8 +9,9 @@ SYNTH_RUN  = gatesyn tools/synth.tcl
 # ---------------------------------------------------------------- layout
 # Each stage is one session of the router in OpenROAD's Tcl. The hook holds
 # what the router does beyond OpenROAD's commands.
-LAYOUT_HOOK := $(CURDIR)/tools/hooks/layout.tcl
-LAYOUT_RUN  = env LAYOUT_HOOK=$(LAYOUT_HOOK) laypnr -exit
+LAYOUT_HOOK    := $(CURDIR)/tools/hooks/layout.tcl
+NET_LAYER_HOOK := $(CURDIR)/tools/hooks/net_layers.tcl
+LAYOUT_RUN      = env LAYOUT_HOOK=$(LAYOUT_HOOK) NET_LAYER_HOOK=$(NET_LAYER_HOOK) laypnr -exit
 
 # Pictures come from OpenROAD itself, which draws what the router can't.
 IMAGE_RUN  = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
