@@ -11,7 +11,7 @@ export PDK_ROOT FLOW_HOME THREADS
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all lsf_part lsf_top ci lock check-floorplan FORCE
+.PHONY: all lsf_part lsf_top ci lock check-floorplan check-trunk FORCE
 
 all: lsf_part lsf_top
 
@@ -247,8 +247,10 @@ $(PART_LEF): $(PART_ABSTRACT) $(BUILD)/lsf_part/6_final.odb flow/common/antenna_
 	$(call layout,lsf_part,flow/common/antenna_values.tcl,antenna_values)
 	@tail -n 1 $(BUILD)/lsf_part/antenna_values.log
 
-# The top's tree aims the partitions' clock pins at each corner's insertion.
+# The top's tree aims its registers at the partitions' insertion of each
+# corner, and its trunk keeps to its layers through the routing stages.
 $(BUILD)/lsf_top/5_cts.odb: $(PART_VIEWS)/lsf_part_slow.lib $(PART_VIEWS)/lsf_part_fast.lib
+$(BUILD)/lsf_top/5_cts.odb $(BUILD)/lsf_top/6_1_global.odb $(BUILD)/lsf_top/6_2_route.odb: $(NET_LAYER_HOOK)
 
 # ---------------------------------------------------------------- pictures
 lsf_part_IMAGE_LEFS := $(lsf_part_MACRO_LEFS)
@@ -305,6 +307,10 @@ lsf_part-views: $(PART_LEF) $(PART_LIBS)
 # ---------------------------------------------------------------- checks
 lock:
 	signoff lock
+
+# The top's routed clock trunk crosses the log tables above Metal4.
+check-trunk:
+	python3 scripts/check_trunk.py --def $(CHECK_TOP)/6_final.def
 
 check-floorplan: $(BUILD)/lsf_part/4_place.odb $(BUILD)/lsf_top/4_place.odb
 	python3 scripts/check_floorplan.py lsf_part

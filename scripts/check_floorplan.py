@@ -383,7 +383,9 @@ def pin_targets(level, settings, die, macros, sizes):
     west_parts = [p for p in parts if p[0] == min(q[0] for q in parts)]
     mouth = (west_parts[0][2] + min(p[0] for p in parts if p not in west_parts)) / 2
     span = settings["test_pin_span"]
-    return [("west", settings["west_pins"], "left", spine),
+    middle = (spine[0] + spine[1]) / 2
+    return [("clock", [settings["clock_pin"]], "left", (middle - 0.5, middle + 0.5)),
+            ("west", settings["west_pins"], "left", spine),
             ("east", settings["east_pins"], "right", spine),
             ("test", settings["south_pins"], "bottom", (mouth - span / 2, mouth + span / 2))]
 

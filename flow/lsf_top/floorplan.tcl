@@ -115,7 +115,11 @@ set mouth [expr {$die_margin + $part_w + $part_channel / 2}]
 set west_span  [format "left:%.2f-%.2f" $spine_bottom $spine_top]
 set east_span  [format "right:%.2f-%.2f" $spine_bottom $spine_top]
 set south_span [format "bottom:%.2f-%.2f" [expr {$mouth - $test_pin_span / 2}] [expr {$mouth + $test_pin_span / 2}]]
-set_io_pin_constraint -pin_names [port_names $west_pins]  -region $west_span
+# The clock pin is placed first, on the west edge at the spine's middle
+# height, where the clock trunk starts. The placer spreads the rest.
+place_pin -pin_name $clock_pin -layer $pin_layer_h -location [list 0 [expr {($spine_bottom + $spine_top) / 2}]] \
+    -force_to_die_boundary
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [port_names $west_pins] $clock_pin] -region $west_span
 set_io_pin_constraint -pin_names [port_names $east_pins]  -region $east_span
 set_io_pin_constraint -pin_names [port_names $south_pins] -region $south_span
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks

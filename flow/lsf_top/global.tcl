@@ -50,6 +50,7 @@ detailed_placement
 global_connect
 
 # ---------------------------------------------------------------- global route
+keep_trunk_layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
@@ -61,11 +62,12 @@ estimate_parasitics -global_routing
 report_corners 6_1_global.routed
 
 # ---------------------------------------------------------------- repair
-# Hold into the log tables keeps the clock tree stage's margin.
+# Hold into the log tables keeps the clock tree stage's margin, and only
+# the ends that miss it get delay.
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_global.repaired.rpt
 

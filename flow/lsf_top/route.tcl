@@ -10,6 +10,7 @@ use_kit_vias
 set_routing_layers -signal $min_layer-$max_layer
 
 # ---------------------------------------------------------------- detailed route
+keep_trunk_layers
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_layer \
     -output_drc $reports/6_2_route.drc -verbose 1
 

@@ -22,6 +22,7 @@ set table_gap       40.0
 set pin_layer_h     Metal3
 set pin_layer_v     Metal4
 set west_pins       {in_* clk rst_n}
+set clock_pin       clk
 set east_pins       {out_*}
 set south_pins      {tck tms tdi tdo trst_n scan_en test_mode scan_in* scan_out*}
 set test_pin_span   160.0
@@ -63,3 +64,49 @@ set clock_cluster_diameter 120
 set clock_max_slew         0.15
 set clock_delay_buffer     sg13g2_buf_4
 set hold_margin            0.1
+
+# The trunk runs above the log tables, which block Metal1 to Metal4. Its
+# last buffers drive two partition pins and their stubs each.
+set trunk_buffer           sg13g2_buf_8
+set trunk_end_buffer       sg13g2_buf_16
+set trunk_spacing          500.0
+set trunk_port_offset      5.0
+set trunk_layers           Metal5-TopMetal1
+set trunk_match            2.0
+
+# The local trees are balanced in steps of one delay buffer into a band of
+# 0.1 ns at the slow corner, a first guess of the step is measured as it
+# goes.
+set clock_tap_step         {slow 0.12 fast 0.05}
+set clock_balance_spread   0.10
+set clock_balance_rounds   4
+set clock_aim_bias         0.0
+
+# ---------------------------------------------------------------- router hooks
+# OpenROAD's hold repair delays only the ends under the margin, and it has no
+# layer range for single nets, so the trunk's layers are then left to the
+# router and read back from the routed DEF. A router that can do either
+# redefines these in its hooks.
+proc repair_hold {margin padding} {
+    repair_timing -hold -hold_margin $margin
+}
+proc keep_net_layers {nets layers {match ""}} {
+    puts "no layer range for [llength $nets] nets in this router"
+}
+
+# The two arms' sections are routed as pairs of equal length.
+proc keep_trunk_layers {} {
+    global trunk_layers trunk_match
+    set block [ord::get_db_block]
+    set feed {}
+    for {set index 0} {[$block findNet clock_feed_$index] ne "NULL"} {incr index} {
+        lappend feed clock_feed_$index
+    }
+    keep_net_layers $feed $trunk_layers
+    for {set index 1} {[$block findNet clock_west_$index] ne "NULL"} {incr index} {
+        keep_net_layers [list clock_west_$index clock_east_$index] $trunk_layers $trunk_match
+    }
+}
+foreach hook {LAYOUT_HOOK NET_LAYER_HOOK} {
+    if {[info exists env($hook)]} { source $env($hook) }
+}
