@@ -20,12 +20,13 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# Buffer centred on {x y}, driven by a net, driving a new clock net of the
-# same name
-proc add_clock_buffer {name master x y input} {
+# Buffer centred on {x y}, driven by a net, driving a new clock net. The
+# buffer takes the net's name with a suffix, since a netlist cannot give a
+# cell and a wire one name.
+proc add_clock_buffer {name master x y input {suffix _buffer}} {
     set block [ord::get_db_block]
     set cell [[ord::get_db] findMaster $master]
-    set inst [odb::dbInst_create $block $cell $name]
+    set inst [odb::dbInst_create $block $cell $name$suffix]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
@@ -201,7 +202,7 @@ foreach node $tap_nodes {
     lassign $node name node_x node_net
     if {![dict exists $tap_sinks $name]} continue
     set sinks [dict get $tap_sinks $name]
-    set net [add_clock_buffer clock_tap_${name}_root $clock_root_buffer $node_x $spine_middle $node_net]
+    set net [add_clock_buffer clock_tap_$name $clock_root_buffer $node_x $spine_middle $node_net _root]
     foreach iterm $sinks {
         $iterm connect $net
     }
@@ -391,7 +392,7 @@ proc insert_delays {target count} {
     set buffers {}
     for {set index 0} {$index < $count} {incr index} {
         set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $loads \
-            -location $location -buffer_name $name -net_name $name]
+            -location $location -buffer_name $name -net_name ${name}_net]
         lappend buffers [get_full_name $buffer]
         set loads [list [get_pins [get_full_name $buffer]/A]]
     }
