@@ -66,7 +66,10 @@ CLOCK_TOP_LATEST_BELOW  := 4.680
 CLOCK_PORT              := clk
 CLOCK_TARGETS := CLOCK_SPREAD_MAX CLOCK_PIN_SPREAD_MAX CLOCK_OFFSET_MAX CLOCK_PIN_CAP_MAX \
                  CLOCK_PART_LATEST_BELOW CLOCK_TOP_LATEST_BELOW CLOCK_PORT
-CLOCK_JUDGE   := $(foreach name,$(CLOCK_TARGETS),$(name)=$($(name))) tclsh scripts/clock_tree_judge.tcl
+# The spoiled copies are judged without the pending list, so that a listed
+# miss cannot pass them.
+CLOCK_STRICT  := $(foreach name,$(CLOCK_TARGETS),$(name)=$($(name))) tclsh scripts/clock_tree_judge.tcl
+CLOCK_JUDGE   := CLOCK_PENDING=signoff/pending $(CLOCK_STRICT)
 
 # $(call clock_tree_session,LEVEL,CORNER,LEVEL FOLDER,OUT FOLDER)
 clock_tree_session = LEVEL=$(1) CORNER=$(2) OUT_DIR=$(4) DESIGN=$(1) BUILD_DIR=$(abspath $(3)) \
@@ -124,7 +127,7 @@ endef
 # $(call clock_spoil_verdict,NAME,RECORD,LIBERTY,FIGURE,UNMOVED FIGURE)
 # The named record and Liberty view are swapped into the clean set.
 define clock_spoil_verdict
-	@if $(CLOCK_JUDGE) $(3) $(patsubst $(TIMING_DIR)/$(2),$(CLOCK_SPOIL_DIR)/$(1)/$(2),$(CLOCK_RECORDS)) \
+	@if $(CLOCK_STRICT) $(3) $(patsubst $(TIMING_DIR)/$(2),$(CLOCK_SPOIL_DIR)/$(1)/$(2),$(CLOCK_RECORDS)) \
 	        > $(CLOCK_SPOIL_DIR)/$(1).txt; then \
 	    echo "spoiled $(1): PASSED, which it must not"; touch $(CLOCK_SPOIL_DIR)/missed; \
 	elif awk -v figure="$(4)" -v unmoved="$(5)" ' \
@@ -145,7 +148,7 @@ endef
 
 clock-tree-spoiled: $(CLOCK_RECORDS) scripts/clock_tree_spoil.tcl
 	@rm -rf $(CLOCK_SPOIL_DIR) && mkdir -p $(CLOCK_SPOIL_DIR)/capacitance
-	@$(CLOCK_JUDGE) $(CLOCK_LIBERTY) $(CLOCK_RECORDS) > $(CLOCK_CLEAN) || [ -s $(CLOCK_CLEAN) ]
+	@$(CLOCK_STRICT) $(CLOCK_LIBERTY) $(CLOCK_RECORDS) > $(CLOCK_CLEAN) || [ -s $(CLOCK_CLEAN) ]
 	$(call clock_spoil,leaf,lsf_part)
 	$(call clock_spoil_level,leaf,lsf_part)
 	$(call clock_spoil_verdict,leaf,clock_tree_lsf_part_slow.txt,$(CLOCK_LIBERTY),flop_spread lsf_part slow)

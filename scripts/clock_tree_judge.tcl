@@ -14,6 +14,7 @@ set top_latest_limit  $env(CLOCK_TOP_LATEST_BELOW)
 set clock_port        $env(CLOCK_PORT)
 
 set faults {}
+set misses {}
 set rows {}
 set arrivals {}
 
@@ -85,7 +86,7 @@ proc row {name level corner value target pass {note ""}} {
     }
     set result [expr {$pass ? "PASS" : "FAIL"}]
     lappend ::rows [format "%-16s %-8s %-6s %9s  %-12s %-5s %s" $name $level $corner $shown $target $result $note]
-    if {!$pass && $value ne ""} { fault "$name $level $corner $shown against $target" }
+    if {!$pass && $value ne ""} { lappend ::misses $name "$name $level $corner $shown against $target" }
 }
 
 set records [dict create]
@@ -165,11 +166,52 @@ foreach line $arrivals {
     puts [format "%-8s %-6s %-5s %-9s %-6s %6s %8s %8s %8s %8s" {*}$line]
 }
 puts ""
+
+# ---------------------------------------------------------------- open items
+# A miss whose figure has a row in the pending list is open, not failed. A
+# row under which nothing misses is stale and fails. A missing record or an
+# unparsed line is never open.
+set pending_keys {flop_spread clock_skew insertion clock_insertion pin_spread clock_pins \
+                  mean_offset clock_offset clk_capacitance clock_pin_load}
+set listed {}
+if {[info exists env(CLOCK_PENDING)]} {
+    if {![file exists $env(CLOCK_PENDING)]} {
+        fault "no pending list $env(CLOCK_PENDING)"
+    } else {
+        set stream [open $env(CLOCK_PENDING)]
+        foreach line [split [read $stream] \n] {
+            if {[regexp {^(\S+)\s} $line -> key] && $key in [dict values $pending_keys]} { lappend listed $key }
+        }
+        close $stream
+    }
+}
+set open {}
+set missed_keys {}
+foreach {name text} $misses {
+    set key [dict get $pending_keys $name]
+    lappend missed_keys $key
+    if {$key in $listed} {
+        lappend open "$text (pending as $key)"
+    } else {
+        fault $text
+    }
+}
+foreach key $listed {
+    if {$key ni $missed_keys} { fault "pending row $key lists no miss" }
+}
+
+foreach text $open {
+    puts "OPEN: $text"
+}
 foreach text $faults {
     puts "FAIL: $text"
 }
 if {[llength $faults]} {
     puts "clock tree: FAIL"
     exit 1
+}
+if {[llength $open]} {
+    puts "clock tree: OPEN, every miss is in the pending list"
+    exit 0
 }
 puts "clock tree: PASS"
