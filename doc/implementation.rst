@@ -188,45 +188,36 @@ Setting                     Value         Use
 ``clock_balance_window``    0.09 ns       window of the routed balance (part)
 ==========================  ============  ====================================
 
-At the top the tree is built by the tree builder alone, without the trial
-route and its balance. A trial of that balance at the top (run clock-3)
-left the spread of the top's flops where it was and cost hold slack, and was
-not kept. The partitions' pins are driven early by the partitions'
-insertion delay, which their timing models carry, since they are written
-from the routed partition with the parasitics of their own corner. The tree
-builder balances a partition's pin against the latest flop of that model,
-not the mean. After the tree, each partition pin therefore gets delay
-buffers until the mean arrival of its flops lies within 0.05 ns of the mean
-of the top's flops at both corners. Routed wires put the top's flops about
-0.23 ns later at the slow corner than the placement estimate does, against
-the partition pins, so the aim subtracts that shift at the slow corner. The
-buffer at the pin is a ``sg13g2_buf_8`` and further stages are
-``sg13g2_buf_4`` ahead of it. Two to four stages a pin were needed
-(``reports/5_cts.partitions``).
+At the top ``clk`` enters at a pin on the west edge at the spine's middle
+height, which the floorplan places. Five ``sg13g2_buf_8`` carry it along the
+spine to the die's centre in four sections of about 415 um, with no load on
+the way. From the centre one arm runs west and one east, each in two sections
+of about 421 um, and each arm ends in a ``sg13g2_buf_16`` midway between a
+north and a south partition clock pin, which it drives by two stubs of equal
+length. The trunk is held to Metal5 and TopMetal1, so the east stubs cross
+the log tables above Metal4 (``scripts/check_trunk.py`` checks the routed
+DEF), and the two arms' sections are routed to matched length. Every other
+``clk`` sink hangs on one of five taps at the trunk's nodes, from the centre
+outwards, by the node nearest in x. Each clock gate is first moved to the
+middle of its registers, and the tree builder then works only on the tap
+nets and the gated nets below them. The stage reads the partitions' mean
+insertion at each corner from the ``.clock`` file beside each timing view,
+and gives each tap root, each gate and each group of directly driven
+registers delay buffers until the registers lie in a band of 0.1 ns at the
+slow corner around the partitions' mean flop arrival, on a trial global
+route (run clock-top-1).
 
-The plan holds skew within a level under 150 ps. The table below gives the
-arrivals of the flops (midpoints of early and late, with the 5% derate)
-from the ``clock-tree`` check on the build of run release-3, in ns at the
-slow corner with the slow corner's parasitics.
-
-========================  ==========  ==========  ==========
-Sinks                     Earliest    Latest      Spread
-========================  ==========  ==========  ==========
-Partition flops, alone    2.576       3.195       0.331
-Top flops                 4.154       4.910       0.303
-Partition flops, flat     4.222       5.059       0.374
-Top ``tck`` flops         1.054       1.189       0.024
-========================  ==========  ==========  ==========
-
-The mean of the partitions' flops lies 0.018 ns before that of the top's
-flops at the slow corner and 0.011 ns after it at the fast one. The spread
-within each level is over the plan's 150 ps and is listed in
-``signoff/pending`` with its cause (runs clock-1 to clock-6 and release-3). In release
-1.3 the partition's spread is 0.249 ns (run clock-7), because the nets that
-the balance buffers split are routed again after it. The top's flops are balanced by the tree builder alone.
-Sign-off's own clock check, which judges the registers at the ports
-against their mean arrival, passes, and the slack of every mode is
-positive.
+The plan holds the spread of flop arrivals within a level under 150 ps. The
+``clock-tree`` check measures it with the plan's definition (verification
+plan, section 9.1). The partition's balance reaches 0.138 ns on the routed
+wires, but the detailed route of the nets that the balance buffers split
+moves a few groups by up to 0.07 ns, which leaves 0.249 ns (runs clock-7 and
+clock-8). The top's taps drift apart after routing, by 0.16 to 0.45 ns
+against the trial route, most at the east end. Both spreads are listed in
+``signoff/pending`` with their cause, and the figures of the release build
+are given in section 14. Sign-off's own clock check, which judges the
+registers at the ports against their mean arrival, passes, and the slack of
+every mode is positive.
 
 A bank's read takes up to 6.9 ns of the 7.81 ns period at the slow corner
 with the load of its capture flop, while its address and data inputs have
