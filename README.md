@@ -11,36 +11,29 @@ partitions (`lsf_part`) and 16 SRAMs.
 
 ![Top level as routed](runs/lsf_top_small.png)
 
-Release 1.2 is commit 04d67d2, of 2026-12-24. It adds one read-only
-register, SAT_COUNT at 0x0006, the number of values of 0xFFFF sent since the
-last VIEW (specification, section 9; interface, sections 4 and 5), as a
-functional ECO on the top's routed database of release 1.1. The released
-RTL, constraints and layout scripts are unchanged, so make still builds
-release 1.1 exactly. The change stands as patches in `eco/`, and the ECO is
-a chain of scripted layout stages from a copy of the top's 1.1 final
-database, with a sign-off configuration of its own, `lsf_top_eco`, whose
-frozen table holds ports, pins, outline and the placement of every start
-cell (`doc/implementation.rst`, section 13; `runs/eco_1.rst`). The
-partition is that of release 1.1. Run release-4 built every level from a
-clean checkout and ran sign-off and every own check on all three levels
-(`runs/release_4.rst`). It gave SIGNOFF PASS for the partition (30
-checks), the top of release 1.1 (31) and the ECO level (32), all 18 steps of
-`make signoff` passed, the own checks of both releases included, in two
-make sessions side by side that split the steps of the two releases, and no
-stage was made again behind them (`runs/rebuild_1.rst`). `signoff run
-signoff/lsf_top_eco.toml --release`, `make handoff check-handoff
-RELEASE=1.2` and `signoff lock` passed on the same build.
-Commits after 04d67d2 change the early sign-off rule of the ECO level in
-CI, add its pictures, and hold documents and records; none changes a layout
-source.
+Release 1.3 is in progress and not signed off. It moves SAT_COUNT (register
+0x0006, the number of values of 0xFFFF sent since the last VIEW;
+specification, section 9; interface, sections 4 and 5) from the ECO patch of
+release 1.2 into the RTL, bench, cases and model, and rebuilds both levels
+with the clock structure of the plan: the partition's clock pin at the
+middle of its spine edge with one input buffer, a bank branch and a tree
+balanced on its routed wires, and at the top a buffered feed to the die's
+centre, two equal arms that end between the partition pins, and local trees
+aimed at the partitions' mean flop arrival (`doc/implementation.rst`,
+section 5; review rows DR-20 to DR-22). Run respin-1 built the new sources
+with the release 1.2 scripts and ran one `make signoff`: every own check
+passed, and sign-off failed only on the new clock-power goals and the run
+table (`runs/respin_1.rst`). The clock work is recorded in runs clock-7,
+clock-8 and clock-top-1. Both levels with the new structure have not yet been
+built together and signed off, and the spread of flop arrivals stays over the
+plan's 150 ps at both levels (`signoff/pending`).
 
-Release 1.1 is commit fd39197, of 2026-12-23 (run release-3). It draws 26%
-less power at the peak workload than release 1.0 (commit 10e56cb), with
-clock gates on the register groups that hold their value and clock trees
-built again from their sinks (`runs/gating_1.rst`, `runs/clock_4.rst` to
-`clock_6.rst`, `runs/power_breakdown.rst`). The spread of clock arrivals
-within a level stays over the plan's 150 ps and is listed in
-`signoff/pending`.
+Release 1.2 is commit 04d67d2, of 2026-12-24 (run release-4). It added
+SAT_COUNT as a functional ECO on the top's routed database of release 1.1,
+with a sign-off level of its own, `lsf_top_eco`. Release 1.1 is commit
+fd39197, of 2026-12-23 (run release-3). Each builds from its own commit
+with `make` (release 1.2's ECO with `make lsf_top_eco-gds` after
+`make eco-src`), and its README gives its figures and targets.
 
 ## Targets and results
 
@@ -48,9 +41,8 @@ The table below compares the targets of the specification with the figures
 of run release-3 (release 1.1, commit fd39197) and run release-4 (release
 1.2, commit 04d67d2), from `runs/README.rst`, `runs/release_3.rst`,
 `runs/release_4.rst`, `runs/own_checks.txt` and `runs/power_figures.txt`.
-"Same" marks a figure that release 1.2 leaves unchanged. The partition is the
-same layout in both. Bench figures come from the workload run of the
-top-level testbench in the same sign-off runs.
+"Same" marks a figure that release 1.2 leaves unchanged. Figures of release
+1.3 so far are given below the table.
 
 | Target | Limit | Release 1.1 (release-3) | Release 1.2 (release-4) |
 |---|---|---|---|
@@ -84,76 +76,64 @@ top-level testbench in the same sign-off runs.
 | Clock spread within a level | < 150 ps (plan) | 0.331 ns partition, 0.303 ns top (pending) | 0.331 ns partition, 0.296 ns top (pending) |
 | Sign-off | SIGNOFF PASS, `--release` | PASS at both levels, `--release` and lock pass | PASS at all three levels, `--release` of the ECO level and lock pass |
 
+The table below gives the clock figures of release 1.3 from the runs that
+made them, each on one level with the new structure. The two levels have not
+been built and checked together yet.
+
+| Figure | Target (plan) | Release 1.2 | Release 1.3 so far |
+|---|---|---|---|
+| Spread of flop arrivals, slow | <= 0.150 ns | 0.331 ns partition, 0.296 ns top | 0.249 ns partition (clock-7), 0.313 ns top (clock-top-1) |
+| Insertion delay to flops, slow | lower | 2.71 to 3.04 ns partition, 4.37 to 4.68 ns top | 1.89 to 2.14 ns partition, 3.02 to 3.66 ns top |
+| Four partition pins' arrivals | within 0.030 ns | not measured | 0.024 ns slow, 0.009 ns fast (clock-top-1) |
+| Partitions' flops against the top's, mean | within 0.050 ns | -0.018 ns slow, +0.011 ns fast | +0.121 ns slow, +0.085 ns fast in flat timing on older partition views (clock-top-1) |
+| Partition clk pin, slow view | <= 0.10 pF | 0.542 pF | 0.023 pF (clock-7) |
+| Clock power, power at the workload, partition | no higher | 5.05 mW, 20.09 mW | 4.94 mW, 19.97 mW (clock-7, partition sign-off PASS) |
+| Hold cells | only at ends under the margin | 1,086 partition | 176 partition (clock-7), 290 top (clock-top-1) |
+
 ## Status
 
-Closed in release 1.2:
+Closed in release 1.3 so far:
 
-* SAT_COUNT at 0x0006 as a functional ECO of the top, specified in the
-  specification (sections 7 and 9) and the interface (sections 4 and 5),
-  with review rows DR-16 to DR-19 (`doc/design_review.rst`, section 7). Its
-  flags and sum run on the free-running clock and join the drain, and the
-  count has a gate of its own.
-* The ECO as a scripted chain of layout stages on a copy of the top's 1.1
-  database (`flow/lsf_top_eco/`, `runs/eco_1.rst`): only the changed cones
-  are synthesized and tied to existing nets, fill comes out where the new
-  cells go, every start cell stays locked, new leaf buffers sit on ungated
-  branches with no leaf over 8 sinks, the 21 new flops join chain 13, and
-  routing, repair, antennas, fill and extraction follow. The final netlist
-  is proved equal to the patched RTL, and sign-off's frozen check holds
-  ports, pins, pin order, outline and the placement of every start cell.
-* Tests of SAT_COUNT in the patched testbench, each seen to fail on a
-  spoiled copy of the patched RTL, and coverage and mutants on the patched
-  RTL (verification plan, section 10; `runs/bench_eco.rst`).
-* A build that repeats: after a full build, `make -n` of every sign-off,
-  own-check and hand-off target lists no synthesis or layout stage, and
-  `make signoff` redid none (`runs/rebuild_1.rst`). The partition's slow
-  view no longer writes and moves aside the LEF that the top reads, which
-  left it missing after any rerun of the views and laid the top out again in
-  the next make session.
-* `make check-handoff` finds the sign-off run that it compares with, by the
-  input hashes in its report, or runs one, and `RELEASE=1.2` builds and
-  checks the views of release 1.2 (`runs/handoff_2.rst`).
-* The cause of the partition's clk pin capacitance (0.542 pF at slow in
-  release 1.1's view) is given in the integration notes, section 5
-  (`runs/clk_pin_cap.rst`).
-
-Closed in releases 1.0 and 1.1 and kept: the specification, interface
-datasheet, review table, verification plan, implementation and integration
-notes; the reference model and test cases; the full RTL; the top-level
-testbench; clock gates for every register group that holds its value; both
-levels to GDS with fill; the power grid; timing with the metal fill; flat
-timing across the hierarchy; the hand-off views; and the own checks, each
-seen to fail on a spoiled input.
+* SAT_COUNT is part of the RTL, bench, cases, model, specification and
+  interface, and `signoff lock` passes. The ECO level, its patches and its
+  steps have left the build, and CI runs without them.
+* A case (`sat_carry`) reads the count after every bit has carried, and
+  catches all 81 adder faults tried, bit 9 included. Sign-off's mutants on
+  the new RTL leave no survivor in the count's logic (`runs/bench_13.rst`).
+* The partition's pins are placed by a written rule, the clock pin at the
+  middle of the spine edge, and the floorplan check holds it there.
+* The partition's clock input buffer, bank branch, clock layers and balance
+  on routed wires, and hold repair only at ends under the margin at both
+  levels (runs clock-7, clock-8, clock-top-1).
+* The top's clock feed, arms, stubs above Metal4 over the log tables
+  (`scripts/check_trunk.py`), and local trees aimed at the partitions'
+  mean arrival, with a picture of the tree (`runs/lsf_top_clock.png`).
+* The clock-tree check measures the plan's figures and fails above its
+  targets, and each figure fails on a spoiled input (`make
+  clock-tree-spoiled`; verification plan, section 9.1). A miss with a row
+  in `signoff/pending` is reported as open.
+* Review rows DR-20 to DR-22 (`doc/design_review.rst`, section 8).
 
 Open:
 
-* The spread of clock arrivals within a level is 0.331 ns (partition), 0.303
-  ns (top of release 1.1) and 0.296 ns (top of release 1.2) against the
-  plan's 150 ps (`signoff/pending`). Sign-off's clock and slack checks pass.
-* The partition's hold repair still pads ends that meet the margin. Its
-  delay cells were not examined, and release 1.2 leaves the partition as
-  released.
-* Further recovery priced in run breakdown-1 was not made: flops that never
-  change at the workload outside the gated groups still take 3.28 mW in a
-  partition's sorter, 2.03 mW in its variance unit and 0.94 mW in its window
-  unit.
-* No input can produce 0xFFFF by rounding overflow, so SAT_COUNT is tested
-  with zero segments only. The flags and sum in the drain cannot be told
-  apart at the ports from a drain without them, because the drain also
-  waits for the output queue, and the mutant that removes them survives
-  (review row DR-17, verification plan, section 10).
-* Mutants lsf_top 14 and lsf_part 90 change only how long a drain or
-  `flt_idle` lasts, which the specification does not bound, and lsf_top 10
-  and lsf_part 24 survive the gating (verification plan).
-* The ECO's frozen exceptions name the 189 released gates that this patch
-  replaces, so a change of synthesis or of the flow changes the list. The
-  ECO adds 182 repeaters on the new nets and copies 310 gates, and its
-  repair reads the routed stage without metal fill, where the released
-  top's repair reads it with fill (`runs/eco_1.rst`, section 5).
-* The fill-timing check grounds the fill and cannot tell fill that overlaps
-  a signal wire from fill that keeps its space (`make fill-timing-spoiled`
-  fails on that case). The kit's stricter antenna deck missed a violation
-  planted in a test layout (`runs/antenna.rst`).
+* Release 1.3 is not signed off. Both levels with the new clock structure
+  were not built together, so there is no sign-off run, `--release` run,
+  hand-off check or single `make signoff` of release 1.3 yet. A clean build
+  was started and did not finish within the session.
+* The spread of flop arrivals is 0.249 ns in the partition and 0.313 ns at
+  the top, against 150 ps (`signoff/pending`, `clock_skew`). The flat mean
+  offset was +0.121 ns at slow on older partition views (`clock_offset`).
+* The top's clock power with the new structure was not measured.
+* The integration notes do not yet give the new clk pin capacitance and the
+  top's insertion at its port registers of a release 1.3 build.
+* Further recovery priced in run breakdown-1 was not made (sorter, variance
+  and window flops outside the gated groups).
+* No input can produce 0xFFFF by rounding overflow, and the flags and sum in
+  the drain cannot be told apart at the ports (review row DR-17).
+* Mutant survivors of release 1.1 stay listed with their reasons
+  (verification plan).
+* The fill-timing check grounds the fill, and the kit's stricter antenna deck
+  missed a planted violation (`runs/antenna.rst`).
 
 ## Building and testing
 
@@ -163,31 +143,22 @@ tool runs each step. `build/` holds every result and can be a link to a
 cache folder.
 
 * Test command (CI): `.ci/run`. It runs `make ci`: the lock, design, bench,
-  coverage and mutant checks at both released levels and the lock, design
-  and bench checks of release 1.2, the flow of both levels through routing
-  and GDS and the ECO through its route and final database, the early
-  sign-off on each placed level, the equivalence check of the three final
-  netlists, the floorplan check, and the slack and router checks.
-* `make signoff`: every level to GDS, the ECO included, the sign-off command
-  on each (the partition first), then the own checks `scan-shift`,
-  `reset-xcheck`, `gate-mbist`, `flat-timing`, `clock-tree`,
-  `floorplan-figures`, `power-figures` and `fill-timing`, and each of them
-  but `floorplan-figures` again on the ECO level (`CHECK-eco`). It runs
-  outside CI.
-* `make eco-src`: the copy of the sources with the patches of `eco/`
-  applied, under `build/eco/src`, whose cases the patched model writes
-  again. `make lsf_top_eco-gds` runs the ECO's stages (`lsf_top_eco-synth`,
-  `-final`, `-gds`, `-picture`, `-early`, `-equiv`) from the top's 1.1 final
-  database into `build/lsf_top_eco/`.
+  coverage and mutant checks at both levels, the flow of both levels
+  through routing and GDS, the early sign-off on each placed level, the
+  equivalence check of both final netlists, the floorplan check, and the
+  slack and router checks.
+* `make signoff`: every level to GDS, the sign-off command on each (the
+  partition first), then the own checks `scan-shift`, `reset-xcheck`,
+  `gate-mbist`, `flat-timing`, `clock-tree`, `clock-tree-spoiled`,
+  `floorplan-figures`, `power-figures` and `fill-timing`. It runs outside
+  CI.
 * `make lsf_part`, `make lsf_top`: one level through placement, its picture
   and its early sign-off. Stages: `LEVEL-synth`, `-floorplan`, `-scan`,
   `-place`, `-clock`, `-global`, `-route`, `-eco`, `-final`, `-gds`,
   `-image`, `-picture`, `-early`, `-equiv`; `lsf_part-views` writes the
   partition's abstract and timing views.
 * `make handoff`: the hand-off views of both levels from their final
-  layouts, under `build/handoff/LEVEL/`, or with `RELEASE=1.2` those of the
-  ECO's top and the 1.1 partition under `build/handoff-1.2/`
-  (`runs/handoff.rst`, `runs/handoff_2.rst`). For each level it writes
+  layouts, under `build/handoff-1.3/LEVEL/` (`runs/handoff.rst`). For each level it writes
   `LEVEL.gds`, the abstract `LEVEL.lef`, the netlists `LEVEL.v` and
   `LEVEL.pg.v` (with supply pins), `LEVEL_slow.lib`, `_typ.lib` and
   `_fast.lib`, `LEVEL_slow.spef`, `_typ.spef` and `_fast.spef` at sign-off's
@@ -206,7 +177,7 @@ cache folder.
   folder that `SIGNOFF_DIR` names (`runs/power_breakdown.rst`).
 * `make fill-timing`: slack of both levels in every mode at slow and fast,
   extracted with and without their metal fill (`runs/fill_timing.rst`).
-* Negative runs of the own checks (each also as `-eco`): `make scan-shift-broken
+* Negative runs of the own checks: `make scan-shift-broken
   scan-shift-gate-broken reset-xcheck-broken gate-mbist-fault
   power-figures-bad check-handoff-spoiled density-figures-bad
   power-breakdown-bad fill-timing-spoiled`. The last fails by design,
@@ -220,13 +191,12 @@ cache folder.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels as released in 1.1, one module per file |
-| `eco/` | release 1.2 as patches of the RTL, model, cases and testbench |
+| `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | top-level testbench, unit benches, planted-fault, scan and netlist benches |
 | `model/` | reference model and case generator |
 | `tests/cases/` | generated stimulus and expected output |
 | `constraints/` | SDCs by mode for both levels |
-| `flow/` | floorplan, grid, scan, placement, clock, routing and ECO scripts, and the stages of the release 1.2 ECO |
+| `flow/` | floorplan, grid, scan, placement, clock, routing and ECO scripts |
 | `scripts/` | the own checks, the floorplan check and the sorter generator |
 | `mk/` | make rules of the own checks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
