@@ -77,15 +77,16 @@ of run release-3 (release 1.1, commit fd39197) and run release-4 (release
 | Sign-off | SIGNOFF PASS, `--release` | PASS at both levels, `--release` and lock pass | PASS at all three levels, `--release` of the ECO level and lock pass |
 
 The table below gives the clock figures of release 1.3 from the runs that
-made them, each on one level with the new structure. The two levels have not
-been built and checked together yet.
+made them. Run integrate-1 built both levels with the new structure from a
+clean clone of commit 3584ed4 and ran only the clock-tree check on them
+(`runs/integrate_1.rst`).
 
 | Figure | Target (plan) | Release 1.2 | Release 1.3 so far |
 |---|---|---|---|
-| Spread of flop arrivals, slow | <= 0.150 ns | 0.331 ns partition, 0.296 ns top | 0.249 ns partition (clock-7), 0.313 ns top (clock-top-1) |
-| Insertion delay to flops, slow | lower | 2.71 to 3.04 ns partition, 4.37 to 4.68 ns top | 1.89 to 2.14 ns partition, 3.02 to 3.66 ns top |
-| Four partition pins' arrivals | within 0.030 ns | not measured | 0.024 ns slow, 0.009 ns fast (clock-top-1) |
-| Partitions' flops against the top's, mean | within 0.050 ns | -0.018 ns slow, +0.011 ns fast | +0.121 ns slow, +0.085 ns fast in flat timing on older partition views (clock-top-1) |
+| Spread of flop arrivals, slow | <= 0.150 ns | 0.331 ns partition, 0.296 ns top | 0.249 ns partition, 0.221 ns top (integrate-1) |
+| Insertion delay to flops, slow | lower | 2.71 to 3.04 ns partition, 4.37 to 4.68 ns top | 1.89 to 2.14 ns partition, 3.01 to 3.23 ns top (integrate-1) |
+| Four partition pins' arrivals | within 0.030 ns | not measured | 0.001 ns slow, 0.002 ns fast (integrate-1) |
+| Partitions' flops against the top's, mean | within 0.050 ns | -0.018 ns slow, +0.011 ns fast | +0.076 ns slow, +0.040 ns fast in flat timing (integrate-1) |
 | Partition clk pin, slow view | <= 0.10 pF | 0.542 pF | 0.023 pF (clock-7) |
 | Clock power, power at the workload, partition | no higher | 5.05 mW, 20.09 mW | 4.94 mW, 19.97 mW (clock-7, partition sign-off PASS) |
 | Hold cells | only at ends under the margin | 1,086 partition | 176 partition (clock-7), 290 top (clock-top-1) |
@@ -117,12 +118,13 @@ Closed in release 1.3 so far:
 Open:
 
 * Release 1.3 is not signed off. Both levels with the new clock structure
-  were not built together, so there is no sign-off run, `--release` run,
-  hand-off check or single `make signoff` of release 1.3 yet. A clean build
-  was started and did not finish within the session.
-* The spread of flop arrivals is 0.249 ns in the partition and 0.313 ns at
-  the top, against 150 ps (`signoff/pending`, `clock_skew`). The flat mean
-  offset was +0.121 ns at slow on older partition views (`clock_offset`).
+  were built together once (run integrate-1), with positive slack in the
+  flow's final reports, but no sign-off run, `--release` run, hand-off check
+  or single `make signoff` of release 1.3 has been run.
+* The spread of flop arrivals is 0.249 ns in the partition and 0.221 ns at
+  the top, against 150 ps (`signoff/pending`, `clock_skew`). The
+  partitions' flops arrive 0.076 ns after the top's at slow
+  (`clock_offset`).
 * The top's clock power with the new structure was not measured.
 * The integration notes do not yet give the new clk pin capacitance and the
   top's insertion at its port registers of a release 1.3 build.
