@@ -57,10 +57,21 @@ proc partition_pins {} {
 # every sink moves alike, with cells added until the latest flop arrives
 # after SPOIL_LATEST_ABOVE. pin: the latest partition clock pin. pins: every
 # partition clock pin, each behind a cell of its own.
+# The top's flow holds its trunk nets with dont_touch; the copy frees the
+# nets that a spoil splits.
+proc free_net {net} {
+    unset_dont_touch $net
+}
+
+proc free_pin_net {pin} {
+    free_net [get_nets -of_objects $pin]
+}
+
 switch -- $spoil {
     leaf {
         set pin [latest [flops]]
         set net [get_property $pin net]
+        free_net $net
         set inserted [insert_buffer -net $net -buffer_cell $delay_cell -buffer_name spoil_delay -net_name spoil_clock]
         puts "spoiled: [get_full_name $inserted] drives [get_full_name $net], the branch of [get_full_name $pin]"
     }
@@ -69,17 +80,20 @@ switch -- $spoil {
         for {set count 0} {$count == 0 || [arrival [latest [flops]]] <= $limit} {incr count} {
             if {$count == 10} { error "ten delay cells left the latest flop at $limit ns or before" }
             set net [get_property [get_ports clk] net]
+            free_net $net
             set inserted [insert_buffer -net $net -buffer_cell $delay_cell -buffer_name spoil_delay -net_name spoil_clock]
             puts "spoiled: [get_full_name $inserted] follows port clk"
         }
     }
     pin {
         set pin [latest [partition_pins]]
+        free_pin_net $pin
         set inserted [insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name spoil_delay -net_name spoil_clock]
         puts "spoiled: [get_full_name $inserted] drives [get_full_name $pin]"
     }
     pins {
         foreach pin [partition_pins] {
+            free_pin_net $pin
             set inserted [insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name spoil_delay -net_name spoil_clock]
             puts "spoiled: [get_full_name $inserted] drives [get_full_name $pin]"
         }
