@@ -24,15 +24,18 @@ set routed_hold_padding 0
 # ---------------------------------------------------------------- clock balance
 # The tree is balanced on the extracted wires of its own route, where the
 # crowding under the banks is seen as it is. Early branches get delay
-# buffers sized by their measured delay, and the detailed route then wires
-# only the nets that they split.
+# buffers, each legalized as it is inserted and sized by its measured delay
+# where it stands, and the detailed route then wires only the nets that they
+# split.
 source [file dirname [info script]]/balance.tcl
+source [file dirname [info script]]/rebalance.tcl
 
 proc balance_routed_tree {} {
     global reports clock_balance_window
     set sinks [balance_sinks]
     lassign [sink_range $sinks] earliest latest
-    set buffers [balance_by_buffers $sinks [expr {$latest - $clock_balance_window}] $latest]
+    hold_tree_cells $sinks
+    set buffers [balance_by_placed_buffers $sinks [expr {$latest - $clock_balance_window}] $latest]
     foreach name $buffers { set_dont_touch [get_cells $name] }
 
     set sizes [dict create]
