@@ -191,8 +191,15 @@ release 1.1 moved the pin from 230.9 to 1556.6 um from the partition's west
 edge, and with the rebuilt clock tree the port net grew from 2.10 to 4.24
 mm. The buffer pins and the wire add up to the view's figure within 0.1 fF
 in both releases. Release 1.2 keeps the partition of release 1.1, so its
-figures stand. The table below gives the figures in pF, each with the file
-that it comes from.
+figures stand.
+
+In release 1.3 the pin drives one clock input buffer (``sg13g2_buf_16``),
+14 um from the pin, and its antenna diode, and nothing else. The buffer
+drives the tree's root and the bank branch (implementation notes, section
+5). The view gives the pin 0.023 pF at the slow corner, of which 0.017 pF
+is the buffer and diode pins and 0.006 pF the wire. The chip's clock driver
+still sees only ``lsf_top``'s ``clk`` pin. The table below gives the figures
+in pF, each with the file that it comes from.
 
 ==========================  ===========  ===========  ===============================================
 Figure                      Release 1.0  Release 1.1  Source

@@ -107,42 +107,42 @@ to the testbench, with ``+period_ns`` added last. The runs ``reset_min`` and
 ``mbist`` also ask the sign-off build for a random start state of every
 register and memory (``+verilator+rand+reset+2``).
 
-======================================  ======  =========  ==========================================  ======================
-Plusargs                                Gaps    out_ready  Content                                     Covers
-======================================  ======  =========  ==========================================  ======================
-``+test=workload +seed=1``              none    high       Four views at full rate, every sample       Throughput, latency,
-                                                           taking the wide neighborhood                DR-9, activity for
-                                                                                                       power
-``+test=random +seed=2``                20%     random     Three views of mixed counts, WRITE and      S-3, output hold and
-                                                           READ in mid-view, single and back to back   queue full
-``+test=ramp_forced +seed=3``           10%     high       Ramp views with FORCE 2 and 3, flat views   DR-1, DR-2, DR-3, S-1
-                                                           with each class forced
-``+test=control +seed=4``               20%     random     Data outside a view, unknown opcodes, VIEW  DR-4, S-2
-                                                           after 1000 beats, READ after beat 165,
-                                                           VIEW after VIEW, counter reads
-``+test=row_constants,sat_count        10%     high       Row gain and noise writes after beat 163,   DR-5, DR-16, DR-17,
-+seed=5``                                                  then SAT_COUNT over views with saturated    DR-19
-                                                           values (section 10)
-``+test=bist_midview +seed=6``          10%     high       BIST after 2000 beats with a WRITE          DR-6, R2-2, S-4
-                                                           pending, table reload, two more views
-``+test=reset_core +seed=7``            20%     random     ``rst_n`` alone in mid-view after a BIST    DR-7, R2-1
-                                                           run, data offered through the reset
-``+test=reset_test +seed=8``            20%     random     ``trst_n`` alone in mid-view after a BIST   DR-7, R2-1
-                                                           run, TAP access right after
-``+test=reset_min +seed=9``             20%     random     Both resets at minimum length, alone and    DR-7, minimum reset
-                                                           together, in each cycle of a BIST request   lengths
-                                                           transfer
-``+test=mbist +seed=10``                none    high       A BIST run straight after reset from a      DR-6 (in_ready), DR-10
-                                                           random start, table loads, a second run     (run only), BIST
-                                                           without a reset between, a short view       engine reset
-``+test=random +seed=11``               20%     random     The random case again with other gaps and   As the first random
-                                                           ``out_ready`` bursts                        run
-``+test=registers,sat_carry +seed=12``  20%     random     Every register written and read back,       Register map, unused
-                                                           each address bit flipped, unused bits of    fields, drain after a
-                                                           control words set, READ after data words    single data word,
-                                                           that close windows, then the sat_carry      SAT_COUNT carries
-                                                           case (section 10.4)
-======================================  ======  =========  ==========================================  ======================
+==========================================  ======  =========  ==========================================  ======================
+Plusargs                                    Gaps    out_ready  Content                                     Covers
+==========================================  ======  =========  ==========================================  ======================
+``+test=workload +seed=1``                  none    high       Four views at full rate, every sample       Throughput, latency,
+                                                               taking the wide neighborhood                DR-9, activity for
+                                                                                                           power
+``+test=random +seed=2``                    20%     random     Three views of mixed counts, WRITE and      S-3, output hold and
+                                                               READ in mid-view, single and back to back   queue full
+``+test=ramp_forced +seed=3``               10%     high       Ramp views with FORCE 2 and 3, flat views   DR-1, DR-2, DR-3, S-1
+                                                               with each class forced
+``+test=control +seed=4``                   20%     random     Data outside a view, unknown opcodes, VIEW  DR-4, S-2
+                                                               after 1000 beats, READ after beat 165,
+                                                               VIEW after VIEW, counter reads
+``+test=row_constants,sat_count +seed=5``   10%     high       Row gain and noise writes after beat 163,   DR-5, DR-16, DR-17,
+                                                               then SAT_COUNT over views with saturated    DR-19
+                                                               values (section 10)
+``+test=bist_midview +seed=6``              10%     high       BIST after 2000 beats with a WRITE          DR-6, R2-2, S-4
+                                                               pending, table reload, two more views
+``+test=reset_core +seed=7``                20%     random     ``rst_n`` alone in mid-view after a BIST    DR-7, R2-1
+                                                               run, data offered through the reset
+``+test=reset_test +seed=8``                20%     random     ``trst_n`` alone in mid-view after a BIST   DR-7, R2-1
+                                                               run, TAP access right after
+``+test=reset_min +seed=9``                 20%     random     Both resets at minimum length, alone and    DR-7, minimum reset
+                                                               together, in each cycle of a BIST request   lengths
+                                                               transfer
+``+test=mbist +seed=10``                    none    high       A BIST run straight after reset from a      DR-6 (in_ready), DR-10
+                                                               random start, table loads, a second run     (run only), BIST
+                                                               without a reset between, a short view       engine reset
+``+test=random +seed=11``                   20%     random     The random case again with other gaps and   As the first random
+                                                               ``out_ready`` bursts                        run
+``+test=registers,sat_carry +seed=12``      20%     random     Every register written and read back,       Register map, unused
+                                                               each address bit flipped, unused bits of    fields, drain after a
+                                                               control words set, READ after data words    single data word,
+                                                               that close windows, then the sat_carry      SAT_COUNT carries
+                                                               case (section 10.4)
+==========================================  ======  =========  ==========================================  ======================
 
 The limits on latency (28 cycles) and view time (4200 cycles) are errors in
 the workload run. The latency limit is also an error in every run with

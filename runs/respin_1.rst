@@ -60,10 +60,12 @@ Power at the workload                      20.09 mW          105.74 mW in all
 Clock power (sign-off's clock group)       5.05 mW           3.84 mW
 Cells synthesized, placed                  26,020, 34,308    14,062, 19,740
 Static drop at the workload                0.019%            0.270%
-Drop summed at 1.25 times the workload     0.361% VDD, 0.346% VSS
-Flat timing, every mode                    +0.191 ns setup, +0.052 ns hold
 Mutants, all and control                   27/30, 18/20      27/30, 19/20
 =========================================  ================  ================
+
+The drop summed over both levels at 1.25 times the workload is 0.361% on
+VDD and 0.346% on VSS. Flat timing in every mode gives +0.191 ns of setup
+and +0.052 ns of hold slack.
 
 3 Clock figures
 ===============
