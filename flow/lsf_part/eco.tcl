@@ -26,7 +26,7 @@ set routed_hold_padding 0
 # crowding under the banks is seen as it is. Early branches get delay
 # buffers sized by their measured delay, and the detailed route then wires
 # only the nets that they split.
-source [file dirname [info script]]/balance.tcl
+source $env(FLOW_DIR)/common/balance.tcl
 
 proc balance_routed_tree {} {
     global reports clock_balance_window
