@@ -99,8 +99,9 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb flow/%/clock.tcl flow/common/route.
 	CORNERS="slow fast" $(call layout,$*,flow/$*/clock.tcl,5_cts)
 	@cat $(BUILD)/$*/reports/5_cts.rpt
 
-# The partition balances its tree on the routed stage's own extraction.
+# Both levels balance their trees on the routed stage's own extraction.
 $(BUILD)/lsf_part/6_3_eco.odb: flow/common/balance.tcl $(BUILD)/lsf_part/6_2_route.slow.spef
+$(BUILD)/lsf_top/6_3_eco.odb: flow/common/balance.tcl flow/lsf_top/balance.tcl $(BUILD)/lsf_top/6_2_route.slow.spef $(PART_LIBS)
 $(BUILD)/%/5_cts.odb $(BUILD)/%/6_1_global.odb: $(LAYOUT_HOOK)
 
 $(BUILD)/lsf_top/2_floorplan.odb: $(PART_LEF) $(PART_VIEWS)/lsf_part_slow.lib
