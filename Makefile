@@ -121,6 +121,13 @@ $(BUILD)/%/6_2_route.odb: $(BUILD)/%/6_1_global.odb flow/%/route.tcl $(ROUTE_COM
 $(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_2_route.odb $(BUILD)/%/6_2_route.filled.slow.spef flow/%/eco.tcl $(ROUTE_COMMON) $(LAYOUT_HOOK)
 	CORNERS="slow fast" $(call layout,$*,flow/$*/eco.tcl,6_3_eco)
 
+# The top trims its clock balance on the repaired stage's own extraction.
+$(BUILD)/lsf_top/6_4_trim.odb: $(BUILD)/lsf_top/6_3_eco.odb $(BUILD)/lsf_top/6_3_eco.slow.spef flow/lsf_top/trim.tcl \
+                               flow/lsf_top/balance.tcl flow/common/balance.tcl flow/common/route.tcl $(LAYOUT_HOOK)
+	CORNERS="slow fast" $(call layout,lsf_top,flow/lsf_top/trim.tcl,6_4_trim)
+
+$(BUILD)/lsf_top/6_final.odb: $(BUILD)/lsf_top/6_4_trim.odb
+
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_3_eco.odb flow/%/finish.tcl $(ROUTE_COMMON)
 	CORNERS="slow fast" $(call layout,$*,flow/$*/finish.tcl,6_final)
 
@@ -152,10 +159,11 @@ $(foreach level,lsf_part lsf_top, \
     $(eval $(call routed_stage,$(level),6_2_route,route)) \
     $(eval $(call routed_stage,$(level),6_3_eco,eco)) \
     $(eval $(call routed_stage,$(level),6_final,final)))
+$(eval $(call routed_stage,lsf_top,6_4_trim,trim))
 
 # Readers of the final parasitics and of the repaired stage's report
 $(PART_LIBS): $(BUILD)/lsf_part/6_final.slow.spef
-ci-route: $(BUILD)/lsf_part/reports/6_3_eco.corners $(BUILD)/lsf_top/reports/6_3_eco.corners
+ci-route: $(BUILD)/lsf_part/reports/6_3_eco.corners $(BUILD)/lsf_top/reports/6_4_trim.corners
 
 # ---------------------------------------------------------------- layout stream
 # The routed DEF is merged with the kit's cell and memory layouts, and the top
@@ -397,7 +405,7 @@ ci-slack: ci-lsf_top
 # Router or antenna markers, or negative slack on the extracted wires, fail
 # unless signoff/pending lists LEVEL_route_drc or LEVEL_route_slack.
 ci-route: ci-lsf_top
-	@for report in $(BUILD)/lsf_part/reports/6_3_eco.rpt $(BUILD)/lsf_top/reports/6_3_eco.rpt; do \
+	@for report in $(BUILD)/lsf_part/reports/6_3_eco.rpt $(BUILD)/lsf_top/reports/6_4_trim.rpt; do \
 	    level=$$(basename $$(dirname $$(dirname $$report))); \
 	    setup=$$(awk '$$1 == "wns_ns" { print $$2 }' $$report); \
 	    hold=$$(awk '$$1 == "hold_wns_ns" { print $$2 }' $$report); \

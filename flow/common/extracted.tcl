@@ -11,7 +11,7 @@ use_kit_vias
 read_corner_spefs $stage
 
 report_stage $stage
-if {$stage in {6_2_route 6_3_eco}} {
+if {[file exists $reports/$stage.drc]} {
     report_route $stage
 }
 report_corners $stage

@@ -4,6 +4,9 @@
 
 source $env(FLOW_DIR)/common/balance.tcl
 
+# Window of late arrivals at the slow corner around the partitions' mean flop
+set clock_balance_window 0.09
+
 # ---------------------------------------------------------------- tree walk
 # The walk up from a register ends at its tap root, because the trunk above
 # also drives the partition pins and must not be delayed.
@@ -103,12 +106,49 @@ proc partition_targets {} {
     return $targets
 }
 
+# ---------------------------------------------------------------- fine steps
+# Delay buffers of one fanout are resized where that brings their branch
+# closer to the window. A size step moves a branch by 0.01 to 0.04 ns and
+# leaves the nets as they are routed, so it also serves after routing.
+set trim_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+proc trim_by_sizes {sinks low high} {
+    global trim_sizes
+    set order [measure_tree $sinks]
+    set block [ord::get_db_block]
+    set changed {}
+    foreach {node depth} $order {
+        if {![string match *_delay* $node] && ![string match *_balance* $node]} continue
+        set original [[[$block findInst $node] getMaster] getName]
+        if {$original ni $trim_sizes} continue
+        lassign [branch_ends $node] early_name late_name
+        set late [sink_arrival $late_name]
+        set miss [window_miss [sink_arrival $early_name] $late $low $high]
+        if {$miss == 0.0} continue
+
+        set best [list $original $miss]
+        foreach size $trim_sizes {
+            if {$size eq $original} continue
+            replace_cell $node $size
+            set new_miss [window_miss [sink_arrival $early_name] [sink_arrival $late_name] $low $high]
+            if {$new_miss < [lindex $best 1] - 0.002} { set best [list $size $new_miss] }
+        }
+        replace_cell $node [lindex $best 0]
+        if {[lindex $best 0] eq $original} continue
+        lappend changed $node
+        shift_branch $node [expr {[sink_arrival $late_name] - $late}]
+    }
+    return $changed
+}
+
 # ---------------------------------------------------------------- balance
 # The partitions' clk pins count as registers of the views and are left out.
-# Early branches get delay buffers into a window centred on the partitions'
-# mean flop at the slow corner. The window is set in late arrivals, which
-# the balance reads, scaled from midpoints by their measured ratio.
-proc balance_routed_tree {} {
+# The window is centred on the partitions' mean flop at the slow corner, and
+# is set in late arrivals, which the balance reads, scaled from midpoints by
+# their measured ratio. The routed stage's extraction gets delay buffers on
+# early branches and then size steps, and the repaired stage's extraction
+# size steps alone.
+proc balance_routed_tree {{stage 6_3_eco}} {
     global reports clock_balance_window corners
     set ::balance_notes {}
     set sinks {}
@@ -124,8 +164,8 @@ proc balance_routed_tree {} {
     set low [expr {$aim - $clock_balance_window / 2}]
     set high [expr {$aim + $clock_balance_window / 2}]
 
-    # The clock stage's delay buffers are held from repair, and are released
-    # here so that a buffer can go ahead of them.
+    # The tree's delay buffers are held from repair, and are released here
+    # so that they can be resized or get a buffer ahead of them.
     set block [ord::get_db_block]
     set held {}
     measure_tree $sinks
@@ -136,12 +176,16 @@ proc balance_routed_tree {} {
             lappend held $inst
         }
     }
-    set buffers [balance_by_buffers $sinks $low $high]
+    set buffers {}
+    if {$stage eq "6_3_eco"} {
+        set buffers [balance_by_buffers $sinks $low $high]
+    }
+    set resized [trim_by_sizes $sinks $low $high]
     foreach inst $held { $inst setDoNotTouch 1 }
     foreach name $buffers { set_dont_touch [get_cells $name] }
     set after [mean_midpoints $pins]
 
-    set stream [open $reports/6_3_eco.balance w]
+    set stream [open $reports/$stage.balance w]
     puts $stream [join $::balance_notes \n]
     puts $stream [format "window   %8.3f %8.3f  late, %d flops" $low $high [llength $sinks]]
     puts $stream [format "%-8s %8s %8s %8s  %s" "" earliest latest spread "mean offset by corner ($corners)"]
@@ -150,8 +194,10 @@ proc balance_routed_tree {} {
         set offsets [lmap mean $means target $targets { format %+.3f [expr {$mean - $target}] }]
         puts $stream [format "%-8s %8.3f %8.3f %8.3f  %s" $label $earliest $latest [expr {$latest - $earliest}] $offsets]
     }
-    set sizes [dict create]
-    foreach name $buffers { dict incr sizes [get_property [get_cells $name] ref_name] }
-    puts $stream "buffers [llength $buffers] $sizes"
+    foreach label {buffers resized} names [list $buffers $resized] {
+        set sizes [dict create]
+        foreach name $names { dict incr sizes [get_property [get_cells $name] ref_name] }
+        puts $stream "$label [llength $names] $sizes"
+    }
     close $stream
 }

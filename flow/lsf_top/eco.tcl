@@ -18,11 +18,9 @@ set routed_load_margin  15
 set routed_hold_padding 0
 
 # ---------------------------------------------------------------- clock balance
-# The taps balanced on the clock stage's trial route come out 0.12 to 0.25 ns
-# later once routed, by how long the wires below each clock gate are. The
-# registers are therefore balanced again on the routed stage's own
-# extraction, into a window of late arrivals around the partitions' mean flop.
-set clock_balance_window 0.09
+# The registers balanced on the clock stage's trial route come out 0.12 to
+# 0.25 ns later once routed, by how long the wires below each clock gate
+# are. They are balanced again on the routed stage's own extraction.
 source [file dirname [info script]]/balance.tcl
 
 source $env(FLOW_DIR)/common/eco.tcl

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source $env(FLOW_DIR)/common/route.tcl
 
-load_stage 6_3_eco
+load_stage 6_4_trim
 use_kit_vias
 set_routing_layers -signal $min_layer-$max_layer
 

@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# trim.tcl : top clock balance trimmed on the repaired wires
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+source $env(FLOW_DIR)/common/route.tcl
+source [file dirname [info script]]/balance.tcl
+
+load_stage 6_3_eco
+use_kit_vias
+set_routing_layers -signal $min_layer-$max_layer
+global_route -start_incremental
+remove_fillers
+
+# ---------------------------------------------------------------- clock balance
+# The route of the nets that the balance buffers split moves their branches
+# by up to 0.06 ns. The delay buffers are resized once more on the repaired
+# stage's own extraction, which leaves every net in place.
+read_corner_spefs 6_3_eco
+balance_routed_tree 6_4_trim
+
+# ---------------------------------------------------------------- repair
+# Hold cells go only to ends under the margin of the repair on extracted
+# wires.
+repair_hold 0.05 0
+detailed_placement
+filler_placement $fill_masters
+global_connect
+global_route -end_incremental
+
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_layer \
+    -output_drc $reports/6_4_trim.drc -verbose 1
+save_stage 6_4_trim
