@@ -4,8 +4,10 @@
 
 source $env(FLOW_DIR)/common/balance.tcl
 
-# Window of late arrivals at the slow corner around the partitions' mean flop
-set clock_balance_window 0.09
+# Window of late arrivals at the slow corner, from below and above the
+# partitions' mean flop. It reaches further above, because a few branches
+# behind long clock gate outputs stay late whatever their delay buffers.
+set clock_balance_window {0.025 0.045}
 
 # ---------------------------------------------------------------- tree walk
 # The walk up from a register ends at its tap root, because the trunk above
@@ -107,9 +109,9 @@ proc partition_targets {} {
 }
 
 # ---------------------------------------------------------------- fine steps
-# Delay buffers of one fanout are resized where that brings their branch
-# closer to the window. A size step moves a branch by 0.01 to 0.04 ns and
-# leaves the nets as they are routed, so it also serves after routing.
+# Delay buffers are resized where that brings their branch closer to the
+# window. A size step moves a branch by 0.01 to 0.04 ns and leaves the nets
+# as they are routed, so it also serves after routing.
 set trim_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 proc trim_by_sizes {sinks low high} {
@@ -117,6 +119,7 @@ proc trim_by_sizes {sinks low high} {
     set order [measure_tree $sinks]
     set block [ord::get_db_block]
     set changed {}
+    set removed {}
     foreach {node depth} $order {
         if {![string match *_delay* $node] && ![string match *_balance* $node]} continue
         set original [[[$block findInst $node] getMaster] getName]
@@ -134,11 +137,26 @@ proc trim_by_sizes {sinks low high} {
             if {$new_miss < [lindex $best 1] - 0.002} { set best [list $size $new_miss] }
         }
         replace_cell $node [lindex $best 0]
+
+        # A branch still late loses the buffer where its measured delay
+        # brings the branch closer to the window.
+        set net [get_nets -of_objects [get_pins $node/X]]
+        set load [lindex [get_pins -of_objects $net -filter "direction == input"] 0]
+        set step [expr {[get_property $load arrival_max_rise] - [get_property [get_pins $node/A] arrival_max_rise]}]
+        set early [sink_arrival $early_name]
+        set now_late [sink_arrival $late_name]
+        if {$now_late > $high && [window_miss [expr {$early - $step}] [expr {$now_late - $step}] $low $high] \
+                < [lindex $best 1] - 0.01} {
+            remove_buffers $node
+            lappend removed $node
+            shift_branch $node [expr {[sink_arrival $late_name] - $late}]
+            continue
+        }
         if {[lindex $best 0] eq $original} continue
         lappend changed $node
         shift_branch $node [expr {[sink_arrival $late_name] - $late}]
     }
-    return $changed
+    return [list $changed $removed]
 }
 
 # ---------------------------------------------------------------- balance
@@ -161,8 +179,8 @@ proc balance_routed_tree {{stage 6_3_eco}} {
     lassign [sink_range $sinks] earliest latest
     set late_mean [expr {[tcl::mathop::+ {*}[lmap name $sinks { sink_arrival $name }]] / [llength $sinks]}]
     set aim [expr {[lindex $targets 0] * $late_mean / [lindex $before 0]}]
-    set low [expr {$aim - $clock_balance_window / 2}]
-    set high [expr {$aim + $clock_balance_window / 2}]
+    set low [expr {$aim - [lindex $clock_balance_window 0]}]
+    set high [expr {$aim + [lindex $clock_balance_window 1]}]
 
     # The tree's delay buffers are held from repair, and are released here
     # so that they can be resized or get a buffer ahead of them.
@@ -173,15 +191,19 @@ proc balance_routed_tree {{stage 6_3_eco}} {
         set inst [$block findInst $node]
         if {[$inst isDoNotTouch] && ![string match clock_tap_*_root $node]} {
             $inst setDoNotTouch 0
-            lappend held $inst
+            lappend held $node
         }
     }
     set buffers {}
     if {$stage eq "6_3_eco"} {
         set buffers [balance_by_buffers $sinks $low $high]
     }
-    set resized [trim_by_sizes $sinks $low $high]
-    foreach inst $held { $inst setDoNotTouch 1 }
+    lassign [trim_by_sizes $sinks $low $high] resized removed
+    foreach node $held {
+        set inst [$block findInst $node]
+        if {$inst ne "NULL"} { $inst setDoNotTouch 1 }
+    }
+    set buffers [lmap name $buffers { expr {$name in $removed ? [continue] : $name} }]
     foreach name $buffers { set_dont_touch [get_cells $name] }
     set after [mean_midpoints $pins]
 
@@ -199,5 +221,6 @@ proc balance_routed_tree {{stage 6_3_eco}} {
         foreach name $names { dict incr sizes [get_property [get_cells $name] ref_name] }
         puts $stream "$label [llength $names] $sizes"
     }
+    puts $stream "removed [llength $removed]"
     close $stream
 }

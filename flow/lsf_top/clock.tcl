@@ -375,9 +375,13 @@ proc plan_delays {node shift floor ceiling} {
 }
 
 # A chain of delay buffers ahead of a tree cell, or ahead of some of the
-# registers that it drives
+# registers that it drives. A buffer that drives one input is a
+# sg13g2_buf_1, which delays by about 0.1 ns at the slow corner for a third
+# of the power of a sg13g2_buf_4.
+set chain_buffer sg13g2_buf_1
+
 proc insert_delays {target count} {
-    global clock_delay_buffer
+    global clock_delay_buffer chain_buffer
     lassign $target node sinks
     if {[llength $sinks]} {
         set loads [lmap name $sinks { get_pins $name }]
@@ -391,7 +395,8 @@ proc insert_delays {target count} {
     set location [pin_center $iterm]
     set buffers {}
     for {set index 0} {$index < $count} {incr index} {
-        set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins $loads \
+        set master [expr {[llength $loads] > 1 ? $clock_delay_buffer : $chain_buffer}]
+        set buffer [insert_buffer -buffer_cell $master -load_pins $loads \
             -location $location -buffer_name $name -net_name ${name}_net]
         lappend buffers [get_full_name $buffer]
         set loads [list [get_pins [get_full_name $buffer]/A]]
