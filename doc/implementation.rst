@@ -205,17 +205,37 @@ insertion at each corner from the ``.clock`` file beside each timing view,
 and gives each tap root, each gate and each group of directly driven
 registers delay buffers until the registers lie in a band of 0.1 ns at the
 slow corner around the partitions' mean flop arrival, on a trial global
-route (run clock-top-1).
+route (run clock-top-1). A delay buffer that drives one input is a
+``sg13g2_buf_1``, which gives about 0.1 ns at the slow corner for a third
+of the power of a ``sg13g2_buf_4``.
+
+Once routed, the trunk arrives about 0.12 ns later than on the trial route,
+and groups behind long clock gate outputs up to 0.13 ns later again. The
+top's registers are therefore balanced a second time in the repair on
+extracted wires, on the routed stage's own extraction without fill, as in
+the partition. The aim at each corner is the partition pins' mean arrival
+plus the view's mean insertion. The view assumes an ideal edge at the pin,
+so the delay that the stub's slew adds in the partition's input buffer is
+read from the view's clock-to-output arcs at the measured slew (0.044 ns at
+slow for a slew of 0.075 ns). Flat timing gives the same mean within 1 ps.
+Early branches get delay buffers into a window of late arrivals from
+0.025 ns below to 0.045 ns above the aim, and the delay buffers are then
+resized, or removed from a branch that stays late, in steps of 0.01 to
+0.04 ns. The route of the nets that the new buffers split moves their
+branches by up to 0.06 ns, so a stage of its own (``6_4_trim``) resizes the
+delay buffers once more on the repaired stage's extraction, which moves no
+net (run clock-top-2).
 
 The plan holds the spread of flop arrivals within a level under 150 ps. The
 ``clock-tree`` check measures it with the plan's definition (verification
 plan, section 9.1). The partition's balance reaches 0.138 ns on the routed
 wires, but the detailed route of the nets that the balance buffers split
 moves a few groups by up to 0.07 ns, which leaves 0.249 ns (runs clock-7 and
-clock-8). The top's taps drift apart after routing, by 0.16 to 0.45 ns
-against the trial route, most at the east end. Both spreads are listed in
-``signoff/pending`` with their cause, and the figures of the release build
-are given in section 14. Sign-off's own clock check, which judges the
+clock-8). That spread is listed in ``signoff/pending`` with its cause. The
+top's flops spread over 0.134 ns, and the partitions' flops arrive
+0.024 ns before the top's at slow and 0.006 ns after them at fast in flat
+timing (run clock-top-2). The figures of the release build are given in
+section 14. Sign-off's own clock check, which judges the
 registers at the ports against their mean arrival, passes, and the slack of
 every mode is positive.
 

@@ -84,6 +84,8 @@ respin-1      6c640d4  lsf_part  sign-off         +0.217    0       +0.094     n
 respin-1      6c640d4  lsf_top   sign-off         +0.192    0       +0.100     none      0     412,478     respin_1.rst
 integrate-1   3584ed4  lsf_part  final, extract  +0.263    0       +0.073     none      none  none        integrate_1.rst
 integrate-1   3584ed4  lsf_top   final, extract  +0.278    0       +0.079     none      none  none        integrate_1.rst
+clock-top-2   d63f8d0  lsf_top   final, extract  +0.375    0       +0.061     none      0     422,084     clock_top_2.rst
+clock-top-2   d63f8d0  flat      flat timing      +0.263    0       +0.061     none      none  none        clock_top_2.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
@@ -114,7 +116,10 @@ release 1.0 tree settings (``gating_1.rst``). Run hold-1 built the top
 with hold repair only at ends under the margin (``hold_1.rst``), and its
 sign-off slack row comes from ``--only timing``. Run rebuild-1 changed the build rules and no layout (``rebuild_1.rst``). Run eco-1 is release 1.2,
 the saturated-value count added as an ECO of the release-3 top; its level
-``eco`` is ``lsf_top_eco`` and its area is the top's (``eco_1.rst``).
+``eco`` is ``lsf_top_eco`` and its area is the top's (``eco_1.rst``). Run
+clock-top-2 rebuilt only the top of a copy of the integrate-1 build, whose
+partition it kept, and its DRC column counts router markers
+(``clock_top_2.rst``).
 
 The project's own checks and the sign-off reports of run release-4 are
 excerpted in ``own_checks.txt`` and ``own_checks_eco.txt``,

@@ -24,9 +24,10 @@ section 5; review rows DR-20 to DR-22). Run respin-1 built the new sources
 with the release 1.2 scripts and ran one `make signoff`: every own check
 passed, and sign-off failed only on the new clock-power goals and the run
 table (`runs/respin_1.rst`). The clock work is recorded in runs clock-7,
-clock-8 and clock-top-1. Both levels with the new structure have not yet been
-built together and signed off, and the spread of flop arrivals stays over the
-plan's 150 ps at both levels (`signoff/pending`).
+clock-8, clock-top-1 and clock-top-2. Both levels with the new structure were
+built together in run integrate-1 but have not been signed off. The spread
+of flop arrivals stays over the plan's 150 ps in the partition, and the top's
+clock power over its goal (`signoff/pending`).
 
 Release 1.2 is commit 04d67d2, of 2026-12-24 (run release-4). It added
 SAT_COUNT as a functional ECO on the top's routed database of release 1.1,
@@ -79,17 +80,19 @@ of run release-3 (release 1.1, commit fd39197) and run release-4 (release
 The table below gives the clock figures of release 1.3 from the runs that
 made them. Run integrate-1 built both levels with the new structure from a
 clean clone of commit 3584ed4 and ran only the clock-tree check on them
-(`runs/integrate_1.rst`).
+(`runs/integrate_1.rst`). Run clock-top-2 rebuilt the top of that build with
+its registers balanced again on their routed wires (`runs/clock_top_2.rst`).
 
 | Figure | Target (plan) | Release 1.2 | Release 1.3 so far |
 |---|---|---|---|
-| Spread of flop arrivals, slow | <= 0.150 ns | 0.331 ns partition, 0.296 ns top | 0.249 ns partition, 0.221 ns top (integrate-1) |
-| Insertion delay to flops, slow | lower | 2.71 to 3.04 ns partition, 4.37 to 4.68 ns top | 1.89 to 2.14 ns partition, 3.01 to 3.23 ns top (integrate-1) |
-| Four partition pins' arrivals | within 0.030 ns | not measured | 0.001 ns slow, 0.002 ns fast (integrate-1) |
-| Partitions' flops against the top's, mean | within 0.050 ns | -0.018 ns slow, +0.011 ns fast | +0.076 ns slow, +0.040 ns fast in flat timing (integrate-1) |
+| Spread of flop arrivals, slow | <= 0.150 ns | 0.331 ns partition, 0.296 ns top | 0.249 ns partition (integrate-1), 0.134 ns top (clock-top-2) |
+| Insertion delay to flops, slow | lower | 2.71 to 3.04 ns partition, 4.37 to 4.68 ns top | 1.89 to 2.14 ns partition (integrate-1), 3.12 to 3.26 ns top (clock-top-2) |
+| Four partition pins' arrivals | within 0.030 ns | not measured | 0.011 ns slow, 0.004 ns fast (clock-top-2) |
+| Partitions' flops against the top's, mean | within 0.050 ns | -0.018 ns slow, +0.011 ns fast | -0.024 ns slow, +0.006 ns fast in flat timing (clock-top-2) |
 | Partition clk pin, slow view | <= 0.10 pF | 0.542 pF | 0.023 pF (clock-7) |
 | Clock power, power at the workload, partition | no higher | 5.05 mW, 20.09 mW | 4.94 mW, 19.97 mW (clock-7, partition sign-off PASS) |
-| Hold cells | only at ends under the margin | 1,086 partition | 176 partition (clock-7), 290 top (clock-top-1) |
+| Clock power of the top | no higher | 3.83 mW | 5.61 mW (clock-top-2, pending) |
+| Hold cells | only at ends under the margin | 1,086 partition | 176 partition (clock-7), 308 top (clock-top-2) |
 
 ## Status
 
@@ -106,6 +109,10 @@ Closed in release 1.3 so far:
 * The partition's clock input buffer, bank branch, clock layers and balance
   on routed wires, and hold repair only at ends under the margin at both
   levels (runs clock-7, clock-8, clock-top-1).
+* The top's registers balanced again on their routed wires and trimmed on
+  the repaired ones, against the partitions' mean flop with the stub's
+  slew counted, so the top's spread and the flat offset meet the plan
+  (run clock-top-2).
 * The top's clock feed, arms, stubs above Metal4 over the log tables
   (`scripts/check_trunk.py`), and local trees aimed at the partitions'
   mean arrival, with a picture of the tree (`runs/lsf_top_clock.png`).
@@ -121,11 +128,11 @@ Open:
   were built together once (run integrate-1), with positive slack in the
   flow's final reports, but no sign-off run, `--release` run, hand-off check
   or single `make signoff` of release 1.3 has been run.
-* The spread of flop arrivals is 0.249 ns in the partition and 0.221 ns at
-  the top, against 150 ps (`signoff/pending`, `clock_skew`). The
-  partitions' flops arrive 0.076 ns after the top's at slow
-  (`clock_offset`).
-* The top's clock power with the new structure was not measured.
+* The spread of flop arrivals is 0.249 ns in the partition against 150 ps
+  (`signoff/pending`, `clock_skew`). The top's is 0.134 ns, and the flat
+  offset is within 0.050 ns at both corners (run clock-top-2).
+* The top's clock power is 5.61 mW against 3.83 mW, most of it in the tree
+  builder's buffers (`signoff/pending`, `lsf_top:goals:clock_power_mw`).
 * The integration notes do not yet give the new clk pin capacitance and the
   top's insertion at its port registers of a release 1.3 build.
 * Further recovery priced in run breakdown-1 was not made (sorter, variance
