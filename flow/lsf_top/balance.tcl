@@ -139,14 +139,14 @@ proc trim_by_sizes {sinks low high} {
         replace_cell $node [lindex $best 0]
 
         # A branch still late loses the buffer where its measured delay
-        # brings the branch closer to the window.
+        # brings the branch closer to the window and none of it below.
         set net [get_nets -of_objects [get_pins $node/X]]
         set load [lindex [get_pins -of_objects $net -filter "direction == input"] 0]
         set step [expr {[get_property $load arrival_max_rise] - [get_property [get_pins $node/A] arrival_max_rise]}]
         set early [sink_arrival $early_name]
         set now_late [sink_arrival $late_name]
-        if {$now_late > $high && [window_miss [expr {$early - $step}] [expr {$now_late - $step}] $low $high] \
-                < [lindex $best 1] - 0.01} {
+        if {$now_late > $high && $early - $step >= $low
+                && [window_miss [expr {$early - $step}] [expr {$now_late - $step}] $low $high] < [lindex $best 1] - 0.01} {
             remove_buffers $node
             lappend removed $node
             shift_branch $node [expr {[sink_arrival $late_name] - $late}]
@@ -163,9 +163,9 @@ proc trim_by_sizes {sinks low high} {
 # The partitions' clk pins count as registers of the views and are left out.
 # The window is centred on the partitions' mean flop at the slow corner, and
 # is set in late arrivals, which the balance reads, scaled from midpoints by
-# their measured ratio. The routed stage's extraction gets delay buffers on
-# early branches and then size steps, and the repaired stage's extraction
-# size steps alone.
+# their measured ratio. Early branches get delay buffers, and then the delay
+# buffers are resized, on the routed stage's extraction and again on the
+# repaired stage's.
 proc balance_routed_tree {{stage 6_3_eco}} {
     global reports clock_balance_window corners
     set ::balance_notes {}
@@ -194,10 +194,7 @@ proc balance_routed_tree {{stage 6_3_eco}} {
             lappend held $node
         }
     }
-    set buffers {}
-    if {$stage eq "6_3_eco"} {
-        set buffers [balance_by_buffers $sinks $low $high]
-    }
+    set buffers [balance_by_buffers $sinks $low $high]
     lassign [trim_by_sizes $sinks $low $high] resized removed
     foreach node $held {
         set inst [$block findInst $node]

@@ -54,10 +54,12 @@ set place_density   0.55
 
 # ---------------------------------------------------------------- clock tree
 # Leaves are sized for a slew of 150 ps at the slow corner and may span
-# 120 um, so that a leaf buffer reaches the fanout limit of 8. No tree cell
-# is larger than a sg13g2_buf_8, the root behind each clock gate included,
-# because the tree's delay to the top's flops runs at the full clock rate.
-set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# 120 um, so that a leaf buffer reaches the fanout limit of 8. The tree
+# builder's cells stop at sg13g2_buf_4 and only the roots are sg13g2_buf_8,
+# because a sg13g2_buf_8 takes twice the energy an edge and the tree runs at
+# the full clock rate (its 555 of them took 3.1 of the top's 5.6 mW of clock
+# power in run clock-top-2).
+set clock_buffers          {sg13g2_buf_2 sg13g2_buf_4}
 set clock_root_buffer      sg13g2_buf_8
 set clock_cluster_size     8
 set clock_cluster_diameter 120
