@@ -152,9 +152,12 @@ The trees are built from their sinks for clock power. Leaves aim at a slew
 of 150 ps at the slow corner (about 100 ps at the typical corner, where
 sign-off's limit is 150 ps) and may span 120 um, so that a leaf buffer
 drives close to 8 flops even where a gate's group is spread. The tree cells
-are ``sg13g2_buf_2``, ``_4`` and ``_8``. The partition's root is a
-``sg13g2_buf_16``, and the top's root, the root behind each of its gates
-and its partition pin buffers are ``sg13g2_buf_8``. In run release-1 the
+are ``sg13g2_buf_2``, ``_4`` and ``_8`` in the partition, and
+``sg13g2_buf_2`` and ``_4`` at the top, where the 555 ``sg13g2_buf_8`` of
+run clock-top-2's first build took 3.1 of 5.6 mW of clock power. The
+partition's root is a ``sg13g2_buf_16``, and the top's root, the root
+behind each of its gates and its partition pin buffers are
+``sg13g2_buf_8``. In run release-1 the
 builder's default slew aim of 84 ps and clusters of 60 um gave leaves of
 three flops on average and a clock power of 8.46 mW in a partition and
 6.29 mW at the top. Run clock-6 has 6.11 and 4.47 mW, and runs release-2
@@ -222,9 +225,9 @@ Early branches get delay buffers into a window of late arrivals from
 0.025 ns below to 0.045 ns above the aim, and the delay buffers are then
 resized, or removed from a branch that stays late, in steps of 0.01 to
 0.04 ns. The route of the nets that the new buffers split moves their
-branches by up to 0.06 ns, so a stage of its own (``6_4_trim``) resizes the
-delay buffers once more on the repaired stage's extraction, which moves no
-net (run clock-top-2).
+branches by up to 0.06 ns, so a stage of its own (``6_4_trim``) balances
+once more on the repaired stage's extraction, mostly by resizing, which
+moves no net (run clock-top-2).
 
 The plan holds the spread of flop arrivals within a level under 150 ps. The
 ``clock-tree`` check measures it with the plan's definition (verification
@@ -232,9 +235,10 @@ plan, section 9.1). The partition's balance reaches 0.138 ns on the routed
 wires, but the detailed route of the nets that the balance buffers split
 moves a few groups by up to 0.07 ns, which leaves 0.249 ns (runs clock-7 and
 clock-8). That spread is listed in ``signoff/pending`` with its cause. The
-top's flops spread over 0.134 ns, and the partitions' flops arrive
-0.024 ns before the top's at slow and 0.006 ns after them at fast in flat
-timing (run clock-top-2). The figures of the release build are given in
+top's flops spread over 0.139 ns, and the partitions' flops arrive
+0.032 ns before the top's at slow and 0.011 ns after them at fast in flat
+timing (run clock-top-2). The top's clock power is 4.75 mW against the
+goal of 3.83 mW, and is listed too. The figures of the release build are given in
 section 14. Sign-off's own clock check, which judges the
 registers at the ports against their mean arrival, passes, and the slack of
 every mode is positive.

@@ -80,12 +80,12 @@ release-4      04d67d2  lsf_top   sign-off         +0.355    0       +0.069     
 release-4      04d67d2  eco       sign-off         +0.145    0       +0.069     none      0     413,732     release_4.rst
 release-4      04d67d2  eco       fill, extracted  +0.067    0       +0.075     none      none  none        release_4.rst
 release-4      04d67d2  flat      flat timing      +0.215    0       +0.069     none      none  none        release_4.rst
-respin-1      6c640d4  lsf_part  sign-off         +0.217    0       +0.094     none      0     658,197     respin_1.rst
-respin-1      6c640d4  lsf_top   sign-off         +0.192    0       +0.100     none      0     412,478     respin_1.rst
-integrate-1   3584ed4  lsf_part  final, extract  +0.263    0       +0.073     none      none  none        integrate_1.rst
-integrate-1   3584ed4  lsf_top   final, extract  +0.278    0       +0.079     none      none  none        integrate_1.rst
-clock-top-2   d63f8d0  lsf_top   final, extract  +0.375    0       +0.061     none      0     422,084     clock_top_2.rst
-clock-top-2   d63f8d0  flat      flat timing      +0.263    0       +0.061     none      none  none        clock_top_2.rst
+respin-1       6c640d4  lsf_part  sign-off         +0.217    0       +0.094     none      0     658,197     respin_1.rst
+respin-1       6c640d4  lsf_top   sign-off         +0.192    0       +0.100     none      0     412,478     respin_1.rst
+integrate-1    3584ed4  lsf_part  final, extract   +0.263    0       +0.073     none      none  none        integrate_1.rst
+integrate-1    3584ed4  lsf_top   final, extract   +0.278    0       +0.079     none      none  none        integrate_1.rst
+clock-top-2    af6fb37  lsf_top   final, extract   +0.283    0       +0.059     none      0     418,105     clock_top_2.rst
+clock-top-2    af6fb37  flat      flat timing      +0.263    0       +0.060     none      none  none        clock_top_2.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the

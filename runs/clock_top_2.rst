@@ -5,10 +5,10 @@ Run clock-top-2: the top's registers balanced on their routed wires
 Run integrate-1 left the top's flops spread over 0.221 ns and 0.076 ns
 before the partitions' flops at the slow corner. This record starts from a
 copy of that build (both levels built from commit 3584ed4) and rebuilds only
-the top, from its clock stage on, with the partition and its views
-unchanged. Arrivals come from the ``clock-tree`` check and the offset from
-the flat sessions of ``flat-timing``, both on the routed, extracted final
-databases.
+the top, with the partition and its views unchanged. Arrivals come from the
+``clock-tree`` check and the offset from the flat sessions of
+``flat-timing``, both on the routed, extracted final databases. Clock power
+comes from sign-off's power check alone.
 
 1 Cause
 =======
@@ -51,7 +51,7 @@ slow corner that reaches 0.025 ns below and 0.045 ns above the aim. The
 window reaches further above because a few branches behind long gate
 outputs stay late whatever their delay buffers. The delay buffers are then
 resized where that brings a branch closer to the window, and a branch that
-is still late loses a delay buffer.
+is still late loses a delay buffer where none of it falls below the window.
 
 The route of the nets that the new buffers split moved the balanced
 branches by +0.016 ns on average against the balance, and by up to
@@ -59,97 +59,101 @@ branches by +0.016 ns on average against the balance, and by up to
 leaf net feeds the delay chains of eight entry gates, which all got a
 buffer, and a ``sg13g2_buf_1`` was legalized 16 um from its load (0.102 to
 0.122 ns). A new stage (``6_4_trim``, ``flow/lsf_top/trim.tcl``) therefore
-sizes the delay buffers once more on the repaired stage's own extraction.
-That moves no net, so its route keeps the figures. The stage's route report
-is the one that ``ci-route`` now reads for the top.
+balances once more on the repaired stage's own extraction. It mostly
+resizes, which moves no net, so its route keeps the figures. The stage's
+route report is the one that ``ci-route`` now reads for the top. A removal
+that let a branch fall below the window came out 0.04 ns early after the
+route of the joined net, which is why a removal must now keep the branch
+inside.
 
-The clock stage's delay chains were of ``sg13g2_buf_4``. A buffer that
-drives one input is now a ``sg13g2_buf_1``. It delays about 0.1 ns at the
-slow corner for a third of the internal energy.
+Two changes to the clock stage lower the clock power. A delay buffer there
+that drives one input is a ``sg13g2_buf_1``, which delays about 0.1 ns at
+the slow corner for a third of the energy of a ``sg13g2_buf_4``. The tree
+builder's cells stop at ``sg13g2_buf_4``, with ``sg13g2_buf_8`` roots only,
+because its 555 ``sg13g2_buf_8`` took 3.1 of the top's 5.6 mW of clock
+power.
 
 .. code-block:: text
 
-   6_3_eco.balance:  window 3.304 to 3.374 (late, slow)
-   before      3.156    3.413    0.257  -0.049 -0.037
-   after       3.268    3.400    0.132  +0.011 -0.011
-   buffers 64, resized 34, removed 1
+   6_3_eco.balance:  window 3.309 to 3.379 (late, slow)
+   before      3.169    3.412    0.243  -0.046 -0.042
+   after       3.271    3.420    0.150  +0.016 -0.016
+   buffers 64, resized 32, removed 0
    6_4_trim.balance:
-   before      3.274    3.437    0.163  +0.026 -0.006
-   after       3.278    3.419    0.141  +0.020 -0.008
-   resized 44, removed 8
+   before      3.280    3.458    0.178  +0.039 -0.008
+   after       3.293    3.437    0.144  +0.031 -0.011
+   buffers 0, resized 45, removed 1
 
 3 Results
 =========
 
-The table below compares the integrate-1 build with the steps of this run.
-The first step (commit 355a286) only balanced on the routed wires. The
-second step (commit 28afc6f) added the trim stage, and the third step
-(commit d63f8d0) changed the delay chains and the window.
+The table below compares the integrate-1 build with the steps of this run,
+each named by its commit. Commit 355a286 only balanced on the routed wires,
+commit 28afc6f added the trim stage, commit d63f8d0 the clock stage's
+``sg13g2_buf_1`` chains and the window, and commit af6fb37 (clock-top-2)
+the tree builder's smaller cells.
 
-==========================================  ==============  ==============  ==============  ==============
-Figure                                      integrate-1     routed balance  with trim       clock-top-2
-                                                            (355a286)       (28afc6f)       (d63f8d0)
-==========================================  ==============  ==============  ==============  ==============
-Spread of top flops, slow (ns)              0.221           0.172           0.142           0.134
-Top flop arrivals, slow (ns)                3.005 to 3.226  3.125 to 3.297  3.129 to 3.271  3.123 to 3.257
-Pin spread, slow / fast (ns)                0.001 / 0.002   0.001 / 0.002   0.001 / 0.002   0.011 / 0.004
-Offset, flat, slow (ns)                     +0.076          -0.000          0.000           -0.024
-Offset, flat, fast (ns)                     +0.040          +0.009          +0.010          +0.006
-Trunk buffers and tap roots                 14, 374 um2     14              14              14, 374 um2
-Tree buffers                                1,105, 20,187   1,105           1,105           1,105, 20,187
-Clock-stage delay buffers                   441, 6,401 um2  441             441, 6,265 um2  494, 4,017 um2
-Routed balance buffers                      0               90              90, 838 um2     64, 613 um2
-Hold cells                                  298, 3,046 um2  299             299, 3,054 um2  308, 3,190 um2
-Setup, slow / fast, flow final (ns)         +0.278 / +2.342 +0.256 / +2.307 +0.213 / +2.293 +0.375 / +2.420
-Hold, slow / fast, flow final (ns)          +0.229 / +0.079 +0.222 / +0.051 +0.182 / +0.042 +0.248 / +0.061
-Setup / hold, flat, worst (ns)              +0.209 / +0.073 +0.257 / +0.051 +0.213 / +0.050 +0.263 / +0.061
-Router and antenna markers                  0 / 0           0 / 0           0 / 0           0 / 0
-Clock power, sign-off (mW)                  6.34            not run         6.44            5.61
-==========================================  ==============  ==============  ==============  ==============
+==================================  ===============  ===============  ===============  ===============  ===============
+Figure                              integrate-1      355a286          28afc6f          d63f8d0          af6fb37
+==================================  ===============  ===============  ===============  ===============  ===============
+Spread of top flops, slow (ns)      0.221            0.172            0.142            0.134            0.139
+Top flop arrivals, slow (ns)        3.005 to 3.226   3.125 to 3.297   3.129 to 3.271   3.123 to 3.257   3.135 to 3.275
+Pin spread, slow / fast (ns)        0.001 / 0.002    0.001 / 0.002    0.001 / 0.002    0.011 / 0.004    0.008 / 0.001
+Offset, flat, slow / fast (ns)      +0.076 / +0.040  -0.000 / +0.009  0.000 / +0.010   -0.024 / +0.006  -0.032 / +0.011
+Trunk buffers and tap roots         14, 374 um2      14               14               14               14, 374 um2
+Tree buffers                        1,105, 20,187    1,105            1,105            1,105, 20,187    1,197, 16,598
+Clock-stage delay buffers           441, 6,401 um2   441              441, 6,265       494, 4,017       488, 3,877 um2
+Routed balance buffers              0                90               90, 838 um2      64, 613 um2      64, 626 um2
+Hold cells                          298, 3,046 um2   299              299, 3,054       308, 3,190       244, 2,647 um2
+Setup, flow final, slow / fast      +0.278 / 2.342   +0.256 / 2.307   +0.213 / 2.293   +0.375 / 2.420   +0.283 / 2.352
+Hold, flow final, slow / fast       +0.229 / 0.079   +0.222 / 0.051   +0.182 / 0.042   +0.248 / 0.061   +0.212 / 0.059
+Setup / hold, flat, worst (ns)      +0.209 / 0.073   +0.257 / 0.051   +0.213 / 0.050   +0.263 / 0.061   +0.263 / 0.060
+Router and antenna markers          0 / 0            0 / 0            0 / 0            0 / 0            0 / 0
+Clock power, sign-off (mW)          6.34             not run          6.44             5.61             4.75
+==================================  ===============  ===============  ===============  ===============  ===============
 
-The offset is the partitions' mean flop less the top's. The integrate-1
-cell counts and clock power come from its repair and final stages rebuilt
-in a scratch folder from the same routed database with the scripts of
-commit 2ab5c16, and its slack from ``runs/integrate_1.rst``. Tree
-buffers are the tree builder's, below the taps and the gates. Hold cells
-are counted by name, and those of clock-top-2 are placed by the repair
-after the clock stage and after global route, where the new delay chains
-changed the hold figures, since every stage still delays only the ends
-under its margin.
+The offset is the partitions' mean flop less the top's, and the slack is in
+ns. The integrate-1 cell counts and clock power come from its repair and
+final stages rebuilt in a scratch folder from the same routed database with
+the scripts of commit 2ab5c16, and its slack from ``runs/integrate_1.rst``.
+Tree buffers are the tree builder's, below the taps and the gates, with the
+area in um2. Hold cells are counted by name. Every stage still delays only
+the ends under its margin, and the count follows the clock stage's tree
+(217 after the clock stage and 308 after global route in commit d63f8d0).
 
 .. code-block:: text
 
-   flop_spread      lsf_top  slow       0.134  <=0.150      PASS  latest u_link_tx.g_entry[14].stored[65]$_DFF_P_/CLK
-   insertion        lsf_top  slow       3.257  <4.680       PASS  range 3.123 to 3.257
-   pin_spread       lsf_top  slow       0.011  <=0.030      PASS  latest u_part3/clk
-   pin_spread       lsf_top  fast       0.004  <=0.030      PASS  latest u_part3/clk
-   mean_offset      flat     slow      -0.024  +-0.050      PASS  partition 3.171, top 3.195
-   mean_offset      flat     fast       0.006  +-0.050      PASS  partition 1.304, top 1.298
+   flop_spread      lsf_top  slow       0.139  <=0.150      PASS  latest u_link_tx.g_entry[29].stored[32]$_DFF_P_/CLK
+   insertion        lsf_top  slow       3.275  <4.680       PASS  range 3.135 to 3.275
+   pin_spread       lsf_top  slow       0.008  <=0.030      PASS  latest u_part1/clk
+   pin_spread       lsf_top  fast       0.001  <=0.030      PASS  latest u_part1/clk
+   mean_offset      flat     slow      -0.032  +-0.050      PASS  partition 3.176, top 3.208
+   mean_offset      flat     fast       0.011  +-0.050      PASS  partition 1.306, top 1.295
    clock trunk: PASS (9 nets, 4 log tables)
    lsf_top: 0 floorplan target(s) missed
 
-Sign-off's power check gives the top 5.61 mW of clock power (power
-27.21 mW, with the partitions only as their views state), against 6.34 mW
-(27.90 mW) for integrate-1. The goal of release 1.3 is 3.83 mW. Summed by instance from that check, the tree
-builder's buffers take 3.68 mW, of which 2.06 mW are its 306 leaf
-``sg13g2_buf_8``. The clock-stage delay buffers take 1.19 mW (2.02 mW as
-``sg13g2_buf_4``), the trunk 0.31 mW, the clock gates 0.25 mW and the
-routed balance buffers 0.17 mW.
+Sign-off's power check gives the top 4.75 mW of clock power and 26.34 mW of
+power, with the partitions only as their views state, against 6.34 mW and
+27.90 mW for integrate-1. The goal of release 1.3 is 3.83 mW. Summed by
+instance from that check, the tree builder's buffers take 2.92 mW, the
+clock-stage delay buffers 1.14 mW, the trunk 0.31 mW, the clock gates
+0.24 mW and the routed balance buffers 0.14 mW.
 
-The trunk was routed again with the clock stage, and the pins now arrive
-at 1.205 to 1.216 ns at slow, against 1.239 to 1.241 ns in integrate-1.
-The partition flops in the flat design therefore spread over 0.264 ns
-(0.250 ns in integrate-1). The partition's own spread is unchanged.
-``runs/lsf_top_clock.png`` shows the trunk and trees of clock-top-2.
+The trunk is routed again with each new clock stage, and the pins now
+arrive at 1.212 to 1.220 ns at slow, against 1.239 to 1.241 ns in
+integrate-1. The partition flops in the flat design therefore spread over
+0.258 ns (0.250 ns in integrate-1), while the partition's own spread is
+unchanged. The ``tck`` flops spread over 0.063 ns with the smaller tree
+cells (0.027 ns before). ``runs/lsf_top_clock.png`` shows the trunk and
+trees of clock-top-2.
 
 4 What failed or was not checked
 ================================
 
-The top's clock power misses its goal of 3.83 mW. The tree builder's leaf
-and inner ``sg13g2_buf_8`` are the largest share, and that setting was not
-changed in this run. The spread is within its target by 16 ps. It depends
-on the trim stage, whose own route may still move a branch that lost a
-buffer.
+The top's clock power misses its goal of 3.83 mW by 0.92 mW. The spread is
+within its target by 11 ps, and the slow offset by 18 ps. Both depend on
+the trim stage, whose own route can still move a branch whose nets it
+changed.
 
 Sign-off was run only for power. The slack, clock and port checks of
 sign-off, the full sign-off, IR drop, DRC and LVS decks, the simulations on

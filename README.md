@@ -85,14 +85,14 @@ its registers balanced again on their routed wires (`runs/clock_top_2.rst`).
 
 | Figure | Target (plan) | Release 1.2 | Release 1.3 so far |
 |---|---|---|---|
-| Spread of flop arrivals, slow | <= 0.150 ns | 0.331 ns partition, 0.296 ns top | 0.249 ns partition (integrate-1), 0.134 ns top (clock-top-2) |
-| Insertion delay to flops, slow | lower | 2.71 to 3.04 ns partition, 4.37 to 4.68 ns top | 1.89 to 2.14 ns partition (integrate-1), 3.12 to 3.26 ns top (clock-top-2) |
-| Four partition pins' arrivals | within 0.030 ns | not measured | 0.011 ns slow, 0.004 ns fast (clock-top-2) |
-| Partitions' flops against the top's, mean | within 0.050 ns | -0.018 ns slow, +0.011 ns fast | -0.024 ns slow, +0.006 ns fast in flat timing (clock-top-2) |
+| Spread of flop arrivals, slow | <= 0.150 ns | 0.331 ns partition, 0.296 ns top | 0.249 ns partition (integrate-1), 0.139 ns top (clock-top-2) |
+| Insertion delay to flops, slow | lower | 2.71 to 3.04 ns partition, 4.37 to 4.68 ns top | 1.89 to 2.14 ns partition (integrate-1), 3.14 to 3.28 ns top (clock-top-2) |
+| Four partition pins' arrivals | within 0.030 ns | not measured | 0.008 ns slow, 0.001 ns fast (clock-top-2) |
+| Partitions' flops against the top's, mean | within 0.050 ns | -0.018 ns slow, +0.011 ns fast | -0.032 ns slow, +0.011 ns fast in flat timing (clock-top-2) |
 | Partition clk pin, slow view | <= 0.10 pF | 0.542 pF | 0.023 pF (clock-7) |
 | Clock power, power at the workload, partition | no higher | 5.05 mW, 20.09 mW | 4.94 mW, 19.97 mW (clock-7, partition sign-off PASS) |
-| Clock power of the top | no higher | 3.83 mW | 5.61 mW (clock-top-2, pending) |
-| Hold cells | only at ends under the margin | 1,086 partition | 176 partition (clock-7), 308 top (clock-top-2) |
+| Clock power of the top | no higher | 3.83 mW | 4.75 mW (clock-top-2, pending) |
+| Hold cells | only at ends under the margin | 1,086 partition | 176 partition (clock-7), 244 top (clock-top-2) |
 
 ## Status
 
@@ -129,9 +129,9 @@ Open:
   flow's final reports, but no sign-off run, `--release` run, hand-off check
   or single `make signoff` of release 1.3 has been run.
 * The spread of flop arrivals is 0.249 ns in the partition against 150 ps
-  (`signoff/pending`, `clock_skew`). The top's is 0.134 ns, and the flat
+  (`signoff/pending`, `clock_skew`). The top's is 0.139 ns, and the flat
   offset is within 0.050 ns at both corners (run clock-top-2).
-* The top's clock power is 5.61 mW against 3.83 mW, most of it in the tree
+* The top's clock power is 4.75 mW against 3.83 mW, most of it in the tree
   builder's buffers (`signoff/pending`, `lsf_top:goals:clock_power_mw`).
 * The integration notes do not yet give the new clk pin capacitance and the
   top's insertion at its port registers of a release 1.3 build.
