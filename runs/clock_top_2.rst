@@ -132,6 +132,16 @@ the ends under its margin, and the count follows the clock stage's tree
    clock trunk: PASS (9 nets, 4 log tables)
    lsf_top: 0 floorplan target(s) missed
 
+Sign-off's slack check (69 items, every mode at slow and fast, the
+partition as its views) and clock check (24 items, port registers against
+the mean arrival included) pass on the final layout of commit af6fb37.
+
+.. code-block:: text
+
+   PASS  slack        69 of 69 items passed, 42 s
+   PASS  clocks       24 of 24 items passed, 80 s
+   figures: period_ns=7.8125 setup_slack_ns=0.28177 hold_slack_ns=0.058923
+
 Sign-off's power check gives the top 4.75 mW of clock power and 26.34 mW of
 power, with the partitions only as their views state, against 6.34 mW and
 27.90 mW for integrate-1. The goal of release 1.3 is 3.83 mW. Summed by
@@ -155,9 +165,9 @@ within its target by 11 ps, and the slow offset by 18 ps. Both depend on
 the trim stage, whose own route can still move a branch whose nets it
 changed.
 
-Sign-off was run only for power. The slack, clock and port checks of
-sign-off, the full sign-off, IR drop, DRC and LVS decks, the simulations on
-the final netlist, ``clock-tree-spoiled``, the hand-off views and CI were
-not run on this build. The partition was not rebuilt. Its report stages
+Sign-off was run only for power, slack and clocks. The full sign-off, IR
+drop, DRC and LVS decks, the simulations on the final netlist,
+``clock-tree-spoiled``, the hand-off views and CI were not run on this
+build. The partition was not rebuilt. Its report stages
 read ``flow/common/extracted.tcl``, which now reports the router's markers
 of every routed stage with a marker file, so they would run again.

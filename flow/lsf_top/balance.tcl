@@ -161,7 +161,7 @@ proc trim_by_sizes {sinks low high} {
 
 # ---------------------------------------------------------------- balance
 # The partitions' clk pins count as registers of the views and are left out.
-# The window is centred on the partitions' mean flop at the slow corner, and
+# The window lies around the partitions' mean flop at the slow corner, and
 # is set in late arrivals, which the balance reads, scaled from midpoints by
 # their measured ratio. Early branches get delay buffers, and then the delay
 # buffers are resized, on the routed stage's extraction and again on the
