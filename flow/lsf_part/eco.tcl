@@ -27,7 +27,7 @@ set routed_hold_padding 0
 # buffers, each legalized as it is inserted and sized by its measured delay
 # where it stands, and the detailed route then wires only the nets that they
 # split.
-source [file dirname [info script]]/balance.tcl
+source $env(FLOW_DIR)/common/balance.tcl
 source [file dirname [info script]]/rebalance.tcl
 
 proc balance_routed_tree {} {
