@@ -282,13 +282,14 @@ $(BUILD)/%/routed_small.png: $(BUILD)/%/6_final.odb flow/common/image.tcl
 	IMAGE_LEFS="$($*_IMAGE_LEFS)" IMAGE_DEF=$(BUILD)/$*/6_final.def IMAGE_PNG=$@ IMAGE_WIDTH=360 \
 	$(IMAGE_RUN) flow/common/image.tcl > $(BUILD)/$*/image_small.log 2>&1 || (tail -n 20 $(BUILD)/$*/image_small.log; exit 1)
 
-# The top's clock trunk and trees alone, for the run records
-$(BUILD)/lsf_top/clock.png: $(BUILD)/lsf_top/6_final.odb scripts/clock_image.tcl
-	IMAGE_LEFS="$(lsf_top_IMAGE_LEFS)" IMAGE_DEF=$(BUILD)/lsf_top/6_final.def IMAGE_PNG=$@ \
-	$(IMAGE_RUN) scripts/clock_image.tcl > $(BUILD)/lsf_top/image_clock.log 2>&1 || (tail -n 20 $(BUILD)/lsf_top/image_clock.log; exit 1)
+# A level's clock tree alone, for the run records
+$(BUILD)/%/clock.png: $(BUILD)/%/6_final.odb scripts/clock_image.tcl
+	IMAGE_LEFS="$($*_IMAGE_LEFS)" IMAGE_DEF=$(BUILD)/$*/6_final.def IMAGE_PNG=$@ \
+	$(IMAGE_RUN) scripts/clock_image.tcl > $(BUILD)/$*/image_clock.log 2>&1 || (tail -n 20 $(BUILD)/$*/image_clock.log; exit 1)
 
+lsf_part-clock-picture: $(BUILD)/lsf_part/clock.png
 lsf_top-clock-picture: $(BUILD)/lsf_top/clock.png
-.PHONY: lsf_top-clock-picture
+.PHONY: lsf_part-clock-picture lsf_top-clock-picture
 
 # ---------------------------------------------------------------- early sign-off
 $(BUILD)/%/early.verdict: $(BUILD)/%/4_place.odb signoff/%.toml $(wildcard signoff/*.limits.toml) constraints/%.func.sdc constraints/%.shift.sdc constraints/%.mbist.sdc
