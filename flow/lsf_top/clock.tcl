@@ -203,12 +203,36 @@ foreach node $tap_nodes {
     if {![dict exists $tap_sinks $name]} continue
     set sinks [dict get $tap_sinks $name]
     set net [add_clock_buffer clock_tap_$name $clock_root_buffer $node_x $spine_middle $node_net _root]
+    set direct_sinks {}
     foreach iterm $sinks {
-        $iterm connect $net
+        if {[gated_net [$iterm getInst]] eq ""} {
+            lappend direct_sinks $iterm
+        } else {
+            $iterm connect $net
+        }
     }
     dict set tap_roots $name clock_tap_${name}_root
     dict set tap_registers $name [registers_below $sinks]
     lappend tree_nets [$net getName] {*}[gated_nets_below $net]
+
+    # The registers and tables that no gate drives arrive a tree's depth
+    # before the gated ones, and got a delay chain on every leaf (315 buffers
+    # for 180 pins in run clock-top-2). They share one root buffer of their
+    # own, so that the balance delays them by one chain ahead of it.
+    if {[llength $direct_sinks]} {
+        set xs {}
+        set ys {}
+        foreach iterm $direct_sinks {
+            lassign [pin_center $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set direct_net [add_clock_buffer clock_tap_${name}_direct $clock_root_buffer [mean $xs] [mean $ys] $net]
+        foreach iterm $direct_sinks {
+            $iterm connect $direct_net
+        }
+        lappend tree_nets [$direct_net getName]
+    }
     puts [format "tap %-8s %4d sinks, %5d registers" $name [llength $sinks] [llength [dict get $tap_registers $name]]]
 }
 set test_net [[$block findBTerm tck] getNet]
@@ -245,6 +269,50 @@ set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
 global_route -congestion_report_file $reports/5_cts.congestion.rpt
 estimate_parasitics -global_routing
+
+# ---------------------------------------------------------------- tree cell sizes
+# The tree builder sizes its cells with margin on the slew aim. Each tree
+# cell, leaves first and roots last, takes the smallest size that keeps
+# every load within the aim at the slow corner, because a sg13g2_buf_4 takes
+# about twice the energy of a sg13g2_buf_2 an edge and the leaves toggle
+# with every enabled cycle.
+proc load_slew {name} {
+    set worst 0.0
+    set net [get_nets -of_objects [get_pins $name/X]]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+set tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_cells {}
+foreach cell [get_cells clkbuf_*] {
+    set name [get_full_name $cell]
+    set level [expr {[regexp {^clkbuf_(\d+)_} $name -> depth] ? $depth : 99}]
+    lappend tree_cells [list $name $level]
+}
+foreach node [dict keys $tap_roots] {
+    foreach name [list clock_tap_${node}_direct_buffer clock_tap_${node}_root] {
+        if {[$block findInst $name] ne "NULL"} { lappend tree_cells [list $name -1] }
+    }
+}
+set resized [dict create]
+foreach entry [lsort -integer -decreasing -index 1 $tree_cells] {
+    set name [lindex $entry 0]
+    set original [get_property [get_cells $name] ref_name]
+    if {$original ni $tree_sizes || [load_slew $name] > $clock_max_slew} continue
+    foreach size $tree_sizes {
+        if {$size eq $original} break
+        replace_cell $name $size
+        if {[load_slew $name] <= $clock_max_slew} {
+            dict incr resized "$original $size"
+            break
+        }
+        replace_cell $name $original
+    }
+}
+puts "tree cells resized: $resized"
 
 # ---------------------------------------------------------------- aim
 # The partitions' flops arrive at their pin's arrival plus the mean insertion
