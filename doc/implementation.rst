@@ -157,7 +157,11 @@ are ``sg13g2_buf_2``, ``_4`` and ``_8`` in the partition, and
 run clock-top-2's first build took 3.1 of 5.6 mW of clock power. The
 partition's root is a ``sg13g2_buf_16``, and the top's root, the root
 behind each of its gates and its partition pin buffers are
-``sg13g2_buf_8``. In run release-1 the
+``sg13g2_buf_8``. At the top, every tree cell is then resized on the clock
+stage's trial route to the smallest of ``sg13g2_buf_1`` to ``_8`` that keeps
+each of its loads within the slew aim at the slow corner, which shrank
+1,004 cells, most of them leaves from ``sg13g2_buf_4`` to ``_2`` (run
+clock-top-3). In run release-1 the
 builder's default slew aim of 84 ps and clusters of 60 um gave leaves of
 three flops on average and a clock power of 8.46 mW in a partition and
 6.29 mW at the top. Run clock-6 has 6.11 and 4.47 mW, and runs release-2
@@ -203,7 +207,12 @@ DEF), and the two arms' sections are routed to matched length. Every other
 ``clk`` sink hangs on one of five taps at the trunk's nodes, from the centre
 outwards, by the node nearest in x. Each clock gate is first moved to the
 middle of its registers, and the tree builder then works only on the tap
-nets and the gated nets below them. The stage reads the partitions' mean
+nets and the gated nets below them. The registers and log table clock pins
+of a tap that no gate drives hang on a net of their own behind one root
+buffer, so that they take their delay from one chain. Among the leaves of
+the gates, where they lay before, they took a chain a leaf, 279 buffers
+and 0.71 mW of clock power for 180 pins (run clock-top-3). The stage reads
+the partitions' mean
 insertion at each corner from the ``.clock`` file beside each timing view,
 and gives each tap root, each gate and each group of directly driven
 registers delay buffers until the registers lie in a band of 0.1 ns at the
@@ -235,10 +244,11 @@ plan, section 9.1). The partition's balance reaches 0.138 ns on the routed
 wires, but the detailed route of the nets that the balance buffers split
 moves a few groups by up to 0.07 ns, which leaves 0.249 ns (runs clock-7 and
 clock-8). That spread is listed in ``signoff/pending`` with its cause. The
-top's flops spread over 0.139 ns, and the partitions' flops arrive
-0.032 ns before the top's at slow and 0.011 ns after them at fast in flat
-timing (run clock-top-2). The top's clock power is 4.75 mW against the
-goal of 3.83 mW, and is listed too. The figures of the release build are given in
+top's flops spread over 0.298 ns on a clean build, where the deepest gated
+trees arrive after the routed balance's window, and this spread is listed
+too. The partitions' flops arrive 0.027 ns before the top's at slow and
+0.029 ns after them at fast in flat timing, and the top's clock power is
+3.52 mW against the goal of 3.83 mW (run clock-top-3). The figures of the release build are given in
 section 14. Sign-off's own clock check, which judges the
 registers at the ports against their mean arrival, passes, and the slack of
 every mode is positive.

@@ -87,6 +87,8 @@ integrate-1    3584ed4  lsf_top   final, extract   +0.278    0       +0.079     
 clock-9        8714ba7  lsf_part  final, extract   +0.227    0       +0.070     none      0     none        clock_9.rst
 clock-top-2    af6fb37  lsf_top   final, extract   +0.283    0       +0.059     none      0     418,105     clock_top_2.rst
 clock-top-2    af6fb37  flat      flat timing      +0.263    0       +0.060     none      none  none        clock_top_2.rst
+clock-top-3    5b9b092  lsf_top   final, extract   +0.241    0       +0.055     none      0     412,567     clock_top_3.rst
+clock-top-3    5b9b092  flat      flat timing      +0.227    0       +0.055     none      none  none        clock_top_3.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
@@ -120,7 +122,8 @@ the saturated-value count added as an ECO of the release-3 top; its level
 ``eco`` is ``lsf_top_eco`` and its area is the top's (``eco_1.rst``). Run
 clock-top-2 rebuilt only the top of a copy of the integrate-1 build, whose
 partition it kept, and its DRC column counts router markers
-(``clock_top_2.rst``).
+(``clock_top_2.rst``). Run clock-top-3 did the same on a clean build of
+commit 3d0b8ea (``clock_top_3.rst``).
 
 The project's own checks and the sign-off reports of run release-4 are
 excerpted in ``own_checks.txt`` and ``own_checks_eco.txt``,

@@ -24,10 +24,10 @@ section 5; review rows DR-20 to DR-22). Run respin-1 built the new sources
 with the release 1.2 scripts and ran one `make signoff`: every own check
 passed, and sign-off failed only on the new clock-power goals and the run
 table (`runs/respin_1.rst`). The clock work is recorded in runs clock-7,
-clock-8, clock-top-1 and clock-top-2. Both levels with the new structure were
-built together in run integrate-1 but have not been signed off. The spread
-of flop arrivals stays over the plan's 150 ps in the partition, and the top's
-clock power over its goal (`signoff/pending`).
+clock-8, clock-top-1, clock-top-2 and clock-top-3. Both levels with the new
+structure were built together in run integrate-1 but have not been signed
+off. The spread of flop arrivals stays over the plan's 150 ps at both levels
+(`signoff/pending`).
 
 Release 1.2 is commit 04d67d2, of 2026-12-24 (run release-4). It added
 SAT_COUNT as a functional ECO on the top's routed database of release 1.1,
@@ -81,18 +81,20 @@ The table below gives the clock figures of release 1.3 from the runs that
 made them. Run integrate-1 built both levels with the new structure from a
 clean clone of commit 3584ed4 and ran only the clock-tree check on them
 (`runs/integrate_1.rst`). Run clock-top-2 rebuilt the top of that build with
-its registers balanced again on their routed wires (`runs/clock_top_2.rst`).
+its registers balanced again on their routed wires (`runs/clock_top_2.rst`),
+and run clock-top-3 rebuilt the top of a clean build of commit 3d0b8ea with
+fewer delay chains and smaller tree cells (`runs/clock_top_3.rst`).
 
 | Figure | Target (plan) | Release 1.2 | Release 1.3 so far |
 |---|---|---|---|
-| Spread of flop arrivals, slow | <= 0.150 ns | 0.331 ns partition, 0.296 ns top | 0.249 ns partition (integrate-1), 0.139 ns top (clock-top-2) |
-| Insertion delay to flops, slow | lower | 2.71 to 3.04 ns partition, 4.37 to 4.68 ns top | 1.89 to 2.14 ns partition (integrate-1), 3.14 to 3.28 ns top (clock-top-2) |
-| Four partition pins' arrivals | within 0.030 ns | not measured | 0.008 ns slow, 0.001 ns fast (clock-top-2) |
-| Partitions' flops against the top's, mean | within 0.050 ns | -0.018 ns slow, +0.011 ns fast | -0.032 ns slow, +0.011 ns fast in flat timing (clock-top-2) |
+| Spread of flop arrivals, slow | <= 0.150 ns | 0.331 ns partition, 0.296 ns top | 0.249 ns partition (integrate-1), 0.139 ns top (clock-top-2), 0.298 ns top (clock-top-3, pending) |
+| Insertion delay to flops, slow | lower | 2.71 to 3.04 ns partition, 4.37 to 4.68 ns top | 1.89 to 2.14 ns partition (integrate-1), 3.15 to 3.45 ns top (clock-top-3) |
+| Four partition pins' arrivals | within 0.030 ns | not measured | 0.003 ns slow, 0.003 ns fast (clock-top-3) |
+| Partitions' flops against the top's, mean | within 0.050 ns | -0.018 ns slow, +0.011 ns fast | -0.027 ns slow, +0.029 ns fast in flat timing (clock-top-3) |
 | Partition clk pin, slow view | <= 0.10 pF | 0.542 pF | 0.023 pF (clock-7) |
 | Clock power, power at the workload, partition | no higher | 5.05 mW, 20.09 mW | 4.94 mW, 19.97 mW (clock-7, partition sign-off PASS) |
-| Clock power of the top | no higher | 3.83 mW | 4.75 mW (clock-top-2, pending) |
-| Hold cells | only at ends under the margin | 1,086 partition | 176 partition (clock-7), 244 top (clock-top-2) |
+| Clock power of the top | no higher | 3.83 mW | 3.52 mW (clock-top-3) |
+| Hold cells | only at ends under the margin | 1,086 partition | 176 partition (clock-7), 377 top (clock-top-3) |
 
 ## Status
 
@@ -111,8 +113,11 @@ Closed in release 1.3 so far:
   levels (runs clock-7, clock-8, clock-top-1).
 * The top's registers balanced again on their routed wires and trimmed on
   the repaired ones, against the partitions' mean flop with the stub's
-  slew counted, so the top's spread and the flat offset meet the plan
+  slew counted, so the top's spread and the flat offset met the plan
   (run clock-top-2).
+* The top's clock power within release 1.2's 3.83 mW: 3.52 mW, with one
+  delay chain for the ungated registers of each tap and tree cells at the
+  smallest size within the slew aim (run clock-top-3).
 * The top's clock feed, arms, stubs above Metal4 over the log tables
   (`scripts/check_trunk.py`), and local trees aimed at the partitions'
   mean arrival, with a picture of the tree (`runs/lsf_top_clock.png`).
@@ -129,10 +134,11 @@ Open:
   flow's final reports, but no sign-off run, `--release` run, hand-off check
   or single `make signoff` of release 1.3 has been run.
 * The spread of flop arrivals is 0.249 ns in the partition against 150 ps
-  (`signoff/pending`, `clock_skew`). The top's is 0.139 ns, and the flat
-  offset is within 0.050 ns at both corners (run clock-top-2).
-* The top's clock power is 4.75 mW against 3.83 mW, most of it in the tree
-  builder's buffers (`signoff/pending`, `lsf_top:goals:clock_power_mw`).
+  (`signoff/pending`, `clock_skew`). The top's was 0.139 ns in run
+  clock-top-2, but 0.323 ns on a clean build of commit 3d0b8ea and
+  0.298 ns in run clock-top-3, where the deepest gated trees arrive after
+  the routed balance's window. The flat offset is within 0.050 ns at both
+  corners (run clock-top-3).
 * The integration notes do not yet give the new clk pin capacitance and the
   top's insertion at its port registers of a release 1.3 build.
 * Further recovery priced in run breakdown-1 was not made (sorter, variance
