@@ -111,7 +111,9 @@ proc partition_targets {} {
 # ---------------------------------------------------------------- fine steps
 # Delay buffers are resized where that brings their branch closer to the
 # window. A size step moves a branch by 0.01 to 0.04 ns and leaves the nets
-# as they are routed, so it also serves after routing.
+# as they are routed, so it also serves after routing. The tree builder's
+# cells on a late branch may be made larger, because the deepest gated
+# trees arrive after the window and no delay buffer makes a branch earlier.
 set trim_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 proc trim_by_sizes {sinks low high} {
@@ -121,7 +123,8 @@ proc trim_by_sizes {sinks low high} {
     set changed {}
     set removed {}
     foreach {node depth} $order {
-        if {![string match *_delay* $node] && ![string match *_balance* $node]} continue
+        set tree_cell [expr {[string match clkbuf_* $node] && ![string match *_delay* $node] && ![string match *_balance* $node]}]
+        if {!$tree_cell && ![string match *_delay* $node] && ![string match *_balance* $node]} continue
         set original [[[$block findInst $node] getMaster] getName]
         if {$original ni $trim_sizes} continue
         lassign [branch_ends $node] early_name late_name
@@ -132,6 +135,7 @@ proc trim_by_sizes {sinks low high} {
         set best [list $original $miss]
         foreach size $trim_sizes {
             if {$size eq $original} continue
+            if {$tree_cell && [lsearch $trim_sizes $size] < [lsearch $trim_sizes $original]} continue
             replace_cell $node $size
             set new_miss [window_miss [sink_arrival $early_name] [sink_arrival $late_name] $low $high]
             if {$new_miss < [lindex $best 1] - 0.002} { set best [list $size $new_miss] }
@@ -145,7 +149,7 @@ proc trim_by_sizes {sinks low high} {
         set step [expr {[get_property $load arrival_max_rise] - [get_property [get_pins $node/A] arrival_max_rise]}]
         set early [sink_arrival $early_name]
         set now_late [sink_arrival $late_name]
-        if {$now_late > $high && $early - $step >= $low
+        if {!$tree_cell && $now_late > $high && $early - $step >= $low
                 && [window_miss [expr {$early - $step}] [expr {$now_late - $step}] $low $high] < [lindex $best 1] - 0.01} {
             remove_buffers $node
             lappend removed $node
