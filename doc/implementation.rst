@@ -236,7 +236,9 @@ resized, or removed from a branch that stays late, in steps of 0.01 to
 0.04 ns. The route of the nets that the new buffers split moves their
 branches by up to 0.06 ns, so a stage of its own (``6_4_trim``) balances
 once more on the repaired stage's extraction, mostly by resizing, which
-moves no net (run clock-top-2).
+moves no net (run clock-top-2). Both passes also try the tree builder's
+cells on a branch that ends after the window at larger sizes, since a
+delay buffer cannot make a branch earlier (run clock-top-3).
 
 The plan holds the spread of flop arrivals within a level under 150 ps. The
 ``clock-tree`` check measures it with the plan's definition (verification
@@ -244,11 +246,11 @@ plan, section 9.1). The partition's balance reaches 0.138 ns on the routed
 wires, but the detailed route of the nets that the balance buffers split
 moves a few groups by up to 0.07 ns, which leaves 0.249 ns (runs clock-7 and
 clock-8). That spread is listed in ``signoff/pending`` with its cause. The
-top's flops spread over 0.298 ns on a clean build, where the deepest gated
+top's flops spread over 0.212 ns on a clean build, where the deepest gated
 trees arrive after the routed balance's window, and this spread is listed
-too. The partitions' flops arrive 0.027 ns before the top's at slow and
+too. The partitions' flops arrive 0.012 ns before the top's at slow and
 0.029 ns after them at fast in flat timing, and the top's clock power is
-3.52 mW against the goal of 3.83 mW (run clock-top-3). The figures of the release build are given in
+3.76 mW against the goal of 3.83 mW (run clock-top-3). The figures of the release build are given in
 section 14. Sign-off's own clock check, which judges the
 registers at the ports against their mean arrival, passes, and the slack of
 every mode is positive.

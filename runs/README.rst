@@ -89,6 +89,8 @@ clock-top-2    af6fb37  lsf_top   final, extract   +0.283    0       +0.059     
 clock-top-2    af6fb37  flat      flat timing      +0.263    0       +0.060     none      none  none        clock_top_2.rst
 clock-top-3    5b9b092  lsf_top   final, extract   +0.241    0       +0.055     none      0     412,567     clock_top_3.rst
 clock-top-3    5b9b092  flat      flat timing      +0.227    0       +0.055     none      none  none        clock_top_3.rst
+clock-top-3    8e37796  lsf_top   final, extract   +0.185    0       +0.053     none      0     413,827     clock_top_3.rst
+clock-top-3    8e37796  flat      flat timing      +0.197    0       +0.053     none      none  none        clock_top_3.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the

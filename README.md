@@ -87,14 +87,14 @@ fewer delay chains and smaller tree cells (`runs/clock_top_3.rst`).
 
 | Figure | Target (plan) | Release 1.2 | Release 1.3 so far |
 |---|---|---|---|
-| Spread of flop arrivals, slow | <= 0.150 ns | 0.331 ns partition, 0.296 ns top | 0.249 ns partition (integrate-1), 0.139 ns top (clock-top-2), 0.298 ns top (clock-top-3, pending) |
-| Insertion delay to flops, slow | lower | 2.71 to 3.04 ns partition, 4.37 to 4.68 ns top | 1.89 to 2.14 ns partition (integrate-1), 3.15 to 3.45 ns top (clock-top-3) |
-| Four partition pins' arrivals | within 0.030 ns | not measured | 0.003 ns slow, 0.003 ns fast (clock-top-3) |
-| Partitions' flops against the top's, mean | within 0.050 ns | -0.018 ns slow, +0.011 ns fast | -0.027 ns slow, +0.029 ns fast in flat timing (clock-top-3) |
+| Spread of flop arrivals, slow | <= 0.150 ns | 0.331 ns partition, 0.296 ns top | 0.249 ns partition (integrate-1), 0.139 ns top (clock-top-2), 0.212 ns top (clock-top-3, pending) |
+| Insertion delay to flops, slow | lower | 2.71 to 3.04 ns partition, 4.37 to 4.68 ns top | 1.89 to 2.14 ns partition (integrate-1), 3.14 to 3.35 ns top (clock-top-3) |
+| Four partition pins' arrivals | within 0.030 ns | not measured | 0.004 ns slow, 0.004 ns fast (clock-top-3) |
+| Partitions' flops against the top's, mean | within 0.050 ns | -0.018 ns slow, +0.011 ns fast | -0.012 ns slow, +0.029 ns fast in flat timing (clock-top-3) |
 | Partition clk pin, slow view | <= 0.10 pF | 0.542 pF | 0.023 pF (clock-7) |
 | Clock power, power at the workload, partition | no higher | 5.05 mW, 20.09 mW | 4.94 mW, 19.97 mW (clock-7, partition sign-off PASS) |
-| Clock power of the top | no higher | 3.83 mW | 3.52 mW (clock-top-3) |
-| Hold cells | only at ends under the margin | 1,086 partition | 176 partition (clock-7), 377 top (clock-top-3) |
+| Clock power of the top | no higher | 3.83 mW | 3.76 mW (clock-top-3) |
+| Hold cells | only at ends under the margin | 1,086 partition | 176 partition (clock-7), 374 top (clock-top-3) |
 
 ## Status
 
@@ -115,9 +115,10 @@ Closed in release 1.3 so far:
   the repaired ones, against the partitions' mean flop with the stub's
   slew counted, so the top's spread and the flat offset met the plan
   (run clock-top-2).
-* The top's clock power within release 1.2's 3.83 mW: 3.52 mW, with one
+* The top's clock power within release 1.2's 3.83 mW: 3.76 mW, with one
   delay chain for the ungated registers of each tap and tree cells at the
-  smallest size within the slew aim (run clock-top-3).
+  smallest size within the slew aim, and larger ones only on late branches
+  (run clock-top-3).
 * The top's clock feed, arms, stubs above Metal4 over the log tables
   (`scripts/check_trunk.py`), and local trees aimed at the partitions'
   mean arrival, with a picture of the tree (`runs/lsf_top_clock.png`).
@@ -136,7 +137,7 @@ Open:
 * The spread of flop arrivals is 0.249 ns in the partition against 150 ps
   (`signoff/pending`, `clock_skew`). The top's was 0.139 ns in run
   clock-top-2, but 0.323 ns on a clean build of commit 3d0b8ea and
-  0.298 ns in run clock-top-3, where the deepest gated trees arrive after
+  0.212 ns in run clock-top-3, where the deepest gated trees arrive after
   the routed balance's window. The flat offset is within 0.050 ns at both
   corners (run clock-top-3).
 * The integration notes do not yet give the new clk pin capacitance and the
