@@ -181,7 +181,11 @@ own extraction without fill, which is what sign-off extracts. Every branch
 that starts more than 0.04 ns below a window of 0.09 ns under the latest
 flop gets a delay buffer at its input where its latest flop leaves room,
 sized ``sg13g2_buf_1``, ``_2`` or ``_4`` by its measured delay, which gives
-steps of about 0.08 to 0.15 ns. The table below gives the settings of the
+steps of about 0.08 to 0.15 ns. The tree cells are held in place, and each
+buffer is legalized as it is inserted and sized where it then stands, since
+in the crowded band under the banks the repair's legalizer had moved
+buffers measured on their loads by up to 37 um, and their nets were routed
+several times as long as measured (run clock-9). The table below gives the settings of the
 ``clock tree`` sections of the levels' ``setup.tcl``.
 
 ==========================  ============  ====================================
@@ -242,10 +246,11 @@ delay buffer cannot make a branch earlier (run clock-top-3).
 
 The plan holds the spread of flop arrivals within a level under 150 ps. The
 ``clock-tree`` check measures it with the plan's definition (verification
-plan, section 9.1). The partition's balance reaches 0.138 ns on the routed
-wires, but the detailed route of the nets that the balance buffers split
-moves a few groups by up to 0.07 ns, which leaves 0.249 ns (runs clock-7 and
-clock-8). That spread is listed in ``signoff/pending`` with its cause. The
+plan, section 9.1). The partition's flops spread over 0.166 ns (run
+clock-9, 0.249 ns in runs clock-7 and clock-8): a few leaves under the
+banks have no free site near enough for a step under 0.145 ns, and split
+nets that route round the crowded rows move a few groups by up to 0.04 ns.
+That spread is listed in ``signoff/pending`` with its cause. The
 top's flops spread over 0.212 ns on a clean build, where the deepest gated
 trees arrive after the routed balance's window, and this spread is listed
 too. The partitions' flops arrive 0.012 ns before the top's at slow and
