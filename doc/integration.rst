@@ -10,7 +10,9 @@ north and south edges, and connects the link receiver on the west edge, the
 slip-ring framer on the east edge and the test pins on the south edge. The
 views that this note describes are built by ``make handoff`` (README,
 building section). Unless stated otherwise, the figures come from run
-release-3 on commit fd39197 (release 1.1).
+release-3 on commit fd39197 (release 1.1). The pin positions, the clock
+arrivals and the clock pin figures of release 1.3 come from run release-5,
+whose layout sources are those of commit 2c25c57.
 
 1 Outline and placement
 =======================
@@ -49,25 +51,25 @@ given in the interface datasheet, section 1.
 ==============  ======  ==========  ======  ======  ==========================
 Pins            Dir     Interface   Side    Layer   Range along the edge (um)
 ==============  ======  ==========  ======  ======  ==========================
-clk             in      clock       west    Metal3  y 1290.24
-rst_n           in      reset       west    Metal3  y 1254.96
-in_valid        in      link        west    Metal3  y 1300.32
-in_ready        out     link        west    Metal3  y 1299.48
-in_ctrl         in      link        west    Metal3  y 1303.68
-in_data[79:0]   in      link        west    Metal3  y 1226.40 to 1422.12
-out_valid       out     framer      east    Metal3  y 1320.48
-out_ready       in      framer      east    Metal3  y 1306.20
-out_ctrl        out     framer      east    Metal3  y 1327.20
-out_keep[3:0]   out     framer      east    Metal3  y 1296.12 to 1330.56
-out_data[63:0]  out     framer      east    Metal3  y 1176.84 to 1407.84
-tck             in      test port   south   Metal4  x 1789.44
-tms             in      test port   south   Metal4  x 1778.88
-tdi             in      test port   south   Metal4  x 1787.52
-tdo             out     test port   south   Metal4  x 1745.28
-trst_n          in      test port   south   Metal4  x 1746.24
-scan_en         in      scan        south   Metal4  x 1651.20
-test_mode       in      scan        south   Metal4  x 1788.48
-scan_in[15:0]   in      scan        south   Metal4  x 1652.16 to 1800.96
+clk             in      clock       west    Metal3  y 1294.86
+rst_n           in      reset       west    Metal3  y 1230.60
+in_valid        in      link        west    Metal3  y 1305.36
+in_ready        out     link        west    Metal3  y 1307.04
+in_ctrl         in      link        west    Metal3  y 1291.08
+in_data[79:0]   in      link        west    Metal3  y 1201.20 to 1397.76
+out_valid       out     framer      east    Metal3  y 1312.08
+out_ready       in      framer      east    Metal3  y 1311.24
+out_ctrl        out     framer      east    Metal3  y 1199.52
+out_keep[3:0]   out     framer      east    Metal3  y 1254.96 to 1260.00
+out_data[63:0]  out     framer      east    Metal3  y 1168.44 to 1429.68
+tck             in      test port   south   Metal4  x 1656.96
+tms             in      test port   south   Metal4  x 1655.04
+tdi             in      test port   south   Metal4  x 1650.24
+tdo             out     test port   south   Metal4  x 1656.00
+trst_n          in      test port   south   Metal4  x 1683.84
+scan_en         in      scan        south   Metal4  x 1682.88
+test_mode       in      scan        south   Metal4  x 1792.32
+scan_in[15:0]   in      scan        south   Metal4  x 1657.92 to 1803.84
 scan_out[15:0]  out     scan        south   Metal4  x 1645.44 to 1804.80
 ==============  ======  ==========  ======  ======  ==========================
 
@@ -146,9 +148,16 @@ tck        tck         50 ns (20 MHz)              test access port
 =========  ==========  ==========================  =========================
 
 Every port budget counts from the mean arrival of its clock at the block's
-own registers, not from the clock pin. At the slow corner that arrival is
-4.580 ns after the ``clk`` pin and 1.125 ns after the ``tck`` pin; at the
-fast corner it is 1.831 ns and 0.426 ns. An input budget is the latest time,
+own registers, not from the clock pin. In release 1.3 that arrival is
+3.223 ns after the ``clk`` pin and 1.139 ns after the ``tck`` pin at the
+slow corner, 1.982 ns and 0.683 ns at the typical corner, and 1.283 ns and
+0.424 ns at the fast corner (sign-off of run release-5); in release 1.1 it
+was 4.580 ns and 1.125 ns at slow, 1.831 ns and 0.426 ns at fast. The
+registers at the ports hang on the same trees as every other register of
+the top and arrive with them, within the 2% of the period that sign-off
+allows. The chip's registers that face these ports must be clocked at the
+same insertion, or the budgets below move by the difference (review row
+DR-20). An input budget is the latest time,
 after that arrival, at which the signal may arrive at the pin, and an output
 budget is the time after that arrival that the outside logic needs. The
 table below gives the budgets. Every minimum delay is 0.
@@ -198,21 +207,25 @@ In release 1.3 the pin drives one clock input buffer (``sg13g2_buf_16``),
 drives the tree's root and the bank branch (implementation notes, section
 5). The view gives the pin 0.023 pF at the slow corner, of which 0.017 pF
 is the buffer and diode pins and 0.006 pF the wire. The chip's clock driver
-still sees only ``lsf_top``'s ``clk`` pin. The table below gives the figures
+still sees only ``lsf_top``'s ``clk`` pin, which in release 1.3 stands at
+the spine's middle height on the west edge and drives the first
+``sg13g2_buf_8`` of the clock feed, 5 um from the pin, so that the top's
+hand-off view gives it 0.015 pF. The release 1.3 column comes from the
+hand-off views and the final extraction of run release-5. The table below gives the figures
 in pF, each with the file that it comes from.
 
-==========================  ===========  ===========  ===============================================
-Figure                      Release 1.0  Release 1.1  Source
-==========================  ===========  ===========  ===============================================
-``lsf_top`` clk, slow       not built    0.081        ``lsf_top_slow.lib``, hand-off of run handoff-2
-``lsf_top`` clk, typical    not built    0.074        ``lsf_top_typ.lib``, hand-off of run handoff-2
-``lsf_top`` clk, fast       not built    0.067        ``lsf_top_fast.lib``, hand-off of run handoff-2
-Partition clk, slow         0.306        0.542        ``lsf_part_slow.lib`` of runs clk-cap-1 and release-3
-Partition clk, typical      0.285        0.496        ``lsf_part_typ.lib`` of runs clk-cap-1 and release-3
-Partition clk, fast         0.264        0.450        ``lsf_part_fast.lib`` of runs clk-cap-1 and release-3
-Buffer and diode pins       0.066        0.066        platform cell Liberty, slow corner, pin ``A``
-Port net wire, slow         0.240        0.476        ``6_final.slow.spef``, net ``clk``
-==========================  ===========  ===========  ===============================================
+==========================  ===========  ===========  ===========  ===============================================
+Figure                      Release 1.0  Release 1.1  Release 1.3  Source (release 1.3: run release-5)
+==========================  ===========  ===========  ===========  ===============================================
+``lsf_top`` clk, slow       not built    0.081        0.015        ``lsf_top_slow.lib``, hand-off of run handoff-2
+``lsf_top`` clk, typical    not built    0.074        0.015        ``lsf_top_typ.lib``, hand-off of run handoff-2
+``lsf_top`` clk, fast       not built    0.067        0.015        ``lsf_top_fast.lib``, hand-off of run handoff-2
+Partition clk, slow         0.306        0.542        0.023        ``lsf_part_slow.lib`` of runs clk-cap-1 and release-3
+Partition clk, typical      0.285        0.496        0.024        ``lsf_part_typ.lib`` of runs clk-cap-1 and release-3
+Partition clk, fast         0.264        0.450        0.024        ``lsf_part_fast.lib`` of runs clk-cap-1 and release-3
+Buffer and diode pins       0.066        0.066        0.017        platform cell Liberty, slow corner, pin ``A``
+Port net wire, slow         0.240        0.476        0.006        ``6_final.slow.spef``, net ``clk``
+==========================  ===========  ===========  ===========  ===============================================
 
 6 Resets
 ========
