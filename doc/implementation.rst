@@ -772,3 +772,61 @@ Top hold, fast                   +0.069 ns    +0.069 ns
 Top power in all                 105.66 mW    105.80 mW
 Synthesized top cells            13,984       14,062
 ===============================  ===========  ===========
+
+The ECO level, its patches and its scripts build from commit 04d67d2 only.
+Release 1.3 takes SAT_COUNT into the RTL (section 14).
+
+
+14 Release 1.3
+==============
+
+Release 1.3 has the function of release 1.2 in its RTL, bench, cases and
+model, and rebuilds both levels from synthesis with the clock structure of
+section 5: the partition's clock pin at the middle of its spine edge with
+one input buffer, a bank branch and a balance on its routed wires, and at
+the top a buffered feed, two equal arms, stubs to the partition pins and
+local trees aimed at the partitions' mean flop arrival. Hold repair adds
+delay only at ends that miss the margin, at both levels. Ports, outlines,
+limits and the constraints are those of release 1.2.
+
+The table below compares run respin-1, which built the same sources with
+the layout scripts of release 1.2, with run release-5, the clean build of
+release 1.3 on which ``make signoff`` ran. Clock figures come from the
+clock-tree check (verification plan, section 9.1), slack and power from
+sign-off, and cells from the final DEF.
+
+=========================================  =================  =================
+Figure                                     respin-1           release-5
+=========================================  =================  =================
+Spread of flop arrivals, partition, slow   0.331 ns           0.166 ns
+Spread of flop arrivals, top, slow         0.274 ns           0.212 ns
+Insertion to flops, partition, slow        2.71 to 3.04 ns    1.86 to 2.03 ns
+Insertion to flops, top, slow              4.46 to 4.73 ns    3.14 to 3.35 ns
+Partition pins' spread, slow / fast        0.012 / 0.022 ns   0.004 / 0.004 ns
+Partition flops against top's, slow        +0.065 ns          -0.012 ns
+Partition flops against top's, fast        +0.022 ns          +0.029 ns
+Partition ``clk`` pin, slow view           0.542 pF           0.023 pF
+Clock power, partition / top               5.05 / 3.84 mW     4.78 / 3.76 mW
+Power at the workload, partition           20.09 mW           19.81 mW
+Power at the workload, in all              105.74 mW          104.06 mW
+Clock tree buffers, partition              2,704, 29,711 um2  2,411, 28,243 um2
+Clock tree buffers, top                    1,203, 13,742 um2  1,589, 15,600 um2
+Hold cells, partition                      1,038, 9,970 um2   176, 2,290 um2
+Hold cells, top                            325, 3,692 um2     374, 4,121 um2
+Setup, slow, partition / top               +0.217 / +0.192    +0.231 / +0.186
+Hold, fast, partition / top                +0.094 / +0.100    +0.070 / +0.053
+=========================================  =================  =================
+
+Tree buffers are the buffers that drive a clock net, the top's trunk, tap
+roots and delay chains included, with the 209 clock gates of the partition
+and 77 of the top counted apart. Hold cells are the instances named
+``hold*``. The top's tree has more buffers than in release 1.2, since its
+registers are delayed to the partitions' mean arrival by chains of
+``sg13g2_buf_1``; its clock power is still lower, because the tree cells
+take the smallest size within the slew aim (run clock-top-3). The top's
+hold cells rise by 49, which was not traced to its paths. The
+spreads of both levels stay over the plan's 150 ps and are listed in
+``signoff/pending`` with five attempts in the partition and three at the
+top (runs clock-7 to clock-9, clock-top-1 to clock-top-3). Every mode and
+corner, flat timing, timing with fill, drop, current density and the tap
+currents are given in the record of run release-5.

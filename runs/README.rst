@@ -91,6 +91,9 @@ clock-top-3    5b9b092  lsf_top   final, extract   +0.241    0       +0.055     
 clock-top-3    5b9b092  flat      flat timing      +0.227    0       +0.055     none      none  none        clock_top_3.rst
 clock-top-3    8e37796  lsf_top   final, extract   +0.185    0       +0.053     none      0     413,827     clock_top_3.rst
 clock-top-3    8e37796  flat      flat timing      +0.197    0       +0.053     none      none  none        clock_top_3.rst
+release-5      4217e77  lsf_part  sign-off         +0.231    0       +0.070     none      0     649,392     release_5.rst
+release-5      4217e77  lsf_top   sign-off         +0.186    0       +0.053     none      0     413,827     release_5.rst
+release-5      4217e77  flat      flat timing      +0.197    0       +0.053     none      none  none        release_5.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
