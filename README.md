@@ -11,23 +11,23 @@ partitions (`lsf_part`) and 16 SRAMs.
 
 ![Top level as routed](runs/lsf_top_small.png)
 
-Release 1.3 is in progress and not signed off. It moves SAT_COUNT (register
-0x0006, the number of values of 0xFFFF sent since the last VIEW;
-specification, section 9; interface, sections 4 and 5) from the ECO patch of
-release 1.2 into the RTL, bench, cases and model, and rebuilds both levels
-with the clock structure of the plan: the partition's clock pin at the
-middle of its spine edge with one input buffer, a bank branch and a tree
-balanced on its routed wires, and at the top a buffered feed to the die's
-centre, two equal arms that end between the partition pins, and local trees
-aimed at the partitions' mean flop arrival (`doc/implementation.rst`,
-section 5; review rows DR-20 to DR-22). Run respin-1 built the new sources
-with the release 1.2 scripts and ran one `make signoff`: every own check
-passed, and sign-off failed only on the new clock-power goals and the run
-table (`runs/respin_1.rst`). The clock work is recorded in runs clock-7,
-clock-8, clock-top-1, clock-top-2 and clock-top-3. Both levels with the new
-structure were built together in run integrate-1 but have not been signed
-off. The spread of flop arrivals stays over the plan's 150 ps at both levels
-(`signoff/pending`).
+Release 1.3 is commit 4217e77, of 2026-12-24 (run release-5), signed off
+at both levels: one `make signoff` on a clean clone passed all 11 steps
+with SIGNOFF PASS for `lsf_part` and `lsf_top`, `signoff run --release`
+passed at both levels, and `make handoff check-handoff` and `signoff lock`
+passed (`runs/release_5.rst`). Its layout sources are those of commit
+2c25c57, where the release build was made; later commits change only the
+pending list, records, pictures and documents. Release 1.3 moves SAT_COUNT
+(register 0x0006, the number of values of 0xFFFF sent since the last VIEW;
+specification, section 9; interface, sections 4 and 5) from the ECO patch
+of release 1.2 into the RTL, bench, cases and model, and rebuilds both
+levels with the clock structure of the plan: the partition's clock pin at
+the middle of its spine edge with one input buffer, a bank branch and a
+tree balanced on its routed wires, and at the top a buffered feed to the
+die's centre, two equal arms that end between the partition pins, and
+local trees aimed at the partitions' mean flop arrival
+(`doc/implementation.rst`, sections 5 and 14; review rows DR-20 to DR-22).
+The figures below come from run release-5 unless another run is named.
 
 Release 1.2 is commit 04d67d2, of 2026-12-24 (run release-4). It added
 SAT_COUNT as a functional ECO on the top's routed database of release 1.1,
@@ -38,118 +38,104 @@ with `make` (release 1.2's ECO with `make lsf_top_eco-gds` after
 
 ## Targets and results
 
-The table below compares the targets of the specification with the figures
-of run release-3 (release 1.1, commit fd39197) and run release-4 (release
-1.2, commit 04d67d2), from `runs/README.rst`, `runs/release_3.rst`,
-`runs/release_4.rst`, `runs/own_checks.txt` and `runs/power_figures.txt`.
-"Same" marks a figure that release 1.2 leaves unchanged. Figures of release
-1.3 so far are given below the table.
+The table below compares the targets of the specification and the plan
+with the figures of run release-4 (release 1.2, commit 04d67d2) and run
+release-5 (release 1.3, commit 4217e77), from `runs/README.rst`,
+`runs/release_4.rst`, `runs/release_5.rst`, `runs/own_checks.txt` and
+`runs/power_figures.txt`. "Same" marks a figure that release 1.3 leaves
+unchanged.
 
-| Target | Limit | Release 1.1 (release-3) | Release 1.2 (release-4) |
+| Target | Limit | Release 1.2 (release-4) | Release 1.3 (release-5) |
 |---|---|---|---|
-| Power at the workload, partition | goal 22.4 mW | 20.09 mW | same |
-| Power at the workload, in all | goal 114.0 mW | 105.66 mW | 105.80 mW |
-| Clock power (sign-off's clock group) | a quarter off (plan) | 5.05 mW partition, 3.79 mW top | 5.05 mW partition, 3.83 mW top |
-| Core clock 128 MHz, setup at the slow corner | >= 0 | +0.217 ns partition, +0.355 ns top | +0.217 ns partition, +0.145 ns top |
-| Hold at the fast corner | >= 0 | +0.094 ns partition, +0.069 ns top | same |
-| Flat timing across the hierarchy | >= 0, every mode, slow and fast | +0.215 ns setup, +0.069 ns hold | same |
-| Slack with metal fill (own check) | >= 0 | +0.087 ns partition, +0.189 ns top | +0.087 ns partition, +0.067 ns top |
+| Power at the workload, partition | goal 22.4 mW; 1.3: no higher than 1.2 | 20.09 mW | 19.81 mW |
+| Power at the workload, in all | goal 114.0 mW; 1.3: no higher than 1.2 | 105.80 mW | 104.06 mW |
+| Clock power (sign-off's clock group) | 1.3: no higher than 1.2 | 5.05 mW partition, 3.83 mW top | 4.78 mW partition, 3.76 mW top |
+| Core clock 128 MHz, setup at the slow corner | >= 0 | +0.217 ns partition, +0.145 ns top | +0.231 ns partition, +0.186 ns top |
+| Hold at the fast corner | >= 0 | +0.094 ns partition, +0.069 ns top | +0.070 ns partition, +0.053 ns top |
+| Flat timing across the hierarchy | >= 0, every mode, slow and fast | +0.215 ns setup, +0.069 ns hold | +0.197 ns setup, +0.053 ns hold |
+| Slack with metal fill (own check) | >= 0 | +0.087 ns partition, +0.067 ns top | +0.114 ns partition, +0.021 ns top |
+| Spread of flop arrivals within a level, slow | <= 0.150 ns (plan) | 0.331 ns partition, 0.296 ns top | 0.166 ns partition, 0.212 ns top (pending) |
+| Four partition pins' arrivals, slow and fast | within 0.030 ns | not measured | 0.004 ns and 0.004 ns |
+| Partitions' flops against the top's, mean | within 0.050 ns | -0.018 ns slow, +0.011 ns fast | -0.012 ns slow, +0.029 ns fast |
+| Insertion delay to flops, slow | lower than 1.2 | 2.71 to 3.04 ns partition, 4.37 to 4.68 ns top | 1.86 to 2.03 ns partition, 3.14 to 3.35 ns top |
+| Partition clk pin, slow view | <= 0.10 pF | 0.542 pF | 0.023 pF |
+| Hold cells | only at ends under the margin | 1,038 partition, 325 top (respin-1) | 176 partition, 374 top |
 | View throughput | <= 4,200 cycles | 4,128 cycles | same |
 | Window-to-output latency | <= 28 cycles | 23 cycles | same |
-| Cells added by the ECO | goal 800 (1.2) | none | 517 added, 189 removed, none moved or resized, 1,443 nets rerouted |
-| Partition cells | 54,000 (estimate 27,000) | 26,020 synthesized, 34,308 placed | same |
-| Top cells | 48,000 (estimate 24,000) | 13,984 synthesized, 19,454 placed | 14,062 synthesized, 19,807 placed |
-| Partition utilization | 58% at sizing | 56.9% of the frozen rows, 64.2% final | same |
-| Channels between partitions | <= 50 um | 40.32 um | same |
-| Die outline | 4:3, frozen at RTL freeze | 3451.20 x 2589.30 um; partition 1644.96 x 1035.72 um | same, with ports, pins and placement held by sign-off's frozen check |
-| Router DRC, antennas | 0 | 0 and 0 at both levels | same at all three |
-| DRC, density and LVS | clean | pass at both levels, density at the top | same at all three |
-| Static IR drop at workload | 0.6% partition, 1.0% top | 0.019% / 0.015% partition, 0.259% / 0.252% top (VDD / VSS) | 0.260% / 0.252% top |
-| Static IR drop at 1.25 times peak, both levels | <= 2% per rail | 0.347% VDD, 0.334% VSS | 0.349% VDD, 0.334% VSS |
-| Current density at 1.25 times peak | < 70% of DC limit | 31.3% worst wire (top Metal1), 8.1% worst via (TopVia1) | 31.4% wire, 8.1% via |
-| Tap currents at peak | reported | 11.65 to 23.20 mA a tap, 88.05 mA a rail | 11.66 to 23.23 mA a tap, 88.17 mA a rail |
-| Coverage, lines and branches | >= 90% | 100% / 99.5% partition, 99.2% / 98.8% top | 99.2% / 98.9% on the patched top |
-| Mutants caught | 85% all, 70% control | 27/30 and 18/20 partition, 27/30 and 19/20 top | 27/30 and 19/20 on the patched top |
-| Scan chains | <= 2,500 flops, all flops on chains | 16 chains, all 28,774 flops | 16 chains, all 28,795 flops, chain 13 at 1,362 |
+| Partition cells | 54,000 (estimate 27,000) | 26,020 synthesized, 34,308 placed | 26,020 synthesized, 33,245 placed |
+| Top cells | 48,000 (estimate 24,000) | 14,062 synthesized, 19,807 placed | 14,082 synthesized, 20,040 placed |
+| Partition utilization | 58% at sizing | 56.9% of the frozen rows, 64.2% final | 56.9%, 63.3% final |
+| Channels between partitions | <= 50 um | 40.32 um | 39.84 um |
+| Die outline | 4:3, frozen at RTL freeze | 3451.20 x 2589.30 um; partition 1644.96 x 1035.72 um | same |
+| Router DRC, antennas | 0 | 0 and 0 at all three levels | 0 and 0 at both levels |
+| DRC, density and LVS | clean | pass at all three levels | pass at both levels |
+| Static IR drop at workload, top | 1.0% | 0.260% / 0.252% (VDD / VSS) | 0.237% / 0.181% |
+| Static IR drop at 1.25 times peak, both levels | <= 2% per rail | 0.349% VDD, 0.334% VSS | 0.323% VDD, 0.251% VSS |
+| Current density at 1.25 times peak | < 70% of DC limit | 31.4% wire, 8.1% via | 22.7% wire (top Metal1), 4.7% via (TopVia1) |
+| Tap currents at peak | reported | 11.66 to 23.23 mA a tap, 88.17 mA a rail | 11.47 to 22.85 mA a tap, 86.71 mA a rail |
+| Coverage, lines and branches | >= 90% | 99.2% / 98.9% on the patched top | 100% / 99.5% partition, 99.2% / 98.9% top |
+| Mutants caught | 85% all, 70% control | 27/30 and 19/20 on the patched top | 27/30 and 18/20 partition, 27/30 and 19/20 top |
+| Scan chains | <= 2,500 flops, all flops on chains | 16 chains, all 28,795 flops | same, longest top chain 1,349 |
 | Memory BIST on the final netlists | all 16 SRAMs pass | signatures 0x3F6FF118 a partition, 0x91DE3D48 the tables | same |
 | Control outputs after reset | never unknown | 0 unknown samples | same |
-| Hand-off views | load and time as sign-off | all 6 mode and corner runs of the top within 0.1 ps | all 6 mode and corner runs of the ECO's top within 0.1 ps |
-| Clock spread within a level | < 150 ps (plan) | 0.331 ns partition, 0.303 ns top (pending) | 0.331 ns partition, 0.296 ns top (pending) |
-| Sign-off | SIGNOFF PASS, `--release` | PASS at both levels, `--release` and lock pass | PASS at all three levels, `--release` of the ECO level and lock pass |
+| Hand-off views | load and time as sign-off | all 6 runs of the ECO's top within 0.1 ps | all 6 runs of the top within 0.1 ps |
+| Sign-off | SIGNOFF PASS, `--release` | PASS at all three levels, `--release` of the ECO level and lock pass | PASS at both levels in one `make signoff`, `--release` at both and lock pass |
 
-The table below gives the clock figures of release 1.3 from the runs that
-made them. Run integrate-1 built both levels with the new structure from a
-clean clone of commit 3584ed4 and ran only the clock-tree check on them
-(`runs/integrate_1.rst`). Run clock-top-2 rebuilt the top of that build with
-its registers balanced again on their routed wires (`runs/clock_top_2.rst`),
-and run clock-top-3 rebuilt the top of a clean build of commit 3d0b8ea with
-fewer delay chains and smaller tree cells (`runs/clock_top_3.rst`).
-
-| Figure | Target (plan) | Release 1.2 | Release 1.3 so far |
-|---|---|---|---|
-| Spread of flop arrivals, slow | <= 0.150 ns | 0.331 ns partition, 0.296 ns top | 0.249 ns partition (integrate-1), 0.139 ns top (clock-top-2), 0.212 ns top (clock-top-3, pending) |
-| Insertion delay to flops, slow | lower | 2.71 to 3.04 ns partition, 4.37 to 4.68 ns top | 1.89 to 2.14 ns partition (integrate-1), 3.14 to 3.35 ns top (clock-top-3) |
-| Four partition pins' arrivals | within 0.030 ns | not measured | 0.004 ns slow, 0.004 ns fast (clock-top-3) |
-| Partitions' flops against the top's, mean | within 0.050 ns | -0.018 ns slow, +0.011 ns fast | -0.012 ns slow, +0.029 ns fast in flat timing (clock-top-3) |
-| Partition clk pin, slow view | <= 0.10 pF | 0.542 pF | 0.023 pF (clock-7) |
-| Clock power, power at the workload, partition | no higher | 5.05 mW, 20.09 mW | 4.94 mW, 19.97 mW (clock-7, partition sign-off PASS) |
-| Clock power of the top | no higher | 3.83 mW | 3.76 mW (clock-top-3) |
-| Hold cells | only at ends under the margin | 1,086 partition | 176 partition (clock-7), 374 top (clock-top-3) |
+The hold cells of release 1.2 are those of run respin-1, the same RTL laid
+out with the 1.2 scripts. The clock work is recorded in runs clock-7 to
+clock-9 and clock-top-1 to clock-top-3, and the pictures of each level's
+clock tree are `runs/lsf_part_clock.png` and `runs/lsf_top_clock.png`.
 
 ## Status
 
-Closed in release 1.3 so far:
+Closed in release 1.3:
 
 * SAT_COUNT is part of the RTL, bench, cases, model, specification and
   interface, and `signoff lock` passes. The ECO level, its patches and its
   steps have left the build, and CI runs without them.
+* One `make signoff` on a clean clone gives SIGNOFF PASS at both levels
+  with every own check passing, `--release` passes at both levels, and the
+  hand-off views of release 1.3 pass their check (run release-5).
 * A case (`sat_carry`) reads the count after every bit has carried, and
   catches all 81 adder faults tried, bit 9 included. Sign-off's mutants on
   the new RTL leave no survivor in the count's logic (`runs/bench_13.rst`).
 * The partition's pins are placed by a written rule, the clock pin at the
-  middle of the spine edge, and the floorplan check holds it there.
-* The partition's clock input buffer, bank branch, clock layers and balance
-  on routed wires, and hold repair only at ends under the margin at both
-  levels (runs clock-7, clock-8, clock-top-1).
-* The top's registers balanced again on their routed wires and trimmed on
-  the repaired ones, against the partitions' mean flop with the stub's
-  slew counted, so the top's spread and the flat offset met the plan
-  (run clock-top-2).
-* The top's clock power within release 1.2's 3.83 mW: 3.76 mW, with one
-  delay chain for the ungated registers of each tap and tree cells at the
-  smallest size within the slew aim, and larger ones only on late branches
-  (run clock-top-3).
-* The top's clock feed, arms, stubs above Metal4 over the log tables
-  (`scripts/check_trunk.py`), and local trees aimed at the partitions'
-  mean arrival, with a picture of the tree (`runs/lsf_top_clock.png`).
+  middle of the spine edge, and the floorplan check holds it there. The
+  pin drives one input buffer, and the view gives it 0.023 pF.
+* The partition's tree is balanced on its routed wires by delay buffers
+  legalized and sized where they stand (run clock-9); the top's feed, arms,
+  stubs above Metal4 over the log tables (`scripts/check_trunk.py`) and
+  local trees are balanced on the routed wires and trimmed on the repaired
+  ones (runs clock-top-1 to clock-top-3).
+* The four partition pins arrive within 0.004 ns, the partitions' flops
+  within 0.029 ns of the top's, insertion is lower at both levels, and the
+  clock power and power of both levels are below release 1.2's.
+* Hold repair adds delay only at ends under the margin, at both levels.
 * The clock-tree check measures the plan's figures and fails above its
-  targets, and each figure fails on a spoiled input (`make
-  clock-tree-spoiled`; verification plan, section 9.1). A miss with a row
-  in `signoff/pending` is reported as open.
+  targets, each figure fails on a spoiled input (`make
+  clock-tree-spoiled`; verification plan, section 9.1), and a miss with a
+  row in `signoff/pending` is reported as open.
+* The integration notes give the clk pin figures of both levels and the
+  mean clock arrival at the top's registers that the port budgets count
+  from (DR-20), with the relaid top's pin positions.
 * Review rows DR-20 to DR-22 (`doc/design_review.rst`, section 8).
 
 Open:
 
-* Release 1.3 is not signed off. Both levels with the new clock structure
-  were built together once (run integrate-1), with positive slack in the
-  flow's final reports, but no sign-off run, `--release` run, hand-off check
-  or single `make signoff` of release 1.3 has been run.
-* The spread of flop arrivals is 0.249 ns in the partition against 150 ps
-  (`signoff/pending`, `clock_skew`). The top's was 0.139 ns in run
-  clock-top-2, but 0.323 ns on a clean build of commit 3d0b8ea and
-  0.212 ns in run clock-top-3, where the deepest gated trees arrive after
-  the routed balance's window. The flat offset is within 0.050 ns at both
-  corners (run clock-top-3).
-* The integration notes do not yet give the new clk pin capacitance and the
-  top's insertion at its port registers of a release 1.3 build.
+* The spread of flop arrivals is 0.166 ns in the partition and 0.212 ns at
+  the top against the plan's 150 ps, after five attempts in the partition
+  and three at the top (`signoff/pending`, `clock_skew`, with causes). The
+  top's deepest gated trees arrive after its routed balance's window.
+* The top's setup slack with metal fill is +0.021 ns at the slow corner,
+  and its hold at the fast corner +0.053 ns: both pass with little margin.
 * Further recovery priced in run breakdown-1 was not made (sorter, variance
   and window flops outside the gated groups).
 * No input can produce 0xFFFF by rounding overflow, and the flags and sum in
   the drain cannot be told apart at the ports (review row DR-17).
-* Mutant survivors of release 1.1 stay listed with their reasons
-  (verification plan).
-* The fill-timing check grounds the fill, and the kit's stricter antenna deck
-  missed a planted violation (`runs/antenna.rst`).
+* Mutant survivors stay listed with their reasons (verification plan).
+* The fill-timing check grounds the fill, and the kit's stricter antenna
+  deck missed a planted violation (`runs/antenna.rst`); it was not run on
+  the release 1.3 GDS.
 
 ## Building and testing
 
@@ -170,7 +156,7 @@ cache folder.
   CI.
 * `make lsf_part`, `make lsf_top`: one level through placement, its picture
   and its early sign-off. Stages: `LEVEL-synth`, `-floorplan`, `-scan`,
-  `-place`, `-clock`, `-global`, `-route`, `-eco`, `-final`, `-gds`,
+  `-place`, `-clock`, `-global`, `-route`, `-eco` (and `lsf_top-trim`), `-final`, `-gds`,
   `-image`, `-picture`, `-early`, `-equiv`; `lsf_part-views` writes the
   partition's abstract and timing views.
 * `make handoff`: the hand-off views of both levels from their final
@@ -186,6 +172,8 @@ cache folder.
   and fast, within 10 ps of a sign-off run of the same layout: the one that
   `HANDOFF_SIGNOFF` names, else the whole run under `build/signoff/` or an
   earlier slack run whose input hashes match, else a new slack run.
+* `make lsf_part-clock-picture lsf_top-clock-picture`: each level's clock
+  tree alone over its outline and macros (`build/LEVEL/clock.png`).
 * `make density-figures`: the density of every counted layer of both
   filled GDS (`runs/density.rst`).
 * `make power-breakdown`: power of both levels by cell kind and unit, with
@@ -212,7 +200,7 @@ cache folder.
 | `model/` | reference model and case generator |
 | `tests/cases/` | generated stimulus and expected output |
 | `constraints/` | SDCs by mode for both levels |
-| `flow/` | floorplan, grid, scan, placement, clock, routing and ECO scripts |
+| `flow/` | floorplan, grid, scan, placement, clock, routing and repair scripts |
 | `scripts/` | the own checks, the floorplan check and the sorter generator |
 | `mk/` | make rules of the own checks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
