@@ -247,7 +247,7 @@ survives for that reason (verification plan, section 10).
 ====================
 
 Release 1.3 builds both levels again from RTL that holds SAT_COUNT, with the
-clock structure of the implementation document, section 14.
+clock structure of the implementation document, sections 5 and 14.
 The clock plan was reviewed against the requirements and the figures of
 release 1.2, with the port budgets worked through at the slow corner. The
 table below holds the findings.
