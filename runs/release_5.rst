@@ -121,8 +121,8 @@ through all 16 chains (28,795 flops), memory BIST on the final netlists
 gave the signatures of release 1.1 (0x3F6FF118 a partition, 0x91DE3D48 the
 tables), and the reset check passed on the RTL and both netlists.
 
-3 Open and not run
-==================
+3 Open, CI and not run
+======================
 
 * The spread of flop arrivals is over the plan's 150 ps at both levels,
   0.166 ns in the partition and 0.212 ns at the top, and stays in
@@ -134,4 +134,5 @@ tables), and the reset check passed on the RTL and both netlists.
 * The top's hold at the fast corner is +0.053 ns, against +0.100 ns in
   respin-1.
 * The kit's stricter antenna deck was not run on this GDS.
-* CI ran on a clean clone of commit 85f9379 (README, section on status).
+* CI (``.ci/run``) ran on a clean clone of commit 85f9379 with an empty
+  HOME and passed: 8 steps, 0 failed, 23 minutes.

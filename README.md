@@ -96,6 +96,9 @@ Closed in release 1.3:
 * One `make signoff` on a clean clone gives SIGNOFF PASS at both levels
   with every own check passing, `--release` passes at both levels, and the
   hand-off views of release 1.3 pass their check (run release-5).
+* CI (`.ci/run`) passed on a clean clone of commit 85f9379 with an empty
+  HOME: 8 steps, 0 failed, 23 minutes, without the ECO steps. Later
+  commits change only records and documents.
 * A case (`sat_carry`) reads the count after every bit has carried, and
   catches all 81 adder faults tried, bit 9 included. Sign-off's mutants on
   the new RTL leave no survivor in the count's logic (`runs/bench_13.rst`).
