@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # ---------------------------------------------------------------- clk
-create_clock -name clk -period 7.8125 [get_ports clk]
+create_clock -name clk -period 6.944 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
@@ -43,7 +43,7 @@ set_output_delay {*}$spine -min 0.00 $test_outputs
 # ---------------------------------------------------------------- reset
 # rst_n is asserted asynchronously and released through the partition's own
 # synchronizer, so its only bound is the wire delay to the first stage.
-set_max_delay 7.8125 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 6.944 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ---------------------------------------------------------------- memories

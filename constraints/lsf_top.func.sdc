@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # ---------------------------------------------------------------- clocks
-create_clock -name clk -period 7.8125 [get_ports clk]
+create_clock -name clk -period 6.944 [get_ports clk]
 create_clock -name tck -period 50.0 [get_ports tck]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk tck}]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk tck}]
@@ -58,7 +58,7 @@ set_output_delay {*}$test -min 0.00 [get_ports {scan_out[15]}]
 # ---------------------------------------------------------------- resets
 # Both resets are asserted asynchronously and released through synchronizers
 # in their own domains, so each keeps only a one-period bound to the first stage.
-set_max_delay 7.8125 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 6.944 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 50.0 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
@@ -67,8 +67,8 @@ set_false_path -hold -from [get_ports trst_n]
 # clk and tck are asynchronous. Every signal between them passes a synchronizer
 # or is held stable behind a synchronized flag, so each direction is bounded
 # by one core period to keep the first stage's arrival sharp.
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 6.944 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay 6.944 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 

@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.8125,
-      "target_ns": 7.8125
+      "period_ns": 6.944,
+      "target_ns": 6.944
     }
   ],
   "reset": {

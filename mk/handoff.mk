@@ -223,9 +223,9 @@ SPOILED_DIR := $(HANDOFF_DIR)/spoiled
 check-handoff-spoiled: $(CHECK_RECORDS) $(CHECK_DIR)/signoff.txt
 	@rm -rf $(SPOILED_DIR) && mkdir -p $(SPOILED_DIR)/period $(SPOILED_DIR)/missing $(SPOILED_DIR)/layout
 	@cp $(CHECK_RECORDS) $(SPOILED_DIR)/period/
-	@sed 's/^create_clock -name clk -period 7.812500 /create_clock -name clk -period 7.712500 /' \
+	@sed 's/^create_clock -name clk -period 6.944000 /create_clock -name clk -period 6.844000 /' \
 	    $(HANDOFF_DIR)/lsf_top/lsf_top.func.slow.sdc > $(SPOILED_DIR)/lsf_top.func.slow.sdc
-	@grep -q 'period 7.712500' $(SPOILED_DIR)/lsf_top.func.slow.sdc
+	@grep -q 'period 6.844000' $(SPOILED_DIR)/lsf_top.func.slow.sdc
 	-@$(call check_env,func,slow) SDC_FILE=$(CURDIR)/$(SPOILED_DIR)/lsf_top.func.slow.sdc \
 	    RECORD=$(SPOILED_DIR)/period/check_func_slow.txt \
 	    $(CHECK_RUN) scripts/check_handoff.tcl > $(SPOILED_DIR)/period.log 2>&1

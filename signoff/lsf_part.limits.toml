@@ -16,7 +16,7 @@ top_supply_layer = "TopMetal1"
 [[timing.clock]]
 name = "clk"
 modes = ["func", "mbist"]
-period_ns = 7.8125                  # 128 MHz
+period_ns = 6.944                   # 144 MHz speed grade (128 MHz to release 1.3)
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]

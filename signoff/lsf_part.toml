@@ -13,21 +13,18 @@ gds   = "build/lsf_part/6_final.gds"
 [timing]
 max_delay_ns = 50.0                 # reset bound in scan shift, one shift period
 
-# ---------------------------------------------------------------- release 1.1 goals
-# Power at the workload, typical corner
-[[goal]]
-figure = "power_mw"                 # 28.02 mW of release 1.0, less 20%
-max = 22.4
-
-# ---------------------------------------------------------------- release 1.3 goals
-# Power and clock power at the workload, no higher than release 1.2's
+# ---------------------------------------------------------------- release 2.0 goals
+# Power and clock power at the workload, typical corner, at 144 MHz.
+# Release 1.3's figures (19.81 and 4.78 mW) times 144/128, plus clock power
+# for the registers added for the grade; they replace the goals of releases
+# 1.1 and 1.3, which were set at 128 MHz.
 [[goal]]
 figure = "power_mw"
-max = 20.09
+max = 22.9
 
 [[goal]]
 figure = "clock_power_mw"
-max = 5.05
+max = 6.0
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -19,7 +19,7 @@ density = true                      # the die is filled for tapeout
 [[timing.clock]]
 name = "clk"
 modes = ["func", "mbist"]
-period_ns = 7.8125                  # 128 MHz
+period_ns = 6.944                   # 144 MHz speed grade (128 MHz to release 1.3)
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]

@@ -20,22 +20,18 @@ max_delay_ns = 50.0                 # resets and clock crossings in scan shift
 [decks]
 extra_rules = false
 
-# ---------------------------------------------------------------- release 1.1 goals
-# Power at the workload, typical corner
-[[goal]]
-figure = "power_mw"                 # 142.33 mW of release 1.0 in all, less 20%
-max = 114.0
-
-# ---------------------------------------------------------------- release 1.3 goals
-# Power in all and the top's clock power at the workload, no higher than
-# release 1.2's
+# ---------------------------------------------------------------- release 2.0 goals
+# Power in all and the top's clock power at the workload, typical corner, at 144 MHz.
+# Release 1.3's figures (104.06 and 3.76 mW) times 144/128, plus clock power
+# for the registers added for the grade; they replace the goals of releases
+# 1.1 and 1.3, which were set at 128 MHz.
 [[goal]]
 figure = "power_mw"
-max = 105.80
+max = 120.5
 
 [[goal]]
 figure = "clock_power_mw"
-max = 3.83
+max = 5.2
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -8,7 +8,7 @@ module tb_reset_x;
 
   import reset_x_pkg::*;
 
-  localparam real CLK_PERIOD_NS = 7.8125;
+  localparam real CLK_PERIOD_NS = 6.944;
   localparam real TCK_PERIOD_NS = 50.0;
   localparam real TCK_OFFSET_NS = 13.1;
   localparam int  RST_CYCLES    = 4;

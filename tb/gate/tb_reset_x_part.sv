@@ -8,7 +8,7 @@ module tb_reset_x_part;
 
   import reset_x_pkg::*;
 
-  localparam real CLK_PERIOD_NS = 7.8125;
+  localparam real CLK_PERIOD_NS = 6.944;
   localparam int  RST_CYCLES    = 4;
   localparam int  CHECK_CYCLES  = 320;
 

@@ -15,7 +15,7 @@ module tb_lsf_part;
   // Clock, reset and ports
   // ==========================================================================
 
-  real period_ns = 7.8125;
+  real period_ns = 6.944;
 
   logic   clk   = 1'b0;
   logic   rst_n = 1'b0;

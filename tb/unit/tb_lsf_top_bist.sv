@@ -6,7 +6,7 @@
 
 module tb_lsf_top_bist;
 
-  localparam real         PERIOD          = 7.8125;
+  localparam real         PERIOD          = 6.944;
   localparam int          IDLE_CYCLES     = 50000;
   localparam int          POLL_LIMIT      = 40000;
   localparam logic [31:0] PART_SIGNATURE  = 32'h3F6F_F118;
