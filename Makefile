@@ -297,6 +297,9 @@ $(BUILD)/%/early.verdict: $(BUILD)/%/4_place.odb signoff/%.toml $(wildcard signo
 	signoff run signoff/$*.toml --early $(BUILD)/$*/4_place.def --out $(BUILD)/signoff-early/$* > $(BUILD)/$*/early.log 2>&1; \
 	status=$$?; tail -n 1 $(BUILD)/$*/early.log; tail -n 1 $(BUILD)/$*/early.log > $@; exit $$status
 
+# The top's early run times the partition at every corner, the typical one too.
+$(BUILD)/lsf_top/early.verdict: $(PART_LIBS)
+
 # ---------------------------------------------------------------- levels
 define level_targets
 $(1)-synth:     $(BUILD)/$(1)/synth.v
