@@ -175,3 +175,17 @@ FLOORPLAN_STAGES := 3_scan 4_place 6_final
 floorplan-figures: $(foreach level,$(TIMING_LEVELS),$(FLOORPLAN_STAGES:%=$(BUILD)/$(level)/%.odb))
 	@mkdir -p $(TIMING_DIR)
 	python3 scripts/floorplan_figures.py --build $(BUILD) --out $(TIMING_DIR)/floorplan_figures.txt
+
+# ---------------------------------------------------------------- path classes
+# Failing setup paths of one stage at the slow corner, grouped by the
+# register groups at their ends, for the run records. Routed stages read
+# their extraction (SPEF_STAGE, e.g. 6_2_route.filled), others estimate.
+#   make path-classes LEVEL=lsf_top STAGE=6_2_route SPEF_STAGE=6_2_route
+CLASSES_NAME = $(STAGE)$(if $(SPEF_STAGE),.$(SPEF_STAGE))_classes
+
+path-classes:
+	CORNERS="slow fast" STAGE=$(STAGE) SLACK_LIMIT=$(or $(SLACK_LIMIT),0) $(if $(SPEF_STAGE),SPEF_STAGE=$(SPEF_STAGE)) \
+	$(call layout,$(LEVEL),scripts/path_classes.tcl,$(CLASSES_NAME))
+	@sed -n '/^start /,$$p' $(BUILD)/$(LEVEL)/$(CLASSES_NAME).log
+
+.PHONY: path-classes

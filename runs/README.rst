@@ -4,7 +4,8 @@ Jewelweed-LSF run table
 
 Every run that decided something is listed below, newest last, with the
 commit whose files it used. Timing is at the slow corner (1.08 V, 125 C) with
-7.8125 ns, 250 ps setup uncertainty and 5% OCV. Placement figures use ideal
+7.8125 ns up to run release-5 and 6.944 ns from run grade-1 on, 250 ps setup
+uncertainty and 5% OCV. Placement figures use ideal
 clocks and estimated wires. Overflow and DRC stay empty until a level is
 routed. The records named in the last column give the paths and the
 decisions.
@@ -94,6 +95,11 @@ clock-top-3    8e37796  flat      flat timing      +0.197    0       +0.053     
 release-5      4217e77  lsf_part  sign-off         +0.231    0       +0.070     none      0     649,392     release_5.rst
 release-5      4217e77  lsf_top   sign-off         +0.186    0       +0.053     none      0     413,827     release_5.rst
 release-5      4217e77  flat      flat timing      +0.197    0       +0.053     none      none  none        release_5.rst
+grade-1        97e522e  lsf_part  global route     +0.191    0       +0.100     1,039 *   none  649,962     grade_1.rst
+grade-1        97e522e  lsf_part  route, extract   -0.560    -9.882  +0.026     none      0     649,962     grade_1.rst
+grade-1        97e522e  lsf_part  final, extract   +0.214    0       +0.061     none      0     652,422     grade_1.rst
+grade-1        97e522e  lsf_top   global route     +0.079    0       +0.098     105 *     none  416,730     grade_1.rst
+grade-1        97e522e  lsf_top   trim, extract    -0.017    -0.034  +0.063     none      0     419,420     grade_1.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
