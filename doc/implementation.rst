@@ -830,3 +830,56 @@ spreads of both levels stay over the plan's 150 ps and are listed in
 top (runs clock-7 to clock-9, clock-top-1 to clock-top-3). Every mode and
 corner, flat timing, timing with fill, drop, current density and the tap
 currents are given in the record of run release-5.
+
+15 Release 2.0 budgets
+======================
+
+Release 2.0 runs ``clk`` at 6.944 ns in ``func`` and ``mbist``, so every
+register-to-register path loses 0.868 ns. The budgets below are derived
+again from the kit's slow Liberty of the two memories (1.08 V, 125 C),
+read at a clock and data slew of 0.107 ns and a load of 10 fF, which is one
+capture flop and a short wire. The late derate is the 5% OCV of sign-off.
+
+====================================  ============  ============
+Memory figure, slow corner            512x64        256x32
+====================================  ============  ============
+Clock to ``A_DOUT``, table range      6.31-6.73 ns  5.02-5.44 ns
+Clock to ``A_DOUT``, 10 fF            6.48 ns       5.19 ns
+The same with the late derate         6.81 ns       5.45 ns
+Setup of ``A_MEN`` and ``A_WEN``      0.31-0.41 ns  0.31-0.41 ns
+Setup of ``A_REN``                    0.02 ns       0.02 ns
+Setup of ``A_ADDR``                   -0.73 ns      -0.73 ns
+Setup of ``A_DIN``                    -0.87 ns      -0.74 ns
+====================================  ============  ============
+
+The read of a 512x64 bank is captured by a partition register one period
+later, so the bank clock must lead that register by at least 6.81 + 0.15
+(flop setup) + 0.25 (uncertainty) - 6.944 = 0.27 ns, plus 5% of the two
+clock paths below their common buffer, about 0.13 ns for the bank branch of
+0.6 ns and the register tree of 1.9 ns. A lead of 0.4 ns is the least that
+the read needs. The clock structure of section 5 leads by about 1.3 ns,
+which leaves about 0.9 ns for the wire from ``A_DOUT`` to its capture flop
+and is kept.
+
+The same lead is taken from every bank input. From a launch register on the
+partition's tree to the bank pin, the path has 6.944 - 1.3 (lead) - 0.25
+(uncertainty) - 0.41 (setup of the enables) - 0.13 (derate) = 4.85 ns for
+the register's clock to output and the wire. In release 1.3 the write data
+ran from the access address register through the sample select to
+``A_DIN`` on long wires, 17 cells, and missed by 0.586 ns with fill in run
+grade-1. Every bank input therefore comes from a register of its own bank
+placed beside the macro, and the write data is selected ahead of its
+register, which leaves about 4 ns of the 4.85 ns unused.
+
+The log tables have no clock lead. Their read leaves 6.944 - 5.45 - 0.15 -
+0.25 = 1.09 ns, less the derate of the two clock paths, for the wire to the
+capture flop and nothing else, so the interpolation moves to the stage
+after the capture. Their inputs have the whole period less the enables'
+setup, and are registered at the table as at the banks.
+
+The ports lose the same 0.868 ns. Inputs (3.1 ns outside) leave 3.594 ns
+and outputs (3.9 ns outside) 2.794 ns, counted from the mean clock arrival
+at the top's registers. ``out_data`` used about 3.48 ns in release 1.3, so
+the output registers are placed within 100 um of the east pins and drive
+them with nothing between, and the input registers sit likewise beside the
+west pins.
