@@ -52,7 +52,9 @@ flat-timing: $(FLAT_RECORDS)
 # holds the flop spread and insertion of each level, the spread of the four
 # partition pins, the flat offset of the partitions' mean flop arrival from
 # the top's and the partition clk pin's load in its slow view to the targets
-# below. It fails on a miss, a missing record or an unparsed line.
+# below. Each record also lists every macro with the nets of A_CLK and
+# A_BIST_CLK, which must be one net. It fails on a miss, a missing record or
+# an unparsed line.
 CLOCK_RECORDS := $(foreach run,lsf_part_slow lsf_top_slow lsf_top_fast flat_slow flat_fast,$(TIMING_DIR)/clock_tree_$(run).txt)
 CLOCK_LIBERTY := $(BUILD)/lsf_part/views/lsf_part_slow.lib
 
@@ -64,8 +66,15 @@ CLOCK_PIN_CAP_MAX       := 0.100
 CLOCK_PART_LATEST_BELOW := 3.040
 CLOCK_TOP_LATEST_BELOW  := 4.680
 CLOCK_PORT              := clk
+
+# Macros of a partition, of the top alone and of the flat design
+CLOCK_PART_MACROS := 3
+CLOCK_TOP_MACROS  := 4
+CLOCK_FLAT_MACROS := 16
+
 CLOCK_TARGETS := CLOCK_SPREAD_MAX CLOCK_PIN_SPREAD_MAX CLOCK_OFFSET_MAX CLOCK_PIN_CAP_MAX \
-                 CLOCK_PART_LATEST_BELOW CLOCK_TOP_LATEST_BELOW CLOCK_PORT
+                 CLOCK_PART_LATEST_BELOW CLOCK_TOP_LATEST_BELOW CLOCK_PORT \
+                 CLOCK_PART_MACROS CLOCK_TOP_MACROS CLOCK_FLAT_MACROS
 # The spoiled copies are judged without the pending list, so that a listed
 # miss cannot pass them.
 CLOCK_STRICT  := $(foreach name,$(CLOCK_TARGETS),$(name)=$($(name))) tclsh scripts/clock_tree_judge.tcl
@@ -101,8 +110,10 @@ clock-tree: $(CLOCK_RECORDS)
 # the latest partition flop's branch (flop spread), on the partition clock
 # port (insertion, spread unmoved), on the latest partition pin at the top
 # (pin spread) and on all four pins (mean offset), and a slow view whose clk
-# pin reads 2 pF. The copies are made in a scratch session on each routed
-# database, which stays as it is.
+# pin reads 2 pF. A last copy moves A_BIST_CLK of one bank behind a delay
+# cell, which the partition's record and all four partitions of the flat one
+# must show, and nothing else. The copies are made in a scratch session on
+# each routed database, which stays as it is.
 CLOCK_SPOIL_DIR := $(TIMING_DIR)/spoiled
 CLOCK_CLEAN     := $(CLOCK_SPOIL_DIR)/clean.txt
 
@@ -146,6 +157,29 @@ define clock_spoil_verdict
 	fi
 endef
 
+# $(call clock_spoil_macro_verdict,NAME,RECORDS,COUNT)
+# The named records are swapped into the clean set. The check must fail on
+# COUNT macro lines of the spoiled macro and on nothing that the clean set
+# passes.
+define clock_spoil_macro_verdict
+	@if $(CLOCK_STRICT) $(CLOCK_LIBERTY) $(foreach record,$(CLOCK_RECORDS),$(if $(filter $(notdir $(record)),$(2)),$(CLOCK_SPOIL_DIR)/$(1)/$(notdir $(record)),$(record))) \
+	        > $(CLOCK_SPOIL_DIR)/$(1).txt; then \
+	    echo "spoiled $(1): PASSED, which it must not"; touch $(CLOCK_SPOIL_DIR)/missed; \
+	else \
+	    macro=$$(sed -n 's|^spoiled: .* drives \(.*\)/A_BIST_CLK, .*|\1|p' $(CLOCK_SPOIL_DIR)/$(1)/spoil.log); \
+	    grep '^FAIL' $(CLOCK_CLEAN) | sort > $(CLOCK_SPOIL_DIR)/$(1)/clean.fail; \
+	    grep '^FAIL' $(CLOCK_SPOIL_DIR)/$(1).txt | sort | comm -13 $(CLOCK_SPOIL_DIR)/$(1)/clean.fail - > $(CLOCK_SPOIL_DIR)/$(1)/new.fail; \
+	    caught=$$(grep -c -F "$$macro: A_CLK on" $(CLOCK_SPOIL_DIR)/$(1)/new.fail); \
+	    found=$$(grep -c . $(CLOCK_SPOIL_DIR)/$(1)/new.fail); \
+	    echo "spoiled $(1): $$caught macro_clock faults of $$macro, $$found new faults in all"; \
+	    if [ -n "$$macro" ] && [ "$$caught" = $(3) ] && [ "$$found" = $(3) ]; then \
+	        echo "spoiled $(1): failed as it must"; \
+	    else \
+	        echo "spoiled $(1): failed for another reason"; cat $(CLOCK_SPOIL_DIR)/$(1)/new.fail; touch $(CLOCK_SPOIL_DIR)/missed; \
+	    fi; \
+	fi
+endef
+
 clock-tree-spoiled: $(CLOCK_RECORDS) scripts/clock_tree_spoil.tcl
 	@rm -rf $(CLOCK_SPOIL_DIR) && mkdir -p $(CLOCK_SPOIL_DIR)/capacitance
 	@$(CLOCK_STRICT) $(CLOCK_LIBERTY) $(CLOCK_RECORDS) > $(CLOCK_CLEAN) || [ -s $(CLOCK_CLEAN) ]
@@ -165,6 +199,11 @@ clock-tree-spoiled: $(CLOCK_RECORDS) scripts/clock_tree_spoil.tcl
 	@awk '/pin *\( *"?clk"? *\)/ { pin = 1 } pin && /^ *capacitance *:/ { sub(/:.*/, ": 2.0;"); pin = 0 } { print }' \
 	    $(CLOCK_LIBERTY) > $(CLOCK_SPOIL_DIR)/capacitance/lsf_part_slow.lib
 	$(call clock_spoil_verdict,capacitance,,$(CLOCK_SPOIL_DIR)/capacitance/lsf_part_slow.lib,clk_capacitance lsf_part slow)
+	$(call clock_spoil,bist_clock,lsf_part)
+	$(call clock_spoil_level,bist_clock,lsf_part)
+	-@MODE=func CORNER=slow PART_DIR=$(CLOCK_SPOIL_DIR)/bist_clock/lsf_part TOP_DIR=$(CHECK_TOP) OUT_DIR=$(CLOCK_SPOIL_DIR)/bist_clock \
+	$(LAYOUT_RUN) scripts/flat_timing.tcl > $(CLOCK_SPOIL_DIR)/bist_clock/flat.log 2>&1
+	$(call clock_spoil_macro_verdict,bist_clock,clock_tree_lsf_part_slow.txt clock_tree_flat_slow.txt,5)
 	@if [ -e $(CLOCK_SPOIL_DIR)/missed ]; then \
 	    echo "clock-tree-spoiled: FAIL, a spoiled input was not caught as it must be"; exit 1; fi
 	@echo "clock-tree-spoiled: every spoiled input failed as it must"

@@ -89,10 +89,33 @@ proc arrival_figures {pins} {
     return [list [llength $pins] [lindex $earliest 0] [lindex $latest 0] $mean $spread [lindex $earliest 1] [lindex $latest 1]]
 }
 
+# ---------------------------------------------------------------- macro clock pins
+# The Liberty times A_DOUT from A_CLK alone, so A_BIST_CLK must share its net
+# or a BIST read would lose the bank's clock lead unseen. A pin without a net
+# is recorded as -.
+proc pin_net {cell pin_name} {
+    set pin [get_pins -quiet [get_full_name $cell]/$pin_name]
+    if {![llength $pin]} { return - }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} { return - }
+    get_full_name $net
+}
+
+proc macro_lines {} {
+    global level corner
+    set lines {}
+    foreach cell [get_cells -hierarchical * -filter is_memory] {
+        lappend lines [format "macro   %-8s %-5s %s %s %s %s" $level $corner [get_full_name $cell] \
+            [get_property $cell ref_name] [pin_net $cell A_CLK] [pin_net $cell A_BIST_CLK]]
+    }
+    lsort $lines
+}
+
 # ---------------------------------------------------------------- record
 # One line a clock and group: count, earliest, latest, mean and spread of the
-# arrivals in ns, then the earliest and latest pin. The record is written
-# last and whole, so that a session that stops early leaves none.
+# arrivals in ns, then the earliest and latest pin, and one line a macro with
+# the nets of its two clock pins. The record is written last and whole, so
+# that a session that stops early leaves none.
 set lines {}
 set means [dict create]
 dict for {key pins} [clock_sinks] {
@@ -111,6 +134,8 @@ if {$level eq "flat"} {
     lappend lines [format "offset  %-8s %-5s %-5s %8.3f %8.3f %8.3f" $level $corner clk \
         $partition_mean $top_mean [expr {$partition_mean - $top_mean}]]
 }
+
+lappend lines {*}[macro_lines]
 
 set clock_table $out_dir/clock_tree_${level}_$corner.txt
 set stream [open $clock_table.part w]

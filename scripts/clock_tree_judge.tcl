@@ -12,11 +12,14 @@ set capacitance_limit $env(CLOCK_PIN_CAP_MAX)
 set part_latest_limit $env(CLOCK_PART_LATEST_BELOW)
 set top_latest_limit  $env(CLOCK_TOP_LATEST_BELOW)
 set clock_port        $env(CLOCK_PORT)
+set macro_counts      [dict create lsf_part $env(CLOCK_PART_MACROS) lsf_top $env(CLOCK_TOP_MACROS) \
+                           flat $env(CLOCK_FLAT_MACROS)]
 
 set faults {}
 set misses {}
 set rows {}
 set arrivals {}
+set macros {}
 
 proc fault {text} {
     lappend ::faults $text
@@ -51,6 +54,13 @@ proc read_record {file} {
                 dict set lines "$clock $owner $kind" [list $count $earliest $latest $mean $spread \
                     [lindex $fields 11] [lindex $fields 12]]
                 lappend arrivals [lrange $fields 1 10]
+            }
+            macro {
+                if {[llength $fields] != 7} {
+                    fault "unparsed line in [file tail $file]: $line"
+                    continue
+                }
+                dict lappend lines macros [lrange $fields 1 end]
             }
             offset {
                 lassign $fields - level corner clock partition_mean top_mean offset
@@ -132,6 +142,29 @@ foreach corner {slow fast} {
         [format "partition %.3f, top %.3f" $partition_mean $top_mean]
 }
 
+# ---------------------------------------------------------------- macro clock pins
+# Every record lists each macro of its level, the flat ones all 16. A_BIST_CLK
+# must be on the net of A_CLK. The fast records repeat the slow ones and are
+# judged without rows of their own.
+foreach {record level} {part_slow lsf_part top_slow lsf_top top_fast lsf_top flat_slow flat flat_fast flat} {
+    set corner [lindex [split $record _] 1]
+    set found [expr {[dict exists [dict get $records $record] macros] ? [dict get $records $record macros] : {}}]
+    set expected [dict get $macro_counts $level]
+    if {[llength $found] != $expected} {
+        fault "macro_clock $level $corner lists [llength $found] macros, not $expected"
+    }
+    foreach macro $found {
+        lassign $macro - - name master clock_net bist_net
+        set pass [expr {$clock_net ne "-" && $bist_net eq $clock_net}]
+        if {$corner eq "slow"} {
+            lappend macros [list $level $name $master $clock_net $bist_net [expr {$pass ? "PASS" : "FAIL"}]]
+        }
+        if {!$pass} {
+            fault "macro_clock $level $corner $name: A_CLK on $clock_net, A_BIST_CLK on $bist_net"
+        }
+    }
+}
+
 # ---------------------------------------------------------------- pin capacitance
 # The view gives capacitance in pF. The first capacitance of the clock pin's
 # group is its own, ahead of any timing group.
@@ -164,6 +197,16 @@ puts ""
 puts [format "%-8s %-6s %-5s %-9s %-6s %6s %8s %8s %8s %8s" level corner clock owner sinks count earliest latest mean spread]
 foreach line $arrivals {
     puts [format "%-8s %-6s %-5s %-9s %-6s %6s %8s %8s %8s %8s" {*}$line]
+}
+puts ""
+puts "Macro clock pins, the nets of A_CLK and A_BIST_CLK at the slow corner."
+puts ""
+set name_width [tcl::mathfunc::max 5 {*}[lmap macro $macros { string length [lindex $macro 1] }]]
+set net_width [tcl::mathfunc::max 10 {*}[lmap macro $macros { string length [lindex $macro 3] }]]
+set macro_format "%-8s %-${name_width}s %-31s %-${net_width}s %-${net_width}s %s"
+puts [format $macro_format level macro master A_CLK A_BIST_CLK result]
+foreach macro $macros {
+    puts [format $macro_format {*}$macro]
 }
 puts ""
 

@@ -56,7 +56,8 @@ proc partition_pins {} {
 # leaf: the branch of the latest flop. root: the net of the clock port, so
 # every sink moves alike, with cells added until the latest flop arrives
 # after SPOIL_LATEST_ABOVE. pin: the latest partition clock pin. pins: every
-# partition clock pin, each behind a cell of its own.
+# partition clock pin, each behind a cell of its own. bist_clock: A_BIST_CLK of
+# the first macro by name, moved off the net of its A_CLK behind a cell.
 # The top's flow holds its trunk nets with dont_touch; the copy frees the
 # nets that a spoil splits.
 proc free_net {net} {
@@ -97,6 +98,13 @@ switch -- $spoil {
             set inserted [insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name spoil_delay -net_name spoil_clock]
             puts "spoiled: [get_full_name $inserted] drives [get_full_name $pin]"
         }
+    }
+    bist_clock {
+        set macro [lindex [lsort [lmap cell [get_cells * -filter is_memory] { get_full_name $cell }]] 0]
+        set pin [get_pins $macro/A_BIST_CLK]
+        free_pin_net $pin
+        set inserted [insert_buffer -load_pins $pin -buffer_cell $delay_cell -buffer_name spoil_delay -net_name spoil_clock]
+        puts "spoiled: [get_full_name $inserted] drives [get_full_name $pin], away from the net of $macro/A_CLK"
     }
     default {
         error "unknown spoil $spoil"
