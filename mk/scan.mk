@@ -10,15 +10,17 @@ SCAN_SHIFT := THREADS=$(THREADS) NETLIST_SIM_RUN=$(NETLIST_SIM_RUN) python3 scri
 	--top-build $(CHECK_TOP)
 SCAN_BENCH := scripts/scan_shift.py $(wildcard tb/scan/*.sv)
 
-# Broken copies are made of this level, chain and gate (empty for the first
-# gate by name).
+# Broken copies are made of this level, chain, gate and macro (empty for
+# the first gate or macro by name).
 SCAN_BROKEN_LEVEL ?= lsf_part
 SCAN_BROKEN_CHAIN ?= 1
 SCAN_BROKEN_GATE  ?=
+SCAN_BROKEN_MACRO ?=
 
 # ---------------------------------------------------------------- every chain
 # The partition alone, then the top with the partition's netlist in all four
-# places.
+# places. Every chain must shift its length, and no A_MEN, A_BIST_MEN or
+# A_BIST_EN of any macro may rise, be high or be unknown after the reset.
 scan-shift: $(SCAN_BENCH)
 	$(SCAN_SHIFT) --out $(BUILD)/scan_shift$(CHECK_SUFFIX) $(CHECK_LEVELS)
 
@@ -36,4 +38,13 @@ scan-shift-gate-broken: $(SCAN_BENCH)
 	$(SCAN_SHIFT) --break-gate $(if $(SCAN_BROKEN_GATE),--gate $(SCAN_BROKEN_GATE)) \
 	    --out $(BUILD)/scan_shift_gate_broken$(CHECK_SUFFIX) $(SCAN_BROKEN_LEVEL)
 
-.PHONY: scan-shift scan-shift-broken scan-shift-gate-broken
+# ---------------------------------------------------------------- broken enable gate
+# A copy of the level in which the test_mode gate on one macro's A_MEN, found
+# by connection, has its test_mode input tied to its functional value. The
+# target passes only when the enables behind that gate fail and every chain
+# and other enable passes. A level without such a gate fails the target.
+scan-shift-enable-broken: $(SCAN_BENCH)
+	$(SCAN_SHIFT) --break-enable $(if $(SCAN_BROKEN_MACRO),--macro $(SCAN_BROKEN_MACRO)) \
+	    --out $(BUILD)/scan_shift_enable_broken$(CHECK_SUFFIX) $(SCAN_BROKEN_LEVEL)
+
+.PHONY: scan-shift scan-shift-broken scan-shift-gate-broken scan-shift-enable-broken

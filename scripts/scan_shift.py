@@ -27,6 +27,9 @@ LOCKUP = re.compile(r"sg13g2_dllrq")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate|dlyb)")
 INVERTER = re.compile(r"sg13g2_inv")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
+MACRO = re.compile(r"RM_IHPSG13_1P_")
+ENABLE_PINS = ("A_MEN", "A_BIST_MEN", "A_BIST_EN")
+TEST_MODE = ("test_mode", "inverted test_mode")
 
 
 # ---------------------------------------------------------------- netlist reading
@@ -539,15 +542,141 @@ def fanout_limit():
     return float(match.group(1))
 
 
+# ---------------------------------------------------------------- macro enables
+# Every enable of every macro, with the test_mode gate that drives it: the
+# first cell behind buffers and inverters, one of whose inputs comes from
+# test_mode through buffers and inverters. Without such a gate the cell or
+# net that drives the pin is named instead.
+class Enable:
+    def __init__(self, name, reference, gate, gate_pin, tie, driver):
+        self.name = name
+        self.reference = reference
+        self.gate = gate
+        self.gate_pin = gate_pin
+        self.tie = tie
+        self.driver = driver
+
+
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+
+def enable_gate(design, context, net):
+    while True:
+        kind, where, found = design.driver(context, net)
+        if kind != "cell":
+            return None, None, None, f"{kind} {found}"
+        instance, pin = found
+        if not (BUFFER.match(instance.cell) or INVERTER.match(instance.cell)):
+            break
+        context, net = where, instance.pins["A"][0]
+    name = design.path(where, instance)
+    if FLOP.match(instance.cell):
+        return None, None, None, f"register {name}"
+    for pin, bits in instance.pins.items():
+        if bits and not design.is_output(instance, pin):
+            root = design.buffered_root(where, bits[0])
+            if root in TEST_MODE:
+                # In function test_mode is low, which the tie restores.
+                return name, pin, "1'b0" if root == "test_mode" else "1'b1", f"{instance.cell} {name}"
+    return None, None, None, f"{instance.cell} {name}"
+
+
+def macro_enables(design):
+    enables = []
+    for context, instance in design.all_cells(MACRO):
+        path = design.path(context, instance)
+        scope = ".".join(escaped(frame[1].name) for frame in context[1:])
+        for pin in ENABLE_PINS:
+            bits = instance.pins.get(pin, [])
+            if bits:
+                gate, gate_pin, tie, driver = enable_gate(design, context, bits[0])
+            else:
+                gate, gate_pin, tie, driver = None, None, None, "no connection"
+            reference = ".".join(["tb_scan_shift.dut"] + ([scope] if scope else []) + [escaped(instance.name)]) + f".{pin}"
+            enables.append(Enable(f"{path}/{pin}", reference, gate, gate_pin, tie, driver))
+    return enables
+
+
+# Probe module of the bench. After the bench has released the resets, it
+# counts each enable's rises, and the falling clk edges at which it is high
+# or unknown. An enable passes only with all three at 0.
+def write_probes(enables, path):
+    lines = ["module tb_scan_enables (input logic clk, input logic watching);",
+             "",
+             f"  localparam int PINS = {max(1, len(enables))};",
+             "",
+             "  wire [PINS-1:0] pins;",
+             "  int             rises [PINS];",
+             "  int             high [PINS];",
+             "  int             unknown [PINS];",
+             ""]
+    lines += [f"  assign pins[{index}] = {enable.reference};" for index, enable in enumerate(enables)]
+    if not enables:
+        lines.append("  assign pins[0] = 1'b0;")
+    lines += ["",
+              "  initial begin",
+              "    for (int pin = 0; pin < PINS; pin++) begin",
+              "      rises[pin]   = 0;",
+              "      high[pin]    = 0;",
+              "      unknown[pin] = 0;",
+              "    end",
+              "  end",
+              "",
+              "  for (genvar pin = 0; pin < PINS; pin++) begin : g_pin",
+              "    always @(pins[pin]) if (watching && pins[pin] === 1'b1) rises[pin]++;",
+              "    always @(negedge clk) begin",
+              "      if (watching && pins[pin] === 1'b1) high[pin]++;",
+              "      if (watching && pins[pin] !== 1'b0 && pins[pin] !== 1'b1) unknown[pin]++;",
+              "    end",
+              "  end",
+              "",
+              "  task automatic report();",
+              f"    for (int pin = 0; pin < {len(enables)}; pin++) begin",
+              "      $display(\"enable %0d rises %0d high %0d unknown %0d\", pin, rises[pin], high[pin], unknown[pin]);",
+              "    end",
+              "  endtask",
+              "",
+              "endmodule"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# A copy in which one gate's test_mode input is tied to its functional
+# value, so that the register behind it drives the macro as if no gate were
+# there. The gate is the one that drives A_MEN of the named macro, or else
+# of the first macro by name in the level's own module.
+def break_enable(source, target, enables, macro=None):
+    candidates = [enable for enable in enables if enable.name.endswith("/A_MEN") and "/" not in enable.name[:-6]]
+    if macro:
+        candidates = [enable for enable in candidates if enable.name == f"{macro}/A_MEN"]
+    if not candidates:
+        raise SystemExit(f"scan_shift: no macro {macro or ''} of the level's own module in {source}")
+    victim = sorted(candidates, key=lambda enable: enable.name)[0]
+    if victim.gate is None:
+        raise SystemExit(f"scan_shift: {victim.name} has no test_mode gate to remove, it is driven by {victim.driver}")
+    if "/" in victim.gate:
+        raise SystemExit(f"scan_shift: the gate of {victim.name} lies below the level's own module")
+    text = open(source).read()
+    identifier = victim.gate if re.fullmatch(r"[A-Za-z_]\w*", victim.gate) else "\\" + victim.gate
+    match = re.search(r"\n\s*\w+\s+" + re.escape(identifier) + r"\s*\(.*?\);", text, flags=re.S)
+    if not match:
+        raise SystemExit(f"scan_shift: {victim.gate} not found in {source}")
+    statement = re.sub(r"\." + victim.gate_pin + r"\((.*?)\)(\s*[,)])", lambda m: f".{victim.gate_pin}({victim.tie}){m.group(2)}",
+                       match.group(0), count=1, flags=re.S)
+    open(target, "w").write(text[:match.start()] + statement + text[match.end():])
+    return victim
+
+
 # ---------------------------------------------------------------- run
 # One simulation of the bench on the given netlists. Returns the length and
 # wrong bits seen on each chain and whether the bench passed.
-def simulate(level, sources, chains, work, name, simulator):
+def simulate(level, sources, probes, chains, work, name, simulator):
     setting = LEVELS[level]
     filelist = os.path.join(work, f"{name}.f")
     with open(filelist, "w") as handle:
         handle.write("\n".join(setting["defines"] + [os.path.abspath(path) for path in sources]
-                               + [os.path.join(ROOT, BENCH)]) + "\n")
+                               + [probes, os.path.join(ROOT, BENCH)]) + "\n")
     plusargs = [f"+length{chain.index}={chain.shift_cycles()}" for chain in chains]
     log = os.path.join(work, f"{name}.log")
     with open(log, "w") as handle:
@@ -560,15 +689,17 @@ def simulate(level, sources, chains, work, name, simulator):
     output = open(log, errors="replace").read()
     measured = {int(m.group(1)): (int(m.group(2)), int(m.group(4)))
                 for m in re.finditer(r"^chain (\d+) length (\d+) expected (\d+) wrong bits (\d+)", output, re.M)}
+    enables = {int(m.group(1)): tuple(int(m.group(index)) for index in (2, 3, 4))
+               for m in re.finditer(r"^enable (\d+) rises (\d+) high (\d+) unknown (\d+)", output, re.M)}
     simulated = status == 0 and "SCAN SHIFT PASS" in output
     if not simulated:
         print(f"{level}: simulation {name} did not pass, see {log}")
-    return measured, simulated
+    return measured, enables, simulated
 
 
 # Returns whether the level passed and, for a broken copy, whether exactly
-# the broken chain or gate was caught.
-def run_level(level, folders, work, broken, broken_gate, simulator, chain_index, gate_name):
+# the broken chain, gate or enable was caught.
+def run_level(level, folders, work, simulator, args):
     setting = LEVELS[level]
     paths = [os.path.join(folders[name], "6_final.v") for name in setting["netlists"]]
     for path in paths:
@@ -599,7 +730,9 @@ def run_level(level, folders, work, broken, broken_gate, simulator, chain_index,
     sources = list(paths)
     victim_chain = None
     victim_gate = None
-    if broken:
+    victim_enable = None
+    chain_index = args.chain
+    if args.broken:
         if not 0 <= chain_index < len(chains):
             raise SystemExit(f"scan_shift: {level} has no chain {chain_index}")
         victim_chain = chains[chain_index]
@@ -607,14 +740,21 @@ def run_level(level, folders, work, broken, broken_gate, simulator, chain_index,
         skipped, victim = break_chain(paths[0], target, victim_chain)
         sources[0] = target
         print(f"{level}: broken copy, {victim} on chain {chain_index} takes its scan input from ahead of {skipped}")
-    if broken_gate:
+    if args.broken_gate:
         target = os.path.join(work, f"broken_gate_{setting['netlists'][0]}.v")
-        victim_gate = break_gate(paths[0], target, chains, gate_name)
+        victim_gate = break_gate(paths[0], target, chains, args.gate)
         sources[0] = target
         print(f"{level}: broken copy, gate {victim_gate} has its test enable tied low")
+    if args.broken_enable:
+        target = os.path.join(work, f"broken_enable_{setting['netlists'][0]}.v")
+        victim_enable = break_enable(paths[0], target, macro_enables(design), args.macro)
+        sources[0] = target
+        print(f"{level}: broken copy, the test_mode gate {victim_enable.gate} of {victim_enable.name} has "
+              f"{victim_enable.gate_pin} tied to {victim_enable.tie}")
+    simulated_design = Design(read_netlists(sources), level) if sources != paths else design
 
     # Test enables of the clock gates, read from what is simulated
-    gates, wrong = gate_test_enables(Design(read_netlists(sources), level) if broken_gate else design)
+    gates, wrong = gate_test_enables(simulated_design)
     good &= not wrong
     print(f"{level}: {gates} clock gates, {gates - len(wrong)} with their test enable from scan_en "
           f"{'pass' if not wrong else 'FAIL'}")
@@ -627,9 +767,14 @@ def run_level(level, folders, work, broken, broken_gate, simulator, chain_index,
         target = os.path.join(work, f"closed_{netlist}.v")
         close_gates(source, target)
         closed_sources.append(target)
-    suffix = "_broken" if broken else "_broken_gate" if broken_gate else ""
-    measured, simulated = simulate(level, sources, chains, work, f"{level}{suffix}", simulator)
-    closed, closed_simulated = simulate(level, closed_sources, chains, work, f"{level}_closed{suffix}", simulator)
+    suffix = "_broken" if args.broken else "_broken_gate" if args.broken_gate else \
+        "_broken_enable" if args.broken_enable else ""
+    enables = macro_enables(simulated_design)
+    probes = os.path.join(work, f"probes_{level}{suffix}.sv")
+    write_probes(enables, probes)
+    measured, risen, simulated = simulate(level, sources, probes, chains, work, f"{level}{suffix}", simulator)
+    closed, closed_risen, closed_simulated = simulate(level, closed_sources, probes, chains, work,
+                                                      f"{level}_closed{suffix}", simulator)
     good &= simulated and closed_simulated
 
     # Results
@@ -654,12 +799,28 @@ def run_level(level, folders, work, broken, broken_gate, simulator, chain_index,
               f"gates closed {seen_closed}  {'pass' if passed[chain.index] and passed_closed[chain.index] else 'FAIL'}"
               f"  {first} .. {last}{'  ' + notes if notes else ''}")
 
-    if broken:
+    # Macro enables in shift, in both runs
+    gated = sum(enable.gate is not None for enable in enables)
+    print(f"{level}: {len(enables)} macro enables, {gated} behind a test_mode gate")
+    enable_passed = {}
+    for index, enable in enumerate(enables):
+        seen = [result.get(index) for result in (risen, closed_risen)]
+        enable_passed[index] = all(result is not None and result == (0, 0, 0) for result in seen)
+        good &= enable_passed[index]
+        shown = ["no result" if result is None else "rises {}, high {}, unknown {}".format(*result) for result in seen]
+        driver = f"gate {enable.driver}" if enable.gate else f"no test_mode gate, {enable.driver}"
+        print(f"{level} enable {enable.name}  {shown[0]}  gates closed {shown[1]}  "
+              f"{'pass' if enable_passed[index] else 'FAIL'}  {driver}")
+    if not enables:
+        good = False
+        print(f"{level}: no macro found")
+
+    if args.broken:
         caught = (len(measured) == len(chains)
                   and measured[chain_index][0] == victim_chain.shift_cycles() - 1
                   and not passed[chain_index] and all(passed[index] for index in passed if index != chain_index))
         return good, caught
-    if broken_gate:
+    if args.broken_gate:
         through = {chain.index for chain in chains if victim_gate in chain.gates}
         others_pass = all(passed_closed[index] for index in passed_closed if index not in through)
         caught = ([name for name, root in wrong] == [victim_gate] and len(closed) == len(chains)
@@ -667,6 +828,13 @@ def run_level(level, folders, work, broken, broken_gate, simulator, chain_index,
         open_missed = all(passed[index] for index in through)
         print(f"{level}: gate {victim_gate} clocks flops on chains {sorted(through)}; with the gates' own enables "
               f"those chains {'still shift, so that run alone misses the fault' if open_missed else 'fail too'}")
+        return good, caught
+    if args.broken_enable:
+        behind = {index for index, enable in enumerate(enables) if enable.driver.endswith(" " + victim_enable.gate)}
+        chains_pass = all(passed[index] and passed_closed[index] for index in passed)
+        caught = (bool(behind) and chains_pass and all(not enable_passed[index] for index in behind)
+                  and all(enable_passed[index] for index in enable_passed if index not in behind))
+        print(f"{level}: gate {victim_enable.gate} drives {', '.join(enables[index].name for index in sorted(behind))}")
         return good, caught
     return good, False
 
@@ -683,11 +851,15 @@ def main():
     parser.add_argument("--break-gate", dest="broken_gate", action="store_true",
                         help="simulate a copy in which one clock gate's test enable is tied low, and exit 0 only "
                              "if that gate alone and the chains that it clocks fail")
+    parser.add_argument("--break-enable", dest="broken_enable", action="store_true",
+                        help="simulate a copy in which the test_mode gate on one macro's A_MEN is tied open, and "
+                             "exit 0 only if the enables behind that gate alone fail")
     parser.add_argument("--chain", type=int, default=1, help="chain that --break shortens, 1 unless given")
     parser.add_argument("--gate", help="gate that --break-gate breaks, the first by name unless given")
+    parser.add_argument("--macro", help="macro whose A_MEN gate --break-enable opens, the first by name unless given")
     args = parser.parse_args()
-    if args.broken and args.broken_gate:
-        parser.error("--break and --break-gate are separate runs")
+    if args.broken + args.broken_gate + args.broken_enable > 1:
+        parser.error("--break, --break-gate and --break-enable are separate runs")
 
     simulator = os.environ.get("NETLIST_SIM_RUN") or os.environ.get("SIM_RUN")
     if not simulator:
@@ -699,16 +871,15 @@ def main():
     if args.top_build:
         folders["lsf_top"] = os.path.join(ROOT, args.top_build)
     work = os.path.abspath(args.out) if args.out else os.path.join(build, "scan_shift")
-    results = [run_level(level, folders, work, args.broken, args.broken_gate, simulator, args.chain, args.gate)
-               for level in args.levels]
+    results = [run_level(level, folders, work, simulator, args) for level in args.levels]
     passed = all(good for good, caught in results)
     print("SCAN SHIFT PASS" if passed else "SCAN SHIFT FAIL")
-    if not (args.broken or args.broken_gate):
+    if not (args.broken or args.broken_gate or args.broken_enable):
         return 0 if passed else 1
 
     # A broken copy must fail on what was broken and nowhere else.
     caught = all(caught for good, caught in results)
-    what = "CHAIN" if args.broken else "GATE"
+    what = "CHAIN" if args.broken else "GATE" if args.broken_gate else "ENABLE"
     print(f"BROKEN {what} CAUGHT" if caught else f"BROKEN {what} MISSED")
     return 0 if caught else 1
 

@@ -92,6 +92,19 @@ module tb_scan_shift;
 `endif
 
   // ==========================================================================
+  // Macro enables
+  // ==========================================================================
+
+  // The probe module is written for each netlist from its macros. It counts
+  // every rise of A_MEN, A_BIST_MEN and A_BIST_EN while watching is high.
+  logic watching;
+
+  tb_scan_enables enables (
+    .clk      (clk),
+    .watching (watching)
+  );
+
+  // ==========================================================================
   // Shift clocks, in phase
   // ==========================================================================
 
@@ -146,6 +159,7 @@ module tb_scan_shift;
     end
 
     // Reset with the synchronizers bypassed, then align to the shift cycle
+    watching  = 1'b0;
     scan_en   = 1'b1;
     test_mode = 1'b1;
     rst_n     = 1'b0;
@@ -153,8 +167,9 @@ module tb_scan_shift;
     scan_in   = '0;
     repeat (2) @(posedge clk);
     #(PERIOD / 4);
-    rst_n  = 1'b1;
-    trst_n = 1'b1;
+    rst_n    = 1'b1;
+    trst_n   = 1'b1;
+    watching = 1'b1;
 
     // Flush
     repeat (longest + 16) shift('0, seen);
@@ -187,6 +202,8 @@ module tb_scan_shift;
     end
 
     // Results
+    watching = 1'b0;
+    enables.report();
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d length %0d expected %0d wrong bits %0d", chain, measured[chain], expected[chain], wrong[chain]);
       if (measured[chain] != expected[chain] || wrong[chain] != 0) failures++;
