@@ -541,8 +541,9 @@ table below gives them.
 Target                   Check
 =======================  =====================================================
 ``scan-shift``           shifts a marker and a pattern through all 16 chains
-                         of the final netlists in the simulator, and counts
-                         the ``scan_en`` tree's fanout
+                         of the final netlists in the simulator, counts
+                         the ``scan_en`` tree's fanout, and holds every
+                         macro enable low in shift
 ``reset-xcheck``         four-state run of the RTL and the final netlists, in
                          which no control output is unknown after reset
 ``gate-mbist``           the bench's BIST run on the assembled final
@@ -552,7 +553,8 @@ Target                   Check
 ``clock-tree``           flop spread and insertion delay of each level, the
                          four partition pins' arrivals, the flat mean offset
                          and the partition ``clk`` load, against the targets
-                         of release 1.3
+                         of release 1.3, and the nets of every macro's
+                         ``A_CLK`` and ``A_BIST_CLK``, which must be one
 ``floorplan-figures``    utilization when sized, placed and final, and
                          channel widths
 ``power-figures``        current density at 1.25 times the workload power
@@ -564,12 +566,13 @@ Target                   Check
 =======================  =====================================================
 
 Each check has a negative target (``scan-shift-broken``,
-``reset-xcheck-broken``, ``gate-mbist-fault``, ``power-figures-bad``,
+``scan-shift-enable-broken``, ``reset-xcheck-broken``, ``gate-mbist-fault``, ``power-figures-bad``,
 ``density-figures-bad``, ``clock-tree-spoiled``) that passes only when the
-check fails on a spoiled copy: a chain that skips one flop, an output flop
+check fails on a spoiled copy: a chain that skips one flop, a macro
+enable whose ``test_mode`` gate is tied open, an output flop
 without its reset, a stuck SRAM cell, a lowered limit or an unreadable
-current file, the top's GDS before fill, and delayed clock branches or an
-overloaded ``clk`` pin. The flat timing run was seen to fail
+current file, the top's GDS before fill, and delayed clock branches, an
+overloaded ``clk`` pin or a BIST clock pin moved off its macro's clock net. The flat timing run was seen to fail
 on a mode without constraints.
 
 9 Results

@@ -505,6 +505,10 @@ DR-17   sat_count, READ and VIEW at once after a last beat of 0xFFFF and a
 DR-18   Not a function, covered by the frozen check of the ECO's sign-off
 DR-19   sat_count, a view of 16,256 saturated values
 DR-21   Not a function, covered by the clock-tree check (section 9.1)
+DR-24   Not a function, covered by the macro clock pins of the clock-tree
+        check (section 9.2)
+DR-25   Not visible at the ports, covered by the macro enables of the scan
+        shift check (section 9.3)
 ======  ===================================================================
 
 5 Not covered
@@ -881,6 +885,91 @@ The nets that a delay cell drives have no extracted parasitics, so their
 delays rest on pin loads alone. The spoiled copies are timed at the slow
 corner only, and the fast figures of the pins and the mean offset were not
 spoiled.
+
+9.2 Macro clock pins
+--------------------
+
+The memories' Liberty times ``A_DOUT`` from ``A_CLK`` alone, so
+``A_BIST_CLK`` of every macro must be on the net of its ``A_CLK``. A BIST
+clock on a later net would make an at-speed BIST read miss without any
+timing run seeing it. Each session of the clock-tree check therefore records
+every macro of its design with the nets of both pins, read from the routed
+database. The partition alone holds its 3 banks, the top alone its 4 log
+tables and the flat design all 16 macros. The check fails when a record
+holds another number of macros, when a pin has no net and when the two nets
+of a macro differ. The record ``timing/clock_tree.txt`` lists the pairs at
+the slow corner, and the fast records are judged without rows of their own.
+
+On the build of the release 1.3 RTL at 6.944 ns every pair is on one net.
+Each bank's pins share the bank clock net
+(``u_view_buffer_g_bank_0__u_sram_u_macro_clock`` and its like) and each log
+table's pins share a leaf of the east tap (``clknet_leaf_2_clock_tap_east_2_direct``
+for ``u_log0``). The flat design shows the same nets under each partition.
+
+``make clock-tree-spoiled`` also moves ``A_BIST_CLK`` of the first bank by
+name (``u_view_buffer.g_bank[0].u_sram.u_macro``) behind a delay cell onto a
+net of its own, in a copy of the partition's routed database. The copy is
+checked alone and in the flat design, and the target passes only when
+exactly five pairs fail and nothing else fails that passes on the clean
+records. The table below gives what the spoiled copy showed.
+
+==========  ==============================================  ============================
+Record      Macro                                           ``A_BIST_CLK`` net
+==========  ==============================================  ============================
+lsf_part    ``u_view_buffer.g_bank[0].u_sram.u_macro``      ``spoil_clock9333``
+flat        the same bank in ``u_part0`` to ``u_part3``     ``u_partN/spoil_clock9333``
+==========  ==============================================  ============================
+
+9.3 Macro enables in scan shift
+-------------------------------
+
+A macro accessed while its enables follow the chain data could be written
+or have its BIST select changed mid-access. Each run of the scan shift check
+therefore probes ``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN`` of every macro,
+9 pins in the partition and 48 at the top. From the release of the resets
+to the end of the shift, the probe counts each pin's rises and the falling
+``clk`` edges at which it is high or unknown. A pin passes only when all
+three counts are 0 in both runs. The check also follows each pin back
+through buffers and inverters to the first other cell, and names it as the
+pin's ``test_mode`` gate when one of its inputs comes from ``test_mode``.
+That trace is reported and does not decide the result.
+
+The netlists of the release 1.3 RTL have no ``test_mode`` gate on these
+pins, and the check fails on all 57 of them. Every pin is driven by a
+register or by logic without a gate by ``test_mode``, so it follows the
+shifted data.
+The table below gives the partition's figures, which repeat in each
+partition at the top.
+
+================  =====  ====  =======  ===========================================
+Pin (bank 0)      Rises  High  Unknown  Driven by
+================  =====  ====  =======  ===========================================
+``A_MEN``         10     17    1,218    register ``u_view_buffer.access_men``
+``A_BIST_MEN``    7      9     1,229    ``sg13g2_nand2b_1`` cell ``_20358_``
+``A_BIST_EN``     10     17    1,229    register ``u_mbist.mem_bist_en[0]``
+================  =====  ====  =======  ===========================================
+
+The log tables' pins rise 10 to 20 times, with ``u_log0`` ``A_MEN`` the
+highest (20 rises, high at 32 edges). The unknown samples come from the
+flush, before the zeros reach the enable registers.
+
+``make scan-shift-enable-broken`` makes a copy of one level
+(``SCAN_BROKEN_LEVEL``, the partition unless set) in which the gate found
+on ``A_MEN`` of one macro (the first by name, or ``SCAN_BROKEN_MACRO``) has
+its ``test_mode`` input tied to the value that it has in function. The
+target passes only when the enables behind that gate fail and every chain
+and every other enable passes. On the netlists of the release 1.3 RTL it
+fails, because there is no gate to open.
+
+The check and the target were run on copies of both final netlists with a
+``sg13g2_nor2b_1`` gate by ``test_mode`` added on each of the 57 pins, made
+in the build folder and never committed. All 57 pins stayed low in shift,
+and every chain shifted its length. In the broken copy of each level only
+the opened pin failed, with the figures of the ungated netlist
+(``g_bank[0]`` 10 rises, ``u_log0`` 20 rises), and the target passed. That
+copy failed the ``test_mode`` fanout of the scan check (11 sinks in the
+partition and 13 at the top, against 8), because the added gates were not
+buffered.
 
 
 10 Saturated value count
