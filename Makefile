@@ -100,7 +100,7 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb flow/%/clock.tcl flow/common/route.
 	@cat $(BUILD)/$*/reports/5_cts.rpt
 
 # Both levels balance their trees on the routed stage's own extraction.
-$(BUILD)/lsf_part/6_3_eco.odb: flow/common/balance.tcl flow/lsf_part/rebalance.tcl $(BUILD)/lsf_part/6_2_route.slow.spef
+$(BUILD)/lsf_part/6_3_eco.odb: flow/common/balance.tcl $(BUILD)/lsf_part/6_2_route.slow.spef
 $(BUILD)/lsf_top/6_3_eco.odb: flow/common/balance.tcl flow/lsf_top/balance.tcl $(BUILD)/lsf_top/6_2_route.slow.spef $(PART_LIBS)
 $(BUILD)/%/5_cts.odb $(BUILD)/%/6_1_global.odb: $(LAYOUT_HOOK)
 

@@ -93,14 +93,34 @@ proc shift_branch {node shift} {
 }
 
 # ---------------------------------------------------------------- delay buffers
+# Tree cells stay where they are while placed balance buffers are legalized.
+# A moved tree cell reroutes its whole output net, which added up to 0.04 pF
+# to a gated branch's root net in run integrate-1. Flops and other cells may
+# make room, which keeps the buffers near their loads.
+proc hold_tree_cells {sinks} {
+    set block [ord::get_db_block]
+    foreach node [dict keys [measure_tree $sinks]] {
+        set inst [$block findInst $node]
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus FIRM }
+    }
+}
+
 # From the root down, a branch that starts early in the window and has room
 # below its end for the shortest step gets a delay buffer at its input. The
 # buffer takes the size whose measured delay brings the branch closest to
 # the window, and the branches below are judged on the moved arrivals. Sizes
 # stop at sg13g2_buf_4, because a larger input slows the branches beside it.
 # Returns the buffers.
-proc balance_by_buffers {sinks low high} {
-    global arrival balance_sizes
+#
+# With placed set, each buffer is legalized as it is inserted and measured
+# where it stands, on the estimates of its two nets. The band under the
+# partition's banks has no free site beside most tree cells, and a buffer
+# dropped onto the cell that it feeds was legalized up to 37 um away after
+# it had been measured. It is placed at the largest size, whose site also
+# takes the smaller ones, and held there. This walk keeps the first shortest
+# step of 0.08 ns, as in the partition's balance of run clock-9.
+proc balance_by_buffers {sinks low high {placed 0}} {
+    global balance_sizes
     set order [measure_tree $sinks]
     set block [ord::get_db_block]
     set buffers {}
@@ -117,18 +137,23 @@ proc balance_by_buffers {sinks low high} {
         set box [$inst getBBox]
         set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
         set name [string map {. _ [ _ ] _ \\ {}} $node]_balance
-        set buffer [get_full_name [insert_buffer -buffer_cell [lindex $balance_sizes 0] \
+        set first_size [lindex $balance_sizes [expr {$placed ? "end" : 0}]]
+        set buffer [get_full_name [insert_buffer -buffer_cell $first_size \
             -load_pins [sta::db_to_sta_pin $iterm] -location $location -buffer_name $name -net_name $name]]
+        if {$placed} {
+            detailed_placement
+            [$block findInst $buffer] setPlacementStatus FIRM
+        }
 
         set best ""
         foreach size $balance_sizes {
             replace_cell $buffer $size
             set new_early [sink_arrival $early_name]
             set new_late [sink_arrival $late_name]
-            set shortest [expr {min($shortest, $new_late - $late)}]
+            if {!$placed} { set shortest [expr {min($shortest, $new_late - $late)}] }
             if {$new_late > $high} continue
             set miss [window_miss $new_early $new_late $low $high]
-            if {$best eq "" || $miss < [lindex $best 1]} { set best [list $size $miss $new_late] }
+            if {$best eq "" || $miss < [lindex $best 1]} { set best [list $size $miss] }
         }
         if {$best eq ""} {
             remove_buffers [list $buffer]

@@ -28,14 +28,13 @@ set routed_hold_padding 0
 # where it stands, and the detailed route then wires only the nets that they
 # split.
 source $env(FLOW_DIR)/common/balance.tcl
-source [file dirname [info script]]/rebalance.tcl
 
 proc balance_routed_tree {} {
     global reports clock_balance_window
     set sinks [balance_sinks]
     lassign [sink_range $sinks] earliest latest
     hold_tree_cells $sinks
-    set buffers [balance_by_placed_buffers $sinks [expr {$latest - $clock_balance_window}] $latest]
+    set buffers [balance_by_buffers $sinks [expr {$latest - $clock_balance_window}] $latest 1]
     foreach name $buffers { set_dont_touch [get_cells $name] }
 
     set sizes [dict create]
