@@ -5,22 +5,9 @@
 # Delay buffers by size, smallest first
 set balance_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
+source $env(FLOW_DIR)/common/tree.tcl
+
 # ---------------------------------------------------------------- tree walk
-# A tree cell is a clock buffer or a clock gate, entered at A or CLK.
-proc tree_input {inst} {
-    set master [[$inst getMaster] getName]
-    if {[string match *gcp* $master]} { return [$inst findITerm CLK] }
-    if {[string match sg13g2_buf_* $master]} { return [$inst findITerm A] }
-    return ""
-}
-
-proc tree_driver {iterm} {
-    foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} { return [$other getInst] }
-    }
-    return ""
-}
-
 # Rising clock pins of the flops, banks aside
 proc balance_sinks {} {
     set sinks {}

@@ -12,11 +12,7 @@ set clock_balance_window {0.025 0.045}
 # ---------------------------------------------------------------- tree walk
 # The walk up from a register ends at its tap root, because the trunk above
 # also drives the partition pins and must not be delayed.
-rename tree_input branch_input
-proc tree_input {inst} {
-    if {[string match clock_tap_*_root [$inst getName]]} { return "" }
-    branch_input $inst
-}
+set tree_root_pattern clock_tap_*_root
 
 # ---------------------------------------------------------------- arrivals
 # Mean midpoint of early and late rising clk arrival, by corner

@@ -352,21 +352,8 @@ proc partition_targets {} {
 }
 
 # ---------------------------------------------------------------- tree walk
-# A tree cell is a clock buffer or a clock gate, entered at A or CLK. The
-# walk up from a register ends at its tap root.
-proc tree_input {inst} {
-    set master [[$inst getMaster] getName]
-    if {[string match *gcp* $master]} { return [$inst findITerm CLK] }
-    if {[string match sg13g2_buf_* $master]} { return [$inst findITerm A] }
-    return ""
-}
-
-proc tree_driver {iterm} {
-    foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} { return [$other getInst] }
-    }
-    return ""
-}
+# The walk up from a register ends at its tap root.
+source $env(FLOW_DIR)/common/tree.tcl
 
 # Late arrival of each register, the earliest and latest register below
 # each tree cell, and the registers that each cell drives itself
