@@ -4,15 +4,7 @@
 
 source $env(FLOW_DIR)/common/route.tcl
 
-load_stage 6_2_route
-use_kit_vias
-if {[info exists clock_min_layer]} {
-    set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-} else {
-    set_routing_layers -signal $min_layer-$max_layer
-}
-global_route -start_incremental
-remove_fillers
+open_routed_stage 6_2_route
 
 # ---------------------------------------------------------------- clock balance
 # A level that balances its clock tree on its routed wires does so on the
@@ -33,11 +25,5 @@ read_corner_spefs 6_2_route.filled
 repair_design -cap_margin $routed_load_margin -slew_margin $routed_load_margin
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_hold $routed_hold_margin $routed_hold_padding
-detailed_placement
-filler_placement $fill_masters
-global_connect
-global_route -end_incremental
-
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_layer \
-    -output_drc $reports/6_3_eco.drc -verbose 1
+route_changed_nets 6_3_eco
 save_stage 6_3_eco

@@ -105,6 +105,32 @@ if {[info exists env(LAYOUT_HOOK)]} {
     source $env(LAYOUT_HOOK)
 }
 
+# ---------------------------------------------------------------- repair on routed wires
+# A repair of a routed stage takes out the fillers and holds the global
+# route open, so that only the nets that it changes are routed again.
+proc open_routed_stage {name} {
+    global min_layer max_layer clock_min_layer
+    load_stage $name
+    use_kit_vias
+    if {[info exists clock_min_layer]} {
+        set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+    } else {
+        set_routing_layers -signal $min_layer-$max_layer
+    }
+    global_route -start_incremental
+    remove_fillers
+}
+
+proc route_changed_nets {name} {
+    global fill_masters max_layer reports
+    detailed_placement
+    filler_placement $fill_masters
+    global_connect
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_layer \
+        -output_drc $reports/$name.drc -verbose 1
+}
+
 # ---------------------------------------------------------------- diodes
 # A diode is dropped at a point on its net and legalized later with the rest.
 proc add_diode {net x y} {

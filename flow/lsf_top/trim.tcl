@@ -6,11 +6,7 @@ source [file dirname [info script]]/setup.tcl
 source $env(FLOW_DIR)/common/route.tcl
 source [file dirname [info script]]/balance.tcl
 
-load_stage 6_3_eco
-use_kit_vias
-set_routing_layers -signal $min_layer-$max_layer
-global_route -start_incremental
-remove_fillers
+open_routed_stage 6_3_eco
 
 # ---------------------------------------------------------------- clock balance
 # The route of the nets that the balance buffers split moves their branches
@@ -23,11 +19,5 @@ balance_routed_tree 6_4_trim
 # Hold cells go only to ends under the margin of the repair on extracted
 # wires.
 repair_hold 0.05 0
-detailed_placement
-filler_placement $fill_masters
-global_connect
-global_route -end_incremental
-
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_layer \
-    -output_drc $reports/6_4_trim.drc -verbose 1
+route_changed_nets 6_4_trim
 save_stage 6_4_trim
