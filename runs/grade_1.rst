@@ -32,7 +32,10 @@ Hold at fast, final         +0.061 ns             +0.063 ns
 ==========================  ====================  ====================
 
 The partition's routed repair works on the routed stage extracted with its
-metal fill, and closes every class below at +0.214 ns. The top's trimmed
+metal fill, and closes every class below at +0.214 ns. The own fill-timing
+check then reads +0.215 ns without fill and +0.040 ns with it at the slow
+corner (a loss of 0.175 ns), and passes. The top's fill timing was not run
+in this build. The top's trimmed
 stage leaves three endpoints of the ``out_ready`` class at -0.017 ns.
 
 2 Path classes
