@@ -29,30 +29,6 @@ proc sink_range {sinks} {
     list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
 }
 
-# Flops below each tree cell, and the cells from the root down
-proc measure_tree {sinks} {
-    global arrival node_sinks node_depth
-    set arrival [dict create]
-    set node_sinks [dict create]
-    set node_depth [dict create]
-    foreach name $sinks {
-        dict set arrival $name [sink_arrival $name]
-        set path {}
-        set iterm [sta::sta_to_db_pin [get_pins $name]]
-        while {[set inst [tree_driver $iterm]] ne ""} {
-            set path [linsert $path 0 [$inst getName]]
-            set iterm [tree_input $inst]
-            if {$iterm eq ""} break
-        }
-        set depth 0
-        foreach node $path {
-            dict lappend node_sinks $node $name
-            dict set node_depth $node [incr depth]
-        }
-    }
-    return [lsort -stride 2 -index 1 -integer $node_depth]
-}
-
 # ---------------------------------------------------------------- window
 # How far a branch lies outside the window, at its earliest and latest flop
 proc window_miss {early late low high} {

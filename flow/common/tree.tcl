@@ -20,3 +20,49 @@ proc tree_driver {iterm} {
     }
     return ""
 }
+
+# ---------------------------------------------------------------- tree measure
+# Late arrival of each register, and for each tree cell its depth from the
+# top, the registers below it and those that it drives itself, its child
+# cells, and its earliest and latest register. The walk also ends at a cell
+# named in roots, which still counts as a node. Returns the cells from the
+# top down.
+proc measure_tree {sinks {roots {}}} {
+    global arrival node_depth node_sinks node_direct_sinks node_children node_earliest node_latest
+    foreach table {arrival node_depth node_sinks node_direct_sinks node_children node_earliest node_latest} {
+        set $table [dict create]
+    }
+    foreach name $sinks {
+        set pin [get_pins $name]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $late]} continue
+        dict set arrival $name $late
+
+        set path {}
+        set iterm [sta::sta_to_db_pin $pin]
+        while {[set inst [tree_driver $iterm]] ne ""} {
+            set path [linsert $path 0 [$inst getName]]
+            if {[$inst getName] in $roots} break
+            set iterm [tree_input $inst]
+            if {$iterm eq ""} break
+        }
+        if {![llength $path]} continue
+
+        set depth 0
+        set parent ""
+        foreach node $path {
+            dict lappend node_sinks $node $name
+            dict set node_depth $node [incr depth]
+            if {$parent ne ""} { dict set node_children $parent $node 1 }
+            if {![dict exists $node_earliest $node] || $late < [dict get $node_earliest $node]} {
+                dict set node_earliest $node $late
+            }
+            if {![dict exists $node_latest $node] || $late > [dict get $node_latest $node]} {
+                dict set node_latest $node $late
+            }
+            set parent $node
+        }
+        dict lappend node_direct_sinks [lindex $path end] $name
+    }
+    return [lsort -stride 2 -index 1 -integer $node_depth]
+}

@@ -355,44 +355,6 @@ proc partition_targets {} {
 # The walk up from a register ends at its tap root.
 source $env(FLOW_DIR)/common/tree.tcl
 
-# Late arrival of each register, the earliest and latest register below
-# each tree cell, and the registers that each cell drives itself
-proc measure_tree {sinks} {
-    global sink_arrival node_children node_earliest node_latest node_sinks tap_roots
-    set sink_arrival [dict create]
-    set node_children [dict create]
-    set node_earliest [dict create]
-    set node_latest [dict create]
-    set node_sinks [dict create]
-    set roots [dict values $tap_roots]
-    foreach name $sinks {
-        set pin [get_pins $name]
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival]} continue
-        dict set sink_arrival $name $arrival
-        set iterm [sta::sta_to_db_pin $pin]
-        set child ""
-        while {[set inst [tree_driver $iterm]] ne ""} {
-            set node [$inst getName]
-            if {$child eq ""} {
-                dict lappend node_sinks $node $name
-            } else {
-                dict set node_children $node $child 1
-            }
-            if {![dict exists $node_earliest $node] || $arrival < [dict get $node_earliest $node]} {
-                dict set node_earliest $node $arrival
-            }
-            if {![dict exists $node_latest $node] || $arrival > [dict get $node_latest $node]} {
-                dict set node_latest $node $arrival
-            }
-            set child $node
-            if {$node in $roots} break
-            set iterm [tree_input $inst]
-            if {$iterm eq ""} break
-        }
-    }
-}
-
 # The ceiling is judged with a step a quarter longer, since a buffer ahead of
 # a heavy branch delays it more than the mean step.
 proc delay_count {early late floor ceiling} {
@@ -407,7 +369,7 @@ proc delay_count {early late floor ceiling} {
 # Registers that a tree cell drives beside other branches share one chain of
 # their own.
 proc plan_delays {node shift floor ceiling} {
-    global plan node_children node_earliest node_latest node_sinks sink_arrival balance_step
+    global plan node_children node_earliest node_latest node_direct_sinks arrival balance_step
     set count [delay_count [expr {[dict get $node_earliest $node] + $shift}] \
         [expr {[dict get $node_latest $node] + $shift}] $floor $ceiling]
     if {$count > 0} {
@@ -419,9 +381,9 @@ proc plan_delays {node shift floor ceiling} {
             plan_delays $child $shift $floor $ceiling
         }
     }
-    if {![dict exists $node_children $node] || ![dict exists $node_sinks $node]} return
-    set sinks [dict get $node_sinks $node]
-    set arrivals [lmap name $sinks { dict get $sink_arrival $name }]
+    if {![dict exists $node_children $node] || ![dict exists $node_direct_sinks $node]} return
+    set sinks [dict get $node_direct_sinks $node]
+    set arrivals [lmap name $sinks { dict get $arrival $name }]
     set extra [delay_count [expr {[tcl::mathfunc::min {*}$arrivals] + $shift}] \
         [expr {[tcl::mathfunc::max {*}$arrivals] + $shift}] $floor $ceiling]
     if {$extra > 0} {
@@ -488,8 +450,8 @@ set balance_step [dict get $clock_tap_step slow]
 set inserted {}
 set inserted_all {}
 for {set round 0} {1} {incr round} {
-    measure_tree $balance_sinks
-    set late_values [dict values $sink_arrival]
+    measure_tree $balance_sinks [dict values $tap_roots]
+    set late_values [dict values $arrival]
     set latest [tcl::mathfunc::max {*}$late_values]
     set earliest [tcl::mathfunc::min {*}$late_values]
     set middles [mean_arrival $balance_pins]
@@ -538,7 +500,7 @@ set stream [open $reports/5_cts.partitions w]
 puts $stream [format "%-8s  %s" pin "arrival by corner ($corners), ns"]
 foreach iterm $partition_pins {
     set pin [sta::db_to_sta_pin $iterm]
-    puts $stream [format "%-8s  %s" [get_full_name $pin] [lmap arrival [mean_arrival [list $pin]] { format %.3f $arrival }]]
+    puts $stream [format "%-8s  %s" [get_full_name $pin] [lmap value [mean_arrival [list $pin]] { format %.3f $value }]]
 }
 close $stream
 
