@@ -101,8 +101,9 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb flow/%/clock.tcl flow/common/route.
 
 # Both levels balance their trees on the routed stage's own extraction.
 $(BUILD)/lsf_part/6_3_eco.odb: flow/common/balance.tcl flow/common/tree.tcl $(BUILD)/lsf_part/6_2_route.slow.spef
-$(BUILD)/lsf_top/6_3_eco.odb: flow/common/balance.tcl flow/common/tree.tcl flow/lsf_top/balance.tcl $(BUILD)/lsf_top/6_2_route.slow.spef $(PART_LIBS)
-$(BUILD)/lsf_top/5_cts.odb: flow/common/tree.tcl
+$(BUILD)/lsf_top/6_3_eco.odb: flow/common/balance.tcl flow/common/tree.tcl flow/common/targets.tcl flow/lsf_top/balance.tcl \
+                              $(BUILD)/lsf_top/6_2_route.slow.spef $(PART_LIBS)
+$(BUILD)/lsf_top/5_cts.odb: flow/common/tree.tcl flow/common/targets.tcl
 $(BUILD)/%/5_cts.odb $(BUILD)/%/6_1_global.odb: $(LAYOUT_HOOK)
 
 $(BUILD)/lsf_top/2_floorplan.odb: $(PART_LEF) $(PART_VIEWS)/lsf_part_slow.lib
@@ -124,7 +125,8 @@ $(BUILD)/%/6_3_eco.odb: $(BUILD)/%/6_2_route.odb $(BUILD)/%/6_2_route.filled.slo
 
 # The top trims its clock balance on the repaired stage's own extraction.
 $(BUILD)/lsf_top/6_4_trim.odb: $(BUILD)/lsf_top/6_3_eco.odb $(BUILD)/lsf_top/6_3_eco.slow.spef flow/lsf_top/trim.tcl \
-                               flow/lsf_top/balance.tcl flow/common/balance.tcl flow/common/tree.tcl flow/common/route.tcl $(LAYOUT_HOOK)
+                               flow/lsf_top/balance.tcl flow/common/balance.tcl flow/common/tree.tcl flow/common/targets.tcl \
+                               flow/common/route.tcl $(LAYOUT_HOOK)
 	CORNERS="slow fast" $(call layout,lsf_top,flow/lsf_top/trim.tcl,6_4_trim)
 
 $(BUILD)/lsf_top/6_final.odb: $(BUILD)/lsf_top/6_4_trim.odb

@@ -317,39 +317,9 @@ puts "tree cells resized: $resized"
 # ---------------------------------------------------------------- aim
 # The partitions' flops arrive at their pin's arrival plus the mean insertion
 # written beside each timing view, and the top's registers are aimed at that.
-set views_dir [file dirname [lindex $block_views 0 1]]
-set partition_insertion [dict create]
-foreach name $corners {
-    set stream [open $views_dir/${part_master}_$name.clock]
-    dict set partition_insertion $name [dict get [read $stream] mean_insertion_ns]
-    close $stream
-}
-
-# Mean midpoint of early and late arrival of the rising clk edge, by corner
-proc mean_arrival {pins} {
-    global corners
-    set means {}
-    foreach name $corners {
-        set middles {}
-        foreach pin $pins {
-            with_output_to_variable text { report_arrival -scene $name -digits 4 $pin }
-            if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-                error "no clk arrival at [get_full_name $pin] in corner $name"
-            }
-            lappend middles [expr {($early + $late) / 2.0}]
-        }
-        lappend means [mean $middles]
-    }
-    return $means
-}
-
-proc partition_targets {} {
-    global partition_pins corners partition_insertion
-    set pins [lmap iterm $partition_pins { sta::db_to_sta_pin $iterm }]
-    lmap arrival [mean_arrival $pins] name $corners {
-        expr {$arrival + [dict get $partition_insertion $name]}
-    }
-}
+# The stub slew's share is left to the balance on the routed wires, where
+# the pin slews are extracted.
+source $env(FLOW_DIR)/common/targets.tcl
 
 # ---------------------------------------------------------------- tree walk
 # The walk up from a register ends at its tap root.
@@ -455,7 +425,7 @@ for {set round 0} {1} {incr round} {
     set latest [tcl::mathfunc::max {*}$late_values]
     set earliest [tcl::mathfunc::min {*}$late_values]
     set middles [mean_arrival $balance_pins]
-    set offsets [lmap middle $middles target [partition_targets] { expr {$middle - $target} }]
+    set offsets [lmap middle $middles target [partition_targets 0] { expr {$middle - $target} }]
     lassign $offsets slow_offset fast_offset
     set ratio [expr {[dict get $clock_tap_step fast] / [dict get $clock_tap_step slow]}]
     set aimed_offset [expr {($ratio * $slow_offset - $fast_offset) / (1.0 + $ratio) + $clock_aim_bias}]
