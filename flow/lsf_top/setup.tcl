@@ -85,13 +85,9 @@ set clock_balance_rounds   4
 set clock_aim_bias         0.0
 
 # ---------------------------------------------------------------- router hooks
-# OpenROAD's hold repair delays only the ends under the margin, and it has no
-# layer range for single nets, so the trunk's layers are then left to the
-# router and read back from the routed DEF. A router that can do either
-# redefines these in its hooks.
-proc repair_hold {margin padding} {
-    repair_timing -hold -hold_margin $margin
-}
+# OpenROAD has no layer range for single nets, so the trunk's layers are then
+# left to the router and read back from the routed DEF. A router that has one
+# redefines this procedure in its hook.
 proc keep_net_layers {nets layers {match ""}} {
     puts "no layer range for [llength $nets] nets in this router"
 }
@@ -109,6 +105,6 @@ proc keep_trunk_layers {} {
         keep_net_layers [list clock_west_$index clock_east_$index] $trunk_layers $trunk_match
     }
 }
-foreach hook {LAYOUT_HOOK NET_LAYER_HOOK} {
-    if {[info exists env($hook)]} { source $env($hook) }
+if {[info exists env(NET_LAYER_HOOK)]} {
+    source $env(NET_LAYER_HOOK)
 }
