@@ -5,6 +5,7 @@
     "rtl/lsf_clock_gate.sv",
     "rtl/lsf_reset_sync.sv",
     "rtl/lsf_sram_512x64.sv",
+    "rtl/lsf_bank_port.sv",
     "rtl/lsf_mbist_engine.sv",
     "rtl/lsf_column.sv",
     "rtl/lsf_variance.sv",

@@ -3,9 +3,10 @@
 // ----------------------------------------------------------------------------
 
 module lsf_mbist_engine #(
-  parameter int ADDR_BITS = 9,
-  parameter int DATA_BITS = 64,
-  parameter int MEMORIES  = 3
+  parameter int ADDR_BITS    = 9,
+  parameter int DATA_BITS    = 64,
+  parameter int MEMORIES     = 3,
+  parameter bit DOUT_CAPTURED = 1'b0
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -21,6 +22,12 @@ module lsf_mbist_engine #(
   output logic [ADDR_BITS-1:0]          mem_addr,
   output logic [DATA_BITS-1:0]          mem_din,
   input  logic [MEMORIES*DATA_BITS-1:0] mem_dout,
+  output logic [MEMORIES-1:0]           next_bist_en,
+  output logic                          next_men,
+  output logic                          next_wen,
+  output logic                          next_ren,
+  output logic [ADDR_BITS-1:0]          next_addr,
+  output logic                          next_write_one,
   output logic                          busy,
   output logic                          done,
   output logic [MEMORIES-1:0]           fail,
@@ -54,13 +61,81 @@ module lsf_mbist_engine #(
   logic                 element_single;
   logic                 op_last;
   logic                 address_end;
-  logic [ADDR_BITS-1:0] address_next;
+  logic [ADDR_BITS-1:0] address_step;
 
   assign element_down   = element >= 3'd3;
   assign element_single = (element == 3'd0) || (element == LAST_ELEMENT);
   assign op_last        = element_single || second_op;
   assign address_end    = element_down ? (address == '0) : (&address);
-  assign address_next   = element_down ? address - 1'b1 : address + 1'b1;
+  assign address_step   = element_down ? address - 1'b1 : address + 1'b1;
+
+  state_t               state_next;
+  logic                 ramp_count_next;
+  logic [2:0]           element_next;
+  logic                 second_op_next;
+  logic [ADDR_BITS-1:0] address_next;
+  logic [MEMORIES-1:0]  bist_en_next;
+  logic                 done_next;
+
+  always_comb begin
+    state_next      = state;
+    ramp_count_next = ramp_count;
+    element_next    = element;
+    second_op_next  = second_op;
+    address_next    = address;
+    bist_en_next    = mem_bist_en;
+    done_next       = done;
+
+    case (state)
+      IDLE: begin
+        if (start) begin
+          state_next     = RAMP_UP;
+          element_next   = '0;
+          second_op_next = 1'b0;
+          address_next   = '0;
+          bist_en_next   = select;
+          done_next      = 1'b0;
+        end
+      end
+
+      // Two idle cycles after A_BIST_EN rises
+      RAMP_UP: begin
+        ramp_count_next = !ramp_count;
+        if (ramp_count) begin
+          state_next = MARCH;
+        end
+      end
+
+      MARCH: begin
+        if (!op_last) begin
+          second_op_next = 1'b1;
+        end else begin
+          second_op_next = 1'b0;
+          if (!address_end) begin
+            address_next = address_step;
+          end else if (element == LAST_ELEMENT) begin
+            state_next = RAMP_DOWN;
+          end else begin
+            element_next = element + 1'b1;
+            // The first down element starts where the last up element ended
+            if (element != 3'd2) begin
+              address_next = address_step;
+            end
+          end
+        end
+      end
+
+      // Two idle cycles before A_BIST_EN falls
+      RAMP_DOWN: begin
+        ramp_count_next = !ramp_count;
+        if (ramp_count) begin
+          state_next   = IDLE;
+          bist_en_next = '0;
+          done_next    = 1'b1;
+        end
+      end
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,55 +147,13 @@ module lsf_mbist_engine #(
       mem_bist_en <= '0;
       done        <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state       <= RAMP_UP;
-            element     <= '0;
-            second_op   <= 1'b0;
-            address     <= '0;
-            mem_bist_en <= select;
-            done        <= 1'b0;
-          end
-        end
-
-        // Two idle cycles after A_BIST_EN rises
-        RAMP_UP: begin
-          ramp_count <= !ramp_count;
-          if (ramp_count) begin
-            state <= MARCH;
-          end
-        end
-
-        MARCH: begin
-          if (!op_last) begin
-            second_op <= 1'b1;
-          end else begin
-            second_op <= 1'b0;
-            if (!address_end) begin
-              address <= address_next;
-            end else if (element == LAST_ELEMENT) begin
-              state <= RAMP_DOWN;
-            end else begin
-              element <= element + 1'b1;
-              // The first down element starts where the last up element ended
-              if (element != 3'd2) begin
-                address <= address_next;
-              end
-            end
-          end
-        end
-
-        // Two idle cycles before A_BIST_EN falls
-        RAMP_DOWN: begin
-          ramp_count <= !ramp_count;
-          if (ramp_count) begin
-            state       <= IDLE;
-            mem_bist_en <= '0;
-            done        <= 1'b1;
-          end
-        end
-      endcase
+      state       <= state_next;
+      ramp_count  <= ramp_count_next;
+      element     <= element_next;
+      second_op   <= second_op_next;
+      address     <= address_next;
+      mem_bist_en <= bist_en_next;
+      done        <= done_next;
     end
   end
 
@@ -139,6 +172,17 @@ module lsf_mbist_engine #(
   assign mem_addr = address;
   assign mem_din  = {DATA_BITS{write_one}};
   assign busy     = state != IDLE;
+
+  // The access of the next cycle, for BIST port registers beside the macros.
+  logic next_write_op;
+
+  assign next_write_op  = (element_next == 3'd0) || second_op_next;
+  assign next_bist_en   = bist_en_next;
+  assign next_men       = state_next == MARCH;
+  assign next_wen       = next_men && next_write_op;
+  assign next_ren       = next_men && !next_write_op;
+  assign next_addr      = address_next;
+  assign next_write_one = (element_next == 3'd1) || (element_next == 3'd3);
 
   // ==========================================================================
   // Read check
@@ -180,8 +224,14 @@ module lsf_mbist_engine #(
     .gated_clk (result_clk)
   );
 
-  always_ff @(posedge result_clk) begin
-    read_data <= mem_dout;
+  // Capture flops beside the macros replace the read data register when
+  // DOUT_CAPTURED is set. They load at the same edge, so the flags match.
+  if (DOUT_CAPTURED) begin : g_captured
+    assign read_data = mem_dout;
+  end else begin : g_register
+    always_ff @(posedge result_clk) begin
+      read_data <= mem_dout;
+    end
   end
 
   // Mismatch per memory

@@ -238,13 +238,14 @@ module lsf_part
   logic               test_wen;
   logic               test_ren;
   logic [8:0]         test_addr;
-  logic [63:0]        test_din;
+  logic               test_one;
   logic [3*64-1:0]    bank_dout;
 
   lsf_view_buffer u_view_buffer (
     .clk            (clk),
     .rst_n          (reset_n),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .bist_mode      (test_active),
     .beat_valid     (beat_valid),
     .beat           (beat),
@@ -257,7 +258,7 @@ module lsf_part
     .bist_wen       (test_wen),
     .bist_ren       (test_ren),
     .bist_addr      (test_addr),
-    .bist_din       (test_din),
+    .bist_one       (test_one),
     .bank_dout      (bank_dout)
   );
 
@@ -272,29 +273,38 @@ module lsf_part
 
   assign test_select = 3'b001 << test_bank;
 
+  // The bank ports register the engine's next access and capture the read
+  // data, so the macros see the same cycles as from the engine's own pins.
   lsf_mbist_engine #(
-    .ADDR_BITS (9),
-    .DATA_BITS (64),
-    .MEMORIES  (3)
+    .ADDR_BITS     (9),
+    .DATA_BITS     (64),
+    .MEMORIES      (3),
+    .DOUT_CAPTURED (1'b1)
   ) u_mbist (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .scan_en     (scan_en),
-    .bist_mode   (test_active),
-    .start       (test_start),
-    .clear       (test_start && (test_bank == 2'd0)),
-    .select      (test_select),
-    .mem_bist_en (test_enable),
-    .mem_men     (test_men),
-    .mem_wen     (test_wen),
-    .mem_ren     (test_ren),
-    .mem_addr    (test_addr),
-    .mem_din     (test_din),
-    .mem_dout    (bank_dout),
-    .busy        (),
-    .done        (test_done),
-    .fail        (test_fail),
-    .signature   (test_signature)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .bist_mode      (test_active),
+    .start          (test_start),
+    .clear          (test_start && (test_bank == 2'd0)),
+    .select         (test_select),
+    .mem_bist_en    (),
+    .mem_men        (),
+    .mem_wen        (),
+    .mem_ren        (),
+    .mem_addr       (),
+    .mem_din        (),
+    .mem_dout       (bank_dout),
+    .next_bist_en   (test_enable),
+    .next_men       (test_men),
+    .next_wen       (test_wen),
+    .next_ren       (test_ren),
+    .next_addr      (test_addr),
+    .next_write_one (test_one),
+    .busy           (),
+    .done           (test_done),
+    .fail           (test_fail),
+    .signature      (test_signature)
   );
 
   always_ff @(posedge clk or negedge reset_n) begin

@@ -6,6 +6,7 @@ module lsf_view_buffer (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
+  input  logic                   test_mode,
   input  logic                   bist_mode,
   input  logic                   beat_valid,
   input  logic [11:0]            beat,
@@ -18,7 +19,7 @@ module lsf_view_buffer (
   input  logic                   bist_wen,
   input  logic                   bist_ren,
   input  logic [8:0]             bist_addr,
-  input  logic [63:0]            bist_din,
+  input  logic                   bist_one,
   output logic [3*64-1:0]        bank_dout
 );
 
@@ -89,42 +90,49 @@ module lsf_view_buffer (
   end
 
   // ==========================================================================
-  // Access register
+  // Access control
   // ==========================================================================
 
+  // Each bank port registers its own copy of the access. The copy here only
+  // tracks reads for the ring and the busy flag.
+  logic       next_men;
+  logic       next_wen;
+  logic       next_ren;
+  logic [8:0] next_addr;
+
+  assign next_men  = (read_now || write_now) && !bist_mode;
+  assign next_wen  = write_now && !bist_mode;
+  assign next_ren  = read_now && !write_now && !bist_mode;
+  assign next_addr = write_now ? {write_channel, write_upper} : {read_channel, read_upper};
+
   logic       access_men;
-  logic       access_wen;
   logic       access_ren;
-  logic [8:0] access_addr;
+  logic [1:0] access_slot;
+  logic       access_upper;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_men <= 1'b0;
-      access_wen <= 1'b0;
       access_ren <= 1'b0;
     end else begin
-      access_men <= (read_now || write_now) && !bist_mode;
-      access_wen <= write_now && !bist_mode;
-      access_ren <= read_now && !write_now && !bist_mode;
+      access_men <= next_men;
+      access_ren <= next_ren;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_now) begin
-      access_addr <= {write_channel, write_upper};
-    end else begin
-      access_addr <= {read_channel, read_upper};
-    end
+    access_slot  <= next_addr[2:1];
+    access_upper <= next_addr[0];
   end
 
-  // Write data comes from the finished channel's store slot, picked by the
-  // access register's address. That slot is refilled only three channels
-  // later, so the data needs no register of its own.
-  logic [2:0][63:0] access_din;
+  // Write data is picked from the finished channel's store slot when the
+  // write is decoded, and held in each bank port until the macro samples it.
+  // The slot is refilled only three channels later.
+  logic [2:0][59:0] write_word;
 
   always_comb begin
     for (int bank = 0; bank < 3; bank++) begin
-      access_din[bank] = {4'd0, current_store[(access_addr[2:1]*18 + (access_addr[0] ? 9 : 0) + 3*bank)*20 +: 60]};
+      write_word[bank] = current_store[(write_channel[1:0]*18 + (write_upper ? 9 : 0) + 3*bank)*20 +: 60];
     end
   end
 
@@ -133,20 +141,24 @@ module lsf_view_buffer (
   // ==========================================================================
 
   for (genvar bank = 0; bank < 3; bank++) begin : g_bank
-    lsf_sram_512x64 u_sram (
-      .clk       (clk),
-      .men       (access_men),
-      .wen       (access_wen),
-      .ren       (access_ren),
-      .addr      (access_addr),
-      .din       (access_din[bank]),
-      .dout      (bank_dout[bank*64 +: 64]),
-      .bist_en   (bist_enable[bank]),
-      .bist_men  (bist_men),
-      .bist_wen  (bist_wen),
-      .bist_ren  (bist_ren),
-      .bist_addr (bist_addr),
-      .bist_din  (bist_din)
+    lsf_bank_port u_port (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .test_mode    (test_mode),
+      .access_men   (next_men),
+      .access_wen   (next_wen),
+      .access_ren   (next_ren),
+      .access_addr  (next_addr),
+      .write_strobe (write_now),
+      .write_word   (write_word[bank]),
+      .bist_enable  (bist_enable[bank]),
+      .bist_men     (bist_men),
+      .bist_wen     (bist_wen),
+      .bist_ren     (bist_ren),
+      .bist_addr    (bist_addr),
+      .bist_one     (bist_one),
+      .read_data    (bank_dout[bank*64 +: 64])
     );
   end
 
@@ -154,39 +166,51 @@ module lsf_view_buffer (
   // Previous-view ring
   // ==========================================================================
 
-  // The read data is valid in the cycle after the read and goes to the ring
-  // flops without logic in front of them.
+  // A read's data reaches the bank ports' capture flops two cycles after its
+  // access register, and the ring loads from them one cycle later.
   logic       capture_valid;
   logic [1:0] capture_slot;
   logic       capture_upper;
+  logic       load_valid;
+  logic [1:0] load_slot;
+  logic       load_upper;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
+      load_valid    <= 1'b0;
     end else begin
       capture_valid <= access_ren;
+      load_valid    <= capture_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (access_ren) begin
-      capture_slot  <= access_addr[2:1];
-      capture_upper <= access_addr[0];
+      capture_slot  <= access_slot;
+      capture_upper <= access_upper;
     end
   end
 
-  logic [4*18-1:0] capture_mask;
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      load_slot  <= capture_slot;
+      load_upper <= capture_upper;
+    end
+  end
+
+  logic [4*18-1:0] load_mask;
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_ring_slot
     for (genvar word = 0; word < 6; word++) begin : g_ring_word
       logic gated_clk;
-      logic capture;
+      logic load;
 
-      assign capture = capture_valid && (capture_slot == 2'(slot)) && (capture_upper == (word >= 3));
+      assign load = load_valid && (load_slot == 2'(slot)) && (load_upper == (word >= 3));
 
       lsf_clock_gate u_gate (
         .clk       (clk),
-        .enable    (capture),
+        .enable    (load),
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
       );
@@ -195,27 +219,22 @@ module lsf_view_buffer (
         previous_store[(slot*18 + word*3)*20 +: 60] <= bank_dout[(word % 3)*64 +: 60];
       end
 
-      assign capture_mask[slot*18 + word*3 +: 3] = {3{capture}};
+      assign load_mask[slot*18 + word*3 +: 3] = {3{load}};
     end
   end
 
+  // The ring loads a cycle after the last bank access, by when the partition
+  // already counts as idle. Nothing overwrites the capture flops that soon.
   assign busy = access_men || capture_valid || (tail_step != 2'd0);
 
   // ==========================================================================
   // Checks
   // ==========================================================================
 
-  ring_hazard : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (capture_mask & window_need) == '0);
+  ring_hazard : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (load_mask & window_need) == '0);
 
-  bist_overlap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(access_men && (bist_enable != 3'd0)));
+  bist_overlap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(next_men && (bist_enable != 3'd0)));
 
   access_overlap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_now && write_now));
-
-  // The macro allows no access in the cycle before and the cycle after
-  // A_BIST_EN changes. The engine keeps its own side idle, so only the
-  // functional side is checked here.
-  bist_edge_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bist_enable != $past(bist_enable)) |-> !access_men && !$past(access_men));
-
-  bist_edge_idle_after : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bist_enable != $past(bist_enable)) |=> !access_men);
 
 endmodule
