@@ -31,6 +31,7 @@ lsf_column           Current-view store (ring of four channels), window closing
 lsf_variance         Variance, neighborhood class and blend weight at arrival
 lsf_view_buffer      Three 512x64 banks with the previous view of 18 rows, and a
                      ring of four previous-view channels
+lsf_bank_port        Input registers and read capture of one bank
 lsf_window           Neighborhood gather and sorter padding
 lsf_sorter           Pipelined sorting network of WIDE_SAMPLES inputs
 lsf_trim_mean        Sum of the kept ranks and reciprocal scaling
@@ -179,6 +180,38 @@ beat. A word is therefore read at least 16 beats before
 it is overwritten. Every bank access completes before the partition reports
 ``flt_idle``, and the banks are never accessed while ``bist_mode`` is high.
 
+Each bank has its own port (lsf_bank_port), whose registers drive every input
+of the macro and capture its read data, so that they can be placed beside it.
+A bank input passes no logic after its register. The exception is A_MEN,
+A_BIST_MEN and A_BIST_EN, which are held low while ``test_mode`` is high so
+that scan shift never accesses a macro. The registers of one bank are listed
+in the table below.
+
+=========================  ====  ==================================  ==========
+Register                   Bits  Loads                               Clock
+=========================  ====  ==================================  ==========
+A_MEN, A_WEN, A_REN        3     Every cycle                         Free
+A_ADDR                     9     Every cycle                         Free
+A_DIN[59:0]                60    Write strobe of the schedule        Gated
+BIST enable, A_BIST_MEN,   14    While the bank's test runs, and     Gated
+A_BIST_WEN, A_BIST_REN,          one cycle after
+A_BIST_ADDR, A_BIST_DIN
+Read pending               1     Every cycle                         Free
+Read capture               64    Cycle after the macro samples a     Gated
+                                 read
+=========================  ====  ==================================  ==========
+
+The access registers load in the cycle after the schedule decodes an access,
+and the write data is picked from the current-view store in the decode cycle,
+so the macro samples a write in the same cycle as before. A_BIST_DIN is all
+zeros or all ones in March C-, so one flop drives its 64 pins. The BIST
+registers load the engine's next access, so each macro sees the BIST cycles
+of section 10 unchanged. A_DOUT is captured at the end of the cycle after the
+read is sampled, and the ring loads from the capture register one cycle later.
+The BIST engine checks the capture register in place of a read data register
+of its own. None of these registers is on the path from a window to its
+output, so the latency of section 8 is unchanged at both widths.
+
 The top keeps the buffer's state in STATUS.buffer_valid and a view_clean flag.
 
 * Reset, an abort and a BIST start clear buffer_valid.
@@ -267,7 +300,8 @@ synchronizer stay on the free-running clock, so a request from ``tck`` or from
 the link is always seen and every pulse falls in the cycle after it rises. A
 gated register holds the same value as before in every cycle in which it is
 used, so no port, register read or cycle count changes. The flop counts are read from synthesized netlists of
-release 1.1. The partition's come from its own synthesis, and the top's from
+release 1.1, and those of the bank ports and the partition's engine from
+release 2.0. The partition's come from its own synthesis, and the top's from
 each of its three units synthesized alone, because the whole top needs the
 partition's layout views.
 
@@ -279,8 +313,12 @@ lsf_part_config   FORCE, T_WIDE, T_MID, W_WIDE, W_MID,        WRITE to that regi
                   one gate each
 lsf_part_config   ``cfg_rvalid``, ``cfg_rdata``               READ that the partition answers, or          33
                                                               ``cfg_rvalid``
-lsf_mbist_engine  Read data, fail flags and signature of the  Registered ``bist_mode`` (``test_active``    227
+lsf_mbist_engine  Fail flags and signature of the             Registered ``bist_mode`` (``test_active``    35
                   partition's engine                          in the partition)
+lsf_bank_port     A_DIN, 60 bits in each bank                 Write strobe                                 180
+lsf_bank_port     Read capture, 64 bits in each bank          Read pending of that bank                    192
+lsf_bank_port     BIST registers, 14 in each bank             That bank's BIST enable, next or held, or    42
+                                                              reset
 lsf_config        ``cfg_addr``, ``cfg_wdata``,                ``command_valid``                            105
                   ``table_addr``, ``table_wdata``, header
                   and response fields
@@ -295,9 +333,10 @@ lsf_mbist_engine  Read data, fail flags and signature of the  ``bist_mode``     
 lsf_mbist_ctrl    MBIST_STATUS fail flags, MBIST_SIG          ``bist_mode``                                176
 ================  ==========================================  ===========================================  =====
 
-In all, 824 of the 847 flops of lsf_part_config and the partition's BIST
-engine sit behind 39 new gates, and 550 of the 606 flops of lsf_config, the
-table BIST engine and lsf_mbist_ctrl behind 9. The rest are state, pulse and
+In all, 632 of the 655 flops of lsf_part_config and the partition's BIST
+engine sit behind 39 gates, and 414 of the 453 flops of the bank ports behind
+9. At the top, 550 of the 606 flops of lsf_config, the table BIST engine and
+lsf_mbist_ctrl sit behind 9. The rest are state, pulse and
 synchronizer flops.
 
 SAT_COUNT sits in lsf_config. It came in release 1.2 as an ECO and is part
