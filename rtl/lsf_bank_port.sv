@@ -22,10 +22,6 @@ module lsf_bank_port (
   output logic [63:0] read_data
 );
 
-  // Every macro input comes from a register of this port with no logic after
-  // it, except the test_mode gate on the three enables, so that scan shift
-  // never accesses the macro.
-
   // ==========================================================================
   // Functional access register
   // ==========================================================================
@@ -114,6 +110,9 @@ module lsf_bank_port (
 
   logic [63:0] macro_dout;
 
+  // Nothing but the test_mode gate on the three enables sits between a
+  // register and the macro, because the bank clock leads the registers.
+  // The gate keeps scan shift from accessing the macro.
   lsf_sram_512x64 u_sram (
     .clk       (clk),
     .men       (port_men && !test_mode),

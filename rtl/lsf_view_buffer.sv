@@ -166,8 +166,9 @@ module lsf_view_buffer (
   // Previous-view ring
   // ==========================================================================
 
-  // A read's data reaches the bank ports' capture flops two cycles after its
-  // access register, and the ring loads from them one cycle later.
+  // The bank ports capture A_DOUT at the end of the cycle after the macro
+  // samples a read, and the ring loads from their capture flops one cycle
+  // later.
   logic       capture_valid;
   logic [1:0] capture_slot;
   logic       capture_upper;
@@ -223,8 +224,8 @@ module lsf_view_buffer (
     end
   end
 
-  // The ring loads a cycle after the last bank access, by when the partition
-  // already counts as idle. Nothing overwrites the capture flops that soon.
+  // Busy leaves out the ring load, which completes on the edge where
+  // flt_idle rises, so the idle timing at the ports stays as it was.
   assign busy = access_men || capture_valid || (tail_step != 2'd0);
 
   // ==========================================================================
