@@ -96,6 +96,9 @@ release-5      4217e77  lsf_top   sign-off         +0.186    0       +0.053     
 release-5      4217e77  flat      flat timing      +0.197    0       +0.053     none      none  none        release_5.rst
 bank-ports-1   8875072  lsf_part  global route     +0.191    0       +0.100     1,039 *   none  649,962     bank_ports.rst
 bank-ports-1   a57331f  lsf_part  global route     +0.319    0       +0.099     789 *     none  663,174     bank_ports.rst
+bank-ports-1   8875072  lsf_part  final, extract   +0.214    0       +0.061     none      none  652,422     bank_ports.rst
+bank-ports-1   a57331f  lsf_part  final, extract   +0.074    0       +0.066     none      none  665,244     bank_ports.rst
+bank-ports-1   a57331f  lsf_part  sign-off slack   +0.074    0       +0.066     none      none  665,244     bank_ports.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
@@ -124,7 +127,7 @@ the commit of the check. Run fill-timing-2 times a partition repaired on
 wires extracted with its fill, and run gating-1 built the gated RTL with the
 release 1.0 tree settings (``gating_1.rst``). Run hold-1 built the top
 with hold repair only at ends under the margin (``hold_1.rst``), and its
-sign-off slack row comes from ``--only timing``. Run rebuild-1 changed the build rules and no layout (``rebuild_1.rst``). Run bank-ports-1 is at 6.944 ns and built the partition through global route alone, from two commits (``bank_ports.rst``). Run eco-1 is release 1.2,
+sign-off slack row comes from ``--only timing``. Run rebuild-1 changed the build rules and no layout (``rebuild_1.rst``). Run bank-ports-1 is at 6.944 ns and built the partition alone, from two commits, and its sign-off slack row comes from ``--only timing`` (``bank_ports.rst``). Run eco-1 is release 1.2,
 the saturated-value count added as an ECO of the release-3 top; its level
 ``eco`` is ``lsf_top_eco`` and its area is the top's (``eco_1.rst``). Run
 clock-top-2 rebuilt only the top of a copy of the integrate-1 build, whose

@@ -13,9 +13,10 @@ The write word is picked in the decode cycle and held behind the write
 strobe. The BIST registers load the engine's next access, and the engine
 checks the capture register, so no cycle changes at the partition ports.
 
-The partition was synthesized and laid out through global route at 6.944 ns
-on commit a57331f and, for comparison, on the commit before it (8875072),
-each in a build folder of its own.
+The partition was synthesized and laid out at 6.944 ns on commit a57331f
+and, for comparison, on the commit before it (8875072), each in a build
+folder of its own. The final stage of a57331f was built after a change of
+comments alone, which gives the same netlist.
 
 1 Synthesis
 ===========
@@ -86,10 +87,60 @@ its 64 pins through a chain of 14 buffers along the macro edge, still with
 and its capture flop, so the capture flops are not yet placed beside the
 macros. Placing them is left to the floorplan.
 
-3 Not checked in this run
+3 Route and extraction
+======================
+
+Both commits were then built through the final stage and timed on extracted
+wires. The table below gives the slow-corner setup slack and the fast-corner
+hold slack.
+
+====================================  ==================  ==================
+Figure (extracted, 6_final)           8875072             a57331f
+====================================  ==================  ==================
+Setup, slow corner                    +0.214              +0.074
+Hold, fast corner                     +0.061              +0.066
+Functional bank input, slow setup     +0.30 (A_DIN)       +2.27 (A_WEN)
+BIST bank input, slow setup           +0.63 (A_BIST_REN)  +2.14 (A_BIST_DIN)
+A_DOUT to its capture, slow setup     +0.40 (ring flop)   +0.12 (capture)
+Bank input, fast hold                 +0.41 (A_ADDR)      +0.30 (A_ADDR)
+Cells                                 33,541              33,615
+====================================  ==================  ==================
+
+The bank inputs gain about 2 ns, but the setup slack of the partition falls
+by 0.14 ns. Its worst path runs from ``beat[4]`` to the clock gate of a
+current-view store row, whose enable drives 0.13 pF from a NOR2 of size 1
+(1.53 ns), and is not a bank path. The third worst is A_DOUT[1] of bank 2 to
+its capture flop at +0.12 ns: the flop sits about 0.13 pF of wire away from
+the macro, behind two inverters, because the placer pulls it towards its
+eight ring loads. The capture flops must be placed beside their macros
+before the bank clock's lead can be used.
+
+Sign-off's timing checks (``--only timing``) pass on a57331f at 6.944 ns
+with 0.074 ns setup and 0.066 ns hold slack. Its equivalence and gate-level
+simulation checks also pass (24 of 24 runs, on the synthesized and the final
+netlist).
+
+4 Function
+==========
+
+The locked testbench passes all twelve runs at both levels, and its latency,
+view and workload figures (23, 4,128 and 20,839 cycles) equal those of
+8875072. In the simulator, where the assertions are checked, the twelve runs
+report no assertion failure, and the same runs with ``ring_hazard`` inverted
+fail. Both partitions were also simulated side by side in the top testbench,
+with every partition output compared in every cycle after reset, and no
+output differed in any run. A copy whose busy flag also covered the ring load
+differed in ``flt_idle`` in ten of the twelve runs, so the busy flag leaves
+the ring load out.
+
+Mutants pass their bars (26 of 30, and 19 of 20 in control logic). The one
+survivor in the new code holds the ring load enable of one ring word high.
+The word then reloads the same capture data until the next read, and only
+BIST reads can change that data in between, after which the buffer is not
+valid and the ring is refilled before a window uses it. No test can show it.
+
+5 Not checked in this run
 =========================
 
-Detailed route, extraction, sign-off timing and power were not run on
-a57331f. The ring and BIST timing rest on the locked testbench and its
-assertions (``ring_hazard`` and the bank ports' BIST edge checks), which
-passed in all twelve runs in the simulator.
+Power, IR drop, DRC and LVS were not run on a57331f, and neither was the
+scan shift simulation.
