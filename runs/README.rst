@@ -100,6 +100,9 @@ grade-1        97e522e  lsf_part  route, extract   -0.560    -9.882  +0.026     
 grade-1        97e522e  lsf_part  final, extract   +0.214    0       +0.061     none      0     652,422     grade_1.rst
 grade-1        97e522e  lsf_top   global route     +0.079    0       +0.098     105 *     none  416,730     grade_1.rst
 grade-1        97e522e  lsf_top   trim, extract    -0.017    -0.034  +0.063     none      0     419,420     grade_1.rst
+bank-ports-1   a57331f  lsf_part  global route     +0.319    0       +0.099     789 *     none  663,174     bank_ports.rst
+bank-ports-1   a57331f  lsf_part  final, extract   +0.074    0       +0.066     none      none  665,244     bank_ports.rst
+bank-ports-1   a57331f  lsf_part  sign-off slack   +0.074    0       +0.066     none      none  665,244     bank_ports.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
@@ -128,7 +131,7 @@ the commit of the check. Run fill-timing-2 times a partition repaired on
 wires extracted with its fill, and run gating-1 built the gated RTL with the
 release 1.0 tree settings (``gating_1.rst``). Run hold-1 built the top
 with hold repair only at ends under the margin (``hold_1.rst``), and its
-sign-off slack row comes from ``--only timing``. Run rebuild-1 changed the build rules and no layout (``rebuild_1.rst``). Run eco-1 is release 1.2,
+sign-off slack row comes from ``--only timing``. Run rebuild-1 changed the build rules and no layout (``rebuild_1.rst``). Run bank-ports-1 is at 6.944 ns and built the partition alone, from two commits, and its sign-off slack row comes from ``--only timing`` (``bank_ports.rst``). Run eco-1 is release 1.2,
 the saturated-value count added as an ECO of the release-3 top; its level
 ``eco`` is ``lsf_top_eco`` and its area is the top's (``eco_1.rst``). Run
 clock-top-2 rebuilt only the top of a copy of the integrate-1 build, whose
