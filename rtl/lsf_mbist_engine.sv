@@ -3,9 +3,10 @@
 // ----------------------------------------------------------------------------
 
 module lsf_mbist_engine #(
-  parameter int ADDR_BITS = 9,
-  parameter int DATA_BITS = 64,
-  parameter int MEMORIES  = 3
+  parameter int ADDR_BITS  = 9,
+  parameter int DATA_BITS  = 64,
+  parameter int MEMORIES   = 3,
+  parameter int READ_DELAY = 0
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -31,6 +32,7 @@ module lsf_mbist_engine #(
   localparam logic [31:0] SIGNATURE_POLY = 32'h04C1_1DB7;
   localparam logic [31:0] SIGNATURE_SEED = 32'hFFFF_FFFF;
   localparam logic [2:0]  LAST_ELEMENT   = 3'd5;
+  localparam int          RAMP_BITS      = $clog2(READ_DELAY + 2);
 
   typedef enum logic [1:0] {
     IDLE,
@@ -40,7 +42,7 @@ module lsf_mbist_engine #(
   } state_t;
 
   state_t               state;
-  logic                 ramp_count;
+  logic [RAMP_BITS-1:0] ramp_count;
   logic [2:0]           element;
   logic                 second_op;
   logic [ADDR_BITS-1:0] address;
@@ -65,7 +67,7 @@ module lsf_mbist_engine #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
-      ramp_count  <= 1'b0;
+      ramp_count  <= '0;
       element     <= '0;
       second_op   <= 1'b0;
       address     <= '0;
@@ -86,9 +88,10 @@ module lsf_mbist_engine #(
 
         // Two idle cycles after A_BIST_EN rises
         RAMP_UP: begin
-          ramp_count <= !ramp_count;
-          if (ramp_count) begin
-            state <= MARCH;
+          ramp_count <= ramp_count + 1'b1;
+          if (ramp_count == RAMP_BITS'(1)) begin
+            ramp_count <= '0;
+            state      <= MARCH;
           end
         end
 
@@ -111,10 +114,12 @@ module lsf_mbist_engine #(
           end
         end
 
-        // Two idle cycles before A_BIST_EN falls
+        // Two idle cycles before A_BIST_EN falls, and the read delay, so that
+        // the last read is checked before done
         RAMP_DOWN: begin
-          ramp_count <= !ramp_count;
-          if (ramp_count) begin
+          ramp_count <= ramp_count + 1'b1;
+          if (ramp_count == RAMP_BITS'(1 + READ_DELAY)) begin
+            ramp_count  <= '0;
             state       <= IDLE;
             mem_bist_en <= '0;
             done        <= 1'b1;
@@ -146,23 +151,28 @@ module lsf_mbist_engine #(
 
   // The macro samples a read at the edge after it is presented, its data is
   // captured one edge later with no logic in front, and checked after that.
-  logic                          read_sampled;
-  logic                          read_sampled_one;
+  // READ_DELAY counts the cycles that registers at the macro add to this.
+  logic [READ_DELAY:0]           read_sampled;
+  logic [READ_DELAY:0]           read_sampled_one;
   logic                          read_captured;
   logic                          read_captured_one;
   logic [MEMORIES*DATA_BITS-1:0] read_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_sampled      <= 1'b0;
-      read_sampled_one  <= 1'b0;
+      read_sampled      <= '0;
+      read_sampled_one  <= '0;
       read_captured     <= 1'b0;
       read_captured_one <= 1'b0;
     end else begin
-      read_sampled      <= mem_ren;
-      read_sampled_one  <= expect_one;
-      read_captured     <= read_sampled;
-      read_captured_one <= read_sampled_one;
+      read_sampled[0]     <= mem_ren;
+      read_sampled_one[0] <= expect_one;
+      for (int stage = 1; stage <= READ_DELAY; stage++) begin
+        read_sampled[stage]     <= read_sampled[stage-1];
+        read_sampled_one[stage] <= read_sampled_one[stage-1];
+      end
+      read_captured     <= read_sampled[READ_DELAY];
+      read_captured_one <= read_sampled_one[READ_DELAY];
     end
   end
 
