@@ -58,7 +58,7 @@ module lsf_config
   // Cycles from the read at the partition port or the lane's table port to
   // its data, which is taken when the count has run down to zero.
   localparam logic [1:0] PART_READ_WAIT  = 2'd3;
-  localparam logic [1:0] TABLE_READ_WAIT = 2'd2;
+  localparam logic [1:0] TABLE_READ_WAIT = 2'd3;
 
   typedef enum logic [1:0] {
     STATE_IDLE,

@@ -8,6 +8,7 @@ module lsf_log
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   // Filtered value from the partition
   input  logic        flt_valid,
@@ -99,31 +100,134 @@ module lsf_log
   assign lookup     = count_valid & !count_zero;
 
   // ==========================================================================
+  // Table port registers
+  // ==========================================================================
+
+  // Every table input comes straight from a register of this lane, so that
+  // the register can be placed beside the macro. Only the enables that could
+  // access the macro in scan shift are gated by test_mode after it.
+  logic        table_read;
+  logic        table_load;
+  logic        port_men;
+  logic        port_wen;
+  logic        port_ren;
+  logic [7:0]  port_addr;
+  logic [31:0] port_din;
+  logic        port_addr_clk;
+  logic        port_din_clk;
+
+  assign table_read = table_valid & !table_write;
+  assign table_load = table_valid & table_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_men <= 1'b0;
+      port_wen <= 1'b0;
+      port_ren <= 1'b0;
+    end else begin
+      port_men <= lookup | table_valid;
+      port_wen <= table_load;
+      port_ren <= lookup | table_read;
+    end
+  end
+
+  lsf_clock_gate u_port_addr_gate (
+    .clk       (clk),
+    .enable    (lookup | table_valid),
+    .scan_en   (scan_en),
+    .gated_clk (port_addr_clk)
+  );
+
+  always_ff @(posedge port_addr_clk) begin
+    port_addr <= table_valid ? table_addr : index;
+  end
+
+  lsf_clock_gate u_port_din_gate (
+    .clk       (clk),
+    .enable    (table_load),
+    .scan_en   (scan_en),
+    .gated_clk (port_din_clk)
+  );
+
+  always_ff @(posedge port_din_clk) begin
+    port_din <= table_wdata;
+  end
+
+  // BIST port registers
+  // They are clocked while the engine or the register holds A_BIST_EN, so
+  // the fall of the engine's enable is still taken.
+  logic        port_bist_en;
+  logic        port_bist_men;
+  logic        port_bist_wen;
+  logic        port_bist_ren;
+  logic [7:0]  port_bist_addr;
+  logic [31:0] port_bist_din;
+  logic        port_bist_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_bist_en <= 1'b0;
+    end else begin
+      port_bist_en <= bist_en;
+    end
+  end
+
+  lsf_clock_gate u_port_bist_gate (
+    .clk       (clk),
+    .enable    (bist_en | port_bist_en),
+    .scan_en   (scan_en),
+    .gated_clk (port_bist_clk)
+  );
+
+  always_ff @(posedge port_bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_bist_men <= 1'b0;
+      port_bist_wen <= 1'b0;
+      port_bist_ren <= 1'b0;
+    end else begin
+      port_bist_men <= bist_men;
+      port_bist_wen <= bist_wen;
+      port_bist_ren <= bist_ren;
+    end
+  end
+
+  always_ff @(posedge port_bist_clk) begin
+    port_bist_addr <= bist_addr;
+    port_bist_din  <= bist_din;
+  end
+
+  // ==========================================================================
   // Table
   // ==========================================================================
 
-  logic        table_read;
   logic [31:0] table_dout;
-
-  assign table_read = table_valid & !table_write;
 
   lsf_sram_256x32 u_table (
     .clk       (clk),
-    .men       (lookup | table_valid),
-    .wen       (table_valid & table_write),
-    .ren       (lookup | table_read),
-    .addr      (table_valid ? table_addr : index),
-    .din       (table_wdata),
+    .men       (port_men & !test_mode),
+    .wen       (port_wen),
+    .ren       (port_ren),
+    .addr      (port_addr),
+    .din       (port_din),
     .dout      (table_dout),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .bist_en   (port_bist_en & !test_mode),
+    .bist_men  (port_bist_men & !test_mode),
+    .bist_wen  (port_bist_wen),
+    .bist_ren  (port_bist_ren),
+    .bist_addr (port_bist_addr),
+    .bist_din  (port_bist_din)
   );
 
-  assign bist_dout = table_dout;
+  // A read on either port is captured in the next cycle
+  logic macro_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_read <= 1'b0;
+    end else begin
+      macro_read <= port_bist_en ? (port_bist_men & port_bist_ren) : (port_men & port_ren);
+    end
+  end
 
   // ==========================================================================
   // Stage 1: exponent term and interpolation fraction
@@ -132,20 +236,17 @@ module lsf_log
   logic        norm_valid;
   logic        norm_ref;
   logic        norm_zero;
-  logic        norm_table_read;
   logic [23:0] norm_base;
   logic [10:0] norm_rest;
   logic        norm_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      norm_valid      <= 1'b0;
-      norm_ref        <= 1'b0;
-      norm_table_read <= 1'b0;
+      norm_valid <= 1'b0;
+      norm_ref   <= 1'b0;
     end else begin
-      norm_valid      <= count_valid;
-      norm_ref        <= count_ref;
-      norm_table_read <= table_read;
+      norm_valid <= count_valid;
+      norm_ref   <= count_ref;
     end
   end
 
@@ -163,7 +264,41 @@ module lsf_log
   end
 
   // ==========================================================================
-  // Stage 2: table word capture
+  // Stage 2: table read
+  // ==========================================================================
+
+  logic        read_valid;
+  logic        read_ref;
+  logic        read_zero;
+  logic [23:0] read_base;
+  logic [10:0] read_rest;
+  logic        read_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_ref   <= 1'b0;
+    end else begin
+      read_valid <= norm_valid;
+      read_ref   <= norm_ref;
+    end
+  end
+
+  lsf_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (norm_valid),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_zero <= norm_zero;
+    read_base <= norm_base;
+    read_rest <= norm_rest;
+  end
+
+  // ==========================================================================
+  // Stage 3: table word capture
   // ==========================================================================
 
   // The table word is captured straight from the macro output, with nothing
@@ -182,27 +317,27 @@ module lsf_log
       segment_valid <= 1'b0;
       segment_ref   <= 1'b0;
     end else begin
-      segment_valid <= norm_valid;
-      segment_ref   <= norm_ref;
+      segment_valid <= read_valid;
+      segment_ref   <= read_ref;
     end
   end
 
   lsf_clock_gate u_segment_gate (
     .clk       (clk),
-    .enable    (norm_valid),
+    .enable    (read_valid),
     .scan_en   (scan_en),
     .gated_clk (segment_clk)
   );
 
   always_ff @(posedge segment_clk) begin
-    segment_zero <= norm_zero;
-    segment_base <= norm_base;
-    segment_rest <= norm_rest;
+    segment_zero <= read_zero;
+    segment_base <= read_base;
+    segment_rest <= read_rest;
   end
 
   lsf_clock_gate u_word_gate (
     .clk       (clk),
-    .enable    ((norm_valid & !norm_zero) | norm_table_read),
+    .enable    (macro_read),
     .scan_en   (scan_en),
     .gated_clk (word_clk)
   );
@@ -212,9 +347,10 @@ module lsf_log
   end
 
   assign table_rdata = segment_word;
+  assign bist_dout   = segment_word;
 
   // ==========================================================================
-  // Stage 3: segment sum and interpolation product
+  // Stage 4: segment sum and interpolation product
   // ==========================================================================
 
   logic [11:0] slope;
@@ -253,7 +389,7 @@ module lsf_log
   end
 
   // ==========================================================================
-  // Stage 4: subtraction from REF, rounding and saturation
+  // Stage 5: subtraction from REF, rounding and saturation
   // ==========================================================================
 
   // The rounding constant is added ahead of the subtraction so that one
@@ -317,7 +453,7 @@ module lsf_log
   // Occupancy for the drain
   // ==========================================================================
 
-  assign busy = flt_valid | count_valid | norm_valid | segment_valid | ln_valid | value_valid | ref_valid;
+  assign busy = flt_valid | count_valid | norm_valid | read_valid | segment_valid | ln_valid | value_valid | ref_valid;
 
   // ==========================================================================
   // Checks
@@ -325,9 +461,9 @@ module lsf_log
 
   // The macro allows no access in the cycle before and the cycle after
   // A_BIST_EN changes. The engine keeps its own side idle, so only the
-  // functional side is checked here.
-  bist_edge_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bist_en != $past(bist_en)) |-> !(lookup | table_valid) && !$past(lookup | table_valid));
+  // functional side is checked here, at the port registers.
+  bist_edge_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (port_bist_en != $past(port_bist_en)) |-> !port_men && !$past(port_men));
 
-  bist_edge_idle_after : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (bist_en != $past(bist_en)) |=> !(lookup | table_valid));
+  bist_edge_idle_after : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (port_bist_en != $past(port_bist_en)) |=> !port_men);
 
 endmodule

@@ -347,6 +347,7 @@ module lsf_top
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .flt_valid   (flt_valid[0]),
     .flt_data    (flt_data[19:0]),
     .ref_start   (ref_start),
@@ -375,6 +376,7 @@ module lsf_top
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .flt_valid   (flt_valid[1]),
     .flt_data    (flt_data[39:20]),
     .ref_start   (1'b0),
@@ -403,6 +405,7 @@ module lsf_top
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .flt_valid   (flt_valid[2]),
     .flt_data    (flt_data[59:40]),
     .ref_start   (1'b0),
@@ -431,6 +434,7 @@ module lsf_top
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .flt_valid   (flt_valid[3]),
     .flt_data    (flt_data[79:60]),
     .ref_start   (1'b0),
@@ -528,10 +532,12 @@ module lsf_top
     .bist_end        (bist_end)
   );
 
+  // The table's port and capture registers add two cycles to a BIST read
   lsf_mbist_engine #(
-    .ADDR_BITS (8),
-    .DATA_BITS (32),
-    .MEMORIES  (4)
+    .ADDR_BITS  (8),
+    .DATA_BITS  (32),
+    .MEMORIES   (4),
+    .READ_DELAY (2)
   ) u_table_mbist (
     .clk         (clk),
     .rst_n       (core_rst_n),

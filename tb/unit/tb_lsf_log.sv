@@ -6,7 +6,7 @@
 
 module tb_lsf_log;
 
-  localparam int LATENCY = 5;
+  localparam int LATENCY = 6;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -33,6 +33,7 @@ module tb_lsf_log;
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (1'b0),
+    .test_mode   (1'b0),
     .flt_valid   (flt_valid),
     .flt_data    (flt_data),
     .ref_start   (ref_start),
@@ -138,7 +139,7 @@ module tb_lsf_log;
     table_addr  = 8'(entry);
     @(negedge clk);
     table_valid = 1'b0;
-    @(negedge clk);
+    repeat (2) @(negedge clk);
     if (table_rdata !== table_model[entry]) begin
       $error("table entry %0d reads %h, expected %h", entry, table_rdata, table_model[entry]);
       errors++;
@@ -159,8 +160,8 @@ module tb_lsf_log;
       @(negedge clk);
       waited++;
     end
-    if (!ref_valid || ref_result !== 24'(want) || waited != 5) begin
-      $error("REF of %0d: %h after %0d cycles, expected %h after 5", count, ref_result, waited, 24'(want));
+    if (!ref_valid || ref_result !== 24'(want) || waited != LATENCY) begin
+      $error("REF of %0d: %h after %0d cycles, expected %h after %0d", count, ref_result, waited, 24'(want), LATENCY);
       errors++;
     end
   endtask
