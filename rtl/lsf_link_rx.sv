@@ -46,7 +46,7 @@ module lsf_link_rx
   input  logic        bist_begin
 );
 
-  // A beat shows in flt_idle four cycles after it is accepted (input register,
+  // A beat shows in flt_idle four cycles after it is decoded (input register,
   // spine register, partition input register, idle flop). The drain waits
   // twice that long after the last data beat before it trusts flt_idle. A
   // control word puts nothing into the partitions, so back-to-back control
@@ -64,6 +64,40 @@ module lsf_link_rx
   state_t state_next;
 
   // ==========================================================================
+  // Pin registers
+  // ==========================================================================
+
+  // The input word is taken at the pins with no logic in front, and decoded
+  // in the next cycle. pin_ready is in_ready as the word was offered.
+  logic        pin_valid;
+  logic        pin_ready;
+  logic        pin_ctrl;
+  logic [79:0] pin_data;
+  logic        pin_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      pin_ready <= 1'b0;
+    end else begin
+      pin_valid <= in_valid;
+      pin_ready <= in_ready;
+    end
+  end
+
+  lsf_clock_gate u_pin_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_ctrl <= in_ctrl;
+    pin_data <= in_data;
+  end
+
+  // ==========================================================================
   // Acceptance and decode
   // ==========================================================================
 
@@ -74,12 +108,21 @@ module lsf_link_rx
   logic       accept_beat;
   logic       accept_drop;
 
-  assign accept         = in_valid & in_ready;
-  assign opcode         = in_data[79:76];
+  assign accept         = pin_valid & pin_ready;
+  assign opcode         = pin_data[79:76];
   assign known_opcode   = (opcode == OP_VIEW) | (opcode == OP_WRITE) | (opcode == OP_READ);
-  assign accept_command = accept & in_ctrl & known_opcode;
-  assign accept_beat    = accept & !in_ctrl & in_view;
-  assign accept_drop    = accept & (in_ctrl ? !known_opcode : !in_view);
+  assign accept_command = accept & pin_ctrl & known_opcode;
+  assign accept_beat    = accept & !pin_ctrl & in_view;
+  assign accept_drop    = accept & (pin_ctrl ? !known_opcode : !in_view);
+
+  // A control word at the pins drops in_ready at once, since the state
+  // machine sees it one cycle later. Without this the next word would be
+  // taken before the control word acts.
+  logic [3:0] pin_opcode;
+  logic       pin_command;
+
+  assign pin_opcode  = in_data[79:76];
+  assign pin_command = in_valid & in_ready & in_ctrl & ((pin_opcode == OP_VIEW) | (pin_opcode == OP_WRITE) | (pin_opcode == OP_READ));
 
   // ==========================================================================
   // Input register
@@ -96,7 +139,7 @@ module lsf_link_rx
   );
 
   always_ff @(posedge word_clk) begin
-    beat_data   <= in_data;
+    beat_data   <= pin_data;
     beat_number <= beat_count;
   end
 
@@ -146,7 +189,7 @@ module lsf_link_rx
     if (!rst_n) begin
       drained <= 1'b0;
     end else begin
-      drained <= drain_request & (state == STATE_OPEN) & !in_ready & pipeline_empty;
+      drained <= drain_request & (state == STATE_OPEN) & !in_ready & !accept & pipeline_empty;
     end
   end
 
@@ -251,13 +294,25 @@ module lsf_link_rx
     end
   end
 
+  // The free space of the output queue crosses the spine through one
+  // register stage, which the queue's threshold counts.
+  logic space_relay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      space_relay <= 1'b0;
+    end else begin
+      space_relay <= queue_space;
+    end
+  end
+
   // drained keeps in_ready low for the cycle in which the BIST controller
   // may drop its request before bist_mode is seen.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= startup_done & (state_next == STATE_OPEN) & !drain_request & !drained & !bist_mode & queue_space;
+      in_ready <= startup_done & (state_next == STATE_OPEN) & !pin_command & !drain_request & !drained & !bist_mode & space_relay;
     end
   end
 

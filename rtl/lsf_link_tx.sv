@@ -30,16 +30,17 @@ module lsf_link_tx
 );
 
   // The pipeline never stalls, so the queue must take every value that is in
-  // flight when in_ready falls. in_ready falls two cycles after the fill that
-  // caused it (the space flop here, then the in_ready flop), so words accepted
-  // up to one cycle after the fill is seen still come. Each of them leaves the
-  // pipeline within the 28-cycle latency bound, and at most one beat a cycle
-  // is written, so 29 words can arrive after the fill is seen. With 32 queue
-  // entries and the output register the capacity is 33, and in_ready stays
-  // high while at most 4 words are held.
+  // flight when in_ready falls. The fill reaches in_ready through three
+  // registers (the space flop here, the relay at the west end of the spine
+  // and in_ready itself), so words are still accepted for two cycles after
+  // the fill is seen. Each of them leaves the pipeline within the 28-cycle
+  // latency bound, which holds the pin register and the table port register,
+  // and at most one beat a cycle is written, so 30 words can arrive after the
+  // fill is seen. With 32 queue entries and the output register the capacity
+  // is 33, and in_ready stays high while at most 3 words are held.
   localparam int DEPTH     = 32;
   localparam int CAPACITY  = DEPTH + 1;
-  localparam int IN_FLIGHT = 29;
+  localparam int IN_FLIGHT = 30;
   localparam int WIDTH     = 69;
 
   // ==========================================================================
@@ -166,7 +167,8 @@ module lsf_link_tx
   // ==========================================================================
 
   // Control words are only made after a drain, so they never meet a value.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ctrl_valid && (|value_valid)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push && !queue_pop && fill == 6'(DEPTH)));
+  control_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ctrl_valid && (|value_valid)));
+  // A write to a full queue means that IN_FLIGHT is below the values in flight
+  queue_write_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push && !queue_pop && fill == 6'(DEPTH)));
 
 endmodule

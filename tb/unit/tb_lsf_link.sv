@@ -6,9 +6,9 @@
 
 module tb_lsf_link;
 
-  // Acceptance to value at the output queue, the worst case that the
-  // latency bound of 28 cycles allows
-  localparam int PIPE_DELAY = 25;
+  // Spine to value at the output queue, so that acceptance to value is the
+  // worst case that the latency bound of 28 cycles allows
+  localparam int PIPE_DELAY = 24;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -249,7 +249,7 @@ module tb_lsf_link;
   endtask
 
   task automatic expect_state(input bit want_buffer, input bit want_prev, input string what);
-    @(posedge clk);
+    repeat (2) @(posedge clk);
     while (u_link_rx.state != 0) @(posedge clk);
     repeat (2) @(posedge clk);
     if (buffer_valid !== want_buffer || smp_use_prev[2] !== want_prev) begin
@@ -271,8 +271,8 @@ module tb_lsf_link;
     drops  += drop_pulse;
   end
 
-  // in_ready falls two cycles after the queue holds more than 4 words, so it
-  // is never high with more than 6.
+  // in_ready falls three cycles after the queue holds more than 3 words, so
+  // it is never high with more than 6.
   always @(posedge clk) begin
     if (rst_n && in_ready && (u_link_tx.fill + out_valid) > 6) begin
       $error("in_ready high with %0d words held", u_link_tx.fill + out_valid);
