@@ -230,13 +230,13 @@ module lsf_log
   end
 
   // ==========================================================================
-  // Stage 1: exponent term and interpolation fraction
+  // Stage 1: exponent and interpolation fraction
   // ==========================================================================
 
   logic        norm_valid;
   logic        norm_ref;
   logic        norm_zero;
-  logic [23:0] norm_base;
+  logic [4:0]  norm_position;
   logic [10:0] norm_rest;
   logic        norm_clk;
 
@@ -258,13 +258,13 @@ module lsf_log
   );
 
   always_ff @(posedge norm_clk) begin
-    norm_zero <= count_zero;
-    norm_base <= 24'(position) * 24'(LN2);
-    norm_rest <= rest;
+    norm_zero     <= count_zero;
+    norm_position <= position;
+    norm_rest     <= rest;
   end
 
   // ==========================================================================
-  // Stage 2: table read
+  // Stage 2: table read and exponent term
   // ==========================================================================
 
   logic        read_valid;
@@ -293,7 +293,7 @@ module lsf_log
 
   always_ff @(posedge read_clk) begin
     read_zero <= norm_zero;
-    read_base <= norm_base;
+    read_base <= 24'(norm_position) * 24'(LN2);
     read_rest <= norm_rest;
   end
 
