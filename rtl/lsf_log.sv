@@ -264,13 +264,13 @@ module lsf_log
   end
 
   // ==========================================================================
-  // Stage 2: table read and exponent term
+  // Stage 2: table read
   // ==========================================================================
 
   logic        read_valid;
   logic        read_ref;
   logic        read_zero;
-  logic [23:0] read_base;
+  logic [4:0]  read_position;
   logic [10:0] read_rest;
   logic        read_clk;
 
@@ -292,13 +292,13 @@ module lsf_log
   );
 
   always_ff @(posedge read_clk) begin
-    read_zero <= norm_zero;
-    read_base <= 24'(norm_position) * 24'(LN2);
-    read_rest <= norm_rest;
+    read_zero     <= norm_zero;
+    read_position <= norm_position;
+    read_rest     <= norm_rest;
   end
 
   // ==========================================================================
-  // Stage 3: table word capture
+  // Stage 3: table word capture and exponent term
   // ==========================================================================
 
   // The table word is captured straight from the macro output, with nothing
@@ -331,7 +331,7 @@ module lsf_log
 
   always_ff @(posedge segment_clk) begin
     segment_zero <= read_zero;
-    segment_base <= read_base;
+    segment_base <= 24'(read_position) * 24'(LN2);
     segment_rest <= read_rest;
   end
 
