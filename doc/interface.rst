@@ -47,7 +47,10 @@ Scan chains 0 to 11 belong to the partitions (three each, partition q on chains
 =============
 
 A word is transferred in each cycle in which ``in_valid`` and ``in_ready`` are
-both high. A data word (``in_ctrl`` = 0) carries four 20-bit counts, one per lane.
+both high. ``in_ready`` comes from a register, and ``in_valid``, ``in_ctrl``
+and ``in_data`` are taken by registers at the pins. ``in_ready`` is low in the
+cycle after a VIEW, WRITE or READ word is transferred, and stays low until that
+word has acted. A data word (``in_ctrl`` = 0) carries four 20-bit counts, one per lane.
 Lane q occupies ``in_data[20q+19:20q]`` and holds detector row 16q + j of channel
 c in beat b = 16c + j of a view (0 <= b <= 4095).
 

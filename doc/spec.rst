@@ -149,6 +149,13 @@ wide       10   0         2      6     10923
 ================
 
 Each value leaving a partition is converted by the log lane of its partition.
+Every input of a lane's table comes from a register of that lane: address,
+write data and enables of the table port, and the whole BIST port. Only
+``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN`` pass a gate by ``test_mode`` after
+their register, so that scan shift never accesses a table. The table word is
+captured from ``A_DOUT`` with no logic in front of the flop, and the slope
+product and segment sum are formed from the captured word in the next stage.
+A table read for READ is answered three cycles after it is issued.
 Lane q's table holds 256 words of a 20-bit segment value (bits [19:0]) and a
 12-bit slope (bits [31:20]). LN2 is 726817.
 
@@ -196,7 +203,19 @@ samples throughout.
 
 The pipeline never stalls. lsf_link_tx holds an output queue large enough for
 every value that can be in flight, and ``in_ready`` falls while its free space
-is below that figure.
+is below that figure. The queue's fill reaches ``in_ready`` through three
+registers: the space flag beside the queue, a relay at the west end of the
+spine and ``in_ready`` itself. Words are therefore still accepted in the two
+cycles after a fill is seen, and each leaves the pipeline within the bound of
+28 cycles. At most one beat a cycle is written, so 30 values (IN_FLIGHT) can
+arrive after the fill is seen. The queue holds 32 words and the output register
+one more, so ``in_ready`` may be high only while at most 3 words are held. An
+assertion in lsf_link_tx (queue_write_when_full) fails on a write to a full
+queue in every run of the testbench.
+
+``in_ready`` is low in the cycle after a VIEW, WRITE or READ word is accepted.
+The pin register holds the word for decoding in the next cycle, so this cycle
+is taken from the word's opcode at the pins.
 
 VIEW, WRITE and READ wait, with ``in_ready`` low, until every window that has
 closed has left at ``out_*`` (the drain). A VIEW then queues its view header,
@@ -219,28 +238,44 @@ to a drain.
 
 Latency counts from the cycle in which a window's closing beat is accepted at
 ``in_*`` to the cycle in which its value is accepted at ``out_*`` with
-``out_ready`` high. The budget below holds 25 of the 28 cycles allowed at
-WIDE_SAMPLES = 18.
+``out_ready`` high. The table below gives the steps at the planned width
+(WIDE_SAMPLES = 18) and the chosen width of 10, where the sorter has seven
+layers in four stages. Both totals lie within the 28 cycles allowed.
 
-=============================================  ======
-Step                                           Cycles
-=============================================  ======
-Input skid register and decode                 1
-Spine distribution and partition input         2
-Column write and window issue (closing queue)  3
-Neighborhood gather                            1
-Sorter, two compare-exchange layers a stage    6
-Trimmed sum and reciprocal scaling             3
-Blend                                          2
-Partition output register and spine            2
-Log conversion                                 4
-Output register                                1
-Total                                          25
-=============================================  ======
+=============================================  ========  ========
+Step                                           Width 18  Width 10
+=============================================  ========  ========
+Input pin register                             1         1
+Input skid register and decode                 1         1
+Spine distribution and partition input         2         2
+Column write and window issue (closing queue)  3         3
+Neighborhood gather                            1         1
+Sorter, two compare-exchange layers a stage    6         4
+Trimmed sum and reciprocal scaling             3         3
+Blend                                          2         2
+Partition output register and spine            2         2
+Log conversion with the table port register    5         5
+Output register                                1         1
+Total                                          27        25
+=============================================  ========  ========
 
-At the chosen width of 10 the sorter has seven layers in four stages, so the
-total is 23 cycles. A throughput of four samples per cycle gives a view in 4096 beats. One VIEW word
-and its drain add about 40 cycles, within the 4200 allowed.
+Release 2.0 (6.944 ns) added the two register stages below on the path from
+window to output. The testbench measures 25 cycles at the width of 10, against
+23 before.
+
+==========================  ===========  ================================================
+Stage                       Unit         Path that needed it
+==========================  ===========  ================================================
+Input pin register          lsf_link_rx  ``in_*`` through decoding to the input register
+                                         and its clock gate, against the input budget of
+                                         3.594 ns
+Table port register         lsf_log      Leading-one normalization and the address select
+                                         to ``A_ADDR``, against the 256x32 read, which
+                                         leaves about 1 ns
+==========================  ===========  ================================================
+
+A throughput of four samples per cycle gives a view in 4096 beats. One VIEW
+word and its drain add about 40 cycles, within the 4200 allowed.
 
 9 Clocks and resets
 ===================
@@ -343,7 +378,10 @@ An MBIST_START update flips the request toggle. lsf_mbist_ctrl sees the edge in
 
 Each engine runs one pass of March C- (up w0, up r0w1, up r1w0, down r0w1,
 down r1w0, down r0), in which 0 and 1 stand for the all-zero and all-one
-word, so a run takes 10N + 4 cycles for N words. A memory's fail flag is set
+word, so a run takes 10N + 4 cycles for N words. The table engine's reads pass
+the BIST port registers and the capture flop of each lane, so it checks each
+read two cycles later than a partition engine and stays two cycles longer in
+its ramp-down (10N + 6 cycles). A memory's fail flag is set
 on the first mismatch. The 32-bit signature register is set to all ones by
 reset and by clear. In every cycle in which read data is checked it takes one
 step for each 32-bit slice of the read data, memory 0 first and bits [31:0]
@@ -355,7 +393,9 @@ run without faults gives 0x3F6FF118 in each partition and 0x91DE3D48 for the
 tables. The engine raises a macro's
 A_BIST_EN two idle cycles before its first access and drops it two idle cycles
 after its last, so no macro is accessed in the cycle before or after
-A_BIST_EN changes.
+A_BIST_EN changes. The table's BIST port registers delay every BIST input
+alike, which keeps these idle cycles, and they are clocked only while the
+engine or the register holds A_BIST_EN.
 
 11 Partition interface
 ======================
