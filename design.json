@@ -76,7 +76,7 @@
       "+test=reset_min +seed=9 +verilator+rand+reset+2",
       "+test=mbist +seed=10 +verilator+rand+reset+2",
       "+test=random +seed=11",
-      "+test=registers,sat_carry +seed=12"
+      "+test=registers,sat_carry,stall_full +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

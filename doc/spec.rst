@@ -205,13 +205,16 @@ The pipeline never stalls. lsf_link_tx holds an output queue large enough for
 every value that can be in flight, and ``in_ready`` falls while its free space
 is below that figure. The queue's fill reaches ``in_ready`` through three
 registers: the space flag beside the queue, a relay at the west end of the
-spine and ``in_ready`` itself. Words are therefore still accepted in the two
-cycles after a fill is seen, and each leaves the pipeline within the bound of
-28 cycles. At most one beat a cycle is written, so 30 values (IN_FLIGHT) can
-arrive after the fill is seen. The queue holds 32 words and the output register
-one more, so ``in_ready`` may be high only while at most 3 words are held. An
+spine and ``in_ready`` itself. ``in_ready`` in cycle t+3 therefore still
+follows the fill of cycle t. A word accepted in that cycle leaves within the
+bound of 28 cycles, so its value is written to the queue by cycle t+30. At
+most one beat a cycle is written, so 31 values (IN_FLIGHT) can arrive after
+the fill of cycle t. The queue holds 32 words and the output register one
+more, so ``in_ready`` may be high only while at most 2 words are held. An
 assertion in lsf_link_tx (queue_write_when_full) fails on a write to a full
-queue in every run of the testbench.
+queue in every run of the testbench. At the chosen width of 10 the need is
+28 values, and the stall_full case, with a full input stream into each
+output hold, fails the assertion with a threshold of 27.
 
 ``in_ready`` is low in the cycle after a VIEW, WRITE or READ word is accepted.
 The pin register holds the word for decoding in the next cycle, so this cycle

@@ -137,11 +137,13 @@ Plusargs                                    Gaps    out_ready  Content          
                                                                without a reset between, a short view       engine reset
 ``+test=random +seed=11``                   20%     random     The random case again with other gaps and   As the first random
                                                                ``out_ready`` bursts                        run
-``+test=registers,sat_carry +seed=12``      20%     random     Every register written and read back,       Register map, unused
-                                                               each address bit flipped, unused bits of    fields, drain after a
+``+test=registers,sat_carry,stall_full``    20%     random     Every register written and read back,       Register map, unused
+``+seed=12``                                                   each address bit flipped, unused bits of    fields, drain after a
                                                                control words set, READ after data words    single data word,
-                                                               that close windows, then the sat_carry      SAT_COUNT carries
-                                                               case (section 10.4)
+                                                               that close windows, then the sat_carry      SAT_COUNT carries,
+                                                               case (section 10.4), then a view offered    queue threshold
+                                                               with no gaps and five ``out_ready`` holds
+                                                               of 33 to 400 cycles (stall_full)
 ==========================================  ======  =========  ==========================================  ======================
 
 The limits on latency (28 cycles) and view time (4200 cycles) are errors in

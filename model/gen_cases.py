@@ -586,6 +586,26 @@ def case_registers():
 # ----------------------------------------------------------------------------
 # Saturated values
 # ----------------------------------------------------------------------------
+# Output stalls at full input rate
+# ----------------------------------------------------------------------------
+
+# Every beat is offered at once, so that the pipeline is full when a hold
+# drops out_ready and the queue takes all values in flight.
+def case_stall_full():
+    case = Case("stall_full")
+    case.load_tables()
+    counts_of = mixed_counts(case.random)
+    holds = {300: 40, 901: 120, 1702: 400, 2603: 33, 3404: 250}
+    case.view(0xFFFFF)
+    for beat in range(model.BEATS_PER_VIEW):
+        case.data(counts_of(beat), at_once=True)
+        if beat in holds:
+            case.hold(holds[beat])
+    case.read(model.ADDR_STATUS)
+    return case
+
+
+# ----------------------------------------------------------------------------
 
 # Lanes set in a 4-bit pattern. The patterns give 0xFFFF in 0 to 4 lanes
 # of one cycle.
@@ -767,6 +787,7 @@ BUILDERS = {
     "registers":     case_registers,
     "sat_count":     case_sat_count,
     "sat_carry":     case_sat_carry,
+    "stall_full":    case_stall_full,
 }
 
 

@@ -32,15 +32,16 @@ module lsf_link_tx
   // The pipeline never stalls, so the queue must take every value that is in
   // flight when in_ready falls. The fill reaches in_ready through three
   // registers (the space flop here, the relay at the west end of the spine
-  // and in_ready itself), so words are still accepted for two cycles after
-  // the fill is seen. Each of them leaves the pipeline within the 28-cycle
-  // latency bound, which holds the pin register and the table port register,
-  // and at most one beat a cycle is written, so 30 words can arrive after the
-  // fill is seen. With 32 queue entries and the output register the capacity
-  // is 33, and in_ready stays high while at most 3 words are held.
+  // and in_ready itself), so in_ready in cycle t+3 still follows the fill of
+  // cycle t. A word accepted then leaves within the 28-cycle latency bound,
+  // which holds the pin register and the table port register, so its value is
+  // written by cycle t+30. At most one beat a cycle is written, so 31 values
+  // can arrive after the fill of cycle t. With 32 queue entries and the output
+  // register the capacity is 33, and in_ready stays high while at most 2
+  // words are held.
   localparam int DEPTH     = 32;
   localparam int CAPACITY  = DEPTH + 1;
-  localparam int IN_FLIGHT = 30;
+  localparam int IN_FLIGHT = 31;
   localparam int WIDTH     = 69;
 
   // ==========================================================================

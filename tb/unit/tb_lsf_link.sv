@@ -271,10 +271,10 @@ module tb_lsf_link;
     drops  += drop_pulse;
   end
 
-  // in_ready falls three cycles after the queue holds more than 3 words, so
-  // it is never high with more than 6.
+  // in_ready falls three cycles after the queue holds more than 2 words, so
+  // it is never high with more than 5.
   always @(posedge clk) begin
-    if (rst_n && in_ready && (u_link_tx.fill + out_valid) > 6) begin
+    if (rst_n && in_ready && (u_link_tx.fill + out_valid) > 5) begin
       $error("in_ready high with %0d words held", u_link_tx.fill + out_valid);
       errors++;
     end
