@@ -73,19 +73,27 @@ module lsf_link_tx
   logic             out_load;
   logic             queue_pop;
   logic             queue_push;
+  logic             push_queued;
+  logic             push_waiting;
   logic [DEPTH-1:0] entry_clk;
 
-  assign queue_held = fill != 6'd0;
-  assign out_load   = !out_valid | out_ready;
-  assign queue_pop  = out_load & queue_held;
-  assign queue_push = push & !(out_load & !queue_held);
+  // out_ready arrives late in the cycle, so each decision that it takes part
+  // in is formed for both of its values and picked by it last. A word is
+  // queued when the queue holds words, or when the output register is full
+  // and not taken this cycle.
+  assign queue_held   = fill != 6'd0;
+  assign out_load     = !out_valid | out_ready;
+  assign push_queued  = push & queue_held;
+  assign push_waiting = push & !queue_held & out_valid;
+  assign queue_pop    = out_load & queue_held;
+  assign queue_push   = push_queued | (push_waiting & !out_ready);
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic [WIDTH-1:0] stored;
 
     lsf_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (queue_push & (write_pointer == 5'(slot))),
+      .enable    ((write_pointer == 5'(slot)) & (push_queued | (push_waiting & !out_ready))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[slot])
     );
@@ -97,19 +105,30 @@ module lsf_link_tx
     assign entry[slot] = stored;
   end
 
+  // Pointers and fill for out_ready high and low
+  logic [4:0] write_pointer_ready;
+  logic [4:0] write_pointer_stalled;
+  logic [4:0] read_pointer_ready;
+  logic [4:0] read_pointer_stalled;
+  logic [5:0] fill_ready;
+  logic [5:0] fill_stalled;
+
+  assign write_pointer_ready   = write_pointer + 5'(push_queued);
+  assign write_pointer_stalled = write_pointer + 5'(push_queued | push_waiting);
+  assign read_pointer_ready    = read_pointer + 5'(queue_held);
+  assign read_pointer_stalled  = read_pointer + 5'(queue_held & !out_valid);
+  assign fill_ready            = fill + 6'(push_queued) - 6'(queue_held);
+  assign fill_stalled          = fill + 6'(push_queued | push_waiting) - 6'(queue_held & !out_valid);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 5'd0;
       read_pointer  <= 5'd0;
       fill          <= 6'd0;
     end else begin
-      if (queue_push) begin
-        write_pointer <= write_pointer + 5'd1;
-      end
-      if (queue_pop) begin
-        read_pointer <= read_pointer + 5'd1;
-      end
-      fill <= fill + 6'(queue_push) - 6'(queue_pop);
+      write_pointer <= out_ready ? write_pointer_ready : write_pointer_stalled;
+      read_pointer  <= out_ready ? read_pointer_ready : read_pointer_stalled;
+      fill          <= out_ready ? fill_ready : fill_stalled;
     end
   end
 
