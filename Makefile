@@ -91,7 +91,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/synth.v constraints/%.func.sdc $(FLOW_COM
 $(BUILD)/%/3_scan.odb: $(BUILD)/%/2_floorplan.odb flow/common/swap.tcl
 	$(call layout,$*,flow/common/swap.tcl,3_scan)
 
-$(BUILD)/%/4_place.odb: $(BUILD)/%/3_scan.odb flow/%/place.tcl
+$(BUILD)/%/4_place.odb: $(BUILD)/%/3_scan.odb flow/%/place.tcl flow/common/interface.tcl
 	$(call layout,$*,flow/$*/place.tcl,4_place)
 	@cat $(BUILD)/$*/reports/4_place.rpt
 

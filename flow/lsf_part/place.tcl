@@ -12,6 +12,14 @@ set_routing_layers -signal $min_layer-$max_layer
 set banks [get_cells -hierarchical * -filter "ref_name == $bank_master"]
 set_clock_latency -$bank_clock_advance [get_pins -of_objects $banks -filter "name == A_CLK || name == A_BIST_CLK"]
 
+# ---------------------------------------------------------------- bank registers
+# The registers at the banks' pins are found by their connections and fixed
+# beside the pins, so that global placement builds the rest around them.
+source $env(FLOW_DIR)/common/interface.tcl
+set interface_registers [macro_registers $sram_masters]
+report_loose_pins bank
+set fixed_registers [place_interface_registers $interface_registers $register_reach]
+
 # ---------------------------------------------------------------- global placement
 global_placement -density $place_density -skip_io -timing_driven -routability_driven
 
@@ -20,6 +28,9 @@ global_placement -density $place_density -skip_io -timing_driven -routability_dr
 stitch_scan_chains clk $scan_chains $scan_band
 check_scan_chains
 global_placement -density $place_density -skip_io -incremental
+
+# Repair may size and nudge the fixed registers.
+release_registers $fixed_registers
 
 # ---------------------------------------------------------------- repair
 repair_placement

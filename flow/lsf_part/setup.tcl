@@ -55,6 +55,7 @@ set min_layer       Metal2
 set max_layer       Metal5
 set place_density   0.66
 set bank_clock_advance 1.3
+set register_reach  100.0
 
 # ---------------------------------------------------------------- clock tree
 # Leaves are sized for a slew of 150 ps at the slow corner and may span

@@ -7,6 +7,19 @@ source [file dirname [info script]]/setup.tcl
 load_stage 3_scan
 set_routing_layers -signal $min_layer-$max_layer
 
+# ---------------------------------------------------------------- table and port registers
+# The registers at the log tables' pins and at the link ports are found by
+# their connections and fixed beside the pins, so that global placement
+# builds the rest around them.
+source $env(FLOW_DIR)/common/interface.tcl
+set table_registers [macro_registers $sram_masters]
+report_loose_pins table
+set port_registers [port_registers $west_register_ports $east_register_ports]
+report_loose_pins port
+set fixed_registers [concat \
+    [place_interface_registers $port_registers $port_register_reach] \
+    [place_interface_registers $table_registers $register_reach]]
+
 # ---------------------------------------------------------------- global placement
 global_placement -density $place_density -skip_io -timing_driven -routability_driven
 
@@ -16,6 +29,9 @@ stitch_scan_chains clk $scan_chains $scan_band
 stitch_scan_chains tck $test_chains $scan_band
 check_scan_chains
 global_placement -density $place_density -skip_io -incremental
+
+# Repair may size and nudge the fixed registers.
+release_registers $fixed_registers
 
 # ---------------------------------------------------------------- repair
 repair_placement

@@ -51,6 +51,10 @@ set scan_band       60.48
 set min_layer       Metal2
 set max_layer       TopMetal1
 set place_density   0.55
+set register_reach  100.0
+set port_register_reach 100.0
+set west_register_ports {in_*}
+set east_register_ports {out_*}
 
 # ---------------------------------------------------------------- clock tree
 # Leaves are sized for a slew of 150 ps at the slow corner and may span

@@ -1,0 +1,325 @@
+# ----------------------------------------------------------------------------
+# interface.tcl : macro and port registers found and placed
+# ----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------- cell kinds
+# Repeaters that repair may put on a register's net: input pin, output pin
+set interface_repeaters {sg13g2_buf_* {A X} sg13g2_dlygate* {A X} sg13g2_inv_* {A Y}}
+set interface_inputs    {A_ADDR A_DIN A_MEN A_WEN A_REN A_BIST_EN A_BIST_MEN A_BIST_WEN A_BIST_REN A_BIST_ADDR A_BIST_DIN}
+set interface_gated     {A_MEN A_BIST_MEN A_BIST_EN}
+set interface_gates     {sg13g2_and2_* sg13g2_nand2_* sg13g2_or2_* sg13g2_nor2_* sg13g2_nand2b_* sg13g2_nor2b_*}
+
+proc repeater_pins {inst} {
+    set name [[$inst getMaster] getName]
+    foreach {pattern pins} $::interface_repeaters {
+        if {[string match $pattern $name]} { return $pins }
+    }
+    return {}
+}
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+proc is_register {inst} {
+    set name [[$inst getMaster] getName]
+    expr {[string match sg13g2_*df* $name] && [$inst findITerm Q] ne "NULL"}
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Whether a net comes from the named port through repeaters alone
+proc from_port {net port} {
+    for {set step 0} {$step < 32} {incr step} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} { return 1 }
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return 0 }
+        set pins [repeater_pins [$driver getInst]]
+        if {![llength $pins]} { return 0 }
+        set net [[[$driver getInst] findITerm [lindex $pins 0]] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
+# ---------------------------------------------------------------- tracing
+# Register that drives a net through repeaters and, on the enables, one
+# two-input gate whose other input is test_mode. Empty where other logic lies
+# between.
+proc driving_register {net gate_allowed} {
+    for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return {} }
+        set inst [$driver getInst]
+        if {[is_register $inst]} {
+            return [expr {[[$driver getMTerm] getName] eq "Q" ? $inst : {}}]
+        }
+        set pins [repeater_pins $inst]
+        if {[llength $pins]} {
+            set net [[$inst findITerm [lindex $pins 0]] getNet]
+            continue
+        }
+        if {!$gate_allowed} { return {} }
+        if {![matches_any [[$inst getMaster] getName] $::interface_gates]} { return {} }
+        set others {}
+        set test 0
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            if {[from_port [$input getNet] test_mode]} { incr test } else { lappend others [$input getNet] }
+        }
+        if {$test != 1 || [llength $others] != 1} { return {} }
+        set gate_allowed 0
+        set net [lindex $others 0]
+    }
+    return {}
+}
+
+# Registers whose D input a net reaches through repeaters, and whether every
+# load on the way is one
+proc captured_registers {net} {
+    set found {}
+    set direct 1
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            set pins [repeater_pins $inst]
+            if {[llength $pins]} {
+                lappend pending [[$inst findITerm [lindex $pins 1]] getNet]
+            } elseif {[is_register $inst] && [[$load getMTerm] getName] eq "D"} {
+                lappend found $inst
+            } else {
+                set direct 0
+            }
+        }
+    }
+    list [lsort -unique $found] $direct
+}
+
+# A pin that fans out to several registers is placed by its first one in
+# name order, which stands for the single capture register of the pin.
+proc capture_choice {net} {
+    lassign [captured_registers $net] found direct
+    if {!$direct || ![llength $found]} { return {} }
+    set first [lindex [lsort -dictionary [lmap inst $found { $inst getName }]] 0]
+    list [[ord::get_db_block] findInst $first] capture
+}
+
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_point {bterm} {
+    set box [$bterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc add_served {name register kind owner point} {
+    upvar $name registers
+    set owners {}
+    set points {}
+    if {[dict exists $registers $register]} {
+        set owners [dict get $registers $register owners]
+        set points [dict get $registers $register points]
+    }
+    dict set registers $register [dict create kind $kind owners [lsort -unique [concat $owners [list $owner]]] \
+        points [concat $points [list $point]]]
+}
+
+# Interface registers of every macro of the given masters: a dict from
+# register name to its kind, macro and the points of the pins it serves.
+# Pins that no register serves directly are counted in ::interface_loose.
+proc macro_registers {masters} {
+    set block [ord::get_db_block]
+    set registers [dict create]
+    set ::interface_loose [dict create]
+    foreach macro [$block getInsts] {
+        if {[[$macro getMaster] getName] ni $masters} continue
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] < 2 && ![llength [$net getBTerms]]} continue
+            set pin [[$iterm getMTerm] getName]
+            set bus [regsub {\[.*} $pin {}]
+            if {$bus in $::interface_inputs} {
+                set register [driving_register [$iterm getNet] [expr {$bus in $::interface_gated}]]
+                set kinds [expr {$register eq "" ? {} : [list $register launch]}]
+            } elseif {$bus eq "A_DOUT"} {
+                set kinds [capture_choice [$iterm getNet]]
+            } else {
+                continue
+            }
+            if {![llength $kinds]} {
+                dict incr ::interface_loose "[$macro getName] $bus"
+                continue
+            }
+            foreach {register kind} $kinds {
+                add_served registers [$register getName] $kind [$macro getName] [pin_point $iterm]
+            }
+        }
+    }
+    return $registers
+}
+
+# Registers that drive the output ports of the given patterns through
+# repeaters, and those that the input ports feed directly
+proc port_registers {input_patterns output_patterns} {
+    set block [ord::get_db_block]
+    set registers [dict create]
+    set ::interface_loose [dict create]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set kinds {}
+        set direction [$bterm getIoType]
+        if {$direction eq "OUTPUT" && [matches_any $name $output_patterns]} {
+            set register [driving_register $net 0]
+            if {$register ne ""} { set kinds [list $register launch] }
+        } elseif {$direction eq "INPUT" && [matches_any $name $input_patterns]} {
+            set kinds [capture_choice $net]
+        } else {
+            continue
+        }
+        if {![llength $kinds]} {
+            dict incr ::interface_loose "[regsub {\[.*} $name {}]"
+            continue
+        }
+        foreach {register kind} $kinds {
+            add_served registers [$register getName] $kind $name [port_point $bterm]
+        }
+    }
+    return $registers
+}
+
+proc report_loose_pins {label} {
+    set total 0
+    dict for {pins count} $::interface_loose {
+        puts [format "%s pins without an own register: %-60s %3d" $label $pins $count]
+        incr total $count
+    }
+    puts "$label pins without an own register: $total"
+}
+
+# ---------------------------------------------------------------- placement
+# Free spans of every row, less the cells that are already placed
+proc row_spans {} {
+    set block [ord::get_db_block]
+    set spans {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$row getOrient] \
+            [[$row getSite] getWidth] {}]
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set spans [occupy $spans [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+    return $spans
+}
+
+proc occupy {spans x0 x1 y0 y1} {
+    lmap span $spans {
+        lassign $span left right bottom top orient site used
+        if {$y0 < $top && $y1 > $bottom && $x0 < $right && $x1 > $left} {
+            lset span 6 [lsort -integer -index 0 [concat $used [list [list $x0 $x1]]]]
+        }
+        set span
+    }
+}
+
+# Nearest free place of a given width to a point, within the limit: row
+# index, x and distance, or empty
+proc nearest_slot {spans x y width limit} {
+    set best {}
+    set best_distance $limit
+    set index -1
+    foreach span $spans {
+        incr index
+        lassign $span left right bottom top orient site used
+        set dy [expr {abs(($bottom + $top) / 2 - $y)}]
+        if {$dy > $best_distance} continue
+        set want [expr {$x - $width / 2}]
+        set start $left
+        foreach gap [concat $used [list [list $right $right]]] {
+            lassign $gap end next
+            set low [expr {$left + (($start - $left + $site - 1) / $site) * $site}]
+            set high [expr {$left + (($end - $width - $left) / $site) * $site}]
+            if {$high >= $low} {
+                set place [expr {min(max($left + (($want - $left) / $site) * $site, $low), $high)}]
+                set distance [expr {abs($place + $width / 2 - $x) + $dy}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best [list $index $place $distance]
+                }
+            }
+            set start [expr {max($start, $next)}]
+        }
+    }
+    return $best
+}
+
+proc median {values} {
+    set values [lsort -integer $values]
+    set count [llength $values]
+    expr {([lindex $values [expr {($count - 1) / 2}]] + [lindex $values [expr {$count / 2}]]) / 2}
+}
+
+# Each register goes to the free place nearest the median of its pins and is
+# fixed there for global placement. Registers that find no place within the
+# limit are left to the placer. Returns the placed instances.
+proc place_interface_registers {registers limit_um} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $limit_um]
+    set spans [row_spans]
+    set order {}
+    dict for {name info} $registers {
+        set points [dict get $info points]
+        set x [median [lmap point $points { lindex $point 0 }]]
+        set y [median [lmap point $points { lindex $point 1 }]]
+        lappend order [list $name $x $y]
+    }
+    set placed {}
+    set missed 0
+    foreach item [lsort -integer -index 1 $order] {
+        lassign $item name x y
+        set inst [$block findInst $name]
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set slot [nearest_slot $spans $x $y $width $limit]
+        if {![llength $slot]} {
+            incr missed
+            continue
+        }
+        lassign $slot index place distance
+        lassign [lindex $spans $index] left right bottom top orient
+        $inst setOrient $orient
+        $inst setLocation $place $bottom
+        $inst setPlacementStatus FIRM
+        set spans [occupy $spans $place [expr {$place + $width}] $bottom [expr {$bottom + $height}]]
+        lappend placed $inst
+    }
+    puts [format "interface registers: %d placed within %.0f um, %d left to the placer" [llength $placed] $limit_um $missed]
+    return $placed
+}
+
+proc release_registers {insts} {
+    foreach inst $insts { $inst setPlacementStatus PLACED }
+}
