@@ -11,7 +11,7 @@ export PDK_ROOT FLOW_HOME THREADS
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all lsf_part lsf_top ci lock check-floorplan check-trunk FORCE
+.PHONY: all lsf_part lsf_top ci lock check-floorplan check-floorplan-moved check-trunk FORCE
 
 all: lsf_part lsf_top
 
@@ -338,6 +338,33 @@ check-floorplan: $(BUILD)/lsf_part/4_place.odb $(BUILD)/lsf_top/4_place.odb
 	python3 scripts/check_floorplan.py lsf_part
 	python3 scripts/check_floorplan.py lsf_top
 
+# Each register rule must fail on a copy of the placed level in which the
+# worst of its registers is moved 300 um east.
+MOVED_DIR := $(BUILD)/floorplan-moved
+lsf_part_REGISTER_RULES := launch capture
+lsf_top_REGISTER_RULES  := launch capture output input
+
+check-floorplan-moved: $(BUILD)/lsf_part/4_place.odb $(BUILD)/lsf_top/4_place.odb
+	@mkdir -p $(MOVED_DIR); missed=0; \
+	for level in lsf_part lsf_top; do \
+	    rules="$(lsf_part_REGISTER_RULES)"; [ $$level = lsf_top ] && rules="$(lsf_top_REGISTER_RULES)"; \
+	    python3 scripts/check_floorplan.py $$level > $(MOVED_DIR)/$$level.txt; \
+	    for rule in $$rules; do \
+	        name=$$(sed -n "s/^pass  $$level: [0-9]* $$rule registers .* at \(.*\))$$/\1/p" $(MOVED_DIR)/$$level.txt); \
+	        if [ -z "$$name" ]; then echo "$$level $$rule: no passing register to move"; missed=1; continue; fi; \
+	        awk -v name="$$name" '$$1 == "-" { n = $$2; gsub(/\\/, "", n); if (n == name) for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 300000; break } } { print }' \
+	            $(BUILD)/$$level/4_place.def > $(MOVED_DIR)/$$level.$$rule.def; \
+	        if python3 scripts/check_floorplan.py $$level --def $(MOVED_DIR)/$$level.$$rule.def > $(MOVED_DIR)/$$level.$$rule.txt; then \
+	            echo "$$level $$rule: PASSED with $$name moved, which it must not"; missed=1; \
+	        elif grep "^FAIL  $$level: [0-9]* $$rule registers" $(MOVED_DIR)/$$level.$$rule.txt; then \
+	            echo "$$level $$rule: failed as it must with $$name moved"; \
+	        else \
+	            echo "$$level $$rule: failed for another reason"; grep '^FAIL' $(MOVED_DIR)/$$level.$$rule.txt; missed=1; \
+	        fi; \
+	    done; \
+	done; \
+	[ $$missed -eq 0 ]
+
 # ---------------------------------------------------------------- sign-off
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks. Every step runs, and the summary lists what failed.
@@ -387,7 +414,7 @@ ci-function:
 ci-lsf_part: lsf_part lsf_part-views lsf_part-gds
 ci-lsf_top: ci-lsf_part lsf_top lsf_top-gds
 ci-equiv: ci-lsf_top lsf_part-equiv lsf_top-equiv
-ci-floorplan: ci-lsf_top check-floorplan
+ci-floorplan: ci-lsf_top check-floorplan check-floorplan-moved
 
 # Negative setup or hold slack after the clock tree fails unless
 # signoff/pending lists LEVEL_clock_slack.

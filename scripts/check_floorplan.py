@@ -53,6 +53,25 @@ def read_sizes(paths):
     return sizes
 
 
+def read_pin_points(paths):
+    # Centre of each macro pin's first shape, in the master's own frame
+    points = {}
+    for path in paths:
+        name = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and len(words) >= 5 and words[0] == "RECT" and pin not in points.get(name, {}):
+                x0, y0, x1, y1 = (float(w) for w in words[1:5])
+                points.setdefault(name, {})[pin] = ((x0 + x1) / 2, (y0 + y1) / 2)
+            elif pin and words[:2] == ["END", pin]:
+                pin = None
+    return points
+
+
 def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "units": 1000.0}
     section = None
@@ -104,7 +123,8 @@ def parse_statement(design, section, words):
             if word in ("PLACED", "FIXED", "FIRM"):
                 place = (float(words[index + 2]) / scale, float(words[index + 3]) / scale)
         use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
-        design["pins"][name] = {"net": net, "layer": layer, "place": place, "use": use}
+        direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else None
+        design["pins"][name] = {"net": net, "layer": layer, "place": place, "use": use, "direction": direction}
     elif section == "NETS":
         pairs = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
         design["nets"][unescape(name)] = [(unescape(a), b) for a, b in pairs]
@@ -210,12 +230,18 @@ def check_level(level, def_path, setup_path):
     hard = [grow(k, -SITE) for k in hard]
     intruders = [n for n, c in cells.items() if any(overlaps(box_of(c, sizes), k) for k in hard)]
     checks.expect(not intruders, f"{level}: no cell in a halo ({len(intruders)} found{', e.g. ' + intruders[0] if intruders else ''})")
+    # The banks' own registers sit in the channel beside their pins, and
+    # only the other cells count against its share.
+    rules, loose = interface_registers(level, design, settings, sizes)
+    own = {name for rule in rules.values() for key in rule for name in (key if isinstance(key, tuple) else (key,))}
     if channels:
-        inside = [c for c in cells.values() if any(overlaps(box_of(c, sizes), k) for k in channels)]
-        used = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in inside)
+        inside = [n for n, c in cells.items() if any(overlaps(box_of(c, sizes), k) for k in channels)]
+        used = sum(sizes[cells[n][0]][0] * sizes[cells[n][0]][1] for n in inside if n not in own)
+        registers = sum(sizes[cells[n][0]][0] * sizes[cells[n][0]][1] for n in inside if n in own)
         rows = row_area(level, channels[0], hard)
         share = used / rows if rows else 0.0
-        checks.expect(share <= CHANNEL_SHARE, f"{level}: channel rows {share:.3f} full, at most {CHANNEL_SHARE:.2f} so that wires keep them")
+        checks.expect(share <= CHANNEL_SHARE, f"{level}: channel rows {share:.3f} full without the bank registers "
+                      f"({registers / rows if rows else 0.0:.3f} more with them), at most {CHANNEL_SHARE:.2f} so that wires keep them")
 
     # Utilization of the rows beside the keep-outs
     filled = utilization(level, design, settings, sizes)[2]
@@ -253,7 +279,205 @@ def check_level(level, def_path, setup_path):
     chains = [str(int(i)) for i in settings.get("scan_chains", [])] + [str(int(i)) for i in settings.get("test_chains", [])]
     ends = [index for index in chains if chain_end(design, f"scan_out[{index}]") in SCAN_FLOPS]
     checks.expect(len(ends) == len(chains), f"{level}: {len(ends)} of {len(chains)} chains end on a scan flop at scan_out")
+
+    check_registers(level, design, settings, sizes, rules, loose, checks)
     return checks
+
+
+# ---------------------------------------------------------------- interface registers
+# The rules of the flow's place stage, traced again on the placed DEF: the
+# register that drives each macro input through repeaters (and on the
+# enables one gate with test_mode), the register that each A_DOUT bit feeds
+# directly, and the same at the link ports. Each must lie within its reach
+# of the pins it serves.
+MACRO_INPUTS = {"A_ADDR", "A_DIN", "A_MEN", "A_WEN", "A_REN", "A_BIST_EN", "A_BIST_MEN", "A_BIST_WEN",
+                "A_BIST_REN", "A_BIST_ADDR", "A_BIST_DIN"}
+GATED_INPUTS = {"A_MEN", "A_BIST_MEN", "A_BIST_EN"}
+TEST_GATES = ("sg13g2_and2_", "sg13g2_nand2_", "sg13g2_or2_", "sg13g2_nor2_", "sg13g2_nand2b_", "sg13g2_nor2b_")
+OUTPUT_PINS = {"Q", "X", "Y"}
+
+
+def is_register(master):
+    return master.startswith("sg13g2_") and "df" in master
+
+
+def net_driver(design, net):
+    for inst, pin in design["nets"].get(net, []):
+        if inst == "PIN":
+            if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                return inst, pin
+        elif pin in OUTPUT_PINS or pin.startswith("A_DOUT"):
+            return inst, pin
+    return None
+
+
+def from_port(design, net, port):
+    by_pin = net_index(design)
+    for _ in range(32):
+        driver = net_driver(design, net)
+        if driver is None:
+            return False
+        inst, pin = driver
+        if inst == "PIN":
+            return pin == port
+        pins = repeater(design["components"][inst][0])
+        if not pins:
+            return False
+        net = by_pin.get((inst, pins[0]))
+    return False
+
+
+def driving_register(design, net, gate_allowed):
+    by_pin = net_index(design)
+    for _ in range(32):
+        driver = net_driver(design, net)
+        if driver is None or driver[0] == "PIN":
+            return None
+        inst, pin = driver
+        master = design["components"][inst][0]
+        if is_register(master):
+            return inst if pin == "Q" else None
+        pins = repeater(master)
+        if pins:
+            net = by_pin.get((inst, pins[0]))
+            continue
+        if not gate_allowed or not master.startswith(TEST_GATES):
+            return None
+        inputs = [by_pin.get((inst, p)) for i, p in design["nets_of"].get(inst, []) if p not in OUTPUT_PINS]
+        test = [n for n in inputs if from_port(design, n, "test_mode")]
+        others = [n for n in inputs if n not in test]
+        if len(test) != 1 or len(others) != 1:
+            return None
+        gate_allowed = False
+        net = others[0]
+    return None
+
+
+def captured_registers(design, net):
+    # Registers whose D input the net reaches through repeaters, and whether
+    # every load on the way is one
+    by_pin = net_index(design)
+    found, direct, pending, seen = set(), True, [net], set()
+    while pending:
+        current = pending.pop()
+        if current is None or current in seen:
+            continue
+        seen.add(current)
+        for inst, pin in design["nets"].get(current, []):
+            if inst == "PIN":
+                continue
+            master = design["components"][inst][0]
+            pins = repeater(master)
+            if pins and pin == pins[0]:
+                pending.append(by_pin.get((inst, pins[1])))
+            elif is_register(master) and pin == "D":
+                found.add(inst)
+            elif pin not in OUTPUT_PINS and not pin.startswith("A_DOUT"):
+                direct = False
+    return sorted(found, key=natural), direct
+
+
+def macro_pin_point(component, pin, points, sizes):
+    master, (x, y, orient) = component
+    width, height = sizes[master]
+    px, py = points[master][pin]
+    if orient in ("FS", "S"):
+        py = height - py
+    if orient in ("FN", "S"):
+        px = width - px
+    return x + px, y + py
+
+
+def centre(component, sizes):
+    box = box_of(component, sizes)
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def served_pins(design, settings, level, points, sizes):
+    # Interface registers by rule: {rule: {register: [pin points]}} and the
+    # count of pins without an own register
+    components = design["components"]
+    rules = {"launch": {}, "capture": {}, "output": {}, "input": {}}
+    loose = {}
+    masters = [settings["bank_master"]] if level == "lsf_part" else [settings["table_master"]]
+    for name, component in sorted(components.items()):
+        if component[0] not in masters:
+            continue
+        for (inst, pin), net in net_index(design).items():
+            if inst != name or len(design["nets"].get(net, [])) < 2:
+                continue
+            bus = pin.split("[")[0]
+            point = macro_pin_point(component, pin, points, sizes)
+            if bus in MACRO_INPUTS:
+                register = driving_register(design, net, bus in GATED_INPUTS)
+                chosen, rule = [register] if register else [], "launch"
+            elif bus == "A_DOUT":
+                found, direct = captured_registers(design, net)
+                chosen, rule = (found if direct else []), "capture"
+            else:
+                continue
+            if not chosen:
+                loose[f"{name} {bus}"] = loose.get(f"{name} {bus}", 0) + 1
+            elif rule == "launch":
+                rules[rule].setdefault(chosen[0], []).append(point)
+            else:
+                rules[rule].setdefault(tuple(chosen), []).append(point)
+    if level == "lsf_top":
+        for port, info in design["pins"].items():
+            if info["use"] != "SIGNAL" or info["place"] is None:
+                continue
+            net = net_index(design).get(("PIN", port), port)
+            if info["direction"] == "OUTPUT" and any(match(port, p) for p in settings["east_register_ports"]):
+                register = driving_register(design, net, False)
+                if register:
+                    rules["output"].setdefault(register, []).append(info["place"])
+                else:
+                    loose[port.split("[")[0]] = loose.get(port.split("[")[0], 0) + 1
+            elif info["direction"] == "INPUT" and any(match(port, p) for p in settings["west_register_ports"]):
+                found, direct = captured_registers(design, net)
+                if found and direct:
+                    rules["input"].setdefault(tuple(found), []).append(info["place"])
+                else:
+                    loose[port.split("[")[0]] = loose.get(port.split("[")[0], 0) + 1
+    return rules, loose
+
+
+def interface_registers(level, design, settings, sizes):
+    lefs = glob.glob(os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_1P_*.lef"))
+    points = read_pin_points(lefs)
+    design["nets_of"] = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            design["nets_of"].setdefault(inst, []).append((inst, pin))
+    return served_pins(design, settings, level, points, sizes)
+
+
+def check_registers(level, design, settings, sizes, rules, loose, checks):
+    if "register_reach" not in settings:
+        checks.expect(False, f"{level}: the flow settings give no register_reach")
+        return
+    components = design["components"]
+    reach = {"launch": settings["register_reach"], "capture": settings["register_reach"],
+             "output": settings.get("port_register_reach", 0.0), "input": settings.get("port_register_reach", 0.0)}
+    kinds = ["launch", "capture"] + (["output", "input"] if level == "lsf_top" else [])
+    for rule in kinds:
+        # A register serving several pins is judged at the nearest, and a
+        # pin feeding several registers by the nearest of them.
+        distances = []
+        for registers, pin_points in rules[rule].items():
+            names = registers if isinstance(registers, tuple) else (registers,)
+            best = min((abs(x - px) + abs(y - py), name)
+                       for name in names for x, y in [centre(components[name], sizes)] for px, py in pin_points)
+            distances.append(best)
+        beyond = [d for d in distances if d[0] > reach[rule]]
+        worst = max(distances) if distances else (0.0, "none")
+        checks.expect(distances and not beyond,
+                      f"{level}: {len(distances)} {rule} registers within {reach[rule]:.0f} um of their "
+                      f"{'macro pins' if rule in ('launch', 'capture') else 'ports'} "
+                      f"({len(beyond)} beyond, worst {worst[0]:.1f} um at {worst[1]})")
+    if loose:
+        print(f"note  {level}: {sum(loose.values())} interface pins without an own register: "
+              + ", ".join(f"{key} {count}" for key, count in sorted(loose.items())))
 
 
 # Repeaters that repair puts on a net: input pin, output pin, inverting
