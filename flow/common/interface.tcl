@@ -158,10 +158,10 @@ proc macro_registers {masters} {
             set pin [[$iterm getMTerm] getName]
             set bus [regsub {\[.*} $pin {}]
             if {$bus in $::interface_inputs} {
-                set register [driving_register [$iterm getNet] [expr {$bus in $::interface_gated}]]
+                set register [driving_register $net [expr {$bus in $::interface_gated}]]
                 set kinds [expr {$register eq "" ? {} : [list $register launch]}]
             } elseif {$bus eq "A_DOUT"} {
-                set kinds [capture_choice [$iterm getNet]]
+                set kinds [capture_choice $net]
             } else {
                 continue
             }
@@ -276,24 +276,30 @@ proc nearest_slot {spans x y width limit} {
     return $best
 }
 
-proc median {values} {
-    set values [lsort -integer $values]
-    set count [llength $values]
-    expr {([lindex $values [expr {($count - 1) / 2}]] + [lindex $values [expr {$count / 2}]]) / 2}
+# The pin with the least distance to the register's other pins
+proc central_point {points} {
+    set best {}
+    foreach point $points {
+        lassign $point x y
+        set sum 0
+        foreach other $points {
+            incr sum [expr {abs($x - [lindex $other 0]) + abs($y - [lindex $other 1])}]
+        }
+        if {![llength $best] || $sum < [lindex $best 0]} { set best [list $sum $point] }
+    }
+    lindex $best 1
 }
 
-# Each register goes to the free place nearest the median of its pins and is
-# fixed there for global placement. Registers that find no place within the
-# limit are left to the placer. Returns the placed instances.
+# Each register goes to the free site nearest the central one of its pins
+# and is fixed there for global placement. Registers that find no site
+# within the limit are left to the placer.
 proc place_interface_registers {registers limit_um} {
     set block [ord::get_db_block]
     set limit [ord::microns_to_dbu $limit_um]
     set spans [row_spans]
     set order {}
     dict for {name info} $registers {
-        set points [dict get $info points]
-        set x [median [lmap point $points { lindex $point 0 }]]
-        set y [median [lmap point $points { lindex $point 1 }]]
+        lassign [central_point [dict get $info points]] x y
         lappend order [list $name $x $y]
     }
     set placed {}
