@@ -59,12 +59,14 @@ place_macro -macro_name [lindex $parts 3] -location [list $east $south] -orienta
 
 # ---------------------------------------------------------------- log tables
 # A block of two by two at the spine's east end. The north pair faces south
-# and the south pair north, across the lane that holds the log logic.
+# and the south pair north, across the lane that holds the log logic. A strip
+# of rows between the block and the east edge holds the output registers
+# within reach of their pins.
 set table   [$db findMaster $table_master]
 set table_w [ord::dbu_to_microns [$table getWidth]]
 set table_h [ord::dbu_to_microns [$table getHeight]]
 
-set table_east  [expr {$die_margin + $core_w - $table_halo}]
+set table_east  [expr {$die_margin + $core_w - $port_strip - $macro_halo}]
 set table_cols  [list [expr {$table_east - 2 * $table_w - $table_gap}] [expr {$table_east - $table_w}]]
 set table_north [expr {$spine_top - $table_halo - $table_h}]
 set table_south [expr {$spine_bottom + $table_halo}]
@@ -119,8 +121,28 @@ set south_span [format "bottom:%.2f-%.2f" [expr {$mouth - $test_pin_span / 2}] [
 # height, where the clock trunk starts. The placer spreads the rest.
 place_pin -pin_name $clock_pin -layer $pin_layer_h -location [list 0 [expr {($spine_bottom + $spine_top) / 2}]] \
     -force_to_die_boundary
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [port_names $west_pins] $clock_pin] -region $west_span
-set_io_pin_constraint -pin_names [port_names $east_pins]  -region $east_span
+
+# The link pins are spread evenly over the spine's height in name order, so
+# that the register of each one finds a row site within reach beside it. The
+# slot at the clock pin is skipped.
+set clock_y [expr {($spine_bottom + $spine_top) / 2}]
+foreach {patterns x} [list $west_register_ports 0 $east_register_ports $die_w] {
+    set names [lsort -dictionary [port_names $patterns]]
+    set low  [expr {$spine_bottom + $macro_halo}]
+    set high [expr {$spine_top - $macro_halo}]
+    set pitch [expr {($high - $low) / [llength $names]}]
+    set slots [lsort -real -index 0 [lmap index [lsearch -all [concat $names _] *] {
+        set y [expr {$low + $index * $pitch}]
+        list [expr {abs($y - $clock_y)}] $y
+    }]]
+    set slots [lsort -real [lmap slot [lrange $slots 1 end] { lindex $slot 1 }]]
+    foreach name $names y $slots {
+        place_pin -pin_name $name -layer $pin_layer_h -location [list $x $y] -force_to_die_boundary
+    }
+}
+set spread [concat $clock_pin [port_names $west_register_ports]]
+set_io_pin_constraint -pin_names [lmap name [port_names $west_pins] { if {$name in $spread} continue; set name }] \
+    -region $west_span
 set_io_pin_constraint -pin_names [port_names $south_pins] -region $south_span
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
 

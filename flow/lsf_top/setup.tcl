@@ -19,6 +19,7 @@ set macro_halo      10.0
 set table_master    RM_IHPSG13_1P_256x32_c2_bm_bist
 set table_halo      20.0
 set table_gap       40.0
+set port_strip      40.0
 set pin_layer_h     Metal3
 set pin_layer_v     Metal4
 set west_pins       {in_* clk rst_n}
@@ -26,6 +27,7 @@ set clock_pin       clk
 set east_pins       {out_*}
 set south_pins      {tck tms tdi tdo trst_n scan_en test_mode scan_in* scan_out*}
 set test_pin_span   160.0
+set pin_spacing     4.0
 
 # ---------------------------------------------------------------- power grid
 set ring_width      20.0
