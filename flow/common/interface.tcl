@@ -326,6 +326,58 @@ proc place_interface_registers {registers limit_um} {
     return $placed
 }
 
+# After a first global placement, each register goes to the free site
+# nearest its placed spot pulled to within a share of the reach of its
+# central pin, along the line between the two, and is fixed there. A
+# fifth of the reach is kept for the moves of legalization after release.
+proc pull_interface_registers {registers limit_um share} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $limit_um]
+    set aim [expr {round($share * $limit)}]
+    set spans [row_spans]
+    set order {}
+    dict for {name info} $registers {
+        lassign [central_point [dict get $info points]] x y
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance > $aim} {
+            set cx [expr {$x + round(($cx - $x) * $aim / $distance)}]
+            set cy [expr {$y + round(($cy - $y) * $aim / $distance)}]
+        }
+        lappend order [list $inst $x $y $cx $cy [expr {min($distance, $aim)}]]
+    }
+    set placed {}
+    set missed 0
+    foreach item [lsort -integer -index 5 $order] {
+        lassign $item inst x y cx cy
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set slot [nearest_slot $spans $cx $cy $width $limit]
+        if {[llength $slot]} {
+            lassign [lindex $spans [lindex $slot 0]] left right bottom
+            set sx [expr {[lindex $slot 1] + $width / 2}]
+            if {abs($sx - $x) + abs($bottom + $height / 2 - $y) > 0.8 * $limit} { set slot {} }
+        }
+        if {![llength $slot]} { set slot [nearest_slot $spans $x $y $width $limit] }
+        if {![llength $slot]} {
+            incr missed
+            continue
+        }
+        lassign $slot index place
+        lassign [lindex $spans $index] left right bottom top orient
+        $inst setOrient $orient
+        $inst setLocation $place $bottom
+        $inst setPlacementStatus FIRM
+        set spans [occupy $spans $place [expr {$place + $width}] $bottom [expr {$bottom + $height}]]
+        lappend placed $inst
+    }
+    puts [format "interface registers: %d pulled within %.0f um, %d left to the placer" [llength $placed] $limit_um $missed]
+    return $placed
+}
+
 proc release_registers {insts} {
     foreach inst $insts { $inst setPlacementStatus PLACED }
 }

@@ -7,21 +7,26 @@ source [file dirname [info script]]/setup.tcl
 load_stage 3_scan
 set_routing_layers -signal $min_layer-$max_layer
 
-# ---------------------------------------------------------------- table and port registers
-# The registers at the log tables' pins and at the link ports are found by
-# their connections and fixed beside the pins, so that global placement
-# builds the rest around them.
+# ---------------------------------------------------------------- port registers
+# The registers at the link ports are found by their connections and fixed
+# beside the pins, so that global placement builds the rest around them.
 source $env(FLOW_DIR)/common/interface.tcl
-set table_registers [macro_registers $sram_masters]
-report_loose_pins table
 set port_registers [port_registers $west_register_ports $east_register_ports]
 report_loose_pins port
-set fixed_registers [concat \
-    [place_interface_registers $port_registers $port_register_reach] \
-    [place_interface_registers $table_registers $register_reach]]
+set fixed_registers [place_interface_registers $port_registers $port_register_reach]
 
 # ---------------------------------------------------------------- global placement
 global_placement -density $place_density -skip_io -timing_driven -routability_driven
+
+# ---------------------------------------------------------------- table registers
+# The registers at the log tables' pins are pulled from their first places
+# into reach, towards the interpolation that follows each table's capture.
+# Fixed at the pins before placement, the capture registers spread over each
+# table's width and left its interpolation 0.3 ns short after routing.
+set table_registers [macro_registers $sram_masters]
+report_loose_pins table
+lappend fixed_registers {*}[pull_interface_registers $table_registers $register_reach $register_pull]
+global_placement -density $place_density -skip_io -incremental
 
 # ---------------------------------------------------------------- scan chains
 # The top's own flops form chains by clock, three on clk and one on tck.
