@@ -10,9 +10,11 @@ north and south edges, and connects the link receiver on the west edge, the
 slip-ring framer on the east edge and the test pins on the south edge. The
 views that this note describes are built by ``make handoff`` (README,
 building section). Unless stated otherwise, the figures come from run
-release-3 on commit fd39197 (release 1.1). The pin positions, the clock
-arrivals and the clock pin figures of release 1.3 come from run release-5,
-whose layout sources are those of commit 2c25c57.
+release-3 on commit fd39197 (release 1.1). The top's pin positions are
+those of release 2.0 from run interface-1, with the link pins spread over
+the spine's height. The clock arrivals and the clock pin figures of release
+1.3 come from run release-5, whose layout sources are those of commit
+2c25c57.
 
 1 Outline and placement
 =======================
@@ -52,25 +54,25 @@ given in the interface datasheet, section 1.
 Pins            Dir     Interface   Side    Layer   Range along the edge (um)
 ==============  ======  ==========  ======  ======  ==========================
 clk             in      clock       west    Metal3  y 1294.86
-rst_n           in      reset       west    Metal3  y 1230.60
-in_valid        in      link        west    Metal3  y 1305.36
-in_ready        out     link        west    Metal3  y 1307.04
-in_ctrl         in      link        west    Metal3  y 1291.08
-in_data[79:0]   in      link        west    Metal3  y 1201.20 to 1397.76
-out_valid       out     framer      east    Metal3  y 1312.08
-out_ready       in      framer      east    Metal3  y 1311.24
-out_ctrl        out     framer      east    Metal3  y 1199.52
-out_keep[3:0]   out     framer      east    Metal3  y 1254.96 to 1260.00
-out_data[63:0]  out     framer      east    Metal3  y 1168.44 to 1429.68
-tck             in      test port   south   Metal4  x 1656.96
-tms             in      test port   south   Metal4  x 1655.04
-tdi             in      test port   south   Metal4  x 1650.24
-tdo             out     test port   south   Metal4  x 1656.00
-trst_n          in      test port   south   Metal4  x 1683.84
-scan_en         in      scan        south   Metal4  x 1682.88
-test_mode       in      scan        south   Metal4  x 1792.32
-scan_in[15:0]   in      scan        south   Metal4  x 1657.92 to 1803.84
-scan_out[15:0]  out     scan        south   Metal4  x 1645.44 to 1804.80
+rst_n           in      reset       west    Metal3  y 1228.08
+in_valid        in      link        west    Metal3  y 1483.02
+in_ready        out     link        west    Metal3  y 1478.40
+in_ctrl         in      link        west    Metal3  y 1106.28
+in_data[79:0]   in      link        west    Metal3  y 1110.90 to 1474.20
+out_valid       out     framer      east    Metal3  y 1483.02
+out_ready       in      framer      east    Metal3  y 1477.98
+out_ctrl        out     framer      east    Metal3  y 1106.28
+out_keep[3:0]   out     framer      east    Metal3  y 1456.56 to 1472.52
+out_data[63:0]  out     framer      east    Metal3  y 1111.32 to 1451.10
+tck             in      test port   south   Metal4  x 1657.92
+tms             in      test port   south   Metal4  x 1656.96
+tdi             in      test port   south   Metal4  x 1656.00
+tdo             out     test port   south   Metal4  x 1655.04
+trst_n          in      test port   south   Metal4  x 1664.64
+scan_en         in      scan        south   Metal4  x 1658.88
+test_mode       in      scan        south   Metal4  x 1793.28
+scan_in[15:0]   in      scan        south   Metal4  x 1659.84 to 1804.80
+scan_out[15:0]  out     scan        south   Metal4  x 1645.44 to 1799.04
 ==============  ======  ==========  ======  ======  ==========================
 
 The LEF abstract gives the exact position of each bit and the antenna values

@@ -4,7 +4,8 @@ Jewelweed-LSF run table
 
 Every run that decided something is listed below, newest last, with the
 commit whose files it used. Timing is at the slow corner (1.08 V, 125 C) with
-7.8125 ns, 250 ps setup uncertainty and 5% OCV. Placement figures use ideal
+7.8125 ns (6.944 ns from run interface-1 on), 250 ps setup uncertainty and
+5% OCV. Placement figures use ideal
 clocks and estimated wires. Overflow and DRC stay empty until a level is
 routed. The records named in the last column give the paths and the
 decisions.
@@ -94,6 +95,14 @@ clock-top-3    8e37796  flat      flat timing      +0.197    0       +0.053     
 release-5      4217e77  lsf_part  sign-off         +0.231    0       +0.070     none      0     649,392     release_5.rst
 release-5      4217e77  lsf_top   sign-off         +0.186    0       +0.053     none      0     413,827     release_5.rst
 release-5      4217e77  flat      flat timing      +0.197    0       +0.053     none      none  none        release_5.rst
+interface-1    8875072  lsf_part  placement        +0.153    0       +0.196     none      none  621,465     interface_1.rst
+interface-1    8875072  lsf_part  detailed route   -0.560    -9.882  +0.026     none      0     none        interface_1.rst
+interface-1    8875072  lsf_top   placement        +0.115    0       +0.062     none      none  390,499     interface_1.rst
+interface-1    8875072  lsf_top   detailed route   -0.087    -0.346  +0.054     none      0     none        interface_1.rst
+interface-1    53c3ed4  lsf_part  placement        +0.153    0       +0.196     none      none  621,234     interface_1.rst
+interface-1    53c3ed4  lsf_part  detailed route   -0.279    -1.567  +0.064     none      0     648,020     interface_1.rst
+interface-1    53c3ed4  lsf_top   placement        +0.065    0       -0.403     none      none  403,922     interface_1.rst
+interface-1    53c3ed4  lsf_top   detailed route   -0.110    -0.732  -0.005     none      0     421,850     interface_1.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
