@@ -68,7 +68,7 @@ Rows are removed under the halos. The stack, channel included, carries a
 soft placement blockage, so that global placement leaves the channel to the
 banks' wires while repair can still place the buffers that the long read
 nets need there. The floorplan check allows cells on at most 25% of the
-channel's rows.
+channel's rows, with the banks' own registers counted apart (section 15).
 
 Every pin of the partition lies on its spine edge (south in orientation N),
 on Metal4. The ``smp_`` pins lie in the west 400 um and the ``flt_`` pins in
@@ -100,10 +100,14 @@ edge faces the spine. Rows exist only in the spine, and the channel between
 the partitions carries wires and straps. The four log tables form a block of
 two by two at the spine's east end. The north pair faces south and the south
 pair north, across a lane of about 119 um that holds the log logic, with 20 um
-to the partitions' edges for their ``flt_`` wires. Input pins, ``clk`` and
+to the partitions' edges for their ``flt_`` wires. The block stands 50 um
+west of the core's east edge, so that a strip of rows 40 um wide beside the
+east pins holds the output registers (section 15). Input pins, ``clk`` and
 ``rst_n`` lie on the west edge within the spine, output pins on the east edge
 within the spine, and the test pins on the south edge within 80 um of the
-channel's mouth.
+channel's mouth. The ``in_*`` and ``out_*`` pins are spread evenly in name
+order over the spine's height less 10 um at each end, about 4.5 um apart on
+the west edge and 5.3 um apart on the east edge.
 
 4 Port budgets
 ==============
@@ -461,7 +465,8 @@ Target                       Result
 ``LEVEL-image``              ``build/LEVEL/placed.png``
 ``LEVEL-early``              early sign-off on the placed DEF
 ``LEVEL-equiv``              final netlist proved equal to the RTL
-``check-floorplan``          placed levels against sections 1 to 7
+``check-floorplan``          placed levels against sections 1 to 7 and 15
+``check-floorplan-moved``    each register rule failed on a moved register
 ``ci``                       the continuous integration steps, with a
                              verdict line
 ``signoff``                  both levels to GDS, the sign-off command on
@@ -830,3 +835,120 @@ spreads of both levels stay over the plan's 150 ps and are listed in
 top (runs clock-7 to clock-9, clock-top-1 to clock-top-3). Every mode and
 corner, flat timing, timing with fill, drop, current density and the tap
 currents are given in the record of run release-5.
+
+15 Interface registers
+======================
+
+At 144 MHz every input of a macro is driven by a register of its own macro,
+with at most one gate by ``test_mode`` on ``A_MEN``, ``A_BIST_MEN`` and
+``A_BIST_EN``, and every ``A_DOUT`` bit goes straight into a capture
+register. At the top, the link transmitter's registers drive ``out_valid``,
+``out_ctrl``, ``out_keep`` and ``out_data``, and the ``in_*`` inputs go
+straight into registers. The place stage of each level finds these
+registers by their connections, not by name, and fixes each one on the free
+row site nearest its pins before global placement. The registers are
+released after the scan chains are stitched, so that repair can size them
+and legalization can move them by a few sites.
+
+The log tables' registers are placed otherwise. Fixed at the pins, the 32
+capture registers of a table spread over its 416 um width, and the
+interpolation that follows them missed by 0.39 ns after routing. They are
+therefore fixed only after a first global placement, each on the free site
+nearest its placed spot pulled along the line to its pin to half the reach,
+and accepted within 80% of the reach, which leaves room for legalization.
+Global placement then runs again around them. The rules are given in the
+table below.
+
+===========  ========================================  ===================  =======
+Rule         Register                                  Levels               Reach
+===========  ========================================  ===================  =======
+launch       drives a macro input through buffers,     partition, top       100 um
+             inverters and the ``test_mode`` gate
+capture      is fed by an ``A_DOUT`` bit through       partition, top       100 um
+             buffers and inverters alone
+output       drives an ``out_*`` port through          top                  100 um
+             buffers and inverters
+input        is fed by an ``in_*`` port through        top                  100 um
+             buffers and inverters alone
+===========  ========================================  ===================  =======
+
+Distance is measured from the register's centre to the centre of the pin's
+shape, along x plus along y. A register that serves several pins, such as
+an address shared by the three banks, is placed beside the pin with the
+least distance to the others and judged at the nearest of them. A pin
+that feeds several registers is placed by the first of them in name order,
+which stands for its single capture register, and judged by the nearest of
+them. Pins that reach no register through repeaters, or that reach other
+logic as well, are listed by the floorplan check and not judged.
+
+15.1 Reach at the macros
+------------------------
+
+A 512x64 bank has 153 launch registers (64 write data, 64 BIST write data,
+two addresses of 9 bits and 7 enables) and 64 capture registers. At
+63.5 um2 for each ``sg13g2_sdfrbpq_1``, that is 13,780 um2. The first and
+second banks face each other across the shared channel, whose rows between
+the 40 um halos are 40 um deep and 784.48 um long (31,380 um2). The
+registers of both banks fill 88% of those rows, so every one of them lies
+within 80 um of its bank's pin edge. The third bank faces the band of rows
+below it, where its registers take 27 um of rows at the placement density
+of 0.66, beyond its 40 um halo. A further 20 um is allowed for the shift
+along the edge where a register's own site is taken, so the reach is
+100 um. A 256x32 log table has 87 launch and 32 capture registers
+(7,560 um2). The two tables of each column face each other across the lane
+of 119 um with 10 um halos, so their registers fill 37% of the lane's rows
+under their pins, and the same reach of 100 um holds with a wide margin.
+
+15.2 Reach at the ports
+-----------------------
+
+The ports' reach of 100 um is the specification's. Rows begin 60.48 um inside
+the die edge, so a register's centre lies at least 68.9 um from its pin, and
+31 um is left across and along the edge. The link pins are therefore spread
+over the spine's height (section 3), so that each pin has at least one row
+of its own (4.5 um apart on the west edge, 5.3 um on the east, against a row
+height of 3.78 um) and its register sits in the first column of sites. On
+the east edge the log tables stand back from the core edge to leave a strip
+of 40 um of rows, where they used to leave less than one register's width.
+
+15.3 Channel share
+------------------
+
+The channel's share of 25% (section 2) counts every cell except the banks'
+own registers, because the channel is the only place beside the first two
+banks' pins. The check reports both figures.
+
+15.4 Check
+----------
+
+The floorplan check (``make check-floorplan``) traces the same rules on the
+placed DEF and fails where a register lies beyond its reach or where a rule
+finds no register at all. ``make check-floorplan-moved`` takes the worst
+register of each rule at each level, moves it 300 um east in a copy of the
+placed DEF, and passes only if the check then fails that rule.
+
+15.5 Results
+------------
+
+With the RTL of release 1.3, the rules find the registers given in the
+table below (run interface-1). The write data, the BIST write data and the
+BIST enables of every macro still pass through logic, and the addresses and
+enables are shared by the three banks and by the four tables, so those pins
+are not judged.
+
+==========  ======  ========  ======================  =========================
+Level       Rule    Found     Worst distance          Pins without a register
+==========  ======  ========  ======================  =========================
+partition   launch  24        90.7 um                 393
+partition   capture 192       74.0 um
+top         launch  44        87.4 um                 184 at the tables
+top         capture 128       93.6 um
+top         output  70        72.1 um                 6 at the ports
+top         input   76        73.0 um
+==========  ======  ========  ======================  =========================
+
+Before the rules, 185 of the partition's capture registers lay beyond
+100 um, up to 1.22 mm, and every port register of the top, up to 2.71 mm.
+The partition's slack after detailed routing rose from -0.560 to -0.279 ns,
+and the top's after the clock tree from -0.478 to -0.004 ns, while the top's
+after detailed routing fell from -0.087 to -0.110 ns.
