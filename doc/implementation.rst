@@ -931,21 +931,23 @@ placed DEF, and passes only if the check then fails that rule.
 ------------
 
 With the RTL of release 1.3, the rules find the registers given in the
-table below (run interface-1). The write data, the BIST write data and the
-BIST enables of every macro still pass through logic, and the addresses and
-enables are shared by the three banks and by the four tables, so those pins
-are not judged.
+table below (run interface-1). The banks' write data, BIST write data and
+BIST enables, and the tables' addresses, BIST write data and enables, still
+pass through logic, so those pins have no register of their own and are not
+judged. The banks' addresses and enables and the tables' write data come
+from registers shared by the three banks or by the four tables, and each
+such register is judged at its nearest pin.
 
-==========  ======  ========  ======================  =========================
-Level       Rule    Found     Worst distance          Pins without a register
-==========  ======  ========  ======================  =========================
-partition   launch  24        90.7 um                 393
-partition   capture 192       74.0 um
-top         launch  44        87.4 um                 184 at the tables
-top         capture 128       93.6 um
-top         output  70        72.1 um                 6 at the ports
-top         input   76        73.0 um
-==========  ======  ========  ======================  =========================
+==========  =======  ======  ==============  =======================
+Level       Rule     Found   Worst distance  Pins without a register
+==========  =======  ======  ==============  =======================
+partition   launch   24      90.7 um         393
+partition   capture  192     74.0 um
+top         launch   44      87.4 um         184 at the tables
+top         capture  128     93.6 um
+top         output   70      72.1 um         6 at the ports
+top         input    76      73.0 um
+==========  =======  ======  ==============  =======================
 
 Before the rules, 185 of the partition's capture registers lay beyond
 100 um, up to 1.22 mm, and every port register of the top, up to 2.71 mm.
