@@ -103,6 +103,14 @@ grade-1        97e522e  lsf_top   trim, extract    -0.017    -0.034  +0.063     
 bank-ports-1   a57331f  lsf_part  global route     +0.319    0       +0.099     789 *     none  663,174     bank_ports.rst
 bank-ports-1   a57331f  lsf_part  final, extract   +0.074    0       +0.066     none      none  665,244     bank_ports.rst
 bank-ports-1   a57331f  lsf_part  sign-off slack   +0.074    0       +0.066     none      none  665,244     bank_ports.rst
+interface-1    8875072  lsf_part  placement        +0.153    0       +0.196     none      none  621,465     interface_1.rst
+interface-1    8875072  lsf_part  detailed route   -0.560    -9.882  +0.026     none      0     none        interface_1.rst
+interface-1    8875072  lsf_top   placement        +0.115    0       +0.062     none      none  390,499     interface_1.rst
+interface-1    8875072  lsf_top   detailed route   -0.087    -0.346  +0.054     none      0     none        interface_1.rst
+interface-1    53c3ed4  lsf_part  placement        +0.153    0       +0.196     none      none  621,234     interface_1.rst
+interface-1    53c3ed4  lsf_part  detailed route   -0.279    -1.567  +0.064     none      0     648,020     interface_1.rst
+interface-1    53c3ed4  lsf_top   placement        +0.065    0       -0.403     none      none  403,922     interface_1.rst
+interface-1    53c3ed4  lsf_top   detailed route   -0.110    -0.732  -0.005     none      0     421,850     interface_1.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the

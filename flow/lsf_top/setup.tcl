@@ -19,6 +19,7 @@ set macro_halo      10.0
 set table_master    RM_IHPSG13_1P_256x32_c2_bm_bist
 set table_halo      20.0
 set table_gap       40.0
+set port_strip      40.0
 set pin_layer_h     Metal3
 set pin_layer_v     Metal4
 set west_pins       {in_* clk rst_n}
@@ -26,6 +27,7 @@ set clock_pin       clk
 set east_pins       {out_*}
 set south_pins      {tck tms tdi tdo trst_n scan_en test_mode scan_in* scan_out*}
 set test_pin_span   160.0
+set pin_spacing     4.0
 
 # ---------------------------------------------------------------- power grid
 set ring_width      20.0
@@ -51,6 +53,11 @@ set scan_band       60.48
 set min_layer       Metal2
 set max_layer       TopMetal1
 set place_density   0.55
+set register_reach  100.0
+set register_pull   0.5
+set port_register_reach 100.0
+set west_register_ports {in_*}
+set east_register_ports {out_*}
 
 # ---------------------------------------------------------------- clock tree
 # Leaves are sized for a slew of 150 ps at the slow corner and may span
