@@ -274,3 +274,36 @@ DR-22  low       Carried into a respin, the ECO's goals (no start  The locked li
                  partition's clock pin moves and every cell is     the ECO level.                                  and no ECO configuration
                  placed again.
 =====  ========  ================================================  ==============================================  ================================
+
+9 Release 2.0 review
+====================
+
+Release 2.0 runs the same function at 144 MHz (implementation document,
+section 15). The plan of the speed grade was reviewed against the
+requirements, with its budgets worked through at the slow corner. The table
+below holds the findings.
+
+=====  ========  ================================================  ==============================================  ================================
+Id     Severity  Failing case                                      Fix                                             Covered by
+=====  ========  ================================================  ==============================================  ================================
+DR-23  medium    The grade kept the power goals of releases 1.1    The goals of release 2.0 replace every earlier  Sign-off's power check against
+                 and 1.3, set at 128 MHz, beside new ones, and     power goal. Each is release 1.3's figure times  the 2.0 goals, and the release
+                 release 1.3 at 144 MHz with the same energy a     144/128 plus clock power for the added          run's table of power and clock
+                 cycle lies within 0.01 mW of them, while one      registers, 0.6 mW a partition and 1.0 mW at     power against release 1.3
+                 always-clocked 20-bit stage costs 0.12 mW.        the top (22.9, 120.5, 6.0 and 5.2 mW).
+DR-24  medium    With ``A_BIST_CLK`` off the bank's early net, a   ``A_BIST_CLK`` of every macro is on the net of  The clock-tree check, which lists
+                 BIST read takes 6.45 x 1.05 + 0.10 + 0.25 =       its ``A_CLK`` (verification plan, section       both pins' nets for all 16
+                 7.12 ns against 6.944 ns, yet mode ``mbist``      9.2).                                           macros, seen to fail on a copy
+                 times it from ``A_CLK`` with the lead, since                                                      with one bank's ``A_BIST_CLK``
+                 the Liberty times ``A_DOUT`` from ``A_CLK``                                                       moved
+                 alone.
+DR-25  low       With the enables driven straight from scan        One ``test_mode`` gate on ``A_MEN``,            The scan shift check, which
+                 flops and the bank clock free, the                ``A_BIST_MEN`` and ``A_BIST_EN`` after their    holds every macro enable low in
+                 ``A_BIST_EN`` flop toggles with chain data while  registers (verification plan, section 9.3).     shift, seen to fail with the gate
+                 an ``A_MEN`` flop holds a 1, so the macro is                                                      opened on one macro
+                 accessed as its BIST select changes.
+DR-26  low       The bench measures 23 cycles at ``WIDE_SAMPLES``  At most three stages are added on the           The bench's latency figure (25
+                 10, but the budget is 25 cycles at the planned    window-to-output path, and the specification's  cycles), and the specification's
+                 width of 18, so four added stages give 27 on the  latency table gives both widths (25 and 27      latency table at both widths
+                 bench and 29 at 18, over the bound of 28.         cycles with the two stages added).
+=====  ========  ================================================  ==============================================  ================================
