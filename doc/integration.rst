@@ -3,7 +3,7 @@ Jewelweed-LSF integration notes
 ==================================
 
 Jewelweed-LSF (``lsf_top``) is a hardened block of 3451.20 x 2589.30 um in
-IHP SG13G2 that filters one detector sector at 128 MHz. It holds four copies
+IHP SG13G2 that filters one detector sector at 144 MHz. It holds four copies
 of the hardened partition ``lsf_part``, the four log tables and the top's own
 logic. The chip places it as one macro, feeds it from ten supply taps on its
 north and south edges, and connects the link receiver on the west edge, the
@@ -144,7 +144,7 @@ them. Uncertainty is 0.25 ns for setup and 0.05 ns for hold on both.
 =========  ==========  ==========================  =========================
 Clock      Pin         Period                      Use
 =========  ==========  ==========================  =========================
-clk        clk         7.8125 ns (128 MHz)         core, functional and BIST
+clk        clk         6.944 ns (144 MHz)          core, functional and BIST
 clk        clk         50 ns                       scan shift
 tck        tck         50 ns (20 MHz)              test access port
 =========  ==========  ==========================  =========================
@@ -299,7 +299,7 @@ Code    Instruction   DR    Description
 7.3 Memory BIST
 ---------------
 
-Memory BIST runs March C- on all 16 SRAMs with ``clk`` at 128 MHz, in the
+Memory BIST runs March C- on all 16 SRAMs with ``clk`` at 144 MHz, in the
 functional clock mode. The procedure is:
 
 1. Reset the test access port (``trst_n`` or five ``tms`` high cycles) and

@@ -17,7 +17,7 @@ The table below lists every port of ``lsf_top``.
 =================  ====  =====  =========================================================
 Port               Dir   Width  Description
 =================  ====  =====  =========================================================
-clk                in    1      Core clock, 128 MHz (20 MHz in scan shift)
+clk                in    1      Core clock, 144 MHz (20 MHz in scan shift)
 rst_n              in    1      Core reset, active low, asynchronous assertion
 in_valid           in    1      Input word valid
 in_ready           out   1      Input word accepted when high together with ``in_valid``

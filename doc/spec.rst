@@ -6,7 +6,7 @@ Jewelweed-LSF is the low-signal projection filter of one detector sector of a
 multislice CT data-acquisition concentrator. It takes 256 channels by 64 rows
 per view as four 20-bit counts per beat, filters every sample over a
 neighborhood chosen from its estimated noise, converts the result to -ln(I/I0)
-and sends four 16-bit values per beat. It is built in IHP SG13G2 for 128 MHz as
+and sends four 16-bit values per beat. It is built in IHP SG13G2 for 144 MHz as
 a top level (``lsf_top``) with four identical hardened partitions (``lsf_part``,
 instances ``u_part0`` to ``u_part3``). Partition q filters rows 16q to 16q+15.
 The ports, word formats and registers are given in the interface document.

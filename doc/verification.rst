@@ -675,7 +675,7 @@ lsf_top   11       BIST request toggle set in          The request becomes a pul
                                                        edge arrives, so that edge is dropped as a request
                                                        during a run. Only a ``clk`` slower than ``tck``
                                                        could miss the pulse, and BIST runs at the core
-                                                       clock of 128 MHz.
+                                                       clock of 144 MHz.
 lsf_top   14       Drain settling count loaded with 8  The count is settled for one cycle in nine instead
                    after a data word, its bit 3        of staying settled, so a drain ends up to eight
                    inverted at each count              cycles later, never earlier. Only the time for
