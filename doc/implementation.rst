@@ -264,7 +264,8 @@ section 14. Sign-off's own clock check, which judges the
 registers at the ports against their mean arrival, passes, and the slack of
 every mode is positive.
 
-A bank's read takes up to 6.9 ns of release 1.3's 7.81 ns period at the slow corner
+A bank's read takes up to 6.9 ns of the period at the slow corner (7.81 ns in
+release 1.3, 6.944 ns in release 2.0, section 15)
 with the load of its capture flop, while its address and data inputs have
 1 ns and more to spare. The banks are therefore clocked 1.3 ns before the
 partition's registers. Placement is timed with that advance. The clock tree
