@@ -66,3 +66,31 @@ proc measure_tree {sinks {roots {}}} {
     }
     return [lsort -stride 2 -index 1 -integer $node_depth]
 }
+
+# ---------------------------------------------------------------- tree cell sizes
+# Worst slew at the loads of a tree cell, over the corners loaded
+proc load_slew {name} {
+    set worst 0.0
+    set net [get_nets -of_objects [get_pins $name/X]]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# A tree cell whose loads see more than the aim takes the next larger size
+# until they meet it, or the largest. Returns the cells resized.
+proc upsize_slow_tree_cells {sizes aim} {
+    set resized {}
+    foreach cell [get_cells clkbuf_*] {
+        set name [get_full_name $cell]
+        set index [lsearch -exact $sizes [get_property $cell ref_name]]
+        if {$index < 0 || [load_slew $name] <= $aim} continue
+        foreach size [lrange $sizes [expr {$index + 1}] end] {
+            replace_cell $name $size
+            if {[load_slew $name] <= $aim} break
+        }
+        lappend resized $name
+    }
+    return $resized
+}

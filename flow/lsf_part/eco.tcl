@@ -29,8 +29,12 @@ set routed_hold_padding 0
 # split.
 source $env(FLOW_DIR)/common/balance.tcl
 
+# Leaves that the tree builder stretched along a bank's pin edge drive up to
+# 380 um of wire. Their cells are sized up on the routed wires until the
+# loads' slew at the slow corner meets the tree's aim, ahead of the balance.
 proc balance_routed_tree {} {
-    global reports clock_balance_window
+    global reports clock_balance_window clock_max_slew
+    set upsized [upsize_slow_tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $clock_max_slew]
     set sinks [balance_sinks]
     lassign [sink_range $sinks] earliest latest
     hold_tree_cells $sinks
@@ -44,6 +48,7 @@ proc balance_routed_tree {} {
     lassign [sink_range $sinks] earliest latest
     puts $stream [format "%-8s %8.3f %8.3f %8.3f" after $earliest $latest [expr {$latest - $earliest}]]
     puts $stream "buffers [llength $buffers] $sizes"
+    puts $stream "upsized [llength $upsized] [lmap name $upsized { get_property [get_cells $name] ref_name }]"
     close $stream
 }
 

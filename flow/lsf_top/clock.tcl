@@ -260,6 +260,7 @@ set_propagated_clock [all_clocks]
 # The local trees are aimed and balanced on a trial global route, which the
 # routed trunk and trees follow more closely than placement estimates.
 source $env(FLOW_DIR)/common/route.tcl
+source $env(FLOW_DIR)/common/tree.tcl
 use_kit_vias
 keep_trunk_layers
 set_global_routing_layer_adjustment Metal2 0.65
@@ -276,14 +277,6 @@ estimate_parasitics -global_routing
 # every load within the aim at the slow corner, because a sg13g2_buf_4 takes
 # about twice the energy of a sg13g2_buf_2 an edge and the leaves toggle
 # with every enabled cycle.
-proc load_slew {name} {
-    set worst 0.0
-    set net [get_nets -of_objects [get_pins $name/X]]
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    return $worst
-}
 
 set tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tree_cells {}
@@ -323,7 +316,6 @@ source $env(FLOW_DIR)/common/targets.tcl
 
 # ---------------------------------------------------------------- tree walk
 # The walk up from a register ends at its tap root.
-source $env(FLOW_DIR)/common/tree.tcl
 
 # The ceiling is judged with a step a quarter longer, since a buffer ahead of
 # a heavy branch delays it more than the mean step.
