@@ -43,6 +43,19 @@ set clock_input [get_full_name [insert_buffer -buffer_cell $clock_input_buffer -
 set clock_input_net [[[$block findInst $clock_input] findITerm X] getNet]
 $clock_input_net setSigType CLOCK
 
+# The banks hang on a branch of their own, driven from beside the clock
+# input, so that the 1.1 mm to the bank stack does not load the root's net.
+# Sharing that net, the root's input saw 0.12 ns of wire and a slew of
+# 0.29 ns at the slow corner, almost as much at the fast one, which the
+# top's cell-built tree cannot follow at both corners.
+set bank_branch [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] bank_clock_branch]
+set bank_branch_net [odb::dbNet_create $block bank_clock_branch]
+$bank_branch_net setSigType CLOCK
+[$bank_branch findITerm A] connect $clock_input_net
+[$bank_branch findITerm X] connect $bank_branch_net
+$bank_branch setLocation [ord::microns_to_dbu [lindex $input_location 0]] [ord::microns_to_dbu [lindex $input_location 1]]
+$bank_branch setPlacementStatus PLACED
+
 # Each bank gets one buffer of its own at its clock pins.
 foreach {clock bist_clock} $bank_clock_pins {
     set bank [$clock getInst]
@@ -50,7 +63,7 @@ foreach {clock bist_clock} $bank_clock_pins {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $clock_input_net
+    [$buffer findITerm A] connect $bank_branch_net
     [$buffer findITerm X] connect $net
     $clock connect $net
     $bist_clock connect $net
