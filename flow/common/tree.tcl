@@ -79,8 +79,11 @@ proc load_slew {name} {
 }
 
 # A tree cell whose loads see more than the aim takes the next larger size
-# until they meet it, or the largest. Returns the cells resized.
+# until they meet it, or the largest. The tree's cells stand fixed, so the
+# resized ones are legalized alone and fixed again where they land. Returns
+# the cells resized.
 proc upsize_slow_tree_cells {sizes aim} {
+    set block [ord::get_db_block]
     set resized {}
     foreach cell [get_cells clkbuf_*] {
         set name [get_full_name $cell]
@@ -91,6 +94,16 @@ proc upsize_slow_tree_cells {sizes aim} {
             if {[load_slew $name] <= $aim} break
         }
         lappend resized $name
+    }
+    if {[llength $resized]} {
+        set status [dict create]
+        foreach name $resized {
+            set inst [$block findInst $name]
+            dict set status $name [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
+        }
+        detailed_placement
+        dict for {name placement} $status { [$block findInst $name] setPlacementStatus $placement }
     }
     return $resized
 }
