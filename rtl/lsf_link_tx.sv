@@ -91,9 +91,17 @@ module lsf_link_tx
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic [WIDTH-1:0] stored;
 
+    // Kept apart, so that synthesis leaves out_ready one gate from each
+    // entry's clock gate, whose clock arrives 1.2 ns before the registers'
+    (* keep *) logic slot_queued;
+    (* keep *) logic slot_waiting;
+
+    assign slot_queued  = push_queued & (write_pointer == 5'(slot));
+    assign slot_waiting = push_waiting & (write_pointer == 5'(slot));
+
     lsf_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    ((write_pointer == 5'(slot)) & (push_queued | (push_waiting & !out_ready))),
+      .enable    (slot_queued | (slot_waiting & !out_ready)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[slot])
     );
