@@ -15,38 +15,6 @@ set port_registers [port_registers $west_register_ports $east_register_ports]
 report_loose_pins port
 set fixed_registers [place_interface_registers $port_registers $port_register_reach]
 
-# ---------------------------------------------------------------- link transmitter
-# The output queue takes out_ready 3.9 ns into the period and feeds the
-# output registers at the east pins, so it is held to the spine between the
-# east partitions' mouth and the log tables. Left free, the placer put it
-# 2.6 mm west of the pins, and out_ready missed the entry clock gates.
-set block [ord::get_db_block]
-set table_boxes {}
-set part_boxes {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master eq $table_master} { lappend table_boxes [$inst getBBox] }
-    if {$master eq $part_master} { lappend part_boxes [$inst getBBox] }
-}
-set middle [expr {[[$block getDieArea] yMax] / 2}]
-set link_x0 [tcl::mathfunc::max {*}[lmap box $part_boxes { $box xMin }]]
-set link_x1 [expr {[tcl::mathfunc::min {*}[lmap box $table_boxes { $box xMin }]] - [ord::microns_to_dbu $table_halo]}]
-set link_y0 [tcl::mathfunc::max {*}[lmap box $part_boxes { expr {[$box yMax] < $middle ? [$box yMax] : 0} }]]
-set link_y1 [tcl::mathfunc::min {*}[lmap box $part_boxes { expr {[$box yMin] > $middle ? [$box yMin] : 1e12} }]]
-set link_region [odb::dbRegion_create $block link_tx]
-$link_region setRegionType INCLUSIVE
-odb::dbBox_create $link_region $link_x0 $link_y0 $link_x1 [expr {int($link_y1)}]
-set link_group [odb::dbGroup_create $link_region link_tx]
-set link_cells 0
-foreach inst [$block getInsts] {
-    if {[string match u_link_tx.* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM" && ![$inst isFixed]} {
-        $link_group addInst $inst
-        incr link_cells
-    }
-}
-puts [format "link transmitter region: %d cells in %.1f-%.1f x %.1f-%.1f um" $link_cells \
-    [ord::dbu_to_microns $link_x0] [ord::dbu_to_microns $link_x1] [ord::dbu_to_microns $link_y0] [ord::dbu_to_microns [expr {int($link_y1)}]]]
-
 # ---------------------------------------------------------------- global placement
 global_placement -density $place_density -skip_io -timing_driven -routability_driven
 
