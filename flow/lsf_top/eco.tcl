@@ -7,8 +7,12 @@ source [file dirname [info script]]/setup.tcl
 # ---------------------------------------------------------------- margins
 # The extracted slack agrees with sign-off's within 2 ps, but the nets that
 # repair changes are timed on estimates until they are routed again. The
-# setup and hold margins and the 15% on loads and slews cover that.
-set routed_setup_margin 0.05
+# setup and hold margins and the 15% on loads and slews cover that. The
+# repair reads the wires with their metal fill, and the setup margin also
+# covers the fill's cost on paths that the trim stage times without it:
+# at 0.05 ns the out_ready class came out at +0.078 ns without fill and
+# -0.036 ns with it.
+set routed_setup_margin 0.15
 set routed_hold_margin  0.05
 set routed_load_margin  15
 
