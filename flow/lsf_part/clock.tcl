@@ -48,7 +48,7 @@ $clock_input_net setSigType CLOCK
 # Sharing that net, the root's input saw 0.12 ns of wire and a slew of
 # 0.29 ns at the slow corner, almost as much at the fast one, which the
 # top's cell-built tree cannot follow at both corners.
-set bank_branch [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] bank_clock_branch]
+set bank_branch [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] bank_clock_buffer]
 set bank_branch_net [odb::dbNet_create $block bank_clock_branch]
 $bank_branch_net setSigType CLOCK
 [$bank_branch findITerm A] connect $clock_input_net
