@@ -111,6 +111,10 @@ interface-1    53c3ed4  lsf_part  placement        +0.153    0       +0.196     
 interface-1    53c3ed4  lsf_part  detailed route   -0.279    -1.567  +0.064     none      0     648,020     interface_1.rst
 interface-1    53c3ed4  lsf_top   placement        +0.065    0       -0.403     none      none  403,922     interface_1.rst
 interface-1    53c3ed4  lsf_top   detailed route   -0.110    -0.732  -0.005     none      0     421,850     interface_1.rst
+closure-1      7079e83  lsf_part  final, extract   +0.208    0       +0.066     none      0     674,171     closure_1.rst
+closure-1      7079e83  lsf_top   final, extract   +0.031    0       +0.056     none      0     454,868     closure_1.rst
+closure-1      26a49d8  lsf_part  final, extract   +0.138    0       +0.055     none      0     666,621     closure_1.rst
+closure-1      26a49d8  lsf_top   final, extract   +0.250    0       +0.057     none      0     455,817     closure_1.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
