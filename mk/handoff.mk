@@ -14,7 +14,7 @@ ANTENNA_SCRIPT  := flow/common/antenna_values.tcl
 # ---------------------------------------------------------------- release
 # The views of the release that this checkout builds. Releases 1.1 and 1.2
 # are built from their own commits.
-RELEASE := 1.3
+RELEASE := 2.0
 
 HANDOFF_DIR := $(BUILD)/handoff-$(RELEASE)
 HANDOFF_TOP := lsf_top
