@@ -738,6 +738,8 @@ module tb_lsf_part;
   // high, the chains are left with whatever they shifted, and a reset through
   // the bypass and a functional reset restore the registers.
   task automatic scan_phase();
+    int scan_row;
+
     drain();
     @(negedge clk);
     test_mode <= 1'b1;
@@ -753,8 +755,18 @@ module tb_lsf_part;
     repeat (2) begin
       idle_cycle();
     end
-    rst_n <= 1'b1;
+
+    // With the synchronizer bypassed the partition leaves reset with rst_n,
+    // so a WRITE in the first cycle after the release is taken.
+    scan_row = ADDR_GAIN_BASE + 16 * part + 5;
+    rst_n     <= 1'b1;
+    cfg_valid <= 1'b1;
+    cfg_write <= 1'b1;
+    cfg_addr  <= 16'(scan_row);
+    cfg_wdata <= 32'h0000_0C35;
+    model_write(scan_row, 32'h0000_0C35);
     idle_cycle();
+    config_read(scan_row, 32'h0000_0C35);
     test_mode <= 1'b0;
     idle_cycle();
     reset_pulse();
