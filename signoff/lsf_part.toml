@@ -75,11 +75,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ---------------------------------------------------------------- benches
 # The partition's own bench drives its configuration and read-back ports
-# directly, which the top reaches only through its own decoder.
+# directly, which the top reaches only through its own decoder. Partition 1
+# runs as well, because a common register answered outside partition 0 is
+# merged with partition 0's equal answer at the top.
 [[extra_bench]]
 top      = "tb_lsf_part"
 files    = ["tb/unit/tb_lsf_part.sv"]
-plusargs = ["+part=0 +verdict=BENCH", "+part=3 +verdict=BENCH"]
+plusargs = ["+part=0 +verdict=BENCH", "+part=1 +verdict=BENCH", "+part=3 +verdict=BENCH"]
 
 # ---------------------------------------------------------------- structure
 # Configuration words cross the spine at 32 bits. The widest field that the
