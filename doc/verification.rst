@@ -170,12 +170,14 @@ consecutive cycles in both orders and runs the access order cases of section
 3.7, resets the partition in the cycle after a
 READ, cuts a BIST run by a reset and then runs BIST again, whose signature must
 equal the first run's. It then shifts for 64 cycles with ``scan_en`` and
-``test_mode`` high, resets through the bypass and runs the eighth view from the
-reset values. It reads back the registers after the first reset and after
+``test_mode`` high and resets through the bypass. With ``test_mode`` still
+high it writes GAIN of row 5 in the first cycle after that reset and reads it
+back, and after a functional reset it runs the eighth view from the reset
+values. It reads back the registers after the first reset and after
 the reset in view 6 (section 3.6).
 ``+part=Q`` selects the partition number, and ``+verdict=BENCH`` makes its last
 line ``BENCH PASS`` or ``BENCH FAIL``, so that it can run as an extra bench of
-the partition's sign-off (``+part=0`` and ``+part=3``).
+the partition's sign-off (``+part=0``, ``+part=1`` and ``+part=3``).
 
 3 Checks
 ========
@@ -750,6 +752,76 @@ GAIN of one row written on every bus access      registers, READ with its unused
 Partition address bit 14 stuck at 0              registers, address bits flipped
 BIST engine state without reset                  mbist, BIST from a random start state
 ===============================================  ================================================
+
+7.1 Release 2.0 draw of the partition
+-------------------------------------
+
+The retiming of release 2.0 changed the RTL, so the partition's mutants were
+drawn again. The release's continuous integration run gave the first figures
+below. The run ``build/mut-1``, made with ``signoff run signoff/lsf_part.toml
+--only design,bench,coverage,mutants`` at commit c0153f2, gave the second,
+after the partition testbench was extended by the scan phase write of section
+2 and a run as partition 1. In both runs mutant 26 (``A_WEN`` of bank 0
+without reset) was set aside without proof by the check's own rule, and
+another was drawn in its place. The table below gives the figures. The
+proved equivalent mutants are 22 and 24 of the 30 over all modules and 108
+of the 20 in control logic.
+
+===============  ============================  ==========  ===========  =================
+Run              Benches                       All         Control      Proved equivalent
+===============  ============================  ==========  ===========  =================
+Release CI run   top-level testbench           26 of 30    19 of 20     3
+Release CI run   with partition testbench      27 of 30    19 of 20     3
+``build/mut-1``  top-level testbench           26 of 30    19 of 20     3
+``build/mut-1``  with partition testbench      29 of 30    19 of 20     3
+===============  ============================  ==========  ===========  =================
+
+Four mutants survived the release run. Two of them change the partition's
+ports only where the top-level testbench cannot reach, and the partition
+testbench now catches both. The other two change no port of the partition
+in any run that the specification allows. No case of ``tests/cases`` can
+catch any of the four, so none was added, and the figures of the top-level
+testbench at both levels are unchanged. The table below lists them.
+
+======  =======  ====================================  ==================================================
+Number  Draw     Mutant                                Caught by, or why no run can tell it apart
+======  =======  ====================================  ==================================================
+12      all      Select of the reset bypass held at    Partition testbench, every partition. In the scan
+                 0, so that with ``test_mode`` high    phase the WRITE of GAIN row 5 in the first cycle
+                 the reset is still released through   after the reset is lost, and the READ returns
+                 the two-stage synchronizer            0x100 in place of 0xC35. The top-level testbench
+                                                       holds ``test_mode`` low in every case.
+28      all      ``issue_class == CLASS_SINGLE`` held  A single window has weight 0 (specification,
+                 at 0 for key 5, so that a single      section 3), so the blend returns the sample
+                 window sorts the sample of channel    whatever the sorted keys give as the mean. It is
+                 c+1 in place of its first high pad    the case of mutant 30 of the first draw of release
+                                                       1.1.
+31      all      ``part_id[0]`` taken as 0 in the      Partition testbench as partition 1, which checks
+                 answer to a common register, so       ``cfg_rvalid`` in every cycle (124 errors). At the
+                 that partition 1 answers it as well   top every partition holds the same common
+                                                       registers, because writes and ``rst_n`` reach all
+                                                       four on one bus, and the answers are merged by OR,
+                                                       so the read returns the same word.
+92      control  ``load_valid`` held at 1 in the load  The capture register of bank 1 changes in
+                 of word 4 of ring slot 0, so that     functional operation only on a read, and the same
+                 the word loads in every cycle while   edge loads the ring's slot and half of that read,
+                 the last read named slot 0's upper    so the word loaded again equals the one held. Only
+                 half                                  a BIST read changes the capture register alone.
+                                                       BIST starts after the drain, clears buffer_valid
+                                                       and lowers ``smp_use_prev`` for the rest of a
+                                                       running view (specification, section 6). A view
+                                                       that uses the ring reads every slot again before
+                                                       a window reads it. In scan shift every ring gate
+                                                       passes the clock anyway.
+======  =======  ====================================  ==================================================
+
+Before the run, the sign-off's mutant build of the partition testbench was
+compiled with the extended testbench and run for each survivor as
+partitions 0, 1 and 3. Mutant 12 failed all three runs, mutant 31 failed
+the run as partition 1 alone, and mutants 28 and 92 passed all three. The
+design itself passed all three, and in ``build/mut-1`` the bench, line
+coverage (538 of 538) and branch coverage (200 of 201) are as in the
+release run.
 
 8 Continuous integration
 ========================
