@@ -819,7 +819,8 @@ Before the run, the sign-off's mutant build of the partition testbench was
 compiled with the extended testbench and run for each survivor as
 partitions 0, 1 and 3. Mutant 12 failed all three runs, mutant 31 failed
 the run as partition 1 alone, and mutants 28 and 92 passed all three. The
-design itself passed all three, and in ``build/mut-1`` the bench, line
+design itself passed all three, in that build and in the project's
+simulator (``SIM_RUN``), and in ``build/mut-1`` the bench, line
 coverage (538 of 538) and branch coverage (200 of 201) are as in the
 release run.
 
