@@ -751,6 +751,107 @@ Partition address bit 14 stuck at 0              registers, address bits flipped
 BIST engine state without reset                  mbist, BIST from a random start state
 ===============================================  ================================================
 
+7.1 Release 2.0 draw of lsf_top
+-------------------------------
+
+The RTL of release 2.0 changed, so the mutant check drew again. The table
+below gives the top's figures from the continuous integration run of commit
+2b7c3e3 and from a rerun of the same commit with ``--only
+design,bench,coverage,mutants`` in ``build/mut-1``. Control mutant 91 (the
+read pending flag of a bank port stuck at 1) was set aside by the check's rule
+for unused reads and drawn again.
+
+=========  ============================  ==========  ===========  =================
+Level      Benches                       All         Control      Proved equivalent
+=========  ============================  ==========  ===========  =================
+lsf_top    top-level testbench           26 of 30    20 of 20     2 (18 and 100)
+=========  ============================  ==========  ===========  =================
+
+Four mutants survive. Three of them are mutants of earlier draws under new
+numbers, and the fourth lies in a partition and is answered with the
+partition's draw. Each was read in the mutated netlist of the check, where
+its select bit enters exactly one term. The table below lists them.
+
+======  ==================================  ==========================================================
+Number  Mutant                              Outcome
+======  ==================================  ==========================================================
+12      BIST request toggle cleared at      Not caught, no run at the specified clocks can tell it
+        every falling ``tck`` edge without  apart. It is lsf_top 11 of the first draw of release 1.1
+        a request                           and lsf_top 10 of release 1.3 (section 10.5), with the
+                                            reason given for lsf_top 11.
+15      Drain settling count loaded with 8  Not caught. A run that the specification allows shows
+        after a data word, its bit 3        it, but the testbench cannot make that run (see below).
+        inverted at each count              It is lsf_top 14 and 13 of release 1.1.
+22      Output of the BIST toggle           Not caught, no run can tell it apart. It is lsf_top 20
+        synchronizer in ``clk`` without     of release 1.1, with the reason given there.
+        reset
+28      Load of ring slot 2, word 3 in      The fault of the partition's mutant 92 of release 2.0
+        partition 3 without ``load_valid``  (slot 0, word 4), in another ring word. It is
+                                            answered with the partition's draw.
+======  ==================================  ==========================================================
+
+In mutant 12 the select bit clears only the value that the toggle holds
+between requests (the toggle ANDed with the inverted select bit), while a
+request still loads the inverted toggle. The check's description names the
+term of the request's line, but the mutation is the one of section 10.5.
+Every request becomes a pulse of one ``tck`` cycle, about seven ``clk``
+cycles. The controller leaves IDLE on the rising edge and is still draining
+or testing when the falling edge arrives, so that edge is dropped. The
+opposite fault, a toggle set to 1 by every request, is caught. Written into
+a copy of lsf_tap, it failed the mbist run (seed 10) at its second request,
+which held ``in_ready`` low for only 8 cycles and left tables_stale reading
+0 in STATUS. The bist_midview and reset_test runs, which make one request
+each, passed with it.
+
+In mutant 22 the select bit holds the reset of the synchronizer's second
+stage inactive, and the first stage keeps its reset, as in lsf_top 20.
+
+Mutant 15 inverts bit 3 of the count's next value, so the count is 8 in the
+cycle after a data word is accepted and then runs 0, 9, 2, 11, 4, 13, 6, 15
+and 8, settled for one cycle in nine. The reason given for lsf_top 14 holds
+for the drain of a control word. That drain begins two cycles after the last
+data word at the earliest, when the count has already left 8, so it ends up
+to eight cycles late and never early. The BIST drain is checked in the open
+state, with ``in_ready`` low, and can end in the cycle after a data word is
+accepted. The RTL of release 1.3 checks it in the same way, so the earlier
+reason was incomplete as well. A data word accepted in the cycle in which
+``drain_request`` rises, or in the next cycle, is not yet seen in
+``flt_idle`` when the mutant's count reads settled, so BIST starts with the
+word in flight. The specification allows data to be offered while a request
+is pending (interface document, section 5, memory BIST against traffic).
+
+A short driver, run outside the repository, offered 1,024 table WRITEs, a VIEW
+and 83 data words, then an MBIST_START update after a pause of 300 cycles, and
+one more data word k ``clk`` cycles after the update's falling ``tck`` edge.
+It ran the mutated netlist of the check with mutant 15 and with none, for k
+from 0 to 10. At k = 1 and 2 the word is accepted before ``in_ready`` falls,
+and the mutant's four values of that word are wrong. At every other k both
+give the same values and BIST results. The table below compares the two
+at k = 1. A copy of lsf_link_rx with the same fault gave the mutant's
+figures, and mutants 12 and 22 gave the design's ports at k = 0 to 2.
+
+==================================  ========================  ========================
+Figure (k = 1)                      Design                    Mutant 15
+==================================  ========================  ========================
+``drained``, after the word         24 cycles                 2 cycles
+Table engine started                after the values left     5 cycles after the word
+Values, lanes 3 to 0                0x5977 0x7E3A 0x78D2      0x5C90 0x7C74 0x795A
+                                    0x6E2C                    0x6A39
+BIST status and signatures          pass, as expected         pass, as expected
+==================================  ========================  ========================
+
+The testbench requests BIST only when no check is pending and offers no
+data word until the run ends (Test cases, section 1). It is locked, so no
+case can place a data word beside a request, and mutant 15 stays a
+survivor. A bench run that offers a data word in each of the first cycles
+after an MBIST_START update, as the driver does, would catch it.
+
+Mutant 28 is answered with the partition's draw. Only the top-level
+testbench counts at the top, so a case of the partition testbench would not
+remove it there. A case of the top-level testbench, added to the top's runs,
+would also have to reach ring slot 2, word 3 of partition 3 and not only the
+word of the partition's draw.
+
 8 Continuous integration
 ========================
 
