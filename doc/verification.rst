@@ -751,7 +751,7 @@ Partition address bit 14 stuck at 0              registers, address bits flipped
 BIST engine state without reset                  mbist, BIST from a random start state
 ===============================================  ================================================
 
-7.1 Release 2.0 draw of lsf_top
+7.2 Release 2.0 draw of lsf_top
 -------------------------------
 
 The RTL of release 2.0 changed, so the mutant check drew again. The table
@@ -768,9 +768,9 @@ lsf_top    top-level testbench           26 of 30    20 of 20     2 (18 and 100)
 =========  ============================  ==========  ===========  =================
 
 Four mutants survive. Three of them are mutants of earlier draws under new
-numbers, and the fourth lies in a partition and is answered with the
-partition's draw. Each was read in the mutated netlist of the check, where
-its select bit enters exactly one term. The table below lists them.
+numbers, and the fourth is a mutant of the partition's draw in another ring
+word. Each was read in the mutated netlist of the check, where its select
+bit enters exactly one term. The table below lists them.
 
 ======  ==================================  ==========================================================
 Number  Mutant                              Outcome
@@ -785,9 +785,10 @@ Number  Mutant                              Outcome
 22      Output of the BIST toggle           Not caught, no run can tell it apart. It is lsf_top 20
         synchronizer in ``clk`` without     of release 1.1, with the reason given there.
         reset
-28      Load of ring slot 2, word 3 in      The fault of the partition's mutant 92 of release 2.0
-        partition 3 without ``load_valid``  (slot 0, word 4), in another ring word. It is
-                                            answered with the partition's draw.
+28      Load of ring slot 2, word 3 in      Not caught, no run can tell it apart. It is the fault
+        partition 3 without ``load_valid``  of lsf_part 92 (section 7.1) in another ring word,
+                                            with the reason given there for the capture register
+                                            of bank 0 in place of bank 1.
 ======  ==================================  ==========================================================
 
 In mutant 12 the select bit clears only the value that the toggle holds
@@ -845,12 +846,6 @@ data word until the run ends (Test cases, section 1). It is locked, so no
 case can place a data word beside a request, and mutant 15 stays a
 survivor. A bench run that offers a data word in each of the first cycles
 after an MBIST_START update, as the driver does, would catch it.
-
-Mutant 28 is answered with the partition's draw. Only the top-level
-testbench counts at the top, so a case of the partition testbench would not
-remove it there. A case of the top-level testbench, added to the top's runs,
-would also have to reach ring slot 2, word 3 of partition 3 and not only the
-word of the partition's draw.
 
 8 Continuous integration
 ========================
