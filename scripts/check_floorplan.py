@@ -457,7 +457,7 @@ def check_registers(level, design, settings, sizes, rules, loose, checks):
         checks.expect(False, f"{level}: the flow settings give no register_reach")
         return
     components = design["components"]
-    reach = {"launch": settings["register_reach"], "capture": settings["register_reach"],
+    reach = {"launch": settings.get("launch_reach", settings["register_reach"]), "capture": settings["register_reach"],
              "output": settings.get("port_register_reach", 0.0), "input": settings.get("port_register_reach", 0.0)}
     kinds = ["launch", "capture"] + (["output", "input"] if level == "lsf_top" else [])
     for rule in kinds:

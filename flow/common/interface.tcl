@@ -7,6 +7,7 @@
 set interface_repeaters {sg13g2_buf_* {A X} sg13g2_dlygate* {A X} sg13g2_inv_* {A Y}}
 set interface_inputs    {A_ADDR A_DIN A_MEN A_WEN A_REN A_BIST_EN A_BIST_MEN A_BIST_WEN A_BIST_REN A_BIST_ADDR A_BIST_DIN}
 set interface_gated     {A_MEN A_BIST_MEN A_BIST_EN}
+set interface_data      {A_DIN A_BIST_DIN A_DOUT}
 set interface_gates     {sg13g2_and2_* sg13g2_nand2_* sg13g2_or2_* sg13g2_nor2_* sg13g2_nand2b_* sg13g2_nor2b_*}
 
 proc repeater_pins {inst} {
@@ -131,16 +132,17 @@ proc port_point {bterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc add_served {name register kind owner point} {
+proc add_served {name register kind owner point {data 1}} {
     upvar $name registers
     set owners {}
     set points {}
     if {[dict exists $registers $register]} {
         set owners [dict get $registers $register owners]
         set points [dict get $registers $register points]
+        set data [expr {$data && [dict get $registers $register data]}]
     }
     dict set registers $register [dict create kind $kind owners [lsort -unique [concat $owners [list $owner]]] \
-        points [concat $points [list $point]]]
+        points [concat $points [list $point]] data $data]
 }
 
 # Interface registers of every macro of the given masters: a dict from
@@ -170,7 +172,8 @@ proc macro_registers {masters} {
                 continue
             }
             foreach {register kind} $kinds {
-                add_served registers [$register getName] $kind [$macro getName] [pin_point $iterm]
+                add_served registers [$register getName] $kind [$macro getName] [pin_point $iterm] \
+                    [expr {$bus in $::interface_data}]
             }
         }
     }
@@ -219,7 +222,7 @@ proc report_loose_pins {label} {
 
 # ---------------------------------------------------------------- placement
 # Free spans of every row, less the cells that are already placed
-proc row_spans {} {
+proc row_spans {{keep {}}} {
     set block [ord::get_db_block]
     set spans {}
     foreach row [$block getRows] {
@@ -229,6 +232,7 @@ proc row_spans {} {
     }
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} continue
+        if {[llength $keep] && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $keep [$inst getName]]} continue
         set box [$inst getBBox]
         set spans [occupy $spans [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
     }
@@ -291,26 +295,46 @@ proc central_point {points} {
 }
 
 # Each register goes to the free site nearest the central one of its pins
-# and is fixed there for global placement. Registers that find no site
-# within the limit are left to the placer.
-proc place_interface_registers {registers limit_um} {
+# and is fixed there for global placement. Capture registers go first, since
+# their read paths have the least time, then address and enable registers,
+# whose pins lie close together, then the other launch registers. Within
+# each group, registers with the most others within a third of the reach go
+# first, so that the rest spread along the edge. Registers that find no
+# site within the limit are left to the placer. Launch registers may be
+# given a reach of their own.
+proc place_interface_registers {registers limit_um {launch_um {}}} {
     set block [ord::get_db_block]
     set limit [ord::microns_to_dbu $limit_um]
+    set launch_limit [expr {$launch_um eq "" ? $limit : [ord::microns_to_dbu $launch_um]}]
     set spans [row_spans]
-    set order {}
+    set centres {}
     dict for {name info} $registers {
         lassign [central_point [dict get $info points]] x y
-        lappend order [list $name $x $y]
+        lappend centres [list $name $x $y]
     }
+    set order {}
+    foreach item $centres {
+        lassign $item name x y
+        set crowd 0
+        foreach other $centres {
+            if {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y) <= $limit / 3} { incr crowd }
+        }
+        set info [dict get $registers $name]
+        set group [expr {[dict get $info kind] eq "capture" ? 0 : [dict get $info data] ? 2 : 1}]
+        lappend order [list $name $x $y $crowd $group]
+    }
+    set order [lsort -integer -decreasing -index 3 [lsort -integer -index 1 $order]]
     set placed {}
     set missed 0
-    foreach item [lsort -integer -index 1 $order] {
+    foreach item [lsort -integer -index 4 $order] {
         lassign $item name x y
         set inst [$block findInst $name]
         set width [[$inst getMaster] getWidth]
         set height [[$inst getMaster] getHeight]
-        set slot [nearest_slot $spans $x $y $width $limit]
+        set reach [expr {[dict get $registers $name kind] eq "launch" ? $launch_limit : $limit}]
+        set slot [nearest_slot $spans $x $y $width $reach]
         if {![llength $slot]} {
+            puts "interface register left to the placer: $name"
             incr missed
             continue
         }
@@ -322,46 +346,59 @@ proc place_interface_registers {registers limit_um} {
         set spans [occupy $spans $place [expr {$place + $width}] $bottom [expr {$bottom + $height}]]
         lappend placed $inst
     }
-    puts [format "interface registers: %d placed within %.0f um, %d left to the placer" [llength $placed] $limit_um $missed]
+    puts [format "interface registers: %d placed within reach, %d left to the placer" [llength $placed] $missed]
     return $placed
 }
 
-# After a first global placement, each register goes to the free site
-# nearest its placed spot pulled to within a share of the reach of its
-# central pin, along the line between the two, and is fixed there. A
-# fifth of the reach is kept for the moves of legalization after release.
-proc pull_interface_registers {registers limit_um share} {
+proc release_registers {insts} {
+    foreach inst $insts { $inst setPlacementStatus PLACED }
+}
+
+# Repair and legalization after release can push a register past its reach.
+# Such a register goes to the free site nearest the point at nine tenths of
+# the reach on the line from its nearest pin, or failing that nearest the
+# pin itself. Where other cells fill every site in reach, the register takes
+# the place of some, and a legalization with the interface registers fixed
+# moves them aside.
+proc restore_interface_registers {registers limit_um {launch_um {}}} {
     set block [ord::get_db_block]
-    set limit [ord::microns_to_dbu $limit_um]
-    set aim [expr {round($share * $limit)}]
     set spans [row_spans]
-    set order {}
+    set own [row_spans $registers]
+    set moved 0
+    set taken 0
+    set missed 0
     dict for {name info} $registers {
-        lassign [central_point [dict get $info points]] x y
+        set reach [expr {[dict get $info kind] eq "launch" && $launch_um ne "" ? $launch_um : $limit_um}]
+        set limit [ord::microns_to_dbu $reach]
+        set aim [expr {round(0.9 * $limit)}]
         set inst [$block findInst $name]
         set box [$inst getBBox]
         set cx [expr {([$box xMin] + [$box xMax]) / 2}]
         set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$distance > $aim} {
-            set cx [expr {$x + round(($cx - $x) * $aim / $distance)}]
-            set cy [expr {$y + round(($cy - $y) * $aim / $distance)}]
+        set nearest {}
+        foreach point [dict get $info points] {
+            lassign $point x y
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {![llength $nearest] || $distance < [lindex $nearest 0]} { set nearest [list $distance $x $y] }
         }
-        lappend order [list $inst $x $y $cx $cy [expr {min($distance, $aim)}]]
-    }
-    set placed {}
-    set missed 0
-    foreach item [lsort -integer -index 5 $order] {
-        lassign $item inst x y cx cy
+        lassign $nearest distance x y
+        if {$distance <= $limit} continue
+
         set width [[$inst getMaster] getWidth]
         set height [[$inst getMaster] getHeight]
-        set slot [nearest_slot $spans $cx $cy $width $limit]
+        set tx [expr {$x + round(($cx - $x) * double($aim) / $distance)}]
+        set ty [expr {$y + round(($cy - $y) * double($aim) / $distance)}]
+        set slot [nearest_slot $spans $tx $ty $width $limit]
         if {[llength $slot]} {
             lassign [lindex $spans [lindex $slot 0]] left right bottom
             set sx [expr {[lindex $slot 1] + $width / 2}]
-            if {abs($sx - $x) + abs($bottom + $height / 2 - $y) > 0.8 * $limit} { set slot {} }
+            if {abs($sx - $x) + abs($bottom + $height / 2 - $y) > $aim} { set slot {} }
         }
-        if {![llength $slot]} { set slot [nearest_slot $spans $x $y $width $limit] }
+        if {![llength $slot]} { set slot [nearest_slot $spans $x $y $width $aim] }
+        if {![llength $slot]} {
+            set slot [nearest_slot $own $x $y $width $aim]
+            if {[llength $slot]} { incr taken }
+        }
         if {![llength $slot]} {
             incr missed
             continue
@@ -370,14 +407,16 @@ proc pull_interface_registers {registers limit_um share} {
         lassign [lindex $spans $index] left right bottom top orient
         $inst setOrient $orient
         $inst setLocation $place $bottom
-        $inst setPlacementStatus FIRM
         set spans [occupy $spans $place [expr {$place + $width}] $bottom [expr {$bottom + $height}]]
-        lappend placed $inst
+        set own [occupy $own $place [expr {$place + $width}] $bottom [expr {$bottom + $height}]]
+        incr moved
     }
-    puts [format "interface registers: %d pulled within %.0f um, %d left to the placer" [llength $placed] $limit_um $missed]
-    return $placed
-}
-
-proc release_registers {insts} {
-    foreach inst $insts { $inst setPlacementStatus PLACED }
+    if {$taken} {
+        set insts [lmap name [dict keys $registers] { $block findInst $name }]
+        foreach inst $insts { $inst setPlacementStatus FIRM }
+        detailed_placement
+        release_registers $insts
+    }
+    puts [format "interface registers: %d moved back within reach, %d of them over other cells, %d still beyond" \
+        $moved $taken $missed]
 }

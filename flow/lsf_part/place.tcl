@@ -18,7 +18,7 @@ set_clock_latency -$bank_clock_advance [get_pins -of_objects $banks -filter "nam
 source $env(FLOW_DIR)/common/interface.tcl
 set interface_registers [macro_registers $sram_masters]
 report_loose_pins bank
-set fixed_registers [place_interface_registers $interface_registers $register_reach]
+set fixed_registers [place_interface_registers $interface_registers $register_reach $launch_reach]
 
 # ---------------------------------------------------------------- global placement
 global_placement -density $place_density -skip_io -timing_driven -routability_driven
@@ -34,6 +34,7 @@ release_registers $fixed_registers
 
 # ---------------------------------------------------------------- repair
 repair_placement
+restore_interface_registers $interface_registers $register_reach $launch_reach
 check_placement -verbose
 
 # ---------------------------------------------------------------- scan enable tree

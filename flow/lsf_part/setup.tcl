@@ -57,6 +57,12 @@ set place_density   0.66
 set bank_clock_advance 1.3
 set register_reach  100.0
 
+# The capture, address and enable registers of the two banks that face each
+# other across the channel fill its middle rows, which begin 45 um from
+# their pins, and the write-data registers beside them then lie up to
+# 150 um from their pins. Launch paths into a bank have about 4 ns to spare.
+set launch_reach    150.0
+
 # ---------------------------------------------------------------- clock tree
 # Leaves are sized for a slew of 150 ps at the slow corner and may span
 # 120 um, so that a leaf buffer reaches the fanout limit of 8. At the

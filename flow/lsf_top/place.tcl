@@ -15,18 +15,16 @@ set port_registers [port_registers $west_register_ports $east_register_ports]
 report_loose_pins port
 set fixed_registers [place_interface_registers $port_registers $port_register_reach]
 
-# ---------------------------------------------------------------- global placement
-global_placement -density $place_density -skip_io -timing_driven -routability_driven
-
 # ---------------------------------------------------------------- table registers
-# The registers at the log tables' pins are pulled from their first places
-# into reach, towards the interpolation that follows each table's capture.
-# Fixed at the pins before placement, the capture registers spread over each
-# table's width and left its interpolation 0.3 ns short after routing.
+# The registers at the log tables' pins are fixed beside the pins too. The
+# interpolation now follows the capture by a register stage, so the capture
+# registers may spread over a table's width.
 set table_registers [macro_registers $sram_masters]
 report_loose_pins table
-lappend fixed_registers {*}[pull_interface_registers $table_registers $register_reach $register_pull]
-global_placement -density $place_density -skip_io -incremental
+lappend fixed_registers {*}[place_interface_registers $table_registers $register_reach]
+
+# ---------------------------------------------------------------- global placement
+global_placement -density $place_density -skip_io -timing_driven -routability_driven
 
 # ---------------------------------------------------------------- scan chains
 # The top's own flops form chains by clock, three on clk and one on tck.
@@ -40,6 +38,8 @@ release_registers $fixed_registers
 
 # ---------------------------------------------------------------- repair
 repair_placement
+restore_interface_registers $port_registers $port_register_reach
+restore_interface_registers $table_registers $register_reach
 check_placement -verbose
 
 # ---------------------------------------------------------------- scan enable tree

@@ -54,7 +54,6 @@ set min_layer       Metal2
 set max_layer       TopMetal1
 set place_density   0.55
 set register_reach  100.0
-set register_pull   0.5
 set port_register_reach 100.0
 set west_register_ports {in_*}
 set east_register_ports {out_*}
