@@ -903,24 +903,34 @@ register. At the top, the link transmitter's registers drive ``out_valid``,
 ``out_ctrl``, ``out_keep`` and ``out_data``, and the ``in_*`` inputs go
 straight into registers. The place stage of each level finds these
 registers by their connections, not by name, and fixes each one on the free
-row site nearest its pins before global placement. The registers are
-released after the scan chains are stitched, so that repair can size them
-and legalization can move them by a few sites.
+row site nearest its pins before global placement. Capture registers are
+placed first, since their read paths have the least time, then the address
+and enable registers, whose pins lie within 33 um of each other, then the
+other launch registers. Within each group the registers with the most
+others within a third of the reach go first. The registers are released
+after the scan chains are stitched, so that repair can size them and
+legalization can move them by a few sites.
 
-The log tables' registers are placed otherwise. Fixed at the pins, the 32
-capture registers of a table spread over its 416 um width, and the
-interpolation that follows them missed by 0.39 ns after routing. They are
-therefore fixed only after a first global placement, each on the free site
-nearest its placed spot pulled along the line to its pin to half the reach,
-and accepted within 80% of the reach, which leaves room for legalization.
-Global placement then runs again around them. The rules are given in the
-table below.
+Legalization after repair can still push a register past its reach. Each
+such register then goes to the free site nearest the point at nine tenths
+of the reach on the line from its pin, and where other cells fill every
+site in reach it takes their place, and a second legalization with the
+interface registers fixed moves those cells aside.
+
+The log tables' registers are placed in the same way. In release 1.3's RTL
+the interpolation followed the table's capture registers directly, and with
+the registers fixed at the pins it missed by 0.39 ns after routing, so the
+registers were pulled into reach after a first global placement (run
+interface-1). With the retimed RTL the interpolation follows the capture by
+a register stage, and the pull left 62 of the 476 table registers of
+release 2.0 to the placer, up to 727 um from their pins (run reach-1). The
+rules are given in the table below.
 
 ===========  ========================================  ===================  =======
 Rule         Register                                  Levels               Reach
 ===========  ========================================  ===================  =======
-launch       drives a macro input through buffers,     partition, top       100 um
-             inverters and the ``test_mode`` gate
+launch       drives a macro input through buffers,     partition            150 um
+             inverters and the ``test_mode`` gate      top                  100 um
 capture      is fed by an ``A_DOUT`` bit through       partition, top       100 um
              buffers and inverters alone
 output       drives an ``out_*`` port through          top                  100 um
@@ -941,20 +951,26 @@ logic as well, are listed by the floorplan check and not judged.
 16.1 Reach at the macros
 ------------------------
 
-A 512x64 bank has 153 launch registers (64 write data, 64 BIST write data,
-two addresses of 9 bits and 7 enables) and 64 capture registers. At
-63.5 um2 for each ``sg13g2_sdfrbpq_1``, that is 13,780 um2. The first and
-second banks face each other across the shared channel, whose rows between
-the 40 um halos are 40 um deep and 784.48 um long (31,380 um2). The
-registers of both banks fill 88% of those rows, so every one of them lies
-within 80 um of its bank's pin edge. The third bank faces the band of rows
-below it, where its registers take 27 um of rows at the placement density
-of 0.66, beyond its 40 um halo. A further 20 um is allowed for the shift
-along the edge where a register's own site is taken, so the reach is
-100 um. A 256x32 log table has 87 launch and 32 capture registers
+In release 2.0 a 512x64 bank has 86 launch registers (60 write data, one
+BIST write data, two addresses of 9 bits and 7 enables) and 64 capture
+registers, 150 in all. At 63.5 um2 for each ``sg13g2_sdfrbpq_1``, that is
+9,525 um2. The first and second banks face each other across the shared
+channel, whose nine rows between the 40 um halos are 34 um deep and
+784.48 um long, so the registers of both banks fill 61% of them. The rows
+begin 45 um from the pins, which leaves at most 55 um along the edge for a
+register within 100 um. Each bank's 18 address and 7 enable registers have
+their pins within 33 um at the middle of its edge, and the two banks' sets
+lie opposite each other, so 50 registers of 16.8 um share the middle of
+nine rows with the capture registers of the bits beside them. With the
+capture registers placed first, the address and enable registers then fill
+the middle to 100 um, and the write-data registers of bits 30 to 33 lie up
+to 147 um from their pins. The launch paths into a bank have about 4 ns to
+spare (section 15), so the partition's launch registers have a reach of
+150 um, and the capture registers, whose read has 0.9 ns for its wire,
+keep 100 um. A 256x32 log table has 87 launch and 32 capture registers
 (7,560 um2). The two tables of each column face each other across the lane
 of 119 um with 10 um halos, so their registers fill 37% of the lane's rows
-under their pins, and the same reach of 100 um holds with a wide margin.
+under their pins, and the reach of 100 um holds with a wide margin.
 
 16.2 Reach at the ports
 -----------------------
@@ -1011,3 +1027,26 @@ Before the rules, 185 of the partition's capture registers lay beyond
 The partition's slack after detailed routing rose from -0.560 to -0.279 ns,
 and the top's after the clock tree from -0.478 to -0.004 ns, while the top's
 after detailed routing fell from -0.087 to -0.110 ns.
+
+With the RTL of release 2.0, the rules of release 2.0 find the registers in
+the table below (run reach-1). Before the order, the restore step and the
+partition's launch reach, and with the tables' pull, the same build left
+10 of the partition's launch registers beyond 100 um (up to 128 um), 20
+launch and 19 capture registers of the tables (up to 727 um) and 6 output
+registers (up to 110 um).
+
+==========  =======  ======  ==============  =======================
+Level       Rule     Found   Worst distance  Pins without a register
+==========  =======  ======  ==============  =======================
+partition   launch   258     147.2 um        12
+partition   capture  192     85.4 um
+top         launch   348     72.6 um         0 at the tables
+top         capture  128     30.3 um
+top         output   70      75.5 um         6 at the ports
+top         input    76      74.1 um
+==========  =======  ======  ==============  =======================
+
+The 12 pins of the partition are ``A_DIN[63:60]`` of each bank, which are
+tied low. The 6 pins at the ports are ``in_ctrl``, ``in_valid`` and four
+``in_data`` bits, which the check lists without a register of their own, as
+in run interface-1.
