@@ -11,8 +11,9 @@ source [file dirname [info script]]/setup.tcl
 # repair reads the wires with their metal fill, and the setup margin also
 # covers the fill's cost on paths that the trim stage times without it:
 # at 0.05 ns the out_ready class came out at +0.078 ns without fill and
-# -0.036 ns with it.
-set routed_setup_margin 0.15
+# -0.036 ns with it, and at 0.15 ns a configuration path from the link
+# receiver lost 0.22 ns to fill and came out at -0.026 ns.
+set routed_setup_margin 0.25
 set routed_hold_margin  0.05
 set routed_load_margin  15
 
