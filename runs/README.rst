@@ -115,6 +115,12 @@ closure-1      7079e83  lsf_part  final, extract   +0.208    0       +0.066     
 closure-1      7079e83  lsf_top   final, extract   +0.031    0       +0.056     none      0     454,868     closure_1.rst
 closure-1      26a49d8  lsf_part  final, extract   +0.138    0       +0.055     none      0     666,621     closure_1.rst
 closure-1      26a49d8  lsf_top   final, extract   +0.250    0       +0.057     none      0     455,817     closure_1.rst
+reach-1        b90c5a8  lsf_part  placement        +0.672    0       +0.196     none      none  631,887     reach_1.rst
+reach-1        b90c5a8  lsf_part  final, extract   +0.154    0       +0.057     none      0     664,139     reach_1.rst
+reach-1        b90c5a8  lsf_top   placement        +0.332    0       -0.541     none      none  421,200     reach_1.rst
+reach-1        b90c5a8  lsf_top   clock tree       -0.002    -0.003  +0.100     none      none  443,770     reach_1.rst
+reach-1        b90c5a8  lsf_top   final, extract   +0.196    0       +0.072     none      0     451,484     reach_1.rst
+reach-1        2c087b8  lsf_top   final, extract   +0.196    0       +0.071     none      0     451,457     reach_1.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
