@@ -1050,3 +1050,49 @@ The 12 pins of the partition are ``A_DIN[63:60]`` of each bank, which are
 tied low. The 6 pins at the ports are ``in_ctrl``, ``in_valid`` and four
 ``in_data`` bits, which the check lists without a register of their own, as
 in run interface-1.
+
+17 Release 2.0
+==============
+
+Release 2.0 runs ``clk`` at 6.944 ns in ``func`` and ``mbist`` with the
+registered macro interfaces of section 16, the log tables' capture ahead of
+the interpolation and the link's pin registers. The outline, partition
+outline, macro placement, power grid, taps and clock structure are those of
+release 1.3. The link pins are spread over the spine's height and the log
+tables stand 30 um further west (section 16.2). The top's repair on
+extracted wires keeps a setup margin of 0.25 ns, which covers the fill's
+cost of up to 0.22 ns on paths that the trim stage times without it (run
+reach-1).
+
+The table below compares run release-5 (release 1.3, 128 MHz) with run
+release-6, the clean build of release 2.0 on which ``make signoff`` ran.
+Clock figures come from the clock-tree check (verification plan, section
+9.1), slack and power from sign-off, and cells from the final DEF.
+
+=========================================  =================  =================
+Figure                                     release-5          release-6
+=========================================  =================  =================
+Clock period in func and mbist             7.8125 ns          6.944 ns
+Setup, slow, partition / top               +0.231 / +0.186    +0.154 / +0.196
+Hold, fast, partition / top                +0.070 / +0.053    +0.057 / +0.071
+Setup with fill, partition / top           +0.114 / +0.021    +0.048 / +0.041
+Spread of flop arrivals, partition, slow   0.166 ns           0.196 ns
+Spread of flop arrivals, top, slow         0.212 ns           0.203 ns
+Insertion to flops, partition, slow        1.86 to 2.03 ns    1.85 to 2.05 ns
+Insertion to flops, top, slow              3.14 to 3.35 ns    3.07 to 3.27 ns
+Clock power, partition / top               4.78 / 3.76 mW     5.58 / 4.55 mW
+Power at the workload, partition           19.81 mW           21.84 mW
+Power at the workload, in all              104.06 mW          114.59 mW
+Flops, partition / top's own               6,142 / 4,045      6,400 / 4,482
+Clock tree buffers, partition              2,411, 28,243 um2  2,050, 25,164 um2
+Clock tree buffers, top                    1,589, 15,600 um2  1,723, 16,551 um2
+Hold cells, partition                      176, 2,290 um2     266, 3,210 um2
+Hold cells, top                            374, 4,121 um2     773, 9,453 um2
+=========================================  =================  =================
+
+The power goals of release 2.0 (22.9, 120.5, 6.0 and 5.2 mW) are met. The
+top's hold cells double, mostly at the log tables' inputs, whose registers
+now stand beside the pins, and at the link's input pin registers, which
+take their ports against a clock that arrives 3.2 ns after the pin. Every
+mode and corner, flat timing, drop, current density and the tap currents
+are given in the record of run release-6.

@@ -14,7 +14,8 @@ release-3 on commit fd39197 (release 1.1). The top's pin positions are
 those of release 2.0 from run interface-1, with the link pins spread over
 the spine's height. The clock arrivals and the clock pin figures of release
 1.3 come from run release-5, whose layout sources are those of commit
-2c25c57.
+2c25c57, and those of release 2.0 from run release-6, whose layout sources
+are those of commit 40c942f.
 
 1 Outline and placement
 =======================
@@ -150,12 +151,23 @@ tck        tck         50 ns (20 MHz)              test access port
 =========  ==========  ==========================  =========================
 
 Every port budget counts from the mean arrival of its clock at the block's
-own registers, not from the clock pin. In release 1.3 that arrival is
-3.223 ns after the ``clk`` pin and 1.139 ns after the ``tck`` pin at the
-slow corner, 1.982 ns and 0.683 ns at the typical corner, and 1.283 ns and
-0.424 ns at the fast corner (sign-off of run release-5); in release 1.1 it
-was 4.580 ns and 1.125 ns at slow, 1.831 ns and 0.426 ns at fast. The
-registers at the ports hang on the same trees as every other register of
+own registers, not from the clock pin. The table below gives that arrival
+after the ``clk`` and ``tck`` pins, from sign-off of runs release-5
+(release 1.3) and release-6 (release 2.0). In release 1.1 it was 4.580 ns
+and 1.125 ns at slow, 1.831 ns and 0.426 ns at fast.
+
+=========  ========  ===========  ===========
+Clock      Corner    Release 1.3  Release 2.0
+=========  ========  ===========  ===========
+clk        slow      3.223 ns     3.157 ns
+clk        typical   1.982 ns     1.942 ns
+clk        fast      1.283 ns     1.260 ns
+tck        slow      1.139 ns     1.066 ns
+tck        typical   0.683 ns     0.653 ns
+tck        fast      0.424 ns     0.415 ns
+=========  ========  ===========  ===========
+
+The registers at the ports hang on the same trees as every other register of
 the top and arrive with them, within the 2% of the period that sign-off
 allows. The chip's registers that face these ports must be clocked at the
 same insertion, or the budgets below move by the difference (review row
@@ -213,21 +225,23 @@ still sees only ``lsf_top``'s ``clk`` pin, which in release 1.3 stands at
 the spine's middle height on the west edge and drives the first
 ``sg13g2_buf_8`` of the clock feed, 5 um from the pin, so that the top's
 hand-off view gives it 0.015 pF. The release 1.3 column comes from the
-hand-off views and the final extraction of run release-5. The table below gives the figures
-in pF, each with the file that it comes from.
+hand-off views and the final extraction of run release-5. Release 2.0 keeps
+that structure, and its column comes from the hand-off views, the
+partition's views and the final extraction of run release-6. The table
+below gives the figures in pF, each with the file that it comes from.
 
-==========================  ===========  ===========  ===========  ===============================================
-Figure                      Release 1.0  Release 1.1  Release 1.3  Source (release 1.3: run release-5)
-==========================  ===========  ===========  ===========  ===============================================
-``lsf_top`` clk, slow       not built    0.081        0.015        ``lsf_top_slow.lib``, hand-off of run handoff-2
-``lsf_top`` clk, typical    not built    0.074        0.015        ``lsf_top_typ.lib``, hand-off of run handoff-2
-``lsf_top`` clk, fast       not built    0.067        0.015        ``lsf_top_fast.lib``, hand-off of run handoff-2
-Partition clk, slow         0.306        0.542        0.023        ``lsf_part_slow.lib`` of runs clk-cap-1 and release-3
-Partition clk, typical      0.285        0.496        0.024        ``lsf_part_typ.lib`` of runs clk-cap-1 and release-3
-Partition clk, fast         0.264        0.450        0.024        ``lsf_part_fast.lib`` of runs clk-cap-1 and release-3
-Buffer and diode pins       0.066        0.066        0.017        platform cell Liberty, slow corner, pin ``A``
-Port net wire, slow         0.240        0.476        0.006        ``6_final.slow.spef``, net ``clk``
-==========================  ===========  ===========  ===========  ===============================================
+==========================  ===========  ===========  ===========  ===========  ===============================================
+Figure                      Release 1.0  Release 1.1  Release 1.3  Release 2.0  Source (1.3: run release-5, 2.0: run release-6)
+==========================  ===========  ===========  ===========  ===========  ===============================================
+``lsf_top`` clk, slow       not built    0.081        0.015        0.015        ``lsf_top_slow.lib``, hand-off of runs handoff-2 and release-6
+``lsf_top`` clk, typical    not built    0.074        0.015        0.015        ``lsf_top_typ.lib``, hand-off of runs handoff-2 and release-6
+``lsf_top`` clk, fast       not built    0.067        0.015        0.015        ``lsf_top_fast.lib``, hand-off of runs handoff-2 and release-6
+Partition clk, slow         0.306        0.542        0.023        0.021        ``lsf_part_slow.lib`` of runs clk-cap-1, release-3 and release-6
+Partition clk, typical      0.285        0.496        0.024        0.022        ``lsf_part_typ.lib`` of runs clk-cap-1, release-3 and release-6
+Partition clk, fast         0.264        0.450        0.024        0.023        ``lsf_part_fast.lib`` of runs clk-cap-1, release-3 and release-6
+Buffer and diode pins       0.066        0.066        0.017        0.017        platform cell Liberty, slow corner, pin ``A``
+Port net wire, slow         0.240        0.476        0.006        0.004        ``6_final.slow.spef``, net ``clk``
+==========================  ===========  ===========  ===========  ===========  ===============================================
 
 6 Resets
 ========
