@@ -121,6 +121,9 @@ reach-1        b90c5a8  lsf_top   placement        +0.332    0       -0.541     
 reach-1        b90c5a8  lsf_top   clock tree       -0.002    -0.003  +0.100     none      none  443,770     reach_1.rst
 reach-1        b90c5a8  lsf_top   final, extract   +0.196    0       +0.072     none      0     451,484     reach_1.rst
 reach-1        2c087b8  lsf_top   final, extract   +0.196    0       +0.071     none      0     451,457     reach_1.rst
+release-6      c8e0721  lsf_part  sign-off         +0.154    0       +0.057     none      0     664,139     release_6.rst
+release-6      c8e0721  lsf_top   sign-off         +0.196    0       +0.071     none      0     451,457     release_6.rst
+release-6      c8e0721  flat      flat timing      +0.209    0       +0.047     none      none  none        release_6.rst
 =============  =======  ========  ===============  ========  ======  =========  ========  ====  ==========  ====================
 
 Overflow marked * counts gcell edges over the capacity left after the
@@ -157,16 +160,17 @@ partition it kept, and its DRC column counts router markers
 (``clock_top_2.rst``). Run clock-top-3 did the same on a clean build of
 commit 3d0b8ea (``clock_top_3.rst``).
 
-The project's own checks and the sign-off reports of run release-4 are
-excerpted in ``own_checks.txt`` and ``own_checks_eco.txt``,
-``power_figures.txt`` and ``power_figures_eco.txt``,
-``signoff_lsf_part.txt``, ``signoff_lsf_top.txt``,
-``signoff_lsf_top_eco.txt`` and ``release_signoff.txt``, and the power
-breakdown of run release-2 in ``power_breakdown_release_2.txt``. The
-pictures ``lsf_part_routed.png`` and ``lsf_top_routed.png`` show Metal5 and
-TopMetal1 of the final layouts of run release-3 (the partition's is that of
-run release-2, the same layout), and ``lsf_top_eco_routed.png`` and
-``lsf_top_small.png`` those of the ECO level of run release-4, made by
-``make LEVEL-picture``. ``lsf_top_eco_added.png`` shows only the cells that
-the ECO added, with the partitions and macros, from ``make
-lsf_top_eco-picture``. The placed pictures are from run place-1.
+The project's own checks and the sign-off reports of run release-6 are
+excerpted in ``own_checks.txt``, ``power_figures.txt``,
+``signoff_lsf_part.txt``, ``signoff_lsf_top.txt`` and
+``release_signoff.txt``, and those of the ECO level of run release-4 in
+``own_checks_eco.txt``, ``power_figures_eco.txt`` and
+``signoff_lsf_top_eco.txt``. The power breakdown of run release-2 is in
+``power_breakdown_release_2.txt``. The pictures ``lsf_part_routed.png``,
+``lsf_top_routed.png`` and ``lsf_top_small.png`` show Metal5 and TopMetal1
+of the final layouts of run release-6, made by ``make LEVEL-picture``,
+``lsf_part_placed.png`` and ``lsf_top_placed.png`` its placed layouts, made
+by ``make LEVEL-image``, and ``lsf_part_clock.png`` and
+``lsf_top_clock.png`` its clock trees, made by ``make
+LEVEL-clock-picture``. ``lsf_top_eco_routed.png`` and
+``lsf_top_eco_added.png`` show the ECO level of run release-4.
