@@ -31,7 +31,9 @@ out_data           out   64     Output word
 tck                in    1      Test clock, 20 MHz, asynchronous to ``clk``
 tms                in    1      Test mode select
 tdi                in    1      Test data in
-tdo                out   1      Test data out, changes on the falling edge of ``tck``
+tdo                out   1      Test data out, changes on the falling edge of ``tck``,
+                                driven 0 outside Shift-IR and Shift-DR, never high
+                                impedance
 trst_n             in    1      Test logic reset, active low, asynchronous assertion
 scan_en            in    1      Scan shift enable
 test_mode          in    1      Scan test mode, bypasses the reset synchronizers
@@ -70,6 +72,9 @@ Bits not listed are ignored.
 
 3 Output words
 ==============
+
+While ``out_valid`` is high and ``out_ready`` low, ``out_valid``, ``out_ctrl``,
+``out_keep`` and ``out_data`` hold.
 
 A data word (``out_ctrl`` = 0) carries in lane q (``out_data[16q+15:16q]``) one
 value of partition q, rows 16q to 16q+15. ``out_keep[q]`` is high when lane q
@@ -135,7 +140,10 @@ Bit  Name          Reset  Meaning
 1    buffer_valid  0      The view buffer holds a complete previous view
 2    tables_stale  1      No log table has been written since reset or BIST
 3    none          0      Reserved, reads 0
-4    bist_done     0      Memory BIST has completed since reset
+4    bist_done     0      The last requested memory BIST run has completed.
+                          Cleared by ``rst_n`` and when a request reaches the
+                          core, set when its run ends (the done flag of
+                          MBIST_STATUS)
 5    bist_fail     0      The last memory BIST found a fault
 ===  ============  =====  ===================================================
 
@@ -236,8 +244,12 @@ table below gives the instructions. An unlisted code selects BYPASS.
 ======  ============  ====  =====================================================
 Code    Instruction   DR    Description
 ======  ============  ====  =====================================================
-0x1     IDCODE        32    0x14C53001, selected after test logic reset
-0x8     MBIST_START   1     Update-DR with a 1 requests one memory BIST run
+0x1     IDCODE        32    0x14C53001, selected after test logic reset. Bits
+                            [11:1] (manufacturer identity) are 0, which is no
+                            JEP106 code.
+0x8     MBIST_START   1     Update-DR with a 1 requests one memory BIST run. An
+                            update made while a run is requested or in progress
+                            is ignored.
 0x9     MBIST_STATUS  18    ``{fail[15:0], running, done}``, done in bit 0
 0xA     MBIST_SIG     160   Five 32-bit signatures, partition 0 in bits [31:0],
                             partition q in [32q+31:32q], log tables in [159:128]
@@ -245,10 +257,10 @@ Code    Instruction   DR    Description
 ======  ============  ====  =====================================================
 
 Fail bits 3q to 3q+2 belong to banks 0 to 2 of partition q and bits 12 to 15 to
-the log tables of lanes 0 to 3. The status and signatures are captured only
-when the done flag, synchronized to ``tck``, is set, and they stay stable until
-the next run starts. A run takes about 3 x 10 x 512 + 10 x 256 cycles of
-``clk`` (March C- on each bank in turn).
+the log tables of lanes 0 to 3. The fail flags and signatures are captured
+only when the done flag, synchronized to ``tck``, is set, and read as 0 while
+it is clear. They stay stable until the next run starts. A run takes about
+3 x (10 x 512 + 4) = 15,372 ``clk`` cycles, the tables running beside bank 0.
 
 7 Resets
 ========
@@ -268,7 +280,9 @@ trst_n   2 ``tck``       Two cycles clear the release synchronizer
 
 The BIST request toggle in the ``tck`` domain is cleared by ``rst_n`` alone,
 asynchronously, and released two ``tck`` cycles after ``rst_n`` rises. An
-MBIST_START update within those two cycles is ignored.
+MBIST_START update whose Update-DR state is entered at the first rising ``tck``
+edge after ``rst_n`` rises is ignored, one at the second may be ignored, and one
+entered later is taken.
 
 ``in_ready`` stays low for at least 8 ``clk`` cycles after ``rst_n`` is
 released, and ``out_valid`` is low from the assertion of ``rst_n`` until
