@@ -119,7 +119,9 @@ wide       WIDE_SAMPLES   The 3x3 window and WIDE_SAMPLES - 9 previous-view
 
 A wide neighborhood takes its previous-view samples from the current view, at
 the same rows and channels, when the view has no valid previous view. This is
-decided for each view at its VIEW word (``smp_use_prev``, section 6).
+decided for each view at its VIEW word (``smp_use_prev``, section 6), and a
+window that issues after a BIST start in its view takes them from the current
+view.
 
 4 Sorting, trimmed mean and blend
 =================================
@@ -224,8 +226,8 @@ The top keeps the buffer's state in STATUS.buffer_valid and a view_clean flag.
 * Reset, an abort and a BIST start clear buffer_valid.
 * A VIEW word sets view_clean, and a BIST start clears it.
 * When a view completes its 4096th beat, buffer_valid takes view_clean.
-* ``smp_use_prev`` is buffer_valid as it stands when the VIEW word is accepted,
-  and falls for the rest of the view when BIST starts.
+* ``smp_use_prev`` is buffer_valid as the VIEW word leaves it, after any
+  abort, and falls for the rest of the view when BIST starts.
 
 A view that was running when BIST started therefore fills the buffer without
 making it valid, and the first view begun after BIST ends uses current-view
@@ -407,7 +409,8 @@ the write enable, and its state machine and pulses stay ungated.
 An MBIST_START update flips the request toggle. lsf_mbist_ctrl sees the edge in
 ``clk`` and runs the sequence below.
 
-1. Set the running flag of MBIST_STATUS and clear the done flag. Request a
+1. Set the running flag of MBIST_STATUS and clear the done flag, the one
+   flag that MBIST_STATUS shows as done and STATUS as bist_done. Request a
    drain from lsf_link_rx, which holds ``in_ready`` low from the next word
    boundary, and wait until the drain is complete.
 2. Raise ``bist_mode``. Clear buffer_valid and view_clean and drop
@@ -415,8 +418,8 @@ An MBIST_START update flips the request toggle. lsf_mbist_ctrl sees the edge in
 3. For bank b = 0, 1, 2, pulse ``bist_start`` with ``bist_bank`` = b in every
    partition and, with bank 0, start the table engine. Wait for every
    ``bist_done``. At most eight macros are under test at any time.
-4. Drop ``bist_mode``, clear the running flag, set tables_stale, bist_done and
-   bist_fail, and release ``in_ready``.
+4. Drop ``bist_mode``, clear the running flag, set tables_stale, the done flag
+   of step 1 and bist_fail, and release ``in_ready``.
 
 Each engine runs one pass of March C- (up w0, up r0w1, up r1w0, down r0w1,
 down r1w0, down r0), in which 0 and 1 stand for the all-zero and all-one
