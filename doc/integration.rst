@@ -265,8 +265,9 @@ trst_n   2 ``tck`` cycles   Returns the test access port to Test-Logic-Reset wit
                             and leaves the data path untouched.
 =======  =================  ==========================================================
 
-An MBIST_START update within two ``tck`` cycles of the release of ``rst_n``
-is ignored.
+An MBIST_START update whose Update-DR state is entered at the first rising
+``tck`` edge after ``rst_n`` rises is ignored, one at the second may be
+ignored, and one entered later is taken.
 
 7 Test
 ======
@@ -279,13 +280,14 @@ scan test ``test_mode`` is held high, which bypasses the reset
 synchronizers, and ``scan_en`` high shifts the chains, with ``clk`` at
 50 ns. Both resets are held released while the chains shift. In functional
 operation ``test_mode`` and ``scan_en`` must be tied low. The table below
-gives the chains.
+gives the chains of release 2.0, as the scan shift check reports them in run
+release-6.
 
 =========  ======  ======================  ==============  ============
 Chains     Clock   Flops a chain           Shift cycles    Domain
 =========  ======  ======================  ==============  ============
-0 to 11    clk     2,047 to 2,048          same            partitions
-12 to 14   clk     1,341 to 1,342          same            top
+0 to 11    clk     2,133 to 2,134          same            partitions
+12 to 14   clk     1,494                   same            top
 15         tck     182                     181             test port
 =========  ======  ======================  ==============  ============
 
@@ -296,8 +298,9 @@ falling edge of ``tck``, so it shifts one cycle short of its length.
 --------------------
 
 The test access port follows IEEE 1149.1 with a 4-bit instruction register
-and IDCODE 0x14C53001. The table below gives the instructions. An unlisted
-code selects BYPASS.
+and IDCODE 0x14C53001. Bits [11:1] (manufacturer identity) are 0, which is
+no JEP106 code. The table below gives the instructions. An unlisted code
+selects BYPASS.
 
 ======  ============  ====  =====================================================
 Code    Instruction   DR    Description
@@ -323,7 +326,7 @@ functional clock mode. The procedure is:
    bank q of every partition together with the four log tables, one bank a
    partition at a time, so at most eight SRAMs run at once.
 3. Poll MBIST_STATUS until ``done`` (bit 0) is 1. A run takes about
-   17,920 ``clk`` cycles (140 us).
+   15,400 ``clk`` cycles (107 us).
 4. Read MBIST_STATUS for the fail flags (0 when every SRAM passes) and
    MBIST_SIG for the signatures.
 
