@@ -419,22 +419,23 @@ cycle short of its flop count, because the falling-edge flops pass their
 data on within the cycle. A synchronizer's first stage (``meta`` in the
 synchronizer, ``stage[0]`` in the reset synchronizer) never ends a chain.
 The top's ``scan_in[11:0]`` and ``scan_out[11:0]`` pass through the four
-partitions, three chains each. The table below gives the chains of the
-final netlists.
+partitions, three chains each. The table below gives the chains of
+release 2.0, as the scan shift check reports them in run release-6.
 
 =========  ==========  ======  ===============  ============
 Level      Chains      Clock   Flops a chain    Shift cycles
 =========  ==========  ======  ===============  ============
-lsf_part   0 to 2      clk     2,047 to 2,048   same
-lsf_top    0 to 11     clk     2,047 to 2,048   same
-lsf_top    12 to 14    clk     1,341 to 1,342   same
+lsf_part   0 to 2      clk     2,133 to 2,134   same
+lsf_top    0 to 11     clk     2,133 to 2,134   same
+lsf_top    12 to 14    clk     1,494            same
 lsf_top    15          tck     182              181
 =========  ==========  ======  ===============  ============
 
 ``scan_en`` gets its buffer tree from design repair, within the kit's
-fanout limit of 8. At the partition it drives 6,313 pins through 1,049
-buffers in 18 levels, at the top 4,277 pins through 762 buffers in 17
-levels. The tree is not balanced, which the 50 ns shift period allows.
+fanout limit of 8. In release 2.0 (run release-6) it drives 6,619 sinks
+through 1,085 buffers in 19 levels at the partition, and 4,762 sinks through
+834 buffers in 13 levels at the top. The tree is not balanced, which the
+50 ns shift period allows.
 
 8 Flow
 ======
